@@ -1,0 +1,477 @@
+==================================
+Chitral-ULSW interface and behaviour
+==================================
+
+Chitral-ULSW takes frames and configuration from the MAC on a 64-bit link,
+holds up to eight frames in a replay buffer, and plays them out through two
+identical pre-compensation chains, one toward the old satellite and one
+toward the new. A cutover moves the frame timeline from one chain to the
+other at a programmed sequence number, so that every frame is sent exactly
+once. This document states what is seen at the ports and in the registers,
+closely enough to verify the block from it. The block plan gives the
+structure, clocking and floorplan.
+
+1 Ports
+=======
+
+The top level is ``chitral_ulsw``. Every port is listed below. Directions
+are seen from the block.
+
+==================  =====  =========  ==========================================
+Port                Dir    Clock      Function
+==================  =====  =========  ==========================================
+clk_dac             in     .          1.125 GHz sample clock from the PHY's PLL
+clk_mac             in     .          500 MHz MAC fabric clock, asynchronous
+rst_dac_n           in     async      converter side reset, active low
+rst_mac_n           in     async      MAC side reset, active low
+ing_data[63:0]      in     clk_mac    ingest link word
+ing_valid           in     clk_mac    ingest link word valid
+ing_ready           out    clk_mac    ingest link ready
+sts_data[31:0]      out    clk_mac    status link word
+sts_valid           out    clk_mac    status link word valid
+sts_ready           in     clk_mac    status link ready
+frm_strobe          in     clk_mac    frame strobe, one clk_mac cycle high
+tx0_data[23:0]      out    clk_dac    chain 0 sample, I in 23:12, Q in 11:0
+tx0_valid           out    clk_dac    chain 0 sample valid
+tx1_data[23:0]      out    clk_dac    chain 1 sample, I in 23:12, Q in 11:0
+tx1_valid           out    clk_dac    chain 1 sample valid
+scan_clk            in     .          100 MHz scan clock from a test pin
+test_mode           in     static     1 selects scan_clk for every register
+scan_en             in     scan_clk   1 shifts the scan chains
+scan_in[15:0]       in     scan_clk   scan chain inputs
+scan_out[15:0]      out    scan_clk   scan chain outputs
+==================  =====  =========  ==========================================
+
+Both links transfer a word on a rising edge of clk_mac at which valid and
+ready are both high. A transmitter may raise valid at any time, and once
+raised it holds valid and the word until the transfer. ready may change at
+any time. test_mode and scan_en are 0 in functional operation.
+
+2 Ingest link packets
+=====================
+
+A packet is one or more 64-bit words on the ingest link. The first word is
+the packet header, and bits 63:60 of it give the packet type. The link has
+no start or end marker, so the block finds packet boundaries from the headers
+and the frame length.
+
+=====  ================  ======  ===============================================
+Type   Packet            Words   Contents
+=====  ================  ======  ===============================================
+0x1    frame             1 + P   frame header, then P payload words
+0x2    register write    1       address in 55:48, data in 31:0
+0x3    register read     1       address in 55:48
+other  unknown           1       dropped with event 0x4
+=====  ================  ======  ===============================================
+
+The frame header is stored unchanged as word 0 of the frame in its bank. Its
+fields are given in the next table.
+
+=======  ============  =========================================================
+Bits     Field         Meaning
+=======  ============  =========================================================
+63:60    type          0x1
+59:50    seq           sequence number, 0 to 1023
+49:42    length        payload words P, 1 to 255
+41:35    offset        launch offset in clk_qtr cycles after the strobe, 0 to 127
+34:33    modulation    0 QPSK, 1 16-QAM, 2 64-QAM, 3 invalid
+32:20    symbols       symbol count, 32 to P times the symbols per word
+19:0     .             ignored
+=======  ============  =========================================================
+
+A frame header with length 0, modulation 3, fewer than 32 symbols, or more
+symbols than its payload holds is a bad header. The packet is then taken as
+1 + length words, the words are read from the link and discarded, and event
+0x3 is sent. A frame is at most 256 words including its header, which is
+2 KB.
+
+2.1 Payload and symbol mapping
+------------------------------
+
+Symbols are packed from bit 0 upwards in each payload word, and run across
+words in order. Symbol i of a frame lies in payload word i / K at bit
+position B times (i mod K), where B and K are given below. Bits above
+B times K in a word are ignored.
+
+============  ===  ===  =========  ============  ===========
+Modulation    B    K    I bits     Q bits        Amplitude A
+============  ===  ===  =========  ============  ===========
+QPSK          2    32   bit 0      bit 1         724
+16-QAM        4    16   bits 1:0   bits 3:2      324
+64-QAM        6    10   bits 2:0   bits 5:3      158
+============  ===  ===  =========  ============  ===========
+
+Each axis is Gray coded, with the higher bit of each field as its most
+significant bit. The level of an axis is given below.
+
+=============  =============================================================
+Modulation     Field value and level
+=============  =============================================================
+QPSK           0: -1, 1: +1
+16-QAM         00: -3, 01: -1, 11: +1, 10: +3
+64-QAM         000: -7, 001: -5, 011: -3, 010: -1, 110: +1, 111: +3,
+               101: +5, 100: +7
+=============  =============================================================
+
+The mapper output of an axis is sat12((level * A * gain + 512) >>> 10),
+where gain is the chain's 12-bit unsigned gain register (1024 is unity) and
+satN clips to the signed N-bit range. The amplitudes give an RMS level of
+about 1024 per axis at unity gain.
+
+3 Status link words
+===================
+
+Every status word has its kind in bits 31:28. A read-back answers each
+register read in the order of the requests. An event reports something that
+the block did on its own or refused. The block never waits on the status
+link. A word that finds the status FIFO full is dropped and counted in the
+overflow register.
+
+====  =========  ==============================================================
+Kind  Word       Contents
+====  =========  ==============================================================
+0x1   read-back  address in 23:16, register value in 15:0
+0x2   event      event code in 27:24, detail in 23:16, argument in 15:0
+====  =========  ==============================================================
+
+The event codes are given in the next table. The argument is a sequence
+number in bits 9:0 unless the table says otherwise.
+
+====  ===================  =========  ============================================
+Code  Event                Detail     Argument
+====  ===================  =========  ============================================
+0x1   frame late           0          seq of the dropped frame
+0x2   frame duplicate      chain      seq of the dropped frame
+0x3   bad header           0          seq field of the header
+0x4   unknown packet       type       bits 15:0 of the header
+0x5   arming accepted      chain      N, the new chain in detail
+0x6   arming refused       0          N
+0x7   cutover done         chain      N, the chain now serving in detail
+0x8   strobe without frame 0          0
+0x9   strobe overrun       0          seq of the frame already scheduled
+0xA   sequence gap         count      first skipped seq, count saturates at 255
+0xB   frame aborted        0          seq of the frame cut by a reset
+0xC   frame started        chain      seq
+====  ===================  =========  ============================================
+
+4 Registers
+===========
+
+Registers are written by register-write packets and read by register-read
+packets. A read returns 16 bits, so the 32-bit frequency registers have a
+low and a high read address. A write to a read-only or unknown address is
+ignored. A read of an unknown address returns 0. Values after a converter
+reset are given in the table.
+
+=======  ===============  ======  =====  ========  ===============================
+Address  Register         Access  Bits   Reset     Meaning
+=======  ===============  ======  =====  ========  ===============================
+0x00     CH0_FREQ         RW      32     0         NCO frequency word, chain 0
+0x01     CH0_FREQ_HIGH    R       16     0         bits 31:16 of CH0_FREQ
+0x02     CH0_ADVANCE      RW      14     0         timing advance, unsigned 6.8 samples
+0x03     CH0_GAIN         RW      12     1024      mapper gain, unsigned 2.10
+0x10     CH1_FREQ         RW      32     0         NCO frequency word, chain 1
+0x11     CH1_FREQ_HIGH    R       16     0         bits 31:16 of CH1_FREQ
+0x12     CH1_ADVANCE      RW      14     0         as CH0_ADVANCE
+0x13     CH1_GAIN         RW      12     1024      as CH0_GAIN
+0x20     CUTOVER          RW      10     0         write arms a cutover to N
+0x21     STATE            R       16     0x0001    see below
+0x22     LAST_SEQ         R       11     0         bit 10 set when L is defined, L in 9:0
+0x23     OVERFLOW         R       16     0         status words dropped, saturating
+0x24     SLOTS            R       8      0         bit per slot, 1 when not free
+=======  ===============  ======  =====  ========  ===============================
+
+A read of address 0x00 or 0x10 returns bits 15:0 of the frequency word. A
+read of CUTOVER returns the last N written. STATE holds the serving chain in
+bit 4, 1 while a cutover is armed in bit 5, chain 0 clocks on in bit 0 and
+chain 1 clocks on in bit 1. The overflow count is cleared only by a
+converter reset.
+
+The frequency, advance and gain of a chain are taken when one of its frames
+is scheduled, and held for the whole frame, so a write never lands in
+mid-frame.
+
+5 Frame timeline
+================
+
+Frames form one timeline across both chains. Each frame strobe releases the
+next frame, on the chain whose map holds it, so exactly one chain reads
+frames at a time. The rules below were checked in the timeline models
+described in the timeline model document.
+
+5.1 Order
+---------
+
+Sequence numbers are compared modulo 1024. A number s is before N when
+(s - N) mod 1024 is 512 or more, and at or after N otherwise. L is the
+sequence number of the last frame scheduled, and R the newest number
+routed. Both are undefined after a converter reset.
+
+5.2 Frame arrival
+-----------------
+
+At a frame header with sequence number s, the following steps are taken in
+order.
+
+1. If L is undefined, L is set to s - 1, so the timeline starts from the
+   first frame received.
+2. The frame is late if s is not after L. It is discarded with event 0x1.
+3. The frame is routed. While no cutover is armed, and for s before N while
+   one is armed, it goes to the serving chain S. Otherwise it goes to the
+   other chain. R becomes s when R is undefined or s is after R.
+4. The frame is a duplicate if the routed chain's map already holds a valid
+   entry at s mod 64, or a slot that is filling, ready or reading holds s.
+   It is discarded with event 0x2.
+5. Otherwise ing_ready stays low until a slot is free. The frame takes the
+   lowest free slot, its words are written to that bank from word 0, and
+   after its last word the descriptor {seq, slot, length, offset} is written
+   into the routed chain's map at s mod 64 and the entry's valid bit is set.
+   The slot is then ready.
+
+A discarded frame uses no slot, and its words are still taken from the link.
+
+5.3 Arming
+----------
+
+A write of N to CUTOVER arms a cutover. It is accepted only when no cutover
+is armed and no frame at or after N has been routed (R undefined, or N after
+R). It then sends event 0x5 and opens the other chain's clocks at once, so
+its pipeline runs on zeros before its first frame. Otherwise it is refused
+with event 0x6 and nothing changes.
+
+5.4 Strobe and scheduling
+-------------------------
+
+The strobe is captured on clk_mac and passed to clk_qtr by a toggle
+synchronizer. It is seen by the controller at the third clk_qtr rising edge
+after the clk_mac edge that captured it (edge T_s). Strobes must be at least
+eight clk_mac cycles apart.
+
+At T_s the controller selects the oldest ready frame, the one with the
+smallest (s - L - 1) mod 1024, over both chains. If no frame is ready, the
+strobe is dropped with event 0x8. If a frame is already scheduled and has not
+started, the strobe is dropped with event 0x9. Otherwise the frame is
+scheduled. L becomes s, event 0xA reports any numbers skipped, and the
+frame's descriptor is read from its map. The chain's frequency, advance and
+gain are taken at this edge.
+
+The frame starts at clk_qtr edge T_0, at which its chain issues the bank
+read of its word 0. T_0 is the later of T_s + offset + 24 - C and
+T_p + n_p, where C is the coarse advance of the chain (section 6), T_p is the
+start edge of the frame started before it on either chain and n_p that
+frame's symbol count. At T_0 the frame's valid bit is cleared and event 0xC
+is sent. Its symbols then enter the chain's mapper on consecutive clk_qtr
+cycles, so back-to-back frames follow each other with no gap, also across a
+cutover.
+
+5.5 Cutover completion and drain
+--------------------------------
+
+When a frame at or after N starts, it is on the new chain. The roles then
+swap, the cutover is no longer armed, and event 0x7 is sent. The old chain
+keeps its clocks on for 64 clk_qtr cycles after its last symbol, so that the
+filter tail of its last frame leaves the pipeline in full, and then its
+clocks stop. Both chains therefore send samples at the same time during a
+cutover, each toward its own satellite.
+
+5.6 Slots and banks
+-------------------
+
+A slot is free, filling, ready, reading and then free again. A reading slot
+is freed at the edge after its chain issues the read of the frame's last
+word. A bank is accessed only by the owner of its slot, so the writer and a
+reader can meet on one bank only when the writer takes a slot in the edge
+that frees it. Then the reader's read goes first and the writer's write
+waits one cycle. On a map the writer goes first. The scheduling read of a
+descriptor then waits one cycle, which the 24-cycle launch base absorbs.
+
+6 Timing advance
+================
+
+The timing advance A of a chain is the register value in units of 1/256
+sample, from 0 to 16383. A larger advance sends the signal earlier. It is
+applied in three parts, taken at scheduling.
+
+* The coarse part C = ceil(A / 1024), from 0 to 16, in clk_qtr cycles, moves
+  the start 4C samples earlier.
+* The remaining delay D = 1024 C - A, from 0 to 1023, is added back in the
+  clk_dac domain. Its integer part D >> 8 (0 to 3 samples) selects a tap of
+  a delay line ahead of the Farrow filter.
+* Its fraction mu = D mod 256 is the Farrow filter's delay in 1/256 sample.
+
+The net effect is that the output moves exactly A / 256 samples earlier than
+at zero advance. The integer delay and mu change at the sample that carries
+the start of a frame's first symbol, and the valid flag passes through the
+same delay as the data.
+
+7 Chain arithmetic
+==================
+
+Each chain is bit-exact to the reference model, which follows this section.
+Rounding is round half up, written (x + 2^(s-1)) >>> s, where >>> is an
+arithmetic shift. satN clips to the signed N-bit range. The coefficient
+tables are in chain_coef_pkg, generated with the reference model.
+
+7.1 Sample streams
+------------------
+
+The mapper gives one complex symbol x[n] a clk_qtr cycle, with a flag that
+is 1 for a frame's symbol and 0 for an idle cycle, whose symbol is 0. The
+root-raised-cosine filter gives two samples a symbol, the half-band filter
+doubles the rate again, and every later stage runs at one sample a clk_dac
+cycle. Symbol n therefore starts at sample 4n of the clk_dac stream.
+
+7.2 Root-raised-cosine filter
+-----------------------------
+
+The 21 coefficients h[k] (roll-off 0.25, scale 2^10) are listed below.
+
+    -8, -3, 22, -19, -39, 67, 55, -175, -66, 640, 1100, 640, -66, -175, 55,
+    67, -39, -19, 22, -3, -8
+
+With the input zero-stuffed to two samples a symbol, the output is
+r[j] = sat14(round(sum over k of h[k] x_up[j - k], 10)), where x_up[2n] = x[n]
+and x_up[2n + 1] = 0. I and Q are filtered alike.
+
+7.3 Half-band filter
+--------------------
+
+The 23 coefficients g[k] (scale 2^12) are 0 at even offsets from the centre
+tap 11, except the centre, which is 4096.
+
+    -4, 0, 30, 0, -108, 0, 288, 0, -706, 0, 2548, 4096, 2548, 0, -706, 0,
+    288, 0, -108, 0, 30, 0, -4
+
+The output is u[m] = sat14(round(sum over k of g[k] r_up[m - k], 12)), with
+r zero-stuffed as above. Symbol n thus reaches samples 4n to 4n + 62.
+
+7.4 Integer delay and Farrow filter
+-----------------------------------
+
+Sample indices m count the half-band output stream. The integer delay D_i,
+the fraction mu and the frequency word F in force at sample m are those of
+the frame whose first symbol n_f has the largest 4 n_f not above m, and 0
+before the first frame. The delay line gives z[m] = u[m - D_i]. The Farrow
+filter has four branches of FD_TAPS taps. Branch b gives
+v_b[m] = round(sum over t of c[b][t] z[m - t], 12), and the output is
+
+    y3 = v_3
+    y2 = ((y3 * mu) >>> 8) + v_2
+    y1 = ((y2 * mu) >>> 8) + v_1
+    y[m] = sat14(((y1 * mu) >>> 8) + v_0)
+
+The coefficients c[b][t] (scale 2^12) are a cubic least-squares fit in mu of
+Lagrange interpolation over the central interval, so the filter delays its
+input by FD_TAPS / 2 - 1 + mu / 256 samples (odd FD_TAPS: (FD_TAPS - 1) / 2
++ mu / 256). For FD_TAPS = 6 they are given below.
+
+======  ======  ======  ======  ======  ======  ======
+Branch  t = 0   t = 1   t = 2   t = 3   t = 4   t = 5
+======  ======  ======  ======  ======  ======  ======
+0       -1      4       4092    -1      3       -1
+1       233     -2141   -1277   4104    -1077   157
+2       -309    3201    -5622   2795    16      -81
+3       76      -1062   2806    -2806   1062    -76
+======  ======  ======  ======  ======  ======  ======
+
+7.5 NCO and mixer
+-----------------
+
+The NCO phase p is 32 bits. The phase is 0 at the first valid sample after
+an invalid one, and otherwise p[m] = p[m - 1] + F, where F is the frequency
+word of the frame in force at sample m - 1. The quadrant q = p[31:30], the
+table index i = p[29:24], and the offset d = p[23:14] - 512 (signed) give,
+with the 64-entry quarter-wave table S (amplitude 8000, S[i] =
+round(8000 sin(pi/2 (i + 0.5) / 64))) and C[i] = S[63 - i],
+
+    s0 = S[i] + round(C[i] * d * 402, 24)
+    c0 = C[i] - round(S[i] * d * 402, 24)
+
+Quadrant 0 gives (sin, cos) = (s0, c0), quadrant 1 (c0, -s0), quadrant 2
+(-s0, -c0) and quadrant 3 (-c0, s0). The mixer gives
+
+    out_I = sat12(round(y_I cos - y_Q sin, 13))
+    out_Q = sat12(round(y_I sin + y_Q cos, 13))
+
+7.6 Output and valid
+--------------------
+
+A half-band sample u[m] is covered when a frame symbol n lies within
+4n <= m <= 4n + 62. The cover flag passes through the integer delay like the
+data, and sample m is valid when any of the FD_TAPS delayed flags ending at m
+is set. tx*_valid is high exactly for valid samples, and tx*_data is
+{out_I, out_Q} then and 0 otherwise. With FD_TAPS = 6 and D_i = 0, the last
+valid sample of a frame comes 67 samples after the start of its last symbol.
+
+7.7 Latency
+-----------
+
+The replay latency is counted in clk_dac cycles from the clk_qtr edge T_0
+that issues the bank read of a frame's word 0 to the clk_dac edge at which
+the frame's first sample is at the tx pins with tx*_valid high, at zero
+advance. It is the same in both chains, at most 120 cycles, and is stated
+with its value in the block plan. An advance of A moves the first sample
+A / 256 samples earlier.
+
+8 Resets
+========
+
+rst_dac_n resets the converter side alone and rst_mac_n the MAC side alone.
+Both are asynchronous in assertion and synchronized on release. No port
+accepts a transfer while the logic behind it is in reset.
+
+8.1 Converter reset
+-------------------
+
+While rst_dac_n is low and for a short sequence after it rises, every clk_dac,
+clk_half and clk_qtr register is reset. All slots become free, every map
+valid bit is cleared, L and R become undefined, chain 0 serves, no cutover
+is armed, and the registers take their reset values. Both chains' clock
+gates are open during the reset, and tx0_valid and tx1_valid are 0. rst_dac_n is also
+synchronized into clk_mac. ing_ready is low while the converter side is in
+reset, and the status and ingest FIFOs and both ends of the strobe
+synchronizer are cleared on both sides.
+
+The divider phase is fixed by the release. Let E_r be the first clk_dac
+rising edge after rst_dac_n rises. clk_half and clk_qtr are stopped while
+the synchronized reset is asserted, and then rise together at clk_dac edge
+E_r + 8 and every fourth edge after it (clk_half also at every second edge
+between). The clk_half and clk_qtr registers stay in reset for the first
+eight clk_qtr edges, and every converter register leaves reset at clk_dac
+edge E_r + 40, so every synchronous reset sees clock edges. The phase of
+clk_qtr against clk_dac is therefore the same in every run. The converter side
+accepts its first packet word at most 64 clk_dac cycles after rst_dac_n
+rises. If the MAC was in the middle of a packet when rst_dac_n fell, the MAC
+side accepts the rest of that packet after the reset and discards it, then
+passes words again from the next packet header. The MAC side keeps its
+count of the packet's remaining words through a converter reset for this.
+
+8.2 MAC reset
+-------------
+
+While rst_mac_n is low, ing_ready, sts_valid and the captured strobe are 0.
+The ingest and status FIFOs and the strobe synchronizer are cleared on both
+sides. A frame that the reset cut is aborted on the converter side, its slot
+is freed, no descriptor is written, and event 0xB is sent. The converter
+side otherwise keeps its state, so ready frames stay ready and the frame
+that is playing plays on. The MAC restarts with a packet header.
+
+9 Requests that meet
+====================
+
+The table below gives the outcome wherever two requests can meet on one
+address or resource.
+
+==================================  ============================================
+Case                                Outcome
+==================================  ============================================
+writer and reader on one bank       reader first, writer one cycle later
+writer and scheduling read on map   writer first, read one cycle later
+arming and a routed frame at N      routing at the header decides, arming after
+                                    it is refused
+two strobes before a start          second dropped with event 0x9
+strobe with no ready frame          dropped with event 0x8
+status word with the FIFO full      dropped and counted in OVERFLOW
+register write during a frame       takes effect at the next scheduling
+reads and events                    sent in the order they arise in clk_qtr
+==================================  ============================================
