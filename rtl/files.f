@@ -1,0 +1,2 @@
+rtl/chitral_pkg.sv
+rtl/chain_coef_pkg.sv
