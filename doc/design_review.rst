@@ -1,0 +1,220 @@
+==============================
+Chitral-ULSW design review
+==============================
+
+The block plan was reviewed against the requirements before design work,
+and a second set of cases was taken from a later reading of the plan. Each
+finding below is a failing case worked through the plan, with its severity,
+the change made or the reason for none, and the test or run that covers it.
+Bench runs are named by their case (for example ``+case=cutover``).
+Section 3 says which of these tests have been run and with what result.
+
+1 First review
+==============
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - The launch offset moves in steps of four samples and the Farrow filter
+       spans one sample, so an advance of 2.4 samples cannot be set.
+     - serious
+     - The advance is split into a coarse start shift, an integer delay of 0
+       to 3 samples and the Farrow fraction, all taken at scheduling.
+     - ``+case=advance`` sweeps 0 to 8 samples in quarter-sample steps
+       against the reference model.
+   * - DR-02
+     - A chain latency of 2 modulo 4 makes a clk_qtr select switch one
+       sample before the new chain's first sample.
+     - serious
+     - Superseded by SR-5. No single select exists. Each chain's valid flag
+       travels with its samples, so the output is exact at any latency.
+     - ``+case=cutover`` and ``+case=wrap`` compare every sample of both
+       chains; the bench checks the landing at every cutover.
+   * - DR-03
+     - A cutover to 2 armed before frames 1021 to 1023 arrive routes them to
+       the new chain, and both chains wait.
+     - serious
+     - Numbers are compared modulo 1024 with a window of 512.
+     - Timeline models with wrap; ``+case=wrap``.
+   * - DR-04
+     - One strobe launches N-1 on the old chain and N on the new chain at
+       different offsets, so the frames overlap.
+     - serious
+     - One timeline. A strobe releases one frame, which starts no earlier
+       than the end of the frame before it on either chain.
+     - Timeline model invariant; bench symbol-time overlap check.
+   * - DR-05
+     - With no valid bit, a stale map entry with a matching number launches
+       the wrong slot after a wrap or a reset.
+     - serious
+     - 64 valid flip-flops beside each map, set on write, cleared at start
+       and by a converter reset.
+     - ``+case=reset_dac`` leaves a ready frame in a map across the reset.
+   * - DR-06
+     - The writer and the scheduling read meet on one single-port map.
+     - minor
+     - Writer first, the read waits one cycle inside the 24-cycle launch
+       base. The outcome is in the interface document, section 9.
+     - ``+case=timeline``.
+   * - DR-07
+     - A late, stale or second arming hangs the link with every slot full.
+     - serious
+     - Arming is accepted only with no cutover armed and N after every
+       routed number, otherwise refused with an event.
+     - Timeline models; ``+case=arming``.
+   * - DR-08
+     - A converter reset alone leaves ing_ready high, loses words, sends
+       stale samples and loses packet alignment.
+     - serious
+     - ing_ready is low while either side is in reset, the converter side
+       is released in one step, and a cut packet is aborted or discarded.
+     - ``+case=reset_dac`` and ``+case=reset_mac``, each in mid-packet with
+       a word in the first cycle after.
+   * - DR-09
+     - Resetting one end of the strobe synchronizer makes a strobe that
+       never came, and the landing drifts with the strobe's capture.
+     - serious
+     - Both ends are cleared by the reset handshake. The landing is counted
+       from the clk_qtr edge that first sees the strobe.
+     - Reset simulation over several seeds with random clk_mac phase.
+   * - DR-10
+     - The idle chain's gates are closed in reset, so its synchronous
+       resets never act and tx1_valid is unknown.
+     - serious
+     - Both chains' gates are held open during the converter reset.
+     - Four-state simulation, no control output unknown after reset.
+   * - DR-11
+     - Holding scan_en at 1 in shift stops every edge through the clock
+       gates in OpenSTA, so those registers go untimed.
+     - serious
+     - Shift holds only test_mode. scan_en is a timed input on scan_clk.
+     - Shift-mode timing in sign-off.
+   * - DR-12
+     - The divided-domain reset release crosses 150 um in one clk_dac
+       period.
+     - minor
+     - The release is re-registered in each domain.
+     - Functional-mode timing in sign-off.
+   * - DR-13
+     - A 2 KB payload and its header need 257 words.
+     - minor
+     - A frame is at most 256 words including its header.
+     - ``+case=maxframe``.
+   * - DR-14
+     - A held sts_ready blocks a read-back in the parser and the chain runs
+       dry.
+     - minor
+     - The parser never waits. A word that finds the status FIFO full is
+       dropped and counted.
+     - ``+case=backpressure``.
+   * - DR-15
+     - No budget binds the asynchronous crossings or the shift ports.
+     - minor
+     - None in the limits, which the requirements do not fix. The SDC bounds
+       each crossing and shift port with a written reason.
+     - Sign-off constrained and exceptions checks.
+   * - DR-16
+     - A divider flip-flop adds 50 to 95 ps to the divided clocks.
+     - serious
+     - The dividers are three matched root clock gates, with one arrival
+       window of 260 to 330 ps for all three related clocks.
+     - Own skew and insertion scripts after the clock tree.
+   * - DR-17
+     - Bank channels of 12 um leave rows under 14 um that get no taps.
+     - serious
+     - Channels are at least 18 um, and the floorplan script places the
+       taps.
+     - Sign-off early tap rule; CI floorplan check.
+   * - DR-18
+     - The locked size of 100,000 cells lets synthesis reach three times the
+       estimate.
+     - serious
+     - None. The limit allows for synthesis settings. The estimate is held
+       by FD_TAPS and the placed count is reported against 50,000.
+     - Cell count at each synthesis in runs/.
+   * - DR-19
+     - An RVT output register beside 350 ps of insertion misses the 507 ps
+       tx budget.
+     - minor
+     - The 50 output registers and their buffers are LVT or SLVT at the
+       pins, and clk_dac insertion is planned at 320 ps or less.
+     - Sign-off timing of the tx outputs.
+   * - DR-20
+     - An SRAM clock pin on a register leaf raises its slew over 60 ps.
+     - minor
+     - Each macro clock pin gets its own balanced leaf buffer.
+     - Sign-off clock slew; own skew script.
+   * - DR-21
+     - Limits rounded to 0.8889 ns and 0.02666 ns are easier than the exact
+       values.
+     - minor
+     - The SDC rounds periods down and uncertainties up.
+     - Sign-off sdc check.
+
+2 Second review
+===============
+
+The cases below came from a second reading of the plan. Each held against
+the plan as first written and was fixed in the specification before the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A single select zeroes the old chain before the peaks of its last
+       symbols leave its filters, about 33 samples of response.
+     - serious
+     - Each chain has its own valid flag. The old chain keeps its clocks and
+       output on for 64 clk_qtr cycles after its last symbol.
+     - ``+case=cutover`` compares the old chain's full tail.
+   * - SR-2
+     - After a converter reset alone, the parser takes the middle of a cut
+       packet as a header.
+     - serious
+     - The MAC side counts each packet's remaining words in clk_mac, reset
+       only by rst_mac_n, and discards the rest of a cut packet.
+     - ``+case=reset_dac``.
+   * - SR-3
+     - The clk_dac root gate's enable register is clocked through its own
+       gate and can power up closed for good.
+     - serious
+     - The enable register is set asynchronously by rst_dac_n and kept out
+       of scan.
+     - Gate-level simulation from random starts in sign-off.
+   * - SR-4
+     - One missing sequence number stalls the timeline and fills every
+       slot. After a reset a timeline restarting at 0 waits for ever.
+     - serious
+     - A strobe releases the oldest ready frame in modulo-1024 order and
+       reports skipped numbers. After a reset the timeline starts from the
+       first frame received.
+     - ``+case=timeline`` and ``+case=reset_dac``.
+   * - SR-5
+     - A clk_qtr select takes effect only at phase 1 modulo 4, so three of
+       the four integer advances cut or duplicate samples at a cutover.
+     - serious
+     - The valid flag passes through the same integer delay as the data and
+       gates the output.
+     - ``+case=cutover`` with unequal advances; ``+case=advance``.
+   * - SR-6
+     - The integer and fractional parts of the advance delay the signal, so
+       raising the advance from 4 to 5 samples sends the frame later.
+     - serious
+     - The advance A starts the frame ceil(A/4) clk_qtr cycles early, and
+       the delay 4 ceil(A/4) - A is added back in clk_dac.
+     - ``+case=advance`` against the reference model.

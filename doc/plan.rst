@@ -1,0 +1,279 @@
+===========================
+Chitral-ULSW block plan
+===========================
+
+Chitral-ULSW is the make-before-break uplink switcher of a LEO broadband
+user-terminal modem. Frames and configuration arrive from the MAC on a 64-bit
+link and are held in a replay buffer of eight banks. Two identical
+pre-compensation chains play them out, one toward the old satellite and one
+toward the new. Each chain maps symbols, shapes them with a root-raised-cosine
+filter, interpolates by two with a half-band filter, applies the timing
+advance with an integer and a fractional delay, and pre-corrects Doppler with
+an NCO and complex mixer. A cutover controller moves the frame timeline from
+one chain to the other at a programmed sequence number, so that every frame
+is sent exactly once.
+
+The block is one flat level, ``chitral_ulsw``, in ASAP7 at 1.125 GHz, with
+about 50,000 placed standard cells and ten SRAM macros. What is seen at the
+ports and in the registers is specified in the interface document
+(Chitral-ULSW interface and behaviour). This plan gives the structure,
+clocking, floorplan and the budgets behind them.
+
+1 Structure
+===========
+
+One flat level is used because every chain crosses between three related
+clocks, and the 80 ps crossing skew is easier to hold in one clock tree than
+across a partition boundary. The two chains leave on different faces of the
+PHY notch, so a hardened chain could not be placed twice without rotation.
+Both chains are instances of one module, so their latency is equal by
+construction.
+
+The units are listed below in data-flow order.
+
+============  ==========================  ==================================================
+Unit          Clocks                      Function
+============  ==========================  ==================================================
+clkgen        clk_dac, clk_mac            root gates, divider counter, test muxes, chain
+                                          gates, reset synchronizers and sequencing
+ingest        clk_mac, clk_qtr            link port, packet tracker, FIFO, parser, slot
+                                          allocation, bank and descriptor writes
+config        clk_qtr                     per-chain frequency, advance and gain, read-back
+status        clk_qtr, clk_mac            event and read-back merge, overflow count, FIFO,
+                                          status port
+strobe        clk_mac, clk_qtr            strobe capture and toggle synchronizer
+replay        clk_qtr                     eight banks, one write port, two read ports
+seqmap        clk_qtr                     two sequence maps with their valid flip-flops
+cutover       clk_qtr                     routing, timeline, arming, scheduling, drain
+chain (x2)    clk_qtr, clk_half, clk_dac  frame reader, mapper, RRC, serializer,
+                                          half-band, serializer, integer delay, Farrow,
+                                          NCO, mixer, output stage
+============  ==========================  ==================================================
+
+SRAMs, clock gates, clock multiplexers and synchronizers are instantiated only
+through their wrappers (ram_256x64, ram_64x28, clock_gate, clock_mux,
+reset_sync, sync_bit).
+
+2 Clocks and modes
+==================
+
+The clocks are listed below with their SDC names and constrained periods.
+Periods are rounded down and uncertainties rounded up, so no rounding makes a
+constraint easier than its target.
+
+=========  ====================  ==========  ===========  ============
+Clock      Source                Period ps   Setup unc.   Hold unc.
+=========  ====================  ==========  ===========  ============
+clk_dac    port, PHY PLL         888.888     26.667       10
+clk_half   clk_dac / 2 on block  1777.777    53.334       10
+clk_qtr    clk_dac / 4 on block  3555.555    106.667      10
+clk_mac    port, MAC fabric      2000        60           10
+scan_clk   port, test pin        10000       300          10
+=========  ====================  ==========  ===========  ============
+
+The modes are ``func`` and ``shift``. In func, test_mode and scan_en are 0 by
+case analysis. In shift, test_mode is 1 by case analysis and scan_en is a
+timed input on scan_clk. A clock multiplexer at the root of each functional
+clock then selects scan_clk, so the dividers are bypassed. No clock gate has
+its enable or test enable held at 1 by case analysis in either mode, because
+the timer would then pass no edge through it.
+
+clk_half and clk_qtr are made by clock gates, not by divider flip-flops. A
+2-bit counter drives the enables of three equal root gates, which pass every
+clk_dac pulse, every second pulse and every fourth pulse. The three roots
+therefore have the same cell delay, and no flip-flop lies in a divided clock
+path. The clk_dac gate's enable register is set asynchronously by rst_dac_n,
+because it is clocked through its own gate and would otherwise stay closed
+if it powered up at 0. It is kept out of scan with the reset synchronizers.
+
+Paths between clk_dac, clk_half and clk_qtr are single-cycle paths of the
+faster clock and carry no exception. Every such crossing is placed between
+registers side by side, and every long wire stays inside clk_qtr, which has
+four clk_dac periods to cross the die. clk_mac is asynchronous to the rest
+and is crossed only by the two FIFOs, the strobe synchronizer and the reset
+synchronizers.
+
+Each chain has a clock gate on each of its three clocks, at the root of the
+chain's branch, with its enable registered in the gated clock's own domain.
+The cutover controller turns a chain on while it serves, while it is armed as
+the new chain, and for 64 clk_qtr cycles after its last symbol. Both chains
+are on while the converter side is in reset.
+
+3 Pipeline and rates
+====================
+
+Each chain takes one symbol a clk_qtr cycle and gives one sample a clk_dac
+cycle. The stages and their rates are listed below.
+
+=======================================  ========  ====================
+Stage                                    Clock     Rate
+=======================================  ========  ====================
+Frame reader and symbol unpack           clk_qtr   1 symbol a cycle
+Mapper with gain                         clk_qtr   1 symbol a cycle
+RRC, roll-off 0.25, 21 taps              clk_qtr   2 samples a cycle
+Serializer to clk_half                   clk_half  1 sample a cycle
+Half-band, 23 taps                       clk_half  2 samples a cycle
+Serializer to clk_dac                    clk_dac   1 sample a cycle
+Integer delay 0 to 3, Farrow             clk_dac   1 sample a cycle
+NCO and complex mixer                    clk_dac   1 sample a cycle
+Output stage with valid gating           clk_dac   1 sample a cycle
+=======================================  ========  ====================
+
+The RRC and half-band coefficients are fixed, and both filters are in
+transposed direct form, so the input is multiplied by every coefficient at
+once and the products are formed as shared shift-and-add terms in canonic
+signed digit form (multiple constant multiplication), as in the literature
+on digit-serial FIR filters with MCM. The Farrow branches also have fixed
+coefficients and are built the same way. The three Horner multiplications by
+mu, the NCO's sine and cosine correction and the four mixer products are
+general multipliers, pipelined with a bounded number of adder levels between
+registers, following the shift-accumulation structure of bit-level
+pipelinable digit-serial/parallel multipliers. The NCO phase accumulator is
+32 bits wide and closes its loop in one clk_dac cycle. It is split into two
+16-bit halves with a registered carry, so each loop is a 16-bit addition.
+
+FD_TAPS, the number of taps of each Farrow branch, is the sizing parameter.
+It is planned at 6 and accepted from 4 to 8. It changes the area only, never
+the throughput, and is set once from the first synthesis to bring the placed
+cell count nearest 50,000.
+
+4 Memories and frame handling
+=============================
+
+The memories are listed below. Each is instantiated through a wrapper with a
+behavioural model written for this block, since the kit's model of the
+256x64 RAM ORs each write into the old word and the 64x28 RAM has no model.
+
+=======================  ===============  =====  ========  ====================================
+Instance                 Macro            Count  Clock     Contents
+=======================  ===============  =====  ========  ====================================
+u_replay, banks 0 to 7   fakeram_256x64   8      clk_qtr   one frame a bank, up to 256 words
+u_seqmap, maps 0 and 1   fakeram7_64x28   2      clk_qtr   one descriptor a sequence number
+                                                           modulo 64
+=======================  ===============  =====  ========  ====================================
+
+A descriptor holds a 10-bit sequence number, a 3-bit slot, an 8-bit length
+and a 7-bit launch offset, which makes 28 bits. Beside each map, 64 valid
+flip-flops are set by a descriptor write and cleared at the frame's start and
+by a converter reset, so a stale entry is never launched. The frame timeline,
+slot ownership, routing and arming rules are given in the interface
+document, section 5, and were model-checked before the RTL was written (the
+timeline model document).
+
+5 Resets
+========
+
+rst_dac_n resets the converter side alone and rst_mac_n the MAC side alone.
+Each is synchronized on release in its own domain, and rst_dac_n is also
+synchronized into clk_mac, where it holds ing_ready low. A reset of either
+side clears both FIFOs and both ends of the strobe synchronizer on both sides
+by a reset handshake. The converter side is released in one step, on one
+clk_qtr-aligned clk_dac edge, after the divided clocks have run for eight
+clk_qtr cycles with reset asserted, and each domain then re-registers the
+release locally. The outcome of each reset seen at the ports is given in the
+interface document, section 8.
+
+6 Budgets
+=========
+
+6.1 PHY outputs
+---------------
+
+The PHY samples tx0 and tx1 at its own pins with 355 ps of setup and 30 ps
+of hold against clk_dac at its pins. The output budget therefore counts from
+the clk_dac pin and includes the clock's insertion delay. Of the 888.9 ps
+period, 355 ps go to the PHY and 26.7 ps to uncertainty, which leaves 507 ps
+for insertion, clock-to-output and the wire to the pin. An RVT output
+register with 5% derate does not fit beside 350 ps of insertion, so the 50
+output registers and their port buffers are LVT or SLVT and placed at the
+pins, and clk_dac insertion is planned at 320 ps or less.
+
+6.2 MAC links
+-------------
+
+The ingest and status links and the frame strobe have 900 ps of input and
+output delay (100 ps minimum) against clk_mac at the mean clock arrival. An
+input path therefore has 2000 - 900 - 60 = 1040 ps inside the block, and so
+has an output path. Each port has a register next to its pin.
+
+6.3 Clock arrival
+-----------------
+
+All three related trees start at the matched root gates at the notch's inner
+corner. The limits are 350 ps of insertion on clk_dac and 420 ps on the
+divided clocks, measured from the clk_dac pin, and 80 ps of skew within each
+clock and between the three related clocks at every crossing register pair.
+Because the roots are matched, one arrival window serves every limit at
+once. Every register of the three related clocks is planned to receive its
+clock between 260 and 330 ps, including the clk_qtr registers at the replay
+banks about 150 um west of the root. The SRAM clock pins are hung on the
+register tree after the tree is built, each with a leaf buffer of its own,
+since one pin loads like 54 flip-flops.
+
+6.4 Power and IR drop
+---------------------
+
+Static IR drop must stay within 3% of the supply on each rail, which is 21 mV
+at the typical corner's 0.7 V. For the IR analysis each bank counts 2.0 mW
+and each map 0.6 mW, 17.2 mW for the ten macros. The grid uses M1 rails, M2
+rails where the kit places them, straps on M5 and M6 that cross every
+macro's M4 supply pins, and the block's supply pins as straps on M8 and M9.
+Signals are routed on M1 to M7.
+
+7 Floorplan
+===========
+
+The outline is an L cut from a 1.5:1 rectangle. Its northeast corner, 35% of
+the width by 40% of the height, belongs to the converter PHY. The outline is
+sized for 54% starting utilization of the L, counting standard cells after
+scan insertion, taps and macros. The derivation from the synthesized netlist
+and the final figures are in the floorplan document (Chitral-ULSW
+floorplan).
+
+The data flow runs from west to east. The link pins, the FIFOs and the parser
+sit in a strip along the west edge. The eight banks stand in two rows of four
+in the west part, one row against the north edge and one against the south
+edge. Each row is two back-to-back pairs, so every pin edge faces a channel
+at least 18 um wide that holds the bank interface registers and their hold
+buffers, with rows of at least 14 um beside the macro halos. The sequence
+maps, configuration and cutover controller sit in the band between the
+rows. Chain 0 runs east through the northern half and ends at the notch's
+west face. Chain 1 runs east through the southern half and the east leg and
+ends at the notch's south face. The clk_dac pin, the divider, the clock
+multiplexers and the chains' clk_dac root gates sit at the notch's inner
+corner. Test and reset pins sit on the south edge east of the south bank
+row.
+
+8 Test
+======
+
+Full scan uses 16 chains, stitched by location after global placement. No
+chain crosses a clock domain, so no lockup latch is needed, and the chains
+are shared among the domains by their register counts. ASAP7's scan flop has
+no asynchronous reset, so the RTL uses synchronous resets everywhere except
+the reset synchronizers and the clk_dac gate's enable register, which are
+kept out of scan and forced inactive in shift mode. The clock gates' test
+enable is driven from scan_en. No chain ends on a synchronizer's first stage.
+
+9 Targets
+=========
+
+The targets are listed below with the check that measures each. Those marked
+sign-off are judged by the sign-off command from the specification's limits.
+The rest are measured by the block's own scripts.
+
+==========================================  ===============================  ===================
+Target                                      Value                            Measured by
+==========================================  ===============================  ===================
+Setup and hold at SS; hold at FF            no negative slack, both modes    sign-off
+Static IR drop                              3% a rail                        sign-off
+Signal layers                               M1 to M7                         sign-off
+Throughput                                  1 sample a clk_dac cycle a chain sign-off, workload
+Replay read to output pin                   at most 120 cycles, equal        sign-off, workload
+Skew within each clock                      80 ps                            own script
+Insertion delay                             350 ps clk_dac, 420 ps divided   own script
+Skew between related clocks at crossings    80 ps                            own script
+Starting utilization                        54% of the L                     own script
+SLVT share                                  at most 28% of cells             own script
+Scan                                        16 chains, each flushed          own script
+==========================================  ===============================  ===================
