@@ -17,20 +17,15 @@ package chitral_pkg;
   // Cycles an old chain keeps its clocks after its last symbol
   localparam int DRAIN_CYCLES = 64;
 
-  // The chain samples start this many clk_qtr edges before the start edge,
-  // at which its reader's bank read of word 0 is taken by the bank.
-  localparam int START_LEAD   = 2;
-
-  // Chain reader latency, from the start edge to the edge that presents
-  // the frame's first symbol to the mapper
-  localparam int READ_LATENCY = 3;
+  // Cutover raises start this many clk_qtr edges before the start edge T_0,
+  // at which the chain reader registers its read of word 0.
+  localparam int START_LEAD   = 1;
 
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
 
   localparam int SLOTS        = 8;
-  localparam int CHAINS       = 2;
   localparam int MAP_ENTRIES  = 64;
 
   // ---------------------------------------------------------------------------
@@ -52,10 +47,9 @@ package chitral_pkg;
     logic [19:0] unused;
   } frame_header_t;
 
-  // Modulation codes
+  // Modulation codes; 64-QAM is code 2 and code 3 is invalid
   localparam logic [1:0] MODULATION_QPSK  = 2'd0;
   localparam logic [1:0] MODULATION_QAM16 = 2'd1;
-  localparam logic [1:0] MODULATION_QAM64 = 2'd2;
 
   // Sequence map descriptor
   typedef struct packed {
