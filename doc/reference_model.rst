@@ -1,0 +1,338 @@
+==============================
+Chitral-ULSW reference model
+==============================
+
+The reference model is the executable form of the interface document
+(Chitral-ULSW interface and behaviour). It computes, for a stimulus program,
+every valid sample that each chain sends and every status word that the block
+sends, in order. The case generator uses it to write the bench's expected
+results. The model is written in Python 3.11 with numpy, from the interface
+document alone, and it reads no RTL.
+
+1 What is modelled
+==================
+
+The model has two levels. The chain model is bit-exact and works sample by
+sample, following section 7 of the interface document: mapper with gain,
+root-raised-cosine filter, half-band filter, integer delay, Farrow filter,
+NCO, mixer, rounding, saturation and the valid flag. The timeline model works
+frame by frame, following sections 2 to 5 and 8: packet parsing, the register
+file, status words, routing, arming, the strobe and scheduling rules, slots,
+cutover, drain and both resets.
+
+The model does not give cycle times. The bench compares valid samples and
+status words in order, so only their order and values are predicted. Latency
+and throughput are measured by the bench itself.
+
+The files are listed below.
+
+==============================  ================================================
+File                            Contents
+==============================  ================================================
+model/coefficients.py           fixed filter and NCO tables, and their package
+model/chain.py                  chain arithmetic, one chain over one run
+model/timeline.py               program, packets, registers, status, timeline
+model/test_model.py             property checks of the model
+tests/cases/generate.py         the eleven bench cases and their files
+tests/cases/\*.hex              generated stimulus and expected results
+==============================  ================================================
+
+2 Sample streams
+================
+
+A run is a set of frames that the timeline plays back to back, across both
+chains, with no idle clk_qtr cycle between them. Symbol 0 of a run is the
+first symbol of its first frame, and a frame's start is counted in symbols
+from there, so every start within a run is exact. Symbol n starts at
+half-band sample 4n. A chain's stream over a run carries the symbols of its
+own frames and zeros while the other chain plays, with the pipeline holding
+zeros before the run. Runs are separated by at least 300 clk_qtr cycles of
+silence (section 5), so no filter tail reaches the next run.
+
+The integer delay, the Farrow fraction and the frequency word in force at a
+sample are those of the chain's latest frame whose first symbol starts at or
+before it. The frequency, advance and gain of a frame are those held in the
+registers when the frame is scheduled. The NCO phase is 0 at the first valid
+sample after an invalid one. A chain's tx file lists its valid samples run by
+run, in time order, as ``{8'h00, I[11:0], Q[11:0]}``.
+
+The Farrow filter length is a parameter of the model. The committed files are
+generated for FD_TAPS = 6, and each other length from 4 to 8 gives one valid
+sample more or less per tap at the end of every run, so the files are
+regenerated with ``--fd-taps`` when FD_TAPS changes.
+
+3 Timeline
+==========
+
+The program is run in two parts. The link part plays the testbench: it issues
+each operation after the one before, transfers words on the ingest link,
+passes them through the ingest FIFO to the parser, and records strobes,
+resets, status holds and throughput marks. The converter part takes the
+resulting events in time order: frame headers, descriptor writes, register
+accesses, strobes seen at T_s, frame starts at T_0, slot releases, drains and
+resets. Packet events keep program order. Each status word is placed in a
+status FIFO of the set depth, which drains one word a clk_mac cycle while
+sts_ready is high, and a word that finds it full is dropped and counted.
+
+At a strobe the oldest ready frame is scheduled and its start is computed
+exactly as the later of T_s + 4 (offset + 24 - C) and the end of the frame
+before. When the second term applies, the frame joins the run of the frame
+before. At a frame start the valid bit is cleared and event 0xC is sent,
+followed by event 0x7 when the frame completes a cutover.
+
+4 Timing readings
+=================
+
+The specification fixes the outcome of every request but not the cycle on
+which an access reaches the block, since the testbench, the FIFOs and the
+parser add latency that the interface leaves open. The model therefore runs
+each program in many readings of that open timing and requires the same
+outcome in all of them. A reading takes every value below either at its
+early end, at its late end, at a random end, or uniformly between the ends.
+The early and late readings are always included. The generator uses 12
+readings to place operations and 200 to check each case.
+
+The open timing is given in the table below, in clk_dac cycles unless a unit
+is stated.
+
+=============================================  ==========  ==========
+Quantity                                       Early       Late
+=============================================  ==========  ==========
+clk_dac period                                 1.0 ns      0.888889 ns
+clk_mac cycles per WORD beyond the transfer    0           2
+Ingest FIFO depth, words                       32          8
+FIFO space seen by the link after a read       1 clk_mac   4 clk_mac
+Word transfer to parser                        4           20
+Parser overhead at a packet header             0           16
+Word taken to header, register access          4           20
+Last word taken to descriptor write            4           24
+Strobe capture to T_s                          8           12
+ing_ready after rst_dac_n rises                8           64
+Parser restart after rst_dac_n rises           44          64
+ing_ready after rst_mac_n rises                2 clk_mac   6 clk_mac
+Status word to the link                        2 clk_mac   4 clk_mac
+Status FIFO depth, words                       18          16
+Event 0xB after rst_mac_n falls                at once     48 after it rises
+Drain beyond 64 clk_qtr after the last symbol  0           16
+Replay latency                                 20          120
+=============================================  ==========  ==========
+
+The parser takes at most one word a clk_qtr cycle. A reading releases a
+slot between the read of the frame's last word at one word a cycle and 16
+cycles after its last symbol.
+
+Beyond identical outcomes, each reading must keep the margins below, with a
+guard of 24 clk_dac cycles. A program that breaks one is refused with a
+timing error that names the operation.
+
+==================================================  ==============================
+Rule                                                Margin
+==================================================  ==============================
+Status words from different sources                 one guard apart
+Register read and a change of the value read        one guard apart
+Register write and the scheduling on that chain     one guard apart
+Strobe and the descriptor write of a frame          one guard, or the selection
+                                                    is the same either way
+Strobe and the start of the frame before            one guard
+Strobe of a back-to-back frame                      at least 40 clk_qtr cycles
+                                                    before the frame before ends
+Isolated frame                                      at least 300 clk_qtr cycles
+                                                    after the frame before ends
+Strobes                                             at least 8 clk_mac cycles apart
+Converter reset                                     every output and status word
+                                                    ended, nothing scheduled
+MAC reset                                           status link idle, the cut
+                                                    frame's header taken
+Throughput window                                   inside one run of the chain,
+                                                    120 cycles after its start
+Free slot at a frame header                         always
+==================================================  ==============================
+
+The generator meets these margins by measuring them in the readings. A strobe
+that continues a run is placed in the middle of the window left by the frame
+before. An isolated strobe waits until every sent frame is ready, every
+packet has been taken and the silence has passed. A register read, an arming
+or a frame that sends an event is placed after the shortest wait from a fixed
+list that gives one outcome in every reading.
+
+5 Case files
+============
+
+Each case NAME has the files NAME.stim.hex, NAME.tx0.hex, NAME.tx1.hex and
+NAME.sts.hex in tests/cases, in the formats that the bench reads. The first
+line of each file is a comment that names the generator, and $readmemh skips
+it. This was checked in each simulator installed on the machine. No case
+uses the status entry that matches any word, since every case fixes the
+order of its status words. The backpressure case holds sts_ready low until
+the status FIFO overflows, so its status file holds the count form only,
+0x8_0000_0000 plus the number of status words generated, the final OVERFLOW
+read-back included.
+
+6 Cases
+=======
+
+The cases are listed below with what each exercises and the design review
+finding or interface rule that it covers. Lengths are in clk_dac cycles at
+the late reading, with the bench's 2,000 idle cycles at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 22 14
+
+   * - Case
+     - Exercises
+     - Covers
+     - Length
+   * - workload
+     - Frames 100 to 111 of 300 to 600 symbols, in 64-QAM, 16-QAM and QPSK
+       in turn, back to back on chain 0 with a non-zero frequency and zero
+       advance. Five register reads are sent while frames play. The
+       throughput window opens at the fourth strobe and closes inside the
+       last frame.
+     - throughput and replay latency targets, activity for power
+     - 26,900
+   * - modulation
+     - Eight isolated frames covering every modulation, gains from 512 to
+       4095 (4095 saturates 64-QAM), frequency words of plus and minus 1/256
+       and 1/4 of the sample rate, 0x7FFFFFFF and 0x80000000, launch offsets
+       of 1 and 3, a spare payload word and set ignored header bits. Then a
+       gain write of 0xFFFFF800 reads back 0x800, a write to CH0_FREQ_HIGH is
+       ignored and address 0x30 reads 0.
+     - interface sections 2.1, 4 and 7
+     - 14,500
+   * - cutover
+     - Chains with different gain, frequency and advance (300 and 1,700).
+       Frame 38 is routed, 40 is armed, and frames 38 to 41 play back to
+       back with 40 and 41 on chain 1. STATE reads 0x0023 when armed and
+       0x0012 after the drain. A second cutover at 44, with chain 0's
+       advance at 2,600, plays 42 to 45 and returns to chain 0.
+     - DR-04, SR-1, SR-5, interface section 5.5
+     - 15,700
+   * - wrap
+     - Frames 1019 to 1023 and 0 to 4 back to back, with 2 armed after 1019
+       and 1020 are routed and before 1021 arrives, so 1021 to 1 play on
+       chain 0 and 2 to 4 on chain 1.
+     - DR-03
+     - 17,000
+   * - arming
+     - A strobe before any frame (0x8), a stale arming at 201 after 201 is
+       routed, a late arming at 195, an accepted arming at 204, a repeated
+       arming at 206 while armed, and a second strobe while frame 200 waits
+       out its offset of 100 (0x9). Frames 200 to 205 then play with the
+       cutover at 204.
+     - DR-07, interface section 5.4
+     - 11,700
+   * - reset_mac
+     - Frame 300 plays and 301 is ready while rst_mac_n cuts frame 302 after
+       three payload words (0xB). Frame 302's header follows in the first
+       cycle after the reset, and 300, 301 and 302 play back to back.
+     - DR-08, interface section 8.2
+     - 8,600
+   * - reset_dac
+     - Frame 512 plays and 530 is left ready. rst_dac_n cuts frame 531
+       after four payload words, and the rest of its packet is sent in the
+       first cycle after the reset and discarded. Every register reads its
+       reset value. Frames 517 and 518 restart the timeline, a third strobe
+       finds no frame (0x8) because the stale 530 is gone, and 530 sent
+       again is accepted with a gap event for 519 to 529.
+     - DR-05, DR-08, SR-2, SR-4, interface section 8.1
+     - 9,500
+   * - maxframe
+     - A 256-word 64-QAM frame of 2,550 symbols with every ignored header bit
+       set, then a 32-symbol QPSK frame back to back. Bad headers with
+       modulation 3, 31 symbols, 33 symbols in one QPSK word and length 0
+       (0x3), unknown packet types 0x0, 0x7 and 0xF (0x4), a write to STATE,
+       and a good frame after them.
+     - DR-13, interface section 2
+     - 16,600
+   * - backpressure
+     - sts_ready is held low for 4,500 clk_mac cycles while seven frames
+       play back to back and 36 register reads are sent. The final OVERFLOW
+       read comes after the status link has drained.
+     - DR-14
+     - 14,300
+   * - advance
+     - Timing advance from 0 to 2,048 in steps of 64 (0 to 8 samples in
+       quarter samples), one isolated 40-symbol frame for each value.
+     - DR-01, SR-6
+     - 48,800
+   * - timeline
+     - Frame 52 arrives before 51 and both play in order. 53 never arrives
+       (0xA), 55 arrives twice (0x2), frame 56's descriptor is written next
+       to the scheduling read of 55 in the same map, and 53 and 55 sent
+       again are late (0x1).
+     - SR-4, DR-06, interface section 5.2
+     - 11,700
+   * - total
+     -
+     -
+     - 195,400
+
+The advance case is longer than the others because each of its 33 frames is
+followed by the 300 clk_qtr cycles of silence that every isolated frame
+keeps.
+
+7 Property checks
+=================
+
+Each check of the model is run once with the right parameter, where it must
+pass, and once with a wrong one, where it must fail. The checks are listed
+below.
+
+=============================  ==============================================  ==========================
+Check                          Property                                        Wrong parameter
+=============================  ==============================================  ==========================
+Farrow delay                   delay of base + mu/256 samples within 1% of     reference 16/256 sample
+                               the peak, tones to 0.16 of the sample rate,     later
+                               FD_TAPS 4 to 8
+NCO tone                       tone in bin F/2^32 of 4,096, over 99.9% of the  one bin higher
+                               power, positive and negative F
+Mapper levels                  level times A times gain/1024, every level      gain 1100 against 1024
+Unity amplitude                held QPSK symbol leaves the chain at 724 times  gain 1075
+                               8000/8192 within 1%
+QAM level                      complex RMS of about 1024 at unity gain         724 expected
+Whole-sample advance           advance of 256k moves samples and valid flags   3 samples taken as 2
+                               exactly k samples earlier
+Valid span                     last valid sample 67 after the last symbol's    66 expected
+                               start with six taps, 65 with four
+Back-to-back frames            one unbroken run of valid samples               30-symbol gap
+Direct evaluation              array code equals the formulas evaluated one    parameters switch one
+                               sample at a time, across a change of delay,     sample late
+                               fraction, gain and frequency
+Cutover routing                frames before N on the old chain, from N on     armed at 39 for 40
+                               the new, 0x5 first and 0x7 after the 0xC of N
+Timing race                    a read sent with a strobe is refused as         not applicable
+                               uncertain
+=============================  ==============================================  ==========================
+
+8 Running and results
+=====================
+
+The commands below are run from the repository root.
+
+===============================================  ==============================================
+Command                                          Result
+===============================================  ==============================================
+python3 -m unittest discover -s model            25 tests pass, and the ten wrong-parameter
+                                                 runs among them fail as they must
+python3 tests/cases/generate.py                  eleven cases, each the same in 200 readings
+python3 tests/cases/generate.py --check          exit 0 with the committed files, and 1 for a
+                                                 copy with one sample changed
+===============================================  ==============================================
+
+Each case was also run with 500 and 600 readings, and every outcome stayed
+the same. The cases have not yet been run against the RTL, so the timing
+envelope of section 4 is an assumption on the RTL and the bench until they
+are.
+
+9 Points the cases avoid
+========================
+
+Some situations are given a rule by the interface document that the timeline
+models may settle differently, and no case depends on them. No two frames
+whose numbers differ by a multiple of 64 are pending in one map at once. No
+arming comes before a frame has been routed. No strobe schedules a later
+number while a frame is still filling. No bad header arrives before the first
+frame, and no frame is cut by a reset while it is being discarded. CUTOVER is
+read only after an accepted arming. When event 0xC and event 0x7 arise at one
+edge, the model sends 0xC first.

@@ -1,0 +1,645 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# generate.py : stimulus programs and expected results of the bench cases
+# ---------------------------------------------------------------------------
+"""Writes NAME.stim.hex, NAME.tx0.hex, NAME.tx1.hex and NAME.sts.hex.
+
+Run from the repository root: python3 tests/cases/generate.py
+"""
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import chain
+import timeline as T
+
+PLACEMENT_READINGS = 12
+CHECK_READINGS     = 200
+MARGIN             = 24
+TRIAL_WAITS        = [0, 8, 16, 32, 48, 64, 96, 128, 192, 256, 384, 512, 768, 1024, 1536, 2048, 3072, 4096]
+
+QPSK, QAM16, QAM64 = 0, 1, 2
+
+
+class CaseError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------------------
+# Case builder
+# ---------------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.steps = []
+        self.rng = np.random.default_rng(seed)
+
+    # -----------------------------------------------------------------------
+    # Operations
+    # -----------------------------------------------------------------------
+
+    def add(self, op, data=0, aux=0):
+        self.steps.append(T.Step(op, data, aux))
+
+    def word(self, data):
+        self.add(T.Op.WORD, data)
+
+    def wait_dac(self, cycles):
+        if cycles > 0:
+            self.add(T.Op.WAIT_DAC, int(cycles))
+
+    def wait_mac(self, cycles):
+        self.add(T.Op.WAIT_MAC, cycles)
+
+    def reset_dac(self, cycles):
+        self.add(T.Op.RESET_DAC, cycles)
+
+    def reset_mac(self, cycles):
+        self.add(T.Op.RESET_MAC, cycles)
+
+    def hold_status(self, cycles):
+        self.add(T.Op.STATUS_HOLD, cycles)
+
+    def mark_open(self, chain_index):
+        self.add(T.Op.MARK, chain_index, T.MARK_OPEN)
+
+    def mark_close(self):
+        self.add(T.Op.MARK, 0, T.MARK_CLOSE)
+
+    # -----------------------------------------------------------------------
+    # Packets
+    # -----------------------------------------------------------------------
+
+    def write(self, address, data):
+        self.word(T.write_word(address, data))
+
+    def read(self, address):
+        self.word(T.read_word(address))
+
+    def frame_words(self, seq, modulation, symbols, offset=0, extra_words=0, spare=0):
+        per_word = chain.MODULATIONS[modulation].per_word
+        length = math.ceil(symbols / per_word) + extra_words
+        header = T.FrameHeader(seq, length, offset, modulation, symbols, spare)
+        payload = [int(value) for value in self.rng.integers(0, 1 << 64, size=length, dtype=np.uint64)]
+        return [header.word()] + payload
+
+    def frame(self, seq, modulation, symbols, **fields):
+        for data in self.frame_words(seq, modulation, symbols, **fields):
+            self.word(data)
+
+    def random_symbols(self, low, high):
+        return int(self.rng.integers(low, high + 1))
+
+    # -----------------------------------------------------------------------
+    # Timing
+    # -----------------------------------------------------------------------
+
+    def outcomes(self, steps):
+        return [(T.simulate(steps, timing), timing) for timing in T.timings(PLACEMENT_READINGS, self.seed)]
+
+    def wait_for(self, *windows, middle=False):
+        """Wait so that the next operation starts inside every window in every timing reading."""
+        low, high = -math.inf, math.inf
+        for outcome, timing in self.outcomes(self.steps):
+            for window in windows:
+                start, end = window(outcome, timing)
+                low = max(low, start - outcome.end_time)
+                high = min(high, end - outcome.end_time)
+        if low > high:
+            raise CaseError("%s: no wait fits the window (%.0f > %.0f) at step %d"
+                            % (self.name, low, high, len(self.steps)))
+        if middle and high < math.inf:
+            wait = (low + high) / 2
+        else:
+            wait = min(low + MARGIN, high)
+        self.wait_dac(math.ceil(max(wait, 0)))
+
+    def place(self, build):
+        """Append the operations of build after the shortest wait that keeps the outcome certain."""
+        for wait in TRIAL_WAITS:
+            trial = Case(self.name, self.seed)
+            trial.steps = list(self.steps)
+            trial.rng = np.random.default_rng(self.seed + len(self.steps))
+            trial.wait_dac(wait)
+            build(trial)
+            try:
+                T.expected(trial.steps, PLACEMENT_READINGS, self.seed)
+            except T.TimingError:
+                continue
+            self.wait_dac(wait)
+            build(self)
+            return
+        raise CaseError("%s: no wait up to %d cycles makes step %d certain"
+                        % (self.name, TRIAL_WAITS[-1], len(self.steps)))
+
+    # -----------------------------------------------------------------------
+    # Strobes
+    # -----------------------------------------------------------------------
+
+    def strobe(self):
+        self.add(T.Op.STROBE)
+
+    def strobe_after(self, seq):
+        """Strobe while frame seq plays, so the next frame follows it back to back."""
+        self.wait_for(inside(seq), middle=True)
+        self.strobe()
+
+    def strobe_alone(self, offset=0, advance=0):
+        """Strobe after every frame is ready and the frame before has left silence behind it."""
+        self.wait_for(all_ready(), link_settled(), silence(offset, advance))
+        self.strobe()
+
+    def quiet(self):
+        self.wait_for(settled())
+
+
+# ---------------------------------------------------------------------------
+# Windows for the start of the next operation
+# ---------------------------------------------------------------------------
+
+def strobe_delay(timing):
+    return timing.mac + T.STROBE_SYNC[0], timing.mac + T.STROBE_SYNC[1]
+
+
+def last_start(outcome, seq):
+    starts = [entry for entry in outcome.starts if entry["seq"] == seq]
+    if not starts:
+        raise CaseError("frame %d has not started" % seq)
+    return starts[-1]
+
+
+def inside(seq):
+    def window(outcome, timing):
+        entry = last_start(outcome, seq)
+        early, late = strobe_delay(timing)
+        first = entry["start"] + T.GUARD + MARGIN
+        last = entry["start"] + T.QTR * entry["symbols"] - T.STROBE_BEFORE_END - MARGIN
+        ready = max(outcome.ready.values(), default=0.0) + T.GUARD + MARGIN
+        return max(first, ready) - early, last - late
+    return window
+
+
+def started(seq):
+    def window(outcome, timing):
+        return last_start(outcome, seq)["start"] + 4 * T.GUARD, math.inf
+    return window
+
+
+def all_ready():
+    def window(outcome, timing):
+        early, _ = strobe_delay(timing)
+        return max(outcome.ready.values(), default=0.0) + T.GUARD + MARGIN - early, math.inf
+    return window
+
+
+def link_settled():
+    def window(outcome, timing):
+        early, _ = strobe_delay(timing)
+        return outcome.last_link_event + T.GUARD + MARGIN - early, math.inf
+    return window
+
+
+def silence(offset, advance):
+    coarse, _, _ = chain.advance_parts(advance)
+
+    def window(outcome, timing):
+        if not outcome.starts:
+            return -math.inf, math.inf
+        early, _ = strobe_delay(timing)
+        end = max(entry["start"] + T.QTR * entry["symbols"] for entry in outcome.starts)
+        launch = T.QTR * (offset + T.LAUNCH_BASE - coarse)
+        return end + T.QTR * T.SILENCE_QTR + MARGIN - launch - early, math.inf
+    return window
+
+
+def output_end(entry):
+    coarse, _, _ = chain.advance_parts(entry["advance"])
+    return entry["start"] + T.QTR * (coarse + entry["symbols"]) + T.OUTPUT_TAIL
+
+
+def settled():
+    def window(outcome, timing):
+        end = max([outcome.last_status_leave, outcome.last_event]
+                  + [output_end(entry) for entry in outcome.starts])
+        return end + T.GUARD + MARGIN, math.inf
+    return window
+
+
+# ---------------------------------------------------------------------------
+# Cases
+# ---------------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 101)
+    case.write(T.REG_CH0_FREQ, 0x00A3D70A)
+    case.write(T.REG_CH0_GAIN, 1024)
+    case.write(T.REG_CH0_ADVANCE, 0)
+
+    first, count, lookahead = 100, 12, 4
+    modulations = [QAM64, QAM16, QPSK]
+    plan = [(first + index, modulations[index % 3], case.random_symbols(300, 600)) for index in range(count)]
+    for seq, modulation, symbols in plan[:lookahead + 1]:
+        case.frame(seq, modulation, symbols)
+    case.strobe_alone()
+
+    reads = {2: T.REG_CH0_FREQ, 4: T.REG_STATE, 6: T.REG_LAST_SEQ, 8: T.REG_CH0_FREQ_HIGH, 10: T.REG_CH0_GAIN}
+    for index in range(1, count):
+        case.strobe_after(plan[index - 1][0])
+        if index == 3:
+            case.mark_open(0)
+        if index + lookahead < count:
+            seq, modulation, symbols = plan[index + lookahead]
+            case.frame(seq, modulation, symbols)
+        if index in reads:
+            case.place(lambda trial, address=reads[index]: trial.read(address))
+
+    case.wait_for(inside(plan[-1][0]))
+    case.mark_close()
+    case.quiet()
+    case.read(T.REG_SLOTS)
+    return case
+
+
+def case_modulation():
+    case = Case("modulation", 102)
+    bursts = [
+        (QPSK,  96,  1024, 0x01000000, 0),
+        (QAM16, 96,  1024, 0xFF000000, 0),
+        (QAM64, 100, 1024, 0x0147AE14, 0),
+        (QAM64, 80,  4095, 0xFD70A3D7, 0),
+        (QAM16, 64,  2048, 0x40000000, 3),
+        (QPSK,  64,  512,  0xC0000000, 0),
+        (QAM64, 120, 3000, 0x7FFFFFFF, 1),
+        (QAM16, 48,  1536, 0x80000000, 0),
+    ]
+    for index, (modulation, symbols, gain, frequency, offset) in enumerate(bursts):
+        case.write(T.REG_CH0_GAIN, gain)
+        case.write(T.REG_CH0_FREQ, frequency)
+        extra = 1 if index == 6 else 0
+        spare = 0xA5A5A if index % 2 else 0
+        case.frame(10 + index, modulation, symbols, offset=offset, extra_words=extra, spare=spare)
+        case.strobe_alone(offset=offset)
+        case.wait_for(started(10 + index))
+
+    # register widths and read-only addresses
+    case.quiet()
+    case.write(T.REG_CH0_GAIN, 0xFFFFF800)
+    case.write(T.REG_CH0_FREQ_HIGH, 0x1234)
+    case.read(T.REG_CH0_GAIN)
+    case.read(T.REG_CH0_FREQ)
+    case.read(T.REG_CH0_FREQ_HIGH)
+    case.read(0x30)
+    return case
+
+
+def case_cutover():
+    case = Case("cutover", 103)
+    case.write(T.REG_CH0_GAIN, 1024)
+    case.write(T.REG_CH0_FREQ, 0x00800000)
+    case.write(T.REG_CH0_ADVANCE, 300)
+    case.write(T.REG_CH1_GAIN, 1400)
+    case.write(T.REG_CH1_FREQ, 0xFF400000)
+    case.write(T.REG_CH1_ADVANCE, 1700)
+
+    # first cutover, to chain 1 at 40
+    case.frame(38, QAM16, 320)
+    case.place(lambda trial: trial.write(T.REG_CUTOVER, 40))
+    case.read(T.REG_STATE)
+    case.read(T.REG_CUTOVER)
+    case.frame(39, QAM64, 340)
+    case.frame(40, QPSK, 360)
+    case.frame(41, QAM16, 330)
+    case.strobe_alone()
+    for seq in (38, 39, 40):
+        case.strobe_after(seq)
+    case.quiet()
+    case.read(T.REG_STATE)
+
+    # second cutover, back to chain 0 at 44
+    case.write(T.REG_CH0_GAIN, 900)
+    case.write(T.REG_CH0_FREQ, 0x01100000)
+    case.write(T.REG_CH0_ADVANCE, 2600)
+    case.write(T.REG_CUTOVER, 44)
+    case.frame(42, QAM64, 310)
+    case.frame(43, QPSK, 350)
+    case.frame(44, QAM16, 300)
+    case.frame(45, QAM64, 330)
+    case.strobe_alone()
+    for seq in (42, 43, 44):
+        case.strobe_after(seq)
+    case.quiet()
+    case.read(T.REG_STATE)
+    case.read(T.REG_LAST_SEQ)
+    return case
+
+
+def case_wrap():
+    case = Case("wrap", 104)
+    case.write(T.REG_CH0_FREQ, 0x00600000)
+    case.write(T.REG_CH1_FREQ, 0xFFA00000)
+    case.write(T.REG_CH1_GAIN, 1200)
+    case.write(T.REG_CH1_ADVANCE, 900)
+
+    numbers = [1019, 1020, 1021, 1022, 1023, 0, 1, 2, 3, 4]
+    modulations = [QPSK, QAM16, QAM64]
+    plan = [(seq, modulations[index % 3], case.random_symbols(300, 360)) for index, seq in enumerate(numbers)]
+    case.frame(*plan[0])
+    case.frame(*plan[1])
+    case.place(lambda trial: trial.write(T.REG_CUTOVER, 2))
+    case.frame(*plan[2])
+    case.frame(*plan[3])
+    case.strobe_alone()
+
+    lookahead = 3
+    for index in range(1, len(plan)):
+        case.strobe_after(plan[index - 1][0])
+        if index + lookahead < len(plan):
+            case.frame(*plan[index + lookahead])
+    case.quiet()
+    case.read(T.REG_LAST_SEQ)
+    case.read(T.REG_STATE)
+    return case
+
+
+def case_arming():
+    case = Case("arming", 105)
+    case.write(T.REG_CH1_GAIN, 1800)
+    case.write(T.REG_CH1_FREQ, 0x00200000)
+
+    # strobe before any frame
+    case.strobe()
+    case.wait_dac(200)
+
+    case.frame(200, QAM16, 320, offset=100)
+    case.frame(201, QPSK, 320)
+
+    # stale, late, accepted and repeated arming
+    case.place(lambda trial: trial.write(T.REG_CUTOVER, 201))
+    case.place(lambda trial: trial.write(T.REG_CUTOVER, 195))
+    case.place(lambda trial: trial.write(T.REG_CUTOVER, 204))
+    case.place(lambda trial: trial.write(T.REG_CUTOVER, 206))
+    case.place(lambda trial: trial.read(T.REG_STATE))
+
+    # overrun while frame 200 waits out its offset
+    case.strobe_alone(offset=100)
+    case.wait_mac(24)
+    case.strobe()
+
+    case.frame(202, QAM64, 330)
+    case.frame(203, QPSK, 340)
+    case.frame(204, QAM16, 310)
+    case.frame(205, QAM64, 300)
+    for seq in (200, 201, 202, 203, 204):
+        case.strobe_after(seq)
+    case.quiet()
+    case.read(T.REG_STATE)
+    case.read(T.REG_LAST_SEQ)
+    return case
+
+
+def case_reset_mac():
+    case = Case("reset_mac", 106)
+    case.write(T.REG_CH0_GAIN, 1100)
+    case.write(T.REG_CH0_FREQ, 0x00400000)
+    case.frame(300, QAM64, 600)
+    case.frame(301, QPSK, 400)
+    case.strobe_alone()
+
+    # cut frame 302 while frame 300 plays
+    words = case.frame_words(302, QAM16, 320)
+    case.wait_for(started(300))
+    for data in words[:4]:
+        case.word(data)
+    case.wait_dac(120)
+    case.reset_mac(8)
+
+    # header in the first cycle after the reset, then the frame again
+    for data in case.frame_words(302, QAM16, 320):
+        case.word(data)
+    case.strobe_after(300)
+    case.strobe_after(301)
+    case.quiet()
+    case.read(T.REG_SLOTS)
+    case.read(T.REG_LAST_SEQ)
+    return case
+
+
+def case_reset_dac():
+    case = Case("reset_dac", 107)
+    case.write(T.REG_CH0_GAIN, 800)
+    case.write(T.REG_CH0_FREQ, 0x00300000)
+    case.write(T.REG_CH0_ADVANCE, 500)
+    case.frame(512, QPSK, 200)
+    case.strobe_alone()
+    case.frame(530, QAM64, 150)
+    case.quiet()
+
+    # reset in the middle of frame 531's packet
+    words = case.frame_words(531, QAM16, 160)
+    for data in words[:5]:
+        case.word(data)
+    case.reset_dac(24)
+
+    # rest of the cut packet in the first cycle after the reset
+    for data in words[5:]:
+        case.word(data)
+    for address in (T.REG_CH0_GAIN, T.REG_CH0_FREQ, T.REG_CH0_ADVANCE, T.REG_STATE,
+                    T.REG_LAST_SEQ, T.REG_SLOTS, T.REG_OVERFLOW):
+        case.read(address)
+
+    # the timeline restarts at 517, and the stale 530 never launches
+    case.frame(517, QAM16, 320)
+    case.frame(518, QAM64, 330)
+    case.strobe_alone()
+    case.strobe_after(517)
+    case.strobe_after(518)
+    case.quiet()
+    case.frame(530, QPSK, 96)
+    case.strobe_alone()
+    case.quiet()
+    case.read(T.REG_LAST_SEQ)
+    return case
+
+
+def case_maxframe():
+    case = Case("maxframe", 108)
+    case.write(T.REG_CH0_FREQ, 0xFFE00000)
+
+    # largest frame, then the smallest back to back
+    case.frame(10, QAM64, 2550, spare=0xFFFFF)
+    case.frame(11, QPSK, 32)
+    case.strobe_alone()
+    case.strobe_after(10)
+    case.quiet()
+
+    # bad headers and unknown packets
+    for header in (T.FrameHeader(12, 4, 0, 3, 40),
+                   T.FrameHeader(13, 2, 0, QPSK, 31),
+                   T.FrameHeader(14, 1, 0, QPSK, 33),
+                   T.FrameHeader(15, 0, 0, QAM16, 40)):
+        case.place(lambda trial, header=header: send_raw(trial, header))
+    for word in ((0x0 << 60) | 0x1234, (0x7 << 60) | 0x00FF_0000_0000_5678, (0xF << 60) | 0xBEEF):
+        case.place(lambda trial, word=word: trial.word(word))
+    case.place(lambda trial: trial.write(T.REG_STATE, 0x30))
+    case.place(lambda trial: trial.read(T.REG_STATE))
+
+    # a good frame after them keeps the packet boundaries
+    case.frame(12, QAM16, 100)
+    case.strobe_alone()
+    case.quiet()
+    case.read(T.REG_LAST_SEQ)
+    return case
+
+
+def send_raw(case, header):
+    case.word(header.word())
+    for _ in range(header.length):
+        case.word(int(case.rng.integers(0, 1 << 64, dtype=np.uint64)))
+
+
+def case_backpressure():
+    case = Case("backpressure", 109)
+    case.write(T.REG_CH0_FREQ, 0x00900000)
+    plan = [(400 + index, [QAM16, QPSK, QAM64][index % 3], case.random_symbols(320, 420)) for index in range(7)]
+    for seq, modulation, symbols in plan[:3]:
+        case.frame(seq, modulation, symbols)
+    case.strobe_alone()
+
+    # status held while frames and reads go on
+    case.hold_status(4500)
+    for index in range(1, len(plan)):
+        case.strobe_after(plan[index - 1][0])
+        if index + 2 < len(plan):
+            case.frame(*plan[index + 2])
+        for address in (T.REG_LAST_SEQ, T.REG_STATE, T.REG_CH0_FREQ, T.REG_SLOTS, T.REG_CH0_GAIN, T.REG_CH1_GAIN):
+            case.read(address)
+    case.quiet()
+    case.read(T.REG_OVERFLOW)
+    return case
+
+
+def case_advance():
+    case = Case("advance", 110)
+    case.write(T.REG_CH0_FREQ, 0x00200000)
+    modulations = [QPSK, QAM16, QAM64]
+    for index, advance in enumerate(range(0, 2049, 64)):
+        case.write(T.REG_CH0_ADVANCE, advance)
+        case.frame(600 + index, modulations[index % 3], 40)
+        case.strobe_alone(advance=advance)
+        case.wait_for(started(600 + index))
+    case.quiet()
+    case.read(T.REG_CH0_ADVANCE)
+    return case
+
+
+def case_timeline():
+    case = Case("timeline", 111)
+    case.write(T.REG_CH0_FREQ, 0x00500000)
+
+    # out of order arrival, launched in order
+    case.frame(50, QAM16, 340)
+    case.frame(52, QPSK, 330)
+    case.frame(51, QAM64, 320)
+    case.strobe_alone()
+    case.strobe_after(50)
+    case.strobe_after(51)
+
+    # 53 never comes, 55 comes twice
+    case.frame(54, QAM16, 360)
+    case.frame(55, QPSK, 350)
+    case.place(lambda trial: trial.frame(55, QPSK, 350))
+    case.strobe_after(52)
+
+    # descriptor write of 56 just before the scheduling read of 55 in the same map
+    words = case.frame_words(56, QPSK, 340)
+    case.wait_for(inside(54), middle=True)
+    for data in words:
+        case.word(data)
+    case.strobe()
+    case.strobe_after(55)
+
+    # late frames
+    case.place(lambda trial: trial.frame(53, QAM64, 100))
+    case.place(lambda trial: trial.frame(55, QPSK, 64))
+    case.quiet()
+    case.read(T.REG_LAST_SEQ)
+    return case
+
+
+CASES = [case_workload, case_modulation, case_cutover, case_wrap, case_arming, case_reset_mac,
+         case_reset_dac, case_maxframe, case_backpressure, case_advance, case_timeline]
+
+
+# ---------------------------------------------------------------------------
+# Files
+# ---------------------------------------------------------------------------
+
+def file_text(file_name, lines):
+    banner = "// %s : generated by tests/cases/generate.py, do not edit" % file_name
+    return "\n".join([banner] + lines) + "\n"
+
+
+def case_files(case, fd_taps):
+    program = case.steps + [T.Step(T.Op.END)]
+    result = T.expected(program, CHECK_READINGS, case.seed + 7)
+    files = {"%s.stim.hex" % case.name: [step.hex() for step in program]}
+    for chain_index in (0, 1):
+        words = T.chain_words(result.runs, chain_index, fd_taps)
+        files["%s.tx%d.hex" % (case.name, chain_index)] = ["%08X" % len(words)] + ["%08X" % word for word in words]
+
+    # A held status link is checked by its word count alone.
+    if result.overflow_mode:
+        status = ["%09X" % ((0x8 << 32) | result.generated)]
+    else:
+        status = ["%09X" % len(result.status)] + ["%09X" % ((0x1 << 32) | word) for word in result.status]
+    files["%s.sts.hex" % case.name] = status
+    return {name: file_text(name, lines) for name, lines in files.items()}, result
+
+
+def summary(case, result, fd_taps):
+    late = T.simulate(case.steps + [T.Step(T.Op.END)], T.Timing("late"))
+    ends = [late.last_status_leave, late.last_event] + [output_end(entry) for entry in late.starts]
+    samples = [len(T.chain_words(result.runs, index, fd_taps)) for index in (0, 1)]
+    status = "overflow, %d generated" % result.generated if result.overflow_mode else "%d words" % len(result.status)
+    return "%-13s %4d steps  %6.0f clk_dac cycles  tx0 %6d  tx1 %6d  status %s" % (
+        case.name, len(case.steps) + 1, max(ends) + 2000, samples[0], samples[1], status)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--fd-taps", type=int, default=chain.FD_TAPS_DEFAULT)
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
+    parser.add_argument("--check", action="store_true", help="compare with the files in --out, write nothing")
+    parser.add_argument("cases", nargs="*")
+    arguments = parser.parse_args()
+
+    differences = []
+    for build in CASES:
+        name = build.__name__[len("case_"):]
+        if arguments.cases and name not in arguments.cases:
+            continue
+        case = build()
+        files, result = case_files(case, arguments.fd_taps)
+        for file_name, text in files.items():
+            path = arguments.out / file_name
+            if not arguments.check:
+                path.write_text(text)
+            elif not path.exists() or path.read_text() != text:
+                differences.append(file_name)
+        print(summary(case, result, arguments.fd_taps))
+
+    if differences:
+        sys.exit("differs from its generator: %s" % " ".join(differences))
+
+
+if __name__ == "__main__":
+    main()
