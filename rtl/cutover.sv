@@ -100,6 +100,7 @@ module cutover (
   logic [9:0]                   oldest_distance;
   logic                         overrun;
   logic                         schedule;
+  logic [9:0]                   last_next;
 
   logic                         scheduled;
   logic                         scheduled_chain;
@@ -151,10 +152,12 @@ module cutover (
     end
   end
 
-  // After the cutover frame is scheduled, N is no longer after L, and every
-  // later frame goes to the new chain even if it compares before N.
-  assign frame_late      = last_defined && !is_after(frame_seq, last_seq);
-  assign frame_chain     = armed && !(is_before(frame_seq, cutover_seq) && is_after(cutover_seq, last_seq)) ?
+  // Headers, frame ends and arming are ordered against L as a strobe in the
+  // same cycle leaves it. After the cutover frame is scheduled, N is no
+  // longer after L, and every later frame goes to the new chain even if it
+  // compares before N.
+  assign frame_late      = last_defined && !is_after(frame_seq, last_next);
+  assign frame_chain     = armed && !(is_before(frame_seq, cutover_seq) && is_after(cutover_seq, last_next)) ?
                            !serving : serving;
   assign frame_duplicate = |slot_held;
 
@@ -177,7 +180,7 @@ module cutover (
   // ---------------------------------------------------------------------------
 
   assign arm_accepted = !armed && route_defined && is_after(arm_sequence, route_seq) &&
-                        is_after(arm_sequence, last_seq);
+                        is_after(arm_sequence, last_next);
   assign arm_chain    = !serving;
 
   always_ff @(posedge clk) begin
@@ -289,6 +292,7 @@ module cutover (
   assign overrun  = strobe_q && (scheduled || started_q);
   assign schedule = strobe_q && !overrun && selected_found;
 
+  assign last_next       = schedule ? slot_seq[selected_slot] : last_seq;
   assign map_read_enable = schedule;
   assign map_read_chain  = slot_chain[selected_slot];
   assign map_read_index  = slot_seq[selected_slot][5:0];
@@ -304,10 +308,10 @@ module cutover (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_seq <= 10'd0;
-    end else if (schedule) begin
-      last_seq <= slot_seq[selected_slot];
     end else if (frame_header && !last_defined) begin
       last_seq <= frame_seq - 10'd1;
+    end else begin
+      last_seq <= last_next;
     end
   end
 
