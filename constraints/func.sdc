@@ -1,0 +1,117 @@
+# ---------------------------------------------------------------------------
+# func.sdc : functional mode constraints of chitral_ulsw
+# ---------------------------------------------------------------------------
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+
+# clk_dac, the converter sample clock
+create_clock -name clk_dac -period 888.888 [get_ports clk_dac]
+set_clock_uncertainty -setup 26.667 [get_clocks clk_dac]
+set_clock_uncertainty -hold  10     [get_clocks clk_dac]
+
+# clk_half and clk_qtr
+# Each divided clock is generated on the output of its own root clock gate,
+# which passes every second or fourth clk_dac pulse; no flip-flop lies in
+# the clock path.
+create_generated_clock -name clk_half -source [get_ports clk_dac] -master_clock clk_dac \
+  -edges {1 2 5} [get_pins u_clkgen.u_gate_half.u_icg/GCLK]
+create_generated_clock -name clk_qtr -source [get_ports clk_dac] -master_clock clk_dac \
+  -edges {1 2 9} [get_pins u_clkgen.u_gate_qtr.u_icg/GCLK]
+set_clock_uncertainty -setup 53.334  [get_clocks clk_half]
+set_clock_uncertainty -hold  10      [get_clocks clk_half]
+set_clock_uncertainty -setup 106.667 [get_clocks clk_qtr]
+set_clock_uncertainty -hold  10      [get_clocks clk_qtr]
+
+# clk_mac, the MAC fabric clock
+create_clock -name clk_mac -period 2000 [get_ports clk_mac]
+set_clock_uncertainty -setup 60 [get_clocks clk_mac]
+set_clock_uncertainty -hold  10 [get_clocks clk_mac]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+
+# Functional mode: the clock multiplexers select the functional clocks.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode: scan flops take their functional data, and the clock
+# gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ---------------------------------------------------------------------------
+# Port environment
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ---------------------------------------------------------------------------
+# Derates
+# ---------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The memories have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+
+# ---------------------------------------------------------------------------
+# MAC links and frame strobe (clk_mac)
+# ---------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set mac_side [at_mean_arrival clk_mac]
+
+set link_inputs  [get_ports {ing_data[*] ing_valid sts_ready frm_strobe}]
+set link_outputs [get_ports {ing_ready sts_data[*] sts_valid}]
+set_input_delay  {*}$mac_side -max 900 $link_inputs
+set_input_delay  {*}$mac_side -min 100 $link_inputs
+set_output_delay {*}$mac_side -max 900 $link_outputs
+set_output_delay {*}$mac_side -min 100 $link_outputs
+
+# ---------------------------------------------------------------------------
+# PHY sample buses (clk_dac)
+# ---------------------------------------------------------------------------
+
+# The PHY samples at its own pins, so the budget counts from the clk_dac
+# pin and includes the insertion delay; no mean arrival is taken.
+set sample_outputs [get_ports {tx0_data[*] tx0_valid tx1_data[*] tx1_valid}]
+set_output_delay -clock clk_dac -max 355 $sample_outputs
+set_output_delay -clock clk_dac -min -30 $sample_outputs
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# In functional mode scan_en = 0 deselects the scan inputs, and the scan
+# outputs show the last flop of each chain, which nothing outside reads.
+# Both are bounded to one clk_dac period so that they stay timed; their hold
+# does not apply.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 888 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# ---------------------------------------------------------------------------
+# Asynchronous crossings and resets
+# ---------------------------------------------------------------------------
+
+# FIFO pointers, FIFO words and the strobe toggle cross between clk_mac and
+# clk_qtr through synchronizers. Each path is bounded to one clk_mac period,
+# so a Gray pointer settles before the next one is launched; hold does not
+# apply across unrelated clocks.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_mac] -to [get_clocks clk_qtr]
+set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_qtr]
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_qtr] -to [get_clocks clk_mac]
+set_false_path -hold -from [get_clocks clk_qtr] -to [get_clocks clk_mac]
+
+# The resets are asynchronous pins that reach only the reset synchronizers.
+# Assertion is bounded to one clk_dac period, so both synchronizer stages
+# clear in the same cycle; release is synchronized, so hold does not apply.
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_dac_n rst_mac_n}]
+set_false_path -hold -from [get_ports {rst_dac_n rst_mac_n}]
