@@ -1,0 +1,161 @@
+# ---------------------------------------------------------------------------
+# Makefile : synthesis and physical flow of chitral_ulsw
+# ---------------------------------------------------------------------------
+
+include flow/settings.mk
+include tools/tools.mk
+
+DESIGN_TOP     = chitral_ulsw
+RTL_FILE_LIST  = rtl/files.f
+BUILD          = build/$(DESIGN_TOP)
+HASHES         = $(BUILD)/hashes
+LOGS           = $(BUILD)/logs
+REPORTS        = $(BUILD)/reports
+SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILE_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]')
+
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+LIB_GROUPS   = INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz AO_%_SS_nldm_211120.lib.gz \
+               OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+LIBS_SLOW    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS)))) \
+               $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
+SDC_FUNC     = constraints/func.sdc
+SDC_SHIFT    = constraints/shift.sdc
+SYNTH_DIR    = $(BUILD)/synth
+SYNTH_LIBS   = $(LIBS_SLOW)
+
+export DESIGN_TOP RTL_FILE_LIST SYNTH_DIR LIBS_SLOW SDC_FUNC SDC_SHIFT REPORTS
+export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\)[[:space:]]*=.*/\1/p' flow/settings.mk)
+
+# ---------------------------------------------------------------------------
+# Content hashes
+# ---------------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each hash file holds the hash of the stage before it and the sums of its
+# own inputs, and is rewritten only when that text changes.
+define stage_hash
+$(HASHES)/$(1): $(addprefix $(HASHES)/,$(2)) FORCE
+	@mkdir -p $(HASHES)
+	@{ cat $(addprefix $(HASHES)/,$(2)) /dev/null; echo "$(3)"; sha256sum $(4); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+endef
+
+$(HASHES)/tools: FORCE
+	@mkdir -p $(HASHES)
+	@{ $(TOOL_VERSIONS); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+SHARED_INPUTS = flow/load.tcl
+
+# Settings that each stage reads, by name and value
+SYNTH_SETTINGS     = THREADS PLATFORM_DIR MACRO_MASTERS DONT_USE_CELLS
+FLOORPLAN_SETTINGS = THREADS SITE TAP_MASTER START_UTILIZATION ASPECT_RATIO NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE \
+                     CORE_MARGIN BANK_CHANNEL WEST_STRIP MACRO_HALO TAP_DISTANCE PIN_LAYER_HORIZONTAL \
+                     PIN_LAYER_VERTICAL PIN_LENGTH LINK_PIN_PITCH SAMPLE_PIN_PITCH TEST_PIN_PITCH
+GRID_SETTINGS      = THREADS RAIL_PITCH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 STRAP_PITCH_TOP
+PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
+SCAN_SETTINGS      = THREADS SCAN_CHAINS
+values = $(foreach name,$(1),$(name)=$($(name)))
+
+$(eval $(call stage_hash,synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(SYNTH_SETTINGS)),$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SHARED_INPUTS)))
+$(eval $(call stage_hash,floorplan,synth,$(call values,$(FLOORPLAN_SETTINGS)),flow/floorplan.tcl))
+$(eval $(call stage_hash,grid,floorplan,$(call values,$(GRID_SETTINGS)),flow/power_grid.tcl))
+$(eval $(call stage_hash,scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
+$(eval $(call stage_hash,global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl $(SDC_FUNC)))
+$(eval $(call stage_hash,scan_stitch,global_place,$(call values,$(SCAN_SETTINGS)),flow/scan_stitch.tcl))
+$(eval $(call stage_hash,detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+
+# ---------------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------------
+
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(HASHES)/synth
+	@mkdir -p $(SYNTH_DIR) $(LOGS)
+	$(call run_synthesis,$(LOGS)/synth.log)
+
+# $(call layout_stage,number_name,script,previous checkpoint)
+define layout_stage
+$(BUILD)/$(1).odb: $(HASHES)/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)) | $(3)
+	@mkdir -p $(LOGS) $(REPORTS)
+	STAGE_ODB=$$@ STAGE_DEF=$(BUILD)/$(1).def PREVIOUS=$(3) SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v \
+	  $$(call run_layout,$(2),$(LOGS)/$(1).log)
+endef
+
+$(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/$(DESIGN_TOP).v))
+$(eval $(call layout_stage,2_grid,flow/power_grid.tcl,$(BUILD)/1_floorplan.odb))
+$(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/2_grid.odb))
+$(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(BUILD)/3_scan_swap.odb))
+$(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_place.odb))
+$(eval $(call layout_stage,6_detail_place,flow/detail_place.tcl,$(BUILD)/5_scan_stitch.odb))
+
+.PHONY: synth floorplan grid scan_swap global_place scan_stitch detail_place
+synth:        $(SYNTH_DIR)/$(DESIGN_TOP).v
+floorplan:    $(BUILD)/1_floorplan.odb
+grid:         $(BUILD)/2_grid.odb
+scan_swap:    $(BUILD)/3_scan_swap.odb
+global_place: $(BUILD)/4_global_place.odb
+scan_stitch:  $(BUILD)/5_scan_stitch.odb
+detail_place: $(BUILD)/6_detail_place.odb
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# Synthesis through global placement and scan stitching, then the design
+# checks: unconstrained endpoints, constraints that match nothing, macro
+# legality and supply connections.
+.PHONY: ci-flow
+ci-flow: $(BUILD)/5_scan_stitch.odb
+	@mkdir -p $(REPORTS)
+	CHECK_ODB=$< CHECK_SDC=$(SDC_FUNC) CHECK_REPORT=$(REPORTS)/check_func.rpt \
+	  CHECK_UNCONSTRAINED=$(REPORTS)/unconstrained_func.txt $(call run_layout,flow/check_design.tcl,$(LOGS)/check_func.log)
+	CHECK_ODB=$< CHECK_SDC=$(SDC_SHIFT) CHECK_REPORT=$(REPORTS)/check_shift.rpt \
+	  CHECK_UNCONSTRAINED=$(REPORTS)/unconstrained_shift.txt $(call run_layout,flow/check_design.tcl,$(LOGS)/check_shift.log)
+	@sort -u $(REPORTS)/unconstrained_func.txt > $(REPORTS)/unconstrained_func.sorted
+	@sort -u $(REPORTS)/unconstrained_shift.txt > $(REPORTS)/unconstrained_shift.sorted
+	@comm -12 $(REPORTS)/unconstrained_func.sorted $(REPORTS)/unconstrained_shift.sorted > $(REPORTS)/unconstrained.txt
+	@tail -n 1 $(REPORTS)/check_func.rpt $(REPORTS)/check_shift.rpt
+	@if [ -s $(REPORTS)/unconstrained.txt ]; then \
+	  echo "FAIL: $$(wc -l < $(REPORTS)/unconstrained.txt) endpoints or ports are unconstrained in every mode:"; \
+	  head -20 $(REPORTS)/unconstrained.txt; false; \
+	else echo "PASS: every endpoint and port is constrained in some mode"; fi
+
+.PHONY: check-floorplan check-floorplan-bad
+PLACED_DEF = $(BUILD)/6_detail_place.def
+check-floorplan: $(BUILD)/6_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk --platform $(PLATFORM_DIR)
+
+# The check must fail on the recorded bad floorplan.
+check-floorplan-bad: $(BUILD)/6_detail_place.odb
+	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/bad_floorplan.def --settings flow/settings.mk --platform $(PLATFORM_DIR)
+
+.PHONY: signoff-early
+signoff-early: $(BUILD)/6_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out build/signoff_early_flow
+
+# ---------------------------------------------------------------------------
+# Equivalence of the last ci-flow netlist with the RTL
+# ---------------------------------------------------------------------------
+
+EQUIVALENCE_DIR = $(BUILD)/equivalence
+.PHONY: eqcheck
+eqcheck: $(BUILD)/5_scan_stitch.odb
+	@mkdir -p $(EQUIVALENCE_DIR)/inputs
+	$(call run_reference,$(RTL_FILE_LIST),$(EQUIVALENCE_DIR)/inputs/reference.v,$(LOGS)/reference.log)
+	PREVIOUS=$(BUILD)/5_scan_stitch.odb NETLIST_OUT=$(EQUIVALENCE_DIR)/inputs/netlist.v \
+	  $(call run_layout,flow/write_netlist.tcl,$(LOGS)/write_netlist.log)
+	rm -rf $(EQUIVALENCE_DIR)/inputs/stages && cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/inputs/stages
+	$(call equivalence_job,$(EQUIVALENCE_DIR))
+	$(call run_equivalence,$(EQUIVALENCE_DIR))
+
+.PHONY: clean FORCE
+clean:
+	rm -rf $(BUILD)
+FORCE:

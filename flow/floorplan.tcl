@@ -1,0 +1,242 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl : L outline, macros, pins and taps
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_TOP)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set tech  [ord::get_db_tech]
+
+# ---------------------------------------------------------------------------
+# Area of the netlist
+# ---------------------------------------------------------------------------
+
+# Each DFFHQN flop becomes its SDFH twin after the floorplan, so the outline
+# is sized for the scan netlist.
+set cell_area  0.0
+set macro_area 0.0
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_$flavour]
+    set scan_growth [expr {$scan_growth + ([$twin getWidth] * [$twin getHeight]) / double($dbu * $dbu) - $area}]
+  }
+}
+
+set tap        [[ord::get_db] findMaster $::env(TAP_MASTER)]
+set tap_area   [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
+set site       [$tap getSite]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The L is a rectangle of width = ASPECT_RATIO x height less its northeast
+# notch. Taps are counted as two end caps and one tap per TAP_DISTANCE on
+# every row, which depends on the height, so the height is found by bisection.
+set utilization $::env(START_UTILIZATION)
+set aspect      $::env(ASPECT_RATIO)
+set notch_x     $::env(NOTCH_WIDTH_SHARE)
+set notch_y     $::env(NOTCH_HEIGHT_SHARE)
+set margin      $::env(CORE_MARGIN)
+set tap_step    $::env(TAP_DISTANCE)
+
+proc core_l_area {height aspect margin notch_x notch_y} {
+  set width [expr {$aspect * $height}]
+  expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_x * $width * $notch_y * $height}
+}
+
+set low 20.0
+set high 2000.0
+while {$high - $low > 0.001} {
+  set height [expr {($low + $high) / 2}]
+  set rows   [expr {($height - 2 * $margin) / $row_height}]
+  set taps   [expr {$rows * (2 + $aspect * $height / $tap_step)}]
+  set needed [expr {($cell_area + $scan_growth + $macro_area + $taps * $tap_area) / $utilization}]
+  if {[core_l_area $height $aspect $margin $notch_x $notch_y] < $needed} {
+    set low $height
+  } else {
+    set high $height
+  }
+}
+
+# Snap to the row and site grid so that rows, notch faces and macros align.
+set grid_y  [expr {2 * $row_height}]
+set die_h   [expr {ceil($high / $grid_y) * $grid_y}]
+set die_w   [expr {ceil($aspect * $die_h / $site_width) * $site_width}]
+set notch_l [expr {round((1 - $notch_x) * $die_w / $site_width) * $site_width}]
+set notch_b [expr {round((1 - $notch_y) * $die_h / $grid_y) * $grid_y}]
+
+set die_polygon  [list 0 0 $die_w 0 $die_w $notch_b $notch_l $notch_b $notch_l $die_h 0 $die_h]
+set core_polygon [list $margin $margin [expr {$die_w - $margin}] $margin \
+                       [expr {$die_w - $margin}] [expr {$notch_b - $margin}] \
+                       [expr {$notch_l - $margin}] [expr {$notch_b - $margin}] \
+                       [expr {$notch_l - $margin}] [expr {$die_h - $margin}] $margin [expr {$die_h - $margin}]]
+initialize_floorplan -die_area $die_polygon -core_area $core_polygon -site $::env(SITE)
+source $platform/openRoad/make_tracks.tcl
+
+set core_area [expr {($die_w - 2 * $margin) * ($die_h - 2 * $margin) - ($die_w - $notch_l) * ($die_h - $notch_b)}]
+puts [format "Outline: die %.3f x %.3f um, notch %.3f x %.3f um from (%.3f, %.3f)" \
+  $die_w $die_h [expr {$die_w - $notch_l}] [expr {$die_h - $notch_b}] $notch_l $notch_b]
+puts [format "Outline: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, core of the L %.1f um2" \
+  $cell_area $scan_growth $macro_area $core_area]
+
+# ---------------------------------------------------------------------------
+# Replay banks
+# ---------------------------------------------------------------------------
+
+# Two rows of four against the north and south core edges. Each row is two
+# back-to-back pairs, R0 (pins west) beside MY (pins east), so every pin
+# edge faces the west strip, the channel between the pairs, or the band
+# east of the banks.
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+  }
+  lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+set banks     [instances_of $block fakeram_256x64]
+set bank      [[lindex $banks 0] getMaster]
+set bank_w    [expr {[$bank getWidth] / double($dbu)}]
+set bank_h    [expr {[$bank getHeight] / double($dbu)}]
+set channel   $::env(BANK_CHANNEL)
+set strip     $::env(WEST_STRIP)
+
+set pair_x [list [snap [expr {$margin + $strip}] $site_width] \
+                 [snap [expr {$margin + $strip + 2 * $bank_w + $channel}] $site_width]]
+set row_y  [list [expr {$die_h - $margin - $bank_h}] $margin]
+set slot 0
+foreach y $row_y {
+  foreach x $pair_x {
+    place_macro -macro_name [[lindex $banks $slot] getName] -location [list $x $y] -orientation R0
+    place_macro -macro_name [[lindex $banks [expr {$slot + 1}]] getName] \
+      -location [list [expr {$x + $bank_w}] $y] -orientation MY
+    incr slot 2
+  }
+}
+set banks_east [expr {[lindex $pair_x 1] + 2 * $bank_w}]
+
+# ---------------------------------------------------------------------------
+# Sequence maps
+# ---------------------------------------------------------------------------
+
+# In the band between the bank rows, in line with the channel between the
+# pairs: map 0 above the middle for chain 0, map 1 below it for chain 1.
+set maps   [instances_of $block fakeram7_64x28]
+set map    [[lindex $maps 0] getMaster]
+set map_w  [expr {[$map getWidth] / double($dbu)}]
+set map_h  [expr {[$map getHeight] / double($dbu)}]
+set map_x  [snap [expr {[lindex $pair_x 0] + 2 * $bank_w + ($channel - $map_w) / 2}] $site_width]
+set middle [expr {$die_h / 2}]
+place_macro -macro_name [[lindex $maps 0] getName] \
+  -location [list $map_x [snap [expr {$middle + 4}] $row_height]] -orientation R0
+place_macro -macro_name [[lindex $maps 1] getName] \
+  -location [list $map_x [snap [expr {$middle - 4 - $map_h}] $row_height]] -orientation R0
+
+# The halo is a placement blockage too, so that global placement keeps
+# cells out of it before they are legalized.
+set halo $::env(MACRO_HALO)
+foreach inst [concat $banks $maps] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  create_blockage -region [list [expr {max(0, [$box xMin] / double($dbu) - $halo)}] \
+                                [expr {max(0, [$box yMin] / double($dbu) - $halo)}] \
+                                [expr {min($die_w, [$box xMax] / double($dbu) + $halo)}] \
+                                [expr {min($die_h, [$box yMax] / double($dbu) + $halo)}]]
+}
+
+# ---------------------------------------------------------------------------
+# Rows and taps
+# ---------------------------------------------------------------------------
+
+tapcell -distance $tap_step -tapcell_master $::env(TAP_MASTER) -endcap_master $::env(TAP_MASTER) \
+  -halo_width_x $halo -halo_width_y $halo
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Each pin is drawn inside the die with one end on its edge. West and east
+# faces take the horizontal pin layer, south faces the vertical one.
+set layer_h  [$tech findLayer $::env(PIN_LAYER_HORIZONTAL)]
+set layer_v  [$tech findLayer $::env(PIN_LAYER_VERTICAL)]
+set length   $::env(PIN_LENGTH)
+set width_h  [expr {[$layer_h getWidth] / double($dbu)}]
+set width_v  [expr {[$layer_v getWidth] / double($dbu)}]
+set track_h  [expr {[$layer_h getPitchY] / double($dbu)}]
+set track_v  [expr {[$layer_v getPitchX] / double($dbu)}]
+
+proc pin_column {pins edge_x inward first step layer width length track} {
+  set y $first
+  foreach pin $pins {
+    set x [expr {$inward > 0 ? $edge_x + $length / 2 : $edge_x - $length / 2}]
+    place_pin -pin_name $pin -layer $layer -location [list $x [snap $y $track]] -pin_size [list $length $width]
+    set y [expr {$y - $step}]
+  }
+}
+
+proc pin_row {pins edge_y first step layer width length track} {
+  set x $first
+  foreach pin $pins {
+    place_pin -pin_name $pin -layer $layer -location [list [snap $x $track] [expr {$edge_y + $length / 2}]] \
+      -pin_size [list $width $length]
+    set x [expr {$x + $step}]
+  }
+}
+
+proc bus {name high} {
+  set bits {}
+  for {set bit $high} {$bit >= 0} {incr bit -1} { lappend bits "$name\[$bit\]" }
+  return $bits
+}
+
+# West edge: ingest link above the strobe and clk_mac, status link below
+set link_pins [concat [bus ing_data 63] ing_valid ing_ready frm_strobe clk_mac sts_ready sts_valid [bus sts_data 31]]
+set step      $::env(LINK_PIN_PITCH)
+set first     [expr {$die_h / 2 + ([llength $link_pins] - 1) * $step / 2}]
+pin_column $link_pins 0 1 $first $step $::env(PIN_LAYER_HORIZONTAL) $width_h $length $track_h
+
+# Notch west face: chain 0 samples, centred on the face
+set sample_step $::env(SAMPLE_PIN_PITCH)
+set tx0_pins    [concat tx0_valid [bus tx0_data 23]]
+set first       [expr {($notch_b + $die_h) / 2 + ([llength $tx0_pins] - 1) * $sample_step / 2}]
+pin_column $tx0_pins $notch_l -1 $first $sample_step $::env(PIN_LAYER_HORIZONTAL) $width_h $length $track_h
+
+# Notch south face: clk_dac at the inner corner, then chain 1 samples
+set face_y   [expr {$notch_b - $length}]
+set tx1_pins [concat clk_dac [bus tx1_data 23] tx1_valid]
+pin_row $tx1_pins $face_y [expr {$notch_l + 1.0}] $sample_step $::env(PIN_LAYER_VERTICAL) $width_v $length $track_v
+
+# South edge, east of the south bank row: resets, then test pins
+set test_pins [concat rst_dac_n rst_mac_n scan_clk test_mode scan_en]
+for {set bit 15} {$bit >= 0} {incr bit -1} {
+  lappend test_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+set step  $::env(TEST_PIN_PITCH)
+set first [expr {$banks_east + ($die_w - $banks_east - ([llength $test_pins] - 1) * $step) / 2}]
+pin_row $test_pins 0 $first $step $::env(PIN_LAYER_VERTICAL) $width_v $length $track_v
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+
+set util [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "Outline: utilization before scan and taps %.3f" $util]
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)

@@ -1,0 +1,20 @@
+# ---------------------------------------------------------------------------
+# global_place.tcl : timing-driven global placement
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(PREVIOUS)
+read_sdc $::env(SDC_FUNC)
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(PLACE_SEED)
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
