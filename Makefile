@@ -67,9 +67,9 @@ $(eval $(call stage_hash,synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(
 $(eval $(call stage_hash,floorplan,synth,$(call values,$(FLOORPLAN_SETTINGS)),flow/floorplan.tcl))
 $(eval $(call stage_hash,grid,floorplan,$(call values,$(GRID_SETTINGS)),flow/power_grid.tcl))
 $(eval $(call stage_hash,scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
-$(eval $(call stage_hash,global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl $(SDC_FUNC)))
+$(eval $(call stage_hash,global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl $(SDC_FUNC)))
 $(eval $(call stage_hash,scan_stitch,global_place,$(call values,$(SCAN_SETTINGS)),flow/scan_stitch.tcl))
-$(eval $(call stage_hash,detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage_hash,detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # ---------------------------------------------------------------------------
 # Stages

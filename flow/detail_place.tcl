@@ -13,6 +13,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+source flow/pin_cells.tcl
 
 # Legal placement
 detailed_placement
@@ -35,6 +36,37 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -form
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORTS)/6_detail_place_worst.rpt
 report_design_area >> $timing
+
+# Worst paths by unit, and the share of each threshold voltage
+set units [dict create]
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+  tee -variable paths -quiet "report_checks -path_delay max -path_group $clock -group_path_count 100 \
+    -endpoint_path_count 1 -slack_max 0 -format summary"
+  foreach line [split $paths "\n"] {
+    if {![regexp {^(\S+) .*?(\S+) \(\S+\)\s+(-[0-9.]+)$} $line -> start end slack]} continue
+    regexp {^(u_[a-z0-9]+)} $start -> start
+    regexp {^(u_[a-z0-9]+)} $end -> end
+    dict lappend units "$clock [regsub {/.*|\[.*} $start {}] -> [regsub {/.*|\[.*} $end {}]" $slack
+  }
+}
+set flavours [dict create R 0 L 0 SL 0]
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+    incr cells
+  }
+}
+set summary [open $::env(REPORTS)/6_detail_place_units.rpt w]
+puts $summary [format "%-8s %-40s %8s %10s" clock "start unit -> end unit" paths "worst ps"]
+dict for {key slacks} $units {
+  puts $summary [format "%-8s %-40s %8d %10.1f" [lindex $key 0] [lrange $key 1 end] [llength $slacks] [tcl::mathfunc::min {*}$slacks]]
+}
+puts $summary ""
+dict for {flavour count} $flavours {
+  puts $summary [format "%-4s %6d cells  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $summary
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

@@ -11,6 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
+source flow/pin_cells.tcl
 
 estimate_parasitics -placement
 report_worst_slack -max
