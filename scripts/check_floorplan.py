@@ -14,6 +14,7 @@ BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 WEST_PORTS = re.compile(r"^(ing_|sts_|frm_strobe$|clk_mac$)")
 SOUTH_PORTS = re.compile(r"^(rst_dac_n|rst_mac_n|scan_clk|test_mode|scan_en|scan_in|scan_out)")
 CHANNEL_MIN = 18.0
+SLVT_MAX = 0.28
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
 
@@ -334,6 +335,39 @@ def check_layers(design, masters, settings, faults):
     print(f"layers: signals {low} to {high}, supplies on {' '.join(sorted(design['special_layers']))}")
 
 
+def check_threshold(design, masters, settings, faults):
+    """SLVT share, and the flavour of the sample outputs' registers and buffers."""
+    flavours = collections.Counter()
+    for component in design["components"].values():
+        match = re.search(r"_ASAP7_75t_(R|L|SL)$", component["master"])
+        if match and not masters[component["master"]]["class"].startswith("CORE WELLTAP"):
+            flavours[match[1]] += 1
+    share = flavours["SL"] / max(1, sum(flavours.values()))
+    print(f"threshold: {flavours['R']} RVT, {flavours['L']} LVT, {flavours['SL']} SLVT cells ({100 * share:.1f}% SLVT)")
+    if share > SLVT_MAX:
+        faults.append(f"SLVT share {100 * share:.1f}% is over {100 * SLVT_MAX:.0f}%")
+    terms = collections.defaultdict(list)
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            terms[instance, pin].append(net)
+    components = design["components"]
+    for name in design["pins"]:
+        if not name.startswith("tx"):
+            continue
+        net = next(iter(terms["PIN", name]), None)
+        while net:
+            driver = next((instance for instance, pin in design["nets"][net] if instance != "PIN"
+                           and pin in masters[components[instance]["master"]]["outputs"]), None)
+            if driver is None:
+                break
+            master = components[driver]["master"]
+            if master.endswith("_ASAP7_75t_R"):
+                faults.append(f"{driver} ({master}) drives {name} and is RVT")
+            if not BUFFERS.match(master):
+                break
+            net = next(iter(terms[driver, "A"]), None)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -348,13 +382,14 @@ def main():
     design = read_def(arguments.def_file)
 
     failed = 0
-    for check in (check_utilization, check_keepouts, check_macros, check_pins, check_scan, check_layers):
+    for check in (check_utilization, check_keepouts, check_macros, check_pins, check_scan, check_layers,
+                  check_threshold):
         faults = []
         check(design, masters, settings, faults)
         for fault in faults:
             print(f"FAULT {check.__name__[6:]}: {fault}")
         failed += bool(faults)
-    print(f"{6 - failed} passed, {failed} failed")
+    print(f"{7 - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
