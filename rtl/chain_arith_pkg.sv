@@ -26,6 +26,18 @@ package chain_arith_pkg;
     return value < 0 ? -digit : digit;
   endfunction
 
+  // Power of two and odd part of a constant
+  function automatic int trailing_zeros(input int value);
+    int count;
+    count = 0;
+    while (value != 0 && value % (2 << count) == 0) count++;
+    return count;
+  endfunction
+
+  function automatic int odd_part(input int value);
+    return (value < 0 ? -value : value) >> trailing_zeros(value);
+  endfunction
+
   // Width of a signed word that holds every value of magnitude up to bound
   function automatic int signed_bits(input longint bound);
     return $clog2(bound + 1) + 1;

@@ -46,17 +46,6 @@ module chain_farrow
     return value < 0 ? -value : value;
   endfunction
 
-  function automatic int trailing_zeros(input int value);
-    int count;
-    count = 0;
-    while (value != 0 && value % (2 << count) == 0) count++;
-    return count;
-  endfunction
-
-  function automatic int odd_part(input int value);
-    return magnitude(value) >> trailing_zeros(value);
-  endfunction
-
   // Base multiples: 1, then 2^k - 1 and 2^k + 1 for k = 2 .. PAIR_SPAN
   function automatic int base_value(input int base);
     if (base == 0) return 1;

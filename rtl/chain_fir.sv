@@ -11,7 +11,8 @@ module chain_fir
   parameter int STRIDE                = 2,
   parameter int IN_WIDTH              = 12,
   parameter int SCALE_BITS            = 10,
-  parameter int OUT_WIDTH             = 13
+  parameter int OUT_WIDTH             = 13,
+  parameter bit PRODUCT_REGISTER      = 1'b0
 ) (
   input  logic                        clk,
   input  logic                        reset_n,
@@ -31,12 +32,12 @@ module chain_fir
     return coefficient(tap) < 0 ? -coefficient(tap) : coefficient(tap);
   endfunction
 
-  // First tap of this phase with the same coefficient magnitude
+  // First tap of this phase with the same odd part of its coefficient
   function automatic int first_alike(input int tap);
     int first;
     first = tap;
     for (int other = tap - 1; other >= 0; other--) begin
-      if (magnitude(other) == magnitude(tap)) first = other;
+      if (odd_part(coefficient(other)) == odd_part(coefficient(tap))) first = other;
     end
     return first;
   endfunction
@@ -54,21 +55,37 @@ module chain_fir
   localparam int SUM_WIDTH = signed_bits(tail_bound(0) + ROUNDING);
 
   // ---------------------------------------------------------------------------
-  // Products, one per coefficient magnitude
+  // Products, one per odd part of the coefficients
   // ---------------------------------------------------------------------------
 
+  // With PRODUCT_REGISTER the products are registered, which adds one cycle
+  // to the latency and leaves one addition on each accumulator path.
   for (genvar tap = 0; tap < TAPS; tap++) begin : coefficient_product
     if (first_alike(tap) == tap) begin : shared
-      localparam int WIDTH = signed_bits(longint'(magnitude(tap)) * IN_BOUND);
+      localparam int ODD   = odd_part(coefficient(tap));
+      localparam int WIDTH = signed_bits(longint'(ODD) * IN_BOUND);
 
+      logic signed [WIDTH-1:0] terms;
       logic signed [WIDTH-1:0] product;
 
       always_comb begin
-        product = '0;
+        terms = '0;
         for (int position = 0; position < CSD_DIGITS; position++) begin
-          if (csd_digit(magnitude(tap), position) > 0) product = product + (WIDTH'(sample_in) <<< position);
-          if (csd_digit(magnitude(tap), position) < 0) product = product - (WIDTH'(sample_in) <<< position);
+          if (csd_digit(ODD, position) > 0) terms = terms + (WIDTH'(sample_in) <<< position);
+          if (csd_digit(ODD, position) < 0) terms = terms - (WIDTH'(sample_in) <<< position);
         end
+      end
+
+      if (PRODUCT_REGISTER) begin : registered
+        always_ff @(posedge clk) begin
+          if (!reset_n) begin
+            product <= '0;
+          end else begin
+            product <= terms;
+          end
+        end
+      end else begin : direct
+        assign product = terms;
       end
     end
   end
@@ -85,9 +102,9 @@ module chain_fir
     logic signed [WIDTH-1:0] sum;
 
     if (coefficient(tap) < 0) begin : subtract
-      assign term = -WIDTH'(coefficient_product[first_alike(tap)].shared.product);
+      assign term = -(WIDTH'(coefficient_product[first_alike(tap)].shared.product) <<< trailing_zeros(coefficient(tap)));
     end else begin : add
-      assign term = WIDTH'(coefficient_product[first_alike(tap)].shared.product);
+      assign term = WIDTH'(coefficient_product[first_alike(tap)].shared.product) <<< trailing_zeros(coefficient(tap));
     end
 
     if (tap == TAPS - 1) begin : last
@@ -112,9 +129,9 @@ module chain_fir
   logic signed [SUM_WIDTH-1:0] first_term;
 
   if (coefficient(0) < 0) begin : output_subtract
-    assign first_term = -SUM_WIDTH'(coefficient_product[0].shared.product);
+    assign first_term = -(SUM_WIDTH'(coefficient_product[0].shared.product) <<< trailing_zeros(coefficient(0)));
   end else begin : output_add
-    assign first_term = SUM_WIDTH'(coefficient_product[0].shared.product);
+    assign first_term = SUM_WIDTH'(coefficient_product[0].shared.product) <<< trailing_zeros(coefficient(0));
   end
 
   // The low bits only round, and the bound of the sum keeps the result
