@@ -1,0 +1,106 @@
+// ---------------------------------------------------------------------------
+// status.sv : status word merge, overflow count and status link
+// ---------------------------------------------------------------------------
+
+module status (
+  input  logic            clk_qtr,
+  input  logic            reset_qtr_n,
+  input  logic            clk_mac,
+  input  logic            reset_mac_n,
+
+  input  logic            parser_valid,
+  input  logic [31:0]     parser_word,
+  input  logic [2:0]      event_valid,
+  input  logic [2:0][31:0] event_word,
+  output logic [15:0]     overflow,
+
+  output logic [31:0]     sts_data,
+  output logic            sts_valid,
+  input  logic            sts_ready
+);
+
+  localparam int SOURCES = 4;
+  localparam int DEPTH   = 4;
+
+  logic [SOURCES-1:0]       arrive_valid;
+  logic [SOURCES-1:0][31:0] arrive_word;
+  logic [DEPTH-1:0][31:0]   entry;
+  logic [DEPTH-1:0][31:0]   entry_next;
+  logic [2:0]               count;
+  logic [2:0]               count_next;
+  logic                     pop;
+  logic                     status_ready;
+
+  // ---------------------------------------------------------------------------
+  // Merge queue
+  // ---------------------------------------------------------------------------
+
+  // Words that arise in one cycle enter in source order: parser, strobe,
+  // start, cutover done. At most four arise in one cycle, and strobes come
+  // every fourth cycle at most and starts every 32nd, so four entries never
+  // fill.
+  assign arrive_valid = {event_valid, parser_valid};
+  assign arrive_word  = {event_word, parser_word};
+  assign pop          = count != 3'd0;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      if (pop && index < DEPTH - 1) begin
+        entry_next[index] = entry[index + 1];
+      end else begin
+        entry_next[index] = entry[index];
+      end
+    end
+    count_next = count - 3'(pop);
+    for (int source = 0; source < SOURCES; source++) begin
+      if (arrive_valid[source]) begin
+        entry_next[count_next[1:0]] = arrive_word[source];
+        count_next                  = count_next + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_qtr) begin
+    entry <= entry_next;
+  end
+
+  always_ff @(posedge clk_qtr) begin
+    if (!reset_qtr_n) begin
+      count <= 3'd0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Overflow count
+  // ---------------------------------------------------------------------------
+
+  // The head leaves every cycle, so a word that finds the link FIFO full
+  // is dropped here and counted.
+  always_ff @(posedge clk_qtr) begin
+    if (!reset_qtr_n) begin
+      overflow <= 16'd0;
+    end else if (pop && !status_ready && overflow != 16'hFFFF) begin
+      overflow <= overflow + 16'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status link
+  // ---------------------------------------------------------------------------
+
+  status_link u_link (
+    .clk_qtr      (clk_qtr),
+    .reset_qtr_n  (reset_qtr_n),
+    .status_word  (entry[0]),
+    .status_valid (pop),
+    .status_ready (status_ready),
+    .clk_mac      (clk_mac),
+    .reset_mac_n  (reset_mac_n),
+    .sts_data     (sts_data),
+    .sts_valid    (sts_valid),
+    .sts_ready    (sts_ready)
+  );
+
+endmodule
