@@ -86,6 +86,7 @@ module cutover (
   logic [SLOTS-1:0][9:0]        slot_seq;
   logic [SLOTS-1:0]             slot_chain;
   logic [SLOTS-1:0]             slot_held;
+  logic [SLOTS-1:0]             ready;
   logic [SLOTS-1:0][9:0]        distance;
 
   logic                         route_defined;
@@ -231,7 +232,15 @@ module cutover (
   // ---------------------------------------------------------------------------
 
   // Distances from L + 1 for every slot, then a three-level minimum tree
-  // over the ready ones.
+  // over the ready ones. A frame whose descriptor is written in the strobe's
+  // cycle counts as ready, so that it cannot fall behind the L that the
+  // strobe sets.
+  always_comb begin
+    for (int index = 0; index < SLOTS; index++) begin
+      ready[index] = slot_state[index] == READY || (slot_ready && slot == 3'(index));
+    end
+  end
+
   always_comb begin
     logic [3:0][2:0] pair_slot;
     logic [3:0]      pair_found;
@@ -246,10 +255,9 @@ module cutover (
     end
 
     for (int pair = 0; pair < 4; pair++) begin
-      take_second = slot_state[2 * pair + 1] == READY &&
-                    (slot_state[2 * pair] != READY || distance[2 * pair + 1] < distance[2 * pair]);
+      take_second = ready[2 * pair + 1] && (!ready[2 * pair] || distance[2 * pair + 1] < distance[2 * pair]);
       pair_slot[pair]     = take_second ? 3'(2 * pair + 1) : 3'(2 * pair);
-      pair_found[pair]    = slot_state[2 * pair] == READY || slot_state[2 * pair + 1] == READY;
+      pair_found[pair]    = ready[2 * pair] || ready[2 * pair + 1];
       pair_distance[pair] = take_second ? distance[2 * pair + 1] : distance[2 * pair];
     end
 
