@@ -33,12 +33,12 @@ run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&
 
 # The checker refuses paths through links and inputs in its own folder, so
 # it runs in the real folder with its inputs one level below.
-run_equivalence = cd $(realpath $(1)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
-  status=$$?; tail -20 $(realpath $(1))/equivalence.log; exit $$status
+run_equivalence = cd "$$(realpath $(1))" && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
+  status=$$?; tail -20 equivalence.log; exit $$status
 
-# Job of the equivalence check: the registers pair by name, scan_en is held
-# at 0 and the scan outputs are off both designs. Crossings between the
-# clocks are the subject of the timing constraints, so the pulse rule is off.
+# Job of the equivalence check: scan_en is held at 0 and the scan outputs
+# are off both designs. Crossings between the clocks are the subject of the
+# timing constraints, so the pulse rule is off.
 comma := ,
 equivalence_job = printf '%s\n' \
   "input_paths:" \
