@@ -1,0 +1,353 @@
+==============================
+Chitral-ULSW timeline models
+==============================
+
+The frame timeline and the cutover are a main job of Chitral-ULSW, so their
+rules are model-checked in Murphi before the cutover controller, the ingest
+writer and the frame readers are written in RTL. Two models are kept in
+formal/. The message model checks the rules one message at a time. The
+pipeline model checks the controller cycle by cycle, with the same tables,
+where a decision reads the tables in one clk_qtr cycle and writes them in a
+later one. Both are run by the target model of formal/formal.mk. The rules
+as first planned are those of the interface and behaviour document,
+section 5, and of the plan, section 4. The models found eight faults in
+them and one condition that they rely on without stating it, and section 6
+gives the rules as settled.
+
+1 Models
+========
+
+1.1 Message model
+-----------------
+
+formal/timeline_messages.m holds the controller state (S, the cutover state
+and N, L, R, the slot table, both maps with their valid bits, the scheduled
+frame) and the agents that send it messages. The MAC sends frame headers,
+frame ends and armings through a one-message ingest FIFO. The strobe, the
+launch timer (frame start) and each chain's reader (last word) send their own
+messages. rst_dac_n and rst_mac_n can occur at any point. Each message is
+handled in one step. A message that the receiving state does not expect, such
+as a frame end while the writer is idle, fires an explicit error rule.
+
+1.2 Pipeline model
+------------------
+
+formal/timeline_pipeline.m advances the controller one clk_qtr cycle at a
+time. In each cycle the MAC may present one link word (a frame header, an
+arming or a payload word), and a strobe, a frame start, the reader's last
+word, the end of a drain and rst_mac_n may occur in any combination.
+rst_dac_n is a step of its own. Every decision reads the registers as they
+stand at the start of the cycle. The only same-cycle paths are the ones that
+the rules state. The writer can take a slot that a reader frees in that
+cycle, the reader's bank read goes ahead of the writer's write (which then
+waits a cycle with ing_ready low), and the writer's map write goes ahead of
+the scheduling read (which then waits a cycle). The model also holds the
+bank words, the chains' clock enables and the drain.
+
+2 Sizes and run figures
+=======================
+
+The sizes are the smallest at which requests collide. The map is kept
+smaller than half the number range, as 64 is smaller than 512 in the design,
+so that two pending numbers can share a map entry. The figures below are
+from ``make model`` with four threads.
+
+=========================  ===============  ===============
+Item                       Message model    Pipeline model
+=========================  ===============  ===============
+Slots                      3                3
+Sequence numbers           modulo 8         modulo 8
+Before                     difference >= 4  difference >= 4
+Map entries per chain      2                2
+Words per frame            not modelled     2
+Ingest FIFO                1 message        not modelled
+Resets in one run          at most 1        at most 1
+States                     1,730,722        335,074
+Rules fired                7,260,052        11,322,598
+Run time                   30 s             105 s
+=========================  ===============  ===============
+
+A run of the message model with sequence numbers modulo 16 and four map
+entries explored 37.8 million states in five minutes without finishing, so
+that size is not checked.
+
+3 Properties
+============
+
+Every property below is checked in both models unless the table says
+otherwise. A run fails on the first property that fails, and prints the
+sequence of rules that leads to it.
+
+=====================  =====================================================
+Property               Check
+=====================  =====================================================
+Ownership              At most one slot is filling, and it is the writer's.
+                       A reading slot is held by its chain's reader and no
+                       other. A valid entry names a ready slot that holds
+                       its number on its chain, and a ready slot has its
+                       valid entry. No two slots hold one number. In the
+                       pipeline model the writer and a reader meet on one
+                       bank only in the cycle of a slot handover.
+Data                   The descriptor read at scheduling names the selected
+                       slot and number, and every word read is a word of
+                       the frame that the reader plays.
+Order                  A scheduled frame is after L, and every ready frame
+                       that waits for a strobe is after L. Frames start in
+                       the order in which they are scheduled, because only
+                       one frame is scheduled at a time.
+One timeline           No frame starts while another one is reading.
+Routing                While a cutover to N is armed, a frame before N
+                       starts on the serving chain and a frame at or after
+                       N on the other chain. Otherwise a frame starts on
+                       the serving chain. In the pipeline model a frame
+                       starts and is read only on a chain whose clocks are
+                       on.
+Map read (pipeline)    A scheduling read waits at most one cycle.
+No loss, no deadlock   From every state the model can reach a state in which
+                       every slot is free, nothing is scheduled and the
+                       writer is idle (a liveness property). A run has a
+                       budget of zero or one reset, so every state is also
+                       checked in a run with no reset left, where a reset
+                       is not the way out. The deadlock check finds no
+                       state from which every step leads back to itself.
+Coverage               Each model names the cases it must reach, for
+                       example a cutover, a frame found late at its end and
+                       a frame held by a valid entry of another number, and
+                       fails if one is never reached.
+=====================  =====================================================
+
+4 What the models leave out
+===========================
+
+The following are not modelled. Each is either covered by another check or
+does not change the order in which the tables are read and written.
+
+* Launch time. A scheduled frame may start at any cycle after its descriptor
+  has been read and the previous frame's last word has been read, which
+  covers every launch offset, base and coarse advance. The launch arithmetic
+  of the interface and behaviour document, section 5.4, is a testbench check.
+* Frame length and reader pacing. A frame has a header and one payload word,
+  and the reader issues its last word at any cycle after the start. Longer
+  frames only add payload cycles.
+* The strobe synchronizer. A strobe can reach the controller in any cycle,
+  with no minimum spacing.
+* Events, read-back and the status link. A drop or refusal is a state change
+  only.
+* Register writes other than arming, bad headers, unknown packets and the
+  filter tail itself.
+* More than one reset in a run. One reset of either side can occur at any
+  point, including in the middle of a frame and in the cycle before any
+  other event.
+* The message model has no cycles and no bank words, and the pipeline model
+  has no explicit error rules, since its MAC sends only well-formed packets.
+
+5 Findings
+==========
+
+Eight faults were found. Seven are in the rules as planned, and one is a way
+of reading them that an implementation could take. The table below gives
+each fault, the model and variant that shows it, and the rule of section 6
+that removes it.
+
+=====  ======================================================  =========  ========
+No.    Fault in the planned rules                              Variant    Rule
+=====  ======================================================  =========  ========
+TM-1   A frame that a strobe skips while it is filling is      messages   6.1
+       still written ready at its end, behind L.               1
+TM-2   Arming compares N with R only, so N can lie behind L,   messages   6.2
+       and a frame of the old chain then completes the         2
+       cutover.
+TM-3   Once the cutover frame is scheduled, a frame 512 or     messages   6.1
+       more after N compares before N and goes to the old      3
+       chain.
+TM-4   A valid entry of another number at s mod 64 makes a     messages   6.1
+       new frame a duplicate.                                  4
+TM-5   rst_dac_n leaves the ingest FIFO alone, so the rest of  messages   6.6
+       a cut packet reaches an idle writer.                    5
+TM-6   A strobe at the cycle of a frame's last word ignores    pipeline   6.3
+       that frame, whose end check still reads the old L.      1
+TM-7   The end of a drain stops the old chain's clocks after   pipeline   6.5
+       a new cutover toward it has been armed.                 2
+TM-8   Selection by scanning the valid bits from entry         pipeline   6.3
+       (L + 1) mod 64 picks numbers out of order.              4
+=====  ======================================================  =========  ========
+
+Each counterexample becomes a testbench case. The scenarios below are the
+model's traces, with the numbers moved into the design's range. Strobes are
+numbered by their arrival at the controller (edge T_s).
+
+TM-1. The header of frame 100 is taken (L = 99, R = 100) and rst_mac_n cuts
+the frame. Frame 101 is stored. The header and payload of frame 100 follow,
+and a strobe arrives before its last word. The strobe schedules 101 and
+reports 100 as skipped. As planned, 100 is then written ready behind L and
+the next strobe schedules it after 101. As settled, 100 is dropped at its
+last word with event 0x1 and its slot is freed.
+
+TM-2. Frame 100 is stored. The header of frame 400 is taken (R = 400) and
+rst_mac_n cuts the frame. A strobe schedules 100 (L = 100). An arming of N =
+700 follows. As planned it is accepted, since 700 is after 400, although N
+lies 424 numbers behind L. When 100 starts it compares at or after 700, so
+the roles swap while 100 plays on chain 0, and the output select sends zeros
+in place of frame 100. As settled, the arming is refused with event 0x6.
+
+TM-3. The header of frame 100 is taken (L = 99, R = 100) and rst_mac_n cuts
+it. N = 101 is armed. Frame 102 is stored on chain 1. A strobe schedules 102
+(L = 102). Frame 613 then arrives, 511 after L and 512 after N, so it
+compares before N. As planned it goes to chain 0. 102 starts and completes
+the cutover, the next strobe schedules 613, and 613 starts on chain 0, which
+no longer serves, so its samples are replaced by zeros. As settled, 613 goes
+to chain 1.
+
+TM-4. Frame 100 is stored (entry 36). Frame 164 (entry 36) arrives. As
+planned it is dropped with event 0x2 although no slot holds 164. As settled,
+ing_ready stays low until frame 100 has started, and 164 is then stored.
+
+TM-5. The header of frame 100 is taken and rst_dac_n is asserted before its
+payload is taken. As planned, the rest of frame 100 stays in the ingest FIFO
+and reaches the writer after the reset, where its first payload word is
+taken for a packet header. As settled, the FIFO is cleared and the MAC side
+discards the rest of the packet.
+
+TM-6. The header of frame 100 is taken and rst_mac_n cuts it (L = 99). Frame
+101 is stored. Frame 100 is sent again, and its payload word is taken at the
+strobe's edge T_s. As planned, the strobe sees only 101 ready and schedules
+it, while the end check of 100 reads L = 99 and writes 100 ready behind L.
+As settled, the strobe counts 100 as ready and schedules it, and 101 follows
+at the next strobe.
+
+TM-7. Frame 100 is stored, N = 101 is armed and frame 101 is stored on chain
+1. Two strobes schedule and start 100 and then 101, so the cutover completes
+and chain 0 drains. N = 102 is armed during the drain, toward chain 0. As
+planned, the end of the drain stops chain 0's clocks, so frame 102 would
+start on a stopped chain, its slot would never be freed and the timeline
+would stop. As settled, chain 0's clocks stay on. The trace also sends frame
+100 twice more, as a late frame that is discarded, which plays no part.
+
+TM-8. Frame 100 is stored, and a strobe at its last word schedules it. Frame
+165 (entry 37, which is (100 + 1) mod 64) is stored and 100 starts. Frame
+102 follows. A strobe that scans the valid bits from entry 37 finds 165
+first and schedules it, so 102 is left ready behind L. As settled, the
+selection compares the numbers in the slot table and schedules 102.
+
+The condition that the rules leave unstated is TM-9. The plan lets the
+scheduling read wait one cycle behind a descriptor write. That bound holds
+only because two descriptor writes are at least two cycles apart. In the
+pipeline model a frame has two words, and the assertion that the read waits
+at most one cycle holds. A frame of one word would let two descriptor
+writes follow each other, and the read would then wait two cycles. One-word
+frames are not modelled, so this case was not run. The interface and
+behaviour document, section 2, requires at least one payload word, and
+section 6.7 records that the bound depends on it.
+
+Variant 3 of the pipeline model is not a planned rule. It frees a slot at
+its reader's first word, and the model fails on the ownership property
+within four cycles, which shows that the check fails on a bad rule.
+
+6 Settled rules
+===============
+
+The rules below are written for the specification, in the design's sizes.
+They replace the matching rules of the interface and behaviour document,
+section 5, and complete its section 8.
+
+6.1 Frame arrival
+-----------------
+
+At a frame header with sequence number s, the following steps are taken in
+order.
+
+1. If L is undefined, L is set to s - 1.
+2. The frame is late if s is not after L. It is discarded with event 0x1.
+3. The frame is routed. It goes to the serving chain S while no cutover is
+   armed. While a cutover to N is armed, it goes to S if s is before N and
+   no frame of the other chain has been scheduled since the arming.
+   Otherwise it goes to the other chain. Under rule 6.2 the second condition
+   is the same as N still being after L. R becomes s when R is undefined or
+   s is after R.
+4. The frame is a duplicate if a slot that is filling, ready or reading
+   holds s. It is discarded with event 0x2. The map's valid bits take no
+   part in this check.
+5. If the routed chain's map holds a valid entry at s mod 64, the entry
+   belongs to another number. ing_ready then stays low until that entry's
+   frame has started.
+6. ing_ready stays low until a slot is free, and the frame then takes the
+   lowest free slot. A slot that a reader frees in the same cycle counts as
+   free.
+7. At the frame's last word the late check is made again against L. If s is
+   no longer after L, because a strobe has scheduled a later number while
+   the frame waited or was written, the slot is freed, no descriptor is
+   written and event 0x1 is sent. Otherwise the descriptor is written, the
+   entry's valid bit is set and the slot becomes ready.
+
+6.2 Arming
+----------
+
+An arming of N is accepted only when no cutover is armed, a frame has been
+routed since the converter reset (so L and R are defined), and N is after R
+and after L. It is otherwise refused with event 0x6 and nothing changes. An
+arming that is taken in the cycle in which the previous cutover completes is
+refused.
+
+6.3 Scheduling
+--------------
+
+At T_s the controller selects the ready frame with the smallest
+(s - L - 1) mod 1024, over both chains, from the sequence numbers held in
+the slot table. The valid bits give a number only modulo 64, so they are not
+used to choose. A frame whose last word is taken at T_s counts as ready, and
+its descriptor read then waits one cycle behind the descriptor write. A
+strobe that arrives at the edge at which the scheduled frame starts is
+dropped with event 0x9.
+
+6.4 Cutover completion
+----------------------
+
+When the first frame of the new chain starts, which is the first frame at or
+after N, the roles swap and the cutover is no longer armed. A frame header
+taken in that cycle is routed by the state before the swap, which sends it
+to the new chain.
+
+6.5 Chain clocks
+----------------
+
+A chain's clocks are on while it serves, while a cutover toward it is armed,
+and while it drains. The end of a drain therefore stops the old chain's
+clocks only when no cutover toward it has been armed since.
+
+6.6 Resets
+----------
+
+rst_dac_n clears the ingest FIFO on both sides, and the MAC side discards
+the rest of a packet that the reset cut, as rst_mac_n does. A strobe that
+reaches the controller in a cycle of either reset is lost. rst_mac_n keeps L
+and R, so after a MAC reset alone the MAC continues its numbering, and a
+frame that it sends with a number that is not after L is late.
+
+6.7 Maps and banks
+------------------
+
+A frame has at least one payload word, so two descriptor writes are at least
+two cycles apart and a scheduling read waits at most one cycle behind a
+descriptor write. The 24-cycle launch base absorbs that wait. The writer and
+a reader meet on one bank only in the cycle in which the reader issues the
+last read of a frame and the writer takes the same slot. The read goes
+first, and the writer's first write follows one cycle later with ing_ready
+low for that cycle.
+
+7 Running the models
+====================
+
+The make include formal/formal.mk provides the target model, which runs both
+models and fails when either fails or runs past FORMAL_TIMEOUT (300 s). It
+installs the model checker package if it is missing. The top-level Makefile
+runs it as ``make model`` when it includes formal/formal.mk, and
+``make -f formal/formal.mk model`` runs it alone. The outputs stay in
+build/formal. A nonzero MESSAGES_VARIANT or PIPELINE_VARIANT puts back a
+planned rule of section 5, or for variant 3 of the pipeline model a
+deliberate fault, and that model must then fail. FORMAL_THREADS=1 gives the
+same shortest trace every time, which is how the scenarios of section 5
+were taken. For example, the command below fails with TM-7.
+
+.. code-block:: sh
+
+   make -f formal/formal.mk model PIPELINE_VARIANT=2 FORMAL_THREADS=1
