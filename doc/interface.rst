@@ -197,7 +197,7 @@ mid-frame.
 Frames form one timeline across both chains. Each frame strobe releases the
 next frame, on the chain whose map holds it, so exactly one chain reads
 frames at a time. The rules below were checked in the timeline models
-described in the timeline model document.
+(Chitral-ULSW timeline models, section 6).
 
 5.1 Order
 ---------
@@ -216,17 +216,25 @@ order.
 1. If L is undefined, L is set to s - 1, so the timeline starts from the
    first frame received.
 2. The frame is late if s is not after L. It is discarded with event 0x1.
-3. The frame is routed. While no cutover is armed, and for s before N while
-   one is armed, it goes to the serving chain S. Otherwise it goes to the
-   other chain. R becomes s when R is undefined or s is after R.
-4. The frame is a duplicate if the routed chain's map already holds a valid
-   entry at s mod 64, or a slot that is filling, ready or reading holds s.
-   It is discarded with event 0x2.
-5. Otherwise ing_ready stays low until a slot is free. The frame takes the
-   lowest free slot, its words are written to that bank from word 0, and
-   after its last word the descriptor {seq, slot, length, offset} is written
-   into the routed chain's map at s mod 64 and the entry's valid bit is set.
-   The slot is then ready.
+3. The frame is routed. It goes to the serving chain S while no cutover is
+   armed. While a cutover to N is armed, it goes to S if s is before N and N
+   is still after L, and to the other chain otherwise. R becomes s when R is
+   undefined or s is after R.
+4. The frame is a duplicate if a slot that is filling, ready or reading
+   holds s. It is discarded with event 0x2. The map's valid bits take no
+   part in this check.
+5. If the routed chain's map holds a valid entry at s mod 64, that entry
+   belongs to another number, and ing_ready stays low until its frame has
+   started.
+6. ing_ready stays low until a slot is free. The frame then takes the lowest
+   free slot, and its words are written to that bank from word 0. A slot
+   that a reader frees in the same cycle counts as free.
+7. At the frame's last word the late check is made again against L. If s is
+   no longer after L, because a strobe has scheduled a later number while
+   the frame was written, the slot is freed, no descriptor is written and
+   event 0x1 is sent. Otherwise the descriptor {seq, slot, length, offset}
+   is written into the routed chain's map at s mod 64, the entry's valid bit
+   is set, and the slot is ready.
 
 A discarded frame uses no slot, and its words are still taken from the link.
 
@@ -234,10 +242,12 @@ A discarded frame uses no slot, and its words are still taken from the link.
 ----------
 
 A write of N to CUTOVER arms a cutover. It is accepted only when no cutover
-is armed and no frame at or after N has been routed (R undefined, or N after
-R). It then sends event 0x5 and opens the other chain's clocks at once, so
-its pipeline runs on zeros before its first frame. Otherwise it is refused
-with event 0x6 and nothing changes.
+is armed, a frame has been routed since the converter reset (so L and R are
+defined), and N is after R and after L. It then sends event 0x5 and turns
+the other chain's clocks on at once, so its pipeline runs on zeros before its
+first frame. Otherwise it is refused with event 0x6 and nothing changes. An
+arming taken in the cycle in which the previous cutover completes is
+refused.
 
 5.4 Strobe and scheduling
 -------------------------
@@ -248,9 +258,12 @@ after the clk_mac edge that captured it (edge T_s). Strobes must be at least
 eight clk_mac cycles apart.
 
 At T_s the controller selects the oldest ready frame, the one with the
-smallest (s - L - 1) mod 1024, over both chains. If no frame is ready, the
+smallest (s - L - 1) mod 1024, over both chains, from the sequence numbers
+held in the slot table. The valid bits give a number only modulo 64, so they
+are not used to choose. A frame whose last word is taken at T_s counts as
+ready. If no frame is ready, the
 strobe is dropped with event 0x8. If a frame is already scheduled and has not
-started, the strobe is dropped with event 0x9. Otherwise the frame is
+started, or starts at T_s, the strobe is dropped with event 0x9. Otherwise the frame is
 scheduled. L becomes s, event 0xA reports any numbers skipped, and the
 frame's descriptor is read from its map. The chain's frequency, advance and
 gain are taken at this edge.
@@ -267,11 +280,16 @@ cutover.
 5.5 Cutover completion and drain
 --------------------------------
 
-When a frame at or after N starts, it is on the new chain. The roles then
-swap, the cutover is no longer armed, and event 0x7 is sent. The old chain
-keeps its clocks on for 64 clk_qtr cycles after its last symbol, so that the
-filter tail of its last frame leaves the pipeline in full, and then its
-clocks stop. Both chains therefore send samples at the same time during a
+When the first frame of the new chain starts, which is the first frame at or
+after N, the roles swap and the cutover is no longer armed. Event 0xC of that
+frame is sent first, then event 0x7. A frame header taken in that cycle is
+routed by the state before the swap, which sends it to the new chain.
+
+A chain's clocks are on while it serves, while a cutover toward it is armed,
+and for 64 clk_qtr cycles after the last symbol of its last frame, so that
+the filter tail of that frame leaves the pipeline in full. The end of a drain
+therefore stops the old chain's clocks only when no cutover toward it has
+been armed since. Both chains send samples at the same time during a
 cutover, each toward its own satellite.
 
 5.6 Slots and banks
@@ -280,10 +298,13 @@ cutover, each toward its own satellite.
 A slot is free, filling, ready, reading and then free again. A reading slot
 is freed at the edge after its chain issues the read of the frame's last
 word. A bank is accessed only by the owner of its slot, so the writer and a
-reader can meet on one bank only when the writer takes a slot in the edge
-that frees it. Then the reader's read goes first and the writer's write
-waits one cycle. On a map the writer goes first. The scheduling read of a
-descriptor then waits one cycle, which the 24-cycle launch base absorbs.
+reader meet on one bank only in the cycle in which the reader issues the
+last read of a frame and the writer takes the same slot. The read goes
+first, and the writer's first write follows one cycle later with ing_ready
+low for that cycle. On a map the writer goes first. A frame has at least one
+payload word, so two descriptor writes are at least two cycles apart, and a
+scheduling read waits at most one cycle behind a descriptor write, which the
+24-cycle launch base absorbs.
 
 6 Timing advance
 ================
@@ -453,8 +474,11 @@ While rst_mac_n is low, ing_ready, sts_valid and the captured strobe are 0.
 The ingest and status FIFOs and the strobe synchronizer are cleared on both
 sides. A frame that the reset cut is aborted on the converter side, its slot
 is freed, no descriptor is written, and event 0xB is sent. The converter
-side otherwise keeps its state, so ready frames stay ready and the frame
-that is playing plays on. The MAC restarts with a packet header.
+side otherwise keeps its state, including L and R, so ready frames stay
+ready and the frame that is playing plays on. The MAC restarts with a packet
+header and continues its numbering, and a frame whose number is not after L
+is late. A strobe that reaches the controller in a cycle of either reset is
+lost.
 
 9 Requests that meet
 ====================
