@@ -206,27 +206,29 @@ module chitral_ulsw (
   );
 
   status u_status (
-    .clk_qtr      (clk_qtr_root),
-    .reset_qtr_n  (reset_qtr_n),
-    .clk_mac      (clk_mac_root),
-    .reset_mac_n  (reset_mac_n),
-    .parser_valid (parser_valid),
-    .parser_word  (parser_word),
-    .event_valid  (event_valid),
-    .event_word   (event_word),
-    .overflow     (overflow),
-    .sts_data     (sts_data),
-    .sts_valid    (sts_valid),
-    .sts_ready    (sts_ready)
+    .clk_qtr             (clk_qtr_root),
+    .reset_qtr_n         (reset_qtr_n),
+    .clk_mac             (clk_mac_root),
+    .reset_mac_n         (reset_mac_n),
+    .converter_reset_mac (converter_reset_mac),
+    .parser_valid        (parser_valid),
+    .parser_word         (parser_word),
+    .event_valid         (event_valid),
+    .event_word          (event_word),
+    .overflow            (overflow),
+    .sts_data            (sts_data),
+    .sts_valid           (sts_valid),
+    .sts_ready           (sts_ready)
   );
 
   strobe u_strobe (
-    .clk_mac     (clk_mac_root),
-    .reset_mac_n (reset_mac_n),
-    .frm_strobe  (frm_strobe),
-    .clk_qtr     (clk_qtr_root),
-    .reset_qtr_n (reset_qtr_n),
-    .strobe_seen (strobe_seen)
+    .clk_mac             (clk_mac_root),
+    .reset_mac_n         (reset_mac_n),
+    .converter_reset_mac (converter_reset_mac),
+    .frm_strobe          (frm_strobe),
+    .clk_qtr             (clk_qtr_root),
+    .reset_qtr_n         (reset_qtr_n),
+    .strobe_seen         (strobe_seen)
   );
 
   // ---------------------------------------------------------------------------
