@@ -53,7 +53,10 @@ module fifo_async #(
   logic     write_request;
   logic     write_linked;
   logic     write_acknowledge;
-  logic     write_request_held;
+  logic     read_request_held;
+  logic     read_clear;
+  logic     read_pointer_pending;
+  pointer_t read_gray_limit;
   pointer_t write_gray;
   logic [ADDRESS_BITS-1:0] write_address;
   logic     write_zero;
@@ -68,7 +71,7 @@ module fifo_async #(
   logic     read_request;
   logic     read_linked;
   logic     read_acknowledge;
-  logic     read_request_held;
+  logic     write_request_held;
   pointer_t read_gray;
   logic [ADDRESS_BITS-1:0] read_address;
   logic     read_zero;
@@ -84,10 +87,16 @@ module fifo_async #(
   // ---------------------------------------------------------------------------
   // A side that leaves its linked state, by its own reset, first waits until
   // the other side's acknowledge is low, then requests a clear and holds the
-  // request until the other side acknowledges with its own pointer at zero.
-  // While a side sees the other side's request it holds its pointer at zero
-  // and neither takes nor presents a word. Waiting for the low acknowledge
-  // first keeps an acknowledge of an earlier request from ending this one.
+  // request until the other side acknowledges. Waiting for the low
+  // acknowledge first keeps an acknowledge of an earlier request from ending
+  // this one.
+  //
+  // The read side answers a write-side request by holding its pointer at
+  // zero, presenting no word, until the request drops. The write side answers
+  // a read-side request by clearing its pointer once and then takes words
+  // again at once, so that words made during a reset of the read side are
+  // kept. Until the read pointer is seen at zero, the write side counts its
+  // room from zero, where the read side will start.
 
   // Write side state
   always_ff @(posedge wr_clk) begin
@@ -113,8 +122,16 @@ module fifo_async #(
   end
 
   always_ff @(posedge wr_clk) begin
-    write_acknowledge  <= read_request_seen && write_zero;
-    write_request_held <= read_request_seen;
+    write_acknowledge <= read_request_seen && read_request_held;
+    read_request_held <= read_request_seen;
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (read_clear) begin
+      read_pointer_pending <= 1'b1;
+    end else if (read_gray_seen == '0) begin
+      read_pointer_pending <= 1'b0;
+    end
   end
 
   // Read side state
@@ -139,12 +156,13 @@ module fifo_async #(
   end
 
   always_ff @(posedge rd_clk) begin
-    read_acknowledge  <= write_request_seen && read_zero;
-    read_request_held <= write_request_seen;
+    read_acknowledge   <= write_request_seen && read_zero;
+    write_request_held <= write_request_seen;
   end
 
-  assign wr_cleared = read_request_seen && !write_request_held;
-  assign rd_cleared = write_request_seen && !read_request_held;
+  assign read_clear = read_request_seen && !read_request_held;
+  assign wr_cleared = read_clear;
+  assign rd_cleared = write_request_seen && !write_request_held;
 
   // ---------------------------------------------------------------------------
   // Synchronizers
@@ -200,13 +218,14 @@ module fifo_async #(
 
   assign write_address  = gray_address(write_gray);
   assign write_zero     = write_gray == '0;
-  assign write_live     = wr_reset_n && write_linked && !read_request_seen;
-  assign write_full     = write_gray == {~read_gray_seen[POINTER_BITS-1:POINTER_BITS-2], read_gray_seen[POINTER_BITS-3:0]};
+  assign read_gray_limit = read_pointer_pending ? '0 : read_gray_seen;
+  assign write_live     = wr_reset_n && write_linked && !read_clear;
+  assign write_full     = write_gray == {~read_gray_limit[POINTER_BITS-1:POINTER_BITS-2], read_gray_limit[POINTER_BITS-3:0]};
   assign wr_ready       = write_live && !write_full;
   assign write_transfer = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
-    if ((write_request && read_acknowledge_seen) || read_request_seen) begin
+    if ((write_request && read_acknowledge_seen) || read_clear) begin
       write_gray <= '0;
     end else if (write_transfer) begin
       write_gray <= gray_increment(write_gray);
