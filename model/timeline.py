@@ -800,10 +800,11 @@ class Converter:
             start_symbol = last_played.start + last_played.symbols
             self.run_spans[-1][1] = end
             self.run_spans[-1][2].add(frame.chain)
+            self.run_spans[-1][3].setdefault(frame.chain, [time, end])[1] = end
         else:
             self.run = []
             self.runs.append(self.run)
-            self.run_spans.append([time, end, {frame.chain}])
+            self.run_spans.append([time, end, {frame.chain}, {frame.chain: [time, end]}])
             start_symbol = 0
         header = frame.header
         self.run.append(PlayedFrame(frame.seq, frame.chain, start_symbol, header.modulation, header.symbols,
@@ -982,8 +983,11 @@ class Converter:
 
     def check_window(self, open_time, close_time, chain_index):
         """The chain must send without a gap from before the window opens until after it closes."""
-        for first, end, chains in self.run_spans:
-            if chains == {chain_index} and first + LATENCY[1] + GUARD <= open_time and close_time + GUARD <= end:
+        for _, _, _, chain_spans in self.run_spans:
+            if chain_index not in chain_spans:
+                continue
+            first, end = chain_spans[chain_index]
+            if first + LATENCY[1] + GUARD <= open_time and close_time + GUARD <= end:
                 return
         raise TimingError("throughput window %.0f to %.0f is not inside one run of chain %d"
                           % (open_time, close_time, chain_index))

@@ -243,6 +243,9 @@ def case_workload():
     case.write(T.REG_CH0_FREQ, 0x00A3D70A)
     case.write(T.REG_CH0_GAIN, 1024)
     case.write(T.REG_CH0_ADVANCE, 0)
+    case.write(T.REG_CH1_FREQ, 0xFF5C28F6)
+    case.write(T.REG_CH1_GAIN, 1024)
+    case.write(T.REG_CH1_ADVANCE, 0)
 
     first, count, lookahead = 100, 12, 4
     modulations = [QAM64, QAM16, QPSK]
@@ -251,11 +254,18 @@ def case_workload():
         case.frame(seq, modulation, symbols)
     case.strobe_alone()
 
+    # the last three frames play on chain 1, so both chains give a latency
+    cutover_seq = plan[count - 3][0]
+    case.place(lambda trial: trial.write(T.REG_CUTOVER, cutover_seq))
+
     reads = {2: T.REG_CH0_FREQ, 4: T.REG_STATE, 6: T.REG_LAST_SEQ, 8: T.REG_CH0_FREQ_HIGH, 10: T.REG_CH0_GAIN}
     for index in range(1, count):
         case.strobe_after(plan[index - 1][0])
         if index == 3:
             case.mark_open(0)
+        if index == count - 3:
+            case.wait_for(inside(plan[index - 1][0]))
+            case.mark_close()
         if index + lookahead < count:
             seq, modulation, symbols = plan[index + lookahead]
             case.frame(seq, modulation, symbols)
@@ -263,7 +273,6 @@ def case_workload():
             case.place(lambda trial, address=reads[index]: trial.read(address))
 
     case.wait_for(inside(plan[-1][0]))
-    case.mark_close()
     case.quiet()
     case.read(T.REG_SLOTS)
     return case
