@@ -134,7 +134,9 @@ Kind  Word       Contents
 0x2   event      event code in 27:24, detail in 23:16, argument in 15:0
 ====  =========  ==============================================================
 
-The event codes are given in the next table. The argument is a sequence
+Words that arise in one clk_qtr cycle are sent in the order parser word
+(read-back or packet event), strobe result, frame started (0xC) and cutover
+done (0x7). The event codes are given in the next table. The argument is a sequence
 number in bits 9:0 unless the table says otherwise.
 
 ====  ===================  =========  ============================================
@@ -150,7 +152,7 @@ Code  Event                Detail     Argument
 0x8   strobe without frame 0          0
 0x9   strobe overrun       0          seq of the frame already scheduled
 0xA   sequence gap         count      first skipped seq, count saturates at 255
-0xB   frame aborted        0          seq of the frame cut by a reset
+0xB   frame aborted        0          seq of a frame cut by a MAC reset
 0xC   frame started        chain      seq
 ====  ===================  =========  ============================================
 
@@ -228,7 +230,7 @@ order.
    started.
 6. ing_ready stays low until a slot is free. The frame then takes the lowest
    free slot, and its words are written to that bank from word 0. A slot
-   that a reader frees in the same cycle counts as free.
+   that a reader frees can be taken from the next cycle on.
 7. At the frame's last word the late check is made again against L. If s is
    no longer after L, because a strobe has scheduled a later number while
    the frame was written, the slot is freed, no descriptor is written and
@@ -260,8 +262,9 @@ eight clk_mac cycles apart.
 At T_s the controller selects the oldest ready frame, the one with the
 smallest (s - L - 1) mod 1024, over both chains, from the sequence numbers
 held in the slot table. The valid bits give a number only modulo 64, so they
-are not used to choose. A frame whose last word is taken at T_s counts as
-ready. If no frame is ready, the
+are not used to choose. A frame whose descriptor is written at edge T_s
+counts as ready. A frame whose last word is taken at T_s is checked against
+the L that this strobe sets, as in step 7 of section 5.2. If no frame is ready, the
 strobe is dropped with event 0x8. If a frame is already scheduled and has not
 started, or starts at T_s, the strobe is dropped with event 0x9. Otherwise the frame is
 scheduled. L becomes s, event 0xA reports any numbers skipped, and the
@@ -296,12 +299,12 @@ cutover, each toward its own satellite.
 -------------------
 
 A slot is free, filling, ready, reading and then free again. A reading slot
-is freed at the edge after its chain issues the read of the frame's last
-word. A bank is accessed only by the owner of its slot, so the writer and a
-reader meet on one bank only in the cycle in which the reader issues the
-last read of a frame and the writer takes the same slot. The read goes
-first, and the writer's first write follows one cycle later with ing_ready
-low for that cycle. On a map the writer goes first. A frame has at least one
+is freed when the bank performs the read of the last word that holds a
+symbol. Payload words after the last symbol are never read. A bank is
+accessed only by the owner of its slot, and a freed slot is taken one cycle
+later at the earliest, so the writer and a reader never meet on one bank.
+The bank's port still gives a reader priority over the writer. On a map the
+writer goes first. A frame has at least one
 payload word, so two descriptor writes are at least two cycles apart, and a
 scheduling read waits at most one cycle behind a descriptor write, which the
 24-cycle launch base absorbs.
@@ -473,7 +476,10 @@ count of the packet's remaining words through a converter reset for this.
 While rst_mac_n is low, ing_ready, sts_valid and the captured strobe are 0.
 The ingest and status FIFOs and the strobe synchronizer are cleared on both
 sides. A frame that the reset cut is aborted on the converter side, its slot
-is freed, no descriptor is written, and event 0xB is sent. The converter
+is freed and no descriptor is written. Event 0xB is sent for it if its
+header had reached the parser. Status words that arise during a MAC reset
+wait in a queue of four words until the status FIFO takes words again, and a
+word that finds the queue full is dropped and counted in OVERFLOW. The converter
 side otherwise keeps its state, including L and R, so ready frames stay
 ready and the frame that is playing plays on. The MAC restarts with a packet
 header and continues its numbering, and a frame whose number is not after L
