@@ -110,6 +110,12 @@ set_false_path -hold -from [get_clocks clk_mac] -to [get_clocks clk_qtr]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_qtr] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_qtr] -to [get_clocks clk_mac]
 
+# The converter release flag crosses from clk_dac into clk_mac through a
+# level synchronizer. It is bounded to one clk_mac period like the FIFO
+# crossings; hold does not apply across unrelated clocks.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_dac] -to [get_clocks clk_mac]
+set_false_path -hold -from [get_clocks clk_dac] -to [get_clocks clk_mac]
+
 # The resets are asynchronous pins that reach only the reset synchronizers.
 # Assertion is bounded to one clk_dac period, so both synchronizer stages
 # clear in the same cycle; release is synchronized, so hold does not apply.
