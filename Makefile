@@ -140,6 +140,10 @@ check-floorplan-bad: $(BUILD)/6_detail_place.odb
 signoff-early: $(BUILD)/6_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out build/signoff_early_flow
 
+# The flow's part of continuous integration
+.PHONY: ci-layout
+ci-layout: ci-flow eqcheck check-floorplan check-floorplan-bad signoff-early
+
 # ---------------------------------------------------------------------------
 # Equivalence of the last ci-flow netlist with the RTL
 # ---------------------------------------------------------------------------
