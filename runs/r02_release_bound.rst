@@ -2,9 +2,9 @@
 .. r02_release_bound.rst : bound on the converter release crossing
 .. ---------------------------------------------------------------------------
 
-==========================================
+===========================================
 r02 Bound on the converter release crossing
-==========================================
+===========================================
 
 1 Failure
 =========
@@ -60,7 +60,8 @@ NCO sine product (u_chain1.u_nco, +30.1 ps) and Farrow filter
 (u_chain0.u_farrow, +31.1 ps), and from the Farrow filter into the mixer
 (u_chain1.u_farrow to u_chain1.u_mixer, +48.1 ps).
 
-The early sign-off run on the r02 placement passed its sdc, exceptions,
+The early sign-off run on the r02 placement, with BUFx4_ASAP7_75t_R as the
+driver and 4 fF as the load of every port, passed its sdc, exceptions,
 constrained and tap checks in both modes. Scan shift at placement met setup
 by 5,570 ps and hold by 24.8 ps with ideal clocks. The stitched netlist was
 proved equal to the RTL with scan_en held at 0.
