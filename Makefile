@@ -134,7 +134,10 @@ check-floorplan: $(BUILD)/6_detail_place.odb
 # The check must fail on the recorded bad floorplan.
 check-floorplan-bad: $(BUILD)/6_detail_place.odb
 	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def
-	! python3 scripts/check_floorplan.py --def $(BUILD)/bad_floorplan.def --settings flow/settings.mk --platform $(PLATFORM_DIR)
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/bad_floorplan.def --settings flow/settings.mk \
+	  --platform $(PLATFORM_DIR) > $(REPORTS)/check_floorplan_bad.txt; then \
+	  echo "FAIL: the floorplan check passed the bad floorplan"; false; \
+	else grep FAULT $(REPORTS)/check_floorplan_bad.txt; echo "The floorplan check rejects the bad floorplan."; fi
 
 .PHONY: signoff-early
 signoff-early: $(BUILD)/6_detail_place.odb
