@@ -126,6 +126,15 @@ ci-flow: $(BUILD)/5_scan_stitch.odb
 	  head -20 $(REPORTS)/unconstrained.txt; false; \
 	else echo "PASS: every endpoint and port is constrained in some mode"; fi
 
+# The design check must fail on constraints that name a missing register.
+.PHONY: check-design-bad
+check-design-bad: $(BUILD)/5_scan_stitch.odb
+	@mkdir -p $(REPORTS)
+	@if CHECK_ODB=$< CHECK_SDC=tests/cases/unmatched.sdc CHECK_REPORT=$(REPORTS)/check_bad.rpt \
+	  CHECK_UNCONSTRAINED=$(REPORTS)/unconstrained_bad.txt $(call run_layout,flow/check_design.tcl,$(LOGS)/check_bad.log) \
+	  > /dev/null 2>&1; then echo "FAIL: the design check passed constraints that match nothing"; false; \
+	else grep FAULT $(REPORTS)/check_bad.rpt; echo "The design check rejects the unmatched constraint."; fi
+
 .PHONY: check-floorplan check-floorplan-bad
 PLACED_DEF = $(BUILD)/6_detail_place.def
 check-floorplan: $(BUILD)/6_detail_place.odb
@@ -145,7 +154,7 @@ signoff-early: $(BUILD)/6_detail_place.odb
 
 # The flow's part of continuous integration
 .PHONY: ci-layout
-ci-layout: ci-flow eqcheck check-floorplan check-floorplan-bad signoff-early
+ci-layout: ci-flow check-design-bad eqcheck check-floorplan check-floorplan-bad signoff-early
 
 # ---------------------------------------------------------------------------
 # Equivalence of the last ci-flow netlist with the RTL
