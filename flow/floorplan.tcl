@@ -104,9 +104,9 @@ puts [format "Outline: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, co
 proc instances_of {block master_name} {
   set found {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    if {[[$inst getMaster] getName] eq $master_name} { lappend found [list [$inst getName] $inst] }
   }
-  lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+  lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }
 }
 
 proc snap {value step} { expr {round($value / $step) * $step} }
