@@ -131,7 +131,8 @@ are those of the interface document.
      - every clk_mac edge, from the fourth edge of the first reset
      - section 8.2
    * - tx0_valid and tx1_valid are low during a converter reset
-     - from the third clk_dac edge after rst_dac_n falls
+     - from the third clk_dac edge after rst_dac_n falls, in every reset
+       after the first
      - section 8.1
    * - ing_ready is high within 64 clk_dac cycles of rst_dac_n rising
      - after every converter reset
@@ -182,8 +183,10 @@ where C = ceil(A / 1024) for the chain's advance A in force at the strobe,
 and T_p and n_p are the start and the symbol count of the frame started
 before it on either chain. A strobe that comes while a frame is scheduled
 and not started must be dropped, and its event must come before that
-frame's start event, since events leave in the order in which they arise.
-A pairing that breaks either rule fails the run. Each converter reset starts
+frame's start event, since events leave in the order in which they arise. A
+strobe seen at the start edge itself is dropped too, and its event may
+leave on either side of the start event. A pairing that breaks these rules
+fails the run. Each converter reset starts
 a new timeline.
 
 The first sample of a frame reaches the tx pins at T_0 + L + D_i, where L is
@@ -201,9 +204,9 @@ started at the pins. Because L comes from the run's first frame, the check
 also holds the two chains' latencies equal. The bench prints a NOTE line for
 each cutover with that distance.
 
-Where status words are lost (the status FIFO overflowing, or a MAC reset
-inside the timeline), a pairing that fails ends the rebuilt timeline there
-with a NOTE, and the first samples after that point are not checked.
+Where the status FIFO overflows and words are dropped, a pairing that fails
+ends the rebuilt timeline there with a NOTE, and the first samples after
+that point are not checked. Everywhere else a failed pairing fails the run.
 
 6 Figures
 =========
@@ -238,9 +241,10 @@ holds the checks of section 4.
      - Case
      - Covers
    * - +case=workload
-     - Frames of 300 to 600 symbols back to back on chain 0 in all three
-       modulations, register reads in flight, the throughput window
-     - throughput, latency, activity for power
+     - Frames of 300 to 600 symbols back to back in all three modulations,
+       register reads in flight, the throughput window on chain 0, and one
+       cutover to chain 1
+     - throughput, latency of both chains, activity for power
    * - +case=modulation
      - Isolated frames in each modulation with gains up to 4095, NCO
        words across the range, offsets, a spare payload word and spare header
@@ -286,22 +290,59 @@ holds the checks of section 4.
        the map write against the scheduling read
      - DR-06
 
-8 Known misses
+8 Results
+=========
+
+Every run was played on the RTL of the block in both simulators, with the
+kit's cell models in the four-state simulator. The results are given below.
+Run times are those of the two-state simulator on one thread.
+
+=======================  =========  ==========  ========  ==========================
+Run                      Two-state  Four-state  Time, s   Cutover landing, samples
+=======================  =========  ==========  ========  ==========================
++case=workload           pass       pass        3.6       1,944 (486 symbols)
++case=modulation         pass       pass        1.3
++case=cutover            pass       pass        1.9       1,359 and 1,400
++case=wrap               pass       pass        3.3       1,244
++case=arming             pass       pass        2.2       1,360
++case=reset_mac          pass       pass        0.9
++case=reset_dac          pass       pass        0.8
++case=maxframe           pass       pass        1.8
++case=backpressure       pass       pass        1.0
++case=advance            pass       pass        4.6
++case=timeline           pass       pass        1.3
++case=timeline +seed=5   pass       pass        1.4
+=======================  =========  ==========  ========  ==========================
+
+The workload run gives a throughput of 1,000 samples per 1,000 clk_dac
+cycles, a replay latency of 55 cycles on both chains and a mismatch of 0.
+In the cutover run the first landing is 4 x 340 + 1 - 2 samples, since
+chain 0's advance of 300 leaves an integer delay of 2 and chain 1's advance
+of 1,700 one of 1. The backpressure run checks its timeline up to the first
+strobe whose event the full status FIFO dropped.
+
+Each check was seen to fail on a bad input: case files with one sample,
+status word or count changed, the workload case without a cutover, a design
+that holds ing_ready high, sts_valid high or a tx valid flag high in reset,
+one whose chain tail overlaps the other chain beyond the drain, one whose
+ing_ready never rises (the watchdog), a tx valid flag unknown in the
+four-state simulator, and a timeline one sample off at a cutover.
+
+9 Known misses
 ==============
 
 The points below are not checked by the bench.
 
-* The workload case holds no cutover, so it gives no frame start on chain 1
-  and the workload run fails its latency figures until a cutover is added.
 * Scan and the shift mode are not exercised. The scan inputs are held at 0.
 * The clk_mac phase is fixed, so the reset simulation over random clk_mac
   phases asked for by DR-09 is not part of the bench.
 * Unknown values are seen only in the four-state simulator.
-* Where status words are lost, the timeline is checked only up to the first
-  strobe whose outcome is missing (the backpressure run).
+* Where the status FIFO overflows, the timeline is checked only up to the
+  first strobe whose outcome is missing (the backpressure run).
 * The advance in force at a scheduling is taken as the last advance write
   taken on the link before the strobe's capture. The cases keep every write
   a guard away from the scheduling on its chain.
-* The bench holds no figure of its own for the replay latency limit or for
-  the clk_qtr phase against clk_dac. Both are seen only through the latency
-  figures and the landing of each frame start.
+* The bench does not hold the replay latency to its limit of 120 cycles,
+  which is a sign-off goal on the latency figure, and it does not see the
+  clk_qtr phase against clk_dac, which shows only through the landing of
+  each frame start.

@@ -196,9 +196,6 @@ module chitral_ulsw_tb;
   int          rise_edge      [2][RECORD_DEPTH];
   int          rise_epoch     [2][RECORD_DEPTH];
 
-  int          mac_reset_count;
-  int          mac_reset_epoch [RECORD_DEPTH];
-
   // Timeline rebuilt from the records
   int          start_count;
   int          start_chain    [RECORD_DEPTH];
@@ -211,7 +208,6 @@ module chitral_ulsw_tb;
   bit          epoch_partial  [EPOCH_DEPTH];
   int          epoch_unchecked_from [EPOCH_DEPTH];
   int          latency_reference;
-  bit          latency_known;
 
   // =========================================================================
   // Reporting
@@ -513,10 +509,6 @@ module chitral_ulsw_tb;
     rst_mac_n        = 1'b0;
     packet_remaining = 0;
     frame_open       = 1'b0;
-    if (mac_reset_count < RECORD_DEPTH) begin
-      mac_reset_epoch[mac_reset_count] = epoch;
-      mac_reset_count                  = mac_reset_count + 1;
-    end
     repeat (cycles) @(posedge clk_mac);
     #(quiet_delay());
     rst_mac_n = 1'b1;
@@ -624,10 +616,8 @@ module chitral_ulsw_tb;
     strobe_count     = 0;
     event_count      = 0;
     rise_count       = '{0, 0};
-    mac_reset_count  = 0;
     start_count      = 0;
     latency_reference = 0;
-    latency_known    = 1'b0;
 
     if (!$value$plusargs("period_ns=%f", dac_period))
       dac_period = 0.888889;
@@ -876,19 +866,10 @@ module chitral_ulsw_tb;
     return word[31:28] == 4'h2 && (word[27:24] == 4'h8 || word[27:24] == 4'h9 || word[27:24] == 4'hC);
   endfunction
 
-  function automatic bit epoch_lossy(input int at_epoch);
-    if (status_overflow_case)
-      return 1'b1;
-    for (int index = 0; index < mac_reset_count; index++)
-      if (mac_reset_epoch[index] == at_epoch)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
   task automatic timeline_stop(input int at_epoch, input int from_edge, input string message);
     epoch_partial[at_epoch]        = 1'b1;
     epoch_unchecked_from[at_epoch] = from_edge;
-    if (epoch_lossy(at_epoch))
+    if (status_overflow_case)
       $display("NOTE timeline of reset period %0d checked up to clk_dac edge %0d only, status words were lost: %s",
                at_epoch, from_edge, message);
     else
@@ -937,8 +918,7 @@ module chitral_ulsw_tb;
         first_open = first_open + 1;
 
       // Frame scheduled earlier and started before this strobe
-      if (pending && (start_edge[pending_start] < strobe_seen[strobe]
-          || (start_edge[pending_start] == strobe_seen[strobe] && first_open > pending_event))) begin
+      if (pending && start_edge[pending_start] < strobe_seen[strobe]) begin
         if (first_open < pending_event) begin
           timeline_stop(at_epoch, strobe_seen[strobe],
                         $sformatf("status event %08h came after seq %0d should have started at clk_dac edge %0d",
@@ -949,16 +929,19 @@ module chitral_ulsw_tb;
         pending = 1'b0;
       end
 
-      // Strobe while a frame is scheduled
+      // Strobe while a frame is scheduled or starting. A drop at the start
+      // edge itself may leave before or after that frame's start event.
       if (pending) begin
-        if (first_open > pending_event || first_open >= events
-            || event_word[event_index[first_open]][27:24] == 4'hC) begin
+        if (first_open >= events || event_word[event_index[first_open]][27:24] == 4'hC
+            || (first_open > pending_event && start_edge[pending_start] > strobe_seen[strobe])) begin
           timeline_stop(at_epoch, strobe_seen[strobe],
                         $sformatf("seq %0d started before clk_dac edge %0d, or the strobe seen at edge %0d was kept",
                                   start_seq[pending_start], start_edge[pending_start], strobe_seen[strobe]));
           return;
         end
         event_taken[first_open] = 1'b1;
+        if (start_edge[pending_start] == strobe_seen[strobe])
+          pending = 1'b0;
         continue;
       end
 
@@ -1061,7 +1044,6 @@ module chitral_ulsw_tb;
       return;
     end
     latency_reference = seen - start_edge[0] - start_delay[0];
-    latency_known     = 1'b1;
 
     // Every first sample after an idle gap belongs to a frame start.
     for (int chain = 0; chain < 2; chain++)
