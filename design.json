@@ -89,7 +89,8 @@
       "+case=maxframe",
       "+case=backpressure",
       "+case=advance",
-      "+case=timeline"
+      "+case=timeline",
+      "+case=timeline +seed=5"
     ]
   },
   "spec": "doc/interface.rst",
