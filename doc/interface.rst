@@ -433,9 +433,9 @@ valid sample of a frame comes 67 samples after the start of its last symbol.
 The replay latency is counted in clk_dac cycles from the clk_qtr edge T_0
 that issues the bank read of a frame's word 0 to the clk_dac edge at which
 the frame's first sample is at the tx pins with tx*_valid high, at zero
-advance. It is the same in both chains, at most 120 cycles, and is stated
-with its value in the block plan. An advance of A moves the first sample
-A / 256 samples earlier.
+advance, counted to the edge at which the PHY samples that first sample. It
+is 55 cycles in both chains, within the 120 allowed. An advance of A moves the
+first sample A / 256 samples earlier.
 
 8 Resets
 ========

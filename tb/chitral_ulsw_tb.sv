@@ -36,6 +36,7 @@ module chitral_ulsw_tb;
   // 57 + FD_TAPS plus the difference of the integer delays, so the bench
   // allows the widest accepted case (FD_TAPS = 8, delays 3 and 0).
   localparam int  DRAIN_OVERLAP = 68;
+  localparam int  REPLAY_LATENCY = 55;
 
   // -------------------------------------------------------------------------
   // Stimulus operations
@@ -1044,6 +1045,8 @@ module chitral_ulsw_tb;
       return;
     end
     latency_reference = seen - start_edge[0] - start_delay[0];
+    if (latency_reference != REPLAY_LATENCY)
+      report_error($sformatf("replay latency %0d, specified %0d", latency_reference, REPLAY_LATENCY));
 
     // Every first sample after an idle gap belongs to a frame start.
     for (int chain = 0; chain < 2; chain++)

@@ -581,6 +581,14 @@ def case_timeline():
     case.place(lambda trial: trial.frame(55, QPSK, 64))
     case.quiet()
     case.read(T.REG_LAST_SEQ)
+
+    # two ready frames in map entries 0 and 8, which differ in one index bit
+    case.frame(64, QAM16, 120)
+    case.frame(72, QPSK, 110)
+    case.strobe_alone()
+    case.strobe_after(64)
+    case.quiet()
+    case.read(T.REG_LAST_SEQ)
     return case
 
 
