@@ -50,37 +50,37 @@ module fifo_async #(
   logic [WIDTH-1:0] storage [DEPTH];
 
   // Write side
-  logic     write_request;
-  logic     write_linked;
-  logic     write_acknowledge;
-  logic     read_request_held;
-  logic     read_clear;
-  logic     read_pointer_pending;
-  pointer_t read_gray_limit;
-  pointer_t write_gray;
+  logic                    write_request;
+  logic                    write_linked;
+  logic                    write_acknowledge;
+  logic                    read_request_held;
+  logic                    read_clear;
+  logic                    read_pointer_pending;
+  pointer_t                read_gray_limit;
+  pointer_t                write_gray;
   logic [ADDRESS_BITS-1:0] write_address;
-  logic     write_zero;
-  logic     write_live;
-  logic     write_full;
-  logic     write_transfer;
-  logic     read_request_seen;
-  logic     read_acknowledge_seen;
-  pointer_t read_gray_seen;
+  logic                    write_zero;
+  logic                    write_live;
+  logic                    write_full;
+  logic                    write_transfer;
+  logic                    read_request_seen;
+  logic                    read_acknowledge_seen;
+  pointer_t                read_gray_seen;
 
   // Read side
-  logic     read_request;
-  logic     read_linked;
-  logic     read_acknowledge;
-  logic     write_request_held;
-  pointer_t read_gray;
+  logic                    read_request;
+  logic                    read_linked;
+  logic                    read_acknowledge;
+  logic                    write_request_held;
+  pointer_t                read_gray;
   logic [ADDRESS_BITS-1:0] read_address;
-  logic     read_zero;
-  logic     read_live;
-  logic     read_empty;
-  logic     read_transfer;
-  logic     write_request_seen;
-  logic     write_acknowledge_seen;
-  pointer_t write_gray_seen;
+  logic                    read_zero;
+  logic                    read_live;
+  logic                    read_empty;
+  logic                    read_transfer;
+  logic                    write_request_seen;
+  logic                    write_acknowledge_seen;
+  pointer_t                write_gray_seen;
 
   // ---------------------------------------------------------------------------
   // Reset handshake
@@ -121,6 +121,8 @@ module fifo_async #(
     end
   end
 
+  // The acknowledge rises the cycle after the pointer clear, so that the
+  // cleared pointer is launched across ahead of it.
   always_ff @(posedge wr_clk) begin
     write_acknowledge <= read_request_seen && read_request_held;
     read_request_held <= read_request_seen;
@@ -155,6 +157,8 @@ module fifo_async #(
     end
   end
 
+  // The acknowledge waits for the pointer to stand at zero, so that the
+  // cleared pointer is launched across ahead of it.
   always_ff @(posedge rd_clk) begin
     read_acknowledge   <= write_request_seen && read_zero;
     write_request_held <= write_request_seen;
@@ -167,6 +171,8 @@ module fifo_async #(
   // ---------------------------------------------------------------------------
   // Synchronizers
   // ---------------------------------------------------------------------------
+  // These are not reset, so each side keeps following the other side through
+  // its own reset.
 
   sync_bit u_read_request_sync (
     .clk      (wr_clk),
@@ -216,13 +222,13 @@ module fifo_async #(
   // Write port
   // ---------------------------------------------------------------------------
 
-  assign write_address  = gray_address(write_gray);
-  assign write_zero     = write_gray == '0;
+  assign write_address   = gray_address(write_gray);
+  assign write_zero      = write_gray == '0;
   assign read_gray_limit = read_pointer_pending ? '0 : read_gray_seen;
-  assign write_live     = wr_reset_n && write_linked && !read_clear;
-  assign write_full     = write_gray == {~read_gray_limit[POINTER_BITS-1:POINTER_BITS-2], read_gray_limit[POINTER_BITS-3:0]};
-  assign wr_ready       = write_live && !write_full;
-  assign write_transfer = wr_valid && wr_ready;
+  assign write_live      = wr_reset_n && write_linked && !read_clear;
+  assign write_full      = write_gray == {~read_gray_limit[POINTER_BITS-1:POINTER_BITS-2], read_gray_limit[POINTER_BITS-3:0]};
+  assign wr_ready        = write_live && !write_full;
+  assign write_transfer  = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
     if ((write_request && read_acknowledge_seen) || read_clear) begin
