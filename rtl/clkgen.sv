@@ -144,8 +144,9 @@ module clkgen (
 
   // Counted from E_r, the first clk_dac edge after rst_dac_n rises, phase
   // and step hold (k - 1) mod 4 and (k - 1) div 4 after edge E_r + k. The
-  // divided clocks first rise at E_r + 8, and the release flag rises at
-  // E_r + 40, after eight clk_qtr edges in reset.
+  // divided clocks first rise at E_r + 8, and the release flag rises on edge
+  // E_r + 40, so the divided domains see eight clk_qtr edges in reset before
+  // the release edge.
   always_ff @(posedge clk_dac_root) begin
     if (!dac_sync_n) begin
       phase       <= 2'd0;
