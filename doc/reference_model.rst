@@ -188,7 +188,8 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        in turn, back to back on chain 0 with a non-zero frequency and zero
        advance. Five register reads are sent while frames play. The
        throughput window opens at the fourth strobe and closes inside the
-       last frame.
+       last frame before the cutover. Frame 109 is armed, so 109 to 111
+       play on chain 1 and both chains give a replay latency.
      - throughput and replay latency targets, activity for power
      - 26,900
    * - modulation
@@ -197,9 +198,11 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        and 1/4 of the sample rate, 0x7FFFFFFF and 0x80000000, launch offsets
        of 1 and 3, a spare payload word and set ignored header bits. Then a
        gain write of 0xFFFFF800 reads back 0x800, a write to CH0_FREQ_HIGH is
-       ignored and address 0x30 reads 0.
-     - interface sections 2.1, 4 and 7
-     - 14,500
+       ignored and address 0x30 reads 0. Frames 20 to 22 play back to back
+       with advance, gain and frequency changed between them, so every
+       change lands on a frame boundary inside one burst.
+     - interface sections 2.1, 4, 6 and 7
+     - 21,000
    * - cutover
      - Chains with different gain, frequency and advance (300 and 1,700).
        Frame 38 is routed, 40 is armed, and frames 38 to 41 play back to
@@ -257,12 +260,15 @@ the late reading, with the bench's 2,000 idle cycles at the end.
      - DR-01, SR-6
      - 48,800
    * - timeline
-     - Frame 52 arrives before 51 and both play in order. 53 never arrives
-       (0xA), 55 arrives twice (0x2), frame 56's descriptor is written next
-       to the scheduling read of 55 in the same map, and 53 and 55 sent
-       again are late (0x1).
+     - Frame 60 arrives before 59 and both play in order. 61 never arrives
+       (0xA), 63 arrives twice (0x2), frame 64's descriptor is written next
+       to the scheduling read of 63 in the same map, and 61 and 63 sent
+       again are late (0x1). Frames 80 and 88 wait together in map entries
+       16 and 24. Five more pairs move the strobe by 2 to 6 clk_mac cycles
+       after a frame's last word, so that descriptor writes meet scheduling
+       reads of entries with index bit 3 set.
      - SR-4, DR-06, interface section 5.2
-     - 11,700
+     - 27,000
    * - total
      -
      -

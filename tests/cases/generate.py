@@ -299,6 +299,23 @@ def case_modulation():
         case.strobe_alone(offset=offset)
         case.wait_for(started(10 + index))
 
+    # back-to-back frames whose advance, gain and frequency differ, so each
+    # change lands at a frame boundary inside one burst
+    case.quiet()
+    case.write(T.REG_CH0_ADVANCE, 0)
+    case.write(T.REG_CH0_GAIN, 1024)
+    case.write(T.REG_CH0_FREQ, 0x00400000)
+    case.frame(20, QPSK, 400)
+    case.frame(21, QAM16, 400)
+    case.frame(22, QAM64, 400)
+    case.strobe_alone()
+    case.place(lambda trial: (trial.write(T.REG_CH0_ADVANCE, 300), trial.write(T.REG_CH0_GAIN, 1500),
+                              trial.write(T.REG_CH0_FREQ, 0xFFA00000)))
+    case.strobe_after(20)
+    case.place(lambda trial: (trial.write(T.REG_CH0_ADVANCE, 700), trial.write(T.REG_CH0_GAIN, 800),
+                              trial.write(T.REG_CH0_FREQ, 0x00123456)))
+    case.strobe_after(21)
+
     # register widths and read-only addresses
     case.quiet()
     case.write(T.REG_CH0_GAIN, 0xFFFFF800)
@@ -555,40 +572,60 @@ def case_timeline():
     case.write(T.REG_CH0_FREQ, 0x00500000)
 
     # out of order arrival, launched in order
-    case.frame(50, QAM16, 340)
-    case.frame(52, QPSK, 330)
-    case.frame(51, QAM64, 320)
+    case.frame(58, QAM16, 340)
+    case.frame(60, QPSK, 330)
+    case.frame(59, QAM64, 320)
     case.strobe_alone()
-    case.strobe_after(50)
-    case.strobe_after(51)
+    case.strobe_after(58)
+    case.strobe_after(59)
 
-    # 53 never comes, 55 comes twice
-    case.frame(54, QAM16, 360)
-    case.frame(55, QPSK, 350)
-    case.place(lambda trial: trial.frame(55, QPSK, 350))
-    case.strobe_after(52)
+    # 61 never comes, 63 comes twice
+    case.frame(62, QAM16, 360)
+    case.frame(63, QPSK, 350)
+    case.place(lambda trial: trial.frame(63, QPSK, 350))
+    case.strobe_after(60)
 
-    # descriptor write of 56 just before the scheduling read of 55 in the same map
-    words = case.frame_words(56, QPSK, 340)
-    case.wait_for(inside(54), middle=True)
+    # descriptor write of 64 just before the scheduling read of 63 in the same map
+    words = case.frame_words(64, QPSK, 340)
+    case.wait_for(inside(62), middle=True)
     for data in words:
         case.word(data)
     case.strobe()
-    case.strobe_after(55)
+    case.strobe_after(63)
 
     # late frames
-    case.place(lambda trial: trial.frame(53, QAM64, 100))
-    case.place(lambda trial: trial.frame(55, QPSK, 64))
+    case.place(lambda trial: trial.frame(61, QAM64, 100))
+    case.place(lambda trial: trial.frame(63, QPSK, 64))
     case.quiet()
     case.read(T.REG_LAST_SEQ)
 
-    # two ready frames in map entries 0 and 8, which differ in one index bit
-    case.frame(64, QAM16, 120)
-    case.frame(72, QPSK, 110)
+    # two ready frames in map entries 16 and 24, which differ in one index bit
+    case.frame(80, QAM16, 120)
+    case.frame(88, QPSK, 110)
     case.strobe_alone()
-    case.strobe_after(64)
+    case.strobe_after(80)
     case.quiet()
     case.read(T.REG_LAST_SEQ)
+
+    # descriptor writes against the scheduling read of an entry with index
+    # bit 3 set, with the strobe moved around the written frame's last words
+    for attempt, (words_after, wait) in enumerate([(0, 2), (0, 3), (0, 4), (0, 5), (0, 6)]):
+        base = 96 + 16 * attempt
+        playing, scheduled, written = base, base + 9, base + 10
+        case.frame(playing, QPSK, 200)
+        case.frame(scheduled, QAM16, 64)
+        case.strobe_alone()
+        words = case.frame_words(written, QPSK, 64)
+        case.wait_for(inside(playing), middle=True)
+        for data in words[:len(words) - words_after]:
+            case.word(data)
+        if wait:
+            case.wait_mac(wait)
+        case.strobe()
+        for data in words[len(words) - words_after:]:
+            case.word(data)
+        case.strobe_after(scheduled)
+        case.quiet()
     return case
 
 
