@@ -175,3 +175,24 @@ eqcheck: $(BUILD)/5_scan_stitch.odb
 clean:
 	rm -rf $(BUILD)
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Models, bench and continuous integration
+# ---------------------------------------------------------------------------
+
+include formal/formal.mk
+
+# Reference model properties, and generated files that match their generators
+.PHONY: check-model
+check-model:
+	python3 -m unittest discover -s model
+	python3 model/coefficients.py --check
+	python3 tests/cases/generate.py --check
+
+# Design description, bench and mutants by the sign-off command
+.PHONY: ci-signoff
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff_ci
+
+.PHONY: ci
+ci: check-model ci-signoff ci-layout

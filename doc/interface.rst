@@ -387,16 +387,18 @@ v_b[m] = round(sum over t of c[b][t] z[m - t], 12), and the output is
 The coefficients c[b][t] (scale 2^12) are a cubic least-squares fit in mu of
 Lagrange interpolation over the central interval, so the filter delays its
 input by FD_TAPS / 2 - 1 + mu / 256 samples (odd FD_TAPS: (FD_TAPS - 1) / 2
-+ mu / 256). For FD_TAPS = 6 they are given below.
++ mu / 256). FD_TAPS is 4 in this design, and the coefficients, an exact
+cubic Lagrange interpolator, are given below. The coefficient package holds
+the fits for 4 to 8 taps.
 
-======  ======  ======  ======  ======  ======  ======
-Branch  t = 0   t = 1   t = 2   t = 3   t = 4   t = 5
-======  ======  ======  ======  ======  ======  ======
-0       -1      4       4092    -1      3       -1
-1       233     -2141   -1277   4104    -1077   157
-2       -309    3201    -5622   2795    16      -81
-3       76      -1062   2806    -2806   1062    -76
-======  ======  ======  ======  ======  ======  ======
+======  ======  ======  ======  ======
+Branch  t = 0   t = 1   t = 2   t = 3
+======  ======  ======  ======  ======
+0       0       4096    0       0
+1       -1365   -2048   4096    -683
+2       2048    -4096   2048    0
+3       -683    2048    -2048   683
+======  ======  ======  ======  ======
 
 7.5 NCO and mixer
 -----------------
@@ -424,8 +426,8 @@ A half-band sample u[m] is covered when a frame symbol n lies within
 4n <= m <= 4n + 62. The cover flag passes through the integer delay like the
 data, and sample m is valid when any of the FD_TAPS delayed flags ending at m
 is set. tx*_valid is high exactly for valid samples, and tx*_data is
-{out_I, out_Q} then and 0 otherwise. With FD_TAPS = 6 and D_i = 0, the last
-valid sample of a frame comes 67 samples after the start of its last symbol.
+{out_I, out_Q} then and 0 otherwise. With FD_TAPS = 4 and D_i = 0, the last
+valid sample of a frame comes 65 samples after the start of its last symbol.
 
 7.7 Latency
 -----------

@@ -133,9 +133,24 @@ pipelinable digit-serial/parallel multipliers. The NCO phase accumulator is
 16-bit halves with a registered carry, so each loop is a 16-bit addition.
 
 FD_TAPS, the number of taps of each Farrow branch, is the sizing parameter.
-It is planned at 6 and accepted from 4 to 8. It changes the area only, never
-the throughput, and is set once from the first synthesis to bring the placed
-cell count nearest 50,000.
+It was planned at 6 and is accepted from 4 to 8. It changes the area only,
+never the throughput, and was set once from the first synthesis to bring the
+placed cell count nearest 50,000. The counts at the two values tried are
+given below. Both placements met setup at the slow corner on ideal clocks.
+FD_TAPS is therefore 4, where the Farrow filter is an exact cubic Lagrange
+interpolator. The other values would only add cells, since every count lies
+above the estimate.
+
+=======  =================  ============  =======================================
+FD_TAPS  Synthesized cells  Placed cells  Run
+=======  =================  ============  =======================================
+6        66,323             70,470        r02_release_bound, commit 4fa6178
+4        53,220             59,188        r03_fd_taps_4 (runs table)
+=======  =================  ============  =======================================
+
+The chain's replay latency is 55 clk_dac cycles, measured by the bench's
+workload run from the bank read of a frame's word 0 to the edge at which the
+PHY samples its first sample.
 
 4 Memories and frame handling
 =============================

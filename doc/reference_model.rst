@@ -56,10 +56,11 @@ registers when the frame is scheduled. The NCO phase is 0 at the first valid
 sample after an invalid one. A chain's tx file lists its valid samples run by
 run, in time order, as ``{8'h00, I[11:0], Q[11:0]}``.
 
-The Farrow filter length is a parameter of the model. The committed files are
-generated for FD_TAPS = 6, and each other length from 4 to 8 gives one valid
+The Farrow filter length is a parameter of the model, read from FD_TAPS in
+the RTL package, so the model always follows the design. The committed files
+are generated for FD_TAPS = 4. Each other length from 4 to 8 gives one valid
 sample more or less per tap at the end of every run, so the files are
-regenerated with ``--fd-taps`` when FD_TAPS changes.
+generated again whenever FD_TAPS changes (``--fd-taps`` overrides it).
 
 3 Timeline
 ==========

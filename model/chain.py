@@ -2,7 +2,9 @@
 # chain.py : bit-exact pre-compensation chain, sample by sample
 # ---------------------------------------------------------------------------
 
+import re
 from dataclasses import dataclass
+from pathlib import Path
 
 import numpy as np
 
@@ -16,7 +18,18 @@ PHASE_MASK       = (1 << 32) - 1
 SAMPLES_PER_SYMBOL = 4
 COVER_SPAN       = 62
 UNITY_GAIN       = 1024
-FD_TAPS_DEFAULT  = 6
+
+
+def design_fd_taps():
+    """FD_TAPS as set in the RTL package, so the model follows the design."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "chitral_pkg.sv"
+    found = re.search(r"localparam\s+int\s+FD_TAPS\s*=\s*(\d+)\s*;", package.read_text())
+    if found is None:
+        raise ValueError("FD_TAPS not found in rtl/chitral_pkg.sv")
+    return int(found.group(1))
+
+
+FD_TAPS_DEFAULT  = design_fd_taps()
 
 # Run tail in symbols, long enough for the half-band span, the integer delay
 # and the widest Farrow filter to leave the last sample.

@@ -9,7 +9,7 @@ package chitral_pkg;
   // ---------------------------------------------------------------------------
 
   // Farrow taps per branch, accepted from 4 to 8
-  localparam int FD_TAPS      = 6;
+  localparam int FD_TAPS      = 4;
 
   // Launch base of the start edge, in clk_qtr cycles after the strobe
   localparam int LAUNCH_BASE  = 24;

@@ -29,6 +29,24 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port drivers, loads and scan budgets
+# ---------------------------------------------------------------------------
+
+# The limits fix no driver or load. A BUFx4 and 4 fF stand for the MAC
+# fabric and the PHY's input pins.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The tester's scan pins, with 5% to 30% of the 10 ns scan period outside
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.5, 3.0]
+output_ns = [0.5, 3.0]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 
