@@ -365,14 +365,15 @@ none has a better test yet.
   with test_mode at 1, which the bench never drives. The scan shift
   simulation of the own checks covers the multiplexer in the netlist.
 * Bit 1 of the status FIFO's read pointer as seen by the write side stuck at
-  0, and the status FIFO's held clear request stuck at 0. Both only change
-  when the FIFO counts itself full or how it clears after a reset. The
-  backpressure run checks that words received and OVERFLOW add up to the
-  words made, which both still satisfy. A check of exactly which words a
-  full FIFO keeps would catch the first.
+  0. It can only make the FIFO count itself full too early, and the
+  backpressure run checks only that words received and OVERFLOW add up to
+  the words made, which still holds. A check of exactly which words a full
+  FIFO keeps would catch it.
+* The status FIFO's held clear request stuck at 0. It acts in the reset
+  handshake, and no run was traced to see why the reset_mac run misses it.
 * Bit 6 of the drain counter's decrement inverted. The drain then ends at
   another time, which is visible only in the STATE register's clock bits
   read in the right cycles.
 * Bit 0 of the MAC-side count of remaining packet words inverted. It changes
-  how much of a packet cut by a converter reset is discarded, and the
-  reset_dac run's cut packet lands on a length that hides it.
+  how much of a packet cut by a converter reset is discarded. The reset_dac
+  run cuts one packet and does not catch it. Why was not traced.
