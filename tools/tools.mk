@@ -56,3 +56,21 @@ equivalence_job = printf '%s\n' \
   "hints: ['inputs/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: 3000" > $(1)/job.yaml
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+
+SIMULATION_TOOL    := poppy
+SIMULATION_THREADS := 4
+
+# $(call run_simulation,file list,top,log,options): four states, exit 1 on
+# an error or a failed assertion
+run_simulation = $(SIMULATION_TOOL) sim --threads $(SIMULATION_THREADS) -f $(1) --top $(2) $(4) > $(3) 2>&1
+
+# Gate-level runs take the cells' functions without their timing.
+GATE_SIMULATION_OPTIONS = -nospecify
+
+# $(call write_scan_netlist,database,netlist,log)
+write_scan_netlist = SCAN_ODB=$(1) SCAN_NETLIST=$(2) $(LAYOUT_TOOL) -threads $(SIMULATION_THREADS) -no_splash \
+  -exit sim/scan_netlist.tcl > $(3) 2>&1 || { tail -20 $(3); false; }
