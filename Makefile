@@ -24,12 +24,13 @@ LIB_GROUPS   = INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz AO_
                OA_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 LIBS_SLOW    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS)))) \
                $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
+LIBS_FAST    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(LIB_GROUPS)))))
 SDC_FUNC     = constraints/func.sdc
 SDC_SHIFT    = constraints/shift.sdc
 SYNTH_DIR    = $(BUILD)/synth
 SYNTH_LIBS   = $(LIBS_SLOW)
 
-export DESIGN_TOP RTL_FILE_LIST SYNTH_DIR LIBS_SLOW SDC_FUNC SDC_SHIFT REPORTS
+export DESIGN_TOP RTL_FILE_LIST SYNTH_DIR LIBS_SLOW LIBS_FAST SDC_FUNC SDC_SHIFT REPORTS
 export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\)[[:space:]]*=.*/\1/p' flow/settings.mk)
 
 # ---------------------------------------------------------------------------
@@ -61,6 +62,9 @@ FLOORPLAN_SETTINGS = THREADS SITE TAP_MASTER START_UTILIZATION ASPECT_RATIO NOTC
 GRID_SETTINGS      = THREADS RAIL_PITCH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 STRAP_PITCH_TOP
 PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
 SCAN_SETTINGS      = THREADS SCAN_CHAINS
+CTS_SETTINGS       = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_GATE CTS_CHAIN_GATE CTS_ROOT_VT CTS_BUFFER_VT \
+                     CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+REPAIR_SETTINGS    = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN
 values = $(foreach name,$(1),$(name)=$($(name)))
 
 $(eval $(call stage_hash,synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(SYNTH_SETTINGS)),$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SHARED_INPUTS)))
@@ -70,6 +74,8 @@ $(eval $(call stage_hash,scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/sca
 $(eval $(call stage_hash,global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl $(SDC_FUNC)))
 $(eval $(call stage_hash,scan_stitch,global_place,$(call values,$(SCAN_SETTINGS)),flow/scan_stitch.tcl))
 $(eval $(call stage_hash,detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage_hash,clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
+$(eval $(call stage_hash,repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -93,8 +99,10 @@ $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/2_grid.odb))
 $(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(BUILD)/3_scan_swap.odb))
 $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_place.odb))
 $(eval $(call layout_stage,6_detail_place,flow/detail_place.tcl,$(BUILD)/5_scan_stitch.odb))
+$(eval $(call layout_stage,7_clock_tree,flow/clock_tree.tcl,$(BUILD)/6_detail_place.odb))
+$(eval $(call layout_stage,8_repair,flow/repair.tcl,$(BUILD)/7_clock_tree.odb))
 
-.PHONY: synth floorplan grid scan_swap global_place scan_stitch detail_place
+.PHONY: synth floorplan grid scan_swap global_place scan_stitch detail_place clock_tree repair
 synth:        $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan:    $(BUILD)/1_floorplan.odb
 grid:         $(BUILD)/2_grid.odb
@@ -102,6 +110,8 @@ scan_swap:    $(BUILD)/3_scan_swap.odb
 global_place: $(BUILD)/4_global_place.odb
 scan_stitch:  $(BUILD)/5_scan_stitch.odb
 detail_place: $(BUILD)/6_detail_place.odb
+clock_tree:   $(BUILD)/7_clock_tree.odb
+repair:       $(BUILD)/8_repair.odb
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -196,3 +206,54 @@ ci-signoff:
 
 .PHONY: ci
 ci: check-model ci-signoff ci-layout
+
+# ---------------------------------------------------------------------------
+# Inspection
+# ---------------------------------------------------------------------------
+
+# Runs SCRIPT in a layout session with the flow's settings, on the checkpoint
+# ODB, and prints its log.
+.PHONY: inspect
+inspect:
+	@mkdir -p $(LOGS)
+	@PREVIOUS=$(ODB) $(call run_layout,$(SCRIPT),$(LOGS)/inspect.log); cat $(LOGS)/inspect.log
+
+# ---------------------------------------------------------------------------
+# Own simulations
+# ---------------------------------------------------------------------------
+
+OWN_SIMS     = build/own_sims
+SCAN_SIM     = $(OWN_SIMS)/scan
+SCAN_ODB     = $(BUILD)/5_scan_stitch.odb
+SCAN_REPORT  = $(REPORTS)/scan_chains.rpt
+CELL_MODELS  = $(PLATFORM_DIR)/verilog/stdcell
+RAM_MODELS   = $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_64x28.sv
+
+# The kit models only the RVT cells, so the LVT and SLVT names are made from
+# run-time copies.
+$(OWN_SIMS)/cells/files.f: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	@ls $^ > $@
+	@for model in $^; do for vt in L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(@D)/$$(basename $$model .v)_$$vt.v; \
+	  echo $(@D)/$$(basename $$model .v)_$$vt.v >> $@; done; done
+
+# The stitched database is read as it stands, never rebuilt from here.
+.PHONY: scan-sim scan-sim-bad
+scan-sim: $(OWN_SIMS)/cells/files.f
+	@test -f $(SCAN_ODB) -a -f $(SCAN_REPORT) || { echo "FAIL: $(SCAN_ODB) or $(SCAN_REPORT) is missing"; false; }
+	@mkdir -p $(SCAN_SIM)
+	$(call write_scan_netlist,$(SCAN_ODB),$(SCAN_SIM)/netlist.v,$(SCAN_SIM)/netlist.log)
+	@awk 'NR > 1 {printf "@%x %x\n", $$1, $$2}' $(SCAN_REPORT) > $(SCAN_SIM)/lengths.hex
+	@{ cat $<; ls $(RAM_MODELS); echo $(SCAN_SIM)/netlist.v; echo sim/scan_shift_tb.sv; } > $(SCAN_SIM)/files.f
+	@$(call run_simulation,$(SCAN_SIM)/files.f,scan_shift_tb,$(SCAN_SIM)/scan.log,$(GATE_SIMULATION_OPTIONS) \
+	  +lengths=$(SCAN_SIM)/lengths.hex) || { grep -v '^warning' $(SCAN_SIM)/scan.log | tail -20; false; }
+	@grep -E '^chain|SCAN' $(SCAN_SIM)/scan.log
+
+# The shift must fail on a netlist with two scan inputs swapped.
+scan-sim-bad: scan-sim
+	python3 sim/swap_scan.py $(SCAN_SIM)/netlist.v $(SCAN_SIM)/netlist_swapped.v
+	@sed 's|$(SCAN_SIM)/netlist.v|$(SCAN_SIM)/netlist_swapped.v|' $(SCAN_SIM)/files.f > $(SCAN_SIM)/files_swapped.f
+	@if $(call run_simulation,$(SCAN_SIM)/files_swapped.f,scan_shift_tb,$(SCAN_SIM)/scan_swapped.log,$(GATE_SIMULATION_OPTIONS) \
+	  +lengths=$(SCAN_SIM)/lengths.hex); then echo "FAIL: the scan shift passed a netlist with swapped scan inputs"; false; \
+	else grep -E 'BROKEN|SCAN FAIL' $(SCAN_SIM)/scan_swapped.log; echo "The scan shift rejects the swapped netlist."; fi
