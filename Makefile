@@ -257,3 +257,26 @@ scan-sim-bad: scan-sim
 	@if $(call run_simulation,$(SCAN_SIM)/files_swapped.f,scan_shift_tb,$(SCAN_SIM)/scan_swapped.log,$(GATE_SIMULATION_OPTIONS) \
 	  +lengths=$(SCAN_SIM)/lengths.hex); then echo "FAIL: the scan shift passed a netlist with swapped scan inputs"; false; \
 	else grep -E 'BROKEN|SCAN FAIL' $(SCAN_SIM)/scan_swapped.log; echo "The scan shift rejects the swapped netlist."; fi
+
+# RTL runs take the kit's models of the wrapped cells and the project's RAM
+# models.
+RTL_SIM_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) models/fakeram_256x64.sv models/fakeram7_64x28.sv $(RTL_FILES)
+XCHECK_SIM    = $(OWN_SIMS)/xcheck
+
+.PHONY: xcheck xcheck-bad
+xcheck:
+	@mkdir -p $(XCHECK_SIM)
+	@ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv > $(XCHECK_SIM)/files.f
+	@$(call run_simulation,$(XCHECK_SIM)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
+	@grep XCHECK $(XCHECK_SIM)/xcheck.log
+
+# The check must fail on a copy of the RTL whose tx_valid registers lack
+# their reset.
+xcheck-bad:
+	@rm -rf $(XCHECK_SIM)/bad && mkdir -p $(XCHECK_SIM)/bad && cp -r rtl $(XCHECK_SIM)/bad/
+	patch -s -d $(XCHECK_SIM)/bad -p1 < sim/no_reset_tx_valid.patch
+	@ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv | sed 's|^rtl/|$(XCHECK_SIM)/bad/rtl/|' > $(XCHECK_SIM)/bad/files.f
+	@if $(call run_simulation,$(XCHECK_SIM)/bad/files.f,reset_xcheck_tb,$(XCHECK_SIM)/bad/xcheck.log); then \
+	  echo "FAIL: the four-state run passed tx_valid registers without reset"; false; \
+	else grep -m 2 unknown $(XCHECK_SIM)/bad/xcheck.log; grep 'XCHECK FAIL' $(XCHECK_SIM)/bad/xcheck.log; \
+	  echo "The four-state run rejects the registers without reset."; fi

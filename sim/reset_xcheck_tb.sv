@@ -1,0 +1,120 @@
+// ---------------------------------------------------------------------------
+// reset_xcheck_tb.sv : no unknown control output after reset
+// ---------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module reset_xcheck_tb;
+
+  localparam real DAC_HALF      = 0.4444;
+  localparam real MAC_HALF      = 1.0;
+  localparam real RESET_NS      = 120.0;
+  localparam real SETTLE_NS     = 32.0;
+  localparam int  AFTER_CYCLES  = 400;
+
+  logic        clk_dac;
+  logic        clk_mac;
+  logic        rst_dac_n;
+  logic        rst_mac_n;
+  logic        ing_ready;
+  logic        sts_valid;
+  logic        tx0_valid;
+  logic        tx1_valid;
+  logic [15:0] scan_out;
+
+  logic        in_reset;
+  logic        checking;
+  int          unknown_count;
+  int          active_count;
+  int          dac_cycles;
+
+  chitral_ulsw dut (
+    .clk_dac    (clk_dac),
+    .clk_mac    (clk_mac),
+    .rst_dac_n  (rst_dac_n),
+    .rst_mac_n  (rst_mac_n),
+    .ing_data   (64'd0),
+    .ing_valid  (1'b0),
+    .ing_ready  (ing_ready),
+    .sts_data   (),
+    .sts_valid  (sts_valid),
+    .sts_ready  (1'b1),
+    .frm_strobe (1'b0),
+    .tx0_data   (),
+    .tx0_valid  (tx0_valid),
+    .tx1_data   (),
+    .tx1_valid  (tx1_valid),
+    .scan_clk   (1'b0),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (16'd0),
+    .scan_out   (scan_out)
+  );
+
+  // Clocks
+  initial begin
+    clk_dac = 1'b0;
+    forever #(DAC_HALF) clk_dac = !clk_dac;
+  end
+
+  initial begin
+    clk_mac = 1'b0;
+    forever #(MAC_HALF) clk_mac = !clk_mac;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control outputs on every clk_dac edge
+  // ---------------------------------------------------------------------------
+  // While a reset is held every control output must be 0, and from then on
+  // it must never be unknown.
+
+  always @(posedge clk_dac) begin
+    if (checking) begin
+      if ($isunknown({ing_ready, sts_valid, tx0_valid, tx1_valid, scan_out})) begin
+        unknown_count++;
+        if (unknown_count <= 10)
+          $display("%t unknown: ing_ready %b sts_valid %b tx0_valid %b tx1_valid %b scan_out %h",
+                   $realtime, ing_ready, sts_valid, tx0_valid, tx1_valid, scan_out);
+      end else if (in_reset && (ing_ready || sts_valid || tx0_valid || tx1_valid)) begin
+        active_count++;
+        if (active_count <= 10)
+          $display("%t active in reset: ing_ready %b sts_valid %b tx0_valid %b tx1_valid %b",
+                   $realtime, ing_ready, sts_valid, tx0_valid, tx1_valid);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset, release and run
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    unknown_count = 0;
+    active_count  = 0;
+    checking      = 1'b0;
+    in_reset      = 1'b1;
+    rst_dac_n     = 1'b0;
+    rst_mac_n     = 1'b0;
+
+    #(SETTLE_NS);
+    checking = 1'b1;
+
+    #(RESET_NS - SETTLE_NS);
+    rst_dac_n = 1'b1;
+    rst_mac_n = 1'b1;
+    in_reset  = 1'b0;
+
+    for (dac_cycles = 0; dac_cycles < AFTER_CYCLES; dac_cycles++)
+      @(posedge clk_dac);
+
+    if (unknown_count == 0 && active_count == 0) begin
+      $display("XCHECK PASS: no unknown control output from %0.1f ns in reset to %0d clk_dac cycles after release",
+               SETTLE_NS, AFTER_CYCLES);
+    end else begin
+      $error("XCHECK FAIL: %0d edges with an unknown output, %0d with an output active in reset",
+             unknown_count, active_count);
+    end
+    $finish;
+  end
+
+endmodule
