@@ -280,3 +280,46 @@ xcheck-bad:
 	  echo "FAIL: the four-state run passed tx_valid registers without reset"; false; \
 	else grep -m 2 unknown $(XCHECK_SIM)/bad/xcheck.log; grep 'XCHECK FAIL' $(XCHECK_SIM)/bad/xcheck.log; \
 	  echo "The four-state run rejects the registers without reset."; fi
+
+# The reset runs play the cutover case with every strobe moved clear of the
+# frame before it, so that each new frame starts from its own strobe.
+PHASE_SIM   = $(OWN_SIMS)/phase
+PHASE_SEEDS = 1 2 3 4 5 6 7 8 9 10
+PHASE_CASE  = $(PHASE_SIM)/cutover_spaced.stim.hex
+
+# $(call phase_run,file list,seed,log)
+phase_run = $(call run_simulation,$(1),reset_phase_tb,$(3),+seed=$(2) +case=$(PHASE_CASE))
+
+.PHONY: reset-sim reset-sim-bad
+reset-sim:
+	@mkdir -p $(PHASE_SIM)
+	@ls $(RTL_SIM_FILES) sim/reset_phase_tb.sv > $(PHASE_SIM)/files.f
+	python3 sim/space_strobes.py tests/cases/cutover.stim.hex $(PHASE_CASE) 12288
+	@rm -f $(PHASE_SIM)/results.txt
+	@for seed in $(PHASE_SEEDS); do \
+	  $(call phase_run,$(PHASE_SIM)/files.f,$$seed,$(PHASE_SIM)/seed$$seed.log) || { tail -8 $(PHASE_SIM)/seed$$seed.log; exit 1; }; \
+	  grep SEED $(PHASE_SIM)/seed$$seed.log; grep RESULT $(PHASE_SIM)/seed$$seed.log >> $(PHASE_SIM)/results.txt; done
+	@if [ $$(sort -u $(PHASE_SIM)/results.txt | wc -l) -ne 1 ]; then \
+	  echo "FAIL: the runs differ"; sort $(PHASE_SIM)/results.txt | uniq -c; false; \
+	else echo "PASS: $$(wc -l < $(PHASE_SIM)/results.txt) runs agree: $$(sort -u $(PHASE_SIM)/results.txt)"; fi
+
+# The runs must fail to agree when one seed runs a copy of the RTL whose
+# divider starts in another phase.
+reset-sim-bad: reset-sim
+	@rm -rf $(PHASE_SIM)/bad && mkdir -p $(PHASE_SIM)/bad && cp -r rtl $(PHASE_SIM)/bad/
+	patch -s -d $(PHASE_SIM)/bad -p1 < sim/shifted_divider.patch
+	@sed 's|^rtl/|$(PHASE_SIM)/bad/rtl/|' $(PHASE_SIM)/files.f > $(PHASE_SIM)/bad/files.f
+	@cp $(PHASE_SIM)/results.txt $(PHASE_SIM)/bad/results.txt
+	@$(call phase_run,$(PHASE_SIM)/bad/files.f,11,$(PHASE_SIM)/bad/seed11.log); \
+	  grep RESULT $(PHASE_SIM)/bad/seed11.log >> $(PHASE_SIM)/bad/results.txt; \
+	  if [ $$(sort -u $(PHASE_SIM)/bad/results.txt | wc -l) -eq 1 ]; then \
+	  echo "FAIL: the runs agree although one divider starts in another phase"; false; \
+	else grep -m 2 'rise' $(PHASE_SIM)/bad/seed11.log; sort $(PHASE_SIM)/bad/results.txt | uniq -c; \
+	  echo "The reset runs reject the shifted divider."; fi
+
+# ---------------------------------------------------------------------------
+# All own simulations with their failing inputs
+# ---------------------------------------------------------------------------
+
+.PHONY: own-sims
+own-sims: scan-sim scan-sim-bad xcheck xcheck-bad reset-sim reset-sim-bad
