@@ -2,9 +2,9 @@
 .. own_checks.rst : the project's own simulations and their results
 .. ---------------------------------------------------------------------------
 
-=====================
+=======================
 Chitral-ULSW own checks
-=====================
+=======================
 
 Three simulations of the project's own cover what the sign-off command does
 not run: a scan shift through every chain of the stitched netlist, a
@@ -115,7 +115,7 @@ them, so a stitching fault that also changed the report would not be
 found by this check alone.
 
 4 What is not covered
-=====================
+=======================
 
 The scan shift runs without cell timing, so it shows the chains' connections
 and inversions but not shift timing, which the timing checks of the shift
