@@ -58,13 +58,15 @@ SHARED_INPUTS = flow/load.tcl
 SYNTH_SETTINGS     = THREADS PLATFORM_DIR MACRO_MASTERS DONT_USE_CELLS
 FLOORPLAN_SETTINGS = THREADS SITE TAP_MASTER START_UTILIZATION ASPECT_RATIO NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE \
                      CORE_MARGIN BANK_CHANNEL WEST_STRIP MACRO_HALO TAP_DISTANCE PIN_LAYER_HORIZONTAL \
-                     PIN_LAYER_VERTICAL PIN_LENGTH LINK_PIN_PITCH SAMPLE_PIN_PITCH TEST_PIN_PITCH
+                     PIN_LAYER_VERTICAL PIN_LENGTH NOTCH_PIN_SETBACK LINK_PIN_PITCH SAMPLE_PIN_PITCH TEST_PIN_PITCH
 GRID_SETTINGS      = THREADS RAIL_PITCH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 STRAP_PITCH_TOP
 PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED
 SCAN_SETTINGS      = THREADS SCAN_CHAINS
 CTS_SETTINGS       = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_GATE CTS_CHAIN_GATE CTS_ROOT_VT CTS_BUFFER_VT \
                      CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 REPAIR_SETTINGS    = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN
+ROUTE_SETTINGS     = $(REPAIR_SETTINGS) ROUTING_ADJUSTMENT
+DETAIL_SETTINGS    = THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER FILL_CELLS
 values = $(foreach name,$(1),$(name)=$($(name)))
 
 $(eval $(call stage_hash,synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(SYNTH_SETTINGS)),$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SHARED_INPUTS)))
@@ -76,6 +78,10 @@ $(eval $(call stage_hash,scan_stitch,global_place,$(call values,$(SCAN_SETTINGS)
 $(eval $(call stage_hash,detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage_hash,clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
 $(eval $(call stage_hash,repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage_hash,global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
+$(eval $(call stage_hash,detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
+$(eval $(call stage_hash,eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS),flow/eco.tcl))
+$(eval $(call stage_hash,final,eco,,flow/final.tcl flow/write_gds.py))
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -101,8 +107,27 @@ $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_
 $(eval $(call layout_stage,6_detail_place,flow/detail_place.tcl,$(BUILD)/5_scan_stitch.odb))
 $(eval $(call layout_stage,7_clock_tree,flow/clock_tree.tcl,$(BUILD)/6_detail_place.odb))
 $(eval $(call layout_stage,8_repair,flow/repair.tcl,$(BUILD)/7_clock_tree.odb))
+$(eval $(call layout_stage,9_global_route,flow/global_route.tcl,$(BUILD)/8_repair.odb))
+$(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(BUILD)/9_global_route.odb))
+$(eval $(call layout_stage,11_eco,flow/eco.tcl,$(BUILD)/10_detail_route.odb))
 
-.PHONY: synth floorplan grid scan_swap global_place scan_stitch detail_place clock_tree repair
+# Final database, netlist and parasitics, then the GDS by the open tools' merge
+FINAL_DIR = $(BUILD)/final
+KLAYOUT_TECHNOLOGY = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export FINAL_DIR
+
+$(FINAL_DIR)/$(DESIGN_TOP).def: $(HASHES)/final | $(BUILD)/11_eco.odb
+	@mkdir -p $(FINAL_DIR) $(LOGS) $(REPORTS)
+	PREVIOUS=$(BUILD)/11_eco.odb $(call run_layout,flow/final.tcl,$(LOGS)/12_final.log)
+
+$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def
+	python3 flow/write_gds.py --def $< --technology $(KLAYOUT_TECHNOLOGY) --top $(DESIGN_TOP) --out $@ \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) $(addprefix --empty ,$(MACRO_MASTERS))
+
+.PHONY: synth floorplan grid scan_swap global_place scan_stitch detail_place clock_tree repair global_route detail_route eco final
 synth:        $(SYNTH_DIR)/$(DESIGN_TOP).v
 floorplan:    $(BUILD)/1_floorplan.odb
 grid:         $(BUILD)/2_grid.odb
@@ -112,6 +137,10 @@ scan_stitch:  $(BUILD)/5_scan_stitch.odb
 detail_place: $(BUILD)/6_detail_place.odb
 clock_tree:   $(BUILD)/7_clock_tree.odb
 repair:       $(BUILD)/8_repair.odb
+global_route: $(BUILD)/9_global_route.odb
+detail_route: $(BUILD)/10_detail_route.odb
+eco:          $(BUILD)/11_eco.odb
+final:        $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 # ---------------------------------------------------------------------------
 # Checks

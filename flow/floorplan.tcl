@@ -179,14 +179,27 @@ set layer_v  [$tech findLayer $::env(PIN_LAYER_VERTICAL)]
 set length   $::env(PIN_LENGTH)
 set width_h  [expr {[$layer_h getWidth] / double($dbu)}]
 set width_v  [expr {[$layer_v getWidth] / double($dbu)}]
-set track_h  [expr {[$layer_h getPitchY] / double($dbu)}]
-set track_v  [expr {[$layer_v getPitchX] / double($dbu)}]
+
+# Pin centres sit on the routing tracks of their layer
+proc track_grid {block layer direction} {
+  set grid  [$block findTrackGrid $layer]
+  set lines [expr {$direction eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+  set dbu   [$block getDbUnitsPerMicron]
+  list [expr {[lindex $lines 0] / double($dbu)}] [expr {([lindex $lines 1] - [lindex $lines 0]) / double($dbu)}]
+}
+set track_h [track_grid $block $layer_h y]
+set track_v [track_grid $block $layer_v x]
+
+proc on_track {value track} {
+  lassign $track origin pitch
+  expr {$origin + round(($value - $origin) / $pitch) * $pitch}
+}
 
 proc pin_column {pins edge_x inward first step layer width length track} {
   set y $first
   foreach pin $pins {
     set x [expr {$inward > 0 ? $edge_x + $length / 2 : $edge_x - $length / 2}]
-    place_pin -pin_name $pin -layer $layer -location [list $x [snap $y $track]] -pin_size [list $length $width]
+    place_pin -pin_name $pin -layer $layer -location [list $x [on_track $y $track]] -pin_size [list $length $width]
     set y [expr {$y - $step}]
   }
 }
@@ -194,7 +207,7 @@ proc pin_column {pins edge_x inward first step layer width length track} {
 proc pin_row {pins edge_y first step layer width length track} {
   set x $first
   foreach pin $pins {
-    place_pin -pin_name $pin -layer $layer -location [list [snap $x $track] [expr {$edge_y + $length / 2}]] \
+    place_pin -pin_name $pin -layer $layer -location [list [on_track $x $track] [expr {$edge_y + $length / 2}]] \
       -pin_size [list $width $length]
     set x [expr {$x + $step}]
   }
@@ -216,10 +229,13 @@ pin_column $link_pins 0 1 $first $step $::env(PIN_LAYER_HORIZONTAL) $width_h $le
 set sample_step $::env(SAMPLE_PIN_PITCH)
 set tx0_pins    [concat tx0_valid [bus tx0_data 23]]
 set first       [expr {($notch_b + $die_h) / 2 + ([llength $tx0_pins] - 1) * $sample_step / 2}]
-pin_column $tx0_pins $notch_l -1 $first $sample_step $::env(PIN_LAYER_HORIZONTAL) $width_h $length $track_h
+# The router takes the notch for a wide obstruction, so pins on its faces
+# stand back from it by the wide-metal spacing of their layer.
+set setback $::env(NOTCH_PIN_SETBACK)
+pin_column $tx0_pins [expr {$notch_l - $setback}] -1 $first $sample_step $::env(PIN_LAYER_HORIZONTAL) $width_h $length $track_h
 
 # Notch south face: clk_dac at the inner corner, then chain 1 samples
-set face_y   [expr {$notch_b - $length}]
+set face_y   [expr {$notch_b - $setback - $length}]
 set tx1_pins [concat clk_dac [bus tx1_data 23] tx1_valid]
 pin_row $tx1_pins $face_y [expr {$notch_l + 1.0}] $sample_step $::env(PIN_LAYER_VERTICAL) $width_v $length $track_v
 

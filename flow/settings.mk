@@ -25,6 +25,7 @@ TAP_DISTANCE           = 25
 PIN_LAYER_HORIZONTAL   = M4
 PIN_LAYER_VERTICAL     = M5
 PIN_LENGTH             = 0.3
+NOTCH_PIN_SETBACK      = 0.096
 LINK_PIN_PITCH         = 1.056
 SAMPLE_PIN_PITCH       = 1.056
 TEST_PIN_PITCH         = 2.016
@@ -46,3 +47,25 @@ PLACE_SEED             = 1
 
 # Scan
 SCAN_CHAINS            = 16
+
+# Clock tree
+CTS_WIRE_LAYER         = M5
+CTS_ROOT_GATE          = ICGx5p33DC
+CTS_CHAIN_GATE         = ICGx3
+CTS_ROOT_VT            = L
+CTS_BUFFER_VT          = L
+CTS_BUFFER_SIZES       = 4 8 12
+CTS_MAX_SKEW           = 40
+CTS_MAX_SLEW           = 50
+CTS_CLUSTER_SIZE       = 24
+CTS_CLUSTER_DIAMETER   = 40
+
+# Repair
+SETUP_MARGIN           = 10
+HOLD_MARGIN            = 15
+
+# Global route
+ROUTING_ADJUSTMENT     = 0.25
+
+# Detailed route
+FILL_CELLS             = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

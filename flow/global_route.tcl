@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl : global routing and repair on routed estimates
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(PREVIOUS)
+source flow/scenes.tcl
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_routing_layers -clock $::env(CTS_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $::env(REPORTS)/9_congestion.rpt -guide_file $::env(REPORTS)/9_guides.txt
+
+# ---------------------------------------------------------------------------
+# Repair on routed estimates
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/9_congestion_final.rpt
+
+# ---------------------------------------------------------------------------
+# Timing on routed estimates
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set report $::env(REPORTS)/9_global_route.rpt
+set summary [open $report w]
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  puts $summary [format "%-11s setup %8.1f  hold %8.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
+close $summary
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS)/9_global_route_worst.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  >> $::env(REPORTS)/9_global_route_worst.rpt
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
