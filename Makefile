@@ -237,6 +237,27 @@ ci-signoff:
 ci: check-model ci-signoff ci-layout
 
 # ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+CLOCK_LIMITS = CLOCK_INSERTION_DAC=350 CLOCK_INSERTION_DIVIDED=420 CLOCK_SKEW_LIMIT=80
+clock_check = CLOCK_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef CLOCK_REPORT=$(1) \
+  $(CLOCK_LIMITS) $(2) $(call run_layout,scripts/clock_report.tcl,$(3))
+
+.PHONY: clock-report clock-report-bad
+clock-report: $(FINAL_DIR)/$(DESIGN_TOP).def
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(call clock_check,$(REPORTS)/clock_report.rpt,,$(LOGS)/clock_report.log)
+	@cat $(REPORTS)/clock_report.rpt
+
+# The check must fail where the skew limit is tighter than the tree.
+clock-report-bad: $(FINAL_DIR)/$(DESIGN_TOP).def
+	@mkdir -p $(REPORTS) $(LOGS)
+	@if $(call clock_check,$(REPORTS)/clock_report_bad.rpt,CLOCK_SKEW_LIMIT=5,$(LOGS)/clock_report_bad.log) \
+	  > /dev/null 2>&1; then echo "FAIL: the clock check passed a 5 ps skew limit"; false; \
+	else grep -c FAULT $(REPORTS)/clock_report_bad.rpt; echo "The clock check rejects a 5 ps skew limit."; fi
+
+# ---------------------------------------------------------------------------
 # Inspection
 # ---------------------------------------------------------------------------
 
