@@ -9,6 +9,12 @@ source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Port buffers
+# Each switching input meets a buffer of its own at its pin, as the
+# electrical rules ask; clock inputs and the inputs held by case analysis
+# are left to the clock tree and the scan enable tree.
+buffer_ports -inputs
+
 # Repair
 estimate_parasitics -placement
 repair_design

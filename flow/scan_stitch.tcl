@@ -103,9 +103,12 @@ dict for {root members} $domains {
 # ---------------------------------------------------------------------------
 
 # A scan output must never read a synchronizer's first stage, so a chain
-# that would end on a flop fed straight from another clock root or from a
-# port ends on the nearest other flop instead.
+# that would end on a synchronizer stage, or on a flop fed straight from
+# another clock root or from a port, ends on the nearest other flop instead.
+# Synchronizer stages are known by name, since a buffer may stand between
+# them and the other clock's flop.
 proc first_stage {flop} {
+  if {[string match *.stage_first* [$flop getName]]} { return 1 }
   set net [[$flop findITerm D] getNet]
   if {[llength [$net getBTerms]]} { return 1 }
   set driver [driver_of $net]
