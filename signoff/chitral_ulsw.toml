@@ -69,6 +69,50 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# Shift mode: the tester holds the functional inputs steady while scan_clk
+# shifts, and the scan flops behind them only pass shift data.
+[[crossing]]
+scheme = "static"
+modes  = ["shift"]
+from   = ["ing_data", "ing_valid", "sts_ready", "frm_strobe"]
+reason = "functional inputs are held steady by the tester during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkgen.release_all", "u_strobe.toggle",
+          "u_ingest.u_link.u_fifo.write_gray", "u_ingest.u_link.u_fifo.read_gray",
+          "u_ingest.u_link.u_fifo.write_request", "u_ingest.u_link.u_fifo.write_acknowledge",
+          "u_ingest.u_link.u_fifo.read_request", "u_ingest.u_link.u_fifo.read_acknowledge",
+          "u_status.u_link.u_fifo.write_gray", "u_status.u_link.u_fifo.read_gray",
+          "u_status.u_link.u_fifo.write_request", "u_status.u_link.u_fifo.write_acknowledge",
+          "u_status.u_link.u_fifo.read_request", "u_status.u_link.u_fifo.read_acknowledge",
+          "u_clkgen.u_reset_mac.stage_last"]
+gated_by = ["u_clkgen.release_all"]
+reason = "Gray pointers, request and acknowledge toggles, the strobe toggle, the converter release flag and the MAC reset, each into a two-stage synchronizer; the MAC reset synchronizer of the status unit is also cleared by the converter release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dac_n", "rst_mac_n"]
+to     = ["u_clkgen.u_reset_dac.stage_first", "u_clkgen.u_reset_dac.stage_last",
+          "u_clkgen.u_reset_converter_mac.stage_first", "u_clkgen.u_reset_converter_mac.stage_last",
+          "u_clkgen.u_reset_mac.stage_first", "u_clkgen.u_reset_mac.stage_last"]
+reason = "each reset pin asserts its synchronizers asynchronously and is released through them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_dac_n"]
+to     = ["u_clkgen.enable_dac"]
+reason = "rst_dac_n sets the clk_dac root gate enable asynchronously, so the gate opens from any power-up state; the set releases into a register that holds 1 until the reset sequence clears it, which the clock generator's unit bench and the reset phase simulation show"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingest.u_link.u_fifo.storage", "u_status.u_link.u_fifo.storage"]
+reason = "FIFO words, read only behind a synchronized write pointer that shows them written"
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
