@@ -258,6 +258,18 @@ clock-report-bad: $(FINAL_DIR)/$(DESIGN_TOP).def
 	else grep -c FAULT $(REPORTS)/clock_report_bad.rpt; echo "The clock check rejects a 5 ps skew limit."; fi
 
 # ---------------------------------------------------------------------------
+# Layout picture
+# ---------------------------------------------------------------------------
+
+# Drawn by OpenROAD's viewer without a display; the picture is committed as
+# doc/layout.png.
+.PHONY: layout-picture
+layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
+	PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/layout_picture.log; false; }
+
+# ---------------------------------------------------------------------------
 # Inspection
 # ---------------------------------------------------------------------------
 
