@@ -231,10 +231,30 @@ check-model:
 # Design description, bench and mutants by the sign-off command
 .PHONY: ci-signoff
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
 
 .PHONY: ci
-ci: check-model ci-signoff ci-layout
+ci: check-model ci-signoff ci-layout own-sims
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The level from a clean build folder to GDS, the sign-off command on it, and
+# the project's own checks. The sign-off runs alone, since it takes up to
+# 36 GB.
+.PHONY: signoff signoff-run own-checks
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) final
+	$(MAKE) signoff-run
+	$(MAKE) own-checks
+
+signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN_TOP)
+
+own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	$(MAKE) clock-report clock-report-bad check-floorplan check-floorplan-bad own-sims
 
 # ---------------------------------------------------------------------------
 # Clock trees
@@ -265,7 +285,7 @@ clock-report-bad: $(FINAL_DIR)/$(DESIGN_TOP).def
 # doc/layout.png.
 .PHONY: layout-picture
 layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
-	PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; false; }
 
