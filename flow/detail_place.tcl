@@ -10,10 +10,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Port buffers
-# Each switching input meets a buffer of its own at its pin, as the
-# electrical rules ask; clock inputs and the inputs held by case analysis
-# are left to the clock tree and the scan enable tree.
-buffer_ports -inputs
+# Each switching port meets a buffer of its own at its pin, as the
+# electrical rules ask. Clock inputs are left to the clock tree. scan_en,
+# which the functional mode holds by case analysis, gets its buffer by hand,
+# kept from removal, at the root of the scan enable tree.
+buffer_ports -inputs -outputs
+set scan_enable [[ord::get_db_block] findBTerm scan_en]
+set pin_box [[lindex [$scan_enable getBPins] 0] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set scan_enable_buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan_en \
+  -location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[$pin_box yMax] / double($dbu) + 1.0}]] \
+  -buffer_name scan_en_port_buffer -net_name scan_en_buffered]
+set_dont_touch $scan_enable_buffer
 
 # Repair
 estimate_parasitics -placement

@@ -44,6 +44,7 @@ MAX_ROUTING_LAYER      = M7
 # Placement
 PLACE_DENSITY          = 0.64
 PLACE_SEED             = 1
+PORT_BUFFER            = BUFx4_ASAP7_75t_R
 
 # Scan
 SCAN_CHAINS            = 16
