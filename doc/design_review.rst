@@ -7,7 +7,7 @@ and a second set of cases was taken from a later reading of the plan. Each
 finding below is a failing case worked through the plan, with its severity,
 the change made or the reason for none, and the test or run that covers it.
 Bench runs are named by their case (for example ``+case=cutover``).
-Section 3 says which of these tests have been run and with what result.
+Section 3 gives the result of each of these tests as last run.
 
 1 First review
 ==============
@@ -218,3 +218,101 @@ the plan as first written and was fixed in the specification before the RTL.
      - The advance A starts the frame ceil(A/4) clk_qtr cycles early, and
        the delay 4 ceil(A/4) - A is added back in clk_dac.
      - ``+case=advance`` against the reference model.
+
+3 Results
+=========
+
+The table below gives the state of the test or run named for each finding,
+as last run. Bench runs were run in the sign-off command's bench check, and
+the sign-off checks in run r06_port_buffers of the runs table, on the routed
+layout. The own simulations and the clock report are described in
+doc/own_checks.rst and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - ID
+     - Test or run, as run
+     - Result
+   * - DR-01
+     - ``+case=advance``
+     - passes
+   * - DR-02
+     - ``+case=cutover``, ``+case=wrap``
+     - pass
+   * - DR-03
+     - Timeline models (``make model``), ``+case=wrap``
+     - pass
+   * - DR-04
+     - Timeline models, bench overlap check in every run
+     - pass
+   * - DR-05
+     - ``+case=reset_dac``
+     - passes
+   * - DR-06
+     - ``+case=timeline``
+     - passes
+   * - DR-07
+     - Timeline models, ``+case=arming``
+     - pass
+   * - DR-08
+     - ``+case=reset_dac``, ``+case=reset_mac``
+     - pass
+   * - DR-09
+     - Reset phase simulation, ten seeds
+     - passes, with the strobes spaced as doc/own_checks.rst states
+   * - DR-10
+     - Four-state reset simulation
+     - passes
+   * - DR-11
+     - Sign-off slack in the shift mode, SS and FF
+     - passes
+   * - DR-12
+     - Sign-off slack in the functional mode, SS and FF
+     - passes
+   * - DR-13
+     - ``+case=maxframe``
+     - passes
+   * - DR-14
+     - ``+case=backpressure``
+     - passes
+   * - DR-15
+     - Sign-off constrained and exceptions checks
+     - pass
+   * - DR-16
+     - Clock report on the extracted final layout
+     - passes
+   * - DR-17
+     - Sign-off placement check, CI floorplan check
+     - pass
+   * - DR-18
+     - Cell count at each synthesis (runs table)
+     - recorded; the placed count stays above the estimate of 50,000
+   * - DR-19
+     - Sign-off slack of the tx outputs
+     - passes
+   * - DR-20
+     - Sign-off clocks check, clock report
+     - pass
+   * - DR-21
+     - Sign-off sdc check
+     - passes
+   * - SR-1
+     - ``+case=cutover``
+     - passes
+   * - SR-2
+     - ``+case=reset_dac``
+     - passes
+   * - SR-3
+     - Sign-off gate-level simulation from random starts
+     - passes
+   * - SR-4
+     - ``+case=timeline``, ``+case=reset_dac``
+     - pass
+   * - SR-5
+     - ``+case=cutover``, ``+case=advance``
+     - pass
+   * - SR-6
+     - ``+case=advance``
+     - passes

@@ -259,6 +259,25 @@ multiplexers and the chains' clk_dac root gates sit at the notch's inner
 corner. Test and reset pins sit on the south edge east of the south bank
 row.
 
+The final outline, from 54% starting utilization at FD_TAPS = 4, is given
+below. It is the outline of every routed run since r04_first_route, and the
+sign-off command measured it in run r06_port_buffers.
+
+=============================  ===========================================
+Figure                         Value
+=============================  ===========================================
+Die width                      216.324 um
+Die height                     144.180 um
+Notch                          75.708 x 57.780 um from (140.616, 86.400)
+Die area of the L              31,190 um2
+Core area of the L             30,416 um2
+Starting utilization           54.3% of the L's core
+=============================  ===========================================
+
+Pins on the notch's faces stand 0.096 um inside the die, since the router
+takes the notch for a wide obstruction and keeps the wide-metal spacing
+from it.
+
 8 Test
 ======
 

@@ -12,9 +12,12 @@ Runs
 Each run below was made with ``make`` at the commit given, at 8 threads. WNS
 and TNS are slow-corner (SS) setup in the functional mode, with scan flops,
 clock gates, 5% derates and the specification's uncertainty on every clock;
-before the clock tree they rest on ideal clocks and placement estimates. Hold,
-overflow and DRC are given once the steps that measure them have run. Area is
-the standard-cell area without macros, taps and fill.
+before the clock tree they rest on ideal clocks and placement estimates.
+From r04 on, WNS, hold (the worst of both modes at SS and FF), DRC (router
+markers and the layout deck), area and cells are the sign-off command's
+figures on the routed layout, and overflow is that of global routing. Area is
+the standard-cell area without macros, taps and fill. Cells are placed cells
+without taps and fill from r04 on, and with taps before.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +52,46 @@ the standard-cell area without macros, taps and fill.
      - not routed
      - 10,184
      - 70,470
+   * - r03_fd_taps_4
+     - d6c919c
+     - detailed placement
+     - +14
+     - 0
+     - not run
+     - not recorded
+     - not routed
+     - not recorded
+     - 59,188
+   * - r04_first_route
+     - d17199f
+     - GDS, whole sign-off
+     - +39.0
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 8,415
+     - 57,682
+   * - r05_crossings
+     - 1d0613a
+     - GDS, whole sign-off
+     - +40.2
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 8,409
+     - 57,594
+   * - r06_port_buffers
+     - 7767d60
+     - GDS, whole sign-off
+     - +44.9
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,413
+     - 57,641
 
 2 Records
 =========
@@ -60,4 +103,8 @@ Record                        Subject
 ============================  ==============================================
 r02_release_bound.rst         The converter release flag's crossing from
                               clk_dac into clk_mac gets its bound.
+r04_first_route.rst           The first routed layout and its whole sign-off
+                              run; port buffers and crossings fail.
+r06_port_buffers.rst          Every port buffered and the crossings listed;
+                              the whole sign-off run on the final layout.
 ============================  ==============================================
