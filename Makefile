@@ -257,6 +257,25 @@ own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	$(MAKE) clock-report clock-report-bad check-floorplan check-floorplan-bad own-sims
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# GDS, netlist, parasitics and both modes' constraints of the final layout,
+# its LEF abstract, and a timing view for each corner from a session of its
+# own.
+VIEW_DIR = $(BUILD)/views
+MACRO_LIBS = $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
+.PHONY: views
+views: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	@mkdir -p $(VIEW_DIR) $(LOGS)
+	VIEW_CORNER=ss VIEW_LIBS="$(LIBS_SLOW)" VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
+	  PREVIOUS=$(FINAL_DIR)/$(DESIGN_TOP).odb $(call run_layout,flow/views.tcl,$(LOGS)/views_ss.log)
+	VIEW_CORNER=ff VIEW_LIBS="$(LIBS_FAST) $(MACRO_LIBS)" VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef \
+	  PREVIOUS=$(FINAL_DIR)/$(DESIGN_TOP).odb $(call run_layout,flow/views.tcl,$(LOGS)/views_ff.log)
+	cp $(FINAL_DIR)/$(DESIGN_TOP).gds $(FINAL_DIR)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).spef $(SDC_FUNC) $(SDC_SHIFT) $(VIEW_DIR)/
+	@ls $(VIEW_DIR)
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 
