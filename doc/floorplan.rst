@@ -84,7 +84,10 @@ placement blockage, so that global placement keeps cells out of it.
 
 Pins are drawn inside the die with one end on their edge: the west edge and
 the notch's west face take M4, the south edge and the notch's south face take
-M5. The table below gives each group.
+M5. Each pin's centre lies on a routing track of its layer. Pins on the
+notch's faces end 0.096 um short of the face, because the router takes the
+notch for a wide obstruction and keeps the wide-metal spacing from it. The
+table below gives each group.
 
 ========================================  ===========================  =========  =========
 Pins                                      Edge                         Layer      Pitch
@@ -135,7 +138,22 @@ Taps and end caps are placed on every row by the floorplan script at a
 distance of 25 um, under the 30 um that the kit's rule allows, with the 2 um
 macro halos cut out of the rows. No row beside a macro is shorter than 14 um.
 
-6 Figures
+6 Clock trees
+=============
+
+The trees are built on the placed database, with clock wires estimated on
+M5. The three root gates of clk_dac, clk_half and clk_qtr take one cell,
+ICGx5p33DC in LVT, and the six chain root gates take ICGx3 in LVT. All nine
+are held from sizing, so that the divided clocks track clk_dac at every
+corner. The tree builder may copy the test clock multiplexers, which keeps
+clk_mac's tree one level shallower. Buffers are LVT BUFx4, BUFx8 and BUFx12,
+with a sink slew aim of 50 ps at SS, clusters of up to 24 sinks within 40 um
+and a skew limit of 40 ps for the builder. The memories stay on the clock
+nets, and the builder clocks each from a leaf buffer of its own; the stage
+fails if a memory shares its leaf. The figures of the final trees are in the
+record r06_port_buffers under runs/.
+
+7 Figures
 =========
 
 Each run's figures are recorded in the run table under runs/.
