@@ -193,15 +193,15 @@ signoff-early: $(BUILD)/6_detail_place.odb
 
 # The flow's part of continuous integration
 .PHONY: ci-layout
-ci-layout: ci-flow check-design-bad eqcheck check-floorplan check-floorplan-bad signoff-early
+ci-layout: ci-flow check-design-bad equivalence check-floorplan check-floorplan-bad signoff-early
 
 # ---------------------------------------------------------------------------
 # Equivalence of the last ci-flow netlist with the RTL
 # ---------------------------------------------------------------------------
 
 EQUIVALENCE_DIR = $(BUILD)/equivalence
-.PHONY: eqcheck
-eqcheck: $(BUILD)/5_scan_stitch.odb
+.PHONY: equivalence
+equivalence: $(BUILD)/5_scan_stitch.odb
 	@mkdir -p $(EQUIVALENCE_DIR)/inputs
 	$(call run_reference,$(RTL_FILE_LIST),$(EQUIVALENCE_DIR)/inputs/reference.v,$(LOGS)/reference.log)
 	PREVIOUS=$(BUILD)/5_scan_stitch.odb NETLIST_OUT=$(EQUIVALENCE_DIR)/inputs/netlist.v \
