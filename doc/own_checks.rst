@@ -110,6 +110,10 @@ Reset phase  pass    10 of 10 seeds agree. clk_half and clk_qtr first rise at
                      T_s + 144 after the third strobe.
 ===========  ======  =========================================================
 
+The three checks ran again, with the same results, on the layout of run
+r06_port_buffers at commit 7767d60, whose scan chains were stitched anew,
+with an empty HOME, in 35 s.
+
 The chain lengths come from the flow's report and the simulation confirms
 them, so a stitching fault that also changed the report would not be
 found by this check alone.
