@@ -92,6 +92,16 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,413
      - 57,641
+   * - r07_release
+     - b949d95
+     - ``make signoff`` from an empty build folder
+     - +44.9
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 8,413
+     - 57,641
 
 2 Records
 =========

@@ -79,3 +79,15 @@ The routed ECO stage found hold misses of up to 8.1 ps at FF in the flow's
 own two-corner timing and mended them with hold buffers and an incremental
 route. As in r04_first_route, the flow's two-corner figures stay more
 pessimistic than the sign-off's on divided clocks.
+
+4 Rebuild
+=========
+
+Run r07_release ran ``make signoff`` in a fresh clone at commit b949d95, which
+changes no flow input of 7767d60, from an empty build folder, in 32 minutes
+at 8 threads. It rebuilt the same layout, and the sign-off command passed it
+with the same figures and with its record check held to runs/signoff.csv
+(SIGNOFF PASS, 28 checks passed). The clone had no locked limits beside it,
+so its lock check had nothing to compare; the lock passed in r06. The clock
+report, the floorplan check and the own simulations passed again, and each
+rejected its bad input.
