@@ -52,7 +52,7 @@ $(HASHES)/tools: FORCE
 	@{ $(TOOL_VERSIONS); } > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-SHARED_INPUTS = flow/load.tcl
+SHARED_INPUTS = flow/load.tcl flow/technology.tcl flow/netlist.tcl
 
 # Settings that each stage reads, by name and value
 SYNTH_SETTINGS     = THREADS PLATFORM_DIR MACRO_MASTERS DONT_USE_CELLS

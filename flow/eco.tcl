@@ -13,14 +13,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # ---------------------------------------------------------------------------
 
 set scenes {func_slow func_fast shift_slow shift_fast}
-proc slack_table {scenes} {
-  set lines {}
-  foreach scene $scenes {
-    lappend lines [format "%-11s setup %8.1f  hold %8.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-  }
-  join $lines "\n"
-}
-set before [slack_table $scenes]
+set before [slack_table]
 puts $before
 
 set missed 0
@@ -52,7 +45,7 @@ set report [open $::env(REPORTS)/11_eco.rpt w]
 puts $report "Before\n$before"
 if {$missed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  puts $report "After\n[slack_table $scenes]"
+  puts $report "After\n[slack_table]"
 } else {
   puts $report "No scene misses; the routed database is kept as it is."
 }

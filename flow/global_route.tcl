@@ -32,19 +32,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/9_congesti
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-set report $::env(REPORTS)/9_global_route.rpt
-set summary [open $report w]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts $summary [format "%-11s setup %8.1f  hold %8.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-}
-close $summary
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORTS)/9_global_route_worst.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  >> $::env(REPORTS)/9_global_route_worst.rpt
+write_stage_report $::env(REPORTS)/9_global_route.rpt $::env(REPORTS)/9_global_route_worst.rpt
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/netlist.tcl
 read_db $::env(PREVIOUS)
 estimate_parasitics -placement
 source flow/scenes.tcl
@@ -16,22 +17,10 @@ set block [ord::get_db_block]
 
 # The tx registers and port buffers stay where the placement put them, beside
 # their pins, since the PHY times the bus at its own pins.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 set held {}
 foreach bterm [$block getBTerms] {
-  if {![string match tx* [$bterm getName]]} continue
-  set net [$bterm getNet]
-  while {[set driver [driver_of $net]] ne ""} {
-    set inst [$driver getInst]
-    lappend held $inst
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
+  if {[string match tx* [$bterm getName]]} {
+    lappend held {*}[cells_behind [$bterm getNet]]
   }
 }
 foreach inst $held {
@@ -59,19 +48,7 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-set report $::env(REPORTS)/8_repair.rpt
-set summary [open $report w]
-foreach scene {func_slow func_fast shift_slow shift_fast} {
-  puts $summary [format "%-11s setup %8.1f  hold %8.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-}
-close $summary
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  > $::env(REPORTS)/8_repair_worst.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-  >> $::env(REPORTS)/8_repair_worst.rpt
+write_stage_report $::env(REPORTS)/8_repair.rpt $::env(REPORTS)/8_repair_worst.rpt
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/netlist.tcl
 read_db $::env(PREVIOUS)
 
 set block [ord::get_db_block]
@@ -14,13 +15,6 @@ set block [ord::get_db_block]
 # A domain is the clock gate, multiplexer or port that a flop's clock pin
 # reaches through buffers and inverters only, so that no chain mixes
 # branches of different roots or clock gates.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
 proc clock_root {net} {
   while {[set driver [driver_of $net]] ne ""} {
     set inst [$driver getInst]

@@ -27,3 +27,27 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc -mode func  $::env(SDC_FUNC)
 read_sdc -mode shift $::env(SDC_SHIFT)
+
+# ---------------------------------------------------------------------------
+# Stage reports
+# ---------------------------------------------------------------------------
+
+proc slack_table {} {
+  set lines {}
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    lappend lines [format "%-11s setup %8.1f  hold %8.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+  join $lines "\n"
+}
+
+# Worst slack of each scene, limits and area, then the worst paths
+proc write_stage_report {report worst} {
+  set summary [open $report w]
+  puts $summary [slack_table]
+  close $summary
+  report_tns >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $worst
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $worst
+}

@@ -5,14 +5,7 @@
 # Each corner's timing view is written in a session of its own, with only
 # that corner's libraries loaded, so that no view takes another corner's
 # delays.
-set platform $::env(PLATFORM_DIR)
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $::env(MACRO_MASTERS) {
-  read_lef $platform/lef/$macro.lef
-}
+source flow/technology.tcl
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
