@@ -11,7 +11,7 @@ not run: a scan shift through every chain of the stitched netlist, a
 four-state run of the RTL through reset, and a reset run over several seeds
 that holds the divider phase and the cutover sample. ``make own-sims`` runs
 all three, each with a bad input on which it must fail, and exits nonzero on
-any failure. The benches and their helper scripts are in ``sim/``, and every
+any failure. The benches and their scripts are in ``sim/``, and every
 run builds in ``build/own_sims``.
 
 1 Checks
