@@ -82,3 +82,9 @@ max = 120
 [[goal]]
 figure = "bench_latency_mismatch_cycles"
 max = 0
+
+# Outline at RTL freeze: the 1.5:1 rectangle around the L, sized for 54%
+# starting utilization of the L's core (216.324 x 144.180 um).
+[[goal]]
+figure = "die_area_um2"
+max = 31190
