@@ -25,12 +25,13 @@ LIB_GROUPS   = INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz AO_
 LIBS_SLOW    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(LIB_GROUPS)))) \
                $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
 LIBS_FAST    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(LIB_GROUPS)))))
+LIBS_TYPICAL = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_TT_,$(subst %,$(vt),$(LIB_GROUPS)))))
 SDC_FUNC     = constraints/func.sdc
 SDC_SHIFT    = constraints/shift.sdc
 SYNTH_DIR    = $(BUILD)/synth
 SYNTH_LIBS   = $(LIBS_SLOW)
 
-export DESIGN_TOP RTL_FILE_LIST SYNTH_DIR LIBS_SLOW LIBS_FAST SDC_FUNC SDC_SHIFT REPORTS
+export DESIGN_TOP RTL_FILE_LIST SYNTH_DIR LIBS_SLOW LIBS_FAST LIBS_TYPICAL SDC_FUNC SDC_SHIFT REPORTS
 export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\)[[:space:]]*=.*/\1/p' flow/settings.mk)
 
 # ---------------------------------------------------------------------------
@@ -99,6 +100,19 @@ $(BUILD)/$(1).odb: $(HASHES)/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)) | $(
 	  $$(call run_layout,$(2),$(LOGS)/$(1).log)
 endef
 
+# $(call layout_sessions,number_name,script,previous checkpoint,corners)
+# One session for each corner in turn, each on the database of the one
+# before; timing is judged with one corner loaded at a time.
+define layout_sessions
+$(BUILD)/$(1).odb: $(HASHES)/$(subst $(firstword $(subst _, ,$(1)))_,,$(1)) | $(3)
+	@mkdir -p $(LOGS) $(REPORTS)
+	@previous=$(3); session=0; for corner in $(4); do \
+	  session=$$$$((session + 1)); name=$(1)_$$$${session}_$$$$corner; echo "$$$$name"; \
+	  STAGE_ODB=$(BUILD)/$$$$name.odb STAGE_DEF=$(BUILD)/$(1).def STAGE_NAME=$$$$name CORNER=$$$$corner \
+	    PREVIOUS=$$$$previous SYNTH_NETLIST=$(SYNTH_DIR)/$(DESIGN_TOP).v $$(call run_layout,$(2),$(LOGS)/$$$$name.log) || exit 1; \
+	  previous=$(BUILD)/$$$$name.odb; done; cp $$$$previous $$@
+endef
+
 $(eval $(call layout_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_DIR)/$(DESIGN_TOP).v))
 $(eval $(call layout_stage,2_grid,flow/power_grid.tcl,$(BUILD)/1_floorplan.odb))
 $(eval $(call layout_stage,3_scan_swap,flow/scan_swap.tcl,$(BUILD)/2_grid.odb))
@@ -106,10 +120,10 @@ $(eval $(call layout_stage,4_global_place,flow/global_place.tcl,$(BUILD)/3_scan_
 $(eval $(call layout_stage,5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/4_global_place.odb))
 $(eval $(call layout_stage,6_detail_place,flow/detail_place.tcl,$(BUILD)/5_scan_stitch.odb))
 $(eval $(call layout_stage,7_clock_tree,flow/clock_tree.tcl,$(BUILD)/6_detail_place.odb))
-$(eval $(call layout_stage,8_repair,flow/repair.tcl,$(BUILD)/7_clock_tree.odb))
-$(eval $(call layout_stage,9_global_route,flow/global_route.tcl,$(BUILD)/8_repair.odb))
+$(eval $(call layout_sessions,8_repair,flow/repair.tcl,$(BUILD)/7_clock_tree.odb,slow fast))
+$(eval $(call layout_sessions,9_global_route,flow/global_route.tcl,$(BUILD)/8_repair.odb,slow fast))
 $(eval $(call layout_stage,10_detail_route,flow/detail_route.tcl,$(BUILD)/9_global_route.odb))
-$(eval $(call layout_stage,11_eco,flow/eco.tcl,$(BUILD)/10_detail_route.odb))
+$(eval $(call layout_sessions,11_eco,flow/eco.tcl,$(BUILD)/10_detail_route.odb,slow fast slow))
 
 # Final database, netlist and parasitics, then the GDS by the open tools' merge
 FINAL_DIR = $(BUILD)/final
@@ -121,7 +135,9 @@ export FINAL_DIR
 
 $(FINAL_DIR)/$(DESIGN_TOP).def: $(HASHES)/final | $(BUILD)/11_eco.odb
 	@mkdir -p $(FINAL_DIR) $(LOGS) $(REPORTS)
-	PREVIOUS=$(BUILD)/11_eco.odb $(call run_layout,flow/final.tcl,$(LOGS)/12_final.log)
+	PREVIOUS=$(BUILD)/11_eco.odb CORNER=slow $(call run_layout,flow/final.tcl,$(LOGS)/12_final_slow.log)
+	PREVIOUS=$(BUILD)/11_eco.odb CORNER=typical $(call run_layout,flow/final.tcl,$(LOGS)/12_final_typical.log)
+	PREVIOUS=$(BUILD)/11_eco.odb CORNER=fast $(call run_layout,flow/final.tcl,$(LOGS)/12_final_fast.log)
 
 $(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def
 	python3 flow/write_gds.py --def $< --technology $(KLAYOUT_TECHNOLOGY) --top $(DESIGN_TOP) --out $@ \

@@ -6,48 +6,46 @@ source flow/load.tcl
 read_db $::env(PREVIOUS)
 source flow/scenes.tcl
 set_routing_layers -clock $::env(CTS_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+time_extracted $::env(STAGE_ODB).spef
 
 # ---------------------------------------------------------------------------
 # Slack on extracted wires
 # ---------------------------------------------------------------------------
 
-set scenes {func_slow func_fast shift_slow shift_fast}
-set before [slack_table]
+set before "[slack_table]\ndesign rule misses [design_rule_misses]"
 puts $before
-
-set missed 0
-foreach scene $scenes {
-  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { set missed 1 }
-}
+set repair [missed]
 
 # ---------------------------------------------------------------------------
 # Repair and reroute
 # ---------------------------------------------------------------------------
 
 # Only the nets whose pins changed are routed again; the rest keep their wires.
-if {$missed} {
+if {$repair} {
   remove_fillers
   global_route -start_incremental
+  if {$corner eq "slow"} {
+    repair_design -case_ports
+  }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS)/11_eco_drc.rpt -verbose 1 \
+  detailed_route -output_drc $::env(REPORTS)/$::env(STAGE_NAME)_drc.rpt -verbose 1 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
 }
 
-set report [open $::env(REPORTS)/11_eco.rpt w]
+set report [open $::env(REPORTS)/$::env(STAGE_NAME).rpt w]
 puts $report "Before\n$before"
-if {$missed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  puts $report "After\n[slack_table]"
+if {$repair} {
+  time_extracted $::env(STAGE_ODB).spef
+  puts $report "After\n[slack_table]\ndesign rule misses [design_rule_misses]"
 } else {
-  puts $report "No scene misses; the routed database is kept as it is."
+  puts $report "No scene of the $corner corner misses; the routed database is kept as it is."
 }
 close $report
 

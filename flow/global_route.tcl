@@ -10,9 +10,11 @@ source flow/scenes.tcl
 # Global route
 # ---------------------------------------------------------------------------
 
+# Each corner's session routes the database it was given, so that its repair
+# works on estimates of the present wires.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set_routing_layers -clock $::env(CTS_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $::env(REPORTS)/9_congestion.rpt -guide_file $::env(REPORTS)/9_guides.txt
+global_route -congestion_report_file $::env(REPORTS)/$::env(STAGE_NAME)_congestion.rpt
 
 # ---------------------------------------------------------------------------
 # Repair on routed estimates
@@ -20,19 +22,21 @@ global_route -congestion_report_file $::env(REPORTS)/9_congestion.rpt -guide_fil
 
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -case_ports
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+if {$corner eq "slow"} {
+  repair_design -case_ports
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/9_congestion_final.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/$::env(STAGE_NAME)_congestion_final.rpt
 
 # ---------------------------------------------------------------------------
 # Timing on routed estimates
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
-write_stage_report $::env(REPORTS)/9_global_route.rpt $::env(REPORTS)/9_global_route_worst.rpt
+write_stage_report $::env(REPORTS)/$::env(STAGE_NAME).rpt $::env(REPORTS)/$::env(STAGE_NAME)_worst.rpt
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

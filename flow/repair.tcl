@@ -5,7 +5,6 @@
 source flow/load.tcl
 source flow/netlist.tcl
 read_db $::env(PREVIOUS)
-estimate_parasitics -placement
 source flow/scenes.tcl
 estimate_parasitics -placement
 
@@ -32,9 +31,13 @@ foreach inst $held {
 # ---------------------------------------------------------------------------
 
 # scan_en and test_mode are held by case analysis in the functional mode,
-# where the repair would leave their fanout unbuffered.
-repair_design -case_ports
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# where the repair would leave their fanout unbuffered. The design rules and
+# setup are repaired at the slow corner only, since a repair at the fast one
+# takes out the buffers that the slow corner needs.
+if {$corner eq "slow"} {
+  repair_design -case_ports
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 foreach inst $held {
@@ -48,7 +51,7 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -placement
-write_stage_report $::env(REPORTS)/8_repair.rpt $::env(REPORTS)/8_repair_worst.rpt
+write_stage_report $::env(REPORTS)/$::env(STAGE_NAME).rpt $::env(REPORTS)/$::env(STAGE_NAME)_worst.rpt
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

@@ -1,21 +1,13 @@
 # ---------------------------------------------------------------------------
-# scenes.tcl : both modes at the slow and fast corners
+# scenes.tcl : both modes at the session's corner
 # ---------------------------------------------------------------------------
-
-# The session holds the slow libraries from load.tcl; the fast ones are read
-# beside them, and the macros' typical views serve both corners.
-set macro_libs [lrange $::env(LIBS_SLOW) end-[expr {[llength $::env(MACRO_MASTERS)] - 1}] end]
-set slow_libs  $::env(LIBS_SLOW)
-set fast_libs  [concat $::env(LIBS_FAST) $macro_libs]
-foreach lib $::env(LIBS_FAST) {
-  read_liberty $lib
-}
 
 set_mode func
 set_mode shift
+set scenes {}
 foreach mode {func shift} {
-  define_scene ${mode}_slow -mode $mode -liberty $slow_libs
-  define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  define_scene ${mode}_$corner -mode $mode -liberty $corner_libs
+  lappend scenes ${mode}_$corner
 }
 
 source $platform/setRC.tcl
@@ -32,12 +24,30 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 # Stage reports
 # ---------------------------------------------------------------------------
 
+# Extraction feeds the timer only through a SPEF file.
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 proc slack_table {} {
   set lines {}
-  foreach scene {func_slow func_fast shift_slow shift_fast} {
-    lappend lines [format "%-11s setup %8.1f  hold %8.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  foreach scene $::scenes {
+    lappend lines [format "%-13s setup %8.1f  hold %8.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
   join $lines "\n"
+}
+
+proc design_rule_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
+
+proc missed {} {
+  foreach scene $::scenes {
+    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { return 1 }
+  }
+  expr {[design_rule_misses] > 0}
 }
 
 # Worst slack of each scene, limits and area, then the worst paths
