@@ -31,6 +31,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ---------------------------------------------------------------------------
+# Design rules
+# ---------------------------------------------------------------------------
+
+# 160 ps is the middle of the upper half of the cells' characterized range
+# (5 to 320 ps) and 18% of the clk_dac period. Clock pins take half of that,
+# and a net drives at most 24 loads, whose pins and wire stay inside the
+# characterized 46 fF.
+set_max_transition 160 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
+set_max_fanout 24 [current_design]
+
+# ---------------------------------------------------------------------------
 # Derates
 # ---------------------------------------------------------------------------
 
