@@ -20,9 +20,12 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # Root cells
 # ---------------------------------------------------------------------------
 
-# The three root gates take one cell, and the six chain gates another, so
-# that the divided clocks track clk_dac at every corner. They are kept from
-# sizing for the same reason.
+# The three root gates take one cell, the six chain gates another and the
+# four root multiplexers a third, so that the divided clocks track clk_dac at
+# every corner and scan_clk enters every tree alike. They are kept from
+# sizing for the same reason, and held where the placement put them, at the
+# notch's inner corner: the tree builder would otherwise move each
+# multiplexer towards its registers.
 set roots {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -32,19 +35,30 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^u_clkgen\.u_gate_chain[01]_(dac|half|qtr)\.u_icg$} $name]} {
     replace_cell $name $::env(CTS_CHAIN_GATE)_ASAP7_75t_$::env(CTS_ROOT_VT)
     lappend roots $name
+  } elseif {[regexp {^u_clkgen\.u_mux_(dac|half|qtr|mac)\.u_mux$} $name]} {
+    replace_cell $name $::env(CTS_ROOT_MUX)_ASAP7_75t_$::env(CTS_ROOT_VT)
+    lappend roots $name
   }
 }
+if {[llength $roots] != 13} {
+  error "found [llength $roots] of the 13 root cells"
+}
 set_dont_touch $roots
+foreach name $roots {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
 
+# The root multiplexers are not copied, so that each one drives a single
+# tree and the clk_mac branch delay below has one place to go.
 set buffers [lmap size $::env(CTS_BUFFER_SIZES) { format BUFx%s_ASAP7_75t_%s $size $::env(CTS_BUFFER_VT) }]
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
   -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_MAX_SLEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -apply_ndr none
+  -apply_ndr none -no_gate_clones
 
 # ---------------------------------------------------------------------------
 # Memory leaf buffers
@@ -61,6 +75,99 @@ foreach inst [$block getInsts] {
   }
   puts "[$inst getName] is clocked by [$net getName] alone"
 }
+
+# ---------------------------------------------------------------------------
+# clk_mac branch delay
+# ---------------------------------------------------------------------------
+
+# In the shift mode scan_clk enters all four trees at their root
+# multiplexers. The clk_mac tree is small and reaches its registers about
+# 90 ps sooner than the clk_dac trees, so buffers are added after its
+# multiplexer until the middles of the two arrival windows from scan_clk lie
+# within half a buffer of each other. scan_clk is timed here as in the shift
+# mode, and the functional constraints are restored after.
+proc sinks_below {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+          lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $sinks
+}
+
+proc arrival_window {mux_outputs} {
+  set earliest 1e9
+  set latest -1e9
+  foreach output $mux_outputs {
+    foreach sink [sinks_below [$output getNet]] {
+      set arrival [get_property [get_pins $sink] arrival_max_rise]
+      if {$arrival < $earliest} { set earliest $arrival; set ::first_sink $sink }
+      if {$arrival > $latest} { set latest $arrival; set ::last_sink $sink }
+    }
+  }
+  return [list $earliest $latest [expr {($earliest + $latest) / 2.0}]]
+}
+
+set dac_muxes {}
+set mac_mux ""
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clkgen\.u_mux_(dac|half|qtr|mac)\.u_mux$} [$inst getName] -> clock]} {
+    set output [$inst findITerm Y]
+    if {$clock eq "mac"} { set mac_mux $output } else { lappend dac_muxes $output }
+  }
+}
+if {$mac_mux eq "" || [llength $dac_muxes] != 3} {
+  error "root multiplexers not found"
+}
+
+set_case_analysis 1 [get_ports test_mode]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [arrival_window $dac_muxes] dac_earliest dac_latest dac_middle
+lassign [arrival_window [list $mac_mux]] mac_earliest mac_latest mac_middle
+puts [format "scan_clk arrival: clk_dac trees %.1f to %.1f ps, clk_mac tree %.1f to %.1f ps" \
+  $dac_earliest $dac_latest $mac_earliest $mac_latest]
+
+
+set mac_root [$mac_mux getInst]
+unset_dont_touch [get_cells [$mac_root getName]]
+set delay_cell [lindex $buffers 0]
+set delay_buffers {}
+set step 0.0
+while {$dac_middle - $mac_middle > $step / 2.0} {
+  if {[llength $delay_buffers] >= 24} {
+    error "the clk_mac tree is still [expr {$dac_middle - $mac_middle}] ps early after 24 buffers"
+  }
+  set before $mac_middle
+  lappend delay_buffers [insert_buffer -buffer_cell $delay_cell -net [get_nets [[$mac_mux getNet] getName]] \
+    -buffer_name clk_mac_delay -net_name clk_mac_delay]
+  estimate_parasitics -placement
+  lassign [arrival_window [list $mac_mux]] mac_earliest mac_latest mac_middle
+  set step [expr {$mac_middle - $before}]
+}
+set_dont_touch $delay_buffers
+set_dont_touch [get_cells [$mac_root getName]]
+puts [format "clk_mac tree: %d buffers added, scan_clk arrival %.1f to %.1f ps" \
+  [llength $delay_buffers] $mac_earliest $mac_latest]
+
+delete_clock [get_clocks scan_clk]
+set_case_analysis 0 [get_ports test_mode]
 
 global_connect
 detailed_placement

@@ -53,6 +53,7 @@ SCAN_CHAINS            = 16
 CTS_WIRE_LAYER         = M5
 CTS_ROOT_GATE          = ICGx5p33DC
 CTS_CHAIN_GATE         = ICGx3
+CTS_ROOT_MUX           = AO22x2
 CTS_ROOT_VT            = L
 CTS_BUFFER_VT          = L
 CTS_BUFFER_SIZES       = 4 8 12
