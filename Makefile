@@ -295,20 +295,29 @@ views: $(FINAL_DIR)/$(DESIGN_TOP).gds
 # Clock trees
 # ---------------------------------------------------------------------------
 
-CLOCK_LIMITS = CLOCK_INSERTION_DAC=350 CLOCK_INSERTION_DIVIDED=420 CLOCK_SKEW_LIMIT=80
+CLOCK_LIMITS  = CLOCK_INSERTION_DAC=350 CLOCK_INSERTION_DIVIDED=420 CLOCK_SKEW_LIMIT=80
+CLOCK_CORNERS = slow typical fast
+CLOCK_MODES   = func shift
 clock_check = CLOCK_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb CLOCK_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef CLOCK_REPORT=$(1) \
   $(CLOCK_LIMITS) $(2) $(call run_layout,scripts/clock_report.tcl,$(3))
 
+# Both modes at every corner, a session each
 .PHONY: clock-report clock-report-bad
 clock-report: $(FINAL_DIR)/$(DESIGN_TOP).def
 	@mkdir -p $(REPORTS) $(LOGS)
-	$(call clock_check,$(REPORTS)/clock_report.rpt,,$(LOGS)/clock_report.log)
-	@cat $(REPORTS)/clock_report.rpt
+	@rm -f $(REPORTS)/clock_report.rpt; status=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  CORNER=$$corner CLOCK_MODE=$$mode $(call clock_check,$(REPORTS)/clock_report_$${corner}_$$mode.rpt,,$(LOGS)/clock_report_$${corner}_$$mode.log) \
+	    > /dev/null || status=1; \
+	  cat $(REPORTS)/clock_report_$${corner}_$$mode.rpt >> $(REPORTS)/clock_report.rpt || status=1; echo >> $(REPORTS)/clock_report.rpt; \
+	done; done; cat $(REPORTS)/clock_report.rpt; \
+	if [ $$status -ne 0 ]; then echo "FAIL: a clock figure misses its limit or a session failed"; exit 1; fi; \
+	echo "PASS: insertion and skew within their limits in both modes at every corner"
 
 # The check must fail where the skew limit is tighter than the tree.
 clock-report-bad: $(FINAL_DIR)/$(DESIGN_TOP).def
 	@mkdir -p $(REPORTS) $(LOGS)
-	@if $(call clock_check,$(REPORTS)/clock_report_bad.rpt,CLOCK_SKEW_LIMIT=5,$(LOGS)/clock_report_bad.log) \
+	@if CORNER=slow CLOCK_MODE=shift $(call clock_check,$(REPORTS)/clock_report_bad.rpt,CLOCK_SKEW_LIMIT=5,$(LOGS)/clock_report_bad.log) \
 	  > /dev/null 2>&1; then echo "FAIL: the clock check passed a 5 ps skew limit"; false; \
 	else grep -c FAULT $(REPORTS)/clock_report_bad.rpt; echo "The clock check rejects a 5 ps skew limit."; fi
 

@@ -225,6 +225,25 @@ banks about 150 um west of the root. The SRAM clock pins are hung on the
 register tree after the tree is built, each with a leaf buffer of its own,
 since one pin loads like 54 flip-flops.
 
+The clock figures are taken on the routed database with its extracted
+parasitics, at the slow, typical and fast corners, each in a session of its
+own, without the OCV derates, which the timing checks add on top. They use
+the rising edge at the clock pin of every register and memory that a clock
+reaches, counted from the clock's port. Insertion is the latest arrival, and
+skew is the spread from the earliest to the latest within one clock. The
+80 ps skew target holds for every functional clock in the functional mode
+and for scan_clk in the shift mode, where scan_clk reaches every scanned
+register through the root multiplexers. The insertion limits hold at every
+corner.
+
+The clk_mac tree is small, and under scan_clk it would reach its registers
+about 90 ps before the clk_dac trees. Once the trees are built, buffers are
+added behind the clk_mac root multiplexer until the middle of its arrival
+window from scan_clk lies within half a buffer of the middle of the clk_dac
+trees' window. In the functional mode clk_mac is asynchronous to the other
+clocks and its port budgets follow its mean arrival, so the added insertion
+costs it no timing.
+
 6.4 Power and IR drop
 ---------------------
 

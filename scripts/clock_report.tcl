@@ -5,17 +5,19 @@
 source flow/load.tcl
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+set mode $::env(CLOCK_MODE)
+read_sdc [dict get [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)] $mode]
 read_spef $::env(CLOCK_SPEF)
 
-# The trees are judged as built, at the slow corner without the OCV derates,
-# which the timing checks apply on top.
+# The trees are judged as built, one corner a session, without the OCV
+# derates, which the timing checks apply on top.
 unset_timing_derate
 
 set insertion_dac     $::env(CLOCK_INSERTION_DAC)
 set insertion_divided $::env(CLOCK_INSERTION_DIVIDED)
 set skew_limit        $::env(CLOCK_SKEW_LIMIT)
 set faults 0
+set ends {}
 set report [open $::env(CLOCK_REPORT) w]
 
 proc note {report line} {
@@ -27,19 +29,37 @@ proc note {report line} {
 # Insertion and skew within each clock
 # ---------------------------------------------------------------------------
 
-# The latency report of each clock gives the earliest and latest arrival at
-# its register and memory clock pins, rising edges, from the clk_dac or
-# clk_mac pin.
-note $report [format "%-9s %9s %9s %9s %9s  %s" clock earliest latest skew limit result]
-foreach clock {clk_dac clk_half clk_qtr clk_mac} {
-  tee -variable text -quiet "report_clock_latency -clock $clock -digits 1"
-  if {![regexp {rise -> rise.*?\n-+\n\s*([0-9.]+)\s+([0-9.]+) latency} $text -> earliest latest]} {
-    note $report "FAULT: no rising latency line for $clock"
+# Each clock's arrival is the late rising-edge arrival at the clock pin of
+# every register and memory that it reaches, counted from its clock port. In
+# the shift mode scan_clk reaches every scanned register through the root
+# multiplexers.
+note $report [format "%-7s %-5s %-9s %9s %9s %9s %9s  %s" corner mode clock earliest latest skew limit result]
+set clocks [dict get [dict create func {clk_dac clk_half clk_qtr clk_mac} shift {scan_clk}] $mode]
+set memory_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend memory_clock_pins [get_pins "[$inst getName]/clk"] }
+}
+foreach clock $clocks {
+  set pins {}
+  foreach pin [concat [all_registers -clock $clock -clock_pins] $memory_clock_pins] {
+    if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} { lappend pins $pin }
+  }
+  set earliest ""
+  set latest ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival; set first [get_full_name $pin] }
+    if {$latest eq "" || $arrival > $latest} { set latest $arrival; set last [get_full_name $pin] }
+  }
+  if {$earliest eq ""} {
+    note $report "FAULT: no clock pin reached by $clock has an arrival"
     incr faults
     continue
   }
   set skew [expr {$latest - $earliest}]
-  set limit [expr {$clock eq "clk_dac" ? $insertion_dac : ($clock eq "clk_mac" ? "" : $insertion_divided)}]
+  set limit [dict get [dict create clk_dac $insertion_dac clk_half $insertion_divided clk_qtr $insertion_divided \
+    clk_mac "" scan_clk ""] $clock]
   set result pass
   if {$skew > $skew_limit} {
     set result "FAULT skew over $skew_limit ps"
@@ -49,8 +69,12 @@ foreach clock {clk_dac clk_half clk_qtr clk_mac} {
     set result "FAULT insertion over $limit ps"
     incr faults
   }
-  note $report [format "%-9s %9.1f %9.1f %9.1f %9s  %s" $clock $earliest $latest $skew \
+  note $report [format "%-7s %-5s %-9s %9.1f %9.1f %9.1f %9s  %s" $corner $mode $clock $earliest $latest $skew \
     [expr {$limit eq "" ? "-" : $limit}] $result]
+  lappend ends "  $clock [llength $pins] pins, earliest $first, latest $last"
+}
+foreach line $ends {
+  note $report $line
 }
 
 # ---------------------------------------------------------------------------
@@ -59,9 +83,11 @@ foreach clock {clk_dac clk_half clk_qtr clk_mac} {
 
 # Every launch and capture pair between clk_dac, clk_half and clk_qtr that a
 # timing path joins, setup paths, up to ten starts for each end.
-note $report ""
-note $report [format "%-20s %7s %9s  %s" "launch -> capture" pairs "worst ps" "worst pair"]
-set related {clk_dac clk_half clk_qtr}
+set related [expr {$mode eq "func" ? {clk_dac clk_half clk_qtr} : {}}]
+if {[llength $related]} {
+  note $report ""
+  note $report [format "%-7s %-20s %7s %9s  %s" corner "launch -> capture" pairs "worst ps" "worst pair"]
+}
 
 # Clock arrival at the launching register or memory, in ps
 proc launch_latency {path} {
@@ -88,7 +114,7 @@ foreach launch $related {
       }
     }
     if {[llength $paths] == 0} {
-      note $report [format "%-20s %7d %9s  %s" "$launch -> $capture" 0 - "no crossing paths"]
+      note $report [format "%-7s %-20s %7d %9s  %s" $corner "$launch -> $capture" 0 - "no crossing paths"]
       continue
     }
     set result ""
@@ -96,7 +122,7 @@ foreach launch $related {
       set result "  FAULT over $skew_limit ps"
       incr faults
     }
-    note $report [format "%-20s %7d %9.1f  %s%s" "$launch -> $capture" [llength $paths] $worst $pair $result]
+    note $report [format "%-7s %-20s %7d %9.1f  %s%s" $corner "$launch -> $capture" [llength $paths] $worst $pair $result]
   }
 }
 
