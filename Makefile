@@ -367,7 +367,7 @@ XCHECK_SIM    = $(OWN_SIMS)/xcheck
 .PHONY: xcheck xcheck-bad
 xcheck:
 	@mkdir -p $(XCHECK_SIM)
-	@ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv > $(XCHECK_SIM)/files.f
+	@{ ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv; echo +incdir+sim; } > $(XCHECK_SIM)/files.f
 	@$(call run_simulation,$(XCHECK_SIM)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
 	@grep XCHECK $(XCHECK_SIM)/xcheck.log
 
@@ -376,47 +376,78 @@ xcheck:
 xcheck-bad:
 	@rm -rf $(XCHECK_SIM)/bad && mkdir -p $(XCHECK_SIM)/bad && cp -r rtl $(XCHECK_SIM)/bad/
 	patch -s -d $(XCHECK_SIM)/bad -p1 < sim/no_reset_tx_valid.patch
-	@ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv | sed 's|^rtl/|$(XCHECK_SIM)/bad/rtl/|' > $(XCHECK_SIM)/bad/files.f
+	@{ ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv; echo +incdir+sim; } | sed 's|^rtl/|$(XCHECK_SIM)/bad/rtl/|' > $(XCHECK_SIM)/bad/files.f
 	@if $(call run_simulation,$(XCHECK_SIM)/bad/files.f,reset_xcheck_tb,$(XCHECK_SIM)/bad/xcheck.log); then \
 	  echo "FAIL: the four-state run passed tx_valid registers without reset"; false; \
 	else grep -m 2 unknown $(XCHECK_SIM)/bad/xcheck.log; grep 'XCHECK FAIL' $(XCHECK_SIM)/bad/xcheck.log; \
 	  echo "The four-state run rejects the registers without reset."; fi
 
-# The reset runs play the cutover case with every strobe moved clear of the
-# frame before it, so that each new frame starts from its own strobe.
+# The reset runs play the cutover case as generated, in which the new chain's
+# first frame follows the frame before it, and a copy with every strobe moved
+# clear of the frame before it, so that each frame starts from its own
+# strobe. The reference model gives each valid sample and its place in its
+# run of frames. Every seed must pass and give the same RESULT line.
 PHASE_SIM   = $(OWN_SIMS)/phase
 PHASE_SEEDS = 1 2 3 4 5 6 7 8 9 10
-PHASE_CASE  = $(PHASE_SIM)/cutover_spaced.stim.hex
+PHASE_CASE  = tests/cases/cutover
+PHASE_FILES = $(PHASE_SIM)/files.f
 
-# $(call phase_run,file list,seed,log)
-phase_run = $(call run_simulation,$(1),reset_phase_tb,$(3),+seed=$(2) +case=$(PHASE_CASE))
+# $(call phase_run,file list,stimulus,expected prefix,seed,log)
+phase_run = $(call run_simulation,$(1),reset_phase_tb,$(5),+seed=$(4) +stim=$(2) +expect=$(3))
 
-.PHONY: reset-sim reset-sim-bad
-reset-sim:
-	@mkdir -p $(PHASE_SIM)
-	@ls $(RTL_SIM_FILES) sim/reset_phase_tb.sv > $(PHASE_SIM)/files.f
-	python3 sim/space_strobes.py tests/cases/cutover.stim.hex $(PHASE_CASE) 12288
-	@rm -f $(PHASE_SIM)/results.txt
+# $(call phase_seeds,name,stimulus)
+define phase_seeds
+	@rm -f $(PHASE_SIM)/$(1)_results.txt
 	@for seed in $(PHASE_SEEDS); do \
-	  $(call phase_run,$(PHASE_SIM)/files.f,$$seed,$(PHASE_SIM)/seed$$seed.log) || { tail -8 $(PHASE_SIM)/seed$$seed.log; exit 1; }; \
-	  grep SEED $(PHASE_SIM)/seed$$seed.log; grep RESULT $(PHASE_SIM)/seed$$seed.log >> $(PHASE_SIM)/results.txt; done
-	@if [ $$(sort -u $(PHASE_SIM)/results.txt | wc -l) -ne 1 ]; then \
-	  echo "FAIL: the runs differ"; sort $(PHASE_SIM)/results.txt | uniq -c; false; \
-	else echo "PASS: $$(wc -l < $(PHASE_SIM)/results.txt) runs agree: $$(sort -u $(PHASE_SIM)/results.txt)"; fi
+	  log=$(PHASE_SIM)/$(1)_seed$$seed.log; \
+	  $(call phase_run,$(PHASE_FILES),$(2),$(PHASE_SIM)/$(1),$$seed,$$log) \
+	    || { grep -E -v '^(warning|rtl/)' $$log | tail -12; exit 1; }; \
+	  grep -q '^PHASE PASS' $$log || { echo "FAIL: seed $$seed of $(1) gave no verdict"; exit 1; }; \
+	  grep -E '^(SEED|CUTOVER|SAMPLES)' $$log; grep '^RESULT' $$log >> $(PHASE_SIM)/$(1)_results.txt; done
+	@if [ $$(wc -l < $(PHASE_SIM)/$(1)_results.txt) -ne $(words $(PHASE_SEEDS)) ]; then \
+	  echo "FAIL: $$(wc -l < $(PHASE_SIM)/$(1)_results.txt) RESULT lines from $(words $(PHASE_SEEDS)) $(1) runs"; false; \
+	elif [ $$(sort -u $(PHASE_SIM)/$(1)_results.txt | wc -l) -ne 1 ]; then \
+	  echo "FAIL: the $(1) runs differ"; sort $(PHASE_SIM)/$(1)_results.txt | uniq -c; false; \
+	else echo "PASS: $$(wc -l < $(PHASE_SIM)/$(1)_results.txt) $(1) runs agree: $$(sort -u $(PHASE_SIM)/$(1)_results.txt)"; fi
+endef
 
-# The runs must fail to agree when one seed runs a copy of the RTL whose
-# divider starts in another phase.
-reset-sim-bad: reset-sim
-	@rm -rf $(PHASE_SIM)/bad && mkdir -p $(PHASE_SIM)/bad && cp -r rtl $(PHASE_SIM)/bad/
-	patch -s -d $(PHASE_SIM)/bad -p1 < sim/shifted_divider.patch
-	@sed 's|^rtl/|$(PHASE_SIM)/bad/rtl/|' $(PHASE_SIM)/files.f > $(PHASE_SIM)/bad/files.f
-	@cp $(PHASE_SIM)/results.txt $(PHASE_SIM)/bad/results.txt
-	@$(call phase_run,$(PHASE_SIM)/bad/files.f,11,$(PHASE_SIM)/bad/seed11.log); \
-	  grep RESULT $(PHASE_SIM)/bad/seed11.log >> $(PHASE_SIM)/bad/results.txt; \
-	  if [ $$(sort -u $(PHASE_SIM)/bad/results.txt | wc -l) -eq 1 ]; then \
-	  echo "FAIL: the runs agree although one divider starts in another phase"; false; \
-	else grep -m 2 'rise' $(PHASE_SIM)/bad/seed11.log; sort $(PHASE_SIM)/bad/results.txt | uniq -c; \
-	  echo "The reset runs reject the shifted divider."; fi
+$(PHASE_FILES): FORCE
+	@mkdir -p $(@D)
+	@{ ls $(RTL_SIM_FILES) sim/reset_phase_tb.sv; echo +incdir+sim; } > $@
+
+.PHONY: reset-sim reset-sim-case reset-sim-spaced reset-sim-bad
+reset-sim: reset-sim-case reset-sim-spaced
+
+reset-sim-case: $(PHASE_FILES)
+	python3 sim/expected_samples.py --stim $(PHASE_CASE).stim.hex --out $(PHASE_SIM)/cutover --same-as $(PHASE_CASE)
+	$(call phase_seeds,cutover,$(PHASE_CASE).stim.hex)
+
+reset-sim-spaced: $(PHASE_FILES)
+	python3 sim/space_strobes.py $(PHASE_CASE).stim.hex $(PHASE_SIM)/cutover_spaced.stim.hex 12288
+	python3 sim/expected_samples.py --stim $(PHASE_SIM)/cutover_spaced.stim.hex --out $(PHASE_SIM)/cutover_spaced
+	$(call phase_seeds,cutover_spaced,$(PHASE_SIM)/cutover_spaced.stim.hex)
+
+# $(call phase_bad,name,patch,pattern of the faults shown): seed 11 of the
+# case as generated on a patched copy of the RTL must fail
+define phase_bad
+	@rm -rf $(PHASE_SIM)/$(1) && mkdir -p $(PHASE_SIM)/$(1) && cp -r rtl $(PHASE_SIM)/$(1)/
+	patch -s -d $(PHASE_SIM)/$(1) -p1 < $(2)
+	@sed 's|^rtl/|$(PHASE_SIM)/$(1)/rtl/|' $(PHASE_FILES) > $(PHASE_SIM)/$(1)/files.f
+	@if $(call phase_run,$(PHASE_SIM)/$(1)/files.f,$(PHASE_CASE).stim.hex,$(PHASE_SIM)/cutover,11,$(PHASE_SIM)/$(1)/seed11.log); then \
+	  echo "FAIL: the reset run passed $(2)"; false; \
+	elif ! grep -q 'PHASE FAIL' $(PHASE_SIM)/$(1)/seed11.log; then \
+	  echo "FAIL: seed 11 on $(2) ended without a verdict"; tail -12 $(PHASE_SIM)/$(1)/seed11.log; false; \
+	else grep -m 2 -E '$(3)' $(PHASE_SIM)/$(1)/seed11.log; grep -E '^(SAMPLES|RESULT)' $(PHASE_SIM)/$(1)/seed11.log; \
+	  if grep -q -x -F -f $(PHASE_SIM)/cutover_results.txt $(PHASE_SIM)/$(1)/seed11.log; then \
+	    echo "FAIL: seed 11 on $(2) gives the RESULT of the good runs"; false; fi; \
+	  echo "The reset run rejects $(2)."; fi
+endef
+
+# The runs must fail on a copy of the RTL whose divider starts in another
+# phase, and on one that leaves a symbol free between back-to-back frames.
+reset-sim-bad: reset-sim-case
+	$(call phase_bad,shifted_divider,sim/shifted_divider.patch,first rises)
+	$(call phase_bad,cutover_gap,sim/cutover_gap.patch,places it)
 
 # ---------------------------------------------------------------------------
 # All own simulations with their failing inputs

@@ -261,7 +261,8 @@ doc/own_checks.rst and the README.
      - pass
    * - DR-09
      - Reset phase simulation, ten seeds
-     - passes, with the strobes spaced as doc/own_checks.rst states
+     - passes on the cutover case as generated and on a copy with the
+       strobes spaced (Chitral-ULSW own checks, section 1.3)
    * - DR-10
      - Four-state reset simulation
      - passes

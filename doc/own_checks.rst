@@ -8,9 +8,9 @@ Chitral-ULSW own checks
 
 Three simulations of the project's own cover what the sign-off command does
 not run: a scan shift through every chain of the stitched netlist, a
-four-state run of the RTL through reset, and a reset run over several seeds
-that holds the divider phase and the cutover sample. ``make own-sims`` runs
-all three, each with a bad input on which it must fail, and exits nonzero on
+four-state run of the RTL through reset, and reset runs over several seeds
+that hold the divider phase and the cutover landing. ``make own-sims`` runs
+all three, each with bad inputs on which it must fail, and exits nonzero on
 any failure. The benches and their scripts are in ``sim/``, and every
 run builds in ``build/own_sims``.
 
@@ -25,7 +25,8 @@ Check        Target           Runs on
 Scan shift   scan-sim         netlist written from the scan stitching database,
                               with the kit's cell and RAM models, without timing
 Four-state   xcheck           RTL, every register starting unknown
-Reset phase  reset-sim        RTL over seeds 1 to 10
+Reset phase  reset-sim        RTL over seeds 1 to 10, in two runs of the cutover
+                              case
 ===========  ===============  ==================================================
 
 1.1 Scan shift
@@ -51,8 +52,8 @@ checked on every clk_dac edge. None may be unknown or high-impedance, and
 while the resets are held ing_ready, sts_valid and both tx valid flags must
 be 0, as the interface document requires in section 8.
 
-1.3 Reset phase and cutover sample
-----------------------------------
+1.3 Reset phase and cutover landing
+-----------------------------------
 
 Each seed draws the clk_mac phase, the release of rst_dac_n between 20 and
 60 clk_dac cycles and at least 50 ps from a clk_dac edge, and the release of
@@ -61,18 +62,67 @@ from E_r and observes the divided root clocks inside the clock generator.
 Both must first rise at E_r + 8 as section 8.1 of the interface document
 states, clk_qtr every fourth edge after it and clk_half every second.
 
-The cutover case of the bench's cases is played by the run's own player,
-with every clk_dac wait that leads into a strobe lengthened by 12,288
-cycles. Each frame then starts from its own strobe and never waits on the
-frame before it, so its start is fixed by T_s alone. The bench records each
-clk_qtr edge T_s at which the controller sees a strobe and the clk_dac edge
-of chain 1's first valid sample, and the make target fails unless every seed
-gives the same phases and the same distance from the last T_s.
+The case's program starts at the first clk_mac drive point after E_r + 128,
+by which edge ing_ready is high in every seed, so its time base is E_r
+whichever reset ends last. Like the sign-off bench, the player changes every
+link input 100 ps after a clk_mac edge and samples ing_ready 50 ps before
+the edge, inside the input delay of the link ports. A strobe that follows a
+clk_dac wait therefore rises at the next drive point.
+
+The reference model gives every valid sample of each chain, the run of
+back-to-back frames that it belongs to, and its place in that run, counted
+in samples from the run's first symbol (script ``expected_samples.py``).
+Each sample must equal the model's word. The first sample seen of a run
+fixes the run's base edge, and every later sample of that run, on either
+chain, must come at the base edge plus its place. The new chain's first
+sample at a cutover therefore lands exactly where the model puts it after
+the old chain's frames, with no sample missing or repeated.
+
+A run starts from its first frame's strobe, which is taken as the last strobe
+seen at T_s before the run's first sample. For each cutover, the RESULT line
+of a seed gives the distance of the new chain's first sample from that T_s,
+and its clk_dac edge within the clk_qtr cycle counted from E_r. The make
+target fails unless every seed passes and gives the same RESULT line.
+
+The two runs are listed below with what each measures.
+
+================  ===============================  ===============================
+Target            Program                          Measures
+================  ===============================  ===============================
+reset-sim-case    cutover case as generated        landing of the new chain after
+                                                   the frame before it, against
+                                                   the samples of the sign-off
+                                                   bench's case files
+reset-sim-spaced  copy of the case with every      path from a strobe to the first
+                  clk_dac wait that leads into a   sample of the frame that it
+                  strobe lengthened by 12,288      launches, against the model run
+                  cycles (``space_strobes.py``)    on the copy
+================  ===============================  ===============================
+
+In the case as generated, the first frame of each cutover run starts from
+its strobe, and every later frame, the new chain's first among them, follows
+the frame before it (section 5.4 of the interface document). The script
+checks that its samples for this case are those of the case files. In the
+spaced copy every frame starts from its own strobe after silence, so its
+first sample is fixed by T_s alone.
+
+The figures follow from sections 5.4, 6 and 7.7 of the interface document.
+A frame launched at T_s starts 4 (offset + 24 - C) edges later, and its first
+sample comes 55 + D_i edges after the start. In the first cutover run,
+frames 38 and 39 (320 and 340 symbols) play on chain 0 with an advance of
+300 (C = 1, D_i = 2), and frame 40 follows on chain 1 with an advance of
+1,700 (C = 2, D_i = 1). Frame 40's first sample then comes at
+T_s + 92 + 4 x 660 + 56 = T_s + 2,788, at place 2,641 of the run, 2,639
+samples after chain 0's first. In the second run, chain 1 launches frame 42
+(C = 2) and chain 0 takes over at frame 44 with an advance of 2,600 (C = 3,
+D_i = 1), at T_s + 88 + 4 x 660 + 56 = T_s + 2,784. In the spaced copy,
+frame 40 comes at T_s + 88 + 56 = T_s + 144 and frame 44 at
+T_s + 84 + 56 = T_s + 140.
 
 2 Failing inputs
 ================
 
-Each check was seen to fail on the bad input below, which its own target
+Each check was seen to fail on the bad inputs below, which its own target
 builds in ``build/own_sims`` and which must make the check fail.
 
 ===========  =============  ========================================================
@@ -84,18 +134,26 @@ Scan shift   scan-sim-bad   netlist copy with the scan inputs of the first and t
 Four-state   xcheck-bad     RTL copy whose tx_valid registers lose their reset
                             (``no_reset_tx_valid.patch``). tx0_valid and
                             tx1_valid are unknown on 498 clk_dac edges.
-Reset phase  reset-sim-bad  one more run, seed 11, on an RTL copy whose divider
-                            counter resets to 2 (``shifted_divider.patch``). Its
-                            divided clocks first rise at E_r + 6 and the 11 runs
-                            no longer agree.
+Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whose
+                            divider counter resets to 2 (``shifted_divider.patch``).
+                            Its divided clocks first rise at E_r + 6, and both
+                            landings fall on edge 2 of the clk_qtr cycle.
+Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whose
+                            back-to-back frames start one clk_qtr cycle late
+                            (``cutover_gap.patch``). Chain 1's first sample comes
+                            8 edges after its place, 3,976 and 4,055 samples
+                            differ from the model, and each chain sends 8 samples
+                            too many.
 ===========  =============  ========================================================
 
 3 Results
 =========
 
-The results below were taken at commit bdb9f88, on the scan stitching
-database with FD_TAPS = 4. ``make own-sims`` took 30 s in all on 4 threads,
-of which the ten reset runs and the bad one took 27 s.
+The scan shift and four-state results below were taken at commit bdb9f88, on
+the scan stitching database with FD_TAPS = 4. ``make own-sims`` took 30 s in
+all on 4 threads. The reset runs and the four-state run with its bad input
+were taken again later on the same RTL, with the benches sharing their
+ports and clocks. ``make reset-sim reset-sim-bad`` took 60 s on 4 threads.
 
 ===========  ======  =========================================================
 Check        Result  Figures
@@ -105,21 +163,32 @@ Scan shift   pass    16 of 16 chains flushed in 1,316 shifts. Lengths 541 to
                      clock generator chains.
 Four-state   pass    no unknown control output from 32 ns into the reset to
                      400 clk_dac cycles after the release
-Reset phase  pass    10 of 10 seeds agree. clk_half and clk_qtr first rise at
-                     E_r + 8, and chain 1's first valid sample comes at
-                     T_s + 144 after the third strobe.
+Reset phase  pass    10 of 10 seeds agree in each run. clk_half and clk_qtr
+                     first rise at E_r + 8. As generated, the landings come
+                     at T_s + 2,788 (chain 1) and T_s + 2,784 (chain 0), both
+                     on edge 0 of the clk_qtr cycle, and all 5,284 and 5,524
+                     samples equal the model at their places. Spaced, they
+                     come at T_s + 144 and T_s + 140, and all 5,408 and 5,648
+                     samples equal the model at their places.
 ===========  ======  =========================================================
 
-The three checks ran again, with the same results, on the layout of run
-r06_port_buffers at commit 7767d60, whose scan chains were stitched anew,
-with an empty HOME, in 35 s.
+The scan shift and four-state checks ran again, with the same results, on the
+layout of run r06_port_buffers at commit 7767d60, whose scan chains were
+stitched anew, with an empty HOME, in 35 s.
 
 The chain lengths come from the flow's report and the simulation confirms
 them, so a stitching fault that also changed the report would not be
 found by this check alone.
 
+In the case as generated, the first strobe of the first cutover run was seen
+at E_r + 748 in seeds 1 and 4, E_r + 752 in seeds 2, 3, 5 and 7 to 10, and
+E_r + 756 in seed 6. Chain 1's first sample came 2,788 edges later in each,
+at E_r + 3,536, 3,540 or 3,544. Over seeds 1 to 30 the same strobe came at
+those three edges in 8, 19 and 3 seeds, and every seed agreed on the RESULT
+line.
+
 4 What is not covered
-=======================
+=====================
 
 The scan shift runs without cell timing, so it shows the chains' connections
 and inversions but not shift timing, which the timing checks of the shift
@@ -128,11 +197,18 @@ simulated from run-time copies of the RVT models under their names. The RAM
 outputs are not used in shift mode and are left as the kit's models give
 them.
 
-The reset runs do not compare sample values, which the sign-off bench does
-for this case. In the cutover case as generated, chain 1's first frame
-waits on the frame before it, so its start follows that frame and not T_s.
-Played that way, one seed in ten saw the third strobe one clk_qtr edge later
-(its last wait ends on a clk_dac edge that meets clk_mac in another phase),
-and chain 1's first sample then came at T_s + 804 instead of T_s + 808, on
-the same clk_dac edge counted from E_r (E_r + 3,452) in both runs. The check
-therefore uses the spaced copy of the case.
+The cutover landing is not fixed against E_r. The strobe's toggle
+synchronizer takes it at the third clk_qtr edge after the capturing clk_mac
+edge, and the capture moves against clk_qtr with the clk_mac phase and with
+the ingest link's back-pressure, whose ready follows the FIFO's read pointer
+into clk_mac. Across seeds the first strobe of a cutover run was captured
+within 5.4 ns, more than a clk_qtr cycle (3.56 ns), so the run and its
+landing move by whole clk_qtr cycles between seeds. The runs therefore hold
+the landing from T_s and its edge within the clk_qtr cycle, not its edge
+from E_r.
+
+The reset runs simulate the RTL without timing, so a capture close to a
+clk_qtr edge resolves at once where silicon may take either edge. They
+release each reset once, at the start, and play only the cutover case. The
+specified latency of 55 cycles is held by the sign-off bench, not here,
+since the places of the samples are relative to each run.

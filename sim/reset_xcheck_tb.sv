@@ -6,61 +6,17 @@
 
 module reset_xcheck_tb;
 
-  localparam real DAC_HALF      = 0.4444;
-  localparam real MAC_HALF      = 1.0;
+  `include "bench_common.svh"
+
   localparam real RESET_NS      = 120.0;
   localparam real SETTLE_NS     = 32.0;
   localparam int  AFTER_CYCLES  = 400;
-
-  logic        clk_dac;
-  logic        clk_mac;
-  logic        rst_dac_n;
-  logic        rst_mac_n;
-  logic        ing_ready;
-  logic        sts_valid;
-  logic        tx0_valid;
-  logic        tx1_valid;
-  logic [15:0] scan_out;
 
   logic        in_reset;
   logic        checking;
   int          unknown_count;
   int          active_count;
   int          dac_cycles;
-
-  chitral_ulsw dut (
-    .clk_dac    (clk_dac),
-    .clk_mac    (clk_mac),
-    .rst_dac_n  (rst_dac_n),
-    .rst_mac_n  (rst_mac_n),
-    .ing_data   (64'd0),
-    .ing_valid  (1'b0),
-    .ing_ready  (ing_ready),
-    .sts_data   (),
-    .sts_valid  (sts_valid),
-    .sts_ready  (1'b1),
-    .frm_strobe (1'b0),
-    .tx0_data   (),
-    .tx0_valid  (tx0_valid),
-    .tx1_data   (),
-    .tx1_valid  (tx1_valid),
-    .scan_clk   (1'b0),
-    .test_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_in    (16'd0),
-    .scan_out   (scan_out)
-  );
-
-  // Clocks
-  initial begin
-    clk_dac = 1'b0;
-    forever #(DAC_HALF) clk_dac = !clk_dac;
-  end
-
-  initial begin
-    clk_mac = 1'b0;
-    forever #(MAC_HALF) clk_mac = !clk_mac;
-  end
 
   // ---------------------------------------------------------------------------
   // Control outputs on every clk_dac edge
@@ -95,6 +51,15 @@ module reset_xcheck_tb;
     in_reset      = 1'b1;
     rst_dac_n     = 1'b0;
     rst_mac_n     = 1'b0;
+    ing_data      = '0;
+    ing_valid     = 1'b0;
+    sts_ready     = 1'b1;
+    frm_strobe    = 1'b0;
+    scan_clk      = 1'b0;
+    test_mode     = 1'b0;
+    scan_en       = 1'b0;
+    scan_in       = '0;
+    mac_phase     = 0.0;
 
     #(SETTLE_NS);
     checking = 1'b1;
