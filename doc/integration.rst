@@ -1,87 +1,484 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : hand-off views, timing and test of chitral_ulsw
+.. ---------------------------------------------------------------------------
+
 ================================
 Chitral-ULSW integration notes
 ================================
 
 Chitral-ULSW is delivered as one flat hard block, ``chitral_ulsw``, for the
-modem's top level. These notes give what chip integration needs beyond the
-interface document (Chitral-ULSW interface and behaviour), which specifies
-the ports, packets, registers and behaviour.
+modem's top level. It is an L whose missing northeast corner holds the
+converter PHY, and both sample buses and clk_dac cross the faces of that
+notch. These notes give what chip integration needs beyond the interface
+document (Chitral-ULSW interface and behaviour), which specifies the ports,
+packets, registers and behaviour.
 
-1 Outline and pins
+Figures that follow the layout are those of run r06_port_buffers, whose
+layout ``make views`` reads. Lines that begin with PLACEHOLDER name the
+figures that must be taken again from the final run.
+
+1 Hand-off files
+================
+
+``make views`` writes the files below into ``build/chitral_ulsw/views`` from
+the final layout. ``make check-sdc`` and ``make check-views`` check them
+(section 9), and each has a ``-bad`` target that must fail.
+
+==========================  ====================================================
+File                        Content
+==========================  ====================================================
+chitral_ulsw.gds            layout, merged with the kit's cell layouts
+chitral_ulsw.v              netlist with scan, clock trees and port buffers
+chitral_ulsw.spef           parasitics extracted from the routed layout
+chitral_ulsw.func.sdc       functional mode constraints, standing alone
+chitral_ulsw.shift.sdc      scan shift constraints, standing alone
+chitral_ulsw.lef            abstract with the L outline, pins and obstructions
+chitral_ulsw.ss.lib         timing view at SS (0.63 V, 100 C), functional mode
+chitral_ulsw.ff.lib         timing view at FF (0.77 V, 0 C), functional mode
+==========================  ====================================================
+
+The two SDC files hold the constraints of constraints/func.sdc and
+constraints/shift.sdc. Those files take the clock arrival for the port
+budgets from a procedure of the sign-off installation, which chip integration
+does not have. The hand-off files give its answers as plain commands
+instead: the reference pin of each budget, with the figures behind it in a
+comment (section 4.2), and the propagation of every clock, which the procedure
+sets once the tree is built. Each file states in its header the script that
+wrote it.
+
+2 Outline and pins
 ==================
 
-The block is an L. Its northeast corner, 35% of the width by 40% of the
-height of the bounding rectangle, is left free for the converter PHY, and
-holds no cell, wire or supply strap of the block. The outline is derived
-from the netlist for 54% starting utilization, and its figures are kept in
-the floorplan document (Chitral-ULSW floorplan, section 1).
+The die is a rectangle of 216.324 by 144.180 um less a notch of 75.708 by
+57.780 um, whose inner corner lies at (140.616, 86.400) um. The notch holds
+no cell, wire or supply strap of the block. The derivation of the outline is
+in the floorplan document (Chitral-ULSW floorplan, section 1).
 
-The pin groups and their edges are listed below.
+The kit's technology LEF defines no overlap layer, so the abstract cannot
+draw the L as an outline. Its SIZE is the bounding rectangle, and its
+obstructions cover the L alone on the well, implant and device layers and
+on M1 to M7, which leaves the notch free. M8 and M9 carry only the supply
+straps, so the parent may route there between the straps and place bumps
+over the block.
 
-=======================================  ==========================================
-Pins                                     Edge
-=======================================  ==========================================
-ing_*, sts_*, frm_strobe, clk_mac        west edge
-tx0_data, tx0_valid                      inner west face of the PHY notch
-tx1_data, tx1_valid                      inner south face of the PHY notch
-clk_dac                                  inner corner of the PHY notch
-rst_dac_n, rst_mac_n, scan_*, test_mode  south edge, east of the south bank row
-VDD, VSS                                 straps on M8 and M9 over the whole L
-=======================================  ==========================================
+The pins by face are given below. Positions are pin centres in um from the
+die's lower left corner. Pins on the notch faces stand 0.096 um back from
+the face, because the router keeps wide-metal spacing from the notch.
 
-Signals use M1 to M7 inside the block. The top level may route over the block
-on M8 and M9 only where it does not touch the block's supply straps.
+==============  =====  ======================================  ==================
+Face            Layer  Pins, in order along the face           Span
+==============  =====  ======================================  ==================
+west edge       M4     sts_data[31:0], sts_valid, sts_ready,   y 18.780 to
+                       clk_mac, frm_strobe, ing_ready,         125.436, pitch
+                       ing_valid, ing_data[63:0]               1.056
+notch west      M4     tx0_data[23:0], tx0_valid               x 140.370,
+face                                                           y 102.636 to
+                                                               127.980
+notch south     M5     clk_dac, tx1_data[23:0], tx1_valid      y 86.154,
+face                                                           x 141.612 to
+                                                               168.012
+south edge      M5     rst_dac_n, rst_mac_n, scan_clk,         x 124.860 to
+                       test_mode, scan_en, scan_in[15:0] and   197.436, pitch
+                       scan_out[15:0] bit by bit               2.016
+==============  =====  ======================================  ==================
 
-2 Clocks and timing at the ports
-================================
+3 Clocks at the pins
+====================
 
-clk_dac comes from the PHY's PLL and enters at the notch's inner corner,
-where the block derives clk_half and clk_qtr by matched clock gates. clk_mac
-is asynchronous to clk_dac. scan_clk is used only in the shift mode, with
-test_mode held at 1.
+3.1 Arrival window
+------------------
 
-The port budgets are given below. The link ports are timed against clk_mac
-at the mean arrival of the block's clock tree. The tx ports are timed at the
-PHY's own pins against clk_dac at those pins, so the block's clk_dac
-insertion delay is part of its output budget.
+clk_dac enters at the notch's inner corner. The block makes clk_half and
+clk_qtr with root clock gates matched to the clk_dac root, so one arrival
+window serves all three clocks. clk_mac enters on the west edge and is
+asynchronous to the rest.
 
-====================  ==========  =========================================
-Ports                 Clock       Budget outside the block
-====================  ==========  =========================================
-ing_*, frm_strobe     clk_mac     input delay 900 ps max, 100 ps min
-ing_ready, sts_*      clk_mac     output delay 900 ps max, 100 ps min
-tx0_*, tx1_*          clk_dac     PHY setup 355 ps, hold 30 ps at its pins
-scan_in, scan_en      scan_clk    input delay 3.0 ns max, 0.5 ns min
-scan_out              scan_clk    output delay 3.0 ns max, 0.5 ns min
-====================  ==========  =========================================
+The table below gives the earliest and latest rising clock arrival at the
+registers, from each clock pin, with the 5% derates of the constraints.
+Without the derates the SS window of clk_dac is 253.4 to 289.1 ps
+(``make clock-report``).
 
-The constraints are constraints/func.sdc for the functional mode and
-constraints/shift.sdc for scan shift, each with a written reason above every
-exception. Both assume a BUFx4 driver and a 4 fF load on every port.
+PLACEHOLDER (final run): every arrival in this table.
 
-3 Resets
+=========  ===================  ===================
+Clock      SS, ps               FF, ps
+=========  ===================  ===================
+clk_dac    240.7 to 303.5       137.7 to 176.6
+clk_half   245.0 to 313.5       137.7 to 178.3
+clk_qtr    241.5 to 299.0       138.5 to 174.3
+clk_mac    121.4 to 146.3       70.7 to 85.4
+=========  ===================  ===================
+
+3.2 PHY sample buses
+--------------------
+
+The PHY samples tx0 and tx1 at its own pins with 355 ps of setup and 30 ps
+of hold against clk_dac at its pins, and the PHY's clk_dac pin is taken to
+be the block's. The output delays of the functional constraints say
+this (355 ps maximum, -30 ps minimum, against clk_dac at the pin), so the
+block's clk_dac insertion counts into its output budget. With 26.7 ps of
+setup and 10 ps of hold uncertainty, an output must settle within 507.2 ps
+of the clk_dac edge and may not change before 40 ps after it.
+
+The table below gives the window in which the tx pins change after a
+clk_dac edge at the pin, and the slack that the PHY's setup and hold leave.
+Each output register and its port buffer sit next to the pins.
+
+PLACEHOLDER (final run): every figure in this table.
+
+=================  ======================  ======================
+Figure             SS                      FF
+=================  ======================  ======================
+Latest change      422.2 ps (tx0)          232.6 ps (tx0)
+Earliest change    344.7 ps (tx1)          193.0 ps (tx1)
+Setup slack        +85.0 ps (tx0)          +274.7 ps (tx0)
+Hold slack         +304.7 ps (tx1)         +153.0 ps (tx1)
+=================  ======================  ======================
+
+The parent must route clk_dac from the PHY to the block's pin so that the
+PHY's clock pin and the block's see the same edge. Any skew between them
+comes off the setup or hold slack above.
+
+4 Port budgets
+==============
+
+4.1 Budgets
+-----------
+
+The budgets outside the block are given below. They are the ones that the
+sign-off holds the block to.
+
+=======================  ==========  =============================================
+Ports                    Clock       Budget outside the block
+=======================  ==========  =============================================
+ing_data, ing_valid,     clk_mac     input delay 900 ps max, 100 ps min, from the
+sts_ready, frm_strobe                mean clk_mac arrival at the registers
+ing_ready, sts_data,     clk_mac     output delay 900 ps max, 100 ps min, from the
+sts_valid                            mean clk_mac arrival at the registers
+tx0_*, tx1_*             clk_dac     PHY setup 355 ps and hold 30 ps at its pins
+scan_in, scan_en         scan_clk    input delay 3.0 ns max, 0.5 ns min, from the
+                                     mean scan_clk arrival at the registers
+scan_out                 scan_clk    output delay 3.0 ns max, 0.5 ns min, from the
+                                     mean scan_clk arrival at the registers
+rst_dac_n, rst_mac_n     none        asynchronous, bounded inside (section 5)
+=======================  ==========  =============================================
+
+Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output
+to see 4 fF.
+
+4.2 Mean clock arrival
+----------------------
+
+The link and scan budgets count from the mean clock arrival at the block's
+registers. The hand-off constraints name the register clock pin that lies
+nearest that mean at both corners as the reference pin of each budget. A
+parent that reads the netlist and parasitics can keep that form. A parent
+that reads the timing views cannot see the pin and must add its arrival to
+the budgets, relative to the clock at the block's pin, as given below.
+
+PLACEHOLDER (final run): reference pins and every arrival in this table.
+
+==========  ==========================================  =========  ===========  ===========
+Clock       Reference pin                               Corner     Mean, ps     Pin, ps
+==========  ==========================================  =========  ===========  ===========
+clk_mac     u_ingest.u_link.u_fifo.storage[12][47]      SS         133.8        123.1/144.4
+            $_DFFE_PP_/CLK                              FF         77.8         71.9/83.7
+scan_clk    u_chain0.u_rrc.u_odd_i.stage[2].sum[13]     SS         249.8        231.5/268.0
+            $_DFF_P_/CLK                                FF         141.7        131.8/151.7
+==========  ==========================================  =========  ===========  ===========
+
+The pin's arrival is given as early/late. With the views, a link input then
+takes an input delay of 900 ps plus the late arrival as its maximum and
+100 ps plus the early arrival as its minimum, and a link output takes
+900 ps less the early arrival and 100 ps less the late arrival. At SS this
+is 1044.4 and 223.1 ps for the inputs and 776.9 and -44.4 ps for the
+outputs. The boundary check's parent constraints do exactly this
+(tests/cases/boundary_top.sdc).
+
+When the sign-off reads one corner in a session, the procedure takes the pin
+nearest the mean at that corner alone, which can be another register. In
+sessions of one corner each, such a pin's arrival differed from the
+hand-off pin's by 0.25 ps at most on this layout, and the worst slack of
+each path group moved by 0.13 ps at most. The slack of single ports moved by
+up to 6.4 ps (scan_out[10] in shift at SS),
+where the two pins share a different part of the tree with the launching
+register and so take back a different share of reconvergence pessimism.
+
+Timers differ in how they take a reference pin on an output delay. OpenSTA's
+own timer read the functional hand-off file on the netlist and parasitics
+without a warning and gave the layout tool's clk_dac slacks to 0.01 ps, but
+16.3 ps more setup slack on sts_data[2] at SS (457.0 against 440.7 ps).
+
+5 Exceptions
+============
+
+The exceptions of both modes are listed below for merging into the chip's
+constraints. Neither mode disables a timing arc or declares clock groups.
+clk_mac is asynchronous to the other clocks, yet its crossings are bounded
+by set_max_delay rather than cut, so the parent must keep these bounds and
+must not put clk_mac and clk_dac into asynchronous clock groups, which would
+remove them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mode
+     - Exception
+     - Reason
+   * - func
+     - ``create_generated_clock`` clk_half and clk_qtr on
+       ``u_clkgen.u_gate_half.u_icg/GCLK`` and ``u_gate_qtr.u_icg/GCLK``
+       (edges 1 2 5 and 1 2 9 of clk_dac)
+     - The divided clocks are made by root clock gates that pass every
+       second or fourth clk_dac pulse. No flip-flop lies in the clock path.
+   * - func
+     - ``set_case_analysis 0`` on test_mode
+     - The root clock multiplexers select the functional clocks.
+   * - func
+     - ``set_case_analysis 0`` on scan_en
+     - Scan flops take their functional data and the clock gates follow
+       their enables.
+   * - func
+     - ``set_max_delay 888 -ignore_clock_latency`` from scan_in[*], with
+       ``set_false_path -hold``
+     - scan_en at 0 deselects the scan inputs. The bound keeps the paths
+       timed, and their hold does not apply.
+   * - func
+     - ``set_max_delay 888 -ignore_clock_latency`` to scan_out[*], with
+       ``set_false_path -hold``
+     - The scan outputs show the last flop of each chain, which nothing
+       outside reads in this mode. The bound keeps the paths timed.
+   * - func
+     - ``set_max_delay 2000 -ignore_clock_latency`` from clk_mac to clk_qtr
+       and from clk_qtr to clk_mac, each with ``set_false_path -hold``
+     - FIFO pointers, FIFO words and the strobe toggle cross through
+       synchronizers. One clk_mac period lets a Gray pointer settle before
+       the next is launched. Hold does not apply across unrelated clocks.
+   * - func
+     - ``set_max_delay 2000 -ignore_clock_latency`` from clk_dac to clk_mac,
+       with ``set_false_path -hold``
+     - The converter release flag crosses into clk_mac through a level
+       synchronizer, bounded like the FIFO crossings.
+   * - func
+     - ``set_max_delay 888 -ignore_clock_latency`` from rst_dac_n and
+       rst_mac_n, with ``set_false_path -hold``
+     - The resets reach only the reset synchronizers. Assertion is bounded
+       to one clk_dac period so both stages clear in one cycle, and release
+       is synchronized.
+   * - shift
+     - ``set_case_analysis 1`` on test_mode
+     - The root multiplexers select scan_clk, which bypasses the dividers,
+       and the reset synchronizers hold their outputs inactive.
+   * - shift
+     - ``set_case_analysis 0`` on clk_dac
+     - The converter clock is stopped during shift, so the root clock gates,
+       whose outputs the multiplexers do not select, see no edge.
+   * - shift
+     - ``set_max_delay 10000 -ignore_clock_latency`` from the link inputs and
+       to the link and sample outputs, each with ``set_false_path -hold``
+     - The functional ports carry no shift data. The tester holds the inputs
+       steady and ignores the outputs. The bound keeps the paths timed.
+   * - shift
+     - ``set_max_delay 10000 -ignore_clock_latency`` from rst_dac_n and
+       rst_mac_n, with ``set_false_path -hold``
+     - The resets stay asynchronous pins of the reset synchronizers, whose
+       outputs the test mode holds inactive.
+
+6 Timing views
+==============
+
+Each corner's view is written in a layout session of its own with only that
+corner's libraries, from the functional hand-off constraints without their
+set_driving_cell line, since the parent adds its own driver. A view written
+with the driving cell came out the same as one without it, line for line,
+so the layout tool's writer does not count it in this version. The views
+model the functional mode only. Shift timing at the parent needs the
+netlist, the parasitics and the shift constraints.
+
+A parent that reads the views must do three things that the block's own
+constraints do inside, or it reads other timing than the block's.
+
+* Propagate clk_dac and clk_mac. The views hold the block's clock tree
+  delays, which count only on a propagated clock, and an ideal clock reads
+  up to 318 ps of extra slack on the sample buses.
+* Derate the block's arcs by 0.95 early and 1.05 late
+  (``set_timing_derate -cell_delay`` on the instance). The views hold the
+  delays without the derates, and the sample buses then read 19 ps more
+  setup and 18 ps more hold slack than the flat layout.
+* Carry the crossing bounds of section 5 between clk_dac and clk_mac. The
+  views leave out every exception that names a -to or -through point, and
+  without the bound a clk_dac register's path to sts_data is timed as a
+  single-cycle path into clk_mac and fails by 1.5 ns.
+
+The table below compares each interface's worst slack in such a parent
+(``make check-views``) with the flat layout's at the same corner, both with
+the hand-off constraints and the budgets of section 4. The view may read at
+most 1.5 ps more and at most 8 ps less slack than the flat layout. The link
+outputs read up to 6 ps less in the view, because the flat timing takes back
+the reconvergence pessimism of the clk_mac tree that the launching register
+shares with the reference pin, which the parent cannot see.
+
+PLACEHOLDER (final run): every slack in this table.
+
+==============  =====  =========  =========  =========  =========
+Interface       Check  SS flat    SS view    FF flat    FF view
+==============  =====  =========  =========  =========  =========
+ingest inputs   setup  637.5      638.3      815.3      815.7
+ingest inputs   hold   119.9      119.8      102.9      102.7
+ing_ready       setup  570.0      564.3      818.9      815.7
+ing_ready       hold   281.5      277.0      182.8      180.4
+sts_ready       setup  739.4      740.3      899.5      900.0
+sts_ready       hold   172.8      172.7      129.7      129.4
+status outputs  setup  440.7      434.7      728.9      725.6
+status outputs  hold   258.0      253.6      169.6      167.3
+frm_strobe      setup  860.4      861.4      950.0      950.6
+frm_strobe      hold   150.4      150.3      116.7      116.5
+tx0 bus         setup  85.0       84.6       274.7      274.3
+tx0 bus         hold   314.2      314.4      159.1      159.3
+tx1 bus         setup  88.4       87.9       276.8      276.4
+tx1 bus         hold   304.7      305.0      153.0      153.2
+==============  =====  =========  =========  =========  =========
+
+Slacks are in ps. Every port of these interfaces was also compared alone.
+The largest differences were -6.0 and +0.9 ps at SS and -3.3 and +0.6 ps at
+FF, within the tolerance.
+
+7 Resets
 ========
 
-rst_dac_n and rst_mac_n are asynchronous, active low and independent. They
-may be asserted at any time. The block synchronizes each on release, and
-the converter side needs clk_dac running while rst_dac_n is low so that its
-synchronous resets act. After rst_dac_n rises, the block is ready for its
-first packet word within 64 clk_dac cycles, and ing_ready says when.
+rst_dac_n and rst_mac_n are asynchronous, active low and independent, and
+may be asserted at any time. Each is synchronized on release in its own
+domain. The converter side needs clk_dac running while rst_dac_n is low, so
+that its synchronous resets act. The release of the converter side is given
+below in clk_dac edges after E_r, the first rising clk_dac edge after
+rst_dac_n rises (interface document, section 8.1).
 
-4 Power
-=======
+======================  ======================================================
+Time                    Event
+======================  ======================================================
+E_r + 8                 clk_half and clk_qtr rise together for the first
+                        time, in the same phase against clk_dac in every run
+E_r + 40                every converter register leaves reset
+64 clk_dac cycles       the converter side accepts its first packet word
+after rst_dac_n rises,
+at most
+======================  ======================================================
 
-The block has one supply, VDD at 0.7 V typical, and ground VSS. Its supply
-pins are the M8 and M9 straps. The static IR drop inside the block is held
-within 3% of the supply. The top level's own drop adds to the block's, so
-the budget between the levels must be shared out when the top level is
-analysed.
+A reset of one side alone has the effects below. No port accepts a transfer
+while the logic behind it is in reset.
 
-5 Test
+==========  ================================================================
+Reset       Effect
+==========  ================================================================
+rst_dac_n   Resets the converter side: every slot is freed, every map valid
+            bit cleared, chain 0 serves and no cutover is armed. tx0_valid,
+            tx1_valid and ing_ready are low. Both FIFOs and both ends of the
+            strobe synchronizer are cleared. A packet that the reset cut is
+            taken from the link and discarded afterwards, and words pass
+            again from the next packet header.
+rst_mac_n   Resets the MAC side: ing_ready, sts_valid and the captured
+            strobe are low, and both FIFOs and the strobe synchronizer are
+            cleared. A frame that the reset cut is aborted (event 0xB). The
+            converter side keeps its state, so ready frames stay ready and
+            the frame that is playing plays on. Up to four status words wait
+            for the FIFO, and further ones are counted in OVERFLOW.
+==========  ================================================================
+
+8 Test
 ======
 
-Full scan runs in 16 chains from scan_in[15:0] to scan_out[15:0], clocked by
-scan_clk with test_mode at 1 and scan_en at 1 for shifting. The reset
-synchronizers and the clk_dac gate's enable register are not in the chains.
-ASAP7's scan flop has an inverting output, so a chain may invert the pattern
-that it shifts.
+8.1 Shift mode
+--------------
+
+Full scan runs with test_mode at 1, which makes the root clock multiplexer
+of every clock select scan_clk, bypasses the dividers and holds the reset
+synchronizers inactive. clk_dac is held at 0 during shift. scan_en is a
+timed input on scan_clk at 100 MHz, with the budgets of section 4.1, and
+drives the test enable of every clock gate. The reset synchronizers and the
+clk_dac gate's enable register are not in the chains. ASAP7's scan flop has
+an inverting output, so a chain of odd length inverts the pattern that it
+shifts.
+
+8.2 Chains
+----------
+
+Chain n runs from scan_in[n] to scan_out[n]. The chains of this layout
+follow the clock domains, as listed below, so no chain changes clock and
+none has a lockup latch. A load takes 1,060 shift cycles, the longest chain,
+which is 10.6 us at 100 MHz.
+
+PLACEHOLDER (final run): chain lengths, domains, shift cycles and lockup
+latches. The chains are being rebalanced to 16 chains of about 679 flops
+with lockup latches between domains.
+
+===============  ======  ================================================
+Chains           Flops   Domain
+===============  ======  ================================================
+0, 1             1,059   clk_dac, chain 1
+                 1,060
+2, 6             1,060   clk_dac, chain 0
+                 1,059
+3                945     clk_half, chain 1
+8                945     clk_half, chain 0
+5, 7             568     clk_qtr, chain 1
+9, 10            568     clk_qtr, chain 0
+11, 15           677     clk_qtr outside the chains
+                 676
+13, 14           541     clk_mac
+12               11      clk_dac, clock generator
+4                2       clk_half, clock generator
+===============  ======  ================================================
+
+The 16 chains hold 10,848 flops in all.
+
+9 Power and IR drop
+===================
+
+The block has one supply, VDD at 0.7 V typical, and ground VSS, each as
+straps on M8 and M9 over the L. The figures below are the sign-off's for
+the bench's sustained workload at TT.
+
+PLACEHOLDER (final run): power, leakage and IR drop.
+
+==============================  =========================================
+Figure                          Value
+==============================  =========================================
+Power, workload at TT           42.3 mW, memories included
+Leakage                         1.32 mW
+Memories, as assumed            17.2 mW: 2.0 mW a bank (8), 0.6 mW a map (2)
+Static IR drop in the block     1.23% (8.6 mV) of 0.7 V
+Limit of the stack              3% (21 mV)
+Share that the block takes      41% of the limit
+Left for the parent             1.77% (12.4 mV) to the block's M9 straps
+==============================  =========================================
+
+The block's drop was analysed with ideal supplies at its M9 straps. The
+parent's drop up to those straps adds to it, so it must stay within the
+1.77% that is left if the 3% is to hold at every cell of the block.
+
+10 Estimates and checks
+=======================
+
+The memories have a typical timing view only and no power view. Their paths
+take a 10% derate at both corners instead of 5%, so every slack of a path
+into or out of a bank or a map is an estimate, and so are the power and the
+IR drop, which rest on the assumed memory power. No interface path of
+section 6 passes through a memory.
+
+The hand-off files are checked as follows. ``make check-sdc`` times both
+modes at SS and FF with the original and with the hand-off constraints, in
+sessions that load both corners as the generator does, and every path
+group's and every port's worst slack was equal to 0.01 ps. It fails on a
+copy whose link budgets lost their reference pin (144.4 ps apart at SS).
+``make check-views`` checks that the views' constraints have no driving
+cell, that the abstract has the L outline, the pins on their faces and
+layers, obstructions on M1 to M7 over the L and none above, and VDD and VSS
+on M8 and M9 within the L, and compares the interfaces as in section 6. It
+fails on constraints with driving cells, on the abstract as the writer
+leaves it (the notch obstructed on every layer, and M8, M9 and Pad blocked),
+and on the FF view read at SS.
+
+PLACEHOLDER (final run): the sign-off figures of sections 3, 4, 6, 8 and 9,
+last taken in run r06_port_buffers (setup +44.9 ps at SS, hold +13.6 ps at
+FF, IR drop 1.23%, power 42.3 mW).
