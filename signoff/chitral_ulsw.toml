@@ -118,3 +118,48 @@ reason = "FIFO words, read only behind a synchronized write pointer that shows t
 
 [power]
 workload = "case=workload"
+
+# ---------------------------------------------------------------------------
+# Own checks and their bad inputs
+# ---------------------------------------------------------------------------
+
+# The layout checks run on the built layout as it stands (make -o), so that
+# no stage is rebuilt in the fault's copy.
+[[fault]]
+name    = "divider_phase"
+patch   = "sim/shifted_divider.patch"
+command = "make reset-sim-case"
+says    = "PHASE FAIL"
+
+[[fault]]
+name    = "cutover_gap"
+patch   = "sim/cutover_gap.patch"
+command = "make reset-sim-case"
+says    = "PHASE FAIL"
+
+[[fault]]
+name    = "tx_valid_without_reset"
+patch   = "sim/no_reset_tx_valid.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "turned_bank"
+build   = "python3 tests/cases/bad_floorplan.py build/chitral_ulsw/6_detail_place.def build/chitral_ulsw/6_detail_place.def"
+command = "make -o build/chitral_ulsw/6_detail_place.odb check-floorplan"
+says    = "FAULT"
+release = true
+
+[[fault]]
+name    = "heavy_clock_leaf"
+build   = "python3 tests/faults/heavy_clock_leaf.py build/chitral_ulsw/final/chitral_ulsw.spef"
+command = "make -o build/chitral_ulsw/final/chitral_ulsw.def clock-report"
+says    = "FAIL: a clock figure misses its limit"
+release = true
+
+[[fault]]
+name    = "abstract_upper_layers"
+patch   = "tests/faults/abstract_upper_layers.patch"
+command = "make -o build/chitral_ulsw/final/chitral_ulsw.gds check-views"
+says    = "FAULT"
+release = true
