@@ -256,10 +256,11 @@ ci: check-model ci-signoff ci-layout own-sims
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The level from a clean build folder to GDS, the sign-off command on it, and
-# the project's own checks. The sign-off runs alone, since it takes up to
-# 36 GB.
+# The level from a clean build folder to GDS, the sign-off command on it with
+# the release bars, recording its figures in runs/signoff.csv, and the
+# project's own checks. The sign-off runs alone, since it takes up to 36 GB.
 .PHONY: signoff signoff-run own-checks
+SIGNOFF_FLAGS = --release --record
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
@@ -267,11 +268,13 @@ signoff:
 	$(MAKE) own-checks
 
 signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN_TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
 
+# Every own figure is taken from the final layout that the sign-off judges.
 own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	$(MAKE) clock-report clock-report-bad check-floorplan check-floorplan-bad own-sims \
-	  check-sdc-bad check-views-bad
+	$(MAKE) clock-report clock-report-bad check-sdc-bad check-views-bad
+	$(MAKE) check-floorplan check-floorplan-bad PLACED_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def
+	$(MAKE) own-sims SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb
 
 # ---------------------------------------------------------------------------
 # Hand-off views

@@ -6,9 +6,10 @@ read_db $::env(SCAN_ODB)
 
 set block [ord::get_db_block]
 
-# Taps have no simulation model
+# Taps and fill have no simulation model
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(TAP_MASTER)} { odb::dbInst_destroy $inst }
+  set master [$inst getMaster]
+  if {[$master getName] eq $::env(TAP_MASTER) || [$master getType] eq "CORE_SPACER"} { odb::dbInst_destroy $inst }
 }
 
 write_verilog $::env(SCAN_NETLIST)
