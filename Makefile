@@ -62,6 +62,7 @@ FLOORPLAN_SETTINGS = THREADS SITE TAP_MASTER START_UTILIZATION ASPECT_RATIO NOTC
 GRID_SETTINGS      = THREADS RAIL_PITCH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 STRAP_PITCH_TOP
 PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED PORT_BUFFER
 SCAN_SETTINGS      = THREADS SCAN_CHAINS
+STITCH_SETTINGS    = $(SCAN_SETTINGS) SCAN_LENGTH_SLACK SCAN_LOCKUP_CELL SCAN_CLOCK_PAIRS
 CTS_SETTINGS       = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_GATE CTS_CHAIN_GATE CTS_ROOT_VT CTS_BUFFER_VT \
                      CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 REPAIR_SETTINGS    = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN HOLD_MARGIN
@@ -74,7 +75,7 @@ $(eval $(call stage_hash,floorplan,synth,$(call values,$(FLOORPLAN_SETTINGS)),fl
 $(eval $(call stage_hash,grid,floorplan,$(call values,$(GRID_SETTINGS)),flow/power_grid.tcl))
 $(eval $(call stage_hash,scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
 $(eval $(call stage_hash,global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl $(SDC_FUNC)))
-$(eval $(call stage_hash,scan_stitch,global_place,$(call values,$(SCAN_SETTINGS)),flow/scan_stitch.tcl))
+$(eval $(call stage_hash,scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC)))
 $(eval $(call stage_hash,detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage_hash,clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
 $(eval $(call stage_hash,repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))

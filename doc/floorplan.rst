@@ -153,7 +153,114 @@ nets, and the builder clocks each from a leaf buffer of its own; the stage
 fails if a memory shares its leaf. The figures of the final trees are in the
 record r06_port_buffers under runs/.
 
-7 Figures
+7 Scan chains
+=============
+
+The 10,848 scan flops are stitched into 16 chains after global placement.
+They hang on ten clock trees, each being the clock gate, multiplexer or port
+that a flop's clock pin reaches through buffers and inverters: the clk_dac,
+clk_half, clk_qtr and clk_mac multiplexers with the flops right behind them,
+and the six chain gates below the first three. In shift mode scan_clk
+reaches every tree through the root multiplexers, but each tree has an
+insertion delay of its own, so a chain that passes from one tree to the next
+does so through a lockup latch.
+
+Each latch joins two trees, so a set of n trees that share chains costs
+n - 1 latches. The stitching script therefore splits the ten trees into as
+many sets as it can, each of which divides into whole chains within 2 flops
+(SCAN_LENGTH_SLACK) of the mean of 678. Among equal splits it takes the one
+with the shortest longest chain, then the fewest latches in any one chain,
+then the shortest walk between the trees' centres. Two sets result. The
+clk_mac, clk_qtr and clk_dac multiplexer trees and the chain 0 clk_half gate
+fill five chains, and the other six trees fill eleven. Inside a set the
+trees are walked in that order, each as a serpentine of 5 um strips that
+starts at the corner nearest the end of the tree before it, and the walk is
+cut into equal chains.
+
+A chain may pass between two trees of one clock, between any two of
+clk_dac, clk_half and clk_qtr, and from clk_mac to clk_qtr
+(SCAN_CLOCK_PAIRS). The functional mode still times the latch's path into
+the next scan input. These pairs are the ones it times as single-cycle
+paths or bounds by the clk_mac to clk_qtr maximum delay. A set of clk_mac
+with the chain 0 clk_half gate alone would save one latch, but its latch
+path would be timed as a synchronous path between unrelated clocks.
+
+The latch is a DLLx1 in RVT, open while its clock is low. It is clocked from
+the clock net of the flop before it and placed on that flop, so that the
+tree builder hangs it on the same tree. The flop of the next tree samples on
+the rising edge, when the latch has closed on the bit of the previous cycle,
+so the hold margin between two trees is half a scan period whatever their
+skew, and the latch's path into the next flop has half a period for setup.
+The latch passes its data unchanged, so a chain of L flops still inverts
+when L is odd. A run of one tree that ends a chain or feeds a latch never
+ends on a synchronizer's first stage, a flop fed from another tree or a flop
+fed from a port, because the scan output or the latch would be a second load
+on that stage.
+
+The chains of the stitched layout are listed below, with the trees each
+passes through. Chains are numbered by their scan ports.
+
+=====  ======  ===============================================
+Chain  Flops   Trees
+=====  ======  ===============================================
+0      678     chain 1 clk_dac gate
+1      678     chain 1 clk_dac gate, chain 1 clk_half gate
+2      678     chain 1 clk_dac gate
+3      678     chain 0 clk_dac gate
+4      677     chain 1 clk_dac gate
+5      678     chain 1 clk_qtr gate, chain 0 clk_qtr gate
+6      678     chain 1 clk_half gate, chain 1 clk_qtr gate
+7      678     chain 0 clk_dac gate
+8      678     chain 1 clk_qtr gate
+9      678     chain 0 clk_dac gate, clk_half multiplexer
+10     678     chain 0 clk_qtr gate, chain 0 clk_dac gate
+11     679     chain 0 clk_half gate, clk_dac multiplexer
+12     678     clk_qtr multiplexer, chain 0 clk_half gate
+13     678     clk_mac multiplexer, clk_qtr multiplexer
+14     678     clk_qtr multiplexer
+15     678     clk_mac multiplexer
+=====  ======  ===============================================
+
+The eight lockup latches are given below at their places after scan
+stitching. The flow writes both tables to its reports scan_chains.rpt and
+scan_lockups.rpt.
+
+==================  ========================  ========================  ================
+Latch               From                      To                        At (um)
+==================  ========================  ========================  ================
+scan_lockup_1_0     chain 1 clk_dac gate      chain 1 clk_half gate     (164.4, 9.4)
+scan_lockup_5_0     chain 1 clk_qtr gate      chain 0 clk_qtr gate      (52.8, 71.9)
+scan_lockup_6_0     chain 1 clk_half gate     chain 1 clk_qtr gate      (97.9, 43.7)
+scan_lockup_9_0     chain 0 clk_dac gate      clk_half multiplexer      (115.5, 135.5)
+scan_lockup_10_0    chain 0 clk_qtr gate      chain 0 clk_dac gate      (130.3, 34.6)
+scan_lockup_11_0    chain 0 clk_half gate     clk_dac multiplexer       (108.9, 49.4)
+scan_lockup_12_0    clk_qtr multiplexer       chain 0 clk_half gate     (17.5, 95.1)
+scan_lockup_13_0    clk_mac multiplexer       clk_qtr multiplexer       (3.1, 50.0)
+==================  ========================  ========================  ================
+
+The chains before and after the change are compared below. A scan load
+takes as many shifts as the longest chain has flops, 6.79 us at the 100 MHz
+scan clock.
+
+==============================  ==============  ==============
+Figure                          One tree each   Balanced
+==============================  ==============  ==============
+Chain lengths                   2 to 1,060      677 to 679
+Shifts for one scan load        1,060           679
+Lockup latches                  0               8
+Shift simulation                1,316 shifts    935 shifts
+Shift setup at SS, 8_repair     5,608.8 ps      4,368.0 ps
+Shift hold at SS, 8_repair      26.3 ps         26.0 ps
+Shift setup at FF, 8_repair     6,123.3 ps      4,538.2 ps
+Shift hold at FF, 8_repair      15.0 ps         15.0 ps
+==============================  ==============  ==============
+
+The shift setup slack falls by the half period that the latch paths lose,
+and its worst path now runs from a latch to the next flop. Hold is unchanged,
+because every path into a latch stays inside one tree. Both are the flow's
+own figures after repair, with both corners in one session.
+
+8 Figures
 =========
 
 Each run's figures are recorded in the run table under runs/.

@@ -281,9 +281,12 @@ from it.
 8 Test
 ======
 
-Full scan uses 16 chains, stitched by location after global placement. No
-chain crosses a clock domain, so no lockup latch is needed, and the chains
-are shared among the domains by their register counts. ASAP7's scan flop has
+Full scan uses 16 chains of equal length (677 to 679 flops), stitched by
+location after global placement, so that a scan load takes 679 shifts. A
+chain passes from one clock tree to another only through a lockup latch,
+and the trees are grouped so that no chain holds more than one latch (eight
+in all). The stitching and the chain figures are given in the floorplan
+document (Chitral-ULSW floorplan, section 7). ASAP7's scan flop has
 no asynchronous reset, so the RTL uses synchronous resets everywhere except
 the reset synchronizers and the clk_dac gate's enable register, which are
 kept out of scan and forced inactive in shift mode. The clock gates' test

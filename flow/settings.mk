@@ -48,6 +48,9 @@ PORT_BUFFER            = BUFx4_ASAP7_75t_R
 
 # Scan
 SCAN_CHAINS            = 16
+SCAN_LENGTH_SLACK      = 2
+SCAN_LOCKUP_CELL       = DLLx1_ASAP7_75t_R
+SCAN_CLOCK_PAIRS       = clk_dac:clk_half clk_dac:clk_qtr clk_half:clk_qtr clk_mac:clk_qtr
 
 # Clock tree
 CTS_WIRE_LAYER         = M5

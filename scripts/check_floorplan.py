@@ -263,6 +263,7 @@ def check_scan(design, masters, settings, faults):
             terms[instance, pin].append(net)
     nets = design["nets"]
     components = design["components"]
+    lockup_cell = settings["SCAN_LOCKUP_CELL"]
 
     def driver(net):
         for instance, pin in nets.get(net, []):
@@ -293,35 +294,51 @@ def check_scan(design, masters, settings, faults):
         return found
 
     flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    latches = {name for name, component in components.items() if component["master"] == lockup_cell}
     wanted = int(settings["SCAN_CHAINS"])
-    seen, lengths = set(), []
+    slack = int(settings["SCAN_LENGTH_SLACK"])
+    mean = len(flops) / wanted
+    seen, used, lengths = set(), set(), []
     for bit in range(wanted):
         net = next(iter(terms["PIN", f"scan_in[{bit}]"]), None)
-        chain = []
+        chain, latch = [], None
         while net is not None:
             loads = reached(net)
             if ("PIN", f"scan_out[{bit}]") in loads:
                 break
             following = [instance for instance, pin in loads if pin == "SI" and instance in flops]
-            if len(following) != 1:
+            lockups = [instance for instance, pin in loads if pin == "D" and instance in latches]
+            if len(following) + len(lockups) != 1 or (lockups and latch):
                 faults.append(f"chain {bit} forks or stops after {len(chain)} flops")
                 break
+            if lockups:
+                latch = lockups[0]
+                used.add(latch)
+                if not chain or domain(latch) != domain(chain[-1]):
+                    faults.append(f"lockup latch {latch} of chain {bit} is not clocked by the tree of the flop before it")
+                net = next(iter(terms[latch, "Q"]), None)
+                continue
             flop = following[0]
             if flop in seen or flop in chain:
                 faults.append(f"chain {bit} meets {flop} a second time")
                 break
+            if chain and domain(flop) != domain(chain[-1]) and not latch:
+                faults.append(f"chain {bit} passes from {domain(chain[-1])} to {domain(flop)} at {flop} without a lockup latch")
             chain.append(flop)
+            latch = None
             net = next(iter(terms[flop, "QN"]), None)
         else:
             faults.append(f"chain {bit} does not reach scan_out[{bit}]")
-        domains = {domain(flop) for flop in chain}
-        if len(domains) > 1:
-            faults.append(f"chain {bit} crosses clock domains: {', '.join(sorted(map(str, domains)))}")
+        if abs(len(chain) - mean) > slack:
+            faults.append(f"chain {bit} has {len(chain)} flops, more than {slack} from the mean of {mean:.1f}")
         seen.update(chain)
         lengths.append(len(chain))
     if flops - seen:
         faults.append(f"{len(flops - seen)} scan flops are on no chain, such as {sorted(flops - seen)[0]}")
-    print(f"scan: {wanted} chains of {min(lengths)} to {max(lengths)} flops, {len(seen)} of {len(flops)} flops")
+    if latches - used:
+        faults.append(f"{len(latches - used)} lockup latches are on no chain, such as {sorted(latches - used)[0]}")
+    print(f"scan: {wanted} chains of {min(lengths)} to {max(lengths)} flops, {len(seen)} of {len(flops)} flops, "
+          f"{len(used)} lockup latches")
 
 
 def check_layers(design, masters, settings, faults):

@@ -68,6 +68,14 @@ ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
+# A chain that passes from one clock tree to another does so through a
+# latch, open while the launching tree's clock is low, so that the next
+# tree's flop takes the bit half a scan period after it was launched.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains where a chain passes between clock trees; in the functional mode they feed only scan inputs, which scan_en = 0 deselects"
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------

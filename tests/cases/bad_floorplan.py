@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# bad_floorplan.py : a placed DEF with a turned bank and a moved pin
+# bad_floorplan.py : a placed DEF with floorplan and scan faults
 # ---------------------------------------------------------------------------
 # Usage: bad_floorplan.py GOOD.def BAD.def
 # The floorplan check must fail on the result: one bank of a pair faces the
-# wrong way, and tx1_valid leaves the notch for the west edge.
+# wrong way, tx1_valid leaves the notch for the west edge, one chain skips
+# its lockup latch, another latch takes the next tree's clock, and chain 0
+# ends 300 flops early.
 
 import re
 import sys
@@ -20,5 +22,66 @@ pin = re.search(r"^\s*- tx1_valid \+ NET tx1_valid.*?\+ (?:PLACED|FIXED) \( (\d+
 start, end = pin.span(1)[0], pin.span(2)[1]
 text = text[:start] + f"150 {int(pin[2]) + 20000}" + text[end:]
 
+# ---------------------------------------------------------------------------
+# Scan faults
+# ---------------------------------------------------------------------------
+
+section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.S | re.M)
+statements = [part + ";" for part in section[1].split(";") if part.strip()]
+nets = [re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0]) for statement in statements]
+masters = dict(re.findall(r"^\s*- (\S+) (\S+)", text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")], re.M))
+lockup_latches = [name for name, master in masters.items() if master.startswith("DLL")]
+if not lockup_latches:
+    sys.exit("bad_floorplan: no lockup latch in " + sys.argv[1])
+
+
+def net_with(term):
+    return next(index for index, terms in enumerate(nets) if term in terms)
+
+
+def drop(term, source):
+    statements[source] = statements[source].replace(f" ( {term[0]} {term[1]} )", "", 1)
+    nets[source].remove(term)
+
+
+def move(term, source, target):
+    drop(term, source)
+    name_end = re.match(r"\s*- \S+", statements[target]).end()
+    statements[target] = statements[target][:name_end] + f" ( {term[0]} {term[1]} )" + statements[target][name_end:]
+    nets[target].append(term)
+
+
+# The flop after a lockup latch takes the latch's input instead
+for latch in lockup_latches:
+    after = net_with((latch, "Q"))
+    following = [term for term in nets[after] if term[1] == "SI"]
+    if following:
+        before = net_with((latch, "D"))
+        drop((latch, "D"), before)
+        move(following[0], after, before)
+        bypassed = latch
+        break
+
+# Another lockup latch takes the clock of the flop after it
+for latch in lockup_latches:
+    following = [term for term in nets[net_with((latch, "Q"))] if term[1] == "SI"]
+    if latch != bypassed and following:
+        move((latch, "CLK"), net_with((latch, "CLK")), net_with((following[0][0], "CLK")))
+        reclocked = latch
+        break
+
+# Chain 0's scan output moves 300 flops back along its chain
+INPUTS = {"QN": "SI", "Q": "D", "Y": "A"}
+output = net_with(("PIN", "scan_out[0]"))
+current, flops = output, 0
+while flops < 300:
+    driver = next(term for term in nets[current] if term[0] != "PIN" and term[1] in INPUTS
+                  and re.match(r"^(SDFH|DLL|BUF|HB)", masters[term[0]]))
+    flops += masters[driver[0]].startswith("SDFH")
+    current = net_with((driver[0], INPUTS[driver[1]]))
+move(("PIN", "scan_out[0]"), output, current)
+
+text = text[:section.start(1)] + "".join(statements) + "\n" + text[section.end(1):]
 Path(sys.argv[2]).write_text(text)
-print(f"turned {turned} to R0 and moved tx1_valid to the west edge")
+print(f"turned {turned} to R0, moved tx1_valid to the west edge, bypassed {bypassed}, "
+      f"reclocked {reclocked} and cut chain 0 300 flops short")
