@@ -68,7 +68,7 @@ generated again whenever FD_TAPS changes (``--fd-taps`` overrides it).
 The program is run in two parts. The link part plays the testbench: it issues
 each operation after the one before, transfers words on the ingest link,
 passes them through the ingest FIFO to the parser, and records strobes,
-resets, status holds and throughput marks. The converter part takes the
+resets, status holds, test-mode runs and throughput marks. The converter part takes the
 resulting events in time order: frame headers, descriptor writes, register
 accesses, strobes seen at T_s, frame starts at T_0, slot releases, drains and
 resets. Packet events keep program order. Each status word is placed in a
@@ -167,7 +167,15 @@ uses the status entry that matches any word, since every case fixes the
 order of its status words. The backpressure case holds sts_ready low until
 the status FIFO overflows, so its status file holds the count form only,
 0x8_0000_0000 plus the number of status words generated, the final OVERFLOW
-read-back included.
+read-back included. The form follows from the outcome and not from the hold:
+a case whose holds drop no word in any reading keeps the full list, and one
+that drops words in some readings only is refused.
+
+A test-mode run ends any status hold, and the words that wait then leave on
+scan_clk. Its length in clk_dac cycles is its scan_clk cycles times 10 ns
+over the reading's clk_dac period. A MAC reset is refused while a packet is
+in flight, except for a write to an address that the block ignores, which
+has no effect whether it is taken or lost.
 
 6 Cases
 =======
@@ -201,9 +209,11 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        gain write of 0xFFFFF800 reads back 0x800, a write to CH0_FREQ_HIGH is
        ignored and address 0x30 reads 0. Frames 20 to 22 play back to back
        with advance, gain and frequency changed between them, so every
-       change lands on a frame boundary inside one burst.
-     - interface sections 2.1, 4, 6 and 7
-     - 21,000
+       change lands on a frame boundary inside one burst. Six read-backs
+       then wait behind a status hold until a test-mode run of 32 scan_clk
+       cycles, which ends the case.
+     - interface sections 1, 2.1, 4, 6 and 7
+     - 21,400
    * - cutover
      - Chains with different gain, frequency and advance (300 and 1,700).
        Frame 38 is routed, 40 is armed, and frames 38 to 41 play back to
@@ -223,15 +233,20 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        routed, a late arming at 195, an accepted arming at 204, a repeated
        arming at 206 while armed, and a second strobe while frame 200 waits
        out its offset of 100 (0x9). Frames 200 to 205 then play with the
-       cutover at 204.
+       cutover at 204. A second cutover back to chain 0 at 207 follows, with
+       a strobe that overruns frame 206 (offset 100, chain 1) while 207
+       waits on chain 0.
      - DR-07, interface section 5.4
-     - 11,700
+     - 15,700
    * - reset_mac
      - Frame 300 plays and 301 is ready while rst_mac_n cuts frame 302 after
        three payload words (0xB). Frame 302's header follows in the first
-       cycle after the reset, and 300, 301 and 302 play back to back.
+       cycle after the reset, and 300, 301 and 302 play back to back. Four
+       more MAC resets each follow a bad frame header of two payload words
+       (0x3), 40 writes to address 0x30 and a wait of 0 to 3 clk_mac cycles.
+       No frame is cut, so none sends 0xB.
      - DR-08, interface section 8.2
-     - 8,600
+     - 12,200
    * - reset_dac
      - Frame 512 plays and 530 is left ready. rst_dac_n cuts frame 531
        after four payload words, and the rest of its packet is sent in the
@@ -246,9 +261,13 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        set, then a 32-symbol QPSK frame back to back. Bad headers with
        modulation 3, 31 symbols, 33 symbols in one QPSK word and length 0
        (0x3), unknown packet types 0x0, 0x7 and 0xF (0x4), a write to STATE,
-       and a good frame after them.
-     - DR-13, interface section 2
-     - 16,600
+       and a good frame after them. Frames 20 to 27 of 120 QPSK symbols
+       and 70 payload words each take all eight slots (SLOTS reads 0xFF)
+       and then play back to back. Then 16 register reads behind a status
+       hold, four times, with the status FIFO's read pointer first brought
+       to 3, 23, 13 and 29 by single reads. The FIFO holds all 16.
+     - DR-13, interface sections 2, 3 and 5.6
+     - 28,400
    * - backpressure
      - sts_ready is held low for 4,500 clk_mac cycles while seven frames
        play back to back and 36 register reads are sent. The final OVERFLOW
@@ -273,7 +292,7 @@ the late reading, with the bench's 2,000 idle cycles at the end.
    * - total
      -
      -
-     - 195,400
+     - 236,900
 
 The advance case is longer than the others because each of its 33 frames is
 followed by the 300 clk_qtr cycles of silence that every isolated frame

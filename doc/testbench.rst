@@ -41,8 +41,8 @@ its expected results. A missing or empty case file fails the run.
 clk_dac runs at the period of ``+period_ns`` and clk_mac at 2.0 ns, with its
 rising edges 0.37 ns after the clk_dac grid, so that no edges of the two
 clocks meet. Edges are placed at absolute times, so the rounding of each half
-period to 1 ps never drifts. scan_clk, test_mode, scan_en and scan_in are held
-at 0.
+period to 1 ps never drifts. scan_en and scan_in are held at 0, and
+test_mode and scan_clk are held at 0 except in the TEST_MODE operation.
 
 The clk_mac inputs (ing_data, ing_valid, sts_ready, frm_strobe) change 0.1 ns
 after a clk_mac rising edge, and the clk_mac outputs are sampled 0.05 ns
@@ -83,7 +83,17 @@ Op    Name         Played as
 0x07  WAIT_DAC     wait the given number of clk_dac cycles
 0x08  MARK         open (aux 1) the throughput window on the chain in data
                    bit 0, or close it (aux 2)
+0x09  TEST_MODE    end any status hold with sts_ready high, raise test_mode
+                   and run scan_clk for the given number of 10 ns cycles,
+                   then lower test_mode. Aux gives the status words that
+                   wait in the status FIFO
 ====  ===========  ==========================================================
+
+test_mode and scan_clk change only while clk_dac, clk_mac and scan_clk are
+all low, so the root multiplexers make no clock edge. In test mode the
+status link is sampled just before each scan_clk rising edge. The divider
+counts scan_clk edges in test mode, so the clk_qtr phase that the timeline
+rests on is not known after it, and only END may follow.
 
 The bench follows the packets that it sends. It notes each frame whose last
 word has been taken (sequence number, offset and symbol count), each write
@@ -137,6 +147,14 @@ are those of the interface document.
    * - ing_ready is high within 64 clk_dac cycles of rst_dac_n rising
      - after every converter reset
      - section 8.1
+   * - ing_ready is low at the first two clk_mac edges after clk_dac edge
+       E_r + 40
+     - after every release of rst_dac_n
+     - section 8.1
+   * - Every status word that waits when TEST_MODE starts leaves at a
+       scan_clk edge in it
+     - in TEST_MODE
+     - section 1 (test_mode)
    * - Both chains are valid at once only within 68 samples of the later
        chain's first sample
      - every clk_dac cycle
@@ -160,10 +178,17 @@ so the two overlap by at most 57 + FD_TAPS plus the difference of the
 integer delays. With FD_TAPS at its largest accepted value of 8 and integer
 delays of 3 and 0, that is 68.
 
-The watchdog bound is twice the sum of every wait and reset of the program,
-two clk_mac cycles for each word and strobe, the playing time of every frame
-sent (4 samples a symbol, its offset and the launch base, and 512 samples),
-and the drain of END, plus 5 us.
+The converter side leaves reset at clk_dac edge E_r + 40. Its release reaches
+clk_mac through a synchronizer, whose two flip-flops take it at the first
+two clk_mac edges after that edge, so ing_ready can first be high at the
+third. The check counts from the edge that section 8.1 fixes, so a release
+that comes early fails it even where ing_ready stays inside its 64-cycle
+bound.
+
+The watchdog bound is twice the sum of every wait, reset and test-mode run
+of the program, two clk_mac cycles for each word and strobe, the playing
+time of every frame sent (4 samples a symbol, its offset and the launch
+base, and 512 samples), and the drain of END, plus 5 us.
 
 5 Frame timeline and cutover landing
 ====================================
@@ -248,8 +273,10 @@ holds the checks of section 4.
    * - +case=modulation
      - Isolated frames in each modulation with gains up to 4095, NCO
        words across the range, offsets, a spare payload word and spare header
-       bits; register widths, read-only and unknown addresses
-     - sections 2.1, 4, 7
+       bits; register widths, read-only and unknown addresses. At the end six
+       read-backs wait behind a status hold and leave in 32 scan_clk cycles
+       of test mode
+     - sections 1, 2.1, 4, 7
    * - +case=cutover
      - A cutover to chain 1 at 40 and back to chain 0 at 44, with unequal
        advances, gains and frequencies
@@ -259,11 +286,17 @@ holds the checks of section 4.
      - DR-03
    * - +case=arming
      - A strobe with no frame, stale, late, accepted and repeated arming,
-       an overrun strobe during a long offset
-     - DR-07, section 5.3
+       an overrun strobe during a long offset. Then a cutover back to chain
+       0, with a strobe that overruns the old chain's last frame while the
+       oldest ready frame waits in the other chain's map
+     - DR-07, sections 5.3 and 5.4
    * - +case=reset_mac
      - A MAC reset in mid-packet while a frame plays, a header in the first
-       cycle after it, the cut frame sent again
+       cycle after it, the cut frame sent again. Then four MAC resets at
+       packet boundaries, each after a whole frame packet (a bad header) and
+       40 writes to an unused address, with a wait one clk_mac cycle longer
+       each time, so that one meets the parser on a write's header. None may
+       send 0xB
      - DR-08, section 8.2
    * - +case=reset_dac
      - A converter reset in mid-packet, the rest of the packet in the first
@@ -271,8 +304,12 @@ holds the checks of section 4.
      - DR-05, DR-08, SR-2, SR-4, section 8.1
    * - +case=maxframe
      - A 256-word frame of 2,550 symbols followed back to back by a
-       32-symbol frame, bad headers and unknown packets
-     - DR-13, section 2
+       32-symbol frame, bad headers and unknown packets. Eight frames of 70
+       payload words take every slot and play back to back, so that every
+       bank is written above word 64. Then the status FIFO is filled to its
+       depth of 16 words behind a status hold four times, with its read
+       pointer at 3, 23, 13 and 29, and no word may be lost
+     - DR-13, sections 2, 3 and 5.6
    * - +case=backpressure
      - sts_ready held for 4,500 clk_mac cycles while frames and reads go on,
        the status FIFO overflowing
@@ -294,24 +331,26 @@ holds the checks of section 4.
 =========
 
 Every run was played on the RTL of the block in both simulators, with the
-kit's cell models in the four-state simulator. The results are given below.
-Run times are those of the two-state simulator on one thread.
+kit's cell models in the four-state simulator. The two-state runs are those
+of ``signoff run signoff/chitral_ulsw.toml --only bench,mutants -j 4``, and
+their times are the wall times of its logs, on one thread each with other
+jobs on the machine. The results are given below.
 
 =======================  =========  ==========  ========  ==========================
 Run                      Two-state  Four-state  Time, s   Cutover landing, samples
 =======================  =========  ==========  ========  ==========================
-+case=workload           pass       pass        3.6       1,944 (486 symbols)
-+case=modulation         pass       pass        1.3
-+case=cutover            pass       pass        1.9       1,359 and 1,400
-+case=wrap               pass       pass        3.3       1,244
-+case=arming             pass       pass        2.2       1,360
-+case=reset_mac          pass       pass        0.9
-+case=reset_dac          pass       pass        0.8
-+case=maxframe           pass       pass        1.8
-+case=backpressure       pass       pass        1.0
-+case=advance            pass       pass        4.6
-+case=timeline           pass       pass        1.3
-+case=timeline +seed=5   pass       pass        1.4
++case=workload           pass       pass        1.2       1,944 (486 symbols)
++case=modulation         pass       pass        0.5
++case=cutover            pass       pass        0.7       1,359 and 1,400
++case=wrap               pass       pass        0.8       1,244
++case=arming             pass       pass        0.7       1,360 and 1,280
++case=reset_mac          pass       pass        0.4
++case=reset_dac          pass       pass        0.3
++case=maxframe           pass       pass        1.0
++case=backpressure       pass       pass        0.3
++case=advance            pass       pass        1.2
++case=timeline           pass       pass        0.7
++case=timeline +seed=5   pass       pass        0.7
 =======================  =========  ==========  ========  ==========================
 
 The workload run gives a throughput of 1,000 samples per 1,000 clk_dac
@@ -326,14 +365,23 @@ status word or count changed, the workload case without a cutover, a design
 that holds ing_ready high, sts_valid high or a tx valid flag high in reset,
 one whose chain tail overlaps the other chain beyond the drain, one whose
 ing_ready never rises (the watchdog), a tx valid flag unknown in the
-four-state simulator, and a timeline one sample off at a cutover.
+four-state simulator, and a timeline one sample off at a cutover. The two
+checks added for the mutants of section 10 fail on the mutants that they
+answer: the converter release check on the early release flag in every run,
+and the test-mode check on the stuck clk_mac test select in the modulation
+run. The test-mode check also fails in the four-state simulator on a copy of
+the modulation case that declares seven waiting words instead of six.
 
 9 Known misses
 ==============
 
 The points below are not checked by the bench.
 
-* Scan and the shift mode are not exercised. The scan inputs are held at 0.
+* The shift mode is not exercised. scan_en and scan_in are held at 0, and
+  the RTL has no scan chains. Test mode is run with scan_en at 0 only, at the
+  end of the modulation run, where it checks the status link on scan_clk.
+* The cycle at which status words held through a MAC reset leave is not
+  checked, since the interface document does not bound it.
 * The clk_mac phase is fixed, so the reset simulation over random clk_mac
   phases asked for by DR-09 is not part of the bench.
 * Unknown values are seen only in the four-state simulator.
@@ -347,33 +395,125 @@ The points below are not checked by the bench.
   pipeline depth fails it. The limit of 120 cycles is a sign-off goal on the
   latency figure.
 
-10 Surviving mutants
-====================
+10 Mutants
+==========
 
-The sign-off mutant draw is caught at 26 of 30 over all modules and 17 of 20
-in control logic, above both bars. The survivors below were each read, and
-none has a better test yet.
+The sign-off mutants check was run on the final bench with the default draw
+(``signoff run signoff/chitral_ulsw.toml --only bench,mutants -j 4``) and
+with a second draw (the same command with ``--seed 2``). The figures are
+given below. Before the tests of section 10.1 the default draw was caught at
+26 of 30 over all modules and 17 of 20 in control logic.
 
-* The synchronous reset of the half-band's delay line stuck inactive. After
-  a converter reset the chains run on zeros for far longer than the filter
-  span before any frame can start, so the old contents never reach a valid
-  sample. No test at the ports can see it.
-* The divider phase register's reset value with bit 1 inverted. Its count
-  then runs 2, 1, 0, 3, which gives the same enables, and only the release
-  flag rises two clk_dac cycles earlier, before any clk_qtr edge sees it.
-* The test select of the clk_mac root multiplexer stuck at 0. It acts only
-  with test_mode at 1, which the bench never drives. The scan shift
-  simulation of the own checks covers the multiplexer in the netlist.
-* Bit 1 of the status FIFO's read pointer as seen by the write side stuck at
-  0. It can only make the FIFO count itself full too early, and the
-  backpressure run checks only that words received and OVERFLOW add up to
-  the words made, which still holds. A check of exactly which words a full
-  FIFO keeps would catch it.
-* The status FIFO's held clear request stuck at 0. It acts in the reset
-  handshake, and no run was traced to see why the reset_mac run misses it.
-* Bit 6 of the drain counter's decrement inverted. The drain then ends at
-  another time, which is visible only in the STATE register's clock bits
-  read in the right cycles.
-* Bit 0 of the MAC-side count of remaining packet words inverted. It changes
-  how much of a packet cut by a converter reset is discarded. The reset_dac
-  run cuts one packet and does not catch it. Why was not traced.
+=========  ======================  ======================  ===================
+Draw       All modules             Control logic           Survivors
+=========  ======================  ======================  ===================
+default    29 of 30 (96.7%)        18 of 20 (90.0%)        5, 91, 98
+seed 2     28 of 30 (93.3%)        18 of 20 (90.0%)        8, 22, 97, 101
+=========  ======================  ======================  ===================
+
+In the second draw one further mutant was proved equivalent by the check
+and replaced. Mutant numbers are those of each draw's own list.
+
+10.1 Mutants caught by added tests
+----------------------------------
+
+The mutants below survived the bench before, and each is now caught by the
+run and the check given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 14 40
+
+   * - Mutant
+     - Change
+     - Run
+     - How it is caught
+   * - default 12
+     - Bit 1 of the divider phase register's next value inverted, so the
+       count runs 2, 1, 0, 3
+     - every run
+     - The enables and the clk_qtr phase are unchanged, but the release
+       flag rises at E_r + 38. ing_ready is then high at the second clk_mac
+       edge after E_r + 40 (section 4)
+   * - default 25
+     - Bit 1 of the status FIFO's read pointer, as the write side sees it,
+       stuck at 0
+     - maxframe
+     - With the read pointer at 3 the FIFO counts itself full at 13 words,
+       and three of the 16 read-backs are lost
+   * - default 26
+     - The test select of the clk_mac root multiplexer stuck at 0
+     - modulation
+     - The clk_mac domain has no clock in test mode, so none of the six
+       waiting read-backs leaves there
+   * - default 108
+     - Bit 0 of the converter side's count of the packet words passed to
+       the parser inverted
+     - reset_mac
+     - The count never returns to 0 after a frame packet, so a MAC reset
+       that meets the parser on a write's header aborts it and sends 0xB
+       (three of the four resets)
+   * - seed 2, 17
+     - Bit 6 of the writer's address stuck at 0 for one bank
+     - maxframe
+     - A frame of 70 payload words in that bank writes words 64 and up over
+       its first words, and its samples differ
+   * - seed 2, 98
+     - The free flag of slot 5 inverted
+     - maxframe
+     - The eighth frame of the full-slot test finds no free slot and the run
+       stops at the watchdog
+   * - seed 2, 100
+     - The map read's valid flag stuck at 1
+     - arming
+     - After the overrun strobe the scheduled frame's descriptor is loaded
+       again from the other chain's map, and frame 206 starts as 203
+
+10.2 Survivors
+--------------
+
+The survivors below were each traced. Those marked equivalent change
+nothing at the ports or in the registers under any input. The others
+change only a timing that the interface document leaves open, so no test of
+that document can tell them from the design.
+
+* Default 5 (equivalent). The synchronous reset of chain 0's half-band
+  delay line stuck inactive. The line has seven clk_half stages. While the
+  converter side is in reset the chain's clk_half runs from E_r + 8 and the
+  serializer ahead of the line is held at 0, so at least 16 edges fill the
+  line with zeros before the release.
+* Seed 2, 101 and 22 (equivalent). The reset value of chain 0's half-band
+  delay line, and bit 5 of the reset value of chain 0's clk_dac serializer
+  output, inverted. The wrong values are held only in reset. After the
+  release the chain runs on zeros, and they leave the pipeline within its
+  depth while tx0_valid is low, when tx0_data is 0 (section 7.6 of the
+  interface document). The first frame after a converter reset starts
+  hundreds of clk_qtr cycles later at the earliest, since its words, its
+  strobe and the launch base of 24 cycles come first.
+* Seed 2, 8 (equivalent). Chain 1's mapper holds its first-symbol flag at 1
+  in reset, which gives one false frame-start marker after the release.
+  The stages that take a frame's integer delay, fraction and frequency at
+  that marker load the chain's frame registers, which the reset has
+  cleared, so they keep the values that they hold, and the samples are
+  zeros with valid low. Every real frame loads its own values at its own
+  marker.
+* Default 98 (equivalent). Bit 6 of the drain counter's decrement inverted.
+  From 64 the count runs 127, 62, 125, 60 and so on to 67, 2, 65 and 0,
+  which it reaches at the 64th step as the design does. Only the test
+  drain != 0 is used, for the chain clock enables, so the old chain's
+  clocks stop at the same edge, and a second cutover reloads 64 in both.
+* Default 91 (timing only). The status FIFO's read-pointer clear is held
+  for the whole of the read side's reset request instead of one cycle, so
+  after a MAC reset the status words that wait leave later. In the
+  reset_mac run sts_valid rises with event 0xB 22 ns after rst_mac_n
+  instead of 16 ns, three clk_mac cycles later. Their order and contents are unchanged, and a
+  word would be lost only if a fifth arose in those cycles while four wait.
+  Section 8.2 of the interface document holds the words until the status
+  FIFO takes words again and sets no bound on that.
+* Seed 2, 97 (timing only). For one slot, a frame whose descriptor is
+  written at the strobe edge T_s does not count as ready. This moves by
+  one clk_qtr cycle the first strobe that finds a frame still being
+  written. The interface document fixes the outcome at T_s, but leaves open
+  the cycle at which the descriptor is written after the frame's last word
+  is taken (4 to 24 clk_dac cycles in the timing model), so no case can
+  place a strobe on that edge with a known outcome.

@@ -27,6 +27,7 @@ class Op(IntEnum):
     STATUS_HOLD = 0x06
     WAIT_DAC    = 0x07
     MARK        = 0x08
+    TEST_MODE   = 0x09
 
 
 MARK_OPEN  = 1
@@ -90,6 +91,11 @@ def read_word(address, spare=0):
     return (TYPE_READ << 60) | (address << 48) | spare
 
 
+def ignored_write(words):
+    """A register write that the block ignores, which may be lost or taken alike."""
+    return len(words) == 1 and words[0] >> 60 == TYPE_WRITE and (words[0] >> 48) & 0xFF not in WRITABLE
+
+
 def packet_words(header):
     """Words of the packet that this header opens, the header included."""
     if header >> 60 == TYPE_FRAME:
@@ -143,6 +149,9 @@ REG_STATE         = 0x21
 REG_LAST_SEQ      = 0x22
 REG_OVERFLOW      = 0x23
 REG_SLOTS         = 0x24
+
+WRITABLE = {REG_CH0_FREQ, REG_CH0_ADVANCE, REG_CH0_GAIN, REG_CH1_FREQ, REG_CH1_ADVANCE, REG_CH1_GAIN,
+            REG_CUTOVER}
 
 
 class ChainRegisters:
@@ -226,6 +235,8 @@ DRAIN_SLACK        = (0, 16)
 LATENCY            = (20, 120)
 
 QTR = 4
+
+SCAN_PERIOD_NS = 10.0
 
 # Margins the generator must keep in every reading of the timing
 GUARD              = 24
@@ -422,6 +433,12 @@ class LinkSide:
         self.link_ready_from = release + self.timing.pick(*MAC_READY_MAC) * self.mac
         self.now = self.next_edge(release)
 
+    def test_mode(self, cycles):
+        # Every register then runs on scan_clk, and the bench ends any status
+        # hold, so the waiting status words leave in this time.
+        self.trace.holds = [(start, min(end, self.now)) for start, end in self.trace.holds]
+        self.now = self.next_edge(self.now + cycles * SCAN_PERIOD_NS / self.timing.period)
+
     def run(self, program):
         for step in program:
             if step.op == Op.END:
@@ -442,6 +459,8 @@ class LinkSide:
                 self.trace.holds.append((self.now, self.now + step.data * self.mac))
             elif step.op == Op.MARK:
                 self.trace.marks.append((self.now, step.aux, step.data))
+            elif step.op == Op.TEST_MODE:
+                self.test_mode(step.data)
         self.trace.end_time = self.now
         return self.trace
 
@@ -840,6 +859,8 @@ class Converter:
         for packet in self.trace.packets:
             if packet is reset.cut_packet or not packet.complete_at_link() or packet.discarded:
                 continue
+            if ignored_write(packet.words):
+                continue
             if packet.transfers[-1] < time and self.handled.get(packet.index, time) > time - GUARD:
                 raise TimingError("%s reset at %.0f before packet %d is taken" % (reset.kind, time, packet.index))
 
@@ -999,11 +1020,11 @@ def simulate(program, timing):
     converter = Converter(trace, timing)
     converter.run_all()
     dropped = sum(1 for record in converter.records if record.dropped)
-    overflow_mode = holds_status(program)
+    overflow_mode = dropped > 0
     converter.check(overflow_mode)
     records = sorted(converter.records, key=lambda record: record.time)
     if program and program[-1].op == Op.END:
-        if dropped and not overflow_mode:
+        if dropped and not holds_status(program):
             raise TimingError("the status FIFO overflows without a status hold")
         if overflow_mode:
             check_final_overflow_read(records)
@@ -1021,14 +1042,11 @@ def simulate(program, timing):
 
 
 def holds_status(program):
-    """A program that holds sts_ready is checked by its status word count alone."""
     return any(step.op == Op.STATUS_HOLD for step in program)
 
 
 def check_final_overflow_read(records):
     """The program ends on an OVERFLOW read that no later drop can change."""
-    if not any(record.dropped for record in records):
-        raise TimingError("the status hold is too short to overflow the status FIFO")
     final = readback_word(REG_OVERFLOW, 0) & 0xFFFF0000
     reads = [record for record in records if record.word & 0xFFFF0000 == final]
     if not reads or reads[-1].dropped:
@@ -1053,8 +1071,10 @@ def expected(program, readings=32, seed=1):
     """The outcome, required to be the same in every reading of the timing."""
     outcomes = [simulate(program, timing) for timing in timings(readings, seed)]
     reference = outcomes[0]
-    overflow_mode = holds_status(program)
+    overflow_mode = reference.dropped > 0
     for index, outcome in enumerate(outcomes[1:], start=1):
+        if (outcome.dropped > 0) != overflow_mode:
+            raise TimingError("the status FIFO overflows in some timing readings only")
         if outcome.generated != reference.generated:
             raise TimingError("status word count differs in timing reading %d" % index)
         if not overflow_mode and outcome.status != reference.status:

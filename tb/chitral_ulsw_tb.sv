@@ -22,6 +22,7 @@ module chitral_ulsw_tb;
   localparam real EDGE_MARGIN   = 0.1;
   localparam real SAMPLE_LEAD   = 0.05;
   localparam real DRIVE_DELAY   = 0.1;
+  localparam real SCAN_PERIOD   = 10.0;
 
   localparam int  RESET_MAC_CYCLES = 20;
   localparam int  X_SETTLE_CYCLES  = 100;
@@ -30,6 +31,7 @@ module chitral_ulsw_tb;
   localparam int  STATUS_IDLE_END  = 500;
   localparam int  LAUNCH_BASE      = 24;
   localparam int  DIVIDER_START    = 8;
+  localparam int  RELEASE_START    = 40;
   localparam int  STROBE_QTR_EDGES = 3;
 
   // The old chain's tail may outlast the new chain's first sample by
@@ -51,6 +53,7 @@ module chitral_ulsw_tb;
   localparam logic [7:0] OP_STATUS_HOLD = 8'h06;
   localparam logic [7:0] OP_WAIT_DAC    = 8'h07;
   localparam logic [7:0] OP_MARK        = 8'h08;
+  localparam logic [7:0] OP_TEST_MODE   = 8'h09;
 
   // -------------------------------------------------------------------------
   // Ports of the design
@@ -141,6 +144,8 @@ module chitral_ulsw_tb;
   int          dac_reset_edge;
   bit          ready_pending;
   realtime     ready_deadline;
+  realtime     ready_low_until;
+  bit          test_active;
 
   int          status_hold_end;
   real         watchdog_ns;
@@ -432,6 +437,7 @@ module chitral_ulsw_tb;
         OP_RESET_MAC:   total = total + (count + 3) * MAC_PERIOD;
         OP_STATUS_HOLD: total = total + count * MAC_PERIOD;
         OP_WAIT_DAC:    total = total + count * dac_period + MAC_PERIOD;
+        OP_TEST_MODE:   total = total + (count + 2) * SCAN_PERIOD;
         default:        total = total + MAC_PERIOD;
       endcase
     end
@@ -497,12 +503,20 @@ module chitral_ulsw_tb;
     release_converter();
   endtask
 
+  // The converter side leaves reset at E_r + 40, and that release crosses
+  // into clk_mac through two flip-flops, so ing_ready must still be low at
+  // the first two clk_mac edges after that clk_dac edge.
   task automatic release_converter();
-    rst_dac_n      = 1'b1;
-    release_edge   = dac_edges + 1;
-    released       = 1'b1;
-    ready_deadline = $realtime + READY_BOUND * dac_period;
-    ready_pending  = rst_mac_n;
+    real release_time;
+    int  first_after;
+    rst_dac_n       = 1'b1;
+    release_edge    = dac_edges + 1;
+    released        = 1'b1;
+    ready_deadline  = $realtime + READY_BOUND * dac_period;
+    ready_pending   = rst_mac_n;
+    release_time    = (release_edge + RELEASE_START) * dac_period;
+    first_after     = int'($floor((release_time - MAC_PHASE) / MAC_PERIOD)) + 1;
+    ready_low_until = MAC_PHASE + (first_after + 1) * MAC_PERIOD;
   endtask
 
   task automatic reset_mac_side(input int cycles);
@@ -515,14 +529,58 @@ module chitral_ulsw_tb;
     rst_mac_n = 1'b1;
   endtask
 
+  // A moment at which clk_dac, clk_mac and scan_clk are all low, so that
+  // switching the root multiplexers makes no clock edge
+  task automatic clocks_low();
+    do
+      @(negedge clk_dac);
+    while (clk_mac !== 1'b0);
+  endtask
+
+  // test_mode puts every register on scan_clk, the status link among them,
+  // so the status words that wait must leave at the scan_clk edges.
+  task automatic run_test_mode(input int cycles, input int waiting);
+    int received;
+    align_mac();
+    status_hold_end = mac_edges;
+    sts_ready       = 1'b1;
+    test_active     = 1'b1;
+    clocks_low();
+    test_mode = 1'b1;
+    received  = status_seen;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      #(SCAN_PERIOD / 2.0);
+      if (sts_valid === 1'b1)
+        receive_status(sts_data);
+      scan_clk = 1'b1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 1'b0;
+    end
+    received = status_seen - received;
+    if (received != waiting)
+      report_error($sformatf("%0d status words left in %0d scan_clk cycles of test mode, %0d were waiting",
+                             received, cycles, waiting));
+    clocks_low();
+    test_mode   = 1'b0;
+    test_active = 1'b0;
+  endtask
+
   task automatic run_program();
     logic [7:0]  operation;
     logic [7:0]  auxiliary;
     logic [63:0] data;
+    bit          after_test;
+    after_test = 1'b0;
     for (int index = 0; index < STIM_DEPTH; index++) begin
       operation = stimulus[index][79:72];
       auxiliary = stimulus[index][71:64];
       data      = stimulus[index][63:0];
+
+      // The divider counts scan_clk edges in test mode, so the clk_qtr phase
+      // that the timeline rests on is lost after it.
+      if (after_test && operation !== OP_END)
+        finish_fail($sformatf("stimulus line %0d: only END may follow TEST_MODE", index));
+
       case (operation)
         OP_END:
           return;
@@ -558,6 +616,10 @@ module chitral_ulsw_tb;
           end else
             finish_fail($sformatf("stimulus line %0d: reserved MARK auxiliary %0d", index, auxiliary));
         end
+        OP_TEST_MODE: begin
+          run_test_mode(data[31:0], auxiliary);
+          after_test = 1'b1;
+        end
         default:
           finish_fail($sformatf("stimulus line %0d: unknown operation %02h", index, operation));
       endcase
@@ -592,6 +654,8 @@ module chitral_ulsw_tb;
     dac_reset_edge   = 0;
     ready_pending    = 1'b0;
     ready_deadline   = 0.0;
+    ready_low_until  = 0.0;
+    test_active      = 1'b0;
     watchdog_ns      = 0.0;
     monitor_on       = 1'b0;
     status_hold_end  = 0;
@@ -703,6 +767,9 @@ module chitral_ulsw_tb;
       report_error($sformatf("ing_ready is %b while a reset is asserted", ing_ready));
     if (rst_mac_n !== 1'b1 && mac_edges >= reset_watch_edge && sts_valid !== 1'b0)
       report_error($sformatf("sts_valid is %b during a MAC reset", sts_valid));
+    if (released && $realtime + SAMPLE_LEAD < ready_low_until + EDGE_MARGIN && ing_ready === 1'b1)
+      report_error($sformatf("ing_ready is high at one of the first two clk_mac edges after the converter release at clk_dac edge %0d",
+                             release_edge + RELEASE_START));
     if (ready_pending) begin
       if (ing_ready === 1'b1 && rst_mac_n === 1'b1)
         ready_pending = 1'b0;
@@ -720,8 +787,10 @@ module chitral_ulsw_tb;
         report_error("sts_valid is unknown");
     end
 
-    // Status words
-    if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
+    // Status words, which move on scan_clk in test mode
+    if (test_active)
+      status_idle_cycles = 0;
+    else if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
       status_idle_cycles = 0;
       receive_status(sts_data);
     end else

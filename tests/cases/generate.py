@@ -27,6 +27,17 @@ TRIAL_WAITS        = [0, 8, 16, 32, 48, 64, 96, 128, 192, 256, 384, 512, 768, 10
 
 QPSK, QAM16, QAM64 = 0, 1, 2
 
+STATUS_FIFO_DEPTH = 16
+STATUS_POINTERS   = 2 * STATUS_FIFO_DEPTH
+STATUS_HOLD_MAC   = 200
+TEST_HOLD_MAC     = 2000
+TEST_SCAN_CYCLES  = 32
+UNUSED_ADDRESS    = 0x30
+SLOT_FILL_WORDS   = 70
+READ_ADDRESSES    = [T.REG_CH0_FREQ, T.REG_CH0_FREQ_HIGH, T.REG_CH0_ADVANCE, T.REG_CH0_GAIN,
+                     T.REG_CH1_FREQ, T.REG_CH1_FREQ_HIGH, T.REG_CH1_ADVANCE, T.REG_CH1_GAIN,
+                     T.REG_STATE, T.REG_LAST_SEQ, T.REG_OVERFLOW, T.REG_SLOTS]
+
 
 class CaseError(Exception):
     pass
@@ -68,6 +79,9 @@ class Case:
 
     def hold_status(self, cycles):
         self.add(T.Op.STATUS_HOLD, cycles)
+
+    def test_mode(self, cycles, waiting):
+        self.add(T.Op.TEST_MODE, cycles, waiting)
 
     def mark_open(self, chain_index):
         self.add(T.Op.MARK, chain_index, T.MARK_OPEN)
@@ -161,6 +175,13 @@ class Case:
     def quiet(self):
         self.wait_for(settled())
 
+    def status_count(self):
+        return len(T.expected(self.steps, PLACEMENT_READINGS, self.seed).status)
+
+    def reads(self, count):
+        for index in range(count):
+            self.read(READ_ADDRESSES[index % len(READ_ADDRESSES)])
+
 
 # ---------------------------------------------------------------------------
 # Windows for the start of the next operation
@@ -218,6 +239,12 @@ def silence(offset, advance):
         end = max(entry["start"] + T.QTR * entry["symbols"] for entry in outcome.starts)
         launch = T.QTR * (offset + T.LAUNCH_BASE - coarse)
         return end + T.QTR * T.SILENCE_QTR + MARGIN - launch - early, math.inf
+    return window
+
+
+def answered():
+    def window(outcome, timing):
+        return outcome.last_link_event + T.GUARD + MARGIN + 64, math.inf
     return window
 
 
@@ -323,7 +350,15 @@ def case_modulation():
     case.read(T.REG_CH0_GAIN)
     case.read(T.REG_CH0_FREQ)
     case.read(T.REG_CH0_FREQ_HIGH)
-    case.read(0x30)
+    case.read(UNUSED_ADDRESS)
+
+    # read-backs left waiting for a run in test mode, where the status link
+    # moves on scan_clk
+    case.quiet()
+    case.hold_status(TEST_HOLD_MAC)
+    case.reads(6)
+    case.wait_for(answered())
+    case.test_mode(TEST_SCAN_CYCLES, 6)
     return case
 
 
@@ -429,6 +464,20 @@ def case_arming():
     case.quiet()
     case.read(T.REG_STATE)
     case.read(T.REG_LAST_SEQ)
+
+    # Back to chain 0 at 207. A strobe overruns frame 206 while it waits out
+    # its offset on chain 1, and the oldest ready frame is then 207 on the
+    # other chain's map, so the scheduled frame's descriptor must not follow
+    # the overrun strobe's choice.
+    case.place(lambda trial: trial.write(T.REG_CUTOVER, 207))
+    case.frame(206, QAM16, 320, offset=100)
+    case.frame(207, QPSK, 330)
+    case.strobe_alone(offset=100)
+    case.wait_mac(24)
+    case.strobe()
+    case.strobe_after(206)
+    case.quiet()
+    case.read(T.REG_STATE)
     return case
 
 
@@ -456,6 +505,22 @@ def case_reset_mac():
     case.quiet()
     case.read(T.REG_SLOTS)
     case.read(T.REG_LAST_SEQ)
+
+    # MAC resets at packet boundaries, after a whole frame packet, while the
+    # parser works through writes to an unused address. Each reset waits one
+    # clk_mac cycle longer after its writes than the one before, so one of
+    # them meets the parser on a write's header. No frame is cut, so no 0xB
+    # may follow.
+    for attempt in range(4):
+        case.quiet()
+        header = T.FrameHeader(310 + attempt, 2, 0, 3, 40)
+        case.place(lambda trial, header=header: send_raw(trial, header))
+        for index in range(40):
+            case.write(UNUSED_ADDRESS, index)
+        case.wait_mac(attempt)
+        case.reset_mac(8)
+        case.wait_dac(200)
+    case.quiet()
     return case
 
 
@@ -523,6 +588,29 @@ def case_maxframe():
     case.strobe_alone()
     case.quiet()
     case.read(T.REG_LAST_SEQ)
+
+    # Every slot taken, each frame with more than 64 payload words so that
+    # every bank is written above word 64, then all eight back to back
+    for seq in range(20, 28):
+        case.frame(seq, QPSK, 120, extra_words=SLOT_FILL_WORDS - 4)
+    case.wait_for(all_ready())
+    case.place(lambda trial: trial.read(T.REG_SLOTS))
+    case.strobe_alone()
+    for seq in range(20, 27):
+        case.strobe_after(seq)
+    case.quiet()
+    case.read(T.REG_SLOTS)
+
+    # The status FIFO filled to its depth with its read pointer at 3, 23, 13
+    # and 29, which between them put each pointer bit in both states where a
+    # wrong bit makes the FIFO look full early.
+    for position in (3, 23, 13, 29):
+        case.quiet()
+        case.reads((position - case.status_count()) % STATUS_POINTERS)
+        case.quiet()
+        case.hold_status(STATUS_HOLD_MAC)
+        case.reads(STATUS_FIFO_DEPTH)
+    case.quiet()
     return case
 
 
