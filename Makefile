@@ -258,10 +258,12 @@ ci: check-model ci-signoff ci-layout own-sims
 # ---------------------------------------------------------------------------
 
 # The level from a clean build folder to GDS, the sign-off command on it with
-# the release bars, recording its figures in runs/signoff.csv, and the
+# the release bars, which hold its figures to runs/signoff.csv, and the
 # project's own checks. The sign-off runs alone, since it takes up to 36 GB.
-.PHONY: signoff signoff-run own-checks
-SIGNOFF_FLAGS = --release --record
+# A release run may not write the record: signoff-record writes it from a
+# run of its own, after a change that moves the figures.
+.PHONY: signoff signoff-run signoff-record own-checks
+SIGNOFF_FLAGS = --release
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) final
@@ -270,6 +272,9 @@ signoff:
 
 signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
+
+signoff-record: $(FINAL_DIR)/$(DESIGN_TOP).gds
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN_TOP)
 
 # Every own figure is taken from the final layout that the sign-off judges.
 own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds

@@ -143,15 +143,23 @@ macro halos cut out of the rows. No row beside a macro is shorter than 14 um.
 
 The trees are built on the placed database, with clock wires estimated on
 M5. The three root gates of clk_dac, clk_half and clk_qtr take one cell,
-ICGx5p33DC in LVT, and the six chain root gates take ICGx3 in LVT. All nine
-are held from sizing, so that the divided clocks track clk_dac at every
-corner. The tree builder may copy the test clock multiplexers, which keeps
-clk_mac's tree one level shallower. Buffers are LVT BUFx4, BUFx8 and BUFx12,
-with a sink slew aim of 50 ps at SS, clusters of up to 24 sinks within 40 um
-and a skew limit of 40 ps for the builder. The memories stay on the clock
-nets, and the builder clocks each from a leaf buffer of its own; the stage
-fails if a memory shares its leaf. The figures of the final trees are in the
-record r06_port_buffers under runs/.
+ICGx5p33DC in LVT, the six chain root gates take ICGx3 in LVT, and the four
+test clock multiplexers take AO22x2 in LVT. All thirteen are held from
+sizing, so that the divided clocks track clk_dac at every corner and
+scan_clk enters every tree alike. The multiplexers are also held where the
+placement put them, beside the root gates at the notch's inner corner, and
+the tree builder makes no copies of them. Buffers are LVT BUFx4, BUFx8 and
+BUFx12, with a sink slew aim of 50 ps at SS, clusters of up to 24 sinks
+within 40 um and a skew limit of 40 ps for the builder. The memories stay on
+the clock nets, and the builder clocks each from a leaf buffer of its own;
+the stage fails if a memory shares its leaf.
+
+Once the trees are built, the stage times scan_clk as in the shift mode and
+adds LVT BUFx4 cells behind the clk_mac multiplexer until the middle of the
+clk_mac tree's arrival window lies within half a buffer of the middle of the
+clk_dac trees' window. The definition of the clock figures is given in the
+plan (Chitral-ULSW block plan, section 6.3), and the figures of the final
+trees are in the run record r08_closure under runs/.
 
 7 Scan chains
 =============

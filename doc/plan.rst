@@ -254,6 +254,28 @@ rails where the kit places them, straps on M5 and M6 that cross every
 macro's M4 supply pins, and the block's supply pins as straps on M8 and M9.
 Signals are routed on M1 to M7.
 
+6.5 Design rules
+----------------
+
+Both modes set the same limits, and the flow repairs them at SS after
+placement, after global routing and in the routed ECO stage.
+
+==========================  ========  ==============================================
+Limit                       Value     Derivation
+==========================  ========  ==============================================
+Transition, data pins       160 ps    a point of the cells' tables (5 to 320 ps),
+                                      in the upper half of their range, and 18% of
+                                      the 888.9 ps clk_dac period
+Transition, clock pins      80 ps     half the data limit, so that a clock edge
+                                      takes under 10% of the clk_dac period
+Fanout                      24        24 pins of about 0.6 fF and their wire stay
+                                      inside the tables' 46 fF load range
+==========================  ========  ==============================================
+
+The tree builder aims at 50 ps at the register clock pins (section 6.3),
+inside the clock limit. The kit's Liberty sets a 320 ps transition limit and
+no fanout limit, so these are the binding ones.
+
 7 Floorplan
 ===========
 
@@ -288,8 +310,9 @@ Figure                         Value
 Die width                      216.324 um
 Die height                     144.180 um
 Notch                          75.708 x 57.780 um from (140.616, 86.400)
-Die area of the L              31,190 um2
-Core area of the L             30,416 um2
+Die area, rectangle around L   31,190 um2
+Core area, rectangle           30,416 um2
+Die area of the L alone        26,815 um2
 Starting utilization           54.3% of the L's core
 =============================  ===========================================
 
