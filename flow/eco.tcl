@@ -25,7 +25,7 @@ if {$repair} {
   remove_fillers
   global_route -start_incremental
   if {$corner eq "slow"} {
-    repair_design -case_ports
+    repair_design_rules
   }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -23,7 +23,7 @@ global_route -congestion_report_file $::env(REPORTS)/$::env(STAGE_NAME)_congesti
 estimate_parasitics -global_routing
 global_route -start_incremental
 if {$corner eq "slow"} {
-  repair_design -case_ports
+  repair_design_rules
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -35,7 +35,7 @@ foreach inst $held {
 # setup are repaired at the slow corner only, since a repair at the fast one
 # takes out the buffers that the slow corner needs.
 if {$corner eq "slow"} {
-  repair_design -case_ports
+  repair_design_rules
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -39,8 +39,32 @@ proc slack_table {} {
   join $lines "\n"
 }
 
+# test_mode is held by case analysis in both modes, so the timer gives its
+# nets no transition, while the sign-off judges them too. Their design rules
+# are counted and repaired with test_mode free, and the modes' values are
+# then set again as the SDC gives them.
+proc with_test_mode_free {script} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+  }
+  set result [uplevel 1 $script]
+  set_mode func
+  set_case_analysis 0 [get_ports test_mode]
+  set_mode shift
+  set_case_analysis 1 [get_ports test_mode]
+  return $result
+}
+
 proc design_rule_misses {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+  with_test_mode_free {
+    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+  }
+}
+
+proc repair_design_rules {} {
+  repair_design -case_ports
+  with_test_mode_free { repair_design }
 }
 
 proc missed {} {
