@@ -157,6 +157,7 @@ build   = "python3 tests/cases/bad_floorplan.py build/chitral_ulsw/6_detail_plac
 command = "make -o build/chitral_ulsw/6_detail_place.odb check-floorplan"
 says    = "FAULT"
 release = true
+needs   = ["build/chitral_ulsw/6_detail_place.def", "build/chitral_ulsw/6_detail_place.odb"]
 
 [[fault]]
 name    = "heavy_clock_leaf"
@@ -164,6 +165,8 @@ build   = "python3 tests/faults/heavy_clock_leaf.py build/chitral_ulsw/final/chi
 command = "make -o build/chitral_ulsw/final/chitral_ulsw.def clock-report"
 says    = "FAIL: a clock figure misses its limit"
 release = true
+needs   = ["build/chitral_ulsw/final/chitral_ulsw.odb", "build/chitral_ulsw/final/chitral_ulsw.def",
+           "build/chitral_ulsw/final/chitral_ulsw.spef"]
 
 [[fault]]
 name    = "abstract_upper_layers"
@@ -171,3 +174,6 @@ patch   = "tests/faults/abstract_upper_layers.patch"
 command = "make -o build/chitral_ulsw/final/chitral_ulsw.gds check-views"
 says    = "FAULT"
 release = true
+needs   = ["build/chitral_ulsw/final/chitral_ulsw.odb", "build/chitral_ulsw/final/chitral_ulsw.def",
+           "build/chitral_ulsw/final/chitral_ulsw.spef", "build/chitral_ulsw/final/chitral_ulsw.gds",
+           "build/chitral_ulsw/final/chitral_ulsw.v"]
