@@ -56,15 +56,25 @@ proc with_test_mode_free {script} {
   return $result
 }
 
+# The sign-off's extraction gives up to 10% more transition than the flow's,
+# so the flow repairs to DESIGN_RULE_MARGIN percent inside the limits, and a
+# worst transition or load inside that margin counts as a miss too.
 proc design_rule_misses {} {
   with_test_mode_free {
-    expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+    set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+      + [sta::max_fanout_violation_count]}]
+    tee -variable text -quiet "report_check_types -max_slew -max_capacitance -digits 3"
+    foreach {- limit value} [regexp -all -inline -line {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)$} $text] {
+      if {$value > $limit * (1.0 - $::env(DESIGN_RULE_MARGIN) / 100.0)} { incr misses }
+    }
+    set misses
   }
 }
 
 proc repair_design_rules {} {
-  repair_design -case_ports
-  with_test_mode_free { repair_design }
+  set margin $::env(DESIGN_RULE_MARGIN)
+  repair_design -case_ports -slew_margin $margin -cap_margin $margin
+  with_test_mode_free { repair_design -slew_margin $margin -cap_margin $margin }
 }
 
 proc missed {} {

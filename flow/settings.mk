@@ -67,6 +67,7 @@ CTS_CLUSTER_DIAMETER   = 40
 
 # Repair
 SETUP_MARGIN           = 10
+DESIGN_RULE_MARGIN     = 12
 HOLD_MARGIN            = 15
 
 # Global route
