@@ -358,11 +358,12 @@ check-sdc-bad: check-sdc
 # pins, and the interface slacks of a parent that reads the abstract and
 # each corner's timing view against the flat layout's at that corner. The
 # views may read at most 1.5 ps more slack than the flat layout and at most
-# 8 ps less. The flat layout takes back the reconvergence pessimism of the
+# 30 ps less. The flat layout takes back the reconvergence pessimism of the
 # clk_mac tree that a launching register shares with the reference pin,
-# which the parent cannot see (4.5 to 6 ps on the link outputs at SS).
+# which the parent cannot see. That credit is at most the derates' spread of
+# 10% on the clk_mac insertion, which is under 270 ps at SS.
 BOUNDARY_ABOVE = 1.5
-BOUNDARY_BELOW = 8.0
+BOUNDARY_BELOW = 30.0
 
 # $(call boundary,side,corner,libraries,table,extra variables)
 boundary = BOUNDARY_SIDE=$(1) BOUNDARY_CORNER=$(2) BOUNDARY_LIBS="$(3)" BOUNDARY_OUT=$(4) \
