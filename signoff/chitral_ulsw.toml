@@ -177,3 +177,11 @@ release = true
 needs   = ["build/chitral_ulsw/final/chitral_ulsw.odb", "build/chitral_ulsw/final/chitral_ulsw.def",
            "build/chitral_ulsw/final/chitral_ulsw.spef", "build/chitral_ulsw/final/chitral_ulsw.gds",
            "build/chitral_ulsw/final/chitral_ulsw.v"]
+
+[[fault]]
+name    = "swapped_scan_inputs"
+patch   = "tests/faults/swapped_scan_inputs.patch"
+command = "make scan-sim"
+says    = "SCAN FAIL"
+release = true
+needs   = ["build/chitral_ulsw/5_scan_stitch.odb", "build/chitral_ulsw/reports/scan_chains.rpt"]
