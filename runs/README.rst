@@ -102,6 +102,16 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,413
      - 57,641
+   * - r08_closure
+     - 08a0dc5
+     - GDS, whole sign-off with ``--record``
+     - +35.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 8,852
+     - 63,428
 
 2 Records
 =========
@@ -117,4 +127,8 @@ r04_first_route.rst           The first routed layout and its whole sign-off
                               run; port buffers and crossings fail.
 r06_port_buffers.rst          Every port buffered and the crossings listed;
                               the whole sign-off run on the final layout.
+r08_closure.rst               Skew traced and closed in both modes at every
+                              corner, the flow's hold brought to the
+                              sign-off's, design rule limits, balanced scan
+                              chains, better bench tests; the worst paths.
 ============================  ==============================================
