@@ -224,7 +224,7 @@ the plan as first written and was fixed in the specification before the RTL.
 
 The table below gives the state of the test or run named for each finding,
 as last run. Bench runs were run in the sign-off command's bench check, and
-the sign-off checks in run r06_port_buffers of the runs table, on the routed
+the sign-off checks in run r08_closure of the runs table, on the routed
 layout. The own simulations and the clock report are described in
 doc/own_checks.rst and the README.
 
@@ -282,7 +282,8 @@ doc/own_checks.rst and the README.
      - Sign-off constrained and exceptions checks
      - pass
    * - DR-16
-     - Clock report on the extracted final layout
+     - Clock report on the extracted final layout, both modes at SS, TT
+       and FF
      - passes
    * - DR-17
      - Sign-off placement check, CI floorplan check

@@ -205,46 +205,51 @@ ends on a synchronizer's first stage, a flop fed from another tree or a flop
 fed from a port, because the scan output or the latch would be a second load
 on that stage.
 
-The chains of the stitched layout are listed below, with the trees each
-passes through. Chains are numbered by their scan ports.
+The chains of the layout of run r08_closure are listed below, with the
+trees each passes through from scan_in to scan_out and the flops on each
+tree where there are two. A tree is named by its clock and by the converter
+chain whose clock gate drives it; the generator trees hold the clock
+generator's flops behind the clk_dac and clk_half root multiplexers, and the
+clk_qtr root tree the clk_qtr flops outside the converter chains. Chains
+are numbered by their scan ports.
 
-=====  ======  ===============================================
-Chain  Flops   Trees
-=====  ======  ===============================================
-0      678     chain 1 clk_dac gate
-1      678     chain 1 clk_dac gate, chain 1 clk_half gate
-2      678     chain 1 clk_dac gate
-3      678     chain 0 clk_dac gate
-4      677     chain 1 clk_dac gate
-5      678     chain 1 clk_qtr gate, chain 0 clk_qtr gate
-6      678     chain 1 clk_half gate, chain 1 clk_qtr gate
-7      678     chain 0 clk_dac gate
-8      678     chain 1 clk_qtr gate
-9      678     chain 0 clk_dac gate, clk_half multiplexer
-10     678     chain 0 clk_qtr gate, chain 0 clk_dac gate
-11     679     chain 0 clk_half gate, clk_dac multiplexer
-12     678     clk_qtr multiplexer, chain 0 clk_half gate
-13     678     clk_mac multiplexer, clk_qtr multiplexer
-14     678     clk_qtr multiplexer
-15     678     clk_mac multiplexer
-=====  ======  ===============================================
+=====  ======  =========================================================
+Chain  Flops   Trees from scan_in to scan_out
+=====  ======  =========================================================
+0      678     clk_dac chain 1
+1      678     clk_dac chain 1
+2      678     clk_dac chain 0
+3      678     clk_dac chain 1 (591), clk_dac chain 0 (87)
+4      678     clk_half chain 1 (506), clk_dac chain 1 (172)
+5      678     clk_dac chain 0
+6      679     clk_half chain 0 (668), clk_dac generator (11)
+7      678     clk_dac chain 0 (676), clk_half generator (2)
+8      678     clk_qtr root (401), clk_half chain 0 (277)
+9      678     clk_qtr chain 1
+10     678     clk_qtr chain 1 (239), clk_half chain 1 (439)
+11     677     clk_qtr chain 0
+12     678     clk_qtr chain 0 (459), clk_qtr chain 1 (219)
+13     678     clk_mac (404), clk_qtr root (274)
+14     678     clk_qtr root
+15     678     clk_mac
+=====  ======  =========================================================
 
 The eight lockup latches are given below at their places after scan
 stitching. The flow writes both tables to its reports scan_chains.rpt and
 scan_lockups.rpt.
 
-==================  ========================  ========================  ================
-Latch               From                      To                        At (um)
-==================  ========================  ========================  ================
-scan_lockup_1_0     chain 1 clk_dac gate      chain 1 clk_half gate     (164.4, 9.4)
-scan_lockup_5_0     chain 1 clk_qtr gate      chain 0 clk_qtr gate      (52.8, 71.9)
-scan_lockup_6_0     chain 1 clk_half gate     chain 1 clk_qtr gate      (97.9, 43.7)
-scan_lockup_9_0     chain 0 clk_dac gate      clk_half multiplexer      (115.5, 135.5)
-scan_lockup_10_0    chain 0 clk_qtr gate      chain 0 clk_dac gate      (130.3, 34.6)
-scan_lockup_11_0    chain 0 clk_half gate     clk_dac multiplexer       (108.9, 49.4)
-scan_lockup_12_0    clk_qtr multiplexer       chain 0 clk_half gate     (17.5, 95.1)
-scan_lockup_13_0    clk_mac multiplexer       clk_qtr multiplexer       (3.1, 50.0)
-==================  ========================  ========================  ================
+==================  =============================  =============================  ================
+Latch               From                           To                             At (um)
+==================  =============================  =============================  ================
+scan_lockup_3_0     chain 1 clk_dac gate           chain 0 clk_dac gate           (142.7, 83.9)
+scan_lockup_4_0     chain 1 clk_half gate          chain 1 clk_dac gate           (154.5, 3.8)
+scan_lockup_6_0     chain 0 clk_half gate          clk_dac multiplexer            (87.7, 78.9)
+scan_lockup_7_0     chain 0 clk_dac gate           clk_half multiplexer           (138.2, 44.6)
+scan_lockup_8_0     clk_qtr multiplexer            chain 0 clk_half gate          (11.4, 98.4)
+scan_lockup_10_0    chain 1 clk_qtr gate           chain 1 clk_half gate          (60.5, 4.7)
+scan_lockup_12_0    chain 0 clk_qtr gate           chain 1 clk_qtr gate           (77.1, 50.0)
+scan_lockup_13_0    clk_mac multiplexer            clk_qtr multiplexer            (9.8, 41.2)
+==================  =============================  =============================  ================
 
 The chains before and after the change are compared below. A scan load
 takes as many shifts as the longest chain has flops, 6.79 us at the 100 MHz
@@ -257,16 +262,15 @@ Chain lengths                   2 to 1,060      677 to 679
 Shifts for one scan load        1,060           679
 Lockup latches                  0               8
 Shift simulation                1,316 shifts    935 shifts
-Shift setup at SS, 8_repair     5,608.8 ps      4,368.0 ps
-Shift hold at SS, 8_repair      26.3 ps         26.0 ps
-Shift setup at FF, 8_repair     6,123.3 ps      4,538.2 ps
-Shift hold at FF, 8_repair      15.0 ps         15.0 ps
+Shift setup at SS, sign-off     5,719.7 ps      4,399.1 ps
+Shift hold at FF, sign-off      13.6 ps         11.3 ps
 ==============================  ==============  ==============
 
 The shift setup slack falls by the half period that the latch paths lose,
-and its worst path now runs from a latch to the next flop. Hold is unchanged,
-because every path into a latch stays inside one tree. Both are the flow's
-own figures after repair, with both corners in one session.
+and its worst path now runs from a latch to the next flop. The sign-off
+figures are those of runs r06_port_buffers and r08_closure. The worst
+shift hold path is the same path as in the functional mode, into a replay
+bank's address input; every path into a latch stays inside one tree.
 
 8 Figures
 =========

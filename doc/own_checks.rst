@@ -22,7 +22,7 @@ The table below gives each check, its make target and what it runs on.
 ===========  ===============  ==================================================
 Check        Target           Runs on
 ===========  ===============  ==================================================
-Scan shift   scan-sim         netlist written from the scan stitching database,
+Scan shift   scan-sim         netlist written from the final layout's database,
                               with the kit's cell and RAM models, without timing
 Four-state   xcheck           RTL, every register starting unknown
 Reset phase  reset-sim        RTL over seeds 1 to 10, in two runs of the cutover
@@ -32,14 +32,17 @@ Reset phase  reset-sim        RTL over seeds 1 to 10, in two runs of the cutover
 1.1 Scan shift
 --------------
 
-The netlist is written with its scan outputs from the scan stitching
-database, which is read and never rebuilt. With test_mode and scan_en at 1,
-a pseudo-random stream of the longest chain's length plus 256 bits is
-shifted into all 16 scan inputs on scan_clk. After shift L, each scan output
-must equal the bit shifted in L shifts earlier, inverted when L is odd,
-because every ASAP7 scan flop passes its QN on. L is the length that the scan
-chain report of the flow states for that chain. A chain that is broken,
-shorter or longer than stated fails on its first differing bit.
+The netlist is written with its scan outputs from the final layout's
+database (``make own-checks``; ``make own-sims`` alone reads the scan
+stitching database), which is read and never rebuilt. Taps and fill are
+left out, and the eight lockup latches are simulated from the kit's latch
+model. With test_mode and scan_en at 1, a pseudo-random stream of the
+longest chain's length plus 256 bits is shifted into all 16 scan inputs on
+scan_clk. After shift L, each scan output must equal the bit shifted in L
+shifts earlier, inverted when L is odd, because every ASAP7 scan flop passes
+its QN on and a latch passes its data unchanged. L is the length that the
+scan chain report of the flow states for that chain. A chain that is
+broken, shorter or longer than stated fails on its first differing bit.
 
 1.2 Four-state reset
 --------------------
@@ -129,8 +132,8 @@ builds in ``build/own_sims`` and which must make the check fail.
 Check        Target         Bad input and outcome
 ===========  =============  ========================================================
 Scan shift   scan-sim-bad   netlist copy with the scan inputs of the first and the
-                            last scan flop swapped (``swap_scan.py``). Chains 8
-                            and 11 fail, 435 of 748 and 323 of 639 bits differing.
+                            last scan flop swapped (``swap_scan.py``). Chains 12
+                            and 14 fail, 257 of 257 and 141 of 257 bits differing.
 Four-state   xcheck-bad     RTL copy whose tx_valid registers lose their reset
                             (``no_reset_tx_valid.patch``). tx0_valid and
                             tx1_valid are unknown on 498 clk_dac edges.
@@ -149,18 +152,16 @@ Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whos
 3 Results
 =========
 
-The scan shift and four-state results below were taken at commit bdb9f88, on
-the scan stitching database with FD_TAPS = 4. ``make own-sims`` took 30 s in
-all on 4 threads. The reset runs and the four-state run with its bad input
-were taken again later on the same RTL, with the benches sharing their
-ports and clocks. ``make reset-sim reset-sim-bad`` took 60 s on 4 threads.
+The results below were taken by ``make own-checks`` on the final layout of
+run r08_closure at commit 08a0dc5 (the scan shift), and on the RTL of the
+same commit (the four-state and reset runs). ``make own-sims`` takes under
+two minutes on 4 threads.
 
 ===========  ======  =========================================================
 Check        Result  Figures
 ===========  ======  =========================================================
-Scan shift   pass    16 of 16 chains flushed in 1,316 shifts. Lengths 541 to
-                     1,060 on the data chains, 2 and 11 on the two short
-                     clock generator chains.
+Scan shift   pass    16 of 16 chains flushed in 935 shifts. Lengths 677 to
+                     679, with eight lockup latches.
 Four-state   pass    no unknown control output from 32 ns into the reset to
                      400 clk_dac cycles after the release
 Reset phase  pass    10 of 10 seeds agree in each run. clk_half and clk_qtr
@@ -172,10 +173,6 @@ Reset phase  pass    10 of 10 seeds agree in each run. clk_half and clk_qtr
                      samples equal the model at their places.
 ===========  ======  =========================================================
 
-The scan shift and four-state checks ran again, with the same results, on the
-layout of run r06_port_buffers at commit 7767d60, whose scan chains were
-stitched anew, with an empty HOME, in 35 s.
-
 The chain lengths come from the flow's report and the simulation confirms
 them, so a stitching fault that also changed the report would not be
 found by this check alone.
@@ -186,6 +183,34 @@ E_r + 756 in seed 6. Chain 1's first sample came 2,788 edges later in each,
 at E_r + 3,536, 3,540 or 3,544. Over seeds 1 to 30 the same strobe came at
 those three edges in 8, 19 and 3 seeds, and every seed agreed on the RESULT
 line.
+
+The layout checks of ``make own-checks`` ran on the same final layout, with
+the results below. Each was seen to fail on its bad input in the same run.
+
+================  ======  ===================================================
+Check             Result  Figures and bad input
+================  ======  ===================================================
+Clock report      pass    worst skew 24.4 ps (clk_half, SS) in the functional
+                          mode and 50.1 ps (scan_clk, SS) in the shift mode;
+                          insertion at most 286.6 ps; crossing pairs at most
+                          30.2 ps. Fails on a 5 ps skew limit.
+Floorplan check   pass    utilization 56.6% of the L's core, 6.6% SLVT, 16
+                          chains of 677 to 679 flops with 8 lockup latches.
+                          Fails on a turned bank and moved pin.
+Hand-off SDC      pass    both modes' slacks equal the originals' to 0.000 ps.
+                          Fails without the reference pin (273.6 ps apart).
+Hand-off views    pass    boundary slacks within +1.0 and -24.4 ps of the flat
+                          layout. Fails on the writer's abstract, on driving
+                          cells in the context and on the FF view read at SS.
+================  ======  ===================================================
+
+The sign-off command plants the bad inputs of the own checks as faults of
+its own (signoff/chitral_ulsw.toml): the shifted divider and the cutover gap
+for the reset runs, tx_valid without reset for the four-state run, and, at
+a release, a turned bank for the floorplan check, a clock leaf net loaded a
+hundred times for the clock report, an abstract obstructed above M7 for
+the views check, and a scan netlist written with two scan inputs swapped
+for the scan shift.
 
 4 What is not covered
 =====================
