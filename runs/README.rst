@@ -112,6 +112,16 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,852
      - 63,428
+   * - r09_release
+     - b25bafc
+     - ``make signoff`` from an empty build folder, ``--release``
+     - +35.4
+     - 0
+     - +11.3
+     - 0
+     - 0
+     - 8,852
+     - 63,428
 
 2 Records
 =========
@@ -131,4 +141,6 @@ r08_closure.rst               Skew traced and closed in both modes at every
                               corner, the flow's hold brought to the
                               sign-off's, design rule limits, balanced scan
                               chains, better bench tests; the worst paths.
+r09_release.rst               Release run of version 1.0 from a fresh clone,
+                              and four further drc draws.
 ============================  ==============================================
