@@ -111,3 +111,17 @@
     if ($realtime != mac_drive_time)
       @(posedge mac_drive);
   endtask
+
+  // Both resets asserted, the links idle and the test inputs low
+  task automatic hold_in_reset();
+    rst_dac_n  = 1'b0;
+    rst_mac_n  = 1'b0;
+    ing_data   = '0;
+    ing_valid  = 1'b0;
+    sts_ready  = 1'b1;
+    frm_strobe = 1'b0;
+    scan_clk   = 1'b0;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+  endtask

@@ -285,16 +285,7 @@ module reset_phase_tb;
     for (int run = 0; run < RECORD_DEPTH; run++)
       run_based[run] = 1'b0;
 
-    rst_dac_n  = 1'b0;
-    rst_mac_n  = 1'b0;
-    ing_data   = '0;
-    ing_valid  = 1'b0;
-    sts_ready  = 1'b1;
-    frm_strobe = 1'b0;
-    scan_clk   = 1'b0;
-    test_mode  = 1'b0;
-    scan_en    = 1'b0;
-    scan_in    = '0;
+    hold_in_reset();
     $timeformat(-9, 3, " ns", 0);
 
     // Case files

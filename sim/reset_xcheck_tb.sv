@@ -49,16 +49,7 @@ module reset_xcheck_tb;
     active_count  = 0;
     checking      = 1'b0;
     in_reset      = 1'b1;
-    rst_dac_n     = 1'b0;
-    rst_mac_n     = 1'b0;
-    ing_data      = '0;
-    ing_valid     = 1'b0;
-    sts_ready     = 1'b1;
-    frm_strobe    = 1'b0;
-    scan_clk      = 1'b0;
-    test_mode     = 1'b0;
-    scan_en       = 1'b0;
-    scan_in       = '0;
+    hold_in_reset();
     mac_phase     = 0.0;
 
     #(SETTLE_NS);
