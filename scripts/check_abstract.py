@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import read_settings
+
 # Pin groups and the face that each must stand on
 FACES = [
     (re.compile(r"^(ing_|sts_|frm_strobe$|clk_mac$)"), "west edge"),
@@ -22,15 +24,6 @@ GRID = 0.001
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-
-def read_settings(path):
-    settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"^([A-Z_][A-Z0-9_]*)\s*=\s*(.*?)\s*$", line)
-        if match:
-            settings[match[1]] = match[2]
-    return settings
-
 
 def read_layers(path):
     """Layer names of the technology LEF in order, with their types."""
