@@ -27,6 +27,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # notch's inner corner: the tree builder would otherwise move each
 # multiplexer towards its registers.
 set roots {}
+set dac_muxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_clkgen\.u_gate_(dac|half|qtr)\.u_icg$} $name]} {
@@ -35,9 +36,10 @@ foreach inst [$block getInsts] {
   } elseif {[regexp {^u_clkgen\.u_gate_chain[01]_(dac|half|qtr)\.u_icg$} $name]} {
     replace_cell $name $::env(CTS_CHAIN_GATE)_ASAP7_75t_$::env(CTS_ROOT_VT)
     lappend roots $name
-  } elseif {[regexp {^u_clkgen\.u_mux_(dac|half|qtr|mac)\.u_mux$} $name]} {
+  } elseif {[regexp {^u_clkgen\.u_mux_(dac|half|qtr|mac)\.u_mux$} $name -> clock]} {
     replace_cell $name $::env(CTS_ROOT_MUX)_ASAP7_75t_$::env(CTS_ROOT_VT)
     lappend roots $name
+    if {$clock eq "mac"} { set mac_mux [$inst findITerm Y] } else { lappend dac_muxes [$inst findITerm Y] }
   }
 }
 if {[llength $roots] != 13} {
@@ -116,23 +118,11 @@ proc arrival_window {mux_outputs} {
   foreach output $mux_outputs {
     foreach sink [sinks_below [$output getNet]] {
       set arrival [get_property [get_pins $sink] arrival_max_rise]
-      if {$arrival < $earliest} { set earliest $arrival; set ::first_sink $sink }
-      if {$arrival > $latest} { set latest $arrival; set ::last_sink $sink }
+      set earliest [expr {min($earliest, $arrival)}]
+      set latest [expr {max($latest, $arrival)}]
     }
   }
   return [list $earliest $latest [expr {($earliest + $latest) / 2.0}]]
-}
-
-set dac_muxes {}
-set mac_mux ""
-foreach inst [$block getInsts] {
-  if {[regexp {^u_clkgen\.u_mux_(dac|half|qtr|mac)\.u_mux$} [$inst getName] -> clock]} {
-    set output [$inst findITerm Y]
-    if {$clock eq "mac"} { set mac_mux $output } else { lappend dac_muxes $output }
-  }
-}
-if {$mac_mux eq "" || [llength $dac_muxes] != 3} {
-  error "root multiplexers not found"
 }
 
 set_case_analysis 1 [get_ports test_mode]
@@ -143,7 +133,6 @@ lassign [arrival_window $dac_muxes] dac_earliest dac_latest dac_middle
 lassign [arrival_window [list $mac_mux]] mac_earliest mac_latest mac_middle
 puts [format "scan_clk arrival: clk_dac trees %.1f to %.1f ps, clk_mac tree %.1f to %.1f ps" \
   $dac_earliest $dac_latest $mac_earliest $mac_latest]
-
 
 set mac_root [$mac_mux getInst]
 unset_dont_touch [get_cells [$mac_root getName]]
