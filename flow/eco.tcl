@@ -12,9 +12,10 @@ time_extracted $::env(STAGE_ODB).spef
 # Slack on extracted wires
 # ---------------------------------------------------------------------------
 
-set before "[slack_table]\ndesign rule misses [design_rule_misses]"
+set misses [design_rule_misses]
+set before "[slack_table]\ndesign rule misses $misses"
 puts $before
-set repair [missed]
+set repair [expr {[timing_missed] || $misses > 0}]
 
 # ---------------------------------------------------------------------------
 # Repair and reroute

@@ -77,11 +77,11 @@ proc repair_design_rules {} {
   with_test_mode_free { repair_design -slew_margin $margin -cap_margin $margin }
 }
 
-proc missed {} {
+proc timing_missed {} {
   foreach scene $::scenes {
     if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} { return 1 }
   }
-  expr {[design_rule_misses] > 0}
+  return 0
 }
 
 # Worst slack of each scene, limits and area, then the worst paths
