@@ -90,9 +90,10 @@ Two causes were found and mended in the clock tree stage. The tree builder
 had copied the root multiplexers and moved them towards their registers,
 one of them 126 um west of the notch, so scan_clk entered the trees at
 different places; the four multiplexers are now one held cell each, placed
-at the notch corner, with no copies. The clk_mac tree was shallow; two
-BUFx4 cells behind its multiplexer now centre its scan_clk arrival window
-on the clk_dac trees' window. The clock report now measures both modes at
+at the notch corner, with no copies. The clk_mac tree was shallow; one
+BUFx4 behind its multiplexer, with the multiplexer's own place at the notch,
+now centres its scan_clk arrival window on the clk_dac trees' window (the
+stage log and the final DEF show one clk_mac_delay cell). The clock report now measures both modes at
 SS, TT and FF with the definition of the block plan, section 6.3, and still
 fails on its bad input (a 5 ps limit, and a clock leaf loaded a hundred
 times, listed as a sign-off fault).
