@@ -52,14 +52,15 @@ module chain_dac_serializer
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk_dac) begin
+    sample_i <= take_even ? even_i : HALFBAND_BITS'(odd_i);
+    sample_q <= take_even ? even_q : HALFBAND_BITS'(odd_q);
+  end
+
+  always_ff @(posedge clk_dac) begin
     if (!reset_dac_n) begin
-      sample_i     <= '0;
-      sample_q     <= '0;
       sample_flag  <= 1'b0;
       sample_first <= 1'b0;
     end else begin
-      sample_i     <= take_even ? even_i : HALFBAND_BITS'(odd_i);
-      sample_q     <= take_even ? even_q : HALFBAND_BITS'(odd_q);
       sample_flag  <= take_even && pair_flag;
       sample_first <= take_even && pair_first;
     end

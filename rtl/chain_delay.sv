@@ -60,42 +60,43 @@ module chain_delay
   assign select = sample_first ? frame_delay : delay;
 
   always_ff @(posedge clk) begin
+    line_i <= '{sample_i, line_i[1], line_i[2]};
+    line_q <= '{sample_q, line_q[1], line_q[2]};
+    case (select)
+      2'd0: begin
+        delayed_i <= sample_i;
+        delayed_q <= sample_q;
+      end
+      2'd1: begin
+        delayed_i <= line_i[1];
+        delayed_q <= line_q[1];
+      end
+      2'd2: begin
+        delayed_i <= line_i[2];
+        delayed_q <= line_q[2];
+      end
+      default: begin
+        delayed_i <= line_i[3];
+        delayed_q <= line_q[3];
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      line_i        <= '{default: '0};
-      line_q        <= '{default: '0};
       cover_line    <= '0;
       delay         <= '0;
-      delayed_i     <= '0;
-      delayed_q     <= '0;
       delayed_cover <= 1'b0;
       delayed_first <= 1'b0;
     end else begin
-      line_i        <= '{sample_i, line_i[1], line_i[2]};
-      line_q        <= '{sample_q, line_q[1], line_q[2]};
       cover_line    <= {cover_line[2:1], covered};
       delay         <= select;
       delayed_first <= sample_first;
       case (select)
-        2'd0: begin
-          delayed_i     <= sample_i;
-          delayed_q     <= sample_q;
-          delayed_cover <= covered;
-        end
-        2'd1: begin
-          delayed_i     <= line_i[1];
-          delayed_q     <= line_q[1];
-          delayed_cover <= cover_line[1];
-        end
-        2'd2: begin
-          delayed_i     <= line_i[2];
-          delayed_q     <= line_q[2];
-          delayed_cover <= cover_line[2];
-        end
-        default: begin
-          delayed_i     <= line_i[3];
-          delayed_q     <= line_q[3];
-          delayed_cover <= cover_line[3];
-        end
+        2'd0:    delayed_cover <= covered;
+        2'd1:    delayed_cover <= cover_line[1];
+        2'd2:    delayed_cover <= cover_line[2];
+        default: delayed_cover <= cover_line[3];
       endcase
     end
   end

@@ -214,9 +214,7 @@ module chain_farrow
         logic signed [WIDTH-1:0] value;
 
         always_ff @(posedge clk) begin
-          if (!reset_n) begin
-            value <= '0;
-          end else if (base == 0) begin
+          if (base == 0) begin
             value <= WIDTH'(component_in[component]);
           end else if ((base - 1) % 2 != 0) begin
             value <= (WIDTH'(component_in[component]) <<< SPAN) + WIDTH'(component_in[component]);
@@ -251,11 +249,7 @@ module chain_farrow
         end
 
         always_ff @(posedge clk) begin
-          if (!reset_n) begin
-            value <= '0;
-          end else begin
-            value <= terms[0] + terms[1] + terms[2];
-          end
+          value <= terms[0] + terms[1] + terms[2];
         end
       end
     end
@@ -293,11 +287,7 @@ module chain_farrow
           end
 
           always_ff @(posedge clk) begin
-            if (!reset_n) begin
-              sum <= '0;
-            end else begin
-              sum <= partial;
-            end
+            sum <= partial;
           end
         end
       end
@@ -305,11 +295,7 @@ module chain_farrow
       logic signed [OUT_WIDTH-1:0] value;
 
       always_ff @(posedge clk) begin
-        if (!reset_n) begin
-          value <= '0;
-        end else begin
-          value <= OUT_WIDTH'((TERM_BITS'(stage[1].used.sum) + term[0] + TERM_BITS'(ROUNDING)) >>> FARROW_SCALE_BITS);
-        end
+        value <= OUT_WIDTH'((TERM_BITS'(stage[1].used.sum) + term[0] + TERM_BITS'(ROUNDING)) >>> FARROW_SCALE_BITS);
       end
     end
 
@@ -321,13 +307,8 @@ module chain_farrow
     logic signed [STEP_SUM[3]-FRACTION-1:0] step3;
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        branch1_delay <= '{default: '0};
-        branch0_delay <= '{default: '0};
-      end else begin
-        branch1_delay <= '{filter[1].value, branch1_delay[1]};
-        branch0_delay <= '{filter[0].value, branch0_delay[1], branch0_delay[2], branch0_delay[3]};
-      end
+      branch1_delay <= '{filter[1].value, branch1_delay[1]};
+      branch0_delay <= '{filter[0].value, branch0_delay[1], branch0_delay[2], branch0_delay[3]};
     end
 
     chain_multiplier #(
@@ -340,7 +321,6 @@ module chain_farrow
       .SHIFT           (FRACTION)
     ) u_step1 (
       .clk             (clk),
-      .reset_n         (reset_n),
       .multiplicand    (filter[3].value),
       .multiplier_code ({2'b00, fraction[1]}),
       .addend          (filter[2].value),
@@ -357,7 +337,6 @@ module chain_farrow
       .SHIFT           (FRACTION)
     ) u_step2 (
       .clk             (clk),
-      .reset_n         (reset_n),
       .multiplicand    (step1),
       .multiplier_code ({2'b00, fraction[2]}),
       .addend          (branch1_delay[2]),
@@ -374,7 +353,6 @@ module chain_farrow
       .SHIFT           (FRACTION)
     ) u_step3 (
       .clk             (clk),
-      .reset_n         (reset_n),
       .multiplicand    (step2),
       .multiplier_code ({2'b00, fraction[3]}),
       .addend          (branch0_delay[4]),
@@ -383,11 +361,7 @@ module chain_farrow
 
     // Interpolated sample as the Booth code that the mixer takes
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        component_out[component] <= '0;
-      end else begin
-        component_out[component] <= 21'(booth_code(32'(step3), 7));
-      end
+      component_out[component] <= 21'(booth_code(32'(step3), 7));
     end
 
   end

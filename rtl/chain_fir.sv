@@ -15,7 +15,6 @@ module chain_fir
   parameter bit PRODUCT_REGISTER      = 1'b0
 ) (
   input  logic                        clk,
-  input  logic                        reset_n,
   input  logic signed [IN_WIDTH-1:0]  sample_in,
   output logic signed [OUT_WIDTH-1:0] sample_out
 );
@@ -78,11 +77,7 @@ module chain_fir
 
       if (PRODUCT_REGISTER) begin : registered
         always_ff @(posedge clk) begin
-          if (!reset_n) begin
-            product <= '0;
-          end else begin
-            product <= terms;
-          end
+          product <= terms;
         end
       end else begin : direct
         assign product = terms;
@@ -114,11 +109,7 @@ module chain_fir
     end
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        sum <= '0;
-      end else begin
-        sum <= partial;
-      end
+      sum <= partial;
     end
   end
 
@@ -137,11 +128,7 @@ module chain_fir
   // The low bits only round, and the bound of the sum keeps the result
   // within OUT_WIDTH, so no saturation is built.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      sample_out <= '0;
-    end else begin
-      sample_out <= OUT_WIDTH'((SUM_WIDTH'(stage[1].sum) + first_term + SUM_WIDTH'(ROUNDING)) >>> SCALE_BITS);
-    end
+    sample_out <= OUT_WIDTH'((SUM_WIDTH'(stage[1].sum) + first_term + SUM_WIDTH'(ROUNDING)) >>> SCALE_BITS);
   end
 
 endmodule

@@ -55,14 +55,15 @@ module chain_half_serializer
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk_half) begin
+    sample_i <= take_even ? even_i : odd_i;
+    sample_q <= take_even ? even_q : odd_q;
+  end
+
+  always_ff @(posedge clk_half) begin
     if (!reset_half_n) begin
-      sample_i     <= '0;
-      sample_q     <= '0;
       sample_flag  <= 1'b0;
       sample_first <= 1'b0;
     end else begin
-      sample_i     <= take_even ? even_i : odd_i;
-      sample_q     <= take_even ? even_q : odd_q;
       sample_flag  <= take_even && pair_flag;
       sample_first <= take_even && pair_first;
     end

@@ -47,7 +47,6 @@ module chain_halfband
     .PRODUCT_REGISTER (1'b1)
   ) u_even_i (
     .clk              (clk),
-    .reset_n          (reset_n),
     .sample_in        (sample_i),
     .sample_out       (even_i)
   );
@@ -63,7 +62,6 @@ module chain_halfband
     .PRODUCT_REGISTER (1'b1)
   ) u_even_q (
     .clk              (clk),
-    .reset_n          (reset_n),
     .sample_in        (sample_q),
     .sample_out       (even_q)
   );
@@ -73,18 +71,11 @@ module chain_halfband
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      for (int stage = 0; stage < ODD_STAGES; stage++) begin
-        delay_i[stage] <= '0;
-        delay_q[stage] <= '0;
-      end
-    end else begin
-      delay_i[0] <= sample_i;
-      delay_q[0] <= sample_q;
-      for (int stage = 1; stage < ODD_STAGES; stage++) begin
-        delay_i[stage] <= delay_i[stage - 1];
-        delay_q[stage] <= delay_q[stage - 1];
-      end
+    delay_i[0] <= sample_i;
+    delay_q[0] <= sample_q;
+    for (int stage = 1; stage < ODD_STAGES; stage++) begin
+      delay_i[stage] <= delay_i[stage - 1];
+      delay_q[stage] <= delay_q[stage - 1];
     end
   end
 

@@ -63,20 +63,21 @@ module chain_mapper (
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    amplitude_i <= symbol_valid ? axis_amplitude(field_i, symbol_modulation) : '0;
+    amplitude_q <= symbol_valid ? axis_amplitude(field_q, symbol_modulation) : '0;
+  end
+
   // The gain of a frame is taken with its first symbol and held for the frame.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      amplitude_i <= '0;
-      amplitude_q <= '0;
-      gain        <= '0;
-      flag        <= 1'b0;
-      first       <= 1'b0;
+      gain  <= '0;
+      flag  <= 1'b0;
+      first <= 1'b0;
     end else begin
-      amplitude_i <= symbol_valid ? axis_amplitude(field_i, symbol_modulation) : '0;
-      amplitude_q <= symbol_valid ? axis_amplitude(field_q, symbol_modulation) : '0;
-      gain        <= symbol_first ? frame_gain : gain;
-      flag        <= symbol_valid;
-      first       <= symbol_first;
+      gain  <= symbol_first ? frame_gain : gain;
+      flag  <= symbol_valid;
+      first <= symbol_first;
     end
   end
 
@@ -93,14 +94,15 @@ module chain_mapper (
   endfunction
 
   always_ff @(posedge clk) begin
+    mapped_i <= scale(amplitude_i, gain);
+    mapped_q <= scale(amplitude_q, gain);
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      mapped_i     <= '0;
-      mapped_q     <= '0;
       mapped_flag  <= 1'b0;
       mapped_first <= 1'b0;
     end else begin
-      mapped_i     <= scale(amplitude_i, gain);
-      mapped_q     <= scale(amplitude_q, gain);
       mapped_flag  <= flag;
       mapped_first <= first;
     end

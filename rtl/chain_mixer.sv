@@ -45,7 +45,6 @@ module chain_mixer
     .SHIFT           (0)
   ) u_i_cosine (
     .clk             (clk),
-    .reset_n         (reset_n),
     .multiplicand    (cosine),
     .multiplier_code (interpolated_i_code),
     .addend          (1'b0),
@@ -62,7 +61,6 @@ module chain_mixer
     .SHIFT           (0)
   ) u_q_sine (
     .clk             (clk),
-    .reset_n         (reset_n),
     .multiplicand    (sine),
     .multiplier_code (interpolated_q_code),
     .addend          (1'b0),
@@ -79,7 +77,6 @@ module chain_mixer
     .SHIFT           (0)
   ) u_i_sine (
     .clk             (clk),
-    .reset_n         (reset_n),
     .multiplicand    (sine),
     .multiplier_code (interpolated_i_code),
     .addend          (1'b0),
@@ -96,7 +93,6 @@ module chain_mixer
     .SHIFT           (0)
   ) u_q_cosine (
     .clk             (clk),
-    .reset_n         (reset_n),
     .multiplicand    (cosine),
     .multiplier_code (interpolated_q_code),
     .addend          (1'b0),
@@ -119,14 +115,15 @@ module chain_mixer
   assign sum_q = (PRODUCT_BITS + 1)'(i_sine) + (PRODUCT_BITS + 1)'(q_cosine);
 
   always_ff @(posedge clk) begin
+    mixed_i <= saturate(sum_i);
+    mixed_q <= saturate(sum_q);
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      mixed_i     <= '0;
-      mixed_q     <= '0;
       valid_stage <= '0;
       mixed_valid <= 1'b0;
     end else begin
-      mixed_i     <= saturate(sum_i);
-      mixed_q     <= saturate(sum_q);
       valid_stage <= {valid_stage[1], sample_valid};
       mixed_valid <= valid_stage[2];
     end

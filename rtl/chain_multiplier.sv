@@ -14,7 +14,6 @@ module chain_multiplier
   parameter int     SHIFT        = 8
 ) (
   input  logic                              clk,
-  input  logic                              reset_n,
   input  logic signed [A_WIDTH-1:0]         multiplicand,
   input  logic [3*DIGITS-1:0]               multiplier_code,
   input  logic signed [ADDEND_WIDTH-1:0]    addend,
@@ -98,11 +97,7 @@ module chain_multiplier
     end
 
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        sum <= '0;
-      end else begin
-        sum <= WIDTH'(terms >>> group_shift(group));
-      end
+      sum <= WIDTH'(terms >>> group_shift(group));
     end
 
     assign weighted[group] = SUM_WIDTH'(sum) <<< group_shift(group);
@@ -120,11 +115,7 @@ module chain_multiplier
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      product <= '0;
-    end else begin
-      product <= total[SUM_WIDTH-1:SHIFT];
-    end
+    product <= total[SUM_WIDTH-1:SHIFT];
   end
 
 endmodule

@@ -119,21 +119,12 @@ module chain_nco
   assign offset = {!phase_high[7], phase_high[6:0], phase_fraction};
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      base_sine    <= '0;
-      base_cosine  <= '0;
-      slope_sine   <= '0;
-      slope_cosine <= '0;
-      offset_code  <= '0;
-      quadrant     <= '{default: '0};
-    end else begin
-      base_sine    <= table_sine(index);
-      base_cosine  <= table_sine(~index);
-      slope_sine   <= table_slope(index);
-      slope_cosine <= table_slope(~index);
-      offset_code  <= 15'(booth_code(32'(offset), 5));
-      quadrant     <= '{phase_high[15:14], quadrant[8], quadrant[9]};
-    end
+    base_sine    <= table_sine(index);
+    base_cosine  <= table_sine(~index);
+    slope_sine   <= table_slope(index);
+    slope_cosine <= table_slope(~index);
+    offset_code  <= 15'(booth_code(32'(offset), 5));
+    quadrant     <= '{phase_high[15:14], quadrant[8], quadrant[9]};
   end
 
   // ---------------------------------------------------------------------------
@@ -153,7 +144,6 @@ module chain_nco
     .SHIFT           (24)
   ) u_sine (
     .clk             (clk),
-    .reset_n         (reset_n),
     .multiplicand    ({1'b0, slope_cosine}),
     .multiplier_code (offset_code),
     .addend          ({1'b0, base_sine}),
@@ -170,7 +160,6 @@ module chain_nco
     .SHIFT           (24)
   ) u_cosine (
     .clk             (clk),
-    .reset_n         (reset_n),
     .multiplicand    ({1'b0, slope_sine}),
     .multiplier_code (offset_code),
     .addend          (~{1'b0, base_cosine}),
@@ -185,13 +174,8 @@ module chain_nco
   assign cosine_magnitude = quadrant[10][0] ? sine_first : cosine_negated;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      sine   <= '0;
-      cosine <= '0;
-    end else begin
-      sine   <= (quadrant[10][0] ^ quadrant[10][1]) ? -sine_magnitude : sine_magnitude;
-      cosine <= quadrant[10][1] ? cosine_magnitude : -cosine_magnitude;
-    end
+    sine   <= (quadrant[10][0] ^ quadrant[10][1]) ? -sine_magnitude : sine_magnitude;
+    cosine <= quadrant[10][1] ? cosine_magnitude : -cosine_magnitude;
   end
 
 endmodule

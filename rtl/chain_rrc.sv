@@ -36,7 +36,6 @@ module chain_rrc
     .OUT_WIDTH  (SHAPED_BITS)
   ) u_even_i (
     .clk        (clk),
-    .reset_n    (reset_n),
     .sample_in  (symbol_i),
     .sample_out (even_i)
   );
@@ -51,7 +50,6 @@ module chain_rrc
     .OUT_WIDTH  (SHAPED_BITS)
   ) u_odd_i (
     .clk        (clk),
-    .reset_n    (reset_n),
     .sample_in  (symbol_i),
     .sample_out (odd_i)
   );
@@ -66,7 +64,6 @@ module chain_rrc
     .OUT_WIDTH  (SHAPED_BITS)
   ) u_even_q (
     .clk        (clk),
-    .reset_n    (reset_n),
     .sample_in  (symbol_q),
     .sample_out (even_q)
   );
@@ -81,7 +78,6 @@ module chain_rrc
     .OUT_WIDTH  (SHAPED_BITS)
   ) u_odd_q (
     .clk        (clk),
-    .reset_n    (reset_n),
     .sample_in  (symbol_q),
     .sample_out (odd_q)
   );

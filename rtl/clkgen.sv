@@ -39,6 +39,8 @@ module clkgen (
   logic [3:0] step;
   logic       release_all;
 
+  logic [6:0] flush_count;
+  logic       flushing;
   logic [1:0] chain_enable_dac;
   logic [1:0] chain_enable_half;
   logic [1:0] chain_enable_qtr;
@@ -184,20 +186,33 @@ module clkgen (
   // Chain gates
   // ---------------------------------------------------------------------------
   // Each enable is registered in its gated clock's own domain and held open
-  // while the converter side is in reset. The release flag drops the hold on
-  // a clk_qtr edge, as chain_on changes do, so every chain clock stops and
-  // restarts on whole clk_qtr cycles and keeps its phase.
+  // while the converter side is in reset. The hold ends on a clk_qtr edge,
+  // as chain_on changes do, so every chain clock stops and restarts on whole
+  // clk_qtr cycles and keeps its phase.
+
+  // The chains' data registers have no reset. Both chains' clocks therefore
+  // stay on for a drain's length after the release, so that every pipeline
+  // runs on zeros before a chain is first armed. STATE does not show it.
+  always_ff @(posedge clk_qtr_root) begin
+    if (!release_all) begin
+      flush_count <= 7'(chitral_pkg::DRAIN_CYCLES);
+    end else if (flush_count != 7'd0) begin
+      flush_count <= flush_count - 7'd1;
+    end
+  end
+
+  assign flushing = !release_all || flush_count != 7'd0;
 
   always_ff @(posedge clk_dac_root) begin
-    chain_enable_dac <= chain_on | {2{!release_all}};
+    chain_enable_dac <= chain_on | {2{flushing}};
   end
 
   always_ff @(posedge clk_half_root) begin
-    chain_enable_half <= chain_on | {2{!release_all}};
+    chain_enable_half <= chain_on | {2{flushing}};
   end
 
   always_ff @(posedge clk_qtr_root) begin
-    chain_enable_qtr <= chain_on | {2{!release_all}};
+    chain_enable_qtr <= chain_on | {2{flushing}};
   end
 
   clock_gate u_gate_chain0_dac (

@@ -17,13 +17,17 @@ module status_link (
   input  logic        sts_ready
 );
 
-  logic link_valid;
-  logic link_ready;
+  logic [31:0] link_data;
+  logic        link_valid;
+  logic        link_ready;
 
   // The converter side's clock stops in its reset before the FIFO sees that
   // reset, so the link is also held by the converter reset seen in clk_mac.
   assign sts_valid  = link_valid && !converter_reset_mac;
   assign link_ready = sts_ready && !converter_reset_mac;
+
+  // The FIFO's storage has no reset, so the word is shown only while valid.
+  assign sts_data = sts_valid ? link_data : '0;
 
   fifo_async #(
     .WIDTH (32),
@@ -37,7 +41,7 @@ module status_link (
     .wr_cleared (),
     .rd_clk     (clk_mac),
     .rd_reset_n (reset_mac_n),
-    .rd_data    (sts_data),
+    .rd_data    (link_data),
     .rd_valid   (link_valid),
     .rd_ready   (link_ready),
     .rd_cleared ()
