@@ -34,7 +34,6 @@ foreach inst [$block getInsts] {
 }
 
 set tap        [[ord::get_db] findMaster $::env(TAP_MASTER)]
-set tap_area   [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
 set site       [$tap getSite]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
@@ -43,39 +42,20 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 # Outline
 # ---------------------------------------------------------------------------
 
-# The L is a rectangle of width = ASPECT_RATIO x height less its northeast
-# notch. Taps are counted as two end caps and one tap per TAP_DISTANCE on
-# every row, which depends on the height, so the height is found by bisection.
-set utilization $::env(START_UTILIZATION)
-set aspect      $::env(ASPECT_RATIO)
-set notch_x     $::env(NOTCH_WIDTH_SHARE)
-set notch_y     $::env(NOTCH_HEIGHT_SHARE)
-set margin      $::env(CORE_MARGIN)
-set tap_step    $::env(TAP_DISTANCE)
-
-proc core_l_area {height aspect margin notch_x notch_y} {
-  set width [expr {$aspect * $height}]
-  expr {($width - 2 * $margin) * ($height - 2 * $margin) - $notch_x * $width * $notch_y * $height}
-}
-
-set low 20.0
-set high 2000.0
-while {$high - $low > 0.001} {
-  set height [expr {($low + $high) / 2}]
-  set rows   [expr {($height - 2 * $margin) / $row_height}]
-  set taps   [expr {$rows * (2 + $aspect * $height / $tap_step)}]
-  set needed [expr {($cell_area + $scan_growth + $macro_area + $taps * $tap_area) / $utilization}]
-  if {[core_l_area $height $aspect $margin $notch_x $notch_y] < $needed} {
-    set low $height
-  } else {
-    set high $height
-  }
-}
-
-# Snap to the row and site grid so that rows, notch faces and macros align.
+# The L is a rectangle of ASPECT_RATIO less its northeast notch. Its size
+# was found at the first release for START_UTILIZATION of that netlist, taps
+# and scan flops included, and is frozen since, so that the PHY's notch, the
+# pins and the hand-off abstract stay where chip integration placed them.
+set aspect  $::env(ASPECT_RATIO)
+set notch_x $::env(NOTCH_WIDTH_SHARE)
+set notch_y $::env(NOTCH_HEIGHT_SHARE)
+set margin  $::env(CORE_MARGIN)
 set grid_y  [expr {2 * $row_height}]
-set die_h   [expr {ceil($high / $grid_y) * $grid_y}]
-set die_w   [expr {ceil($aspect * $die_h / $site_width) * $site_width}]
+set die_h   $::env(OUTLINE_HEIGHT)
+set die_w   $::env(OUTLINE_WIDTH)
+if {abs($die_w - $aspect * $die_h) > $site_width || fmod($die_h + 1e-6, $grid_y) > 2e-6} {
+  error "Outline $die_w x $die_h is off the ratio $aspect or the row grid"
+}
 set notch_l [expr {round((1 - $notch_x) * $die_w / $site_width) * $site_width}]
 set notch_b [expr {round((1 - $notch_y) * $die_h / $grid_y) * $grid_y}]
 
@@ -165,7 +145,7 @@ foreach inst [concat $banks $maps] {
 # Rows and taps
 # ---------------------------------------------------------------------------
 
-tapcell -distance $tap_step -tapcell_master $::env(TAP_MASTER) -endcap_master $::env(TAP_MASTER) \
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_MASTER) -endcap_master $::env(TAP_MASTER) \
   -halo_width_x $halo -halo_width_y $halo
 
 # ---------------------------------------------------------------------------

@@ -14,6 +14,8 @@ DONT_USE_CELLS         = DFFHQx4_* *x1p*_ASAP7_* *xp33_ASAP7_* *xp25_ASAP7_* *xp
 
 # Floorplan
 START_UTILIZATION      = 0.54
+OUTLINE_WIDTH          = 216.324
+OUTLINE_HEIGHT         = 144.180
 ASPECT_RATIO           = 1.5
 NOTCH_WIDTH_SHARE      = 0.35
 NOTCH_HEIGHT_SHARE     = 0.40

@@ -152,9 +152,14 @@ def check_utilization(design, masters, settings, faults):
             used += width * height * units * units
     utilization = used / core
     target = float(settings["START_UTILIZATION"])
-    print(f"utilization: {utilization:.3f} of the L's core (start {target:.2f})")
-    if not target - 0.01 <= utilization <= target + 0.08:
-        faults.append(f"utilization {utilization:.3f} is outside {target - 0.01:.2f} to {target + 0.08:.2f}")
+    print(f"utilization: {utilization:.3f} of the L's core (outline sized for {target:.2f} at the first release)")
+    if utilization > target + 0.08:
+        faults.append(f"utilization {utilization:.3f} is above {target + 0.08:.2f}")
+    size = ((box[2] - box[0]) / units, (box[3] - box[1]) / units)
+    frozen = (float(settings["OUTLINE_WIDTH"]), float(settings["OUTLINE_HEIGHT"]))
+    print(f"outline: {size[0]:.3f} x {size[1]:.3f} um (frozen {frozen[0]:.3f} x {frozen[1]:.3f})")
+    if max(abs(size[0] - frozen[0]), abs(size[1] - frozen[1])) > 0.5 / units:
+        faults.append(f"outline {size[0]:.3f} x {size[1]:.3f} um is not the frozen {frozen[0]:.3f} x {frozen[1]:.3f}")
 
 
 def check_keepouts(design, masters, settings, faults):
