@@ -45,6 +45,10 @@ foreach inst [$block getInsts] {
 if {[llength $roots] != 13} {
   error "found [llength $roots] of the 13 root cells"
 }
+
+# The larger root cells can overlap their neighbours where they stand, so
+# they are legalized before they are held.
+detailed_placement
 set_dont_touch $roots
 foreach name $roots {
   [$block findInst $name] setPlacementStatus FIRM
