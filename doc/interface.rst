@@ -125,7 +125,7 @@ Every status word has its kind in bits 31:28. A read-back answers each
 register read in the order of the requests. An event reports something that
 the block did on its own or refused. The block never waits on the status
 link. A word that finds the status FIFO full is dropped and counted in the
-overflow register.
+overflow register. sts_data is 0 while sts_valid is low.
 
 ====  =========  ==============================================================
 Kind  Word       Contents
@@ -450,10 +450,14 @@ accepts a transfer while the logic behind it is in reset.
 -------------------
 
 While rst_dac_n is low and for a short sequence after it rises, every clk_dac,
-clk_half and clk_qtr register is reset. All slots become free, every map
-valid bit is cleared, L and R become undefined, chain 0 serves, no cutover
-is armed, and the registers take their reset values. Both chains' clock
-gates are open during the reset, and tx0_valid and tx1_valid are 0. rst_dac_n is also
+clk_half and clk_qtr control register is reset. All slots become free, every
+map valid bit is cleared, L and R become undefined, chain 0 serves, no
+cutover is armed, and the registers take their reset values. The chains'
+data registers have no reset. Both chains' clock gates are open during the
+reset and for 64 clk_qtr cycles after the release, so that every chain
+pipeline runs on zeros before its first frame. STATE shows the chains'
+clocks as the controller sets them, without this hold. tx0_valid and
+tx1_valid are 0 during the reset, and tx0_data and tx1_data with them. rst_dac_n is also
 synchronized into clk_mac. ing_ready is low while the converter side is in
 reset, and the status and ingest FIFOs and both ends of the strobe
 synchronizer are cleared on both sides.
