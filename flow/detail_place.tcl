@@ -15,6 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # which the functional mode holds by case analysis, gets its buffer by hand,
 # kept from removal, at the root of the scan enable tree.
 buffer_ports -inputs -outputs
+unset_dont_touch [get_nets scan_en]
 set scan_enable [[ord::get_db_block] findBTerm scan_en]
 set pin_box [[lindex [$scan_enable getBPins] 0] getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -23,10 +24,58 @@ set scan_enable_buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net scan
   -buffer_name scan_en_port_buffer -net_name scan_en_buffered]
 set_dont_touch $scan_enable_buffer
 
+# Scan enable tree
+# The scan enable drives every scan flop and clock gate. The repair would
+# buffer it about twice over, so its tree is planned by place instead: the
+# loads are cut across their longer side into groups of at most
+# SCAN_ENABLE_FANOUT, each group gets a buffer at its centre, and the
+# buffers' inputs are grouped the same way, level by level, up to the port
+# buffer.
+proc place_groups {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide ? 1 : 2}] $loads]
+  set groups [expr {([llength $sorted] + $size - 1) / $size}]
+  set first  [expr {int(ceil([llength $sorted] * ($groups / 2) / double($groups)))}]
+  concat [place_groups [lrange $sorted 0 [expr {$first - 1}]] $size] [place_groups [lrange $sorted $first end] $size]
+}
+
+proc net_loads {net dbu} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  return $loads
+}
+
+set scan_enable_net [[$scan_enable_buffer findITerm Y] getNet]
+set loads [net_loads $scan_enable_net $dbu]
+set tree_buffers 0
+while {[llength $loads] > $::env(SCAN_ENABLE_FANOUT)} {
+  foreach group [place_groups $loads $::env(SCAN_ENABLE_FANOUT)] {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+    insert_buffer -buffer_cell $::env(SCAN_ENABLE_BUFFER) -location [list $x $y] \
+      -load_pins [lmap load $group { sta::find_pin [lindex $load 0] }] \
+      -buffer_name scan_enable_tree -net_name scan_enable_tree
+    incr tree_buffers
+  }
+  set loads [net_loads $scan_enable_net $dbu]
+}
+puts "scan enable tree: $tree_buffers buffers, [llength $loads] under the port buffer"
+
 # Repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+repair_timing -setup {*}[setup_repair_options]
 source flow/pin_cells.tcl
 
 # Legal placement

@@ -28,7 +28,7 @@ if {$repair} {
   if {$corner eq "slow"} {
     repair_design_rules
   }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}[setup_repair_options]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
   detailed_placement
   check_placement -verbose

@@ -53,7 +53,9 @@ set margin  $::env(CORE_MARGIN)
 set grid_y  [expr {2 * $row_height}]
 set die_h   $::env(OUTLINE_HEIGHT)
 set die_w   $::env(OUTLINE_WIDTH)
-if {abs($die_w - $aspect * $die_h) > $site_width || fmod($die_h + 1e-6, $grid_y) > 2e-6} {
+set over    [expr {$die_w - $aspect * $die_h}]
+set rows    [expr {$die_h / $grid_y}]
+if {$over < -1e-6 || $over > $site_width + 1e-6 || abs($rows - round($rows)) > 1e-6} {
   error "Outline $die_w x $die_h is off the ratio $aspect or the row grid"
 }
 set notch_l [expr {round((1 - $notch_x) * $die_w / $site_width) * $site_width}]

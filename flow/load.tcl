@@ -19,3 +19,10 @@ switch $corner {
 foreach lib $corner_libs {
   read_liberty $lib
 }
+
+# Setup repair moves
+# With SETUP_BUFFERING at 0 setup repair sizes cells and swaps their
+# threshold voltage but adds no buffers.
+proc setup_repair_options {} {
+  expr {$::env(SETUP_BUFFERING) ? {} : {-skip_buffering}}
+}

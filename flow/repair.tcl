@@ -36,7 +36,7 @@ foreach inst $held {
 # takes out the buffers that the slow corner needs.
 if {$corner eq "slow"} {
   repair_design_rules
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}[setup_repair_options]
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

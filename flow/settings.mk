@@ -46,7 +46,10 @@ MAX_ROUTING_LAYER      = M7
 # Placement
 PLACE_DENSITY          = 0.64
 PLACE_SEED             = 1
+PLACE_KEEP_RESIZE      = 0
 PORT_BUFFER            = BUFx4_ASAP7_75t_R
+SCAN_ENABLE_BUFFER     = BUFx4_ASAP7_75t_R
+SCAN_ENABLE_FANOUT     = 24
 
 # Scan
 SCAN_CHAINS            = 16
@@ -69,6 +72,7 @@ CTS_CLUSTER_DIAMETER   = 40
 
 # Repair
 SETUP_MARGIN           = 10
+SETUP_BUFFERING        = 0
 DESIGN_RULE_MARGIN     = 12
 HOLD_MARGIN            = 15
 
