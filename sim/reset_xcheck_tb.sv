@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// reset_xcheck_tb.sv : no unknown control output after reset
+// reset_xcheck_tb.sv : no unknown output or chain stage after reset
 // ---------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -16,27 +16,106 @@ module reset_xcheck_tb;
   logic        checking;
   int          unknown_count;
   int          active_count;
+  int          unknown_stages;
   int          dac_cycles;
+  int          release_edge;
+  int          flush_end_edge;
+  int          known_edge;
 
   // ---------------------------------------------------------------------------
-  // Control outputs on every clk_dac edge
+  // Outputs on every clk_dac edge
   // ---------------------------------------------------------------------------
-  // While a reset is held every control output must be 0, and from then on
-  // it must never be unknown.
+  // While a reset is held every output but scan_out must be 0, and from then
+  // on none may be unknown.
+
+  function automatic string unknown_outputs();
+    string names = "";
+    if ($isunknown(ing_ready)) names = {names, " ing_ready"};
+    if ($isunknown(sts_valid)) names = {names, " sts_valid"};
+    if ($isunknown(sts_data))  names = {names, " sts_data"};
+    if ($isunknown(tx0_valid)) names = {names, " tx0_valid"};
+    if ($isunknown(tx0_data))  names = {names, " tx0_data"};
+    if ($isunknown(tx1_valid)) names = {names, " tx1_valid"};
+    if ($isunknown(tx1_data))  names = {names, " tx1_data"};
+    if ($isunknown(scan_out))  names = {names, " scan_out"};
+    return names;
+  endfunction
 
   always @(posedge clk_dac) begin
     if (checking) begin
-      if ($isunknown({ing_ready, sts_valid, tx0_valid, tx1_valid, scan_out})) begin
+      if (unknown_outputs() != "") begin
         unknown_count++;
         if (unknown_count <= 10)
-          $display("%t unknown: ing_ready %b sts_valid %b tx0_valid %b tx1_valid %b scan_out %h",
-                   $realtime, ing_ready, sts_valid, tx0_valid, tx1_valid, scan_out);
-      end else if (in_reset && (ing_ready || sts_valid || tx0_valid || tx1_valid)) begin
+          $display("%t unknown output:%s (tx0_data %h tx1_data %h sts_data %h)",
+                   $realtime, unknown_outputs(), tx0_data, tx1_data, sts_data);
+      end else if (in_reset && (ing_ready || sts_valid || sts_data != '0 || tx0_valid || tx0_data != '0 ||
+                                tx1_valid || tx1_data != '0)) begin
         active_count++;
         if (active_count <= 10)
-          $display("%t active in reset: ing_ready %b sts_valid %b tx0_valid %b tx1_valid %b",
-                   $realtime, ing_ready, sts_valid, tx0_valid, tx1_valid);
+          $display("%t nonzero in reset: ing_ready %b sts_valid %b sts_data %h",
+                   $realtime, ing_ready, sts_valid, sts_data,
+                   " tx0_valid %b tx0_data %h tx1_valid %b tx1_data %h",
+                   tx0_valid, tx0_data, tx1_valid, tx1_data);
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Chain stage outputs
+  // ---------------------------------------------------------------------------
+  // The chains' data registers have no reset and start unknown. Chain 1 is
+  // never armed here, so only the flush after the release can clear it.
+
+  `define CHAIN_STAGES(chain) { \
+    dut.chain.mapped_i,            dut.chain.mapped_q,            dut.chain.mapped_flag,  dut.chain.mapped_first, \
+    dut.chain.shaped_even_i,       dut.chain.shaped_odd_i,        dut.chain.shaped_even_q, \
+    dut.chain.shaped_odd_q,        dut.chain.shaped_flag,         dut.chain.shaped_first, \
+    dut.chain.half_i,              dut.chain.half_q,              dut.chain.half_flag,    dut.chain.half_first, \
+    dut.chain.band_even_i,         dut.chain.band_odd_i,          dut.chain.band_even_q, \
+    dut.chain.band_odd_q,          dut.chain.band_flag,           dut.chain.band_first, \
+    dut.chain.dac_i,               dut.chain.dac_q,               dut.chain.dac_flag,     dut.chain.dac_first, \
+    dut.chain.delayed_i,           dut.chain.delayed_q,           dut.chain.delayed_first, \
+    dut.chain.window_valid, \
+    dut.chain.interpolated_i_code, dut.chain.interpolated_q_code, \
+    dut.chain.sine,                dut.chain.cosine,              dut.chain.sample_valid, \
+    dut.chain.mixed_i,             dut.chain.mixed_q,             dut.chain.mixed_valid}
+
+  `define CHECK_STAGE(chain, name) \
+    if ($isunknown(dut.chain.name)) begin \
+      unknown_stages++; \
+      $display("unknown at the end: %s.%s = %h", `"chain`", `"name`", dut.chain.name); \
+    end
+
+  `define CHECK_CHAIN(chain) \
+    `CHECK_STAGE(chain, mapped_i)            `CHECK_STAGE(chain, mapped_q) \
+    `CHECK_STAGE(chain, mapped_flag)         `CHECK_STAGE(chain, mapped_first) \
+    `CHECK_STAGE(chain, shaped_even_i)       `CHECK_STAGE(chain, shaped_odd_i) \
+    `CHECK_STAGE(chain, shaped_even_q)       `CHECK_STAGE(chain, shaped_odd_q) \
+    `CHECK_STAGE(chain, shaped_flag)         `CHECK_STAGE(chain, shaped_first) \
+    `CHECK_STAGE(chain, half_i)              `CHECK_STAGE(chain, half_q) \
+    `CHECK_STAGE(chain, half_flag)           `CHECK_STAGE(chain, half_first) \
+    `CHECK_STAGE(chain, band_even_i)         `CHECK_STAGE(chain, band_odd_i) \
+    `CHECK_STAGE(chain, band_even_q)         `CHECK_STAGE(chain, band_odd_q) \
+    `CHECK_STAGE(chain, band_flag)           `CHECK_STAGE(chain, band_first) \
+    `CHECK_STAGE(chain, dac_i)               `CHECK_STAGE(chain, dac_q) \
+    `CHECK_STAGE(chain, dac_flag)            `CHECK_STAGE(chain, dac_first) \
+    `CHECK_STAGE(chain, delayed_i)           `CHECK_STAGE(chain, delayed_q) \
+    `CHECK_STAGE(chain, delayed_first)       `CHECK_STAGE(chain, window_valid) \
+    `CHECK_STAGE(chain, interpolated_i_code) `CHECK_STAGE(chain, interpolated_q_code) \
+    `CHECK_STAGE(chain, sine)                `CHECK_STAGE(chain, cosine) \
+    `CHECK_STAGE(chain, sample_valid) \
+    `CHECK_STAGE(chain, mixed_i)             `CHECK_STAGE(chain, mixed_q) \
+    `CHECK_STAGE(chain, mixed_valid)
+
+  // Edges counted from E_r, the first clk_dac edge after rst_dac_n rises
+  always @(posedge clk_dac) begin
+    if (release_edge >= 0) begin
+      if (flush_end_edge < 0 && !dut.u_clkgen.flushing)
+        flush_end_edge = dac_edges - release_edge;
+      if ($isunknown({`CHAIN_STAGES(u_chain0), `CHAIN_STAGES(u_chain1)}))
+        known_edge = -1;
+      else if (known_edge < 0)
+        known_edge = dac_edges - release_edge;
     end
   end
 
@@ -45,12 +124,16 @@ module reset_xcheck_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    unknown_count = 0;
-    active_count  = 0;
-    checking      = 1'b0;
-    in_reset      = 1'b1;
+    unknown_count     = 0;
+    active_count      = 0;
+    unknown_stages    = 0;
+    release_edge      = -1;
+    flush_end_edge    = -1;
+    known_edge        = -1;
+    checking          = 1'b0;
+    in_reset          = 1'b1;
     hold_in_reset();
-    mac_phase     = 0.0;
+    mac_phase         = 0.0;
 
     #(SETTLE_NS);
     checking = 1'b1;
@@ -60,15 +143,24 @@ module reset_xcheck_tb;
     rst_mac_n = 1'b1;
     in_reset  = 1'b0;
 
-    for (dac_cycles = 0; dac_cycles < AFTER_CYCLES; dac_cycles++)
+    @(posedge clk_dac);
+    release_edge = dac_edges;
+    for (dac_cycles = 1; dac_cycles < AFTER_CYCLES; dac_cycles++)
       @(posedge clk_dac);
 
-    if (unknown_count == 0 && active_count == 0) begin
-      $display("XCHECK PASS: no unknown control output from %0.1f ns in reset to %0d clk_dac cycles after release",
-               SETTLE_NS, AFTER_CYCLES);
+    `CHECK_CHAIN(u_chain0)
+    `CHECK_CHAIN(u_chain1)
+
+    if (flush_end_edge < 0) begin
+      $error("XCHECK FAIL: the chain flush has not ended by E_r + %0d", AFTER_CYCLES - 1);
+    end else if (unknown_count == 0 && active_count == 0 && unknown_stages == 0) begin
+      $display("XCHECK PASS: no unknown output from %0.1f ns in reset to %0d clk_dac cycles after release, %s",
+               SETTLE_NS, AFTER_CYCLES, "no unknown chain stage at the end");
+      $display("XCHECK FLUSH: ends at E_r + %0d, every stage output of both chains known from E_r + %0d",
+               flush_end_edge, known_edge);
     end else begin
-      $error("XCHECK FAIL: %0d edges with an unknown output, %0d with an output active in reset",
-             unknown_count, active_count);
+      $error("XCHECK FAIL: %0d edges with an unknown output, %0d with an output nonzero in reset, %0d %s",
+             unknown_count, active_count, unknown_stages, "stage outputs unknown at the end");
     end
     $finish;
   end
