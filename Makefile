@@ -507,24 +507,38 @@ scan-sim-bad: scan-sim
 # models.
 RTL_SIM_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) models/fakeram_256x64.sv models/fakeram7_64x28.sv $(RTL_FILES)
 XCHECK_SIM    = $(OWN_SIMS)/xcheck
+XCHECK_FILES  = $(XCHECK_SIM)/files.f
+
+$(XCHECK_FILES): FORCE
+	@mkdir -p $(@D)
+	@{ ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv; echo +incdir+sim; } > $@
 
 .PHONY: xcheck xcheck-bad
-xcheck:
-	@mkdir -p $(XCHECK_SIM)
-	@{ ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv; echo +incdir+sim; } > $(XCHECK_SIM)/files.f
-	@$(call run_simulation,$(XCHECK_SIM)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
+xcheck: $(XCHECK_FILES)
+	@$(call run_simulation,$(XCHECK_FILES),reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
 	@grep XCHECK $(XCHECK_SIM)/xcheck.log
 
-# The check must fail on a copy of the RTL whose tx_valid registers lack
-# their reset.
-xcheck-bad:
-	@rm -rf $(XCHECK_SIM)/bad && mkdir -p $(XCHECK_SIM)/bad && cp -r rtl $(XCHECK_SIM)/bad/
-	patch -s -d $(XCHECK_SIM)/bad -p1 < sim/no_reset_tx_valid.patch
-	@{ ls $(RTL_SIM_FILES) sim/reset_xcheck_tb.sv; echo +incdir+sim; } | sed 's|^rtl/|$(XCHECK_SIM)/bad/rtl/|' > $(XCHECK_SIM)/bad/files.f
-	@if $(call run_simulation,$(XCHECK_SIM)/bad/files.f,reset_xcheck_tb,$(XCHECK_SIM)/bad/xcheck.log); then \
-	  echo "FAIL: the four-state run passed tx_valid registers without reset"; false; \
-	else grep -m 2 unknown $(XCHECK_SIM)/bad/xcheck.log; grep 'XCHECK FAIL' $(XCHECK_SIM)/bad/xcheck.log; \
-	  echo "The four-state run rejects the registers without reset."; fi
+# $(call xcheck_bad,name,patch,pattern of the faults shown): the run on a
+# patched copy of the RTL must fail with its verdict and show the pattern
+define xcheck_bad
+	@rm -rf $(XCHECK_SIM)/$(1) && mkdir -p $(XCHECK_SIM)/$(1) && cp -r rtl $(XCHECK_SIM)/$(1)/
+	patch -s -d $(XCHECK_SIM)/$(1) -p1 < $(2)
+	@sed 's|^rtl/|$(XCHECK_SIM)/$(1)/rtl/|' $(XCHECK_FILES) > $(XCHECK_SIM)/$(1)/files.f
+	@if $(call run_simulation,$(XCHECK_SIM)/$(1)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/$(1)/xcheck.log); then \
+	  echo "FAIL: the four-state run passed $(2)"; false; \
+	elif ! grep -q 'XCHECK FAIL' $(XCHECK_SIM)/$(1)/xcheck.log || ! grep -q -E '$(3)' $(XCHECK_SIM)/$(1)/xcheck.log; then \
+	  echo "FAIL: the four-state run on $(2) failed without showing '$(3)'"; tail -12 $(XCHECK_SIM)/$(1)/xcheck.log; false; \
+	else grep -m 2 -E '$(3)' $(XCHECK_SIM)/$(1)/xcheck.log; grep 'XCHECK FAIL' $(XCHECK_SIM)/$(1)/xcheck.log; \
+	  echo "The four-state run rejects $(2)."; fi
+endef
+
+# The check must fail on copies of the RTL whose tx_valid or tx_data
+# registers lack their reset, and on one whose chain clocks stop at the
+# release without a flush.
+xcheck-bad: $(XCHECK_FILES)
+	$(call xcheck_bad,no_reset_tx_valid,sim/no_reset_tx_valid.patch,unknown output:.* tx0_valid)
+	$(call xcheck_bad,no_output_reset,sim/no_output_reset.patch,unknown output:.* tx0_data)
+	$(call xcheck_bad,no_chain_flush,sim/no_chain_flush.patch,unknown at the end: u_chain1)
 
 # The reset runs play the cutover case as generated, in which the new chain's
 # first frame follows the frame before it, and a copy with every strobe moved
