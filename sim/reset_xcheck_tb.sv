@@ -107,8 +107,10 @@ module reset_xcheck_tb;
     `CHECK_STAGE(chain, mixed_i)             `CHECK_STAGE(chain, mixed_q) \
     `CHECK_STAGE(chain, mixed_valid)
 
-  // Edges counted from E_r, the first clk_dac edge after rst_dac_n rises
-  always @(posedge clk_dac) begin
+  // Edges counted from E_r, the first clk_dac edge after rst_dac_n rises.
+  // Sampled on the falling edge, so each edge is credited with its own
+  // results.
+  always @(negedge clk_dac) begin
     if (release_edge >= 0) begin
       if (flush_end_edge < 0 && !dut.u_clkgen.flushing)
         flush_end_edge = dac_edges - release_edge;
