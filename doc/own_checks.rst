@@ -48,12 +48,58 @@ broken, shorter or longer than stated fails on its first differing bit.
 --------------------
 
 Both resets are held for 120 ns with both clocks running and are then
-released, and the run goes on for 400 clk_dac cycles. From 32 ns into the
-reset (16 clk_mac cycles, the bound given to the synchronous resets to act)
-to the end, ing_ready, sts_valid, tx0_valid, tx1_valid and scan_out are
-checked on every clk_dac edge. None may be unknown or high-impedance, and
-while the resets are held ing_ready, sts_valid and both tx valid flags must
-be 0, as the interface document requires in section 8.
+released, and the run goes on for 400 clk_dac cycles, to E_r + 399. Every
+register starts unknown, and the chains' data registers, which have no
+reset, are never initialized. From 32 ns into the reset (16 clk_mac cycles,
+the bound given to the synchronous resets to act) to the end, the outputs
+below are checked on every clk_dac edge. None may be unknown or
+high-impedance at any time, and while the resets are held each must have
+the value given in the table, as sections 7.6 and 8 of the interface
+document require.
+
+====================  =========================
+Output                While the resets are held
+====================  =========================
+ing_ready             0
+sts_valid, sts_data   0
+tx0_valid, tx0_data   0
+tx1_valid, tx1_data   0
+scan_out              known
+====================  =========================
+
+After a converter reset both chains' clocks stay on for 64 clk_qtr cycles
+(DRAIN_CYCLES), so every pipeline runs on zeros before a chain is first
+armed. The flush counter is loaded at the release edge E_r + 40 and counts
+down on every clk_qtr edge after it, so the flush ends at
+E_r + 40 + 4 x 64 = E_r + 296. The run arms neither chain. Chain 0 serves
+after the reset and its clocks run on, but chain 1's clocks stop when the
+flush ends, so only the flush can clear its data registers.
+
+At the last edge of the run every stage output of both chains, reached
+through the design hierarchy, must be known. The probed outputs are listed
+below.
+
+=========================  ========  =============================================
+Stage                      Clock     Outputs
+=========================  ========  =============================================
+Mapper                     clk_qtr   mapped_i, mapped_q, mapped_flag, mapped_first
+Root-raised-cosine filter  clk_qtr   shaped_even_i, shaped_odd_i, shaped_even_q,
+                                     shaped_odd_q, shaped_flag, shaped_first
+Half-band serializer       clk_half  half_i, half_q, half_flag, half_first
+Half-band filter           clk_half  band_even_i, band_odd_i, band_even_q,
+                                     band_odd_q, band_flag, band_first
+clk_dac serializer         clk_dac   dac_i, dac_q, dac_flag, dac_first
+Delay line                 clk_dac   delayed_i, delayed_q, delayed_first,
+                                     window_valid
+Farrow filter              clk_dac   interpolated_i_code, interpolated_q_code
+NCO                        clk_dac   sine, cosine, sample_valid
+Mixer                      clk_dac   mixed_i, mixed_q, mixed_valid
+=========================  ========  =============================================
+
+The run fails if the flush has not ended by its last edge. The bench also
+reports the edge at which the flush ends and the edge from which every
+probed output stays known. The flush ends 103 edges before the end of the
+run, so the run was kept at 400 cycles.
 
 1.3 Reset phase and cutover landing
 -----------------------------------
@@ -136,7 +182,17 @@ Scan shift   scan-sim-bad   netlist copy with the scan inputs of the first and t
                             and 14 fail, 257 of 257 and 141 of 257 bits differing.
 Four-state   xcheck-bad     RTL copy whose tx_valid registers lose their reset
                             (``no_reset_tx_valid.patch``). tx0_valid and
-                            tx1_valid are unknown on 498 clk_dac edges.
+                            tx1_valid are unknown on 142 clk_dac edges, from
+                            32 ns into the reset to E_r + 42.
+Four-state   xcheck-bad     RTL copy whose tx_data registers lose their reset
+                            while tx_valid keeps it (``no_output_reset.patch``).
+                            tx0_data and tx1_data are unknown on the same 142
+                            edges.
+Four-state   xcheck-bad     RTL copy whose chain clocks stop at the release
+                            without a flush (``no_chain_flush.patch``). 18 stage
+                            outputs of chain 1 are unknown at the end, every
+                            data word from the root-raised-cosine filter to the
+                            mixer.
 Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whose
                             divider counter resets to 2 (``shifted_divider.patch``).
                             Its divided clocks first rise at E_r + 6, and both
@@ -154,16 +210,21 @@ Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whos
 
 The results below were taken by ``make own-checks`` on the final layout of
 run r08_closure at commit 08a0dc5 (the scan shift), and on the RTL of the
-same commit (the four-state and reset runs). ``make own-sims`` takes under
-two minutes on 4 threads.
+same commit (the reset runs). The four-state results and the figures of its
+bad inputs were taken by ``make xcheck xcheck-bad`` on the RTL of commit
+6df3f5f, whose chain data registers have no reset. ``make own-sims`` takes
+under two minutes on 4 threads.
 
 ===========  ======  =========================================================
 Check        Result  Figures
 ===========  ======  =========================================================
 Scan shift   pass    16 of 16 chains flushed in 935 shifts. Lengths 677 to
                      679, with eight lockup latches.
-Four-state   pass    no unknown control output from 32 ns into the reset to
-                     400 clk_dac cycles after the release
+Four-state   pass    no unknown output from 32 ns into the reset to 400
+                     clk_dac cycles after the release, and every output 0
+                     while the resets are held. The flush ends at E_r + 296,
+                     and every probed stage output of both chains is known
+                     from E_r + 105 on.
 Reset phase  pass    10 of 10 seeds agree in each run. clk_half and clk_qtr
                      first rise at E_r + 8. As generated, the landings come
                      at T_s + 2,788 (chain 1) and T_s + 2,784 (chain 0), both
@@ -231,6 +292,17 @@ within 5.4 ns, more than a clk_qtr cycle (3.56 ns), so the run and its
 landing move by whole clk_qtr cycles between seeds. The runs therefore hold
 the landing from T_s and its edge within the clk_qtr cycle, not its edge
 from E_r.
+
+The four-state run arms neither chain, so tx0_data and tx1_data are only
+seen at their idle value of 0, and no frame's samples pass through a
+pipeline that the flush has cleared. Only the named stage outputs are
+probed, so a register inside a stage that does not reach them by the end of
+the run is not checked. The run was also seen to fail, on copies made for
+it alone, when sts_data was taken from the FIFO without its gating (498
+edges with sts_data unknown), when tx_data was reset to all ones (99 edges
+nonzero in reset), when the flush was cut to 8 clk_qtr cycles (12 stage
+outputs of chain 1 unknown at the end) and when the run was cut to 250
+cycles (the flush had not ended).
 
 The reset runs simulate the RTL without timing, so a capture close to a
 clk_qtr edge resolves at once where silicon may take either edge. They
