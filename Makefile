@@ -463,6 +463,20 @@ inspect:
 	@mkdir -p $(LOGS)
 	@PREVIOUS=$(ODB) $(call run_layout,$(SCRIPT),$(LOGS)/inspect.log); cat $(LOGS)/inspect.log
 
+# Inserted buffers, rebuilt gates and hold buffers of BUFFER_ODB by the
+# class of the net behind them. The database is read as it stands, never
+# rebuilt from here. A buffer whose root net fits no class, or a database
+# without inserted buffers, fails the report.
+BUFFER_ODB = $(FINAL_DIR)/$(DESIGN_TOP).odb
+.PHONY: buffer-report
+buffer-report:
+	@test -f $(BUFFER_ODB) || { echo "FAIL: $(BUFFER_ODB) is missing"; false; }
+	@mkdir -p $(REPORTS) $(LOGS) && rm -f $(REPORTS)/buffer_classes.rpt
+	@BUFFER_ODB=$(BUFFER_ODB) BUFFER_REPORT=$(REPORTS)/buffer_classes.rpt \
+	  $(call run_layout,scripts/buffer_classes.tcl,$(LOGS)/buffer_classes.log) \
+	  || { echo "FAIL: the buffer report of $(BUFFER_ODB) is incomplete, $$(grep -cs FAULT $(REPORTS)/buffer_classes.rpt) faults"; false; }
+	@cat $(REPORTS)/buffer_classes.rpt
+
 # ---------------------------------------------------------------------------
 # Own simulations
 # ---------------------------------------------------------------------------
