@@ -547,12 +547,13 @@ define xcheck_bad
 endef
 
 # The check must fail on copies of the RTL whose tx_valid or tx_data
-# registers lack their reset, and on one whose chain clocks stop at the
-# release without a flush.
+# registers lack their reset, on one whose chain clocks stop at the release
+# without a flush, and on one whose clk_half enables take the flush inverted.
 xcheck-bad: $(XCHECK_FILES)
 	$(call xcheck_bad,no_reset_tx_valid,sim/no_reset_tx_valid.patch,unknown output:.* tx0_valid)
 	$(call xcheck_bad,no_output_reset,sim/no_output_reset.patch,unknown output:.* tx0_data)
 	$(call xcheck_bad,no_chain_flush,sim/no_chain_flush.patch,unknown at the end: u_chain1)
+	$(call xcheck_bad,inverted_half_flush,sim/inverted_half_flush.patch,chain clock fault: chain 1 clk_half)
 
 # The reset runs play the cutover case as generated, in which the new chain's
 # first frame follows the frame before it, and a copy with every strobe moved

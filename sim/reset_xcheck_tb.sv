@@ -107,6 +107,54 @@ module reset_xcheck_tb;
     `CHECK_STAGE(chain, mixed_i)             `CHECK_STAGE(chain, mixed_q) \
     `CHECK_STAGE(chain, mixed_valid)
 
+  // ---------------------------------------------------------------------------
+  // Chain clocks
+  // ---------------------------------------------------------------------------
+  // Every chain clock runs through the flush. Chain 1 neither serves nor is
+  // armed here, so its three clocks must stop once the flush has ended, and
+  // chain 0's must go on. Bits 0 and 1 are clk_dac, 2 and 3 clk_half, 4 and
+  // 5 clk_qtr, chain 0 first. A clk_qtr cycle is allowed for the enables.
+
+  localparam int STOP_EDGES = 8;
+
+  logic [5:0] chain_clocks;
+  int         flush_edges [6];
+  int         late_edges  [6];
+  int         clock_faults;
+
+  assign chain_clocks = {dut.u_clkgen.chain_clk_qtr, dut.u_clkgen.chain_clk_half, dut.u_clkgen.chain_clk_dac};
+
+  for (genvar index = 0; index < 6; index++) begin : g_chain_clock
+    initial begin
+      flush_edges[index] = 0;
+      late_edges[index]  = 0;
+    end
+
+    always @(posedge chain_clocks[index]) begin
+      if (release_edge >= 0 && flush_end_edge < 0)
+        flush_edges[index]++;
+      else if (flush_end_edge >= 0 && dac_edges - release_edge > flush_end_edge + STOP_EDGES)
+        late_edges[index]++;
+    end
+  end
+
+  function automatic int check_chain_clocks();
+    string names [6] = '{"chain 0 clk_dac", "chain 1 clk_dac", "chain 0 clk_half", "chain 1 clk_half",
+                         "chain 0 clk_qtr", "chain 1 clk_qtr"};
+    int    faults = 0;
+    for (int index = 0; index < 6; index++) begin
+      if (flush_edges[index] == 0) begin
+        faults++;
+        $display("chain clock fault: %s has no edge in the flush", names[index]);
+      end
+      if ((index % 2 == 1) != (late_edges[index] == 0)) begin
+        faults++;
+        $display("chain clock fault: %s has %0d edges after the flush", names[index], late_edges[index]);
+      end
+    end
+    return faults;
+  endfunction
+
   // Edges counted from E_r, the first clk_dac edge after rst_dac_n rises.
   // Sampled on the falling edge, so each edge is credited with its own
   // results.
@@ -152,17 +200,20 @@ module reset_xcheck_tb;
 
     `CHECK_CHAIN(u_chain0)
     `CHECK_CHAIN(u_chain1)
+    clock_faults = check_chain_clocks();
 
     if (flush_end_edge < 0) begin
       $error("XCHECK FAIL: the chain flush has not ended by E_r + %0d", AFTER_CYCLES - 1);
-    end else if (unknown_count == 0 && active_count == 0 && unknown_stages == 0) begin
+    end else if (unknown_count == 0 && active_count == 0 && unknown_stages == 0 && clock_faults == 0) begin
       $display("XCHECK PASS: no unknown output from %0.1f ns in reset to %0d clk_dac cycles after release, %s",
                SETTLE_NS, AFTER_CYCLES, "no unknown chain stage at the end");
       $display("XCHECK FLUSH: ends at E_r + %0d, every stage output of both chains known from E_r + %0d",
                flush_end_edge, known_edge);
+      $display("XCHECK CLOCKS: flush edges %p, edges after it %p", flush_edges, late_edges);
     end else begin
-      $error("XCHECK FAIL: %0d edges with an unknown output, %0d with an output nonzero in reset, %0d %s",
-             unknown_count, active_count, unknown_stages, "stage outputs unknown at the end");
+      $error("XCHECK FAIL: %0d edges with an unknown output, %0d with an output nonzero in reset, %0d %s, %0d %s",
+             unknown_count, active_count, unknown_stages, "stage outputs unknown at the end",
+             clock_faults, "chain clock faults");
     end
     $finish;
   end
