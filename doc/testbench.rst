@@ -404,15 +404,22 @@ with a second draw (the same command with ``--seed 2``). The figures are
 given below. Before the tests of section 10.1 the default draw was caught at
 26 of 30 over all modules and 17 of 20 in control logic.
 
-=========  ======================  ======================  ===================
-Draw       All modules             Control logic           Survivors
-=========  ======================  ======================  ===================
-default    29 of 30 (96.7%)        18 of 20 (90.0%)        5, 91, 98
-seed 2     28 of 30 (93.3%)        18 of 20 (90.0%)        8, 22, 97, 101
-=========  ======================  ======================  ===================
+==================  ======================  ======================  ===================
+Draw                All modules             Control logic           Survivors
+==================  ======================  ======================  ===================
+default, 1.0        29 of 30 (96.7%)        18 of 20 (90.0%)        5, 91, 98
+seed 2, 1.0         28 of 30 (93.3%)        18 of 20 (90.0%)        8, 22, 97, 101
+default, 1.1        30 of 30 (100%)         18 of 20 (90.0%)        91, 98
+seed 2, 1.1         28 of 30 (93.3%)        19 of 20 (95.0%)        5, 8, 97
+==================  ======================  ======================  ===================
 
-In the second draw one further mutant was proved equivalent by the check
-and replaced. Mutant numbers are those of each draw's own list.
+In the second draw of release 1.0 one further mutant was proved equivalent
+by the check and replaced. Mutant numbers are those of each draw's own list.
+The rows of release 1.1 were run on the RTL of commit 6df3f5f, in which the
+chains' data registers have no reset (``--only coverage,mutants`` and
+``--only mutants --seed 2``). Release 1.0's survivors default 5 and seed 2,
+22 and 101 were resets of such registers and are no longer drawn. The other
+survivors of 1.1 change the same text as those of 1.0 with the same number.
 
 10.1 Mutants caught by added tests
 ----------------------------------
@@ -477,7 +484,15 @@ nothing at the ports or in the registers under any input. The others
 change only a timing that the interface document leaves open, so no test of
 that document can tell them from the design.
 
-* Default 5 (equivalent). The synchronous reset of chain 0's half-band
+* Seed 2, 5 of release 1.1 (clock gating only). The post-reset flush
+  inverted at the clk_half enables. Chain 1's clk_half then stops in the
+  reset and the flush and runs after it. Its half-band filter is cleared
+  from the moment its clock runs, long before chain 1 can be armed, so no
+  sample changes, and STATE does not show the flush. The four-state run
+  (Chitral-ULSW own checks) counts every chain clock's edges in and after
+  the flush and rejects this change, as its bad input
+  sim/inverted_half_flush.patch. The survivor is listed in tb/pending.
+* Default 5 of release 1.0 (equivalent). The synchronous reset of chain 0's half-band
   delay line stuck inactive. The line has seven clk_half stages. While the
   converter side is in reset the chain's clk_half runs from E_r + 8 and the
   serializer ahead of the line is held at 0, so at least 16 edges fill the
