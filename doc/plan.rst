@@ -99,7 +99,8 @@ Each chain has a clock gate on each of its three clocks, at the root of the
 chain's branch, with its enable registered in the gated clock's own domain.
 The cutover controller turns a chain on while it serves, while it is armed as
 the new chain, and for 64 clk_qtr cycles after its last symbol. Both chains
-are on while the converter side is in reset.
+are on while the converter side is in reset and for 64 clk_qtr cycles after
+its release (section 5.2).
 
 3 Pipeline and rates
 ====================
@@ -195,6 +196,93 @@ clk_qtr-aligned clk_dac edge, after the divided clocks have run for eight
 clk_qtr cycles with reset asserted, and each domain then re-registers the
 release locally. The outcome of each reset seen at the ports is given in the
 interface document, section 8.
+
+5.1 Registers with a reset
+--------------------------
+
+From release 1.1 a register has a synchronous reset only where its reset
+value matters. The kit's scan flip-flop has no reset pin, so each reset is
+a gate in front of D and a load on a reset net that the fanout limit
+buffers. A register keeps its reset when it is a valid or first flag, a
+control, counter or state register, configuration, the NCO frequency or
+phase, an output register, or when it feeds a control decision. Every other
+register holds samples or products whose value reaches a port only through
+an output register that a valid flag gates, and has no reset. tx0_data and
+tx1_data are therefore 0 while their valid is low (interface document,
+section 7.6), and sts_data is gated by sts_valid, since the status FIFO's
+storage has no reset.
+
+The register groups are listed below by unit, with the count of the
+synthesized netlist of release 1.1.
+
+RESET_INVENTORY
+
+5.2 Clearing the data pipelines
+-------------------------------
+
+A chain's data registers reach the reference model's state after a
+converter reset, which is all zeros, by running on zeros. The head of the
+pipeline is the mapper, whose amplitudes are 0 unless symbol_valid is set.
+symbol_valid and the gain are reset, so the root-raised-cosine filter's
+input is 0 from the second clk_qtr edge of the local reset on, and whenever
+no frame symbol is present. Every later stage computes 0 from inputs of 0,
+since its rounding constant is below its shift.
+
+In the converter reset clk_dac runs throughout, while clk_half and clk_qtr
+are stopped until E_r + 8 and then see 16 and 8 edges before the release at
+E_r + 40. That is not enough to clear a chain, and the clk_dac stages are
+fed from a half-band filter that is not yet clocked. Both chains' six gates
+therefore stay open during the reset and for 64 clk_qtr cycles after the
+release, the length of a drain, through a counter in clkgen that STATE does
+not show. A chain holds 65 samples of filter span (the last valid sample of
+a frame comes 65 samples after the start of its last symbol) and about 35
+clk_dac cycles of register stages from the mapper to the pins, so it is
+clear after about 100 clk_dac cycles, 25 clk_qtr cycles, of zeros. The
+four-state run measures every stage output of both chains known from
+E_r + 105, 65 clk_dac cycles after the release, and the flush ends at
+E_r + 296.
+
+After the flush chain 0 serves and runs on, and chain 1 stops with a clear
+pipeline and stays so while its clocks are off. The drain of 64 clk_qtr
+cycles after a chain's last frame clears it again before its clocks stop,
+as in release 1.0, so every cutover starts the new chain from zeros.
+
+5.3 Where a reset value could show
+----------------------------------
+
+The cases below were worked through the RTL. In none of them does a
+register without reset reach a port or a control decision.
+
+* A converter reset in the middle of a frame. The output registers and the
+  valid flags are reset, so tx0 and tx1 are 0 at once, and the frame's
+  samples in the pipelines are replaced by zeros in the reset and the
+  flush. Chain 0 serves and runs on after the flush. By the early figures
+  of the timing model, the first symbol after the reset reaches its mapper
+  at the earliest about 24 clk_qtr cycles after the mapper's output turned
+  to 0 (six edges in the reset, then the parser's restart, a header and a
+  word, the descriptor write, the launch base of 24 cycles less the largest
+  coarse advance of 16, and the reader). What must be clear when it
+  arrives is the filters' span of 65 samples, about 17 clk_qtr cycles. The
+  register stages between the filters carry their old values ahead of it
+  and out of the pipeline.
+* A cutover into a chain whose clocks were stopped since the last
+  handover. Its pipeline was cleared by its last drain, or by the flush if
+  it has not served since the reset, and a stopped clock keeps it so.
+  Arming starts its clocks before its first frame.
+* Functional operation after scan shift. Shift leaves arbitrary values in
+  every register, control registers included, so functional operation
+  starts with a converter reset and a MAC reset, as after power-up, and the
+  flush clears the chains.
+* A MAC reset alone. It resets the MAC side's control registers and the
+  FIFO pointers. The FIFOs' storage had no reset in release 1.0 either, and
+  a word is read only after it was written. The chains are not touched.
+
+The four-state run (Chitral-ULSW own checks) starts every register
+unknown and checks that no output is unknown in or after the reset, that
+every stage output of both chains is known after the flush, and that the
+chain clocks run through the flush and chain 1's stop after it. The sign-off
+runs the bench on the synthesized and final netlists from three random
+starts and from all ones, and the bench was also run so on the RTL.
 
 6 Budgets
 =========
