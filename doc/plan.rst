@@ -212,10 +212,554 @@ tx1_data are therefore 0 while their valid is low (interface document,
 section 7.6), and sts_data is gated by sts_valid, since the status FIFO's
 storage has no reset.
 
-The register groups are listed below by unit, with the count of the
-synthesized netlist of release 1.1.
+The register groups of the synthesized netlist are listed below by unit in
+data-flow order, with bits from the synthesis register list (chain rows
+count both chains, and the 10,862 registers are the 10,855 of release 1.0
+and the 7-bit flush counter, beside 315 bits removed as unused). A flush is
+counted in edges of the group's own clock from the first clk_qtr edge at
+which the chain's local reset acts (E_r + 16 when the chain's gates were
+closed as the reset came, the worse case) up to E_r + 136, the earliest edge
+at which a frame symbol can enter the mapper output (T_0 at E_r + 108, with
+C = 16), and the edges it needs are set against those it gets in reset plus
+after the release.
 
-RESET_INVENTORY
+.. list-table::
+   :header-rows: 1
+   :widths: 14 15 17 6 8 8 17 15
+
+   * - Unit and instance
+     - Group
+     - Count x width, per instance
+     - Bits
+     - Clock
+     - Reset in 1.1
+     - Reset or power-up value at a port or decision
+     - Reaching the model's state
+   * - clkgen (u_clkgen)
+     - reset synchronizers
+     - 3 x 2 x 1
+     - 6
+     - clk_dac, clk_mac
+     - kept, asynchronous
+     - yes, they are the resets, cleared by the level of the reset pins
+     - .
+   * - clkgen (u_clkgen)
+     - clk_dac gate enable
+     - 1
+     - 1
+     - clk_dac pin
+     - kept, asynchronous set
+     - yes, it opens the clk_dac root gate
+     - .
+   * - clkgen (u_clkgen)
+     - divider and release flag
+     - 2 + 4 + 3 x 1
+     - 9
+     - clk_dac
+     - kept
+     - yes, the release of every converter register
+     - .
+   * - clkgen (u_clkgen)
+     - release synchronizer
+     - 2 x 1
+     - 2
+     - clk_mac
+     - kept
+     - yes, holds ing_ready and sts_valid low
+     - .
+   * - clkgen (u_clkgen)
+     - flush counter
+     - 7
+     - 7
+     - clk_qtr
+     - kept, new in 1.1
+     - yes, holds both chains' gates open up to E_r + 300
+     - .
+   * - clkgen (u_clkgen)
+     - chain gate enables
+     - 3 x 2
+     - 6
+     - clk_dac, clk_half, clk_qtr
+     - none already in 1.0
+     - yes, a 0 held from before the reset withholds E_r + 8 from a chain's
+       clk_half and clk_qtr, which then start at E_r + 10 and E_r + 12
+     - overwritten before use, set at the first root edge of the reset
+   * - ingest (u_ingest.u_link)
+     - packet tracker
+     - 8 + 1
+     - 9
+     - clk_mac
+     - kept, MAC reset
+     - yes, which words are dropped after a converter reset
+     - .
+   * - ingest (u_ingest.u_link.u_fifo)
+     - FIFO storage
+     - 16 x 64
+     - 1,024
+     - clk_mac
+     - none already in 1.0
+     - no, the parser takes a word only while word_valid is high
+     - overwritten before use, a word is read only after its write
+   * - ingest (u_ingest.u_link.u_fifo)
+     - FIFO linked flags
+     - 2 x 1
+     - 2
+     - clk_mac, clk_qtr
+     - kept
+     - yes, they gate ing_ready and word_valid
+     - .
+   * - ingest (u_ingest.u_link.u_fifo)
+     - FIFO pointers and handshake
+     - 2 x 5 + 7 x 1
+     - 17
+     - clk_mac, clk_qtr
+     - none already in 1.0
+     - yes, full, empty and clear, but only behind the linked flags
+     - overwritten before use, both pointers are cleared before a side links
+   * - ingest (u_ingest.u_link.u_fifo)
+     - FIFO synchronizers
+     - 14 x 2
+     - 28
+     - clk_mac, clk_qtr
+     - none already in 1.0
+     - no, read only behind the linked flags and the resets
+     - overwritten before use, they follow their inputs within two edges
+   * - ingest (u_ingest.u_link)
+     - passed word count
+     - 8
+     - 8
+     - clk_qtr
+     - kept
+     - yes, packet_abort
+     - .
+   * - ingest (u_ingest.u_parser)
+     - state and write strobes
+     - 3 + 2 x 1
+     - 5
+     - clk_qtr
+     - kept
+     - yes, word_ready and the bank and map writes
+     - .
+   * - ingest (u_ingest.u_parser)
+     - header fields, word count and write data
+     - 10 + 8 + 7 + 1 + 3 + 8 + 64
+     - 101
+     - clk_qtr
+     - none already in 1.0
+     - no, every use waits for a state after IDLE or for frame_end
+     - overwritten before use, loaded from the header before the state
+       leaves IDLE
+   * - config (u_config)
+     - frequency, advance and gain
+     - 2 x (32 + 14 + 12)
+     - 116
+     - clk_qtr
+     - kept
+     - yes, read-back and frame parameters
+     - .
+   * - status (u_status)
+     - MAC reset synchronizer
+     - 2 x 1
+     - 2
+     - clk_qtr
+     - kept
+     - yes, holds the queue
+     - .
+   * - status (u_status)
+     - queue count, hold and overflow
+     - 3 + 1 + 16
+     - 20
+     - clk_qtr
+     - kept
+     - yes, OVERFLOW and the status link
+     - .
+   * - status (u_status)
+     - queue entries
+     - 4 x 32
+     - 128
+     - clk_qtr
+     - none already in 1.0
+     - no, a word leaves only from below the count
+     - overwritten before use, an entry is written before the count covers
+       it
+   * - status (u_status.u_link.u_fifo)
+     - FIFO storage
+     - 16 x 32
+     - 512
+     - clk_qtr
+     - none already in 1.0
+     - no, sts_data is 0 while sts_valid is low (release 1.0 showed the
+       storage there)
+     - overwritten before use, a word is read only after its write
+   * - status (u_status.u_link.u_fifo)
+     - FIFO linked flags
+     - 2 x 1
+     - 2
+     - clk_qtr, clk_mac
+     - kept
+     - yes, they gate the FIFO's ready and sts_valid
+     - .
+   * - status (u_status.u_link.u_fifo)
+     - FIFO pointers and handshake
+     - 2 x 5 + 6 x 1
+     - 16
+     - clk_qtr, clk_mac
+     - none already in 1.0
+     - yes, full, empty and clear, but only behind the linked flags
+     - overwritten before use, both pointers are cleared before a side links
+   * - status (u_status.u_link.u_fifo)
+     - FIFO synchronizers
+     - 14 x 2
+     - 28
+     - clk_qtr, clk_mac
+     - none already in 1.0
+     - no, read only behind the linked flags and the resets
+     - overwritten before use, they follow their inputs within two edges
+   * - strobe (u_strobe)
+     - capture toggle
+     - 1
+     - 1
+     - clk_mac
+     - kept, converter reset seen in clk_mac
+     - yes, the strobe
+     - .
+   * - strobe (u_strobe)
+     - toggle synchronizer and taken copy
+     - 3 x 1
+     - 3
+     - clk_qtr
+     - none already in 1.0
+     - no, strobe_seen is held low by the converter reset
+     - overwritten before use, they follow the cleared toggle within 3 of
+       the 9 clk_qtr edges in reset
+   * - replay (u_replay)
+     - read selects
+     - 2 x 3
+     - 6
+     - clk_qtr
+     - none already in 1.0
+     - no, each is loaded by the bank read whose data it selects
+     - overwritten before use, at each bank read
+   * - seqmap (u_seqmap)
+     - entry valid bits and read flags
+     - 2 x 64 + 2 x 1
+     - 130
+     - clk_qtr
+     - kept
+     - yes, map lookups and scheduling reads
+     - .
+   * - seqmap (u_seqmap)
+     - held read address
+     - 1 + 6
+     - 7
+     - clk_qtr
+     - none already in 1.0
+     - no, used only with pending or read_valid
+     - overwritten before use, loaded at every edge
+   * - cutover (u_cutover)
+     - timeline, slot and cutover state
+     - 8 x 2 + 2 x 10 + 13 + 7 + 10 x 1
+     - 66
+     - clk_qtr
+     - kept
+     - yes, slots, L, N, STATE, starts and chain_on
+     - .
+   * - cutover (u_cutover)
+     - slot numbers, slot chains and route number
+     - 8 x 10 + 8 x 1 + 10
+     - 98
+     - clk_qtr
+     - none already in 1.0
+     - no, read only for a slot that is not free and for R once it is
+       defined
+     - overwritten before use, at slot allocation and the first routed
+       header
+   * - cutover (u_cutover)
+     - strobe selection
+     - 3 + 1 + 10
+     - 14
+     - clk_qtr
+     - none already in 1.0
+     - no, read only with strobe_q
+     - overwritten before use, at every strobe
+   * - cutover (u_cutover)
+     - scheduled frame and launch count
+     - 1 + 32 + 12 + 14 + 10 + 3 + 7 + 8 + 1
+     - 88
+     - clk_qtr
+     - none already in 1.0
+     - no, read only with scheduled, descriptor_known or start_q
+     - overwritten before use, at the scheduling and its map read
+   * - chain (u_chain0/1)
+     - local resets
+     - 3 x 1
+     - 6
+     - clk_qtr, clk_half, clk_dac
+     - none already in 1.0
+     - yes, they are the chain's resets
+     - overwritten before use, each copies its domain's reset at the first
+       edge of the chain's clock
+   * - chain (u_chain0/1)
+     - frame parameters
+     - 12 + 10 + 32
+     - 108
+     - clk_qtr
+     - kept
+     - yes, gain, delay and frequency of the frame
+     - .
+   * - chain (u_chain0/1.u_reader)
+     - read and unpack control
+     - 6 x 1 + 6 + 13
+     - 50
+     - clk_qtr
+     - kept
+     - yes, bank reads and symbol_valid
+     - .
+   * - chain (u_chain0/1.u_reader)
+     - bank read slot, address and last flag
+     - 3 + 8 + 1
+     - 24
+     - clk_qtr
+     - none already in 1.0
+     - no, used only with read_enable
+     - overwritten before use, at start
+   * - chain (u_chain0/1.u_reader)
+     - buffered words and symbol fields
+     - 2 x 64 + 13 + 6 + 2 x 2
+     - 302
+     - clk_qtr
+     - none already in 1.0
+     - no, the mapper takes them only with symbol_valid
+     - overwritten before use, at the header and word fetches
+   * - chain (u_chain0/1.u_mapper)
+     - gain and flags
+     - 12 + 4 x 1
+     - 32
+     - clk_qtr
+     - kept
+     - yes, the zero gain makes the mapper output 0 in reset
+     - .
+   * - chain (u_chain0/1.u_mapper)
+     - amplitudes
+     - 2 x 12
+     - 48
+     - clk_qtr
+     - none
+     - no, scaled by the zero gain in reset and 0 without a symbol
+     - flushed with zeros from u_reader.symbol_valid, needs 2, gets 8 + 22
+   * - chain (u_chain0/1.u_mapper)
+     - mapped samples
+     - 2 x 12
+     - 48
+     - clk_qtr
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 2, gets 8 + 22
+   * - chain (u_chain0/1.u_rrc)
+     - RRC accumulators and outputs
+     - 2 x 10 + 2 x 9 accumulators of 14 to 23 bits, 4 x 13
+     - 1,652
+     - clk_qtr
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 2 + 11 = 13, gets 8 + 22
+   * - chain (u_chain0/1.u_rrc)
+     - RRC flags
+     - 2 x 1
+     - 4
+     - clk_qtr
+     - kept
+     - yes, the frame's cover and start marker
+     - .
+   * - chain (u_chain0/1.u_half_serializer)
+     - phase toggles and flags
+     - 4 x 1
+     - 8
+     - clk_qtr, clk_half
+     - kept
+     - yes, the serializer phase and the flags
+     - .
+   * - chain (u_chain0/1.u_half_serializer)
+     - samples
+     - 2 x 13
+     - 52
+     - clk_half
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 25, gets 14 + 46
+   * - chain (u_chain0/1.u_halfband)
+     - half-band products
+     - 2 x 6 of 14 to 23 bits
+     - 444
+     - clk_half
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 25 + 1 = 26, gets
+       14 + 46
+   * - chain (u_chain0/1.u_halfband)
+     - half-band accumulators and outputs
+     - 2 x 11 accumulators of 15 to 24 bits, 2 x 13
+     - 1,012
+     - clk_half
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 25 + 13 = 38, gets
+       14 + 46
+   * - chain (u_chain0/1.u_halfband)
+     - centre-tap delay line
+     - 2 x 7 x 13
+     - 364
+     - clk_half
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 25 + 7 = 32, gets
+       14 + 46
+   * - chain (u_chain0/1.u_halfband)
+     - half-band flags
+     - 4 x 1
+     - 8
+     - clk_half
+     - kept
+     - yes, the frame's cover and start marker
+     - .
+   * - chain (u_chain0/1.u_dac_serializer)
+     - phase toggles and flags
+     - 4 x 1
+     - 8
+     - clk_half, clk_dac
+     - kept
+     - yes, the serializer phase and the flags
+     - .
+   * - chain (u_chain0/1.u_dac_serializer)
+     - samples
+     - 2 x 13
+     - 52
+     - clk_dac
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 76, gets 26 + 94
+   * - chain (u_chain0/1.u_delay)
+     - delay line and delayed samples
+     - 2 x 3 x 13 + 2 x 13
+     - 208
+     - clk_dac
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 76 + 3 = 79, gets
+       26 + 94
+   * - chain (u_chain0/1.u_delay)
+     - delay select, cover and valid window
+     - 6 + 3 + 2 + 1 + 1 + 3 + 1
+     - 34
+     - clk_dac
+     - kept
+     - yes, the integer delay and tx_valid
+     - .
+   * - chain (u_chain0/1.u_farrow)
+     - frame marker and fractions
+     - 6 + 3 x 13
+     - 90
+     - clk_dac
+     - kept
+     - yes, the fraction of each Horner step and the frequency loads
+     - .
+   * - chain (u_chain0/1.u_farrow)
+     - input multiples and products
+     - 2 x 3 multiples and 2 x 3 products of 14 to 24 bits
+     - 424
+     - clk_dac
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 77 + 2 = 79, gets
+       26 + 94
+   * - chain (u_chain0/1.u_farrow)
+     - branch accumulators and outputs
+     - 2 x 9 accumulators of 14 to 26 bits, 2 x 4 of 14 and 15 bits
+     - 1,004
+     - clk_dac
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 79 + 4 = 83, gets
+       26 + 94
+   * - chain (u_chain0/1.u_farrow)
+     - Horner branch delays
+     - 2 x (4 x 14 + 2 x 15)
+     - 344
+     - clk_dac
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 83 + 4 = 87, gets
+       26 + 94
+   * - chain (u_chain0/1.u_farrow)
+     - Horner multipliers and Booth codes
+     - 2 x 3 multipliers of 14 to 18 bits, 2 x 21
+     - 648
+     - clk_dac
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain, needs 83 + 7 = 90, gets
+       26 + 94
+   * - chain (u_chain0/1.u_nco)
+     - valid pipeline, frequency and phase
+     - 9 + 4 x 16 + 1 + 2
+     - 152
+     - clk_dac
+     - kept
+     - yes, sample_valid and the phase
+     - .
+   * - chain (u_chain0/1.u_nco)
+     - table lookup, correction, sine and cosine
+     - 2 x 13 + 2 x 22 + 15 + 3 x 2 + 2 x (23 + 32 + 14) + 2 x 14
+     - 514
+     - clk_dac
+     - none
+     - no, every sample that the mixer passes as valid meets values of the
+       restarted phase
+     - overwritten before use, four stages behind phase_high, which restarts
+       at 0 with the first valid sample
+   * - chain (u_chain0/1.u_mixer)
+     - mixer valid pipeline
+     - 2 + 1
+     - 6
+     - clk_dac
+     - kept
+     - yes, tx_valid
+     - .
+   * - chain (u_chain0/1.u_mixer)
+     - products and sums
+     - 4 x (15 + 2 x 20 + 27) + 2 x 12
+     - 704
+     - clk_dac
+     - none
+     - no, tx_data is 0 while tx_valid is low
+     - flushed with zeros from u_mapper.gain (a zero Booth code gives a
+       zero product whatever the NCO holds), needs 90 + 3 = 93, gets
+       26 + 94
+   * - chain (u_chain0/1.u_output)
+     - tx registers
+     - 24 + 1
+     - 50
+     - clk_dac
+     - kept
+     - yes, tx_data and tx_valid
+     - .
+   * - all units
+     - registers
+     - .
+     - 10,862
+     - .
+     - .
+     - .
+     - .
+   * - all units
+     - bits removed as unused (constant low bits of accumulators, the
+       reader's symbol_last, the status FIFO's write_request_held)
+     - .
+     - 315
+     - .
+     - .
+     - .
+     - .
 
 5.2 Clearing the data pipelines
 -------------------------------
@@ -229,8 +773,9 @@ no frame symbol is present. Every later stage computes 0 from inputs of 0,
 since its rounding constant is below its shift.
 
 In the converter reset clk_dac runs throughout, while clk_half and clk_qtr
-are stopped until E_r + 8 and then see 16 and 8 edges before the release at
-E_r + 40. That is not enough to clear a chain, and the clk_dac stages are
+are stopped until E_r + 8 and then see at most 16 and 8 edges before the
+release at E_r + 40 (a chain whose gates were closed when the reset came
+misses the first of them). That is not enough to clear a chain, and the clk_dac stages are
 fed from a half-band filter that is not yet clocked. Both chains' six gates
 therefore stay open during the reset and for 64 clk_qtr cycles after the
 release, the length of a drain, through a counter in clkgen that STATE does
@@ -425,9 +970,10 @@ chain passes from one clock tree to another only through a lockup latch,
 and the trees are grouped so that no chain holds more than one latch (eight
 in all). The stitching and the chain figures are given in the floorplan
 document (Chitral-ULSW floorplan, section 7). ASAP7's scan flop has
-no asynchronous reset, so the RTL uses synchronous resets everywhere except
-the reset synchronizers and the clk_dac gate's enable register, which are
-kept out of scan and forced inactive in shift mode. The clock gates' test
+no asynchronous reset, so every reset in the RTL is synchronous except
+those of the reset synchronizers and the clk_dac gate's enable register,
+which are kept out of scan and forced inactive in shift mode. Section 5.1
+lists which registers have a reset. The clock gates' test
 enable is driven from scan_en. No chain ends on a synchronizer's first stage.
 
 9 Targets
