@@ -444,7 +444,9 @@ first sample A / 256 samples earlier.
 
 rst_dac_n resets the converter side alone and rst_mac_n the MAC side alone.
 Both are asynchronous in assertion and synchronized on release. No port
-accepts a transfer while the logic behind it is in reset.
+accepts a transfer while the logic behind it is in reset. Scan shift leaves
+every register at an arbitrary value, so functional operation after test
+mode starts with both resets, as after power-up.
 
 8.1 Converter reset
 -------------------
