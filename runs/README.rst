@@ -122,6 +122,16 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,852
      - 63,428
+   * - r10_area_recovery
+     - f2c34fc
+     - GDS, whole sign-off with ``--record``
+     - +44.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,052
+     - 53,990
 
 2 Records
 =========
@@ -143,4 +153,9 @@ r08_closure.rst               Skew traced and closed in both modes at every
                               chains, better bench tests; the worst paths.
 r09_release.rst               Release run of version 1.0 from a fresh clone,
                               and four further drc draws.
+r10_area_recovery.rst         Release 1.1's layout: data registers without
+                              reset, placement and setup repair without
+                              buffers, a planned scan enable tree; cells,
+                              area, power, buffers and paths before and
+                              after.
 ============================  ==============================================
