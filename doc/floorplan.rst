@@ -15,9 +15,16 @@ and holds no rows, cells, wires or supply straps. The die is drawn as the L
 itself, a six-point polygon, and the rows follow the core polygon, which lies
 1.08 um inside the die (four rows, twenty sites).
 
-The outline is sized in the floorplan script from the synthesized netlist, so
-that standard cells after scan insertion, taps and macros fill 54% of the
-core of the L. With H the die height, W = 1.5 H, a core margin m and the
+The outline was sized in the floorplan script from the synthesized netlist
+up to release 1.0, so that standard cells after scan insertion, taps and
+macros fill 54% of the core of the L. From release 1.1 it is frozen at the
+size that release 1.0's netlist gave, 216.324 by 144.180 um
+(OUTLINE_WIDTH and OUTLINE_HEIGHT in flow/settings.mk), so that the PHY's
+notch, the pins and the abstract stay where chip integration placed them.
+The script checks the frozen size against the ratio and the row grid, and
+the floorplan check holds the die to it. Release 1.1's smaller netlist
+fills 53.6% of the L's core after routing (run r10_area_recovery), against
+56.6% in release 1.0. The sizing rule of release 1.0 is given below. With H the die height, W = 1.5 H, a core margin m and the
 notch n_x W by n_y H, the core area of the L is
 
 .. math::

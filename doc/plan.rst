@@ -14,9 +14,9 @@ one chain to the other at a programmed sequence number, so that every frame
 is sent exactly once.
 
 The block is one flat level, ``chitral_ulsw``, in ASAP7 at 1.125 GHz, with
-about 63,000 placed standard cells and ten SRAM macros. The first estimate
-was about 50,000; the count is that of the final layout at FD_TAPS = 4
-(section 3). What is seen at the
+about 54,000 placed standard cells and ten SRAM macros. The first estimate
+was about 50,000; the count is that of release 1.1's final layout at
+FD_TAPS = 4 (section 3). What is seen at the
 ports and in the registers is specified in the interface document
 (Chitral-ULSW interface and behaviour). This plan gives the structure,
 clocking, floorplan and the budgets behind them.
@@ -150,12 +150,18 @@ FD_TAPS  Synthesized cells  Placed cells  Run
 6        66,323             70,470        r02_release_bound, commit 4fa6178
 4        53,220             59,188        r03_fd_taps_4 (runs table)
 4        54,624             63,428        r09_release, commit b25bafc, routed
+4        50,078             53,990        r10_area_recovery, commit f2c34fc,
+                                          routed
 =======  =================  ============  =======================================
 
-The routed count of the last row includes the flow's repair buffers for the
-transition and fanout limits (about 7,000), 1,503 hold buffers, 754 clock
-cells and the 8 scan lockup latches. It is the planned count from release
-1.0 on.
+The routed count of release 1.0 included about 7,000 buffers that the
+placement's timing repairs had inserted on a rough placement, 1,503 hold
+buffers and 754 clock cells. Release 1.1 removed the data registers' resets
+and leaves buffering to the design rule repair after placement. Its routed
+count of the last row holds 1,783 design rule buffers, 843 hold buffers,
+571 clock cells, the 472 buffers of the scan enable tree and the 8 scan
+lockup latches (runs/r10_area_recovery.rst). It is the planned count from
+release 1.1 on.
 
 The chain's replay latency is 55 clk_dac cycles, measured by the bench's
 workload run from the bank read of a frame's word 0 to the edge at which the
