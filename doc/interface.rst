@@ -456,8 +456,9 @@ clk_half and clk_qtr control register is reset. All slots become free, every
 map valid bit is cleared, L and R become undefined, chain 0 serves, no
 cutover is armed, and the registers take their reset values. The chains'
 data registers have no reset. Both chains' clock gates are open during the
-reset and for 64 clk_qtr cycles after the release, so that every chain
-pipeline runs on zeros before its first frame. STATE shows the chains'
+reset, from the first divided edge for a chain whose clocks were stopped,
+and for 64 clk_qtr cycles after the release, so that every chain pipeline
+runs on zeros before its first frame. STATE shows the chains'
 clocks as the controller sets them, without this hold. tx0_valid and
 tx1_valid are 0 during the reset, and tx0_data and tx1_data with them. rst_dac_n is also
 synchronized into clk_mac. ing_ready is low while the converter side is in

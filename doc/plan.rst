@@ -206,14 +206,19 @@ interface document, section 8.
 5.1 Registers with a reset
 --------------------------
 
-From release 1.1 a register has a synchronous reset only where its reset
-value matters. The kit's scan flip-flop has no reset pin, so each reset is
-a gate in front of D and a load on a reset net that the fanout limit
-buffers. A register keeps its reset when it is a valid or first flag, a
-control, counter or state register, configuration, the NCO frequency or
-phase, an output register, or when it feeds a control decision. Every other
-register holds samples or products whose value reaches a port only through
-an output register that a valid flag gates, and has no reset. tx0_data and
+From release 1.1 a register has a synchronous reset only where its value
+can be read before it is loaded. The kit's scan flip-flop has no reset pin,
+so each reset is a gate in front of D and a load on a reset net that the
+fanout limit buffers. The valid and first flags, the state registers and
+the counters that decide alone, configuration, the NCO frequency and phase
+and the output registers keep their reset. A register without reset that
+feeds a control decision is read only while a flag with a reset guards it,
+and the inventory below names that guard: the frame reader's address under
+read_enable, the cutover's launch count and scheduled frame under its
+strobe and descriptor flags, and the parser's fields under its state, as in
+release 1.0. The chains' data registers hold samples or products whose
+value reaches a port only through an output register that a valid flag
+gates, and have no reset from release 1.1. tx0_data and
 tx1_data are therefore 0 while their valid is low (interface document,
 section 7.6), and sts_data is gated by sts_valid, since the status FIFO's
 storage has no reset.
@@ -779,11 +784,13 @@ no frame symbol is present. Every later stage computes 0 from inputs of 0,
 since its rounding constant is below its shift.
 
 In the converter reset clk_dac runs throughout, while clk_half and clk_qtr
-are stopped until E_r + 8 and then see at most 16 and 8 edges before the
-release at E_r + 40 (a chain whose gates were closed when the reset came
-misses the first of them). That is not enough to clear a chain, and the clk_dac stages are
-fed from a half-band filter that is not yet clocked. Both chains' six gates
-therefore stay open during the reset and for 64 clk_qtr cycles after the
+are stopped until E_r + 8 and then see 16 and 8 edges before the release at
+E_r + 40. A chain whose gates were closed when the reset came opens them at
+its first divided edge, since its enable registers are clocked by the
+stopped roots, and gets its first clk_half and clk_qtr edges at E_r + 10
+and E_r + 12, 15 and 7 in all. That does not clear a chain, and the clk_dac
+stages are fed from a half-band filter that is not yet clocked. Both
+chains' six gates therefore stay open for 64 clk_qtr cycles after the
 release, the length of a drain, through a counter in clkgen that STATE does
 not show. A chain holds 65 samples of filter span (the last valid sample of
 a frame comes 65 samples after the start of its last symbol) and about 35
@@ -802,7 +809,7 @@ as in release 1.0, so every cutover starts the new chain from zeros.
 ----------------------------------
 
 The cases below were worked through the RTL. In none of them does a
-register without reset reach a port or a control decision.
+register without reset reach a port, or a control decision unguarded.
 
 * A converter reset in the middle of a frame. The output registers and the
   valid flags are reset, so tx0 and tx1 are 0 at once, and the frame's
@@ -810,16 +817,21 @@ register without reset reach a port or a control decision.
   flush. Chain 0 serves and runs on after the flush. By the early figures
   of the timing model, the first symbol after the reset reaches its mapper
   at the earliest about 24 clk_qtr cycles after the mapper's output turned
-  to 0 (six edges in the reset, then the parser's restart, a header and a
-  word, the descriptor write, the launch base of 24 cycles less the largest
-  coarse advance of 16, and the reader). What must be clear when it
+  to 0 (five or six edges in the reset, then the parser's restart, a write
+  of the advance, a header and a word, the descriptor write, the launch
+  base of 24 cycles less the largest coarse advance of 16, and the
+  reader). What must be clear when it
   arrives is the filters' span of 65 samples, about 17 clk_qtr cycles. The
   register stages between the filters carry their old values ahead of it
   and out of the pipeline.
 * A cutover into a chain whose clocks were stopped since the last
   handover. Its pipeline was cleared by its last drain, or by the flush if
   it has not served since the reset, and a stopped clock keeps it so.
-  Arming starts its clocks before its first frame.
+  Arming also starts its clocks before its first frame: in the earliest
+  case the gates open two cycles after the arming and its first symbol
+  reaches the mapper 18 clk_qtr edges of zeros later, one more than the 17
+  that the filters' span needs. The flush is kept so that a chain's
+  clearing does not rest on that one edge of the arming's timing.
 * Functional operation after scan shift. Shift leaves arbitrary values in
   every register, control registers included, so functional operation
   starts with a converter reset and a MAC reset, as after power-up, and the
