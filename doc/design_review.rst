@@ -7,7 +7,7 @@ and a second set of cases was taken from a later reading of the plan. Each
 finding below is a failing case worked through the plan, with its severity,
 the change made or the reason for none, and the test or run that covers it.
 Bench runs are named by their case (for example ``+case=cutover``).
-Section 3 gives the result of each of these tests as last run.
+Section 4 gives the result of each of these tests as last run.
 
 1 First review
 ==============
@@ -219,14 +219,74 @@ the plan as first written and was fixed in the specification before the RTL.
        the delay 4 ceil(A/4) - A is added back in clk_dac.
      - ``+case=advance`` against the reference model.
 
-3 Results
+3 Review of the reset change
+============================
+
+Release 1.1 removed the reset from the chains' data registers (block plan,
+section 5). The plan's new sections were reviewed against the requirements
+and the RTL by a reader who had no part in the change, working the cases of
+the plan's section 5.3 and the earliest cutover after a reset. The change
+held in every case: no register without reset put an unknown or wrong value
+on tx0, tx1 or sts_data. The findings below were faults of the plan's text,
+each fixed in the plan or the interface document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The rule that every register feeding a control decision keeps its
+       reset does not hold: the cutover's launch count and scheduled frame,
+       the frame reader's address and the parser's word count had no reset
+       already in 1.0, each read only under a flag that has one.
+     - minor
+     - The rule now gives the reset to registers that can be read before
+       they are loaded, and the inventory names each guard.
+     - Register inventory from the 1.1 synthesis; four-state run.
+   * - RR-2
+     - The post-reset flush is not needed at any port: the earliest
+       cutover into a stopped chain gives 18 clk_qtr edges of zeros before
+       its first symbol, against 17 needed, and the bench passes with the
+       flush removed, so the second draw's survivor 5 cannot be caught by
+       the bench.
+     - minor
+     - Kept with its reason in the plan, section 5.3: without it a chain's
+       clearing rests on one edge of the arming's timing. Survivor 5 is
+       listed in tb/pending.
+     - Four-state run: stage outputs after the flush and the chain clock
+       edges, with bad inputs that remove or invert the flush.
+   * - RR-3
+     - A chain whose clocks were stopped when the converter reset came
+       gets its first clk_half and clk_qtr edges at E_r + 10 and E_r + 12,
+       since its enables are clocked by the stopped roots, not 16 and 8
+       edges from E_r + 8.
+     - minor
+     - The plan and the interface document, section 8.1, give the later
+       edges; the flush after the release covers them.
+     - Four-state run.
+   * - RR-4
+     - A scan load leaves an arbitrary count of the packet's remaining
+       words on the MAC side, which only rst_mac_n clears, so a converter
+       reset alone after test mode drops up to 255 words.
+     - minor
+     - The interface document, section 8, requires both resets before
+       functional operation after test mode, as after power-up.
+     - Not simulated in the project's runs; shown by the review on a
+       forced count.
+
+4 Results
 =========
 
 The table below gives the state of the test or run named for each finding,
 as last run. Bench runs were run in the sign-off command's bench check, and
-the sign-off checks in run r08_closure of the runs table, on the routed
-layout. The own simulations and the clock report are described in
-doc/own_checks.rst and the README.
+the sign-off checks in run r10_area_recovery of the runs table (release
+1.1), on the routed layout, as were the own simulations and the clock
+report, which are described in doc/own_checks.rst and the README.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +378,15 @@ doc/own_checks.rst and the README.
    * - SR-6
      - ``+case=advance``
      - passes
+   * - RR-1
+     - Four-state reset simulation
+     - passes
+   * - RR-2
+     - Four-state reset simulation and its bad inputs
+     - passes, and rejects the removed and the inverted flush
+   * - RR-3
+     - Four-state reset simulation
+     - passes
+   * - RR-4
+     - none
+     - not covered by a test
