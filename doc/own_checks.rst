@@ -96,6 +96,11 @@ NCO                        clk_dac   sine, cosine, sample_valid
 Mixer                      clk_dac   mixed_i, mixed_q, mixed_valid
 =========================  ========  =============================================
 
+Every rising edge of the six chain clocks is also counted. Each must run
+in the flush, and after the flush has ended chain 0's three clocks must go
+on while chain 1's, which neither serves nor is armed, must stop, allowing
+eight clk_dac edges for the enables.
+
 The run fails if the flush has not ended by its last edge. The bench also
 reports the edge at which the flush ends and the edge from which every
 probed output stays known. The flush ends 103 edges before the end of the
@@ -178,8 +183,8 @@ builds in ``build/own_sims`` and which must make the check fail.
 Check        Target         Bad input and outcome
 ===========  =============  ========================================================
 Scan shift   scan-sim-bad   netlist copy with the scan inputs of the first and the
-                            last scan flop swapped (``swap_scan.py``). Chains 12
-                            and 14 fail, 257 of 257 and 141 of 257 bits differing.
+                            last scan flop swapped (``swap_scan.py``). Chains 10
+                            and 14 fail, 256 of 256 and 137 of 257 bits differing.
 Four-state   xcheck-bad     RTL copy whose tx_valid registers lose their reset
                             (``no_reset_tx_valid.patch``). tx0_valid and
                             tx1_valid are unknown on 142 clk_dac edges, from
@@ -193,6 +198,10 @@ Four-state   xcheck-bad     RTL copy whose chain clocks stop at the release
                             outputs of chain 1 are unknown at the end, every
                             data word from the root-raised-cosine filter to the
                             mixer.
+Four-state   xcheck-bad     RTL copy whose clk_half enables take the flush
+                            inverted (``inverted_half_flush.patch``), the second
+                            mutant draw's survivor 5. Chain 1's clk_half runs on
+                            47 edges after the flush.
 Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whose
                             divider counter resets to 2 (``shifted_divider.patch``).
                             Its divided clocks first rise at E_r + 6, and both
@@ -208,12 +217,10 @@ Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whos
 3 Results
 =========
 
-The results below were taken by ``make own-checks`` on the final layout of
-run r08_closure at commit 08a0dc5 (the scan shift), and on the RTL of the
-same commit (the reset runs). The four-state results and the figures of its
-bad inputs were taken by ``make xcheck xcheck-bad`` on the RTL of commit
-6df3f5f, whose chain data registers have no reset. ``make own-sims`` takes
-under two minutes on 4 threads.
+The results below were taken by ``make own-checks`` at commit ab4a2ed on
+the final layout of run r10_area_recovery (release 1.1, layout of commit
+f2c34fc), and on the RTL of the same commit. ``make own-sims`` takes under
+two minutes on 4 threads.
 
 ===========  ======  =========================================================
 Check        Result  Figures
@@ -224,7 +231,8 @@ Four-state   pass    no unknown output from 32 ns into the reset to 400
                      clk_dac cycles after the release, and every output 0
                      while the resets are held. The flush ends at E_r + 296,
                      and every probed stage output of both chains is known
-                     from E_r + 105 on.
+                     from E_r + 105 on. Every chain clock runs in the flush,
+                     and chain 1's take no edge after it.
 Reset phase  pass    10 of 10 seeds agree in each run. clk_half and clk_qtr
                      first rise at E_r + 8. As generated, the landings come
                      at T_s + 2,788 (chain 1) and T_s + 2,784 (chain 0), both
@@ -251,23 +259,26 @@ the results below. Each was seen to fail on its bad input in the same run.
 ================  ======  ===================================================
 Check             Result  Figures and bad input
 ================  ======  ===================================================
-Clock report      pass    worst skew 24.4 ps (clk_half, SS) in the functional
-                          mode and 50.1 ps (scan_clk, SS) in the shift mode;
-                          insertion at most 286.6 ps; crossing pairs at most
-                          30.2 ps. Fails on a 5 ps skew limit.
-Floorplan check   pass    utilization 56.6% of the L's core, 6.6% SLVT, 16
-                          chains of 677 to 679 flops with 8 lockup latches.
-                          Fails on a turned bank and moved pin.
+Clock report      pass    worst skew 32.4 ps (clk_dac, SS) in the functional
+                          mode and 52.5 ps (scan_clk, SS) in the shift mode;
+                          insertion at most 317.7 ps; crossing pairs at most
+                          22.9 ps. Fails on a 5 ps skew limit.
+Floorplan check   pass    outline 216.324 x 144.180 um as frozen, utilization
+                          53.6% of the L's core, 6.5% SLVT, 16 chains of 677
+                          to 679 flops with 8 lockup latches. Fails on a
+                          turned bank and moved pin.
 Hand-off SDC      pass    both modes' slacks equal the originals' to 0.000 ps.
-                          Fails without the reference pin (273.6 ps apart).
-Hand-off views    pass    boundary slacks within +1.0 and -24.4 ps of the flat
-                          layout. Fails on the writer's abstract, on driving
-                          cells in the context and on the FF view read at SS.
+                          Fails without the reference pin (299.1 ps apart).
+Hand-off views    pass    boundary slacks within -27.1 ps of the flat layout
+                          at SS and -16.2 ps at FF. Fails on the writer's
+                          abstract, on driving cells in the context and on
+                          the FF view read at SS.
 ================  ======  ===================================================
 
 The sign-off command plants the bad inputs of the own checks as faults of
 its own (signoff/chitral_ulsw.toml): the shifted divider and the cutover gap
-for the reset runs, tx_valid without reset for the four-state run, and, at
+for the reset runs, tx_valid without reset for the four-state run (the
+three bad inputs added in release 1.1 are not planted), and, at
 a release, a turned bank for the floorplan check, a clock leaf net loaded a
 hundred times for the clock report, an abstract obstructed above M7 for
 the views check, and a scan netlist written with two scan inputs swapped
