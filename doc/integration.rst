@@ -13,15 +13,16 @@ notch. These notes give what chip integration needs beyond the interface
 document (Chitral-ULSW interface and behaviour), which specifies the ports,
 packets, registers and behaviour.
 
-Figures that follow the layout are those of run r08_closure at commit
-08a0dc5, whose layout ``make views`` reads.
+Figures that follow the layout are those of run r10_area_recovery, the final
+layout of release 1.1 at commit f2c34fc, whose layout ``make views`` reads.
+A figure taken on an earlier layout names its run.
 
 1 Hand-off files
 ================
 
 ``make views`` writes the files below into ``build/chitral_ulsw/views`` from
 the final layout. ``make check-sdc`` and ``make check-views`` check them
-(section 9), and each has a ``-bad`` target that must fail.
+(section 10), and each has a ``-bad`` target that must fail.
 
 ==========================  ====================================================
 File                        Content
@@ -51,7 +52,8 @@ wrote it.
 The die is a rectangle of 216.324 by 144.180 um less a notch of 75.708 by
 57.780 um, whose inner corner lies at (140.616, 86.400) um. The notch holds
 no cell, wire or supply strap of the block. The derivation of the outline is
-in the floorplan document (Chitral-ULSW floorplan, section 1).
+in the floorplan document (Chitral-ULSW floorplan, section 1). The outline is
+frozen, and release 1.1 has the same die, notch and pins as release 1.0.
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot
 draw the L as an outline. Its SIZE is the bounding rectangle, and its
@@ -94,17 +96,18 @@ asynchronous to the rest.
 
 The table below gives the earliest and latest rising clock arrival at the
 registers, lockup latches and memories, from each clock pin, with the 5%
-derates of the functional hand-off constraints. The earliest is an early
-arrival and the latest a late one. Without the derates the SS window of
-clk_dac is 256.6 to 277.7 ps (``make clock-report``).
+derates of the functional hand-off constraints, as the flat sessions of
+``make check-views`` report them. The earliest is an early arrival and the
+latest a late one. Without the derates the SS window of clk_dac is 285.3 to
+317.7 ps (``make clock-report``).
 
 =========  ===================  ===================
 Clock      SS, ps               FF, ps
 =========  ===================  ===================
-clk_dac    229.5 to 291.6       129.2 to 167.7
-clk_half   229.0 to 301.0       130.4 to 171.0
-clk_qtr    226.2 to 288.0       127.3 to 166.4
-clk_mac    229.1 to 275.3       138.2 to 166.6
+clk_dac    257.7 to 333.6       147.8 to 192.4
+clk_half   255.1 to 317.9       146.0 to 181.6
+clk_qtr    255.2 to 320.9       145.4 to 185.4
+clk_mac    252.1 to 300.6       151.6 to 180.7
 =========  ===================  ===================
 
 3.2 PHY sample buses
@@ -121,16 +124,18 @@ of the clk_dac edge and may not change before 40 ps after it.
 The table below gives the window in which the tx pins change after a
 clk_dac edge at the pin, and the slack that the PHY's setup and hold leave.
 The window is the latest late and the earliest early arrival at the tx pins
-in the flat layout, with the derates. Each output register and its port
-buffer sit next to the pins.
+in the flat layout, with the derates, as the sign-off times them. Port by
+port, the layout tool's timer, which section 6 uses, reads these slacks
+within 2.8 ps of the sign-off's. Each output register and its port buffer
+sit next to the pins.
 
 =================  ======================  ======================
 Figure             SS                      FF
 =================  ======================  ======================
-Latest change      427.3 ps (tx1)          232.6 ps (tx1)
-Earliest change    336.3 ps (tx1)          187.3 ps (tx1)
-Setup slack        +79.9 ps (tx1)          +274.7 ps (tx1)
-Hold slack         +296.3 ps (tx1)         +147.3 ps (tx1)
+Latest change      439.1 ps (tx0)          244.4 ps (tx0)
+Earliest change    362.9 ps (tx1)          204.3 ps (tx1)
+Setup slack        +68.1 ps (tx0)          +262.8 ps (tx0)
+Hold slack         +322.9 ps (tx1)         +164.3 ps (tx1)
 =================  ======================  ======================
 
 The parent must route clk_dac from the PHY to the block's pin so that the
@@ -174,38 +179,42 @@ parent that reads the netlist and parasitics can keep that form. A parent
 that reads the timing views cannot see the pin and must add its arrival to
 the budgets, relative to the clock at the block's pin, as given below.
 
-==========  ==========================================  =========  ===========  ===========
-Clock       Reference pin                               Corner     Mean, ps     Pin, ps
-==========  ==========================================  =========  ===========  ===========
-clk_mac     u_ingest.u_link.u_fifo.storage[13][43]      SS         255.9        238.2/273.6
-            $_DFFE_PP_/CLK                              FF         154.4        144.0/164.8
-scan_clk    u_chain0.u_rrc.u_odd_i.stage[5].sum[17]     SS         365.4        337.4/393.9
-            $_DFF_P_/CLK                                FF         198.0        183.1/212.4
-==========  ==========================================  =========  ===========  ===========
+==========  ============================================  =========  ===========  ===========
+Clock       Reference pin                                 Corner     Mean, ps     Pin, ps
+==========  ============================================  =========  ===========  ===========
+clk_mac     u_ingest.u_link.u_fifo.storage[14][44]        SS         280.0        260.9/299.1
+            $_DFFE_PP_/CLK                                FF         168.0        156.9/179.1
+scan_clk    u_chain0.u_mixer.u_q_sine.partial[0].sum[4]   SS         331.8        306.4/356.9
+            $_DFF_P_/CLK                                  FF         181.7        168.5/194.7
+==========  ============================================  =========  ===========  ===========
 
 The pin's arrival is given as early/late. With the views, a link input then
 takes an input delay of 900 ps plus the late arrival as its maximum and
 100 ps plus the early arrival as its minimum, and a link output takes
 900 ps less the early arrival and 100 ps less the late arrival. At SS this
-is 1173.6 and 338.2 ps for the inputs and 661.8 and -173.6 ps for the
+is 1199.1 and 360.9 ps for the inputs and 639.1 and -199.1 ps for the
 outputs. The boundary check's parent constraints do exactly this
 (tests/cases/boundary_top.sdc).
 
 When the sign-off reads one corner in a session, the procedure takes the pin
-nearest the mean at that corner alone, which can be another register. On the
-layout of run r06_port_buffers, in sessions of one corner each, such a pin's
-arrival differed from the hand-off pin's by 0.25 ps at most, and the worst
-slack of each path group moved by 0.13 ps at most. The slack of single ports
-moved by up to 6.4 ps (scan_out[10] in shift at SS), where the two pins
-share a different part of the tree with the launching register and so take
-back a different share of reconvergence pessimism.
+nearest the mean at that corner alone, which can be another register. On
+release 1.1's layout the sign-off, which also extracts its own parasitics,
+took another register than the hand-off pin at every corner in both modes.
+On the layout of run r06_port_buffers, in sessions of one corner each, such
+a pin's arrival differed from the hand-off pin's by 0.25 ps at most, and the
+worst slack of each path group moved by 0.13 ps at most. The slack of single
+ports moved by up to 6.4 ps (scan_out[10] in shift at SS), where the two
+pins share a different part of the tree with the launching register and so
+take back a different share of reconvergence pessimism.
 
 Timers differ in how they take a reference pin on an output delay. OpenSTA's
 own timer read the functional hand-off file on the netlist and parasitics
 without a warning on the constraints. At SS it gave the layout tool's
-clk_dac slacks to 0.5 ps, but up to 12.3 ps more setup slack on the link
-outputs (sts_valid, 634.6 against 622.3 ps) and up to 26.7 ps more hold
-slack (sts_valid, 303.6 against 276.8 ps).
+clk_dac slacks to 0.5 ps, but up to 12.5 ps more setup slack on the link
+outputs (sts_data[28], 240.2 against 227.7 ps) and up to 17.8 ps more hold
+slack (sts_data[6], 418.2 against 400.4 ps). On the link inputs it agreed to
+0.8 ps, except the hold slack of sts_ready, frm_strobe and ing_valid, which
+it read up to 5.3 ps higher.
 
 5 Exceptions
 ============
@@ -299,11 +308,11 @@ constraints do inside, or it reads other timing than the block's.
 
 * Propagate clk_dac and clk_mac. The views hold the block's clock tree
   delays, which count only on a propagated clock, and an ideal clock reads
-  up to 287 ps of extra slack on the sample buses.
+  up to 319 ps of extra setup slack on the sample buses.
 * Derate the block's arcs by 0.95 early and 1.05 late
   (``set_timing_derate -cell_delay`` on the instance). The views hold the
   delays without the derates, and the sample buses then read up to 20 ps
-  more setup and 18 ps more hold slack than the flat layout.
+  more setup and hold slack than the flat layout.
 * Carry the crossing bounds of section 5 between clk_dac and clk_mac. The
   views leave out every exception that names a -to or -through point, and
   without the bound a clk_dac register's path to sts_data is timed as a
@@ -313,34 +322,34 @@ The table below compares each interface's worst slack in such a parent
 (``make check-views``) with the flat layout's at the same corner, both with
 the hand-off constraints and the budgets of section 4. The view may read at
 most 1.5 ps more and at most 30 ps less slack than the flat layout. The link
-outputs read up to 24.4 ps less in the view at SS (sts_data[6] setup) and
-14.7 ps less at FF, because the flat timing takes back the reconvergence
+outputs read up to 27.1 ps less in the view at SS (sts_data[19] setup) and
+16.2 ps less at FF, because the flat timing takes back the reconvergence
 pessimism of the clk_mac tree that the launching register shares with the
 reference pin, which the parent cannot see. That credit is at most the
-10% spread of the derates on the clk_mac insertion, which stays under
-270 ps at SS, and the tolerance is set from it.
+10% spread of the derates on the clk_mac insertion, which reaches 286.3 ps
+at SS, so the credit is at most 28.6 ps, inside the tolerance.
 
 ==============  =====  =========  =========  =========  =========
 Interface       Check  SS flat    SS view    FF flat    FF view
 ==============  =====  =========  =========  =========  =========
-ingest inputs   setup  585.1      586.1      805.3      805.9
-ingest inputs   hold   97.9       97.9       90.7       90.4
-ing_ready       setup  623.2      599.3      839.0      824.4
-ing_ready       hold   294.6      271.6      188.1      174.5
-sts_ready       setup  698.8      699.8      873.3      874.0
-sts_ready       hold   181.6      181.5      131.1      130.9
-status outputs  setup  395.7      371.3      720.4      705.8
-status outputs  hold   276.8      254.0      178.4      165.0
-frm_strobe      setup  845.4      846.4      938.9      939.6
-frm_strobe      hold   140.9      140.9      111.1      110.8
-tx0 bus         setup  89.6       89.2       279.6      279.3
-tx0 bus         hold   298.9      299.2      149.6      149.8
-tx1 bus         setup  79.9       79.5       274.7      274.4
-tx1 bus         hold   296.3      296.5      147.3      147.5
+ingest inputs   setup  367.5      368.5      687.3      688.0
+ingest inputs   hold   98.6       98.6       90.1       89.8
+ing_ready       setup  641.2      614.5      849.0      832.8
+ing_ready       hold   275.8      250.1      185.1      170.0
+sts_ready       setup  687.6      688.6      866.8      867.4
+sts_ready       hold   144.2      144.1      112.9      112.6
+status outputs  setup  227.7      200.8      623.8      607.7
+status outputs  hold   283.1      257.3      183.5      168.4
+frm_strobe      setup  851.4      852.4      942.3      943.0
+frm_strobe      hold   116.5      116.5      99.2       98.9
+tx0 bus         setup  66.2       65.8       261.9      261.6
+tx0 bus         hold   327.0      327.3      168.0      168.2
+tx1 bus         setup  72.5       72.0       266.9      266.7
+tx1 bus         hold   322.6      322.9      164.1      164.3
 ==============  =====  =========  =========  =========  =========
 
 Slacks are in ps. Every port of these interfaces was also compared alone.
-The largest differences were -24.4 and +1.0 ps at SS and -14.7 and +0.7 ps
+The largest differences were -27.1 and +1.0 ps at SS and -16.2 and +0.7 ps
 at FF, within the tolerance.
 
 7 Resets
@@ -402,7 +411,7 @@ shifts.
 8.2 Chains
 ----------
 
-Chain n runs from scan_in[n] to scan_out[n]. The 16 chains hold 10,848
+Chain n runs from scan_in[n] to scan_out[n]. The 16 chains hold 10,855
 flops, 677 to 679 each, so a load takes 679 shift cycles, which is 6.79 us
 at 100 MHz. The chains follow the clock trees, and a chain that passes from
 one tree to the next does so through a lockup latch. The latch is a DLLx1,
@@ -410,8 +419,8 @@ open while its clock is low and clocked from the tree of the flop before
 it. The next flop samples on the rising edge, after the latch has closed,
 so the hold margin between two trees is half a scan period whatever their
 skew. Eight chains hold one latch each, and the others none. The latch
-passes its data unchanged, so chains 6 and 11, whose lengths are odd,
-invert the pattern that they shift.
+passes its data unchanged, so the nine chains of odd length (0, 3, 4, 5, 7,
+8, 9, 10 and 15) invert the pattern that they shift.
 
 The chains are listed below with the trees that each passes through, from
 scan_in to scan_out, and the flops on each tree where there are two. A
@@ -423,22 +432,22 @@ clk_qtr flops outside the converter chains.
 =====  ======  =========================================================
 Chain  Flops   Trees from scan_in to scan_out
 =====  ======  =========================================================
-0      678     clk_dac chain 1
-1      678     clk_dac chain 1
-2      678     clk_dac chain 0
-3      678     clk_dac chain 1 (591), clk_dac chain 0 (87)
-4      678     clk_half chain 1 (506), clk_dac chain 1 (172)
-5      678     clk_dac chain 0
-6      679     clk_half chain 0 (668), clk_dac generator (11)
-7      678     clk_dac chain 0 (676), clk_half generator (2)
-8      678     clk_qtr root (401), clk_half chain 0 (277)
-9      678     clk_qtr chain 1
-10     678     clk_qtr chain 1 (239), clk_half chain 1 (439)
-11     677     clk_qtr chain 0
-12     678     clk_qtr chain 0 (459), clk_qtr chain 1 (219)
-13     678     clk_mac (404), clk_qtr root (274)
+0      679     clk_dac chain 1
+1      678     clk_dac chain 1 (83), clk_half chain 1 (595)
+2      678     clk_dac chain 1
+3      679     clk_dac chain 1
+4      679     clk_qtr chain 1 (128), clk_dac chain 0 (551)
+5      679     clk_qtr chain 1
+6      678     clk_dac chain 0
+7      679     clk_half chain 1 (350), clk_qtr chain 1 (329)
+8      679     clk_dac chain 0
+9      679     clk_dac chain 0 (211), clk_qtr chain 0 (468)
+10     679     clk_qtr chain 0 (668), clk_dac generator (11)
+11     678     clk_half chain 0 (676), clk_half generator (2)
+12     678     clk_qtr root (409), clk_half chain 0 (269)
+13     678     clk_mac (405), clk_qtr root (273)
 14     678     clk_qtr root
-15     678     clk_mac
+15     677     clk_mac
 =====  ======  =========================================================
 
 The gate-level scan simulation flushes every chain in 935 shift cycles,
@@ -455,19 +464,19 @@ the bench's sustained workload at TT.
 ==============================  =========================================
 Figure                          Value
 ==============================  =========================================
-Power, workload at TT           43.0 mW, memories included
-Leakage                         1.35 mW
+Power, workload at TT           42.08 mW, memories included
+Leakage                         1.32 mW
 Memories, as assumed            17.2 mW: 2.0 mW a bank (8), 0.6 mW a map (2)
 Memories in the power figure    26.0 mW (sign-off's macro power)
-Static IR drop in the block     1.22% (8.5 mV) of 0.7 V
+Static IR drop in the block     1.23% (8.6 mV) of 0.7 V
 Limit of the stack              3% (21 mV)
 Share that the block takes      41% of the limit
-Left for the parent             1.78% (12.5 mV) to the block's M9 straps
+Left for the parent             1.77% (12.4 mV) to the block's M9 straps
 ==============================  =========================================
 
 The block's drop was analysed with ideal supplies at its M9 straps. The
 parent's drop up to those straps adds to it, so it must stay within the
-1.78% that is left if the 3% is to hold at every cell of the block.
+1.77% that is left if the 3% is to hold at every cell of the block.
 
 10 Estimates and checks
 =======================
@@ -482,7 +491,7 @@ The hand-off files are checked as follows. ``make check-sdc`` times both
 modes at SS and FF with the original and with the hand-off constraints, in
 sessions that load both corners as the generator does, and every path
 group's and every port's worst slack was equal to 0.01 ps. It fails on a
-copy whose link budgets lost their reference pin (273.6 ps apart at SS).
+copy whose link budgets lost their reference pin (299.1 ps apart at SS).
 ``make check-views`` checks that the views' constraints have no driving
 cell, that the abstract has the L outline, the pins on their faces and
 layers, obstructions on M1 to M7 over the L and none above, and VDD and VSS
@@ -491,6 +500,7 @@ fails on constraints with driving cells, on the abstract as the writer
 leaves it (the notch obstructed on every layer, and M8, M9 and Pad blocked),
 and on the FF view read at SS.
 
-The sign-off passed on this layout with a worst setup slack of +35.4 ps at
-SS and a worst hold slack of +11.3 ps at FF, both in the functional mode,
-an IR drop of 1.22% and 43.0 mW at TT.
+The sign-off passed on this layout with a worst setup slack of +44.0 ps at
+SS and a worst hold slack of +4.1 ps at FF, both in the functional mode, an
+IR drop of 1.23% and 42.08 mW at TT. The worst hold path ends at a sequence
+map's data input, so its slack is an estimate.
