@@ -361,7 +361,7 @@ check-sdc-bad: check-sdc
 # 30 ps less. The flat layout takes back the reconvergence pessimism of the
 # clk_mac tree that a launching register shares with the reference pin,
 # which the parent cannot see. That credit is at most the derates' spread of
-# 10% on the clk_mac insertion, which is under 270 ps at SS.
+# 10% on the clk_mac insertion, which is under 290 ps at SS.
 BOUNDARY_ABOVE = 1.5
 BOUNDARY_BELOW = 30.0
 

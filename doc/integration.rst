@@ -367,7 +367,7 @@ Time                    Event
 ======================  ======================================================
 E_r + 8                 clk_half and clk_qtr rise together for the first
                         time, in the same phase against clk_dac in every run
-E_r + 40                every converter register leaves reset
+E_r + 40                every converter register with a reset leaves it
 64 clk_dac cycles       the converter side accepts its first packet word
 after rst_dac_n rises,
 at most
@@ -406,7 +406,10 @@ timed input on scan_clk at 100 MHz, with the budgets of section 4.1, and
 drives the test enable of every clock gate. The reset synchronizers and the
 clk_dac gate's enable register are not in the chains. ASAP7's scan flop has
 an inverting output, so a chain of odd length inverts the pattern that it
-shifts.
+shifts. Shift leaves every register at an arbitrary value, so after
+test_mode returns to 0 both rst_dac_n and rst_mac_n must be asserted with
+both clocks running, as at power-up, before functional operation
+(interface document, section 8).
 
 8.2 Chains
 ----------

@@ -470,8 +470,8 @@ rising edge after rst_dac_n rises. clk_half and clk_qtr are stopped while
 the synchronized reset is asserted, and then rise together at clk_dac edge
 E_r + 8 and every fourth edge after it (clk_half also at every second edge
 between). The clk_half and clk_qtr registers stay in reset for the first
-eight clk_qtr edges, and every converter register leaves reset at clk_dac
-edge E_r + 40, so every synchronous reset sees clock edges. The phase of
+eight clk_qtr edges, and every converter register with a reset leaves it at
+clk_dac edge E_r + 40, so every synchronous reset sees clock edges. The phase of
 clk_qtr against clk_dac is therefore the same in every run. The converter side
 accepts its first packet word at most 64 clk_dac cycles after rst_dac_n
 rises. If the MAC was in the middle of a packet when rst_dac_n fell, the MAC
