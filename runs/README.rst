@@ -132,6 +132,16 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,052
      - 53,990
+   * - r11_release
+     - 29b70a4
+     - ``make signoff`` from an empty build folder, ``--release``
+     - +44.0
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 8,052
+     - 53,990
 
 2 Records
 =========
@@ -158,4 +168,5 @@ r10_area_recovery.rst         Release 1.1's layout: data registers without
                               buffers, a planned scan enable tree; cells,
                               area, power, buffers and paths before and
                               after.
+r11_release.rst               Release run of version 1.1 from a fresh clone.
 ============================  ==============================================
