@@ -35,7 +35,8 @@ both as generated and spaced, with the same RESULT lines as release 1.0.
 
 The commits after 29b70a4 that land with release 1.1 change documents,
 records, tools/README.rst and a comment of the Makefile, none of which the
-build reads.
+build reads, and add to tb/pending a row of the project's own for the
+starting utilization, which the sign-off does not judge.
 
 2 Not run
 =========
