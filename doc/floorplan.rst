@@ -166,7 +166,8 @@ adds LVT BUFx4 cells behind the clk_mac multiplexer until the middle of the
 clk_mac tree's arrival window lies within half a buffer of the middle of the
 clk_dac trees' window. The definition of the clock figures is given in the
 plan (Chitral-ULSW block plan, section 6.3), and the figures of the final
-trees are in the run record r08_closure under runs/.
+trees are in the run records r08_closure (release 1.0) and
+r10_area_recovery (release 1.1) under runs/.
 
 7 Scan chains
 =============
@@ -212,7 +213,7 @@ ends on a synchronizer's first stage, a flop fed from another tree or a flop
 fed from a port, because the scan output or the latch would be a second load
 on that stage.
 
-The chains of the layout of run r08_closure are listed below, with the
+The chains of the layout of run r08_closure (release 1.0) are listed below, with the
 trees each passes through from scan_in to scan_out and the flops on each
 tree where there are two. A tree is named by its clock and by the converter
 chain whose clock gate drives it; the generator trees hold the clock
@@ -278,6 +279,10 @@ and its worst path now runs from a latch to the next flop. The sign-off
 figures are those of runs r06_port_buffers and r08_closure. The worst
 shift hold path is the same path as in the functional mode, into a replay
 bank's address input; every path into a latch stays inside one tree.
+Release 1.1's layout has 16 chains of 677 to 679 flops with eight lockup
+latches at other crossings, its chains listed with their trees in the integration notes
+(Chitral-ULSW integration notes, section 8.2), and a shift setup of
+4,460.1 ps at SS and shift hold of 4.1 ps at FF (run r10_area_recovery).
 
 8 Figures
 =========
