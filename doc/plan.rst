@@ -1007,7 +1007,7 @@ Target                                      Value                            Mea
 Setup and hold at SS; hold at FF            no negative slack, both modes    sign-off
 Static IR drop                              3% a rail                        sign-off
 Signal layers                               M1 to M7                         sign-off
-Throughput                                  1 sample a clk_dac cycle a chain sign-off, workload
+Throughput                                  1 sample a clk_dac cycle, each   sign-off, workload
 Replay read to output pin                   at most 120 cycles, equal        sign-off, workload
 Skew within each clock                      80 ps                            own script
 Insertion delay                             350 ps clk_dac, 420 ps divided   own script

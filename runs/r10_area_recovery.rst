@@ -192,17 +192,17 @@ whose registers lost their reset. The flow's timer, with extracted
 parasitics at SS on both final databases, gives the slack of those
 endpoints below.
 
-==========================================================  ========  ========
-Endpoint or group (chain 0)                                  1.0       1.1
-==========================================================  ========  ========
-Farrow step 2, partial 0, sum 12 (1.0's worst)               +26.8 ps  +100.3 ps
-Farrow step 2, partial 0, sum 19                             +27.7 ps  +49.9 ps
-Farrow step 3, partial 0, sum 20                             +30.4 ps  +59.4 ps
-Farrow Horner sums, 192 endpoints, worst                     +26.8 ps  +49.9 ps
-Farrow products, 122 endpoints, worst                        +46.9 ps  +40.4 ps
-Mixer multiplier sums, 220 endpoints, worst                  +43.5 ps  +39.4 ps
-NCO multiplier sums, 110 endpoints, worst                    +54.3 ps  +38.0 ps
-==========================================================  ========  ========
+==============================================  ========  =========
+Endpoint or group (chain 0)                     1.0       1.1
+==============================================  ========  =========
+Farrow step 2, partial 0, sum 12 (1.0's worst)  +26.8 ps  +100.3 ps
+Farrow step 2, partial 0, sum 19                +27.7 ps  +49.9 ps
+Farrow step 3, partial 0, sum 20                +30.4 ps  +59.4 ps
+Farrow Horner sums, 192 endpoints, worst        +26.8 ps  +49.9 ps
+Farrow products, 122 endpoints, worst           +46.9 ps  +40.4 ps
+Mixer multiplier sums, 220 endpoints, worst     +43.5 ps  +39.4 ps
+NCO multiplier sums, 110 endpoints, worst       +54.3 ps  +38.0 ps
+==============================================  ========  =========
 
 The Horner sums gained 23 ps at their worst. The products, mixer and NCO
 sums read a little less, since setup repair now stops at its target
