@@ -532,12 +532,18 @@ xcheck: $(XCHECK_FILES)
 	@$(call run_simulation,$(XCHECK_FILES),reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
 	@grep XCHECK $(XCHECK_SIM)/xcheck.log
 
+# $(call patched_rtl,folder,patch,file list): a copy of rtl/ in the folder
+# with the patch applied, and the file list pointed at it as folder/files.f
+define patched_rtl
+	@rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
+	patch -s -d $(1) -p1 < $(2)
+	@sed 's|^rtl/|$(1)/rtl/|' $(3) > $(1)/files.f
+endef
+
 # $(call xcheck_bad,name,patch,pattern of the faults shown): the run on a
 # patched copy of the RTL must fail with its verdict and show the pattern
 define xcheck_bad
-	@rm -rf $(XCHECK_SIM)/$(1) && mkdir -p $(XCHECK_SIM)/$(1) && cp -r rtl $(XCHECK_SIM)/$(1)/
-	patch -s -d $(XCHECK_SIM)/$(1) -p1 < $(2)
-	@sed 's|^rtl/|$(XCHECK_SIM)/$(1)/rtl/|' $(XCHECK_FILES) > $(XCHECK_SIM)/$(1)/files.f
+$(call patched_rtl,$(XCHECK_SIM)/$(1),$(2),$(XCHECK_FILES))
 	@if $(call run_simulation,$(XCHECK_SIM)/$(1)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/$(1)/xcheck.log); then \
 	  echo "FAIL: the four-state run passed $(2)"; false; \
 	elif ! grep -q 'XCHECK FAIL' $(XCHECK_SIM)/$(1)/xcheck.log || ! grep -q -E '$(3)' $(XCHECK_SIM)/$(1)/xcheck.log; then \
@@ -603,9 +609,7 @@ reset-sim-spaced: $(PHASE_FILES)
 # $(call phase_bad,name,patch,pattern of the faults shown): seed 11 of the
 # case as generated on a patched copy of the RTL must fail
 define phase_bad
-	@rm -rf $(PHASE_SIM)/$(1) && mkdir -p $(PHASE_SIM)/$(1) && cp -r rtl $(PHASE_SIM)/$(1)/
-	patch -s -d $(PHASE_SIM)/$(1) -p1 < $(2)
-	@sed 's|^rtl/|$(PHASE_SIM)/$(1)/rtl/|' $(PHASE_FILES) > $(PHASE_SIM)/$(1)/files.f
+$(call patched_rtl,$(PHASE_SIM)/$(1),$(2),$(PHASE_FILES))
 	@if $(call phase_run,$(PHASE_SIM)/$(1)/files.f,$(PHASE_CASE).stim.hex,$(PHASE_SIM)/cutover,11,$(PHASE_SIM)/$(1)/seed11.log); then \
 	  echo "FAIL: the reset run passed $(2)"; false; \
 	elif ! grep -q 'PHASE FAIL' $(PHASE_SIM)/$(1)/seed11.log; then \
