@@ -83,8 +83,9 @@ max = 120
 figure = "bench_latency_mismatch_cycles"
 max = 0
 
-# Outline at RTL freeze: the 1.5:1 rectangle around the L, sized for 54%
-# starting utilization of the L's core (216.324 x 144.180 um).
+# Outline: the 1.5:1 rectangle around the L, sized for 54% starting
+# utilization of the L's core from the area-recovered netlist
+# (about 213.0 x 142.0 um on the row-pair grid).
 [[goal]]
 figure = "die_area_um2"
-max = 31190
+max = 30300
