@@ -194,14 +194,16 @@ check-design-bad: $(BUILD)/5_scan_stitch.odb
 
 .PHONY: check-floorplan check-floorplan-bad
 PLACED_DEF = $(BUILD)/6_detail_place.def
+STITCHED_DEF = $(BUILD)/5_scan_stitch.def
 check-floorplan: $(BUILD)/6_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --settings flow/settings.mk --platform $(PLATFORM_DIR)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(STITCHED_DEF) --settings flow/settings.mk \
+	  --platform $(PLATFORM_DIR)
 
 # The check must fail on the recorded bad floorplan.
 check-floorplan-bad: $(BUILD)/6_detail_place.odb
-	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def
-	@if python3 scripts/check_floorplan.py --def $(BUILD)/bad_floorplan.def --settings flow/settings.mk \
-	  --platform $(PLATFORM_DIR) > $(REPORTS)/check_floorplan_bad.txt; then \
+	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def $(STITCHED_DEF) $(BUILD)/bad_start.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/bad_floorplan.def --start-def $(BUILD)/bad_start.def \
+	  --settings flow/settings.mk --platform $(PLATFORM_DIR) > $(REPORTS)/check_floorplan_bad.txt; then \
 	  echo "FAIL: the floorplan check passed the bad floorplan"; false; \
 	else grep FAULT $(REPORTS)/check_floorplan_bad.txt; echo "The floorplan check rejects the bad floorplan."; fi
 

@@ -42,24 +42,58 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 # Outline
 # ---------------------------------------------------------------------------
 
-# The L is a rectangle of ASPECT_RATIO less its northeast notch. Its size
-# was found at the first release for START_UTILIZATION of that netlist, taps
-# and scan flops included, and is frozen since, so that the PHY's notch, the
-# pins and the hand-off abstract stay where chip integration placed them.
-set aspect  $::env(ASPECT_RATIO)
-set notch_x $::env(NOTCH_WIDTH_SHARE)
-set notch_y $::env(NOTCH_HEIGHT_SHARE)
-set margin  $::env(CORE_MARGIN)
-set grid_y  [expr {2 * $row_height}]
+# The L is a rectangle of ASPECT_RATIO less its northeast notch. The sizing
+# rule takes every height on the row-pair grid, the width on the site grid and
+# the notch corner on both, and finds the one whose L core the standard cells
+# after scan, the taps and the macros fill closest to START_UTILIZATION. Taps
+# are counted as two end caps and one tap per TAP_DISTANCE on every row. The
+# settings hold the size that the rule gave for the release, frozen so that
+# the PHY's notch, the pins and the abstract stay where chip integration
+# placed them; a later netlist only moves the rule's answer in the log.
+set aspect    $::env(ASPECT_RATIO)
+set notch_x   $::env(NOTCH_WIDTH_SHARE)
+set notch_y   $::env(NOTCH_HEIGHT_SHARE)
+set margin    $::env(CORE_MARGIN)
+set target    $::env(START_UTILIZATION)
+set grid_y    [expr {2 * $row_height}]
+set tap_area  [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
+
+proc outline_of {height aspect site_width grid_y notch_x notch_y margin} {
+  set width   [expr {ceil($aspect * $height / $site_width - 1e-6) * $site_width}]
+  set notch_l [expr {round((1 - $notch_x) * $width / $site_width) * $site_width}]
+  set notch_b [expr {round((1 - $notch_y) * $height / $grid_y) * $grid_y}]
+  set core    [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_l) * ($height - $notch_b)}]
+  list $width $height $notch_l $notch_b $core
+}
+
+proc starting_utilization {outline used_area row_height tap_area tap_step margin} {
+  lassign $outline width height notch_l notch_b core
+  set taps [expr {($height - 2 * $margin) / $row_height * (2 + $width / $tap_step)}]
+  expr {($used_area + $taps * $tap_area) / $core}
+}
+
+set used_area [expr {$cell_area + $scan_growth + $macro_area}]
+set best ""
+for {set pairs 100} {$pairs <= 1000} {incr pairs} {
+  set outline [outline_of [expr {$pairs * $grid_y}] $aspect $site_width $grid_y $notch_x $notch_y $margin]
+  set util [starting_utilization $outline $used_area $row_height $tap_area $::env(TAP_DISTANCE) $margin]
+  if {$best eq "" || abs($util - $target) < abs([lindex $best 1] - $target)} {
+    set best [list $outline $util]
+  }
+}
+lassign $best rule_outline rule_util
+puts [format "Outline: sizing rule gives %.3f x %.3f um (%.1f um2), starting utilization %.4f" \
+  [lindex $rule_outline 0] [lindex $rule_outline 1] [expr {[lindex $rule_outline 0] * [lindex $rule_outline 1]}] $rule_util]
+
 set die_h   $::env(OUTLINE_HEIGHT)
 set die_w   $::env(OUTLINE_WIDTH)
-set over    [expr {$die_w - $aspect * $die_h}]
-set rows    [expr {$die_h / $grid_y}]
-if {$over < -1e-6 || $over > $site_width + 1e-6 || abs($rows - round($rows)) > 1e-6} {
+set outline [outline_of $die_h $aspect $site_width $grid_y $notch_x $notch_y $margin]
+if {abs([lindex $outline 0] - $die_w) > 1e-6 || abs(fmod($die_h / $grid_y + 0.5, 1.0) - 0.5) > 1e-6} {
   error "Outline $die_w x $die_h is off the ratio $aspect or the row grid"
 }
-set notch_l [expr {round((1 - $notch_x) * $die_w / $site_width) * $site_width}]
-set notch_b [expr {round((1 - $notch_y) * $die_h / $grid_y) * $grid_y}]
+lassign $outline die_w die_h notch_l notch_b
+puts [format "Outline: frozen %.3f x %.3f um (%.1f um2), starting utilization %.4f" $die_w $die_h \
+  [expr {$die_w * $die_h}] [starting_utilization $outline $used_area $row_height $tap_area $::env(TAP_DISTANCE) $margin]]
 
 set die_polygon  [list 0 0 $die_w 0 $die_w $notch_b $notch_l $notch_b $notch_l $die_h 0 $die_h]
 set core_polygon [list $margin $margin [expr {$die_w - $margin}] $margin \

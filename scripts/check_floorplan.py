@@ -14,6 +14,7 @@ BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 WEST_PORTS = re.compile(r"^(ing_|sts_|frm_strobe$|clk_mac$)")
 SOUTH_PORTS = re.compile(r"^(rst_dac_n|rst_mac_n|scan_clk|test_mode|scan_en|scan_in|scan_out)")
 CHANNEL_MIN = 18.0
+UTILIZATION_BAND = 0.005
 SLVT_MAX = 0.28
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 
@@ -140,21 +141,23 @@ def overlaps(first, second):
 
 def check_utilization(design, masters, settings, faults):
     units = design["units"]
-    box, notch = outline(design)
+    box, notch = outline(design["start"])
     margin = round(float(settings["CORE_MARGIN"]) * units)
     core = (box[2] - box[0] - 2 * margin) * (box[3] - box[1] - 2 * margin)
     if notch:
         core -= (box[2] - notch[0]) * (box[3] - notch[1])
     used = 0.0
-    for component in design["components"].values():
+    for component in design["start"]["components"].values():
         width, height = masters[component["master"]]["size"]
         if not masters[component["master"]]["class"].startswith(("CORE SPACER", "CORE ANTENNACELL")):
             used += width * height * units * units
     utilization = used / core
     target = float(settings["START_UTILIZATION"])
-    print(f"utilization: {utilization:.3f} of the L's core (outline sized for {target:.2f} at the first release)")
-    if utilization > target + 0.08:
-        faults.append(f"utilization {utilization:.3f} is above {target + 0.08:.2f}")
+    print(f"utilization: {utilization:.4f} of the L's core after scan insertion (target {target:.3f}"
+          f" +/- {UTILIZATION_BAND:.3f})")
+    if abs(utilization - target) > UTILIZATION_BAND:
+        faults.append(f"starting utilization {utilization:.4f} is outside {target - UTILIZATION_BAND:.3f}"
+                      f" to {target + UTILIZATION_BAND:.3f}")
     size = ((box[2] - box[0]) / units, (box[3] - box[1]) / units)
     frozen = (float(settings["OUTLINE_WIDTH"]), float(settings["OUTLINE_HEIGHT"]))
     print(f"outline: {size[0]:.3f} x {size[1]:.3f} um (frozen {frozen[0]:.3f} x {frozen[1]:.3f})")
@@ -393,6 +396,7 @@ def check_threshold(design, masters, settings, faults):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--start-def", help="the scan-stitched design, before placement's buffers (default: --def)")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", required=True)
     arguments = parser.parse_args()
@@ -402,6 +406,7 @@ def main():
     lefs += [Path(arguments.platform, "lef", f"{macro}.lef") for macro in settings["MACRO_MASTERS"].split()]
     masters = read_lef(lefs)
     design = read_def(arguments.def_file)
+    design["start"] = read_def(arguments.start_def) if arguments.start_def else design
 
     failed = 0
     for check in (check_utilization, check_keepouts, check_macros, check_pins, check_scan, check_layers,

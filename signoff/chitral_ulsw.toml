@@ -152,12 +152,31 @@ command = "make xcheck"
 says    = "XCHECK FAIL"
 
 [[fault]]
+name    = "output_data_without_reset"
+patch   = "sim/no_output_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "no_chain_flush"
+patch   = "sim/no_chain_flush.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "inverted_half_flush"
+patch   = "sim/inverted_half_flush.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
 name    = "turned_bank"
 build   = "python3 tests/cases/bad_floorplan.py build/chitral_ulsw/6_detail_place.def build/chitral_ulsw/6_detail_place.def"
 command = "make -o build/chitral_ulsw/6_detail_place.odb check-floorplan"
 says    = "FAULT"
 release = true
-needs   = ["build/chitral_ulsw/6_detail_place.def", "build/chitral_ulsw/6_detail_place.odb"]
+needs   = ["build/chitral_ulsw/6_detail_place.def", "build/chitral_ulsw/6_detail_place.odb",
+           "build/chitral_ulsw/5_scan_stitch.def"]
 
 [[fault]]
 name    = "heavy_clock_leaf"

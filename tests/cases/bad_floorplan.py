@@ -2,11 +2,12 @@
 # ---------------------------------------------------------------------------
 # bad_floorplan.py : a placed DEF with floorplan and scan faults
 # ---------------------------------------------------------------------------
-# Usage: bad_floorplan.py GOOD.def BAD.def
+# Usage: bad_floorplan.py GOOD.def BAD.def [GOOD_START.def BAD_START.def]
 # The floorplan check must fail on the result: one bank of a pair faces the
 # wrong way, tx1_valid leaves the notch for the west edge, one chain skips
 # its lockup latch, another latch takes the next tree's clock, and chain 0
-# ends 300 flops early.
+# ends 300 flops early. The scan-stitched design, where given, is drawn on
+# release 1.1's outline, whose core the same cells fill below the target.
 
 import re
 import sys
@@ -85,3 +86,16 @@ text = text[:section.start(1)] + "".join(statements) + "\n" + text[section.end(1
 Path(sys.argv[2]).write_text(text)
 print(f"turned {turned} to R0, moved tx1_valid to the west edge, bypassed {bypassed}, "
       f"reclocked {reclocked} and cut chain 0 300 flops short")
+
+# ---------------------------------------------------------------------------
+# Release 1.1's outline
+# ---------------------------------------------------------------------------
+
+if len(sys.argv) == 5:
+    start = Path(sys.argv[3]).read_text()
+    start, count = re.subn(r"^DIEAREA .*? ;$", "DIEAREA ( 0 0 ) ( 0 144180 ) ( 140616 144180 ) ( 140616 86400 ) "
+                           "( 216324 86400 ) ( 216324 0 ) ;", start, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("bad_floorplan: no DIEAREA in " + sys.argv[3])
+    Path(sys.argv[4]).write_text(start)
+    print("drew the scan-stitched design on release 1.1's outline, 216.324 x 144.180 um")
