@@ -517,6 +517,37 @@ scan-sim-bad: scan-sim
 	  +lengths=$(SCAN_SIM)/lengths.hex); then echo "FAIL: the scan shift passed a netlist with swapped scan inputs"; false; \
 	else grep -E 'BROKEN|SCAN FAIL' $(SCAN_SIM)/scan_swapped.log; echo "The scan shift rejects the swapped netlist."; fi
 
+# Test mode exit: the scan shift's netlist is loaded with a random stream in
+# test mode, both resets follow, and a bench case must then pass. The RAMs
+# take the project's models, since the kit's 64x28 model is an empty box.
+TEST_EXIT_SIM   = $(OWN_SIMS)/test_exit
+TEST_EXIT_CASE  = reset_dac
+TEST_EXIT_FILES = $(TEST_EXIT_SIM)/files.f
+
+# $(call test_exit_run,resets,log)
+test_exit_run = $(call run_simulation,$(TEST_EXIT_FILES),test_exit_tb,$(2),$(GATE_SIMULATION_OPTIONS) \
+  +lengths=$(SCAN_SIM)/lengths.hex +case=$(TEST_EXIT_CASE) +resets=$(1))
+
+.PHONY: test-exit test-exit-bad
+test-exit: scan-sim
+	@mkdir -p $(TEST_EXIT_SIM)
+	@{ cat $(OWN_SIMS)/cells/files.f; echo models/fakeram_256x64.sv; echo models/fakeram7_64x28.sv; \
+	  echo $(SCAN_SIM)/netlist.v; echo sim/test_exit_tb.sv; echo +incdir+sim; } > $(TEST_EXIT_FILES)
+	@$(call test_exit_run,both,$(TEST_EXIT_SIM)/both.log) || { grep -v '^warning' $(TEST_EXIT_SIM)/both.log | tail -20; false; }
+	@grep -E '^(SHIFT|RESETS|WORDS)|TESTEXIT' $(TEST_EXIT_SIM)/both.log
+
+# The case must fail when the converter reset alone follows test mode, since
+# the MAC side keeps the packet count that the scan load left.
+test-exit-bad: test-exit
+	@if $(call test_exit_run,converter,$(TEST_EXIT_SIM)/converter.log); then \
+	  echo "FAIL: the test mode exit passed with the converter reset alone"; false; \
+	elif ! grep -q 'TESTEXIT FAIL' $(TEST_EXIT_SIM)/converter.log; then \
+	  echo "FAIL: the run with the converter reset alone ended without a verdict"; \
+	  grep -v '^warning' $(TEST_EXIT_SIM)/converter.log | tail -12; false; \
+	else grep -E '^(RESETS|WORDS)' $(TEST_EXIT_SIM)/converter.log; grep -m 3 '^ERROR' $(TEST_EXIT_SIM)/converter.log; \
+	  grep 'TESTEXIT FAIL' $(TEST_EXIT_SIM)/converter.log; \
+	  echo "The test mode exit rejects the converter reset alone."; fi
+
 # RTL runs take the kit's models of the wrapped cells and the project's RAM
 # models.
 RTL_SIM_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) models/fakeram_256x64.sv models/fakeram7_64x28.sv $(RTL_FILES)
@@ -631,4 +662,4 @@ reset-sim-bad: reset-sim-case
 # ---------------------------------------------------------------------------
 
 .PHONY: own-sims
-own-sims: scan-sim scan-sim-bad xcheck xcheck-bad reset-sim reset-sim-bad
+own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad
