@@ -276,8 +276,8 @@ each fixed in the plan or the interface document.
      - minor
      - The interface document, section 8, requires both resets before
        functional operation after test mode, as after power-up.
-     - Not simulated in the project's runs; shown by the review on a
-       forced count.
+     - Test mode exit run (Chitral-ULSW own checks, section 1.4), with the
+       converter reset alone as its bad input.
 
 4 Results
 =========
@@ -388,5 +388,6 @@ report, which are described in doc/own_checks.rst and the README.
      - Four-state reset simulation
      - passes
    * - RR-4
-     - none
-     - not covered by a test
+     - Test mode exit run and its bad input, on the scan stitching netlist
+     - passes with both resets, and fails with the converter reset alone,
+       which drops every word of the case

@@ -446,7 +446,10 @@ rst_dac_n resets the converter side alone and rst_mac_n the MAC side alone.
 Both are asynchronous in assertion and synchronized on release. No port
 accepts a transfer while the logic behind it is in reset. Scan shift leaves
 every register at an arbitrary value, so functional operation after test
-mode starts with both resets, as after power-up.
+mode starts with both resets, as after power-up. A converter reset alone is
+not enough, because the MAC side keeps its count of a packet's remaining
+words through it (section 8.1). After such a reset the MAC side accepts and
+discards as many words as the scan load left in that count, up to 255.
 
 8.1 Converter reset
 -------------------

@@ -6,13 +6,14 @@
 Chitral-ULSW own checks
 =======================
 
-Three simulations of the project's own cover what the sign-off command does
-not run: a scan shift through every chain of the stitched netlist, a
-four-state run of the RTL through reset, and reset runs over several seeds
-that hold the divider phase and the cutover landing. ``make own-sims`` runs
-all three, each with bad inputs on which it must fail, and exits nonzero on
-any failure. The benches and their scripts are in ``sim/``, and every
-run builds in ``build/own_sims``.
+Four simulations of the project's own cover what the sign-off command does
+not run: a scan shift through every chain of the stitched netlist, a bench
+case on the same netlist after a scan load and both resets, a four-state run
+of the RTL through reset, and reset runs over several seeds that hold the
+divider phase and the cutover landing. ``make own-sims`` runs all four, each
+with bad inputs on which it must fail, and exits nonzero on any failure. The
+benches and their scripts are in ``sim/``, and every run builds in
+``build/own_sims``.
 
 1 Checks
 ========
@@ -27,6 +28,9 @@ Scan shift   scan-sim         netlist written from the final layout's database,
 Four-state   xcheck           RTL, every register starting unknown
 Reset phase  reset-sim        RTL over seeds 1 to 10, in two runs of the cutover
                               case
+Test exit    test-exit        the scan shift's netlist after a scan load, with
+                              the kit's cell models and the project's RAM
+                              models, without timing
 ===========  ===============  ==================================================
 
 1.1 Scan shift
@@ -173,6 +177,71 @@ D_i = 1), at T_s + 88 + 4 x 660 + 56 = T_s + 2,784. In the spaced copy,
 frame 40 comes at T_s + 88 + 56 = T_s + 144 and frame 44 at
 T_s + 84 + 56 = T_s + 140.
 
+1.4 Test mode exit
+------------------
+
+The run takes the netlist that the scan shift writes, and so the final
+layout's under ``make own-checks``. The kit's model of the 64x28 macro is an
+empty box, so the RAMs take the project's models, as the RTL runs do.
+
+With both resets high and test_mode and scan_en at 1, a pseudo-random stream
+(seed 1) of the longest chain's length plus 64 bits is shifted into all 16
+scan inputs on scan_clk, so that every scan flop, the control registers
+among them, holds a bit of it. Every scan output must be known in the last
+64 shifts. scan_en then falls, and test_mode falls while clk_dac is low and
+before clk_mac starts, so the root multiplexers make no edge. Both resets are
+asserted with both clocks running, held for 20 clk_mac cycles and released
+together, as the testbench does at power-up.
+
+The program of the reset_dac case is then played from the first clk_mac edge
+at which ing_ready is high, which must come within 64 clk_dac cycles of the
+release. The case is short and has a converter reset in the middle of a
+packet. The links are driven and sampled as in the testbench, with clk_mac at
+the same phase against clk_dac, and the outputs are compared as the
+testbench compares them. The comparisons are listed below.
+
+==========================================  ==================================
+Output                                      Must be
+==========================================  ==================================
+tx0_data, tx1_data with their valid high    the next word of the case's
+                                            tx0 or tx1 file
+tx0_data, tx1_data with their valid low     0
+sts_data                                    the next entry of the status
+                                            file, equal for flag 0x1 and
+                                            counted for flag 0x2
+ing_ready, sts_valid, tx0_valid, tx1_valid  known from 100 clk_dac cycles
+                                            after the release
+sample and status word counts               those of the files, once both
+                                            chains have been idle for 2,000
+                                            clk_dac cycles and the status
+                                            link for 500 clk_mac cycles
+==========================================  ==================================
+
+The run ends with TESTEXIT PASS, or with TESTEXIT FAIL and the first error,
+and stops at the tenth error. Its SHIFT and RESETS lines give the MAC side's
+count of a packet's remaining words after the shift and at the release. The
+bench's options are given below.
+
+==================  ==========================================================
+Option              Meaning
+==================  ==========================================================
++case=NAME          case to play, reset_dac in the make target
+                    (TEST_EXIT_CASE)
++lengths=FILE       chain lengths from the scan chain report, as for the scan
+                    shift
++resets=KIND        both (the default) or converter, which asserts rst_dac_n
+                    alone and holds rst_mac_n high
++seed=N             seed of the scan stream, 1 when absent
++packet_count=N     N loaded into the MAC side's packet count at the first
+                    clk_mac edge after test mode, in place of what the shift
+                    left
+==================  ==========================================================
+
+The count is read and loaded through its flip-flops, which keep their RTL
+names in the netlist. The player takes the operations WORD, WAIT_MAC,
+STROBE, RESET_DAC, RESET_MAC, WAIT_DAC and END, and fails on any other
+operation and on a case that counts dropped status words.
+
 2 Failing inputs
 ================
 
@@ -212,6 +281,13 @@ Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whos
                             8 edges after its place, 3,976 and 4,055 samples
                             differ from the model, and each chain sends 8 samples
                             too many.
+Test exit    test-exit-bad  the same run with rst_dac_n alone after test mode and
+                            rst_mac_n held high. The packet count of 204 that the
+                            shift left survives the converter reset, so the MAC
+                            side drops all 105 words of the case. tx0 sends none
+                            of its 3,970 samples, and the five strobes give the
+                            only status words, each event 0x8 (strobe without
+                            frame), where 14 words are expected.
 ===========  =============  ========================================================
 
 3 Results
@@ -252,6 +328,42 @@ E_r + 756 in seed 6. Chain 1's first sample came 2,788 edges later in each,
 at E_r + 3,536, 3,540 or 3,544. Over seeds 1 to 30 the same strobe came at
 those three edges in 8, 19 and 3 seeds, and every seed agreed on the RESULT
 line.
+
+The test mode exit was added after that run and has not been run on the
+final layout. ``make test-exit-bad``, which runs ``make test-exit`` first,
+ran it at commit 8de1cbe on the scan stitching database of the same commit,
+with the results below. Each simulation took about 4 s on 4 threads, and the
+two targets with the netlist and the scan shift 10.5 s.
+
+===============  ======  ======================================================
+Resets           Result  Figures
+===============  ======  ======================================================
+both             pass    743 shifts leave the packet count at 204, which the
+                         resets clear. tx0 3,970 of 3,970 samples, tx1 0 of 0,
+                         14 of 14 status words, each equal to its file.
+rst_dac_n alone  fail    packet count 204 at the release. tx0 0 of 3,970
+                         samples, 5 of 14 status words, the first 28000000
+                         where 2C000200 (frame 512 started) was expected.
+===============  ======  ======================================================
+
+The converter reset alone fails on the packet count. rst_dac_n reaches the
+clk_mac registers only through its own synchronizer, which holds ing_ready
+and sts_valid low, clears the strobe capture and, through the ingest FIFO's
+clear, sets the flag that discards the rest of a packet. The count itself is
+reset only from the rst_mac_n synchronizer, since it must survive a converter
+reset (interface document, section 8.1), so the MAC side takes the next 204
+words as the rest of a packet. With ``+packet_count=0`` the converter reset
+alone passes the case for seeds 1 to 5, so no other register that the shift
+left changes the outcome here. With ``+packet_count=3`` the case's first
+three words, register writes of chain 0, are dropped and the run fails on
+tx0 sample 9. Seeds 2 to 5 of the stream left counts of 244, 158, 158 and
+156, and gave the same outcomes as seed 1 with both resets and with
+rst_dac_n alone.
+
+With both resets the advance, arming, cutover, reset_mac, timeline and wrap
+cases also pass (``make test-exit TEST_EXIT_CASE=NAME``). The backpressure,
+maxframe, modulation and workload cases use operations that the player does
+not take.
 
 The layout checks of ``make own-checks`` ran on the same final layout, with
 the results below. Each was seen to fail on its bad input in the same run.
@@ -314,6 +426,16 @@ edges with sts_data unknown), when tx_data was reset to all ones (99 edges
 nonzero in reset), when the flush was cut to 8 clk_qtr cycles (12 stage
 outputs of chain 1 unknown at the end) and when the run was cut to 250
 cycles (the flush had not ended).
+
+The test mode exit has been run only on the scan stitching netlist, without
+timing or clock trees, and its make target plays one case after one scan
+load. The seven registers outside the chains, the six flip-flops of the
+reset synchronizers and the clk_dac gate's enable, are not loaded by the
+shift, and their inputs hold them at 1 in test mode. The RAMs hold what the
+shift wrote into them. Its bad input rests on the count that the shift
+leaves, and a shift that left the count at 0 would let the converter reset
+alone pass this case. The test mode exit's bad
+input is not planted by the sign-off command.
 
 The reset runs simulate the RTL without timing, so a capture close to a
 clk_qtr edge resolves at once where silicon may take either edge. They
