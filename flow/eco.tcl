@@ -15,7 +15,15 @@ time_extracted $::env(STAGE_ODB).spef
 set misses [design_rule_misses]
 set before "[slack_table]\ndesign rule misses $misses"
 puts $before
-set repair [expr {[timing_missed] || $misses > 0}]
+
+# Hold is repaired up to the flow's margin, not only where it misses, since
+# sign-off reads the fast corner a few picoseconds apart from the flow. The
+# hold repair keeps setup slack, so it stops where setup does not allow more.
+set hold_short 0
+foreach scene $scenes {
+  if {[worst_slack -min -scene $scene] < $::env(HOLD_MARGIN)} { set hold_short 1 }
+}
+set repair [expr {[timing_missed] || $misses > 0 || $hold_short}]
 
 # ---------------------------------------------------------------------------
 # Repair and reroute
@@ -46,7 +54,7 @@ if {$repair} {
   time_extracted $::env(STAGE_ODB).spef
   puts $report "After\n[slack_table]\ndesign rule misses [design_rule_misses]"
 } else {
-  puts $report "No scene of the $corner corner misses; the routed database is kept as it is."
+  puts $report "No scene of the $corner corner misses or holds less than the margin; the routed database is kept as it is."
 }
 close $report
 
