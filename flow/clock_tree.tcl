@@ -117,17 +117,89 @@ proc sinks_below {net} {
 }
 
 proc arrival_window {mux_outputs} {
-  set earliest 1e9
-  set latest -1e9
+  set arrivals {}
   foreach output $mux_outputs {
     foreach sink [sinks_below [$output getNet]] {
-      set arrival [get_property [get_pins $sink] arrival_max_rise]
-      set earliest [expr {min($earliest, $arrival)}]
-      set latest [expr {max($latest, $arrival)}]
+      lappend arrivals [get_property [get_pins $sink] arrival_max_rise]
     }
   }
-  return [list $earliest $latest [expr {($earliest + $latest) / 2.0}]]
+  set arrivals [lsort -real $arrivals]
+  set earliest [lindex $arrivals 0]
+  set latest [lindex $arrivals end]
+  return [list $earliest $latest [expr {($earliest + $latest) / 2.0}] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
 }
+
+# ---------------------------------------------------------------------------
+# Delay chains
+# ---------------------------------------------------------------------------
+
+# Where a branch has few sinks, such as the registers that drive the root
+# gates' enables, the builder matches the other branches with a chain of
+# buffers that each drive only the next. It overshoots by up to a buffer,
+# which set the largest clk_dac insertion of release 1.1. A chain buffer is
+# taken out where that brings the median arrival of the sinks below it
+# closer to the median of their clock's trees.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc tree_top {inst} {
+  while {$inst ne "" && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    set inst [driver_of [[$inst findITerm A] getNet]]
+  }
+  return $inst
+}
+
+proc median_below {net} {
+  set arrivals [lsort -real [lmap sink [sinks_below $net] { get_property [get_pins $sink] arrival_max_rise }]]
+  lindex $arrivals [expr {[llength $arrivals] / 2}]
+}
+
+set links {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1 && [string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
+    lappend links [$inst getName]
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set medians [dict create [$mac_mux getInst] [lindex [arrival_window [list $mac_mux]] 3]]
+set dac_median [lindex [arrival_window $dac_muxes] 3]
+set removed 0
+foreach name $links {
+  set inst [$block findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { set next_input $iterm }
+  }
+  set branch [[[$next_input getInst] findITerm Y] getNet]
+  set median [expr {[dict exists $medians [tree_top $inst]] ? [dict get $medians [tree_top $inst]] : $dac_median}]
+  set before [median_below $branch]
+  $next_input disconnect
+  $next_input connect $input
+  estimate_parasitics -placement
+  set after [median_below $branch]
+  if {abs($after - $median) < abs($before - $median) && $before > $median} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    puts [format "delay chain: %s taken out, sinks below from %.1f to %.1f ps against %.1f ps" $name $before $after $median]
+  } else {
+    $next_input disconnect
+    $next_input connect $output
+  }
+}
+estimate_parasitics -placement
+puts "delay chain: $removed of [llength $links] single-load tree buffers taken out"
 
 set_case_analysis 1 [get_ports test_mode]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
@@ -158,6 +230,132 @@ set_dont_touch $delay_buffers
 set_dont_touch [get_cells [$mac_root getName]]
 puts [format "clk_mac tree: %d buffers added, scan_clk arrival %.1f to %.1f ps" \
   [llength $delay_buffers] $mac_earliest $mac_latest]
+
+# ---------------------------------------------------------------------------
+# scan_clk branch delays
+# ---------------------------------------------------------------------------
+
+# The functional clock reaches the three clk_dac root multiplexers through
+# root gates that the builder places at different depths, so the trees below
+# them differ in insertion by up to a few buffers, and scan_clk, which enters
+# every multiplexer at once, sees that difference as skew. Buffers are added
+# on the scan_clk input of each early multiplexer while they bring the median
+# arrival of its tree closer to the latest tree's. The functional paths do not
+# pass them.
+proc scan_input {mux_output} {
+  set mux [$mux_output getInst]
+  foreach iterm [$mux getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set drivers [get_fanin -to [get_pins "[$mux getName]/[[$iterm getMTerm] getName]"] -startpoints_only]
+    if {[lsearch -exact [get_full_name $drivers] scan_clk] >= 0} { return "[$mux getName]/[[$iterm getMTerm] getName]" }
+  }
+  error "no scan_clk input on [$mux getName]"
+}
+
+set mux_outputs [concat $dac_muxes [list $mac_mux]]
+set latest_middle -1e9
+foreach output $mux_outputs {
+  set latest_middle [expr {max($latest_middle, [lindex [arrival_window [list $output]] 3])}]
+}
+# A buffer that leaves the window further from the latest one than before is
+# taken out again.
+proc bypass_buffer {buffer} {
+  set inst   [[ord::get_db_block] findInst $buffer]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set scan_buffers {}
+foreach output $mux_outputs {
+  set pin [scan_input $output]
+  unset_dont_touch [get_cells [[$output getInst] getName]]
+  set middle [lindex [arrival_window [list $output]] 3]
+  set added 0
+  while {$latest_middle - $middle > 0} {
+    if {$added >= 8} {
+      error "[$output getInst] is still [expr {$latest_middle - $middle}] ps early on scan_clk after 8 buffers"
+    }
+    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+      -buffer_name scan_clk_delay -net_name scan_clk_delay]
+    estimate_parasitics -placement
+    set later [lindex [arrival_window [list $output]] 3]
+    if {abs($later - $latest_middle) >= abs($latest_middle - $middle)} {
+      bypass_buffer [get_full_name $buffer]
+      estimate_parasitics -placement
+      break
+    }
+    lappend scan_buffers $buffer
+    incr added
+    set middle $later
+  }
+  set_dont_touch [get_cells [[$output getInst] getName]]
+  puts [format "scan_clk into %s: %d buffers, median arrival %.1f ps against %.1f ps" \
+    [[$output getInst] getName] $added $middle $latest_middle]
+}
+if {[llength $scan_buffers]} {
+  set_dont_touch $scan_buffers
+}
+
+# ---------------------------------------------------------------------------
+# Lockup latch leaves
+# ---------------------------------------------------------------------------
+
+# A lockup latch opens on the falling edge, which its tree delays more than
+# the rising one that the builder balances; on the long clk_mac trunk by over
+# 30 ps. Where a latch opens after the median scan_clk arrival, its leaf
+# buffer is fed from one level higher, and put back if that leaves the latch
+# further from the median. A buffer left without loads is removed.
+set scan_pins {}
+foreach output $mux_outputs {
+  lappend scan_pins {*}[sinks_below [$output getNet]]
+}
+set arrivals [lsort -real [lmap pin $scan_pins { get_property [get_pins $pin] arrival_max_rise }]]
+set scan_middle [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
+
+proc latch_opening {latch half_period} {
+  expr {[get_property [get_pins $latch/CLK] arrival_max_fall] - $half_period}
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "$::env(SCAN_LOCKUP_CELL)"} continue
+  set latch [$inst getName]
+  set opening [latch_opening $latch $half_period]
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  set parent_net [[$leaf findITerm A] getNet]
+  set parent [driver_of $parent_net]
+  if {$opening - $scan_middle <= 0 || $parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+    puts [format "%s opens at %.1f ps against %.1f ps, kept" $latch $opening $scan_middle]
+    continue
+  }
+  set leaf_input [$leaf findITerm A]
+  $leaf_input disconnect
+  $leaf_input connect [[$parent findITerm A] getNet]
+  estimate_parasitics -placement
+  set earlier [latch_opening $latch $half_period]
+  if {abs($earlier - $scan_middle) >= abs($opening - $scan_middle)} {
+    $leaf_input disconnect
+    $leaf_input connect $parent_net
+    estimate_parasitics -placement
+    puts [format "%s opens at %.1f ps against %.1f ps, kept" $latch $opening $scan_middle]
+  } else {
+    puts [format "%s opens at %.1f ps against %.1f ps, fed from %s: %.1f ps" $latch $opening $scan_middle \
+      [$parent getName] $earlier]
+    if {[llength [$parent_net getITerms]] == 1} {
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $parent_net
+      estimate_parasitics -placement
+    }
+  }
+}
 
 delete_clock [get_clocks scan_clk]
 set_case_analysis 0 [get_ports test_mode]
