@@ -137,12 +137,23 @@ set strip     $::env(WEST_STRIP)
 set pair_x [list [snap [expr {$margin + $strip}] $site_width] \
                  [snap [expr {$margin + $strip + 2 * $bank_w + $channel}] $site_width]]
 set row_y  [list [expr {$die_h - $margin - $bank_h}] $margin]
+# The placement snaps each bank up onto the M4 tracks, so the north row is
+# asked for one track lower wherever that would lift it out of the core.
+set m4_pitch [expr {[lindex [[$block findTrackGrid [$tech findLayer M4]] getGridY] 1] / double($dbu) - \
+                    [lindex [[$block findTrackGrid [$tech findLayer M4]] getGridY] 0] / double($dbu)}]
 set slot 0
 foreach y $row_y {
   foreach x $pair_x {
-    place_macro -macro_name [[lindex $banks $slot] getName] -location [list $x $y] -orientation R0
-    place_macro -macro_name [[lindex $banks [expr {$slot + 1}]] getName] \
-      -location [list [expr {$x + $bank_w}] $y] -orientation MY
+    foreach bank [list [lindex $banks $slot] [lindex $banks [expr {$slot + 1}]]] \
+            left [list $x [expr {$x + $bank_w}]] orientation {R0 MY} {
+      set asked $y
+      place_macro -macro_name [$bank getName] -location [list $left $asked] -orientation $orientation
+      while {[[$bank getBBox] yMax] / double($dbu) > $die_h - $margin + 1e-6} {
+        set asked [expr {$asked - $m4_pitch}]
+        $bank setPlacementStatus PLACED
+        place_macro -macro_name [$bank getName] -location [list $left $asked] -orientation $orientation
+      }
+    }
     incr slot 2
   }
 }

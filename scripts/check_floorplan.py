@@ -226,6 +226,13 @@ def check_macros(design, masters, settings, faults):
     for name, orient in maps:
         if ORIENTATIONS.get(orient, orient) not in ("R0", "MY", "MX", "R180"):
             faults.append(f"map {name} has orientation {orient}")
+    margin = round(float(settings["CORE_MARGIN"]) * units)
+    for name, component in design["components"].items():
+        if masters[component["master"]]["class"].startswith("BLOCK"):
+            shape = footprint(component, masters, units)
+            if shape[0] < box[0] + margin or shape[1] < box[1] + margin or shape[2] > box[2] - margin \
+                    or shape[3] > box[3] - margin:
+                faults.append(f"macro {name} at {tuple(v / units for v in shape)} leaves the core")
     print(f"macros: banks {' '.join(ORIENTATIONS.get(b[3], b[3]) for b in banks)}, maps "
           f"{' '.join(ORIENTATIONS.get(orient, orient) for _, orient in maps)}")
 
