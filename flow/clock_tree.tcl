@@ -82,6 +82,39 @@ foreach inst [$block getInsts] {
   puts "[$inst getName] is clocked by [$net getName] alone"
 }
 
+# The memories need 50 ps of hold at their inputs at every corner, against a
+# few picoseconds for a register, and the derates widen what their own leaf
+# adds behind the registers that write them. Each memory's leaf buffer is
+# therefore fed from one level higher, so that the memory is clocked about a
+# buffer ahead of its registers; clk_qtr's period leaves the setup for it.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+}
+foreach inst $memories {
+  set leaf ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
+  }
+  set leaf_input [$leaf findITerm A]
+  set parent_net [$leaf_input getNet]
+  set parent ""
+  foreach iterm [$parent_net getITerms] {
+    if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+  }
+  if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+    puts "[$inst getName]: leaf [$leaf getName] has no buffer above it, kept"
+    continue
+  }
+  $leaf_input disconnect
+  $leaf_input connect [[$parent findITerm A] getNet]
+  puts "[$inst getName]: leaf [$leaf getName] fed from the input of [$parent getName]"
+  if {[llength [$parent_net getITerms]] == 1} {
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $parent_net
+  }
+}
+
 # ---------------------------------------------------------------------------
 # clk_mac branch delay
 # ---------------------------------------------------------------------------
