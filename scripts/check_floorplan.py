@@ -14,6 +14,8 @@ BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 WEST_PORTS = re.compile(r"^(ing_|sts_|frm_strobe$|clk_mac$)")
 SOUTH_PORTS = re.compile(r"^(rst_dac_n|rst_mac_n|scan_clk|test_mode|scan_en|scan_in|scan_out)")
 CHANNEL_MIN = 18.0
+ROOT_REACH = 30.0
+ROOT_CELLS = re.compile(r"^u_clkgen\.u_(gate_(dac|half|qtr|chain[01]_(dac|half|qtr))\.u_icg|mux_(dac|half|qtr|mac)\.u_mux)$")
 UTILIZATION_BAND = 0.005
 SLVT_MAX = 0.28
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -400,6 +402,19 @@ def check_threshold(design, masters, settings, faults):
             net = next(iter(terms[driver, "A"]), None)
 
 
+def check_clock_roots(design, masters, settings, faults):
+    units = design["units"]
+    _, notch = outline(design)
+    roots = {name: component for name, component in design["components"].items() if ROOT_CELLS.match(name)}
+    if len(roots) != 13 or not notch:
+        faults.append(f"{len(roots)} of the 13 root gates and multiplexers found")
+        return
+    reach = max(abs(notch[0] - component["x"]) + abs(notch[1] - component["y"]) for component in roots.values())
+    print(f"clock roots: 13 root gates and multiplexers within {reach / units:.1f} um of the notch's inner corner")
+    if reach > ROOT_REACH * units:
+        faults.append(f"a clock root cell is {reach / units:.1f} um from the notch's inner corner, over {ROOT_REACH} um")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -416,14 +431,15 @@ def main():
     design["start"] = read_def(arguments.start_def) if arguments.start_def else design
 
     failed = 0
-    for check in (check_utilization, check_keepouts, check_macros, check_pins, check_scan, check_layers,
-                  check_threshold):
+    checks = (check_utilization, check_keepouts, check_macros, check_pins, check_clock_roots, check_scan,
+              check_layers, check_threshold)
+    for check in checks:
         faults = []
         check(design, masters, settings, faults)
         for fault in faults:
             print(f"FAULT {check.__name__[6:]}: {fault}")
         failed += bool(faults)
-    print(f"{7 - failed} passed, {failed} failed")
+    print(f"{len(checks) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------------
 # Usage: bad_floorplan.py GOOD.def BAD.def [GOOD_START.def BAD_START.def]
 # The floorplan check must fail on the result: one bank of a pair faces the
-# wrong way, tx1_valid leaves the notch for the west edge, one chain skips
+# wrong way, the clk_mac multiplexer stands 60 um west of the root gates,
+# tx1_valid leaves the notch for the west edge, one chain skips
 # its lockup latch, another latch takes the next tree's clock, and chain 0
 # ends 300 flops early. The scan-stitched design, where given, is drawn on
 # release 1.1's outline, whose core the same cells fill below the target.
@@ -18,6 +19,9 @@ text = Path(sys.argv[1]).read_text()
 banks = re.findall(r"^\s*- (\S+) fakeram_256x64 .*? FN ;", text, re.M)
 turned = banks[0]
 text = re.sub(rf"^(\s*- {re.escape(turned)} fakeram_256x64 .*?) FN ;", r"\1 N ;", text, count=1, flags=re.M)
+
+mux = re.search(r"^(\s*- u_clkgen\.u_mux_mac\.u_mux \S+ \+ \w+ \( )(\d+) (\d+)( \))", text, re.M)
+text = text[:mux.start(2)] + str(int(mux[2]) - 60000) + text[mux.end(2):]
 
 pin = re.search(r"^\s*- tx1_valid \+ NET tx1_valid.*?\+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\w+) ;", text, re.M | re.S)
 start, end = pin.span(1)[0], pin.span(2)[1]
@@ -84,7 +88,7 @@ move(("PIN", "scan_out[0]"), output, current)
 
 text = text[:section.start(1)] + "".join(statements) + "\n" + text[section.end(1):]
 Path(sys.argv[2]).write_text(text)
-print(f"turned {turned} to R0, moved tx1_valid to the west edge, bypassed {bypassed}, "
+print(f"turned {turned} to R0, moved the clk_mac multiplexer 60 um west, moved tx1_valid to the west edge, bypassed {bypassed}, "
       f"reclocked {reclocked} and cut chain 0 300 flops short")
 
 # ---------------------------------------------------------------------------
