@@ -198,6 +198,14 @@ needs   = ["build/chitral_ulsw/final/chitral_ulsw.odb", "build/chitral_ulsw/fina
            "build/chitral_ulsw/final/chitral_ulsw.v"]
 
 [[fault]]
+name    = "converter_reset_after_test_mode"
+patch   = "tests/faults/converter_reset_only.patch"
+command = "make test-exit"
+says    = "TESTEXIT FAIL"
+release = true
+needs   = ["build/chitral_ulsw/5_scan_stitch.odb", "build/chitral_ulsw/reports/scan_chains.rpt"]
+
+[[fault]]
 name    = "swapped_scan_inputs"
 patch   = "tests/faults/swapped_scan_inputs.patch"
 command = "make scan-sim"
