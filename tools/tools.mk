@@ -24,6 +24,10 @@ run_reference = $(SYNTHESIS_TOOL) ref --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_
 # Layout
 # ---------------------------------------------------------------------------
 
+# Options of the router's own that the flow's procs take from a hook
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # One stage script in a fresh session, at the pinned thread count.
 run_layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 
