@@ -5,6 +5,16 @@
 source flow/load.tcl
 read_db $::env(PREVIOUS)
 source flow/scenes.tcl
+
+# Hold repair options
+# The make include may name a hook of the router's own options. OpenROAD's
+# hold repair mends the ends under the margin and no others.
+proc hold_repair_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
 set_routing_layers -clock $::env(CTS_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
 time_extracted $::env(STAGE_ODB).spef
 
@@ -37,7 +47,7 @@ if {$repair} {
     repair_design_rules
   }
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}[setup_repair_options]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
