@@ -315,7 +315,7 @@ def check_scan(design, masters, settings, faults):
     wanted = int(settings["SCAN_CHAINS"])
     slack = int(settings["SCAN_LENGTH_SLACK"])
     mean = len(flops) / wanted
-    seen, used, lengths = set(), set(), []
+    seen, used, lengths, trees = set(), set(), [], []
     for bit in range(wanted):
         net = next(iter(terms["PIN", f"scan_in[{bit}]"]), None)
         chain, latch = [], None
@@ -350,12 +350,21 @@ def check_scan(design, masters, settings, faults):
             faults.append(f"chain {bit} has {len(chain)} flops, more than {slack} from the mean of {mean:.1f}")
         seen.update(chain)
         lengths.append(len(chain))
+        runs = []
+        for flop in chain:
+            if runs and runs[-1][0] == domain(flop):
+                runs[-1][1] += 1
+            else:
+                runs.append([domain(flop), 1])
+        trees.append(", ".join(f"{tree} ({count})" for tree, count in runs))
     if flops - seen:
         faults.append(f"{len(flops - seen)} scan flops are on no chain, such as {sorted(flops - seen)[0]}")
     if latches - used:
         faults.append(f"{len(latches - used)} lockup latches are on no chain, such as {sorted(latches - used)[0]}")
     print(f"scan: {wanted} chains of {min(lengths)} to {max(lengths)} flops, {len(seen)} of {len(flops)} flops, "
           f"{len(used)} lockup latches")
+    for bit, runs in enumerate(trees):
+        print(f"  chain {bit}: {runs}")
 
 
 def check_layers(design, masters, settings, faults):
