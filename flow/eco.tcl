@@ -58,6 +58,37 @@ if {$repair} {
   check_placement -verbose
 }
 
+# ---------------------------------------------------------------------------
+# Leakage on the slack left
+# ---------------------------------------------------------------------------
+
+# At the slow corner, an SLVT cell whose output keeps LEAKAGE_SLACK of setup
+# slack takes the LVT cell of the same footprint, which needs no new wires,
+# and is put back if its output then holds less. The fast session after it
+# sees only slower cells, which add hold slack.
+proc leakage_swaps {kept} {
+  set swapped 0
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"] {
+    set master [get_property $cell ref_name]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {[llength $outputs] != 1} continue
+    set before [get_property $outputs slack_max]
+    if {![string is double -strict $before] || $before < $kept} continue
+    replace_cell $cell [regsub {_SL$} $master _L]
+    if {[get_property $outputs slack_max] < $kept} {
+      replace_cell $cell $master
+    } else {
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+if {$corner eq "slow"} {
+  puts "leakage: [leakage_swaps $::env(LEAKAGE_SLACK)] SLVT cells now LVT"
+  set repair 1
+}
+
 set report [open $::env(REPORTS)/$::env(STAGE_NAME).rpt w]
 puts $report "Before\n$before"
 if {$repair} {
