@@ -2,16 +2,16 @@ name,figure,value
 chitral_ulsw,bench_latency_mismatch_cycles,0
 chitral_ulsw,bench_replay_latency_cycles,55
 chitral_ulsw,bench_samples_per_kcycle,1000
-chitral_ulsw,cell_area_um2,8052.24
-chitral_ulsw,core_area_um2,30415.6
-chitral_ulsw,die_area_um2,31189.6
+chitral_ulsw,cell_area_um2,8050.7
+chitral_ulsw,core_area_um2,29492.3
+chitral_ulsw,die_area_um2,30254.5
 chitral_ulsw,excepted_endpoints,2668
 chitral_ulsw,exceptions,22
-chitral_ulsw,hold_slack_ns,0.004115
+chitral_ulsw,hold_slack_ns,0.01438
 chitral_ulsw,max_delays_ns,12.888
 chitral_ulsw,period_ns,0.888888
-chitral_ulsw,power_mw,42.075
-chitral_ulsw,setup_slack_ns,0.044016
+chitral_ulsw,power_mw,42.0705
+chitral_ulsw,setup_slack_ns,0.024883
 chitral_ulsw,synth_cells,50078
 chitral_ulsw,timed_endpoints,55802
-chitral_ulsw,wire_length_um,260819
+chitral_ulsw,wire_length_um,265108
