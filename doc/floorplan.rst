@@ -15,50 +15,64 @@ and holds no rows, cells, wires or supply straps. The die is drawn as the L
 itself, a six-point polygon, and the rows follow the core polygon, which lies
 1.08 um inside the die (four rows, twenty sites).
 
-The outline was sized in the floorplan script from the synthesized netlist
-up to release 1.0, so that standard cells after scan insertion, taps and
-macros fill 54% of the core of the L. From release 1.1 it is frozen at the
-size that release 1.0's netlist gave, 216.324 by 144.180 um
-(OUTLINE_WIDTH and OUTLINE_HEIGHT in flow/settings.mk), so that the PHY's
-notch, the pins and the abstract stay where chip integration placed them.
-The script checks the frozen size against the ratio and the row grid, and
-the floorplan check holds the die to it. Release 1.1's smaller netlist
-fills 53.6% of the L's core after routing (run r10_area_recovery), against
-56.6% in release 1.0. The sizing rule of release 1.0 is given below. With H the die height, W = 1.5 H, a core margin m and the
-notch n_x W by n_y H, the core area of the L is
+The outline is sized so that the standard cells after scan insertion, the
+taps and the macros fill 54% of the core of the L. With H the die height,
+W = 1.5 H on the site grid, a core margin m and the notch corner
+((1 - n_x) W, (1 - n_y) H) snapped to the site and row-pair grids, the core
+area of the L is
 
 .. math::
 
-   A_{core} = (W - 2m)(H - 2m) - n_x W \, n_y H
+   A_{core} = (W - 2m)(H - 2m) - (W - x_n)(H - y_n)
 
-and the script finds the height at which
+and the starting utilization is
 
 .. math::
 
-   A_{core} = \frac{A_{cells} + A_{scan} + A_{taps} + A_{macros}}{0.54}
+   U = \frac{A_{cells} + A_{scan} + A_{taps} + A_{macros}}{A_{core}}
 
 where A_scan is the growth of every DFFHQN flop into its SDFH twin, and
-A_taps counts two end caps and one tap per 25 um on every row. The height is
-then rounded up to two rows (0.54 um), the width to a site (0.054 um), and the
-notch corner to the nearest row pair and site. The script prints the result
-in its log on the lines that begin with ``Outline:``.
+A_taps counts two end caps and one tap per 25 um on every row. The floorplan
+script evaluates U for every height on the row-pair grid (0.54 um) and takes
+the one closest to 54%; the row-pair step moves U by about 0.4 points at this
+size. It prints the result on the lines of its log that begin with
+``Outline:``, beside the frozen size that the settings hold (OUTLINE_WIDTH
+and OUTLINE_HEIGHT in flow/settings.mk). The frozen size is the rule's answer
+for the netlist of the release that set it. Within a release a new netlist
+moves only the logged answer, so that the PHY's notch, the pins and the
+abstract stay put; a release that takes a new size is a derivative outline,
+and its abstract replaces the previous one (Chitral-ULSW integration notes,
+section 2).
 
-The figures of the first synthesized netlist of the full RTL are given below.
-They follow the netlist, so every new synthesis moves them a little.
+Release 1.0 was sized from its own netlist at 216.324 by 144.180 um, and
+release 1.1 kept that outline, which its smaller netlist filled to only
+52.2%. Release 1.2 is sized again from the area-recovered netlist. The
+figures of the rule for release 1.2's netlist are given below.
 
 =================================  ======================
 Quantity                           Value
 =================================  ======================
-Standard cells after synthesis     8,974.0 um2
-Growth of the scan flops           974.2 um2
-Taps and end caps                  3,902 cells, 113.8 um2
+Standard cells after synthesis     6,898.8 um2
+Growth of the scan flops           791.3 um2
+Taps and end caps                  158.9 um2 estimated, 100.3 um2 placed
 Macros                             5,793.5 um2
-Core of the L                      29,499.0 um2
-Starting utilization               53.8%
-Die                                230.040 by 153.360 um
-Notch                              80.514 by 61.560 um
-Notch inner corner                 (149.526, 91.800) um
+Core of the L                      25,263.9 um2
+Starting utilization (rule)        54.00%
+Die                                213.030 by 142.020 um
+Die area of the rectangle          30,254.5 um2
+Notch                              74.574 by 56.700 um
+Notch inner corner                 (138.456, 85.320) um
 =================================  ======================
+
+The floorplan check reads the scan-stitched design, whose taps and lockup
+latches are the real ones, and holds its starting utilization to 53.5% to
+54.5%, a band wider than the row-pair step, so that one height always
+falls inside it. It measures 53.79% on
+release 1.2's netlist, and 52.19% when the same design is drawn on release
+1.1's outline, which it rejects. On the rule's basis the neighbouring
+heights of the row-pair grid give 54.44% at 141.48 um and 53.64% at
+142.56 um, the latter over the die-area goal of 30,300 um2; on the check's
+basis, about 0.2 points lower.
 
 2 Macros
 ========
@@ -80,6 +94,30 @@ The two sequence maps (fakeram7_64x28, 14.63 by 6.0 um) sit in the band
 between the bank rows, in line with the channel between the pairs, map 0 above
 the middle of the die for chain 0 and map 1 below it for chain 1. Both are
 placed R0, so their pins face the west strip, where the parser writes them.
+
+The positions follow from the die and the settings alone: the south row
+stands on the core margin and the north row's top edge 0.012 um below the
+core's top edge, at the highest position on the M4 tracks that keeps the
+row inside the core, the first pair starts after the west strip and the second after the
+channel, and the maps stand in the channel between the bank rows, 4 um above
+and below the middle of the die. Release 1.2's positions, from its floorplan
+(lower left corners, in um), are given below.
+
+==========================  ============  =====================================
+Macros                      Placement     Lower left corners
+==========================  ============  =====================================
+Banks 0 to 3 (north row)    R0 MY R0 MY   (20.088, 98.928), (36.808, 98.928),
+                                          (72.522, 98.928), (89.242, 98.928)
+Banks 4 to 7 (south row)    R0 MY R0 MY   (20.088, 1.104), (36.808, 1.104),
+                                          (72.522, 1.104), (89.242, 1.104)
+Map 0, map 1                R0            (55.728, 75.072), (55.728, 61.056)
+==========================  ============  =====================================
+
+The west strip is 19.0 um from the core edge to the first bank, the channel
+between the pairs 18.994 um, and the band between the bank rows 55.82 um
+high. East of the banks the north row leaves 31.4 um of core up to the
+notch (32.5 um to its west face) and the south row 106.0 um up to the core's
+east edge.
 
 Macros are found by their master name, placed by the floorplan script, and
 fixed. The macro placement snaps each macro so that its pins lie on the M4
@@ -110,8 +148,9 @@ rst_dac_n, rst_mac_n, scan_clk,           south, east of the south     M5       
 test_mode, scan_en, scan_in, scan_out     bank row, centred
 ========================================  ===========================  =========  =========
 
-The scan inputs and outputs alternate bit by bit, so that each chain starts
-and ends near its own pair of pins.
+The scan inputs and outputs alternate bit by bit, so that each chain's input
+and output pins are neighbours. The chains of the west strip run about
+110 um to their pins, which is of no concern at the 100 MHz scan clock.
 
 4 Power grid
 ============
@@ -136,7 +175,7 @@ M5 straps of the core grid pass over every macro, and a macro grid drops the
 M4 to M5 vias. The vias between M6 and M7 and between M8 and M9 are spread to
 a cut pitch of 0.34 by 0.08 um and 0.114 um, since the default via arrays
 break the spacing rules of those cut layers. Signals are routed on M2 to M7
-only.
+only, within the M1 to M7 that the requirements allow.
 
 5 Taps
 ======
@@ -157,17 +196,47 @@ scan_clk enters every tree alike. The multiplexers are also held where the
 placement put them, beside the root gates at the notch's inner corner, and
 the tree builder makes no copies of them. Buffers are LVT BUFx4, BUFx8 and
 BUFx12, with a sink slew aim of 50 ps at SS, clusters of up to 24 sinks
-within 40 um and a skew limit of 40 ps for the builder. The memories stay on
+within 40 um and a skew limit of 15 ps for the builder. The memories stay on
 the clock nets, and the builder clocks each from a leaf buffer of its own;
 the stage fails if a memory shares its leaf.
 
-Once the trees are built, the stage times scan_clk as in the shift mode and
-adds LVT BUFx4 cells behind the clk_mac multiplexer until the middle of the
-clk_mac tree's arrival window lies within half a buffer of the middle of the
-clk_dac trees' window. The definition of the clock figures is given in the
-plan (Chitral-ULSW block plan, section 6.3), and the figures of the final
-trees are in the run records r08_closure (release 1.0) and
-r10_area_recovery (release 1.1) under runs/.
+Up to release 1.1 the builder had a skew limit of 40 ps. It then balanced
+the chain gates' subtrees of the related clocks only coarsely, and matched
+branches with few sinks, such as the registers that drive the root gates'
+enables, by chains of single-load buffers that overshot. At 15 ps the
+registers behind the clk_half multiplexer, which the tree stage put 24 ps
+after the subtrees at 40 ps, come within 4 ps of them, and the routed tree
+has 652 buffers instead of 781 (runs r12a_outline and r12c_clocks).
+
+Once the trees are built, the stage makes five adjustments, the last four
+timed on the placed estimate at SS:
+
+* Every memory's leaf buffer is fed from the input of the buffer above it,
+  so that the memory is clocked about a buffer ahead of the registers that
+  write it, since it needs 50 ps of hold at its inputs. Each memory keeps a
+  leaf of its own.
+* A buffer of a single-load chain is taken out where that brings the median
+  arrival of the sinks below it closer to the median of its clock's trees.
+* scan_clk is timed as in the shift mode, and LVT BUFx4 cells are added
+  behind the clk_mac multiplexer until the middle of the clk_mac tree's
+  arrival window lies within half a buffer of the middle of the clk_dac
+  trees' window.
+* LVT BUFx4 cells are added on the scan_clk input of each early root
+  multiplexer while they bring the median arrival of its tree closer to the
+  latest tree's. The functional clock reaches the three clk_dac
+  multiplexers through root gates at different depths of the port's tree,
+  so their trees differ in insertion below the multiplexers, and scan_clk,
+  which enters all four at once, would see that difference as skew. The
+  functional paths do not pass these buffers.
+* A lockup latch opens on the falling edge, which the tree delays more than
+  the rising one that the builder balances, by over 30 ps on the long
+  clk_mac trunk. Where a latch opens after the median scan_clk arrival, its
+  leaf buffer is fed from one level higher if that brings it closer.
+
+The definition of the clock figures is given in the plan (Chitral-ULSW
+block plan, section 6.3), and the figures of the final trees are in the run
+records r08_closure (release 1.0), r10_area_recovery (release 1.1) and
+r12_derivative (release 1.2) under runs/.
 
 7 Scan chains
 =============
@@ -280,9 +349,27 @@ figures are those of runs r06_port_buffers and r08_closure. The worst
 shift hold path is the same path as in the functional mode, into a replay
 bank's address input; every path into a latch stays inside one tree.
 Release 1.1's layout has 16 chains of 677 to 679 flops with eight lockup
-latches at other crossings, its chains listed with their trees in the integration notes
-(Chitral-ULSW integration notes, section 8.2), and a shift setup of
-4,460.1 ps at SS and shift hold of 4.1 ps at FF (run r10_area_recovery).
+latches at other crossings, and a shift setup of 4,460.1 ps at SS and shift
+hold of 4.1 ps at FF (run r10_area_recovery).
+
+Release 1.2's layout, on the new outline, also has 16 chains of 677 to 679
+flops and eight lockup latches, listed below at their places after scan
+stitching; its chains are listed with their trees in the integration notes
+(Chitral-ULSW integration notes, section 8.2), as the floorplan check prints
+them. Its shift figures are in run r12_derivative.
+
+==================  =============================  =============================  ================
+Latch               From                           To                             At (um)
+==================  =============================  =============================  ================
+scan_lockup_1_0     chain 1 clk_dac gate           chain 1 clk_half gate          (188.5, 13.9)
+scan_lockup_4_0     chain 1 clk_half gate          chain 1 clk_qtr gate           (44.9, 52.3)
+scan_lockup_8_0     chain 0 clk_dac gate           chain 0 clk_qtr gate           (68.7, 140.3)
+scan_lockup_9_0     chain 0 clk_half gate          clk_half multiplexer           (69.1, 130.7)
+scan_lockup_10_0    chain 0 clk_qtr gate           clk_dac multiplexer            (69.0, 44.9)
+scan_lockup_11_0    chain 1 clk_qtr gate           chain 0 clk_dac gate           (127.1, 55.1)
+scan_lockup_14_0    clk_mac multiplexer            clk_qtr multiplexer            (28.3, 50.4)
+scan_lockup_15_0    clk_qtr multiplexer            chain 0 clk_half gate          (25.0, 95.9)
+==================  =============================  =============================  ================
 
 8 Figures
 =========

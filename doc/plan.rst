@@ -959,21 +959,23 @@ multiplexers and the chains' clk_dac root gates sit at the notch's inner
 corner. Test and reset pins sit on the south edge east of the south bank
 row.
 
-The final outline, from 54% starting utilization at FD_TAPS = 4, is given
-below. It is the outline of every routed run since r04_first_route, and the
-sign-off command measured it in run r06_port_buffers.
+The outlines are given below. Releases 1.0 and 1.1 were routed on the
+outline that release 1.0's netlist gave, which the sign-off command first
+measured in run r06_port_buffers. Release 1.2 is a derivative outline,
+sized again for the area-recovered netlist (run r12_derivative).
 
-=============================  ===========================================
-Figure                         Value
-=============================  ===========================================
-Die width                      216.324 um
-Die height                     144.180 um
-Notch                          75.708 x 57.780 um from (140.616, 86.400)
-Die area, rectangle around L   31,190 um2
-Core area, rectangle           30,416 um2
-Die area of the L alone        26,815 um2
-Starting utilization           54.3% of the L's core
-=============================  ===========================================
+=============================  ==========================  ==========================
+Figure                         Releases 1.0 and 1.1        Release 1.2
+=============================  ==========================  ==========================
+Die width                      216.324 um                  213.030 um
+Die height                     144.180 um                  142.020 um
+Notch                          75.708 x 57.780 um from     74.574 x 56.700 um from
+                               (140.616, 86.400)           (138.456, 85.320)
+Die area, rectangle around L   31,190 um2                  30,254.5 um2
+Core area of the L             26,041 um2                  25,264 um2
+Die area of the L alone        26,815 um2                  26,026 um2
+Starting utilization           54.3% (1.0), 52.2% (1.1)    53.8% of the L's core
+=============================  ==========================  ==========================
 
 Pins on the notch's faces stand 0.096 um inside the die, since the router
 takes the notch for a wide obstruction and keeps the wide-metal spacing
