@@ -279,13 +279,143 @@ each fixed in the plan or the interface document.
      - Test mode exit run (Chitral-ULSW own checks, section 1.4), with the
        converter reset alone as its bad input.
 
-4 Results
+4 Review of the release 1.2 floorplan
+=====================================
+
+Release 1.2 sizes the L again for the area-recovered netlist (Chitral-ULSW
+floorplan, section 1). The re-derived floorplan was reviewed by a reader who
+was given only the requirements, the architecture plan, the floorplan
+document and the pin centres of the new floorplan, as for the plan itself.
+The review worked through the pins, channels, power grid, clock trees and
+port budgets at 213.030 by 142.020 um. It found no fault of timing or
+function that its inputs could show, and could not check delays, slack or
+the absolute IR drop, which the sign-off and the clock report give. Its
+findings are listed below with what was done and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - RF-1
+     - The pin list showed one M9 shape for each supply net in the east leg
+       and no M8 pin, which would feed the whole block from one corner.
+     - major, to confirm
+     - Not a fault: the list gave only the first shape of each pin. The
+       final DEF has 10 M9 and 7 M8 shapes for each of VDD and VSS, on the
+       straps over the L.
+     - Sign-off IR drop with the pins as supply sources; abstract check.
+   * - RF-2
+     - The north bank row ended 0.036 um above the core (140.976 against
+       140.940 um), because the placement snaps each bank up onto the M4
+       tracks. Releases 1.0 and 1.1 had the same offset.
+     - minor
+     - The north row is asked for one track lower where the snap would lift
+       it out of the core (top edge 140.928 um). The floorplan check now
+       rejects a macro outside the core, and did so on the layout before the
+       change.
+     - Floorplan check.
+   * - RF-3
+     - A VDD M9 strap near x 137 to 139 um could cross the notch's west
+       face, and the document did not say where straps end at the notch.
+     - minor
+     - No supply stripe of the final layout enters the notch (0 of 204
+       stripes). The floorplan document, section 4, says that the grid stays
+       out of the notch.
+     - Sign-off grid and DRC; abstract check of the obstructions.
+   * - RF-4
+     - The outline section said the frozen size keeps the notch, pins and
+       abstract where integration placed them, while release 1.2 moves all
+       three.
+     - minor
+     - The section now says that each release freezes the size that the rule
+       gave for it, and the integration notes, section 2, compare the old
+       and new die, notch and pins and state that release 1.2 replaces
+       release 1.1's abstract.
+     - Integration notes; abstract check.
+   * - RF-5
+     - The neighbouring heights' utilizations were given on the rule's
+       basis next to a figure on the check's basis.
+     - note
+     - The section names the basis of each figure.
+     - Floorplan check.
+   * - RF-6
+     - The channel between the pairs is 18.994 um after the site snap, with
+       rows of 14.90 um between the halos, margins of 0.99 and 0.90 um that
+       nothing measured.
+     - note
+     - The floorplan check measures the channel and the west strip against
+       18 um; the taps of every row are placed by the floorplan script,
+       whose rows under 14 um would lack them.
+     - Floorplan check; sign-off placement and tap checks.
+   * - RF-7
+     - tx0 is centred on the notch's west face, tx1 packed at the corner of
+       the south face, without a stated reason.
+     - note
+     - Kept as in releases 1.0 and 1.1, since the PHY's pin map is
+       unchanged; the tx ports are timed at the PHY's pins.
+     - Sign-off timing of the tx ports.
+   * - RF-8
+     - The clock section gave no release 1.2 figures and referred to a plan
+       section that the architecture plan does not have.
+     - minor
+     - The reference is to the project's block plan, section 6.3. The
+       floorplan document, section 6, describes release 1.2's tree
+       adjustments, and run r12_derivative gives its figures.
+     - Clock report on the final layout.
+   * - RF-9
+     - The plan does not say with which derate the insertion and skew
+       limits are judged, and a 330 ps window derated by 5% nears 350 ps.
+     - note
+     - The clock report judges the limits without derates, as the block
+       plan, section 6.3, defines them; the sign-off's timing applies the
+       derates to every path.
+     - Clock report; sign-off timing.
+   * - RF-10
+     - Nothing in the floorplan holds the root gates and multiplexers at the
+       notch's inner corner, and the clk_mac multiplexer's connections pull
+       it west.
+     - minor
+     - The floorplan check now holds all 13 within 30 um of the inner
+       corner, and rejects a clk_mac multiplexer moved 60 um west.
+     - Floorplan check.
+   * - RF-11
+     - The scan section gave release 1.0's chains and latches only.
+     - minor
+     - Section 7 gives release 1.2's chains and latches from the stitching
+       reports.
+     - Scan shift simulation; floorplan check; sign-off shift timing.
+   * - RF-12
+     - The chains of the west strip start and end far from their scan pins,
+       which all stand on the south edge east of the banks.
+     - note
+     - The pin section no longer says that each chain ends near its pins;
+       the shift runs at 100 MHz.
+     - Sign-off shift timing.
+   * - RF-13
+     - The same netlist on a 3.1% smaller core draws 3.1% more current per
+       area, and no IR figure was given for release 1.2.
+     - note
+     - The sign-off IR figure of release 1.2 is in run r12_derivative.
+     - Sign-off IR drop.
+   * - RF-14
+     - The floorplan document routes signals on M2 to M7, the plan allows
+       M1 to M7.
+     - note
+     - M2 to M7 lies within the limit; the document says so.
+     - Sign-off routing layers.
+
+5 Results
 =========
 
 The table below gives the state of the test or run named for each finding,
 as last run. Bench runs were run in the sign-off command's bench check, and
-the sign-off checks in run r10_area_recovery of the runs table (release
-1.1), on the routed layout, as were the own simulations and the clock
+the sign-off checks in run r12_derivative of the runs table (release
+1.2), on the routed layout, as were the own simulations and the clock
 report, which are described in doc/own_checks.rst and the README.
 
 .. list-table::
@@ -388,6 +518,49 @@ report, which are described in doc/own_checks.rst and the README.
      - Four-state reset simulation
      - passes
    * - RR-4
-     - Test mode exit run and its bad input, on the scan stitching netlist
+     - Test mode exit run and its bad input, on the final layout's netlist
      - passes with both resets, and fails with the converter reset alone,
        which drops every word of the case
+   * - RF-1
+     - Sign-off IR drop with the supply pins as sources; abstract check
+     - pass: 1.21%, over 10 M9 pin shapes of each net; 17 straps of each
+       net on M8 and M9 in the abstract
+   * - RF-2
+     - Floorplan check, macros inside the core
+     - passes; rejected the layout before the change (four north banks)
+   * - RF-3
+     - Sign-off grid and DRC; abstract check of the obstructions
+     - pass; no supply stripe enters the notch
+   * - RF-4
+     - Abstract check of the new outline and pins
+     - passes
+   * - RF-5
+     - Floorplan check, starting utilization
+     - passes at 53.79%; rejects release 1.1's outline at 52.19%
+   * - RF-6
+     - Floorplan check, channel and strip; sign-off placement
+     - pass
+   * - RF-7
+     - Sign-off timing of the tx ports
+     - passes, +62.9 ps setup at SS
+   * - RF-8
+     - Clock report on the final layout
+     - passes, insertion at most 291.5 ps and skew at most 39.5 ps
+   * - RF-9
+     - Clock report; sign-off timing
+     - pass
+   * - RF-10
+     - Floorplan check, clock root cells
+     - passes within 21.3 um; rejects the clk_mac multiplexer moved 60 um
+   * - RF-11
+     - Scan shift simulation; floorplan check; sign-off shift timing
+     - pass, 16 chains in 935 shifts
+   * - RF-12
+     - Sign-off shift timing
+     - passes, +4,468.5 ps setup at SS
+   * - RF-13
+     - Sign-off IR drop
+     - passes, 1.21% (8.5 mV)
+   * - RF-14
+     - Sign-off routing layers
+     - passes, signals on M2 to M7
