@@ -13,8 +13,8 @@ notch. These notes give what chip integration needs beyond the interface
 document (Chitral-ULSW interface and behaviour), which specifies the ports,
 packets, registers and behaviour.
 
-Figures that follow the layout are those of run r10_area_recovery, the final
-layout of release 1.1 at commit f2c34fc, whose layout ``make views`` reads.
+Figures that follow the layout are those of run r12_derivative, the final
+layout of release 1.2 at commit 39106ef, whose layout ``make views`` reads.
 A figure taken on an earlier layout names its run.
 
 1 Hand-off files
@@ -49,11 +49,30 @@ wrote it.
 2 Outline and pins
 ==================
 
-The die is a rectangle of 216.324 by 144.180 um less a notch of 75.708 by
-57.780 um, whose inner corner lies at (140.616, 86.400) um. The notch holds
-no cell, wire or supply strap of the block. The derivation of the outline is
-in the floorplan document (Chitral-ULSW floorplan, section 1). The outline is
-frozen, and release 1.1 has the same die, notch and pins as release 1.0.
+Release 1.2 is a derivative outline: the L is sized again for 54% starting
+utilization of the area-recovered netlist (Chitral-ULSW floorplan, section
+1), and its die, notch and pins replace those of release 1.1's abstract,
+which were release 1.0's. The die is a rectangle of 213.030 by 142.020 um
+less a notch of 74.574 by 56.700 um, whose inner corner lies at
+(138.456, 85.320) um. The notch holds no cell, wire or supply strap of the
+block. The two outlines are compared below, in um from the die's lower left
+corner.
+
+==============================  ======================  ======================
+Quantity                        Releases 1.0 and 1.1    Release 1.2
+==============================  ======================  ======================
+Die (bounding rectangle)        216.324 x 144.180       213.030 x 142.020
+Die area of the rectangle       31,189.6 um2            30,254.5 um2
+Notch                           75.708 x 57.780         74.574 x 56.700
+Notch inner corner              (140.616, 86.400)       (138.456, 85.320)
+West edge pins, y               18.780 to 125.436       17.676 to 124.332
+Notch west face pins, x         140.370                 138.210
+Notch west face pins, y         102.636 to 127.980      101.004 to 126.348
+Notch south face pins, y        86.154                  85.074
+Notch south face pins, x        141.612 to 168.012      139.452 to 165.852
+clk_dac, x                      141.612                 139.452
+South edge pins, x              124.860 to 197.436      123.228 to 195.804
+==============================  ======================  ======================
 
 The kit's technology LEF defines no overlap layer, so the abstract cannot
 draw the L as an outline. Its SIZE is the bounding rectangle, and its
@@ -69,17 +88,17 @@ the face, because the router keeps wide-metal spacing from the notch.
 ==============  =====  ======================================  ==================
 Face            Layer  Pins, in order along the face           Span
 ==============  =====  ======================================  ==================
-west edge       M4     sts_data[31:0], sts_valid, sts_ready,   y 18.780 to
-                       clk_mac, frm_strobe, ing_ready,         125.436, pitch
+west edge       M4     sts_data[31:0], sts_valid, sts_ready,   y 17.676 to
+                       clk_mac, frm_strobe, ing_ready,         124.332, pitch
                        ing_valid, ing_data[63:0]               1.056
-notch west      M4     tx0_data[23:0], tx0_valid               x 140.370,
-face                                                           y 102.636 to
-                                                               127.980
-notch south     M5     clk_dac, tx1_data[23:0], tx1_valid      y 86.154,
-face                                                           x 141.612 to
-                                                               168.012
-south edge      M5     rst_dac_n, rst_mac_n, scan_clk,         x 124.860 to
-                       test_mode, scan_en, scan_in[15:0] and   197.436, pitch
+notch west      M4     tx0_data[23:0], tx0_valid               x 138.210,
+face                                                           y 101.004 to
+                                                               126.348
+notch south     M5     clk_dac, tx1_data[23:0], tx1_valid      y 85.074,
+face                                                           x 139.452 to
+                                                               165.852
+south edge      M5     rst_dac_n, rst_mac_n, scan_clk,         x 123.228 to
+                       test_mode, scan_en, scan_in[15:0] and   195.804, pitch
                        scan_out[15:0] bit by bit               2.016
 ==============  =====  ======================================  ==================
 
@@ -98,16 +117,17 @@ The table below gives the earliest and latest rising clock arrival at the
 registers, lockup latches and memories, from each clock pin, with the 5%
 derates of the functional hand-off constraints, as the flat sessions of
 ``make check-views`` report them. The earliest is an early arrival and the
-latest a late one. Without the derates the SS window of clk_dac is 285.3 to
-317.7 ps (``make clock-report``).
+latest a late one. Without the derates the SS window of clk_dac is 273.2 to
+291.5 ps (``make clock-report``). The memories are clocked about a buffer
+ahead of the registers, so they set the early end of clk_qtr's window.
 
 =========  ===================  ===================
 Clock      SS, ps               FF, ps
 =========  ===================  ===================
-clk_dac    257.7 to 333.6       147.8 to 192.4
-clk_half   255.1 to 317.9       146.0 to 181.6
-clk_qtr    255.2 to 320.9       145.4 to 185.4
-clk_mac    252.1 to 300.6       151.6 to 180.7
+clk_dac    240.7 to 306.1       136.8 to 177.2
+clk_half   238.9 to 297.5       137.4 to 170.3
+clk_qtr    226.4 to 301.5       128.2 to 174.8
+clk_mac    250.5 to 297.8       150.3 to 178.9
 =========  ===================  ===================
 
 3.2 PHY sample buses
@@ -124,18 +144,18 @@ of the clk_dac edge and may not change before 40 ps after it.
 The table below gives the window in which the tx pins change after a
 clk_dac edge at the pin, and the slack that the PHY's setup and hold leave.
 The window is the latest late and the earliest early arrival at the tx pins
-in the flat layout, with the derates, as the sign-off times them. Port by
-port, the layout tool's timer, which section 6 uses, reads these slacks
-within 2.8 ps of the sign-off's. Each output register and its port buffer
-sit next to the pins.
+in the flat layout, with the derates, as the sign-off times them. The
+layout tool's timer, which section 6 uses, reads the worst tx setup slack
+2.7 ps below the sign-off's (60.2 against 62.9 ps at SS). Each output
+register and its port buffer sit next to the pins.
 
 =================  ======================  ======================
 Figure             SS                      FF
 =================  ======================  ======================
-Latest change      439.1 ps (tx0)          244.4 ps (tx0)
-Earliest change    362.9 ps (tx1)          204.3 ps (tx1)
-Setup slack        +68.1 ps (tx0)          +262.8 ps (tx0)
-Hold slack         +322.9 ps (tx1)         +164.3 ps (tx1)
+Latest change      444.3 ps (tx1)          241.0 ps (tx1)
+Earliest change    353.6 ps (tx1)          197.5 ps (tx1)
+Setup slack        +62.9 ps (tx1)          +266.2 ps (tx1)
+Hold slack         +313.6 ps (tx1)         +157.5 ps (tx1)
 =================  ======================  ======================
 
 The parent must route clk_dac from the PHY to the block's pin so that the
@@ -182,17 +202,17 @@ the budgets, relative to the clock at the block's pin, as given below.
 ==========  ============================================  =========  ===========  ===========
 Clock       Reference pin                                 Corner     Mean, ps     Pin, ps
 ==========  ============================================  =========  ===========  ===========
-clk_mac     u_ingest.u_link.u_fifo.storage[14][44]        SS         280.0        260.9/299.1
-            $_DFFE_PP_/CLK                                FF         168.0        156.9/179.1
-scan_clk    u_chain0.u_mixer.u_q_sine.partial[0].sum[4]   SS         331.8        306.4/356.9
-            $_DFF_P_/CLK                                  FF         181.7        168.5/194.7
+clk_mac     u_ingest.u_link.u_fifo.storage[7][16]         SS         277.5        258.6/296.3
+            $_DFFE_PP_/CLK                                FF         166.3        155.3/177.3
+scan_clk    u_chain0.u_farrow.part[1].filter[1].stage[1]  SS         355.0        327.7/382.3
+            .used.sum[16]$_DFF_P_/CLK                     FF         193.0        179.0/207.0
 ==========  ============================================  =========  ===========  ===========
 
 The pin's arrival is given as early/late. With the views, a link input then
 takes an input delay of 900 ps plus the late arrival as its maximum and
 100 ps plus the early arrival as its minimum, and a link output takes
 900 ps less the early arrival and 100 ps less the late arrival. At SS this
-is 1199.1 and 360.9 ps for the inputs and 639.1 and -199.1 ps for the
+is 1196.3 and 358.6 ps for the inputs and 641.4 and -196.3 ps for the
 outputs. The boundary check's parent constraints do exactly this
 (tests/cases/boundary_top.sdc).
 
@@ -207,14 +227,14 @@ ports moved by up to 6.4 ps (scan_out[10] in shift at SS), where the two
 pins share a different part of the tree with the launching register and so
 take back a different share of reconvergence pessimism.
 
-Timers differ in how they take a reference pin on an output delay. OpenSTA's
-own timer read the functional hand-off file on the netlist and parasitics
-without a warning on the constraints. At SS it gave the layout tool's
-clk_dac slacks to 0.5 ps, but up to 12.5 ps more setup slack on the link
-outputs (sts_data[28], 240.2 against 227.7 ps) and up to 17.8 ps more hold
-slack (sts_data[6], 418.2 against 400.4 ps). On the link inputs it agreed to
-0.8 ps, except the hold slack of sts_ready, frm_strobe and ing_valid, which
-it read up to 5.3 ps higher.
+Timers differ in how they take a reference pin on an output delay. On
+release 1.1's layout, OpenSTA's own timer read the functional hand-off file
+on the netlist and parasitics without a warning on the constraints. At SS it
+gave the layout tool's clk_dac slacks to 0.5 ps, but up to 12.5 ps more
+setup slack on the link outputs (sts_data[28], 240.2 against 227.7 ps) and
+up to 17.8 ps more hold slack (sts_data[6], 418.2 against 400.4 ps). On the
+link inputs it agreed to 0.8 ps, except the hold slack of sts_ready,
+frm_strobe and ing_valid, which it read up to 5.3 ps higher.
 
 5 Exceptions
 ============
@@ -322,35 +342,35 @@ The table below compares each interface's worst slack in such a parent
 (``make check-views``) with the flat layout's at the same corner, both with
 the hand-off constraints and the budgets of section 4. The view may read at
 most 1.5 ps more and at most 30 ps less slack than the flat layout. The link
-outputs read up to 27.1 ps less in the view at SS (sts_data[19] setup) and
+outputs read up to 27.0 ps less in the view at SS (sts_data[0] setup) and
 16.2 ps less at FF, because the flat timing takes back the reconvergence
 pessimism of the clk_mac tree that the launching register shares with the
 reference pin, which the parent cannot see. That credit is at most the
-10% spread of the derates on the clk_mac insertion, which reaches 286.3 ps
-at SS, so the credit is at most 28.6 ps, inside the tolerance.
+10% spread of the derates on the clk_mac insertion, which reaches 283.7 ps
+at SS, so the credit is at most 28.4 ps, inside the tolerance.
 
 ==============  =====  =========  =========  =========  =========
 Interface       Check  SS flat    SS view    FF flat    FF view
 ==============  =====  =========  =========  =========  =========
-ingest inputs   setup  367.5      368.5      687.3      688.0
-ingest inputs   hold   98.6       98.6       90.1       89.8
-ing_ready       setup  641.2      614.5      849.0      832.8
-ing_ready       hold   275.8      250.1      185.1      170.0
-sts_ready       setup  687.6      688.6      866.8      867.4
-sts_ready       hold   144.2      144.1      112.9      112.6
-status outputs  setup  227.7      200.8      623.8      607.7
-status outputs  hold   283.1      257.3      183.5      168.4
-frm_strobe      setup  851.4      852.4      942.3      943.0
-frm_strobe      hold   116.5      116.5      99.2       98.9
-tx0 bus         setup  66.2       65.8       261.9      261.6
-tx0 bus         hold   327.0      327.3      168.0      168.2
-tx1 bus         setup  72.5       72.0       266.9      266.7
-tx1 bus         hold   322.6      322.9      164.1      164.3
+ingest inputs   setup  416.9      417.9      717.1      717.8
+ingest inputs   hold   104.4      104.3      92.2       91.8
+ing_ready       setup  632.1      605.3      844.6      828.6
+ing_ready       hold   302.8      277.4      193.3      178.4
+sts_ready       setup  673.3      674.4      862.3      863.0
+sts_ready       hold   148.6      148.5      114.3      114.0
+status outputs  setup  146.1      119.2      594.9      579.1
+status outputs  hold   299.9      274.6      189.8      174.8
+frm_strobe      setup  842.7      843.8      939.8      940.5
+frm_strobe      hold   126.6      126.5      103.1      102.8
+tx0 bus         setup  70.4       70.1       270.2      270.0
+tx0 bus         hold   315.9      316.2      157.8      158.1
+tx1 bus         setup  60.2       59.7       265.1      264.7
+tx1 bus         hold   314.7      315.0      157.8      158.0
 ==============  =====  =========  =========  =========  =========
 
 Slacks are in ps. Every port of these interfaces was also compared alone.
-The largest differences were -27.1 and +1.0 ps at SS and -16.2 and +0.7 ps
-at FF, within the tolerance.
+The largest differences were -27.0 ps at SS and -16.2 ps at FF, within the
+tolerance.
 
 7 Resets
 ========
@@ -422,8 +442,8 @@ open while its clock is low and clocked from the tree of the flop before
 it. The next flop samples on the rising edge, after the latch has closed,
 so the hold margin between two trees is half a scan period whatever their
 skew. Eight chains hold one latch each, and the others none. The latch
-passes its data unchanged, so the nine chains of odd length (0, 3, 4, 5, 7,
-8, 9, 10 and 15) invert the pattern that they shift.
+passes its data unchanged, so the nine chains of odd length (0, 3, 4, 5, 6,
+8, 10, 11 and 13) invert the pattern that they shift.
 
 The chains are listed below with the trees that each passes through, from
 scan_in to scan_out, and the flops on each tree where there are two. A
@@ -439,18 +459,18 @@ Chain  Flops   Trees from scan_in to scan_out
 1      678     clk_dac chain 1 (83), clk_half chain 1 (595)
 2      678     clk_dac chain 1
 3      679     clk_dac chain 1
-4      679     clk_qtr chain 1 (128), clk_dac chain 0 (551)
-5      679     clk_qtr chain 1
-6      678     clk_dac chain 0
-7      679     clk_half chain 1 (350), clk_qtr chain 1 (329)
-8      679     clk_dac chain 0
-9      679     clk_dac chain 0 (211), clk_qtr chain 0 (468)
+4      679     clk_half chain 1 (350), clk_qtr chain 1 (329)
+5      679     clk_dac chain 0
+6      679     clk_qtr chain 1
+7      678     clk_dac chain 0
+8      679     clk_dac chain 0 (211), clk_qtr chain 0 (468)
+9      678     clk_half chain 0 (676), clk_half generator (2)
 10     679     clk_qtr chain 0 (668), clk_dac generator (11)
-11     678     clk_half chain 0 (676), clk_half generator (2)
-12     678     clk_qtr root (409), clk_half chain 0 (269)
-13     678     clk_mac (405), clk_qtr root (273)
-14     678     clk_qtr root
-15     677     clk_mac
+11     679     clk_qtr chain 1 (128), clk_dac chain 0 (551)
+12     678     clk_qtr root
+13     677     clk_mac
+14     678     clk_mac (405), clk_qtr root (273)
+15     678     clk_qtr root (409), clk_half chain 0 (269)
 =====  ======  =========================================================
 
 The gate-level scan simulation flushes every chain in 935 shift cycles,
@@ -467,19 +487,19 @@ the bench's sustained workload at TT.
 ==============================  =========================================
 Figure                          Value
 ==============================  =========================================
-Power, workload at TT           42.08 mW, memories included
-Leakage                         1.32 mW
+Power, workload at TT           42.07 mW, memories included
+Leakage                         1.31 mW
 Memories, as assumed            17.2 mW: 2.0 mW a bank (8), 0.6 mW a map (2)
 Memories in the power figure    26.0 mW (sign-off's macro power)
-Static IR drop in the block     1.23% (8.6 mV) of 0.7 V
+Static IR drop in the block     1.21% (8.5 mV) of 0.7 V
 Limit of the stack              3% (21 mV)
-Share that the block takes      41% of the limit
-Left for the parent             1.77% (12.4 mV) to the block's M9 straps
+Share that the block takes      40% of the limit
+Left for the parent             1.79% (12.5 mV) to the block's M9 straps
 ==============================  =========================================
 
 The block's drop was analysed with ideal supplies at its M9 straps. The
 parent's drop up to those straps adds to it, so it must stay within the
-1.77% that is left if the 3% is to hold at every cell of the block.
+1.79% that is left if the 3% is to hold at every cell of the block.
 
 10 Estimates and checks
 =======================
@@ -503,7 +523,7 @@ fails on constraints with driving cells, on the abstract as the writer
 leaves it (the notch obstructed on every layer, and M8, M9 and Pad blocked),
 and on the FF view read at SS.
 
-The sign-off passed on this layout with a worst setup slack of +44.0 ps at
-SS and a worst hold slack of +4.1 ps at FF, both in the functional mode, an
-IR drop of 1.23% and 42.08 mW at TT. The worst hold path ends at a sequence
-map's data input, so its slack is an estimate.
+The sign-off passed on this layout with a worst setup slack of +24.9 ps at
+SS in the functional mode and a worst hold slack of +14.4 ps at FF, an IR
+drop of 1.21% and 42.07 mW at TT. The worst hold path is a scan shift path
+between two flops, and the worst setup path runs inside chain 1's NCO.
