@@ -371,30 +371,41 @@ the results below. Each was seen to fail on its bad input in the same run.
 ================  ======  ===================================================
 Check             Result  Figures and bad input
 ================  ======  ===================================================
-Clock report      pass    worst skew 32.4 ps (clk_dac, SS) in the functional
-                          mode and 52.5 ps (scan_clk, SS) in the shift mode;
-                          insertion at most 317.7 ps; crossing pairs at most
-                          22.9 ps. Fails on a 5 ps skew limit.
-Floorplan check   pass    outline 216.324 x 144.180 um as frozen, utilization
-                          53.6% of the L's core, 6.5% SLVT, 16 chains of 677
-                          to 679 flops with 8 lockup latches. Fails on a
-                          turned bank and moved pin.
+Clock report      pass    worst skew 39.4 ps (clk_qtr, SS) in the functional
+                          mode and 39.4 ps (scan_clk, SS) in the shift mode;
+                          insertion at most 291.5 ps (clk_dac, SS); crossing
+                          pairs at most 29.5 ps. Fails on a 5 ps skew limit.
+Floorplan check   pass    outline 213.030 x 142.020 um as frozen, starting
+                          utilization 53.79% of the L's core after scan
+                          insertion, every macro inside the core, the 13
+                          root cells within 21.3 um of the notch's inner
+                          corner, 6.4% SLVT, 16 chains of 677 to 679 flops
+                          with 8 lockup latches. Fails on a turned bank, a
+                          clk_mac multiplexer moved 60 um west, a moved pin,
+                          broken chains and the scan-stitched design drawn
+                          on release 1.1's outline (52.19%).
 Hand-off SDC      pass    both modes' slacks equal the originals' to 0.000 ps.
-                          Fails without the reference pin (299.1 ps apart).
-Hand-off views    pass    boundary slacks within -27.1 ps of the flat layout
-                          at SS and -16.2 ps at FF. Fails on the writer's
+                          Fails without the reference pin.
+Hand-off views    pass    boundary slacks within -26.9 ps of the flat layout
+                          at SS and -16.1 ps at FF. Fails on the writer's
                           abstract, on driving cells in the context and on
                           the FF view read at SS.
 ================  ======  ===================================================
 
+These figures are those of run r12_derivative, the final layout of release
+1.2, on which ``make own-checks`` also ran the scan shift (16 chains in 935
+shifts), the test mode exit (the reset_dac case after 743 shifts and both
+resets), the four-state run and the reset runs, each rejecting its bad
+inputs.
+
 The sign-off command plants the bad inputs of the own checks as faults of
 its own (signoff/chitral_ulsw.toml): the shifted divider and the cutover gap
-for the reset runs, tx_valid without reset for the four-state run (the
-three bad inputs added in release 1.1 are not planted), and, at
-a release, a turned bank for the floorplan check, a clock leaf net loaded a
-hundred times for the clock report, an abstract obstructed above M7 for
-the views check, and a scan netlist written with two scan inputs swapped
-for the scan shift.
+for the reset runs, tx_valid without reset, the output data without reset,
+no chain flush and the inverted clk_half flush for the four-state run, and,
+at a release, the converter reset alone for the test mode exit, a turned
+bank for the floorplan check, a clock leaf net loaded a hundred times for
+the clock report, an abstract obstructed above M7 for the views check, and a
+scan netlist written with two scan inputs swapped for the scan shift.
 
 4 What is not covered
 =====================
@@ -427,15 +438,15 @@ nonzero in reset), when the flush was cut to 8 clk_qtr cycles (12 stage
 outputs of chain 1 unknown at the end) and when the run was cut to 250
 cycles (the flush had not ended).
 
-The test mode exit has been run only on the scan stitching netlist, without
-timing or clock trees, and its make target plays one case after one scan
-load. The seven registers outside the chains, the six flip-flops of the
+The test mode exit runs without timing: ``make own-sims`` alone takes the
+scan stitching netlist, ``make own-checks`` the final layout's netlist with
+its clock trees, and its make target plays one case after one scan load. The seven registers outside the chains, the six flip-flops of the
 reset synchronizers and the clk_dac gate's enable, are not loaded by the
 shift, and their inputs hold them at 1 in test mode. The RAMs hold what the
 shift wrote into them. Its bad input rests on the count that the shift
 leaves, and a shift that left the count at 0 would let the converter reset
-alone pass this case. The test mode exit's bad
-input is not planted by the sign-off command.
+alone pass this case. The sign-off command plants the converter reset alone
+as a fault of its own.
 
 The reset runs simulate the RTL without timing, so a capture close to a
 clk_qtr edge resolves at once where silicon may take either edge. They
