@@ -152,6 +152,8 @@ FD_TAPS  Synthesized cells  Placed cells  Run
 4        54,624             63,428        r09_release, commit b25bafc, routed
 4        50,078             53,990        r10_area_recovery, commit f2c34fc,
                                           routed
+4        50,078             53,923        r12_derivative, commit 39106ef,
+                                          routed on the derivative outline
 =======  =================  ============  =======================================
 
 The routed count of release 1.0 included about 7,000 buffers that the
@@ -161,7 +163,9 @@ and leaves buffering to the design rule repair after placement. Its routed
 count of the last row holds 1,783 design rule buffers, 843 hold buffers,
 571 clock cells, the 472 buffers of the scan enable tree and the 8 scan
 lockup latches (runs/r10_area_recovery.rst). It is the planned count from
-release 1.1 on.
+release 1.1 on. Release 1.2, on the derivative outline, holds 1,890 design
+rule buffers, 653 hold buffers and 579 clock buffers
+(runs/r12_derivative.rst).
 
 The chain's replay latency is 55 clk_dac cycles, measured by the bench's
 workload run from the bank read of a frame's word 0 to the edge at which the
