@@ -142,6 +142,37 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,052
      - 53,990
+   * - r12a_outline
+     - c260894
+     - GDS on the new outline with release 1.1's flow; clock and buffer
+       reports only
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - not run
+     - 55,828
+   * - r12c_clocks
+     - c24160f
+     - GDS; sign-off slack and clocks only
+     - +42.1
+     - 0
+     - +7.2
+     - not recorded
+     - not run
+     - not run
+     - 55,710
+   * - r12_derivative
+     - 39106ef
+     - GDS, whole sign-off with ``--record``
+     - +24.9
+     - 0
+     - +14.4
+     - not recorded
+     - 0
+     - 8,051
+     - 53,923
 
 2 Records
 =========
@@ -169,4 +200,9 @@ r10_area_recovery.rst         Release 1.1's layout: data registers without
                               area, power, buffers and paths before and
                               after.
 r11_release.rst               Release run of version 1.1 from a fresh clone.
+r12_derivative.rst            Release 1.2's derivative outline: the L sized
+                              again for 54%, clock insertion and skew traced
+                              and fixed, memories clocked ahead, the ECO's
+                              hold margin and leakage swaps, the parser copy
+                              trial; trial builds and worst paths.
 ============================  ==============================================
