@@ -136,8 +136,9 @@ section 6; the crossings were not balanced on routed parasitics.
 The largest group of design rule buffers in release 1.1 was the parser's
 write data, 519 buffers and hold cells on 167 nets, since each bit of the
 64-bit write_data register reaches all eight banks in both rows. A trial
-gave the south bank row a register copy of its own (branch parser-copy,
-commit 549df2c on c24160f), with the reason in its commit message. The
+gave the south bank row a register copy of its own, with the reason in its
+commit message (549df2c on c24160f, not landed; its RTL change is kept as
+runs/r12_parser_copy.patch). The
 bench passed all 12 runs, the four-state run and the reset runs passed and
 rejected their bad inputs, equivalence passed, and both mutant draws gave
 release 1.1's figures (30 of 30 and 18 of 20 with survivors 91 and 98; 28
