@@ -173,6 +173,16 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,051
      - 53,923
+   * - r13_release
+     - 42cb834
+     - ``make signoff`` from an empty build folder, ``--release``
+     - +24.9
+     - 0
+     - +14.4
+     - not recorded
+     - 0
+     - 8,051
+     - 53,923
 
 2 Records
 =========
@@ -205,4 +215,5 @@ r12_derivative.rst            Release 1.2's derivative outline: the L sized
                               and fixed, memories clocked ahead, the ECO's
                               hold margin and leakage swaps, the parser copy
                               trial; trial builds and worst paths.
+r13_release.rst               Release run of version 1.2 from a fresh clone.
 ============================  ==============================================
