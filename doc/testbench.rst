@@ -417,7 +417,9 @@ In the second draw of release 1.0 one further mutant was proved equivalent
 by the check and replaced. Mutant numbers are those of each draw's own list.
 The rows of release 1.1 were run on the RTL of commit 6df3f5f, in which the
 chains' data registers have no reset (``--only coverage,mutants`` and
-``--only mutants --seed 2``). Release 1.0's survivors default 5 and seed 2,
+``--only mutants --seed 2``). Release 1.2 keeps that RTL and bench, and its
+sign-off runs (r12_derivative, r13_release) gave the default draw's row of
+release 1.1 again; the second draw was not rerun on it. Release 1.0's survivors default 5 and seed 2,
 22 and 101 were resets of such registers and are no longer drawn. The other
 survivors of 1.1 change the same text as those of 1.0 with the same number.
 
