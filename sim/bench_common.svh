@@ -112,6 +112,34 @@
       @(posedge mac_drive);
   endtask
 
+  // Link operations of the stimulus players
+  // One word is held until the block takes it, each from a drive point.
+  task automatic send_word(input logic [63:0] data);
+    bit taken;
+    align_mac();
+    ing_data  = data;
+    ing_valid = 1'b1;
+    do begin
+      @(posedge mac_sample);
+      taken = ing_ready === 1'b1;
+      @(posedge mac_drive);
+    end while (!taken);
+    ing_valid = 1'b0;
+    ing_data  = '0;
+  endtask
+
+  task automatic wait_mac(input int unsigned cycles);
+    align_mac();
+    repeat (cycles) @(posedge mac_drive);
+  endtask
+
+  task automatic pulse_strobe();
+    align_mac();
+    frm_strobe = 1'b1;
+    @(posedge mac_drive);
+    frm_strobe = 1'b0;
+  endtask
+
   // Both resets asserted, the links idle and the test inputs low
   task automatic hold_in_reset();
     rst_dac_n  = 1'b0;

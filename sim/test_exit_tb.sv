@@ -245,35 +245,18 @@ module test_exit_tb;
   task automatic play();
     logic [7:0]  operation;
     logic [63:0] data;
-    bit          taken;
     for (int index = 0; index < STIM_DEPTH; index++) begin
       operation = stimulus[index][79:72];
       data      = stimulus[index][63:0];
       case (operation)
         OP_END:
           return;
-        OP_WORD: begin
-          align_mac();
-          ing_data  = data;
-          ing_valid = 1'b1;
-          do begin
-            @(posedge mac_sample);
-            taken = ing_ready === 1'b1;
-            @(posedge mac_drive);
-          end while (!taken);
-          ing_valid = 1'b0;
-          ing_data  = '0;
-        end
-        OP_WAIT_MAC: begin
-          align_mac();
-          repeat (data[31:0]) @(posedge mac_drive);
-        end
-        OP_STROBE: begin
-          align_mac();
-          frm_strobe = 1'b1;
-          @(posedge mac_drive);
-          frm_strobe = 1'b0;
-        end
+        OP_WORD:
+          send_word(data);
+        OP_WAIT_MAC:
+          wait_mac(data[31:0]);
+        OP_STROBE:
+          pulse_strobe();
         OP_RESET_DAC: begin
           #(quiet_delay());
           rst_dac_n = 1'b0;
