@@ -72,8 +72,10 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
 
 # The tree builder clocks the memories from the register tree, each from a
 # leaf buffer of its own; a shared leaf stops the stage.
+set memories {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  lappend memories $inst
   set net [[$inst findITerm clk] getNet]
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {$loads != 1} {
@@ -82,26 +84,23 @@ foreach inst [$block getInsts] {
   puts "[$inst getName] is clocked by [$net getName] alone"
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 # The memories need 50 ps of hold at their inputs at every corner, against a
 # few picoseconds for a register, and the derates widen what their own leaf
 # adds behind the registers that write them. Each memory's leaf buffer is
 # therefore fed from one level higher, so that the memory is clocked about a
 # buffer ahead of its registers; clk_qtr's period leaves the setup for it.
-set memories {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend memories $inst }
-}
 foreach inst $memories {
-  set leaf ""
-  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} { set leaf [$iterm getInst] }
-  }
+  set leaf [driver_of [[$inst findITerm clk] getNet]]
   set leaf_input [$leaf findITerm A]
   set parent_net [$leaf_input getNet]
-  set parent ""
-  foreach iterm [$parent_net getITerms] {
-    if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
-  }
+  set parent [driver_of $parent_net]
   if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
     puts "[$inst getName]: leaf [$leaf getName] has no buffer above it, kept"
     continue
@@ -172,13 +171,6 @@ proc arrival_window {mux_outputs} {
 # which set the largest clk_dac insertion of release 1.1. A chain buffer is
 # taken out where that brings the median arrival of the sinks below it
 # closer to the median of their clock's trees.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
 proc tree_top {inst} {
   while {$inst ne "" && [regexp {^BUF} [[$inst getMaster] getName]]} {
     set inst [driver_of [[$inst findITerm A] getNet]]
@@ -346,12 +338,7 @@ if {[llength $scan_buffers]} {
 # 30 ps. Where a latch opens after the median scan_clk arrival, its leaf
 # buffer is fed from one level higher, and put back if that leaves the latch
 # further from the median. A buffer left without loads is removed.
-set scan_pins {}
-foreach output $mux_outputs {
-  lappend scan_pins {*}[sinks_below [$output getNet]]
-}
-set arrivals [lsort -real [lmap pin $scan_pins { get_property [get_pins $pin] arrival_max_rise }]]
-set scan_middle [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set scan_middle [lindex [arrival_window $mux_outputs] 3]
 set half_period [expr {[get_property [get_clocks scan_clk] period] / 2.0}]
 
 proc latch_opening {latch half_period} {
