@@ -38,4 +38,10 @@ and spaced, with the same RESULT lines as release 1.1.
 
 The commits after 42cb834 that land with release 1.2 change documents,
 records and the open items of tb/pending, none of which the build reads,
-and add the parser copy trial's RTL change as a patch under runs/.
+and add the parser copy trial's RTL change as a patch under runs/. Two
+change code without changing a result. 30504a4 moves the stimulus players'
+link operations into the benches' common file, after which ``make
+own-sims`` gave the same results. 1970915 shortens the tree stage's memory
+and latch steps, after which the layout rebuilt from the placed database
+gave the tree, routed and final DEF, the netlist and the parasitics of
+r12_derivative byte for byte; the sign-off was not run again on it.
