@@ -125,7 +125,9 @@ Every status word has its kind in bits 31:28. A read-back answers each
 register read in the order of the requests. An event reports something that
 the block did on its own or refused. The block never waits on the status
 link. A word that finds the status FIFO full is dropped and counted in the
-overflow register. sts_data is 0 while sts_valid is low.
+overflow register, and so is a word that finds the merge queue full while
+the link is held (section 8.2). A read of OVERFLOW clears the count
+(section 4.1). sts_data is 0 while sts_valid is low.
 
 ====  =========  ==============================================================
 Kind  Word       Contents
@@ -179,15 +181,51 @@ Address  Register         Access  Bits   Reset     Meaning
 0x20     CUTOVER          RW      10     0         write arms a cutover to N
 0x21     STATE            R       16     0x0001    see below
 0x22     LAST_SEQ         R       11     0         bit 10 set when L is defined, L in 9:0
-0x23     OVERFLOW         R       16     0         status words dropped, saturating
+0x23     OVERFLOW         RC      16     0         status words dropped since the last
+                                                     read, saturating; a read clears it
 0x24     SLOTS            R       8      0         bit per slot, 1 when not free
 =======  ===============  ======  =====  ========  ===============================
 
 A read of address 0x00 or 0x10 returns bits 15:0 of the frequency word. A
 read of CUTOVER returns the last N written. STATE holds the serving chain in
 bit 4, 1 while a cutover is armed in bit 5, chain 0 clocks on in bit 0 and
-chain 1 clocks on in bit 1. The overflow count is cleared only by a
-converter reset.
+chain 1 clocks on in bit 1. RC marks a register that a read clears.
+
+4.1 OVERFLOW read clear
+-----------------------
+
+OVERFLOW counts the status words that are dropped: a word that finds the
+status FIFO full, and a word that finds the four-word merge queue full while
+the link is held by a MAC reset. The count saturates at 0xFFFF. Every event
+below happens in one clk_qtr cycle, the cycle in which the parser takes the
+register-read packet's header and its read-back word arises.
+
+- The read-back word carries the count as it stood at the start of that
+  cycle, and the count is cleared in the same cycle: at the next clk_qtr
+  edge it holds only the drops of that cycle.
+- A word dropped in that cycle, the read-back word's own cycle, counts
+  toward the next read.
+- A read-back word that finds the merge queue full is itself lost: it clears
+  nothing, and its loss is counted.
+- A read-back word that entered the merge queue took the value and cleared
+  the count. If it finds the status FIFO full later, it is dropped and
+  counted like any other word, and the value that it carried is lost with it.
+- A read of a saturated count returns 0xFFFF and clears it.
+- Two reads back to back each return the drops counted between them.
+
+So, as long as the count has not saturated, the values of all OVERFLOW
+read-back words that reach the MAC, plus the values in OVERFLOW read-back
+words that were dropped, plus the present count, equal the number of words
+dropped since the converter reset. A read of any other register clears
+nothing.
+
+A converter reset clears the count to 0, as before, and a read that it cuts
+(section 8.1) is not carried out. A MAC reset leaves the count as it is;
+what it does to a read in flight depends on where the read is (section 8.2).
+
+Release 1.2's layout, which is the base of this change, clears the count only
+by a converter reset: a read returns the running count, saturating at 0xFFFF,
+and leaves it unchanged.
 
 The frequency, advance and gain of a chain are taken when one of its frames
 is scheduled, and held for the whole frame, so a write never lands in
@@ -493,7 +531,23 @@ header had reached the parser. Status words that arise during a MAC reset
 wait in a queue of four words until the status FIFO takes words again, and a
 word that finds the queue full is dropped and counted in OVERFLOW. The converter
 side otherwise keeps its state, including L and R, so ready frames stay
-ready and the frame that is playing plays on. The MAC restarts with a packet
+ready and the frame that is playing plays on. The OVERFLOW count is kept. A
+register read in flight at a MAC reset ends in one of three ways:
+
+- still in the ingest FIFO: the FIFO is cleared, the read is not carried out
+  and the count is not cleared;
+- taken by the parser, with its read-back word in the merge queue: the word
+  waits for the link and is sent after the reset, and the count was cleared
+  when the word arose;
+- with its read-back word in the status FIFO: the word is cleared with the
+  FIFO and not counted, as every word that the clear removes. The count was
+  cleared when the word arose, so the drops that it reported are lost to
+  software.
+
+After a MAC reset, software can therefore not take the sum of its OVERFLOW
+read-backs as the total of drops since the converter reset; the count read
+after the reset holds the drops since the last read-back word that arose
+before it. The MAC restarts with a packet
 header and continues its numbering, and a frame whose number is not after L
 is late. A strobe that reaches the controller in a cycle of either reset is
 lost.
@@ -514,6 +568,9 @@ arming and a routed frame at N      routing at the header decides, arming after
 two strobes before a start          second dropped with event 0x9
 strobe with no ready frame          dropped with event 0x8
 status word with the FIFO full      dropped and counted in OVERFLOW
+OVERFLOW read and a drop            read returns the count before the cycle;
+                                    the drop counts toward the next read
+OVERFLOW read with the queue full   read-back lost and counted, no clear
 register write during a frame       takes effect at the next scheduling
 reads and events                    sent in the order they arise in clk_qtr
 ==================================  ============================================
