@@ -240,6 +240,7 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 include formal/formal.mk
+include eco/eco.mk
 
 # Reference model properties, and generated files that match their generators
 .PHONY: check-model
