@@ -240,7 +240,6 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 include formal/formal.mk
-include eco/eco.mk
 
 # Reference model properties, and generated files that match their generators
 .PHONY: check-model
@@ -666,3 +665,9 @@ reset-sim-bad: reset-sim-case
 
 .PHONY: own-sims
 own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad
+
+# ---------------------------------------------------------------------------
+# Release 1.3 ECO
+# ---------------------------------------------------------------------------
+
+include eco/eco.mk

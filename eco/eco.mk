@@ -56,3 +56,78 @@ $(ECO_SYNTH)/$(DESIGN_TOP).v: $(ECO_HASHES)/synth | $(ECO_SOURCE)/applied
 
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH)/$(DESIGN_TOP).v
+
+# ---------------------------------------------------------------------------
+# Cones of the changed registers
+# ---------------------------------------------------------------------------
+
+# The new netlist's cones are copied into release 1.2's final database; the
+# gates that the layout already has, by proof, are read from it.
+ECO_START   = $(FINAL_DIR)/$(DESIGN_TOP)
+ECO_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_LIBERTY = $(filter-out $(MACRO_LIBS),$(LIBS_SLOW))
+
+# The base's own hash stands for its final database.
+$(eval $(call eco_hash,cones,synth,$(ECO_LEFS) $(ECO_LIBERTY),scripts/eco_cones.py eco/changed_registers.txt $(HASHES)/final))
+$(ECO_HASHES)/cones: $(HASHES)/final
+
+$(ECO_BUILD)/patch.txt: $(ECO_HASHES)/cones | $(ECO_SYNTH)/$(DESIGN_TOP).v $(ECO_START).gds
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_cones.py --new $(ECO_SYNTH)/$(DESIGN_TOP).v --layout $(ECO_START).v \
+	  --changed eco/changed_registers.txt $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --patch $@ --report $(ECO_REPORTS)/cones.rpt
+
+.PHONY: eco-cones
+eco-cones: $(ECO_BUILD)/patch.txt
+
+# ---------------------------------------------------------------------------
+# ECO stages on the routed database
+# ---------------------------------------------------------------------------
+
+# The first stage copies the cones, sweeps the dead gates, places and
+# routes the new cells, with a checkpoint after each step; the next two
+# time the result at the fast and slow corners and mend what misses.
+ECO_ENV = ECO_PATCH=$(ECO_BUILD)/patch.txt ECO_START_CELLS=$(ECO_BUILD)/start_cells.txt ECO_REPORT=$(ECO_REPORTS)/1_eco_changes.rpt \
+  ECO_REPORTS=$(ECO_REPORTS) SYNTH_NETLIST=$(ECO_SYNTH)/$(DESIGN_TOP).v REPORTS=$(ECO_REPORTS)
+
+$(eval $(call eco_hash,eco_stage,cones,$(call values,$(REPAIR_SETTINGS) FILL_CELLS),flow/eco_cones.tcl $(SHARED_INPUTS) flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+
+$(ECO_BUILD)/1_eco.odb: $(ECO_HASHES)/eco_stage | $(ECO_BUILD)/patch.txt
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	$(ECO_ENV) PREVIOUS=$(ECO_START).odb CORNER=slow STAGE_NAME=1_eco STAGE_ODB=$@ STAGE_DEF=$(ECO_BUILD)/1_eco.def \
+	  ECO_CHECKPOINT=$(ECO_BUILD)/1_eco $(call run_layout,flow/eco_cones.tcl,$(ECO_LOGS)/1_eco.log)
+
+.PHONY: eco-stage
+eco-stage: $(ECO_BUILD)/1_eco.odb
+
+$(eval $(call eco_hash,eco_repair,eco_stage,$(call values,$(REPAIR_SETTINGS) FILL_CELLS),flow/eco_repair.tcl $(LAYOUT_HOOKS)))
+
+$(ECO_BUILD)/2_repair.odb: $(ECO_HASHES)/eco_repair | $(ECO_BUILD)/1_eco.odb
+	@previous=$(ECO_BUILD)/1_eco.odb; session=0; for corner in fast slow; do \
+	  session=$$((session + 1)); name=2_repair_$${session}_$$corner; echo "$$name"; \
+	  $(ECO_ENV) STAGE_ODB=$(ECO_BUILD)/$$name.odb STAGE_DEF=$(ECO_BUILD)/2_repair.def STAGE_NAME=$$name CORNER=$$corner \
+	    PREVIOUS=$$previous $(call run_layout,flow/eco_repair.tcl,$(ECO_LOGS)/$$name.log) || exit 1; \
+	  previous=$(ECO_BUILD)/$$name.odb; done; cp $$previous $@
+
+# ---------------------------------------------------------------------------
+# Final database and GDS of the ECO
+# ---------------------------------------------------------------------------
+
+ECO_FINAL = $(ECO_BUILD)/final
+
+$(eval $(call eco_hash,final,eco_repair,,flow/final.tcl flow/write_gds.py))
+
+$(ECO_FINAL)/$(DESIGN_TOP).def: $(ECO_HASHES)/final | $(ECO_BUILD)/2_repair.odb
+	@mkdir -p $(ECO_FINAL) $(ECO_LOGS) $(ECO_REPORTS)
+	for corner in slow typical fast; do \
+	  FINAL_DIR=$(ECO_FINAL) REPORTS=$(ECO_REPORTS) SYNTH_NETLIST=$(ECO_SYNTH)/$(DESIGN_TOP).v PREVIOUS=$(ECO_BUILD)/2_repair.odb \
+	    CORNER=$$corner $(call run_layout,flow/final.tcl,$(ECO_LOGS)/3_final_$$corner.log) || exit 1; done
+
+$(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_FINAL)/$(DESIGN_TOP).def
+	python3 flow/write_gds.py --def $< --technology $(KLAYOUT_TECHNOLOGY) --top $(DESIGN_TOP) --out $@ \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) $(addprefix --empty ,$(MACRO_MASTERS))
+
+.PHONY: eco-repair eco-final
+eco-repair: $(ECO_BUILD)/2_repair.odb
+eco-final: $(ECO_FINAL)/$(DESIGN_TOP).gds

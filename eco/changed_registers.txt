@@ -1,0 +1,2 @@
+# Registers whose next state the OVERFLOW read clear changes
+u_status.overflow

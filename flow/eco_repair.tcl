@@ -1,0 +1,100 @@
+# ---------------------------------------------------------------------------
+# eco_repair.tcl : timing of the ECO's routed database, one corner
+# ---------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(PREVIOUS)
+source flow/scenes.tcl
+
+set block [ord::get_db_block]
+
+# Hold repair options, as in the base's last stage
+proc hold_repair_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+set_routing_layers -clock $::env(CTS_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
+time_extracted $::env(STAGE_ODB).spef
+
+set misses [design_rule_misses]
+set before "[slack_table]\ndesign rule misses $misses"
+puts $before
+
+# Hold is held to the flow's margin as in the base's last stage.
+set hold_short 0
+foreach scene $scenes {
+  if {[worst_slack -min -scene $scene] < $::env(HOLD_MARGIN)} { set hold_short 1 }
+}
+set repair [expr {[timing_missed] || $misses > 0 || $hold_short}]
+
+# ---------------------------------------------------------------------------
+# Repair of the new logic
+# ---------------------------------------------------------------------------
+
+# Start cells stay where they are and as they are, and only nets that reach
+# a cell of the ECO may be buffered.
+if {$repair} {
+  set start [dict create]
+  foreach name [split [string trim [read [open $::env(ECO_START_CELLS)]]] "\n"] {
+    dict set start $name 1
+  }
+  set free_nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[dict exists $start [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} { dict set free_nets [[$iterm getNet] getName] 1 }
+    }
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]] || [$inst isDoNotTouch]} continue
+    lappend held [list $inst [$inst getPlacementStatus]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    $inst setDoNotTouch 1
+  }
+  set held_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $free_nets [$net getName]] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+
+  if {$corner eq "slow"} {
+    repair_design_rules
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}[setup_repair_options]
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
+  detailed_placement
+  check_placement -verbose
+
+  foreach pair $held {
+    lassign $pair inst status
+    $inst setDoNotTouch 0
+    $inst setPlacementStatus $status
+  }
+  foreach net $held_nets { $net setDoNotTouch 0 }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(ECO_REPORTS)/$::env(STAGE_NAME)_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
+set report [open $::env(ECO_REPORTS)/$::env(STAGE_NAME).rpt w]
+puts $report "Before\n$before"
+if {$repair} {
+  time_extracted $::env(STAGE_ODB).spef
+  puts $report "After\n[slack_table]\ndesign rule misses [design_rule_misses]"
+} else {
+  puts $report "No scene of the $corner corner misses or holds less than the margin; the database is kept as it is."
+}
+close $report
+
+write_db $::env(STAGE_ODB)
+write_def $::env(STAGE_DEF)
