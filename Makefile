@@ -480,6 +480,56 @@ buffer-report:
 	@cat $(REPORTS)/buffer_classes.rpt
 
 # ---------------------------------------------------------------------------
+# Global route congestion
+# ---------------------------------------------------------------------------
+
+# Overflow of the global route stage's first route, before its repair,
+# routed again from CONGESTION_ODB as it stands in a session that writes no
+# database. At the pinned thread count the route repeats exactly, so the
+# figures are those of the stage's slow session. A report without its total,
+# or a total above 0, fails.
+CONGESTION_ODB     = $(BUILD)/8_repair.odb
+CONGESTION_REPORT  = $(REPORTS)/congestion.rpt
+CONGESTION_MARKERS = $(REPORTS)/congestion_markers.rpt
+
+# $(call congestion_run,layer adjustment,report,markers,log)
+congestion_run = CONGESTION_ODB=$(CONGESTION_ODB) CONGESTION_ODB_SHA=$$(sha256sum < $(CONGESTION_ODB) | cut -d ' ' -f 1) \
+  CONGESTION_REPORT=$(2) CONGESTION_MARKERS=$(3) ROUTING_ADJUSTMENT=$(1) CORNER=slow \
+  $(call run_layout,scripts/congestion.tcl,$(4))
+
+# $(call congestion_check,report)
+congestion_check = overflow=$$(sed -n 's/^Total overflow  *\([0-9][0-9]*\)$$/\1/p' $(1)); \
+  if [ -z "$$overflow" ]; then echo "FAIL: $(1) gives no total overflow"; false; \
+  elif [ "$$overflow" -ne 0 ]; then echo "FAIL: global routing in $(1) ends with an overflow of $$overflow tracks"; false; \
+  else echo "PASS: global routing in $(1) ends without overflow"; fi
+
+.PHONY: congestion congestion-bad
+congestion:
+	@test -f $(CONGESTION_ODB) || { echo "FAIL: $(CONGESTION_ODB) is missing"; false; }
+	@mkdir -p $(REPORTS) $(LOGS) && rm -f $(CONGESTION_REPORT)
+	@$(call congestion_run,$(ROUTING_ADJUSTMENT),$(CONGESTION_REPORT),$(CONGESTION_MARKERS),$(LOGS)/congestion.log)
+	@cat $(CONGESTION_REPORT)
+	@$(call congestion_check,$(CONGESTION_REPORT))
+
+# The check must fail on the report without its total line, and on the same
+# database routed at a layer adjustment of 0.95, which must give a report
+# with an overflow above 0.
+CONGESTION_BAD = $(REPORTS)/congestion_bad
+congestion-bad: congestion
+	@grep -v '^Total overflow' $(CONGESTION_REPORT) > $(CONGESTION_BAD)_no_total.rpt
+	@if ($(call congestion_check,$(CONGESTION_BAD)_no_total.rpt)); then \
+	  echo "FAIL: the congestion check passed a report without its total"; false; \
+	else echo "The congestion check rejects a report without its total."; fi
+	@rm -f $(CONGESTION_BAD).rpt
+	@$(call congestion_run,0.95,$(CONGESTION_BAD).rpt,$(CONGESTION_BAD)_markers.rpt,$(LOGS)/congestion_bad.log)
+	@if ($(call congestion_check,$(CONGESTION_BAD).rpt)); then \
+	  echo "FAIL: the congestion check passed the route at a layer adjustment of 0.95"; false; \
+	elif ! grep -q -E '^Total overflow +[1-9]' $(CONGESTION_BAD).rpt; then \
+	  echo "FAIL: the route at a layer adjustment of 0.95 gave no overflow figure"; false; \
+	else sed -n '/^Overflow in tracks/,$$p' $(CONGESTION_BAD).rpt; \
+	  echo "The congestion check rejects the route at a layer adjustment of 0.95."; fi
+
+# ---------------------------------------------------------------------------
 # Own simulations
 # ---------------------------------------------------------------------------
 
