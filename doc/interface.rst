@@ -125,9 +125,9 @@ Every status word has its kind in bits 31:28. A read-back answers each
 register read in the order of the requests. An event reports something that
 the block did on its own or refused. The block never waits on the status
 link. A word that finds the status FIFO full is dropped and counted in the
-overflow register, and so is a word that finds the merge queue full while
-the link is held (section 8.2). A read of OVERFLOW clears the count
-(section 4.1). sts_data is 0 while sts_valid is low.
+overflow register, and so is a word that finds the merge queue full
+(section 4.1). A read of OVERFLOW whose read-back word enters the merge
+queue clears the count. sts_data is 0 while sts_valid is low.
 
 ====  =========  ==============================================================
 Kind  Word       Contents
@@ -181,8 +181,8 @@ Address  Register         Access  Bits   Reset     Meaning
 0x20     CUTOVER          RW      10     0         write arms a cutover to N
 0x21     STATE            R       16     0x0001    see below
 0x22     LAST_SEQ         R       11     0         bit 10 set when L is defined, L in 9:0
-0x23     OVERFLOW         RC      16     0         status words dropped since the last
-                                                     read, saturating; a read clears it
+0x23     OVERFLOW         RC      16     0         status words dropped since the
+                                                     last read that cleared it (4.1)
 0x24     SLOTS            R       8      0         bit per slot, 1 when not free
 =======  ===============  ======  =====  ========  ===============================
 
@@ -191,45 +191,62 @@ read of CUTOVER returns the last N written. STATE holds the serving chain in
 bit 4, 1 while a cutover is armed in bit 5, chain 0 clocks on in bit 0 and
 chain 1 clocks on in bit 1. RC marks a register that a read clears.
 
-4.1 OVERFLOW read clear
------------------------
-
-OVERFLOW counts the status words that are dropped: a word that finds the
-status FIFO full, and a word that finds the four-word merge queue full while
-the link is held by a MAC reset. The count saturates at 0xFFFF. Every event
-below happens in one clk_qtr cycle, the cycle in which the parser takes the
-register-read packet's header and its read-back word arises.
-
-- The read-back word carries the count as it stood at the start of that
-  cycle, and the count is cleared in the same cycle: at the next clk_qtr
-  edge it holds only the drops of that cycle.
-- A word dropped in that cycle, the read-back word's own cycle, counts
-  toward the next read.
-- A read-back word that finds the merge queue full is itself lost: it clears
-  nothing, and its loss is counted.
-- A read-back word that entered the merge queue took the value and cleared
-  the count. If it finds the status FIFO full later, it is dropped and
-  counted like any other word, and the value that it carried is lost with it.
-- A read of a saturated count returns 0xFFFF and clears it.
-- Two reads back to back each return the drops counted between them.
-
-So, as long as the count has not saturated, the values of all OVERFLOW
-read-back words that reach the MAC, plus the values in OVERFLOW read-back
-words that were dropped, plus the present count, equal the number of words
-dropped since the converter reset. A read of any other register clears
-nothing.
-
-A converter reset clears the count to 0, as before, and a read that it cuts
-(section 8.1) is not carried out. A MAC reset leaves the count as it is;
-what it does to a read in flight depends on where the read is (section 8.2).
-
-Release 1.2's layout, which is the base of this change, clears the count only
-by a converter reset: a read returns the running count, saturating at 0xFFFF,
-and leaves it unchanged.
-
 The frequency, advance and gain of a chain are taken when one of its frames
 is scheduled, and held for the whole frame, so a write never lands in
 mid-frame.
+
+4.1 OVERFLOW read clear
+-----------------------
+
+OVERFLOW counts the status words that are dropped. Words that arise in a
+clk_qtr cycle enter a merge queue of four words, whose head leaves for the
+status FIFO in every cycle in which the link is not held (section 8.2). A
+word is dropped when it finds the queue full, that is, with four words left
+in it after that cycle's departure and the cycle's earlier words, and when
+it leaves the queue and finds the status FIFO full. The queue fills only
+while a MAC reset holds the link, and in the few cycles after it while it
+drains. The count saturates at 0xFFFF. A write to OVERFLOW is ignored.
+
+A register read of OVERFLOW takes effect in the clk_qtr cycle in which the
+parser takes the packet's header and its read-back word arises:
+
+- The read-back word carries the count as it stood at the start of that
+  cycle, and the count is cleared in the same cycle, so that at the next
+  clk_qtr edge it holds only the drops of that cycle.
+- A word dropped in that cycle counts toward the next read.
+- A read-back word that finds the merge queue full is itself lost. It takes
+  no value and clears nothing, and its loss is counted.
+- A read-back word that entered the merge queue took the value and cleared
+  the count. If it finds the status FIFO full when it leaves the queue, it
+  is dropped and counted like any other word, and the value that it carried
+  is lost with it.
+- A read of a saturated count returns 0xFFFF and clears it.
+- Of two reads whose headers are taken in cycles T and T+1, the second
+  returns the drops of cycle T and none of the first read's value.
+
+A read of any other register clears nothing. The count therefore accounts
+for every drop. Take the drops since the converter reset, while the count
+has not saturated since that reset and no MAC reset has cleared an OVERFLOW
+read-back word from the status FIFO. Once every OVERFLOW read-back word has
+reached the MAC or been dropped, their number equals the sum of three parts:
+
+- the values of the OVERFLOW read-back words that reached the MAC;
+- the values of the OVERFLOW read-back words that entered the merge queue and
+  were dropped at the status FIFO;
+- the present count.
+
+While a read-back word is still in the queue or the FIFO, its value is in
+none of these parts.
+
+A converter reset clears the count to 0, as before. The status FIFO and the
+merge queue are cleared with it (section 8.1), so a read-back word that has
+not reached the MAC is discarded, and a read whose header the parser has not
+taken is not carried out. A MAC reset leaves the count as it is. What it does
+to a read in flight depends on where the read is (section 8.2).
+
+Release 1.2's layout, which is the base of this change, clears the count only
+by a converter reset. A read returns the running count, saturating at 0xFFFF,
+and leaves it unchanged.
 
 5 Frame timeline
 ================
