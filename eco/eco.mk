@@ -131,3 +131,9 @@ $(ECO_FINAL)/$(DESIGN_TOP).gds: $(ECO_FINAL)/$(DESIGN_TOP).def
 .PHONY: eco-repair eco-final
 eco-repair: $(ECO_BUILD)/2_repair.odb
 eco-final: $(ECO_FINAL)/$(DESIGN_TOP).gds
+
+# Pictures of the ECO's cells in the whole layout and in their region
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/$(DESIGN_TOP).def
+	$(PYTHON_EXE) scripts/eco_picture.py --def $< --start-cells $(ECO_BUILD)/start_cells.txt \
+	  $(addprefix --lef ,$(ECO_LEFS)) --whole doc/eco_layout.png --region doc/eco_region.png
