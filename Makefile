@@ -254,7 +254,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
 
 .PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims
+ci: check-model ci-signoff ci-layout own-sims eco-ci
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -262,16 +262,20 @@ ci: check-model ci-signoff ci-layout own-sims
 
 # The level from a clean build folder to GDS, the sign-off command on it with
 # the release bars, which hold its figures to runs/signoff.csv, and the
-# project's own checks. The sign-off runs alone, since it takes up to 36 GB.
+# project's own checks; then the ECO of release 1.3 on that layout, and the
+# same for it in its own configuration. The sign-off runs alone, since it takes up to 36 GB.
 # A release run may not write the record: signoff-record writes it from a
 # run of its own, after a change that moves the figures.
 .PHONY: signoff signoff-run signoff-record own-checks
 SIGNOFF_FLAGS = --release
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) final
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
+	$(MAKE) eco-final
+	$(MAKE) eco-signoff-run
+	$(MAKE) eco-own-checks
 
 signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)

@@ -137,3 +137,50 @@ eco-final: $(ECO_FINAL)/$(DESIGN_TOP).gds
 eco-picture: $(ECO_FINAL)/$(DESIGN_TOP).def
 	$(PYTHON_EXE) scripts/eco_picture.py --def $< --start-cells $(ECO_BUILD)/start_cells.txt \
 	  $(addprefix --lef ,$(ECO_LEFS)) --whole doc/eco_layout.png --region doc/eco_region.png
+
+# ---------------------------------------------------------------------------
+# Own checks and hand-off views of the ECO
+# ---------------------------------------------------------------------------
+
+# The base's own targets, pointed at the ECO's final database, which they
+# read as it stands.
+ECO_KEEP      = -o $(ECO_FINAL)/$(DESIGN_TOP).gds -o $(ECO_FINAL)/$(DESIGN_TOP).def
+ECO_VIEW_VARS = FINAL_DIR=$(ECO_FINAL) VIEW_DIR=$(ECO_BUILD)/views HANDOFF_DIR=$(ECO_BUILD)/handoff \
+                LOGS=$(ECO_LOGS) REPORTS=$(ECO_REPORTS)
+
+# The ECO keeps the outline, pins and obstructions, so its abstract must be
+# release 1.2's, byte for byte.
+.PHONY: eco-views
+eco-views: $(ECO_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) $(ECO_KEEP) $(ECO_VIEW_VARS) check-sdc check-views
+	@test -s $(VIEW_DIR)/$(DESIGN_TOP).lef || { echo "FAIL: release 1.2's abstract $(VIEW_DIR)/$(DESIGN_TOP).lef is missing"; false; }
+	@if cmp $(VIEW_DIR)/$(DESIGN_TOP).lef $(ECO_BUILD)/views/$(DESIGN_TOP).lef; then \
+	  echo "PASS: the ECO's abstract equals release 1.2's"; \
+	else echo "FAIL: the ECO's abstract differs from release 1.2's"; false; fi
+
+# Clock trees, the scan shift through all 16 chains with release 1.2's
+# lengths, and the floorplan check on the ECO's final layout
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) $(ECO_KEEP) $(ECO_VIEW_VARS) clock-report
+	$(MAKE) scan-sim SCAN_ODB=$(ECO_FINAL)/$(DESIGN_TOP).odb OWN_SIMS=build/own_sims_eco
+	$(MAKE) -o $(BUILD)/6_detail_place.odb check-floorplan PLACED_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def
+	$(MAKE) eco-views
+
+# ---------------------------------------------------------------------------
+# Sign-off of the ECO
+# ---------------------------------------------------------------------------
+
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_eco.toml
+
+.PHONY: eco-signoff-run eco-signoff-record eco-ci
+eco-signoff-run: $(ECO_FINAL)/$(DESIGN_TOP).gds
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_eco
+
+eco-signoff-record: $(ECO_FINAL)/$(DESIGN_TOP).gds
+	signoff run $(ECO_SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN_TOP)_eco
+
+# Continuous integration: the patches apply to a copy, and the ECO's lock,
+# design and bench checks pass on the patched RTL.
+eco-ci: $(ECO_SOURCE)/applied
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out build/signoff_eco_ci

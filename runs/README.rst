@@ -15,7 +15,10 @@ clock gates, 5% derates and the specification's uncertainty on every clock;
 before the clock tree they rest on ideal clocks and placement estimates.
 From r04 on, WNS, hold (the worst of both modes at SS and FF), DRC (router
 markers and the layout deck), area and cells are the sign-off command's
-figures on the routed layout, and overflow is that of global routing. Area is
+figures on the routed layout, and overflow is that of global routing. From
+r12a on, overflow is the total of ``make congestion``, which routes the
+global route stage's first route again from that run's repaired database
+(rebuilt at its commit for r12a and r12c). Area is
 the standard-cell area without macros, taps and fill. Cells are placed cells
 without taps and fill from r04 on, and with taps before.
 
@@ -149,7 +152,7 @@ without taps and fill from r04 on, and with taps before.
      - not run
      - not run
      - not run
-     - not recorded
+     - 0
      - not run
      - not run
      - 55,828
@@ -159,7 +162,7 @@ without taps and fill from r04 on, and with taps before.
      - +42.1
      - 0
      - +7.2
-     - not recorded
+     - 0
      - not run
      - not run
      - 55,710
@@ -169,7 +172,7 @@ without taps and fill from r04 on, and with taps before.
      - +24.9
      - 0
      - +14.4
-     - not recorded
+     - 0
      - 0
      - 8,051
      - 53,923
@@ -179,7 +182,7 @@ without taps and fill from r04 on, and with taps before.
      - +24.9
      - 0
      - +14.4
-     - not recorded
+     - 0
      - 0
      - 8,051
      - 53,923
