@@ -184,3 +184,12 @@ eco-signoff-record: $(ECO_FINAL)/$(DESIGN_TOP).gds
 # design and bench checks pass on the patched RTL.
 eco-ci: $(ECO_SOURCE)/applied
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out build/signoff_eco_ci
+
+# Worst paths into the changed registers and through the ECO's cells
+.PHONY: eco-paths
+eco-paths: $(ECO_FINAL)/$(DESIGN_TOP).def
+	@for corner in slow fast; do \
+	  CORNER=$$corner PREVIOUS=$(ECO_FINAL)/$(DESIGN_TOP).odb PATHS_SPEF=$(ECO_FINAL)/$(DESIGN_TOP).spef \
+	    ECO_START_CELLS=$(ECO_BUILD)/start_cells.txt PATHS_REPORT=$(ECO_REPORTS)/eco_paths_$$corner.rpt \
+	    $(call run_layout,scripts/eco_paths.tcl,$(ECO_LOGS)/eco_paths_$$corner.log) || exit 1; done
+	@grep -h -E "^Startpoint|^Endpoint|slack" $(ECO_REPORTS)/eco_paths_slow.rpt | head -12
