@@ -9,7 +9,10 @@ Each changed register's cone in the new netlist is walked from its D pin
 toward registers, macros and ports. A net is taken from the layout where a
 layout net has the same function, or its complement, over the registers,
 macros and ports that both netlists share: random simulation proposes the
-net and a SAT proof settles it. Every other gate is copied.
+net and a SAT proof settles it. A proof that needs more than a thousand
+conflicts is not taken, so that the layout's logic stays close enough to the
+new netlist's for an equivalence check with such a budget a node. Every
+other gate is copied.
 """
 
 import argparse
@@ -23,7 +26,8 @@ from pysat.solvers import Solver
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
 WORDS = 64
-PROOF_CONFLICTS = 200000
+ANCHOR_CONFLICTS = 1000
+CHECK_CONFLICTS = 200000
 CANDIDATES = 8
 
 
@@ -312,7 +316,7 @@ class Logic:
         return variables[key]
 
 
-def proven_equal(new_logic, new_net, layout_logic, layout_net, inverted):
+def proven_equal(new_logic, new_net, layout_logic, layout_net, inverted, conflicts=CHECK_CONFLICTS):
     """SAT proof that the two nets agree (or are complements) for every
     value of their shared leaves. None if the solver gave up."""
     variables, clauses = {}, []
@@ -330,7 +334,7 @@ def proven_equal(new_logic, new_net, layout_logic, layout_net, inverted):
     clauses.append([a, b])
     clauses.append([-a, -b])
     with Solver(name="g4", bootstrap_with=clauses) as solver:
-        solver.conf_budget(PROOF_CONFLICTS)
+        solver.conf_budget(conflicts)
         answer = solver.solve_limited()
     if answer is None:
         return None
@@ -361,9 +365,19 @@ def main():
     new_logic = Logic(new, functions, directions, leaf_values)
     layout_logic = Logic(layout, functions, directions, leaf_values)
 
-    # Registers of the change
-    wanted = [line.split("#")[0].strip() for line in open(args.changed)]
-    wanted = [name for name in wanted if name]
+    # Registers of the change, and the units whose other registers are
+    # compared too ("compare NAME")
+    wanted, scopes, forced = [], [], []
+    for line in open(args.changed):
+        words = line.split("#")[0].split()
+        if len(words) == 2 and words[0] == "compare":
+            scopes.append(words[1])
+        elif len(words) == 2 and words[0] == "rebuild":
+            forced.append(words[1])
+        elif len(words) == 1:
+            wanted.append(words[0])
+        elif words:
+            raise SystemExit(f"{args.changed}: unread line: {line.strip()}")
     new_registers = {register_key(name): name for name, (master, _) in new.cells.items() if SEQUENTIAL.match(master)}
     layout_registers = {register_key(name): name for name, (master, _) in layout.cells.items()
                         if SEQUENTIAL.match(master)}
@@ -405,7 +419,7 @@ def main():
         signature = new_logic.signature(net)
         for inverted, key in ((False, signature.tobytes()), (True, (~signature).tobytes())):
             for candidate in by_signature.get(key, [])[:CANDIDATES]:
-                verdict = proven_equal(new_logic, net, layout_logic, candidate, inverted)
+                verdict = proven_equal(new_logic, net, layout_logic, candidate, inverted, ANCHOR_CONFLICTS)
                 if verdict is None:
                     proofs["undecided"] += 1
                 elif verdict:
@@ -438,7 +452,7 @@ def main():
                     raise SystemExit(f"net {current} of the new netlist is undriven")
                 stack.pop()
                 continue
-            found = anchor(current)
+            found = anchor(current) if current not in fresh else None
             if found is not None:
                 net_map[current] = found
                 stack.pop()
@@ -459,14 +473,33 @@ def main():
             stack.pop()
         return net_map[net]
 
-    # Each listed register must change; the rest are proved unchanged by
-    # the equivalence check of the patched layout.
+    # Each listed register must change. Synthesis may also build another
+    # register's logic anew with other values in states that the design
+    # never reaches; in the units named for comparison, a register whose
+    # next state is not proved equal for every state takes its new cone too.
+    # The rest are proved unchanged by the equivalence check of the layout.
     for name in wanted:
         new_d = new.cells[new_registers[name]][1]["D"]
         layout_d = layout.cells[layout_registers[name]][1]["D"]
         if proven_equal(new_logic, new_d, layout_logic, layout_d, False) is not False:
             raise SystemExit(f"register {name} is listed as changed, but its next state is not shown to differ")
+    rebuilt = [name for name in forced if name not in wanted]
+    for name in rebuilt:
+        if name not in new_registers or name not in layout_registers:
+            raise SystemExit(f"register {name} is not in both netlists")
+    for key in sorted(new_registers):
+        if key in wanted or key in rebuilt or not any(key.startswith(scope + ".") for scope in scopes):
+            continue
+        if key not in layout_registers or "D" not in new.cells[new_registers[key]][1]:
+            continue
+        new_d = new.cells[new_registers[key]][1]["D"]
+        layout_d = layout.cells[layout_registers[key]][1].get("D")
+        if layout_d is None or proven_equal(new_logic, new_d, layout_logic, layout_d, False) is not True:
+            rebuilt.append(key)
+    wanted += rebuilt
 
+    # A rebuilt register's own D net is copied, never read from the layout.
+    fresh = {new.cells[new_registers[name]][1]["D"] for name in rebuilt}
     reconnect = []
     for name in wanted:
         master, pins = new.cells[new_registers[name]]
@@ -506,10 +539,14 @@ def main():
     with open(args.report, "w") as report:
         report.write("# Generated by scripts/eco_cones.py\n")
         report.write(f"new netlist     {args.new}\nlayout netlist  {args.layout}\n")
-        report.write(f"changed registers {len(reconnect)}\ncopied cells      {len(order)}\n")
+        report.write(f"changed registers {len(reconnect)}, of which {len(rebuilt)} rebuilt as the new netlist "
+                     f"builds them\ncopied cells      {len(order)}\n")
         report.write(f"inverters         {len(inverters)}\nlayout nets read  {len(anchors)}\n")
         report.write("proofs            " + ", ".join(f"{k} {v}" for k, v in proofs.items()) + "\n\n")
-        report.write("Changed registers (layout instance, pin, new source)\n")
+        report.write("Registers rebuilt as the new netlist builds them\n")
+        for key in rebuilt:
+            report.write(f"  {key}\n")
+        report.write("\nChanged registers (layout instance, pin, new source)\n")
         for line in sinks:
             report.write(f"  {line[5:]}\n")
         report.write("\nCopied cells (patch name, master, name in the new netlist)\n")
@@ -518,7 +555,7 @@ def main():
         report.write("\nLayout nets that the copies read\n")
         for name in anchors:
             report.write(f"  {name}\n")
-    print(f"changed registers {len(reconnect)}, copied cells {len(order)}, inverters {len(inverters)}, "
+    print(f"changed registers {len(reconnect)} ({len(rebuilt)} rebuilt), copied cells {len(order)}, inverters {len(inverters)}, "
           f"proofs {proofs}")
     if proofs["undecided"]:
         print("note: some proofs were undecided; their gates were copied")
