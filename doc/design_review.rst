@@ -409,7 +409,107 @@ findings are listed below with what was done and what covers each.
      - M2 to M7 lies within the limit; the document says so.
      - Sign-off routing layers.
 
-5 Results
+5 Review of the OVERFLOW read clear
+===================================
+
+Release 1.3 makes OVERFLOW clear when it is read (Chitral-ULSW interface,
+section 4.1), as an ECO on release 1.2's layout. The change was reviewed by
+a reader who had no part in it and was given only the requirements, the
+interface document's sections on status link words and registers, and the
+change request. The review worked the request's cases clk_qtr cycle by
+cycle, with back-to-back reads, both resets in mid-traffic with a read in
+flight, and an access in the first cycle after each reset. It found no fault
+of the behaviour that its inputs could show, and ten faults of the text,
+each fixed in the interface document unless the table says otherwise. The
+outcome of a MAC reset (EC-5) rests on section 8.2, which the reviewer was
+not given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EC-1
+     - With the link held and the queue full, a read of a count of 5 is
+       lost; the count becomes 6. The invariant added the lost word's value
+       (5) to the count (6) and to nothing else, 11 for 6 drops.
+     - medium
+     - The invariant counts only read-back words that entered the merge
+       queue; a lost read-back word takes no value.
+     - Status unit bench, lost read-back
+   * - EC-2
+     - A read of a count of 5 with sts_ready low: while its read-back word
+       waits in the status FIFO the sum is 0, not 5.
+     - medium
+     - The invariant holds once every OVERFLOW read-back word has reached
+       the MAC or been dropped.
+     - Bench cases clear_link and clear_same_cycle
+   * - EC-3
+     - A word that finds the merge queue full in the first cycles after a
+       MAC reset, when the link is no longer held, had no stated outcome.
+     - medium
+     - Every word that finds the merge queue full is dropped and counted,
+       as the RTL does; the text gives the queue's drain and when it is
+       full.
+     - Status unit bench, lost words
+   * - EC-4
+     - A read-back word past its clear waits in the status FIFO when a
+       converter reset comes; if it reached the MAC after the reset, the
+       sum would exceed the drops since that reset.
+     - medium
+     - The converter reset clears the status FIFO and the merge queue, so
+       the word is discarded, and the invariant starts again at each
+       converter reset.
+     - Bench case clear_reset_dac
+   * - EC-5
+     - A MAC reset clears the status FIFO with an OVERFLOW read-back word
+       in it; the drops that the word reported are lost to software.
+     - medium
+     - None in the design: counting the words that the MAC-side clear
+       removes would take a count back across the crossing. The interface
+       document, section 8.2, states the case, and the invariant leaves out
+       a period with such a reset.
+     - Bench case clear_reset_mac
+   * - EC-6
+     - A count saturates, is read and cleared, and then counts 2 more: "as
+       long as the count has not saturated" read as "now" gives a sum
+       6 short.
+     - low
+     - "while the count has not saturated since that reset"
+     - Status unit bench, saturation
+   * - EC-7
+     - The register table and section 3 stated the clear without its
+       condition, so a lost read seemed to clear.
+     - low
+     - Both give the condition and refer to section 4.1.
+     - Status unit bench, lost read-back
+   * - EC-8
+     - "Every event below happens in one clk_qtr cycle" did not hold for a
+       later drop at the FIFO, and the back-to-back rule did not say which
+       read takes the drops of the first read's cycle.
+     - low
+     - The rules name the cycle of each event; of two reads in cycles T and
+       T+1, the second returns the drops of cycle T.
+     - Status unit bench, drop in the clearing cycle; bench case
+       clear_same_cycle
+   * - EC-9
+     - A write to OVERFLOW (RC) had no stated outcome.
+     - low
+     - A write to OVERFLOW is ignored, as for every read-only register.
+     - Not tested: no case writes OVERFLOW. The maxframe case writes the
+       read-only STATE.
+   * - EC-10
+     - The paragraph on when frequency, advance and gain are taken had
+       fallen under the heading of section 4.1.
+     - low
+     - Moved back to section 4.
+     - Document only
+
+6 Results
 =========
 
 The table below gives the state of the test or run named for each finding,

@@ -159,13 +159,15 @@ eco-views: $(ECO_FINAL)/$(DESIGN_TOP).gds
 	else echo "FAIL: the ECO's abstract differs from release 1.2's"; false; fi
 
 # Clock trees, the scan shift through all 16 chains with release 1.2's
-# lengths, and the floorplan check on the ECO's final layout
+# lengths and the floorplan check on the ECO's final layout, its views, and
+# the status unit bench on the patched copy
 .PHONY: eco-own-checks
 eco-own-checks: $(ECO_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) $(ECO_KEEP) $(ECO_VIEW_VARS) clock-report
 	$(MAKE) scan-sim SCAN_ODB=$(ECO_FINAL)/$(DESIGN_TOP).odb OWN_SIMS=build/own_sims_eco
 	$(MAKE) -o $(BUILD)/6_detail_place.odb check-floorplan PLACED_DEF=$(ECO_FINAL)/$(DESIGN_TOP).def
 	$(MAKE) eco-views
+	$(MAKE) eco-status-unit eco-status-unit-bad
 
 # ---------------------------------------------------------------------------
 # Sign-off of the ECO
@@ -193,3 +195,6 @@ eco-paths: $(ECO_FINAL)/$(DESIGN_TOP).def
 	    ECO_START_CELLS=$(ECO_BUILD)/start_cells.txt PATHS_REPORT=$(ECO_REPORTS)/eco_paths_$$corner.rpt \
 	    $(call run_layout,scripts/eco_paths.tcl,$(ECO_LOGS)/eco_paths_$$corner.log) || exit 1; done
 	@grep -h -E "^Startpoint|^Endpoint|slack" $(ECO_REPORTS)/eco_paths_slow.rpt | head -12
+
+# Status unit bench of the OVERFLOW count
+include eco/status_unit.mk

@@ -136,23 +136,25 @@ workload = "case=workload"
 
 # Against release 1.2's final layout: no start cell moves, and the clock
 # trees, pins and outline stay as they are.
-# The cells below are removed: the OVERFLOW bits' old next-state logic, left
-# without loads when the bits' D pins took the new cones, and swept by the
-# ECO stage (its report lists each with its master).
+# The cells below are removed: the old next-state logic of the registers
+# that took new cones, left without loads and swept by the ECO stage (its
+# report lists each with its master).
 [frozen]
 start  = "build/chitral_ulsw/final/chitral_ulsw.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "gates of the OVERFLOW count's old next-state logic, dead once its registers took the new cones, swept by the ECO"
 except = [
-          "_065171_", "_065172_", "_095259_", "_095260_", "_095261_", "_095262_",
-          "_095294_", "_095298_", "_095299_", "_095300_", "_095301_", "_095302_",
-          "_095395_", "_095396_", "_095397_", "_095398_", "_095399_", "_095400_",
-          "_095401_", "_095402_", "_095403_", "_095404_", "_095405_", "_095406_",
-          "_095407_", "_095408_", "_095409_", "_095410_", "_095411_", "_095412_",
-          "_095413_", "_095414_", "_095415_", "_095416_", "_095417_", "_095418_",
-          "_095419_", "_095420_", "_095421_", "_095422_", "_095423_", "_095424_",
-          "_095425_", "_095426_", "_095427_", "_095428_", "_095429_", "_095430_",
-          "_095431_", "_095432_", "_095479_", "_095480_", "_095481_", "_095482_"]
+          "_065171_", "_065172_", "_095025_", "_095253_", "_095254_", "_095255_",
+          "_095256_", "_095257_", "_095258_", "_095259_", "_095260_", "_095261_",
+          "_095262_", "_095293_", "_095294_", "_095298_", "_095299_", "_095300_",
+          "_095301_", "_095302_", "_095395_", "_095396_", "_095397_", "_095398_",
+          "_095399_", "_095400_", "_095401_", "_095402_", "_095403_", "_095404_",
+          "_095405_", "_095406_", "_095407_", "_095408_", "_095409_", "_095410_",
+          "_095411_", "_095412_", "_095413_", "_095414_", "_095415_", "_095416_",
+          "_095417_", "_095418_", "_095419_", "_095420_", "_095421_", "_095422_",
+          "_095423_", "_095424_", "_095425_", "_095426_", "_095427_", "_095428_",
+          "_095429_", "_095430_", "_095431_", "_095432_", "_095479_", "_095480_",
+          "_095481_", "_095482_"]
 
 [[goal]]
 figure = "cells_added"
@@ -177,3 +179,21 @@ min    = 0.010
 [[goal]]
 figure = "power_mw"
 max    = 42.10
+
+# ---------------------------------------------------------------------------
+# Own checks and their bad inputs
+# ---------------------------------------------------------------------------
+
+# Faults planted in the patched copy's status unit, which the status unit
+# bench must catch; release 1.2's own faults stand in its configuration.
+[[fault]]
+name    = "lost_read_clears"
+build   = "sed -i 's/assign overflow_clear = .*;/assign overflow_clear = overflow_read;/' build/chitral_ulsw_eco/source/rtl/status.sv"
+command = "make -o build/chitral_ulsw_eco/source/applied eco-status-unit"
+says    = "STATUS FAIL"
+
+[[fault]]
+name    = "clear_over_drop"
+build   = "sed -i 's/assign dropped_total = .*;/assign dropped_total = overflow_clear ? 0 : overflow + drop + lost;/' build/chitral_ulsw_eco/source/rtl/status.sv"
+command = "make -o build/chitral_ulsw_eco/source/applied eco-status-unit"
+says    = "STATUS FAIL"
