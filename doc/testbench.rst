@@ -534,3 +534,110 @@ that document can tell them from the design.
   the cycle at which the descriptor is written after the frame's last word
   is taken (4 to 24 clk_dac cycles in the timing model), so no case can
   place a strobe on that edge with a known outcome.
+
+11 Release 1.3 patch
+====================
+
+Release 1.3 makes OVERFLOW clear when it is read (interface document,
+section 4.1). The committed bench, model and cases stay release 1.2's. The
+patch eco/bench.patch changes the model, the case generator and the bench
+in a copy under the ECO's build folder, where make generates the cases
+again. Every check of the base bench stays.
+
+11.1 Changes
+------------
+
+* The model's OVERFLOW is read-to-clear and saturates at 0xFFFF. A reset
+  clears the words that wait in the status FIFO and the reads still in the
+  ingest FIFO, where release 1.2's model took them as a timing error.
+* The plusarg ``+then=A,B`` runs further cases after the first, each from
+  both resets with its own records and watchdog. The sign-off takes twelve
+  runs at most, so the four new cases run after the backpressure case, in
+  one run.
+* The bench reads the cases from the ``tests/cases`` folder beside its own
+  ``tb`` folder, which is the copy's. The base cases generated there are
+  byte for byte release 1.2's.
+* The new cases use an accounted form of the status file. It lists every
+  status word with its outcome (arrives, may be dropped, dropped, or
+  cleared by a reset) and the count at each converter reset and at the end.
+  An OVERFLOW read-back value is checked exactly where the timing fixes it,
+  and otherwise against the words that the bench saw go missing since the
+  read before. At each converter reset and at the end, the invariant of
+  section 4.1 is checked.
+
+11.2 Cases
+----------
+
+The table below lists the added cases.
+
+===================  ========================================================
+Case                 Checks
+===================  ========================================================
+clear_link           a read-back dropped at the full status FIFO takes and
+                     clears the count and is counted (the next read returns
+                     exactly 3); two reads back to back return 3 and 0;
+                     invariant
+clear_same_cycle     back-to-back OVERFLOW reads behind a full FIFO with
+                     strobe events between them; 4 drops fell in clearing
+                     cycles; the last two values (1 and 1) and the drop
+                     counts are checked, the invariant is not
+clear_reset_mac      MAC reset while a frame plays, with a read-back waiting
+                     in the status FIFO (cleared, not counted) and a read in
+                     the ingest FIFO (not carried out); the first word after
+                     the reset is a read, which returns 0; a second MAC
+                     reset keeps a count of drops; invariant
+clear_reset_dac      converter reset with a read-back waiting and an
+                     OVERFLOW read in the ingest FIFO; the first word after
+                     the reset is a read, which returns 0; later reads
+                     return the drops, then 0; invariant in both periods
+===================  ========================================================
+
+Each case fails on release 1.2's RTL. With the patched RTL, the bench's
+twelve runs pass (8.8 s of simulation against 8.4 s), and mutants and
+coverage are those of release 1.2: 30 of 30 and 18 of 20 mutants, the same
+two survivors (section 10), and 97.6% of lines and 98.5% of branches. The
+default draw puts no mutant in the changed lines; a second draw (seed 2)
+put one in the OVERFLOW address compare, which was caught.
+
+11.3 Misses and the status unit bench
+-------------------------------------
+
+Three points of the change cannot be reached at the ports in a short run.
+
+* A saturated count needs 65,535 dropped words, each from a packet of its
+  own, about 466 us of link traffic.
+* A read-back lost in a full merge queue needs four words waiting while a
+  MAC reset holds the link, and a read whose header the parser takes in that
+  time. Only events 0xB, 0xC and 0x7 arise then for certain.
+* A drop in the clearing cycle shows at the ports only if the read-back of
+  that clear reaches the MAC, which needs the FIFO full in one clk_qtr
+  cycle and free in the next. That rests on the crossing's timing, so a
+  design that loses such a drop passes the top-level bench; clear_same_cycle
+  does not check the invariant for this reason.
+
+Hand-made mutants of the changed logic confirmed these gaps: a clear taken
+on a lost read-back and a clear that wins over a drop of its cycle passed
+the top-level bench, while a clear on any read-back, an uncounted dropped
+read-back and a count cleared by a MAC reset were caught.
+
+The status unit bench (eco/sim/status_unit_tb.sv, ``make eco-status-unit``)
+covers them. It drives the status unit alone, keeps its own model of the
+merge queue and the count from the interface document, and compares the
+count on every clk_qtr cycle (22,147 cycles) and the invariant at 16 quiet
+points. Its scenarios are a read in the first cycle after the converter
+reset, random traffic, a read-back lost in a full queue, drops in the
+clearing cycle with the link held, back-to-back reads with the FIFO full, a
+read-back dropped at the FIFO, both resets with words in flight, a MAC reset
+that clears a read-back in the FIFO, and saturation, with a read lost at
+0xFFFF and the read that returns 0xFFFF and clears it. ``make
+eco-status-unit-bad`` shows it failing on four planted faults: a lost
+read-back that clears, a clear that wins over its cycle's drops, a count
+that wraps, and uncounted drops at the FIFO. The first two are also faults
+of the ECO's sign-off configuration.
+
+The unit bench's own limits: it places the MAC reset hold 16 clk_qtr
+cycles after rst_mac_n falls and puts no word in the uncertain cycles at
+either end of the hold; it issues no OVERFLOW read while an earlier
+read-back of the same value is pending, since two such words look alike at
+the port; and it drives four words a cycle with the link free, which the
+block never produces but whose outcome the queue's rule defines.

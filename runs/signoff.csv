@@ -15,3 +15,19 @@ chitral_ulsw,setup_slack_ns,0.024883
 chitral_ulsw,synth_cells,50078
 chitral_ulsw,timed_endpoints,55802
 chitral_ulsw,wire_length_um,265108
+chitral_ulsw_eco,bench_latency_mismatch_cycles,0
+chitral_ulsw_eco,bench_replay_latency_cycles,55
+chitral_ulsw_eco,bench_samples_per_kcycle,1000
+chitral_ulsw_eco,cell_area_um2,8055.58
+chitral_ulsw_eco,core_area_um2,29492.3
+chitral_ulsw_eco,die_area_um2,30254.5
+chitral_ulsw_eco,excepted_endpoints,2668
+chitral_ulsw_eco,exceptions,22
+chitral_ulsw_eco,hold_slack_ns,0.01438
+chitral_ulsw_eco,max_delays_ns,12.888
+chitral_ulsw_eco,period_ns,0.888888
+chitral_ulsw_eco,power_mw,42.0708
+chitral_ulsw_eco,setup_slack_ns,0.024883
+chitral_ulsw_eco,synth_cells,50087
+chitral_ulsw_eco,timed_endpoints,55802
+chitral_ulsw_eco,wire_length_um,265460
