@@ -18,7 +18,8 @@ markers and the layout deck), area and cells are the sign-off command's
 figures on the routed layout, and overflow is that of global routing. From
 r12a on, overflow is the total of ``make congestion``, which routes the
 global route stage's first route again from that run's repaired database
-(rebuilt at its commit for r12a and r12c). Area is
+(rebuilt at its commit for r12a and r12c); for r14_eco, it routes the
+nets that the ECO routes again from its placed checkpoint. Area is
 the standard-cell area without macros, taps and fill. Cells are placed cells
 without taps and fill from r04 on, and with taps before.
 
@@ -186,6 +187,17 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,051
      - 53,923
+   * - r14_eco
+     - 439ac3b
+     - ECO of release 1.3 on r12_derivative's routed database, GDS,
+       whole sign-off of the ECO's configuration with ``--record``
+     - +24.9
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 8,056
+     - 53,989
 
 2 Records
 =========
@@ -219,4 +231,8 @@ r12_derivative.rst            Release 1.2's derivative outline: the L sized
                               hold margin and leakage swaps, the parser copy
                               trial; trial builds and worst paths.
 r13_release.rst               Release run of version 1.2 from a fresh clone.
+r14_eco.rst                   Release 1.3's ECO: the OVERFLOW read clear's
+                              cones copied into release 1.2's routed layout;
+                              the patch's two forms, cone trials, frozen
+                              figures and the paths through the new cones.
 ============================  ==============================================
