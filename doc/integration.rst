@@ -527,3 +527,34 @@ The sign-off passed on this layout with a worst setup slack of +24.9 ps at
 SS in the functional mode and a worst hold slack of +14.4 ps at FF, an IR
 drop of 1.21% and 42.07 mW at TT. The worst hold path is a scan shift path
 between two flops, and the worst setup path runs inside chain 1's NCO.
+
+11 Release 1.3
+==============
+
+Release 1.3 is release 1.2's layout with one functional ECO: OVERFLOW
+(0x23) clears when it is read (interface document, section 4.1). The
+figures of this section are those of run r14_eco.
+
+For software, a read of OVERFLOW returns the words dropped since the last
+read that cleared it, or since the converter reset, and clears the count.
+A driver adds the values that it reads to a total of its own, instead of
+keeping the last value. A saturated read (0xFFFF) means at least 65,535
+drops since the read before. A read-back word that is dropped at the status
+FIFO takes its value with it, and a MAC reset that clears such a word from
+the FIFO loses the drops it reported (interface document, section 8.2). A
+driver that needs an exact total therefore keeps the status link drained
+around its OVERFLOW reads and reads OVERFLOW again after a MAC reset. Every
+other register, event and status word is unchanged.
+
+For the parent, nothing changes at the boundary. The ECO keeps the outline,
+pins, pin order, clock trees and every start cell's place, and the LEF
+abstract of ``make eco-views`` equals release 1.2's byte for byte. The
+hand-off files are written by ``make eco-views`` into
+``build/chitral_ulsw_eco/views`` with the same names as in section 1, and
+checked as in section 10: the hand-off constraints give the originals'
+slacks, and the boundary comparison reads -27.0 ps at SS and -16.2 ps at FF
+against the tolerance of 30 ps, as for release 1.2. The timing views, GDS,
+netlist and SPEF replace release 1.2's. Clock insertion and skew at the
+pins are release 1.2's, and so are the port budgets and exceptions of
+sections 3 to 5. Power on the workload is 42.071 mW and the IR drop 1.21%.
+

@@ -453,3 +453,36 @@ clk_qtr edge resolves at once where silicon may take either edge. They
 release each reset once, at the start, and play only the cutover case. The
 specified latency of 55 cycles is held by the sign-off bench, not here,
 since the places of the samples are relative to each run.
+
+5 Release 1.3 ECO
+=================
+
+``make eco-own-checks`` runs the checks below on the ECO's final layout
+(run r14_eco), reading it as it stands.
+
+=====================  ===================  ======================================
+Check                  Target               Result
+=====================  ===================  ======================================
+Clock trees            clock-report         insertion and skew within limits in
+                                            both modes at every corner, as in
+                                            release 1.2
+Scan shift             scan-sim             16 chains of 677 to 679 flops,
+                                            release 1.2's lengths, flushed in
+                                            935 shifts
+Floorplan              check-floorplan      passes on the ECO's final DEF
+Hand-off views         eco-views            constraints and views agree with
+                                            the flat layout (-27.0 ps SS,
+                                            -16.2 ps FF); abstract equal to
+                                            release 1.2's byte for byte
+Status unit bench      eco-status-unit      passes on the patched copy; fails on
+                                            four planted faults
+                       eco-status-unit-bad
+=====================  ===================  ======================================
+
+The status unit bench is described in the test plan (Chitral-ULSW
+testbench, section 11.3); two of its planted faults are faults of the ECO's
+sign-off configuration. ``make congestion`` with CONGESTION_ODB set to the
+ECO's placed checkpoint gives the global-route overflow of the nets that
+the ECO routes again (0). The own simulations of release 1.2 (four-state
+run, reset phase, test mode exit) were not run on the patched RTL.
+
