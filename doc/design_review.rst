@@ -516,7 +516,10 @@ The table below gives the state of the test or run named for each finding,
 as last run. Bench runs were run in the sign-off command's bench check, and
 the sign-off checks in run r12_derivative of the runs table (release
 1.2), on the routed layout, as were the own simulations and the clock
-report, which are described in doc/own_checks.rst and the README.
+report, which are described in doc/own_checks.rst and the README. The EC
+rows were run on release 1.3's patched copy and layout: the bench in the
+ECO configuration's sign-off (run r14_eco), the status unit bench by
+``make eco-status-unit``.
 
 .. list-table::
    :header-rows: 1
@@ -664,3 +667,33 @@ report, which are described in doc/own_checks.rst and the README.
    * - RF-14
      - Sign-off routing layers
      - passes, signals on M2 to M7
+   * - EC-1
+     - Status unit bench, read-back lost in a full merge queue
+     - passes; fails on a lost read-back that clears
+   * - EC-2
+     - ``+case=backpressure +then=clear_link,...``, cases clear_link and clear_same_cycle
+     - pass
+   * - EC-3
+     - Status unit bench, lost words and random traffic
+     - passes
+   * - EC-4
+     - Case clear_reset_dac
+     - passes
+   * - EC-5
+     - Case clear_reset_mac; status unit bench, MAC reset with a read-back in the FIFO
+     - pass
+   * - EC-6
+     - Status unit bench, saturation
+     - passes; fails on a count that wraps
+   * - EC-7
+     - Status unit bench, read-back lost in a full merge queue
+     - passes
+   * - EC-8
+     - Status unit bench, drops in the clearing cycle; case clear_same_cycle
+     - pass; the unit bench fails on a clear that wins over its cycle's drops
+   * - EC-9
+     - none
+     - not tested
+   * - EC-10
+     - none
+     - document only
