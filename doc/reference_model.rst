@@ -362,3 +362,23 @@ number while a frame is still filling. No bad header arrives before the first
 frame, and no frame is cut by a reset while it is being discarded. CUTOVER is
 read only after an accepted arming. When event 0xC and event 0x7 arise at one
 edge, the model sends 0xC first.
+
+10 Release 1.3 patch
+====================
+
+Release 1.3's patch (eco/bench.patch) changes the model and the generator
+in a copy of the sources, and the committed model stays release 1.2's. In
+the patched model OVERFLOW is read-to-clear and saturates at 0xFFFF, as the
+interface document, section 4.1, gives it. A reset clears the words that
+wait in the status FIFO and the reads that wait in the ingest FIFO, where
+release 1.2's model refused such a timing. A read step may carry a marker
+that lets it meet a drop, and leaves its value open. The status FIFO is
+taken to hold 16 to 18 words, so a few read-back values are bounded by the
+drops that the bench sees rather than fixed.
+
+The new cases (clear_link, clear_same_cycle, clear_reset_mac,
+clear_reset_dac) write an accounted status file. It lists every status word
+with its outcome (arrives, may be dropped, dropped, or cleared by a reset)
+and the count that stands at each converter reset and at the end. The
+generator writes the base cases in the copy byte for byte as release 1.2's.
+The test plan, section 11, gives what the bench checks on them.
