@@ -198,6 +198,17 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,056
      - 53,989
+   * - r15_release
+     - a9543ef
+     - ``make signoff`` from an empty build folder, both configurations
+       with ``--release``
+     - +24.9
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 8,056
+     - 53,989
 
 2 Records
 =========
@@ -235,4 +246,5 @@ r14_eco.rst                   Release 1.3's ECO: the OVERFLOW read clear's
                               cones copied into release 1.2's routed layout;
                               the patch's two forms, cone trials, frozen
                               figures and the paths through the new cones.
+r15_release.rst               Release run of version 1.3 from a fresh clone.
 ============================  ==============================================
