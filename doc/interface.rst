@@ -1,6 +1,6 @@
-==================================
+====================================
 Chitral-ULSW interface and behaviour
-==================================
+====================================
 
 Chitral-ULSW takes frames and configuration from the MAC on a 64-bit link,
 holds up to eight frames in a replay buffer, and plays them out through two
@@ -141,22 +141,22 @@ Words that arise in one clk_qtr cycle are sent in the order parser word
 done (0x7). The event codes are given in the next table. The argument is a sequence
 number in bits 9:0 unless the table says otherwise.
 
-====  ===================  =========  ============================================
-Code  Event                Detail     Argument
-====  ===================  =========  ============================================
-0x1   frame late           0          seq of the dropped frame
-0x2   frame duplicate      chain      seq of the dropped frame
-0x3   bad header           0          seq field of the header
-0x4   unknown packet       type       bits 15:0 of the header
-0x5   arming accepted      chain      N, the new chain in detail
-0x6   arming refused       0          N
-0x7   cutover done         chain      N, the chain now serving in detail
-0x8   strobe without frame 0          0
-0x9   strobe overrun       0          seq of the frame already scheduled
-0xA   sequence gap         count      first skipped seq, count saturates at 255
-0xB   frame aborted        0          seq of a frame cut by a MAC reset
-0xC   frame started        chain      seq
-====  ===================  =========  ============================================
+====  ====================  =========  ============================================
+Code  Event                 Detail     Argument
+====  ====================  =========  ============================================
+0x1   frame late            0          seq of the dropped frame
+0x2   frame duplicate       chain      seq of the dropped frame
+0x3   bad header            0          seq field of the header
+0x4   unknown packet        type       bits 15:0 of the header
+0x5   arming accepted       chain      N, the new chain in detail
+0x6   arming refused        0          N
+0x7   cutover done          chain      N, the chain now serving in detail
+0x8   strobe without frame  0          0
+0x9   strobe overrun        0          seq of the frame already scheduled
+0xA   sequence gap          count      first skipped seq, count saturates at 255
+0xB   frame aborted         0          seq of a frame cut by a MAC reset
+0xC   frame started         chain      seq
+====  ====================  =========  ============================================
 
 4 Registers
 ===========
