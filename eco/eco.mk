@@ -91,7 +91,7 @@ eco-cones: $(ECO_BUILD)/patch.txt
 ECO_ENV = ECO_PATCH=$(ECO_BUILD)/patch.txt ECO_START_CELLS=$(ECO_BUILD)/start_cells.txt ECO_REPORT=$(ECO_REPORTS)/1_eco_changes.rpt \
   ECO_REPORTS=$(ECO_REPORTS) SYNTH_NETLIST=$(ECO_SYNTH)/$(DESIGN_TOP).v REPORTS=$(ECO_REPORTS)
 
-$(eval $(call eco_hash,eco_stage,cones,$(call values,$(REPAIR_SETTINGS) FILL_CELLS),flow/eco_cones.tcl $(SHARED_INPUTS) flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call eco_hash,eco_stage,cones,$(call values,$(REPAIR_SETTINGS) FILL_CELLS),flow/eco_cones.tcl flow/eco_hold.tcl $(SHARED_INPUTS) flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 
 $(ECO_BUILD)/1_eco.odb: $(ECO_HASHES)/eco_stage | $(ECO_BUILD)/patch.txt
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)

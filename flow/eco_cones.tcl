@@ -5,6 +5,7 @@
 source flow/load.tcl
 read_db $::env(PREVIOUS)
 source flow/scenes.tcl
+source flow/eco_hold.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -203,30 +204,7 @@ foreach inst $new_cells {
 }
 
 # Repair may buffer the nets that the patch touched, and no other start net.
-proc lock_start_cells {} {
-  foreach name [dict keys $::start_status] {
-    set inst [$::block findInst $name]
-    if {[dict get $::start_status $name] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    $inst setDoNotTouch 1
-  }
-  set ::held_nets {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![dict exists $::touched [$net getName]] && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend ::held_nets $net
-    }
-  }
-}
-proc free_start_cells {} {
-  foreach name [dict keys $::start_status] {
-    set inst [$::block findInst $name]
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus [dict get $::start_status $name]
-  }
-  foreach net $::held_nets { $net setDoNotTouch 0 }
-}
-
-lock_start_cells
+hold_start_cells $start_status $touched
 detailed_placement
 check_placement -verbose
 write_db $checkpoint.2_placed.odb
@@ -267,7 +245,7 @@ foreach name [dict keys $touched] {
 }
 puts $report "nets routed again: $rerouted"
 
-free_start_cells
+release_start_cells
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
 write_db $checkpoint.3_global.odb
 

@@ -5,6 +5,7 @@
 source flow/load.tcl
 read_db $::env(PREVIOUS)
 source flow/scenes.tcl
+source flow/eco_hold.tcl
 
 set block [ord::get_db_block]
 
@@ -50,19 +51,7 @@ if {$repair} {
 
   remove_fillers
   global_route -start_incremental
-  set held {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $start [$inst getName]] || [$inst isDoNotTouch]} continue
-    lappend held [list $inst [$inst getPlacementStatus]]
-    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    $inst setDoNotTouch 1
-  }
-  set held_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [dict exists $free_nets [$net getName]] || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
+  hold_start_cells $start $free_nets
 
   if {$corner eq "slow"} {
     repair_design_rules
@@ -72,12 +61,7 @@ if {$repair} {
   detailed_placement
   check_placement -verbose
 
-  foreach pair $held {
-    lassign $pair inst status
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus $status
-  }
-  foreach net $held_nets { $net setDoNotTouch 0 }
+  release_start_cells
   global_route -end_incremental
   detailed_route -output_drc $::env(ECO_REPORTS)/$::env(STAGE_NAME)_drc.rpt -verbose 1 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
