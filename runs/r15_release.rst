@@ -32,3 +32,13 @@ status unit bench with its four planted faults.
 
 CI (.ci/run in a fresh clone with an empty HOME) passed at the same commit
 in 712 s.
+
+Two commits after a9543ef change code. c768450 holds the start cells and
+nets of both ECO scripts with one pair of procs, which also gives back the
+base's dont_touch marks on 18 clock and scan enable cells that the cone
+stage had cleared in its database. 2140203 drops a line keyword of the cone
+script that no input uses. Rebuilt from release 1.2's final database after
+them, the ECO's patch, stage and repair DEFs, final DEF, netlist and
+parasitics are byte for byte those of this run (the GDS differs only in its
+time stamps), and ``make eco-own-checks`` passed; the sign-off was not run
+again.
