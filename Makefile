@@ -254,7 +254,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
 
 .PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims eco-ci
+ci: check-model ci-signoff ci-layout own-sims
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -262,20 +262,16 @@ ci: check-model ci-signoff ci-layout own-sims eco-ci
 
 # The level from a clean build folder to GDS, the sign-off command on it with
 # the release bars, which hold its figures to runs/signoff.csv, and the
-# project's own checks; then the ECO of release 1.3 on that layout, and the
-# same for it in its own configuration. The sign-off runs alone, since it takes up to 36 GB.
+# project's own checks. The sign-off runs alone, since it takes up to 36 GB.
 # A release run may not write the record: signoff-record writes it from a
 # run of its own, after a change that moves the figures.
 .PHONY: signoff signoff-run signoff-record own-checks
 SIGNOFF_FLAGS = --release
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)
 	$(MAKE) final
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
-	$(MAKE) eco-final
-	$(MAKE) eco-signoff-run
-	$(MAKE) eco-own-checks
 
 signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
@@ -714,11 +710,60 @@ reset-sim-bad: reset-sim-case
 	$(call phase_bad,cutover_gap,sim/cutover_gap.patch,places it)
 
 # ---------------------------------------------------------------------------
+# Status unit
+# ---------------------------------------------------------------------------
+
+# The OVERFLOW count's own bench: saturation, a read-back lost in the full
+# merge queue, drops in the clearing cycle and both resets. The log must
+# hold STATUS PASS and no STATUS FAIL, and the simulator must exit 0.
+STATUS_SIM     = $(OWN_SIMS)/status_unit
+STATUS_RTL     = rtl/chitral_pkg.sv rtl/sync_bit.sv rtl/fifo_async.sv rtl/status_link.sv rtl/status.sv
+STATUS_PATCHES = status_lost_read_clears status_clear_over_drop status_count_wraps status_fifo_drop_uncounted
+
+# $(call status_run,folder): the bench on folder/files.f
+define status_run
+	@log=$(1)/status.log; \
+	$(call run_simulation,$(1)/files.f,status_unit_tb,$$log); status=$$?; \
+	grep -E '^STATUS (SCENARIO|CHECKED)' $$log; \
+	if grep -q 'STATUS FAIL' $$log; then grep -m 20 'STATUS FAIL' $$log; echo "FAIL: the status unit bench failed"; false; \
+	elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status"; false; \
+	elif ! grep -q '^STATUS PASS' $$log; then tail -20 $$log; echo "FAIL: the status unit bench gave no verdict"; false; \
+	else echo "PASS: the status unit bench passed"; fi
+endef
+
+.PHONY: status-unit status-unit-bad
+status-unit:
+	@mkdir -p $(STATUS_SIM)
+	@printf '%s\n' $(STATUS_RTL) sim/status_unit_tb.sv > $(STATUS_SIM)/files.f
+	$(call status_run,$(STATUS_SIM))
+
+# $(call status_bad,name): the bench on a patched copy of the RTL must fail
+# with its verdict
+define status_bad
+$(call patched_rtl,$(STATUS_SIM)/$(1),sim/$(1).patch,$(STATUS_SIM)/files.f)
+	@log=$(STATUS_SIM)/$(1)/status.log; \
+	if $(call run_simulation,$(STATUS_SIM)/$(1)/files.f,status_unit_tb,$$log); then \
+	  echo "FAIL: the status unit bench passed sim/$(1).patch"; false; \
+	elif ! grep -q 'STATUS FAIL' $$log; then \
+	  tail -20 $$log; echo "FAIL: the status unit bench stopped on sim/$(1).patch without a verdict"; false; \
+	else grep -m 3 'STATUS FAIL' $$log; echo "The status unit bench rejects sim/$(1).patch."; fi
+
+endef
+
+# The bench must fail on copies of the status unit that clear the count on
+# a read-back lost in the full queue, that let the clear win over the drops
+# of its cycle, that let the count wrap, and that leave drops at the status
+# FIFO uncounted.
+status-unit-bad: status-unit
+	$(foreach name,$(STATUS_PATCHES),$(call status_bad,$(name)))
+
+# ---------------------------------------------------------------------------
 # All own simulations with their failing inputs
 # ---------------------------------------------------------------------------
 
 .PHONY: own-sims
-own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad
+own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
+          status-unit status-unit-bad
 
 # ---------------------------------------------------------------------------
 # Release 1.3 ECO

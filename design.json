@@ -87,7 +87,7 @@
       "+case=reset_mac",
       "+case=reset_dac",
       "+case=maxframe",
-      "+case=backpressure",
+      "+case=backpressure +then=clear_link,clear_same_cycle,clear_reset_mac,clear_reset_dac",
       "+case=advance",
       "+case=timeline",
       "+case=timeline +seed=5"

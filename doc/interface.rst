@@ -244,9 +244,9 @@ not reached the MAC is discarded, and a read whose header the parser has not
 taken is not carried out. A MAC reset leaves the count as it is. What it does
 to a read in flight depends on where the read is (section 8.2).
 
-Release 1.2's layout, which is the base of this change, clears the count only
-by a converter reset. A read returns the running count, saturating at 0xFFFF,
-and leaves it unchanged.
+The read clear is the block's behaviour from release 1.3 on. Releases up to
+1.2 clear the count only by a converter reset, and a read there returns the
+running count, saturating at 0xFFFF, and leaves it unchanged.
 
 5 Frame timeline
 ================

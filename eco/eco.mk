@@ -197,4 +197,3 @@ eco-paths: $(ECO_FINAL)/$(DESIGN_TOP).def
 	@grep -h -E "^Startpoint|^Endpoint|slack" $(ECO_REPORTS)/eco_paths_slow.rpt | head -12
 
 # Status unit bench of the OVERFLOW count
-include eco/status_unit.mk

@@ -33,6 +33,10 @@ class Op(IntEnum):
 MARK_OPEN  = 1
 MARK_CLOSE = 2
 
+# Aux of a WORD step whose OVERFLOW read may meet a drop within the guard.
+# The bench ignores it, and the model then leaves the read-back's value open.
+WORD_RACING = 1
+
 
 @dataclass(frozen=True)
 class Step:
@@ -149,6 +153,8 @@ REG_STATE         = 0x21
 REG_LAST_SEQ      = 0x22
 REG_OVERFLOW      = 0x23
 REG_SLOTS         = 0x24
+
+OVERFLOW_MAX = 0xFFFF
 
 WRITABLE = {REG_CH0_FREQ, REG_CH0_ADVANCE, REG_CH0_GAIN, REG_CH1_FREQ, REG_CH1_ADVANCE, REG_CH1_GAIN,
             REG_CUTOVER}
@@ -297,6 +303,7 @@ class Packet:
     consumed: list = field(default_factory=list)
     expected_words: int = 0
     discarded: bool = False
+    racing: bool = False
 
     @property
     def header(self):
@@ -368,7 +375,7 @@ class LinkSide:
             return self.current
         return None
 
-    def word(self, data):
+    def word(self, data, aux=0):
         timing = self.timing
         discarding = self.discard_words > 0
         transfer = self.now + self.mac
@@ -379,7 +386,8 @@ class LinkSide:
         # packet boundaries as the MAC side counts them
         packet = self.current
         if packet is None or packet.complete_at_link():
-            packet = Packet(index=len(self.trace.packets), words=[], expected_words=packet_words(data))
+            packet = Packet(index=len(self.trace.packets), words=[], expected_words=packet_words(data),
+                            racing=bool(aux & WORD_RACING))
             self.trace.packets.append(packet)
             self.current = packet
         packet.words.append(data)
@@ -444,7 +452,7 @@ class LinkSide:
             if step.op == Op.END:
                 break
             if step.op == Op.WORD:
-                self.word(step.data)
+                self.word(step.data, step.aux)
             elif step.op == Op.WAIT_MAC:
                 self.now += step.data * self.mac
             elif step.op == Op.WAIT_DAC:
@@ -516,6 +524,8 @@ class StatusRecord:
     source: str
     leave: float = 0.0
     dropped: bool = False
+    cleared: bool = False
+    racing: bool = False
 
 
 @dataclass
@@ -530,6 +540,7 @@ class Outcome:
     last_status_leave: float
     last_event: float
     last_link_event: float
+    accounts: list
 
 
 class Converter:
@@ -545,7 +556,9 @@ class Converter:
         self.config_writes = []
         self.schedules = []
         self.dac_resets = []
+        self.count_resets = []
         self.reads = []
+        self.racing_reads = set()
         self.changes = {REG_STATE: [], REG_LAST_SEQ: [], REG_SLOTS: [], REG_OVERFLOW: []}
         self.runs = []
         self.run_spans = []
@@ -602,7 +615,7 @@ class Converter:
         if address == REG_LAST_SEQ:
             return 0 if self.last is None else 0x400 | self.last
         if address == REG_OVERFLOW:
-            return min(self.overflow, 0xFFFF)
+            return self.overflow
         if address == REG_SLOTS:
             return self.slots_word()
         return self.registers.read(address)
@@ -617,7 +630,7 @@ class Converter:
         held = [entry for entry in self.retained[-self.timing.status_depth:] if entry.leave > time]
         if len(held) >= self.timing.status_depth:
             record.dropped = True
-            self.overflow += 1
+            self.overflow = min(self.overflow + 1, OVERFLOW_MAX)
             self.change(REG_OVERFLOW, time, "status")
         else:
             leave = time + self.timing.pick(*STATUS_SYNC_MAC) * mac
@@ -629,6 +642,7 @@ class Converter:
             record.leave = leave
             self.retained.append(record)
         self.records.append(record)
+        return record
 
     # -----------------------------------------------------------------------
     # Packets
@@ -699,7 +713,19 @@ class Converter:
         elif packet.kind == TYPE_READ:
             value = self.read_register(address)
             self.reads.append((time, address, value))
-            self.emit(time, readback_word(address, value), "link")
+            if packet.racing:
+                self.racing_reads.add(time)
+
+            # The read-back takes the count and clears it as it arises, so
+            # its own drop, if the FIFO is full, counts toward the next read.
+            if address == REG_OVERFLOW:
+                self.overflow = 0
+            record = self.emit(time, readback_word(address, value), "link")
+            record.racing = packet.racing
+
+            # Its own drop follows the clear, so it races no read.
+            if record.dropped and address == REG_OVERFLOW:
+                self.changes[REG_OVERFLOW][-1] = (time, "own")
         else:
             self.emit(time, event_word(EVENT_UNKNOWN, packet.kind, packet.header & 0xFFFF), "link")
 
@@ -851,8 +877,13 @@ class Converter:
 
     def check_quiet(self, reset, time):
         for record in self.records:
-            if not record.dropped and record.leave > time - GUARD:
-                raise TimingError("%s reset at %.0f while status words are in flight" % (reset.kind, time))
+            if record.dropped or record.cleared or record.leave <= time - GUARD:
+                continue
+            if record.time < time - GUARD and record.leave > time + GUARD:
+                record.cleared = True
+                record.leave = time
+                continue
+            raise TimingError("%s reset at %.0f while status words are in flight" % (reset.kind, time))
         for capture, seen in self.trace.strobes:
             if capture < time and seen > time - GUARD:
                 raise TimingError("%s reset at %.0f while a strobe is in flight" % (reset.kind, time))
@@ -861,12 +892,15 @@ class Converter:
                 continue
             if ignored_write(packet.words):
                 continue
+            if None in packet.consumed:
+                continue
             if packet.transfers[-1] < time and self.handled.get(packet.index, time) > time - GUARD:
                 raise TimingError("%s reset at %.0f before packet %d is taken" % (reset.kind, time, packet.index))
 
     def dac_reset(self, time, reset):
         self.check_quiet(reset, time)
         self.dac_resets.append(time)
+        self.count_resets.append((time, self.overflow))
         if self.scheduled is not None:
             raise TimingError("converter reset with frame %d scheduled" % self.scheduled.seq)
         for started in self.starts:
@@ -964,15 +998,22 @@ class Converter:
     # Checks made after the run
     # -----------------------------------------------------------------------
 
-    def check(self, overflow_mode):
+    def check(self, overflow_mode, accounted=False):
         records = sorted(self.records, key=lambda record: record.time)
-        if not overflow_mode:
-            for first, second in zip(records, records[1:]):
+        if not overflow_mode or accounted:
+            # Where words are dropped, only the order of the words that pass
+            # matters, and a drop near an OVERFLOW read is a race below.
+            passed = [record for record in records if not (accounted and (record.dropped or record.cleared))]
+            for first, second in zip(passed, passed[1:]):
                 if first.source != second.source and second.time - first.time < GUARD:
                     raise TimingError("status words %08X and %08X arise %.0f cycles apart"
                                       % (first.word, second.word, second.time - first.time))
             for time, address, value in self.reads:
+                if time in self.racing_reads:
+                    continue
                 for changed, source in self.changes.get(address, []):
+                    if source == "own" and changed == time:
+                        continue
                     if source != "link" and abs(changed - time) < GUARD:
                         raise TimingError("read of register %02X at %.0f races a change at %.0f"
                                           % (address, time, changed))
@@ -982,11 +1023,19 @@ class Converter:
                 if written_chain == chain_index and abs(written - scheduled) < GUARD:
                     raise TimingError("register write at %.0f races the scheduling at %.0f" % (written, scheduled))
 
+        # A word that arises while the link relinks after a MAC reset waits
+        # in the merge queue. The accounted cases allow that for the read as
+        # the first word after a reset, which cannot fill the queue.
         for reset in self.trace.resets:
+            if accounted:
+                recovery = 0
+            elif reset.kind == "mac":
+                recovery = 64 + GUARD
+            else:
+                recovery = GUARD
             for record in records:
-                recovery = 64 if reset.kind == "mac" else 0
                 if (record.source != "reset"
-                        and reset.assert_time - GUARD < record.time < reset.release_time + recovery + GUARD):
+                        and reset.assert_time - GUARD < record.time < reset.release_time + recovery):
                     raise TimingError("status word %08X arises during a %s reset" % (record.word, reset.kind))
 
         self.check_marks()
@@ -1014,21 +1063,21 @@ class Converter:
                           % (open_time, close_time, chain_index))
 
 
-def simulate(program, timing):
+def simulate(program, timing, accounted=False):
     """Outcome of a stimulus program in one reading of the open timing."""
     trace = LinkSide(timing).run(program)
     converter = Converter(trace, timing)
     converter.run_all()
     dropped = sum(1 for record in converter.records if record.dropped)
     overflow_mode = dropped > 0
-    converter.check(overflow_mode)
+    converter.check(overflow_mode, accounted)
     records = sorted(converter.records, key=lambda record: record.time)
     if program and program[-1].op == Op.END:
         if dropped and not holds_status(program):
             raise TimingError("the status FIFO overflows without a status hold")
-        if overflow_mode:
+        if overflow_mode and not accounted:
             check_final_overflow_read(records)
-    leaves = [record.leave for record in records if not record.dropped]
+    leaves = [record.leave for record in records if not (record.dropped or record.cleared)]
     return Outcome(status=[record.word for record in records],
                    generated=len(records),
                    dropped=dropped,
@@ -1038,7 +1087,92 @@ def simulate(program, timing):
                    end_time=trace.end_time,
                    last_status_leave=max(leaves, default=0.0),
                    last_event=converter.last_event,
-                   last_link_event=converter.last_link_event)
+                   last_link_event=converter.last_link_event,
+                   accounts=accounts(records, converter.count_resets, converter.overflow))
+
+
+# ---------------------------------------------------------------------------
+# Accounted status words
+# ---------------------------------------------------------------------------
+
+# Each status word as the bench accounts for it: the word, its fate, and
+# whether it is an OVERFLOW read-back whose value a race leaves open. A
+# converter reset and the end of the program add the count that stands then.
+PASSES, DROPPED, CLEARED, COUNT = "passes", "dropped", "cleared", "count"
+
+
+@dataclass(frozen=True)
+class Account:
+    word: int
+    fate: str
+    racing: bool = False
+
+
+def is_overflow_readback(word):
+    return word >> 16 == readback_word(REG_OVERFLOW, 0) >> 16
+
+
+def accounts(records, count_resets, final_count):
+    """The status words and the counts that converter resets clear, in order of time."""
+    entries = []
+    for record in records:
+        fate = DROPPED if record.dropped else CLEARED if record.cleared else PASSES
+        entries.append((record.time, 0, Account(record.word, fate, record.racing)))
+    for time, count in count_resets:
+        entries.append((time, 1, Account(count, COUNT)))
+    entries.sort(key=lambda entry: entry[:2])
+    return [entry[2] for entry in entries] + [Account(final_count, COUNT)]
+
+
+def bags(entries):
+    """Entries with each run of dropped words between two settled OVERFLOW reads in a fixed order.
+
+    Such a run is only counted, so the order of its words, which the timing
+    may change, does not matter. An OVERFLOW read-back outside any race
+    keeps its place, since its clear splits the count.
+    """
+    result, run = [], []
+    for entry in entries:
+        if entry.fate == DROPPED and (entry.racing or not is_overflow_readback(entry.word)):
+            run.append(entry)
+            continue
+        result += sorted(run, key=lambda item: (item.word & 0xFFFF0000 if item.racing else item.word, item.racing))
+        run = []
+        result.append(entry)
+    return result + sorted(run, key=lambda item: (item.word & 0xFFFF0000 if item.racing else item.word, item.racing))
+
+
+@dataclass(frozen=True)
+class Accounted:
+    word: int
+    fate: str
+    certain: bool
+    value_known: bool
+    racing: bool
+
+
+def combine_accounts(outcomes):
+    """One accounted list for every timing reading: a fate that differs is uncertain, and so is a value."""
+    lists = [bags(outcome.accounts) for outcome in outcomes]
+    if len({len(entries) for entries in lists}) != 1:
+        raise TimingError("the number of status words differs between timing readings")
+    combined = []
+    for index, column in enumerate(zip(*lists)):
+        first = column[0]
+        counts = first.fate == COUNT
+        keys = {None if counts else entry.word & 0xFFFF0000 if is_overflow_readback(entry.word) else entry.word
+                for entry in column}
+        if len(keys) != 1 or len({entry.fate == COUNT for entry in column}) != 1:
+            raise TimingError("status word %d differs between timing readings" % index)
+        fates = {entry.fate for entry in column}
+        if len(fates) > 1 and fates != {PASSES, DROPPED}:
+            raise TimingError("status word %08X is cleared in some timing readings only" % first.word)
+        values = {entry.word for entry in column}
+        value_known = len(values) == 1 and not any(entry.racing for entry in column)
+        fate = first.fate if len(fates) == 1 else DROPPED
+        racing = any(entry.racing for entry in column)
+        combined.append(Accounted(first.word, fate, len(fates) == 1, value_known, racing))
+    return combined
 
 
 def holds_status(program):
@@ -1065,12 +1199,18 @@ class Expected:
     overflow_mode: bool
     generated: int
     runs: list
+    accounts: list = None
 
 
-def expected(program, readings=32, seed=1):
+def expected(program, readings=32, seed=1, accounted=False):
     """The outcome, required to be the same in every reading of the timing."""
-    outcomes = [simulate(program, timing) for timing in timings(readings, seed)]
+    outcomes = [simulate(program, timing, accounted) for timing in timings(readings, seed)]
     reference = outcomes[0]
+    if accounted:
+        for index, outcome in enumerate(outcomes[1:], start=1):
+            if outcome.runs != reference.runs:
+                raise TimingError("frame runs differ in timing reading %d" % index)
+        return Expected(reference.status, True, reference.generated, reference.runs, combine_accounts(outcomes))
     overflow_mode = reference.dropped > 0
     for index, outcome in enumerate(outcomes[1:], start=1):
         if (outcome.dropped > 0) != overflow_mode:

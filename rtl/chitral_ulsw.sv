@@ -96,6 +96,7 @@ module chitral_ulsw (
   // Status words
   logic                 parser_valid;
   logic [31:0]          parser_word;
+  logic                 overflow_read;
   logic [2:0]           event_valid;
   logic [2:0][31:0]     event_word;
 
@@ -179,7 +180,8 @@ module chitral_ulsw (
     .arm_accepted        (arm_accepted),
     .arm_chain           (arm_chain),
     .status_valid        (parser_valid),
-    .status_word         (parser_word)
+    .status_word         (parser_word),
+    .overflow_read       (overflow_read)
   );
 
   configuration u_config (
@@ -213,6 +215,7 @@ module chitral_ulsw (
     .converter_reset_mac (converter_reset_mac),
     .parser_valid        (parser_valid),
     .parser_word         (parser_word),
+    .overflow_read       (overflow_read),
     .event_valid         (event_valid),
     .event_word          (event_word),
     .overflow            (overflow),

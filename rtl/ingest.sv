@@ -41,7 +41,8 @@ module ingest (
   input  logic                     arm_chain,
 
   output logic                     status_valid,
-  output logic [31:0]              status_word
+  output logic [31:0]              status_word,
+  output logic                     overflow_read
 );
 
   logic [63:0] word;
@@ -95,7 +96,8 @@ module ingest (
     .arm_accepted     (arm_accepted),
     .arm_chain        (arm_chain),
     .status_valid     (status_valid),
-    .status_word      (status_word)
+    .status_word      (status_word),
+    .overflow_read    (overflow_read)
   );
 
 endmodule

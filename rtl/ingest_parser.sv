@@ -40,7 +40,8 @@ module ingest_parser (
   input  logic                     arm_chain,
 
   output logic                     status_valid,
-  output logic [31:0]              status_word
+  output logic [31:0]              status_word,
+  output logic                     overflow_read
 );
 
   import chitral_pkg::*;
@@ -217,6 +218,10 @@ module ingest_parser (
   assign register_write   = is_write;
   assign register_address = write_data[55:48];
   assign register_data    = write_data[31:0];
+
+  // A read of OVERFLOW, in the cycle that its read-back word arises
+  assign overflow_read = is_read && !packet_abort && !(frame_end && frame_late) &&
+                         register_address == ADDRESS_OVERFLOW;
 
   // ---------------------------------------------------------------------------
   // Status words

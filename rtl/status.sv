@@ -11,6 +11,7 @@ module status (
 
   input  logic             parser_valid,
   input  logic [31:0]      parser_word,
+  input  logic             overflow_read,
   input  logic [2:0]       event_valid,
   input  logic [2:0][31:0] event_word,
   output logic [15:0]      overflow,
@@ -33,6 +34,7 @@ module status (
   logic                     pop;
   logic                     drop;
   logic [16:0]              dropped_total;
+  logic                     overflow_clear;
   logic                     status_ready;
   logic                     mac_reset_seen;
   logic                     link_held;
@@ -118,7 +120,14 @@ module status (
   // find the queue full while the link is held.
   assign drop = pop && !status_ready;
 
-  assign dropped_total = {1'b0, overflow} + 17'(drop) + 17'(lost);
+  // A read of OVERFLOW clears the count in the cycle that its read-back word,
+  // which holds the count, enters the merge queue. The parser's word comes
+  // first, so it is lost only if the queue stays full after this cycle's
+  // departure; it then clears nothing and is counted. Drops of the clearing
+  // cycle count toward the next read.
+  assign overflow_clear = overflow_read && !(count == 3'(DEPTH) && !pop);
+
+  assign dropped_total = {1'b0, overflow_clear ? 16'd0 : overflow} + 17'(drop) + 17'(lost);
 
   always_ff @(posedge clk_qtr) begin
     if (!reset_qtr_n) begin

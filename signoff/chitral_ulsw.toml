@@ -170,6 +170,30 @@ command = "make xcheck"
 says    = "XCHECK FAIL"
 
 [[fault]]
+name    = "status_lost_read_clears"
+patch   = "sim/status_lost_read_clears.patch"
+command = "make status-unit"
+says    = "STATUS FAIL"
+
+[[fault]]
+name    = "status_clear_over_drop"
+patch   = "sim/status_clear_over_drop.patch"
+command = "make status-unit"
+says    = "STATUS FAIL"
+
+[[fault]]
+name    = "status_count_wraps"
+patch   = "sim/status_count_wraps.patch"
+command = "make status-unit"
+says    = "STATUS FAIL"
+
+[[fault]]
+name    = "status_fifo_drop_uncounted"
+patch   = "sim/status_fifo_drop_uncounted.patch"
+command = "make status-unit"
+says    = "STATUS FAIL"
+
+[[fault]]
 name    = "turned_bank"
 build   = "python3 tests/cases/bad_floorplan.py build/chitral_ulsw/6_detail_place.def build/chitral_ulsw/6_detail_place.def"
 command = "make -o build/chitral_ulsw/6_detail_place.odb check-floorplan"

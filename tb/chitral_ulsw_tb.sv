@@ -113,10 +113,14 @@ module chitral_ulsw_tb;
   logic [35:0] expect_sts   [STATUS_DEPTH];
 
   string       case_name;
+  string       case_folder;
+  string       next_cases [$];
+  int          case_index;
   real         dac_period = 0.0;
   int          expect_tx_count [2];
   int          expect_sts_count;
   bit          status_overflow_case;
+  bit          status_accounted_case;
   bit          workload_case;
   bit          link_gaps;
   int unsigned gap_state;
@@ -159,6 +163,16 @@ module chitral_ulsw_tb;
   int          status_seen;
   int          status_idle_cycles;
   logic [31:0] status_last;
+
+  // OVERFLOW accounts of the current converter reset period
+  int          account_next;
+  int          account_dropped;
+  int          account_values;
+  int          account_cleared_values;
+  int          account_count;
+  bit          account_counted;
+  bit          account_open;
+  int          account_period;
 
   // Throughput window
   bit          mark_open;
@@ -642,47 +656,8 @@ module chitral_ulsw_tb;
     test_mode  = 1'b0;
     scan_en    = 1'b0;
     scan_in    = '0;
-
-    errors           = 0;
-    first_error      = "";
-    finished         = 1'b0;
-    epoch            = 0;
-    release_edge     = 0;
-    released         = 1'b0;
-    x_check_edge     = -1;
-    reset_watch_edge = 4;
-    dac_reset_edge   = 0;
-    ready_pending    = 1'b0;
-    ready_deadline   = 0.0;
-    ready_low_until  = 0.0;
-    test_active      = 1'b0;
-    watchdog_ns      = 0.0;
-    monitor_on       = 1'b0;
-    status_hold_end  = 0;
-    tx_seen          = '{0, 0};
-    tx_prev_valid    = '{1'b0, 1'b0};
-    run_start        = '{0, 0};
-    tx_idle_cycles   = 0;
-    status_seen      = 0;
-    status_idle_cycles = 0;
-    status_last      = '0;
-    mark_open        = 1'b0;
-    mark_done        = 1'b0;
-    mark_chain       = 0;
-    mark_cycles      = 0;
-    mark_samples     = 0;
-    packet_remaining = 0;
-    frame_open       = 1'b0;
-    open_seq         = 0;
-    open_offset      = 0;
-    open_symbols     = 0;
-    frame_count      = 0;
-    advance_count    = 0;
-    strobe_count     = 0;
-    event_count      = 0;
-    rise_count       = '{0, 0};
-    start_count      = 0;
-    latency_reference = 0;
+    finished   = 1'b0;
+    case_index = 0;
 
     if (!$value$plusargs("period_ns=%f", dac_period))
       dac_period = 0.888889;
@@ -690,64 +665,159 @@ module chitral_ulsw_tb;
       finish_fail("no +case=NAME given");
     gap_state = 0;
     link_gaps = $value$plusargs("seed=%d", gap_state);
-    workload_case = case_name == "workload";
-
-    // Case files. The first word of each table is preset to a value that no
-    // case file holds, so a file that is missing or empty is seen.
-    stimulus[0]   = '1;
-    expect_tx0[0] = '1;
-    expect_tx1[0] = '1;
-    expect_sts[0] = '1;
-    $readmemh({"tests/cases/", case_name, ".stim.hex"}, stimulus);
-    $readmemh({"tests/cases/", case_name, ".tx0.hex"},  expect_tx0);
-    $readmemh({"tests/cases/", case_name, ".tx1.hex"},  expect_tx1);
-    $readmemh({"tests/cases/", case_name, ".sts.hex"},  expect_sts);
-    if (stimulus[0] === '1 || expect_tx0[0] === '1 || expect_tx1[0] === '1 || expect_sts[0] === '1)
-      finish_fail($sformatf("case %s: a file of tests/cases/%s.* is missing or empty", case_name, case_name));
-    expect_tx_count[0]   = expect_tx0[0];
-    expect_tx_count[1]   = expect_tx1[0];
-    status_overflow_case = expect_sts[0][35:32] == 4'h8;
-    expect_sts_count     = expect_sts[0][31:0];
-    if (expect_tx_count[0] >= SAMPLE_DEPTH || expect_tx_count[1] >= SAMPLE_DEPTH || expect_sts_count >= STATUS_DEPTH)
-      finish_fail($sformatf("case %s: expected counts exceed the bench's tables", case_name));
-
-    // Watchdog
-    watchdog_ns = watchdog_bound();
-    fork
-      begin
-        #(watchdog_ns);
-        finish_fail($sformatf("watchdog: case %s not finished after %0.0f ns", case_name, watchdog_ns));
-      end
-    join_none
-
-    // Reset and release
+    find_case_folder();
+    read_next_cases();
     $timeformat(-9, 3, " ns", 0);
-    repeat (RESET_MAC_CYCLES) @(posedge clk_mac);
-    #(quiet_delay());
-    rst_mac_n = 1'b1;
-    release_converter();
-    monitor_on   = 1'b1;
-    x_check_edge = release_edge + X_SETTLE_CYCLES;
-    do
-      @(posedge mac_sample);
-    while (ing_ready !== 1'b1);
-    @(posedge mac_drive);
 
-    run_program();
+    forever begin
+      errors           = 0;
+      first_error      = "";
+      epoch            = 0;
+      release_edge     = 0;
+      released         = 1'b0;
+      x_check_edge     = -1;
+      reset_watch_edge = 4;
+      dac_reset_edge   = 0;
+      ready_pending    = 1'b0;
+      ready_deadline   = 0.0;
+      ready_low_until  = 0.0;
+      test_active      = 1'b0;
+      watchdog_ns      = 0.0;
+      monitor_on       = 1'b0;
+      status_hold_end  = 0;
+      tx_seen          = '{0, 0};
+      tx_prev_valid    = '{1'b0, 1'b0};
+      run_start        = '{0, 0};
+      tx_idle_cycles   = 0;
+      status_seen      = 0;
+      status_idle_cycles = 0;
+      status_last      = '0;
+      mark_open        = 1'b0;
+      mark_done        = 1'b0;
+      mark_chain       = 0;
+      mark_cycles      = 0;
+      mark_samples     = 0;
+      packet_remaining = 0;
+      frame_open       = 1'b0;
+      open_seq         = 0;
+      open_offset      = 0;
+      open_symbols     = 0;
+      frame_count      = 0;
+      advance_count    = 0;
+      strobe_count     = 0;
+      event_count      = 0;
+      rise_count       = '{0, 0};
+      start_count      = 0;
+      latency_reference = 0;
+      account_start_period();
+      account_next     = 1;
+      account_period   = 0;
+      workload_case    = case_name == "workload";
 
-    // Drain
-    align_mac();
-    ing_valid = 1'b0;
-    while (tx_idle_cycles < TX_IDLE_END || status_idle_cycles < STATUS_IDLE_END)
+      // Case files. The first word of each table is preset to a value that no
+      // case file holds, so a file that is missing or empty is seen.
+      stimulus[0]   = '1;
+      expect_tx0[0] = '1;
+      expect_tx1[0] = '1;
+      expect_sts[0] = '1;
+      $readmemh({case_folder, case_name, ".stim.hex"}, stimulus);
+      $readmemh({case_folder, case_name, ".tx0.hex"},  expect_tx0);
+      $readmemh({case_folder, case_name, ".tx1.hex"},  expect_tx1);
+      $readmemh({case_folder, case_name, ".sts.hex"},  expect_sts);
+      if (stimulus[0] === '1 || expect_tx0[0] === '1 || expect_tx1[0] === '1 || expect_sts[0] === '1)
+        finish_fail($sformatf("case %s: a file of %s%s.* is missing or empty", case_name, case_folder, case_name));
+      expect_tx_count[0]    = expect_tx0[0];
+      expect_tx_count[1]    = expect_tx1[0];
+      status_overflow_case  = expect_sts[0][35:32] == 4'h8;
+      status_accounted_case = expect_sts[0][35:32] == 4'h4;
+      expect_sts_count      = expect_sts[0][31:0];
+      if (expect_tx_count[0] >= SAMPLE_DEPTH || expect_tx_count[1] >= SAMPLE_DEPTH || expect_sts_count >= STATUS_DEPTH)
+        finish_fail($sformatf("case %s: expected counts exceed the bench's tables", case_name));
+
+      // Watchdog of this case alone
+      watchdog_ns = watchdog_bound();
+      fork
+        watch_case(case_index, watchdog_ns);
+      join_none
+
+      // Reset and release
+      repeat (RESET_MAC_CYCLES) @(posedge clk_mac);
+      #(quiet_delay());
+      rst_mac_n = 1'b1;
+      release_converter();
+      monitor_on   = 1'b1;
+      x_check_edge = release_edge + X_SETTLE_CYCLES;
+      do
+        @(posedge mac_sample);
+      while (ing_ready !== 1'b1);
       @(posedge mac_drive);
 
-    final_checks();
-    if (errors > 0)
-      finish_fail($sformatf("%0d errors, first: %s", errors, first_error));
+      run_program();
+
+      // Drain
+      align_mac();
+      ing_valid = 1'b0;
+      while (tx_idle_cycles < TX_IDLE_END || status_idle_cycles < STATUS_IDLE_END)
+        @(posedge mac_drive);
+
+      final_checks();
+      if (errors > 0)
+        finish_fail($sformatf("case %s: %0d errors, first: %s", case_name, errors, first_error));
+      if (next_cases.size() == 0)
+        break;
+
+      // Next case of the run, from both resets as after power-up
+      $display("NOTE case %s passed, case %s follows", case_name, next_cases[0]);
+      case_name  = next_cases.pop_front();
+      case_index = case_index + 1;
+      #(quiet_delay());
+      rst_dac_n  = 1'b0;
+      rst_mac_n  = 1'b0;
+      monitor_on = 1'b0;
+      sts_ready  = 1'b1;
+    end
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
   end
+
+  // A run may name more cases, +then=NAME,NAME, which follow the first case
+  // in order, each from both resets. This keeps the run count within the
+  // sign-off's limit.
+  task automatic read_next_cases();
+    string list;
+    int    first;
+    if (!$value$plusargs("then=%s", list))
+      return;
+    first = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        if (index > first)
+          next_cases.push_back(list.substr(first, index - 1));
+        first = index + 1;
+      end
+  endtask
+
+  // The case files lie in tests/cases beside the bench's own tb folder, so
+  // a patched copy of the bench reads the cases generated in that copy.
+  task automatic find_case_folder();
+    string source;
+    string tail;
+    source = `__FILE__;
+    tail   = "tb/chitral_ulsw_tb.sv";
+    if (source.len() < tail.len() || source.substr(source.len() - tail.len(), source.len() - 1) != tail)
+      finish_fail($sformatf("the bench's source %s is not tb/chitral_ulsw_tb.sv", source));
+    if (source.len() == tail.len())
+      case_folder = "tests/cases/";
+    else
+      case_folder = {source.substr(0, source.len() - tail.len() - 1), "tests/cases/"};
+  endtask
+
+  task automatic watch_case(input int index, input real bound);
+    #(bound);
+    if (case_index == index && !finished)
+      finish_fail($sformatf("watchdog: case %s not finished after %0.0f ns", case_name, bound));
+  endtask
 
   // =========================================================================
   // clk_mac side monitor
@@ -815,6 +885,10 @@ module chitral_ulsw_tb;
     status_seen = status_seen + 1;
     if (status_overflow_case)
       return;
+    if (status_accounted_case) begin
+      account_word(word);
+      return;
+    end
     if (status_seen > expect_sts_count) begin
       report_error($sformatf("status word %0d (%08h) is extra, %0d expected", status_seen - 1, word, expect_sts_count));
       return;
@@ -939,7 +1013,7 @@ module chitral_ulsw_tb;
   task automatic timeline_stop(input int at_epoch, input int from_edge, input string message);
     epoch_partial[at_epoch]        = 1'b1;
     epoch_unchecked_from[at_epoch] = from_edge;
-    if (status_overflow_case)
+    if (status_overflow_case || status_accounted_case)
       $display("NOTE timeline of reset period %0d checked up to clk_dac edge %0d only, status words were lost: %s",
                at_epoch, from_edge, message);
     else
@@ -1195,7 +1269,9 @@ module chitral_ulsw_tb;
       else if (status_seen + status_last[15:0] != expect_sts_count)
         report_error($sformatf("%0d status words received and %0d dropped, %0d generated", status_seen,
                                status_last[15:0], expect_sts_count));
-    end else if (status_seen < expect_sts_count)
+    end else if (status_accounted_case)
+      account_end();
+    else if (status_seen < expect_sts_count)
       report_error($sformatf("%0d status words received, %0d expected", status_seen, expect_sts_count));
 
     check_timeline();
@@ -1208,4 +1284,190 @@ module chitral_ulsw_tb;
     end
   endtask
 
+  // =========================================================================
+  // OVERFLOW accounts
+  // =========================================================================
+
+  // The accounted form of NAME.sts.hex lists every status word that arises,
+  // with its fate in every timing, and the count that each converter reset
+  // clears and that stands at the end. Flags of the entries:
+  //   1  passes, exact          3  passes or is dropped, exact
+  //   5  OVERFLOW read-back that passes, counted
+  //   6  OVERFLOW read-back that passes, value raced
+  //   7  OVERFLOW read-back that passes or is dropped, counted
+  //   9  dropped, exact         A  OVERFLOW read-back dropped, counted
+  //   F  OVERFLOW read-back dropped, value raced
+  //   B  cleared by a reset     C  OVERFLOW read-back cleared, counted
+  //   D  count, exact           E  count, counted
+  // A counted value equals the words dropped since the read-back before it
+  // cleared the count, as the bench counts them. A raced value is not known,
+  // since a drop may land on either side of the clear.
+  localparam logic [3:0] ACCOUNT_PASSES         = 4'h1;
+  localparam logic [3:0] ACCOUNT_MAYBE          = 4'h3;
+  localparam logic [3:0] ACCOUNT_PASSES_COUNTED = 4'h5;
+  localparam logic [3:0] ACCOUNT_PASSES_RACED   = 4'h6;
+  localparam logic [3:0] ACCOUNT_MAYBE_COUNTED  = 4'h7;
+  localparam logic [3:0] ACCOUNT_DROPPED        = 4'h9;
+  localparam logic [3:0] ACCOUNT_DROPPED_COUNTED = 4'hA;
+  localparam logic [3:0] ACCOUNT_CLEARED        = 4'hB;
+  localparam logic [3:0] ACCOUNT_CLEARED_COUNTED = 4'hC;
+  localparam logic [3:0] ACCOUNT_COUNT          = 4'hD;
+  localparam logic [3:0] ACCOUNT_COUNT_COUNTED  = 4'hE;
+  localparam logic [3:0] ACCOUNT_DROPPED_RACED  = 4'hF;
+
+  function automatic bit overflow_readback(input logic [31:0] word);
+    return word[31:28] == 4'h1 && word[23:16] == 8'h23;
+  endfunction
+
+  function automatic bit account_matches(input logic [31:0] word, input logic [35:0] entry);
+    if (entry[35:32] == ACCOUNT_PASSES || entry[35:32] == ACCOUNT_MAYBE)
+      return word === entry[31:0];
+    return overflow_readback(word) && word[31:16] === entry[31:16];
+  endfunction
+
+  task automatic account_start_period();
+    account_dropped        = 0;
+    account_values         = 0;
+    account_cleared_values = 0;
+    account_count          = 0;
+    account_counted        = 1'b1;
+    account_open           = 1'b0;
+  endtask
+
+  // Value of an OVERFLOW read-back that the MAC does not see
+  function automatic int account_lost_value(input logic [35:0] entry);
+    case (entry[35:32])
+      ACCOUNT_MAYBE, ACCOUNT_DROPPED, ACCOUNT_CLEARED:
+        return entry[15:0];
+      ACCOUNT_MAYBE_COUNTED, ACCOUNT_DROPPED_COUNTED, ACCOUNT_CLEARED_COUNTED:
+        return account_counted ? account_count : -1;
+      default:
+        return -1;
+    endcase
+  endfunction
+
+  task automatic account_passes(input logic [31:0] word, input logic [3:0] flag);
+    if (!overflow_readback(word))
+      return;
+    if ((flag == ACCOUNT_PASSES_COUNTED || flag == ACCOUNT_MAYBE_COUNTED) && account_counted
+        && word[15:0] != account_count)
+      report_error($sformatf("case %s: OVERFLOW read-back %08h, %0d words were dropped since the count was last cleared",
+                             case_name, word, account_count));
+    account_values  = account_values + word[15:0];
+    account_count   = 0;
+    account_counted = flag != ACCOUNT_PASSES_RACED;
+  endtask
+
+  // A dropped read-back cleared the count as it arose, so its own drop is
+  // the first of the next count.
+  task automatic account_dropped_word(input logic [35:0] entry);
+    int value;
+    account_dropped = account_dropped + 1;
+    if (!overflow_readback(entry[31:0])) begin
+      account_count = account_count + 1;
+      return;
+    end
+    value = account_lost_value(entry);
+    if (value < 0)
+      account_open = 1'b1;
+    else
+      account_values = account_values + value;
+    account_count   = 1;
+    account_counted = entry[35:32] != ACCOUNT_DROPPED_RACED;
+  endtask
+
+  // A read-back cleared from a FIFO by a reset took the count with it,
+  // and is not counted as a drop.
+  task automatic account_cleared_word(input logic [35:0] entry);
+    int value;
+    if (!overflow_readback(entry[31:0]))
+      return;
+    value = account_lost_value(entry);
+    if (value < 0)
+      account_open = 1'b1;
+    else
+      account_cleared_values = account_cleared_values + value;
+    account_count   = 0;
+    account_counted = 1'b1;
+  endtask
+
+  // Below saturation, the read-back values that reached the MAC, those lost
+  // with dropped or cleared read-backs, and the count equal the drops.
+  task automatic account_close_period(input logic [35:0] entry);
+    int standing;
+    standing = entry[35:32] == ACCOUNT_COUNT ? int'(entry[15:0]) : account_counted ? account_count : -1;
+    if (entry[35:32] == ACCOUNT_COUNT && account_counted && account_count != standing)
+      report_error($sformatf("case %s: %0d words dropped since the count was last cleared, the count is %0d",
+                             case_name, account_count, standing));
+    if (account_open || standing < 0)
+      $display("NOTE case %s, reset period %0d: %0d words dropped, a raced read-back value was lost, so the totals are not checked",
+               case_name, account_period, account_dropped);
+    else begin
+      if (account_values + account_cleared_values + standing != account_dropped)
+        report_error($sformatf("case %s, reset period %0d: read-backs hold %0d, cleared read-backs %0d and the count %0d, but %0d words were dropped",
+                               case_name, account_period, account_values, account_cleared_values, standing, account_dropped));
+      $display("NOTE case %s, reset period %0d: %0d words dropped, read-backs hold %0d, cleared read-backs %0d, count %0d",
+               case_name, account_period, account_dropped, account_values, account_cleared_values, standing);
+    end
+    account_period = account_period + 1;
+    account_start_period();
+  endtask
+
+  task automatic account_skip(input logic [35:0] entry);
+    case (entry[35:32])
+      ACCOUNT_MAYBE, ACCOUNT_MAYBE_COUNTED, ACCOUNT_DROPPED, ACCOUNT_DROPPED_COUNTED, ACCOUNT_DROPPED_RACED:
+        account_dropped_word(entry);
+      ACCOUNT_CLEARED, ACCOUNT_CLEARED_COUNTED:
+        account_cleared_word(entry);
+      ACCOUNT_COUNT, ACCOUNT_COUNT_COUNTED:
+        account_close_period(entry);
+      default:
+        report_error($sformatf("case %s: status entry %0d has unknown flag %h", case_name, account_next - 1, entry[35:32]));
+    endcase
+  endtask
+
+  // Each word received is the next entry that may pass. Entries that it
+  // goes past were dropped or cleared, and one that had to pass is missing.
+  task automatic account_word(input logic [31:0] word);
+    logic [35:0] entry;
+    forever begin
+      if (account_next > expect_sts_count) begin
+        report_error($sformatf("case %s: status word %0d (%08h) is extra", case_name, status_seen - 1, word));
+        return;
+      end
+      entry        = expect_sts[account_next];
+      account_next = account_next + 1;
+      case (entry[35:32])
+        ACCOUNT_PASSES, ACCOUNT_PASSES_COUNTED, ACCOUNT_PASSES_RACED: begin
+          if (!account_matches(word, entry))
+            report_error($sformatf("case %s: status word %0d is %08h, expected %08h", case_name, status_seen - 1, word,
+                                   entry[31:0]));
+          account_passes(word, entry[35:32]);
+          return;
+        end
+        ACCOUNT_MAYBE, ACCOUNT_MAYBE_COUNTED:
+          if (account_matches(word, entry)) begin
+            account_passes(word, entry[35:32]);
+            return;
+          end else
+            account_skip(entry);
+        default:
+          account_skip(entry);
+      endcase
+    end
+  endtask
+
+  task automatic account_end();
+    logic [35:0] entry;
+    while (account_next <= expect_sts_count) begin
+      entry        = expect_sts[account_next];
+      account_next = account_next + 1;
+      if (entry[35:32] == ACCOUNT_PASSES || entry[35:32] == ACCOUNT_PASSES_COUNTED || entry[35:32] == ACCOUNT_PASSES_RACED)
+        report_error($sformatf("case %s: status word %08h not received, %0d received", case_name, entry[31:0], status_seen));
+      else
+        account_skip(entry);
+    end
+  endtask
+
 endmodule
+

@@ -34,6 +34,17 @@ TEST_HOLD_MAC     = 2000
 TEST_SCAN_CYCLES  = 32
 UNUSED_ADDRESS    = 0x30
 SLOT_FILL_WORDS   = 70
+
+# The model lets the status FIFO hold 16 to 18 words, so 20 read-backs behind
+# a hold drop two in every timing and two more in some.
+FILL_READS        = 20
+FILL_ADDRESS      = T.REG_CH0_GAIN
+FILL_HOLD_MAC     = 400
+STATUS_DRAIN_MAC  = 2 * STATUS_FIFO_DEPTH + 8
+CUT_WRITES        = 30
+STREAM_LEAD       = 12
+STREAM_STROBES    = 4
+STREAM_READS      = 5
 READ_ADDRESSES    = [T.REG_CH0_FREQ, T.REG_CH0_FREQ_HIGH, T.REG_CH0_ADVANCE, T.REG_CH0_GAIN,
                      T.REG_CH1_FREQ, T.REG_CH1_FREQ_HIGH, T.REG_CH1_ADVANCE, T.REG_CH1_GAIN,
                      T.REG_STATE, T.REG_LAST_SEQ, T.REG_OVERFLOW, T.REG_SLOTS]
@@ -48,9 +59,11 @@ class CaseError(Exception):
 # ---------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, accounted=False):
         self.name = name
         self.seed = seed
+        self.accounted = accounted
+        self.hold = None
         self.steps = []
         self.rng = np.random.default_rng(seed)
 
@@ -78,6 +91,7 @@ class Case:
         self.add(T.Op.RESET_MAC, cycles)
 
     def hold_status(self, cycles):
+        self.hold = (len(self.steps), cycles)
         self.add(T.Op.STATUS_HOLD, cycles)
 
     def test_mode(self, cycles, waiting):
@@ -118,7 +132,8 @@ class Case:
     # -----------------------------------------------------------------------
 
     def outcomes(self, steps):
-        return [(T.simulate(steps, timing), timing) for timing in T.timings(PLACEMENT_READINGS, self.seed)]
+        return [(T.simulate(steps, timing, self.accounted), timing)
+                for timing in T.timings(PLACEMENT_READINGS, self.seed)]
 
     def wait_for(self, *windows, middle=False):
         """Wait so that the next operation starts inside every window in every timing reading."""
@@ -140,13 +155,13 @@ class Case:
     def place(self, build):
         """Append the operations of build after the shortest wait that keeps the outcome certain."""
         for wait in TRIAL_WAITS:
-            trial = Case(self.name, self.seed)
+            trial = Case(self.name, self.seed, self.accounted)
             trial.steps = list(self.steps)
             trial.rng = np.random.default_rng(self.seed + len(self.steps))
             trial.wait_dac(wait)
             build(trial)
             try:
-                T.expected(trial.steps, PLACEMENT_READINGS, self.seed)
+                T.expected(trial.steps, PLACEMENT_READINGS, self.seed, self.accounted)
             except T.TimingError:
                 continue
             self.wait_dac(wait)
@@ -181,6 +196,42 @@ class Case:
     def reads(self, count):
         for index in range(count):
             self.read(READ_ADDRESSES[index % len(READ_ADDRESSES)])
+
+    def read_racing(self, address):
+        self.add(T.Op.WORD, T.read_word(address), T.WORD_RACING)
+
+    def overfill(self, hold=FILL_HOLD_MAC):
+        """Hold the status link and send more read-backs than the status FIFO holds in any timing."""
+        self.hold_status(hold)
+        for _ in range(FILL_READS):
+            self.read(FILL_ADDRESS)
+        self.parsed()
+
+    def status_left(self):
+        """Wait until the last status hold has ended and the words behind it have left.
+
+        The model takes a hold in clk_mac cycles, but its readings may pair a
+        short clk_mac period with fast words, so the end of the hold is
+        counted here from the shortest time that the steps since it can take.
+        """
+        if self.hold is not None:
+            first, cycles = self.hold
+            elapsed = 0.0
+            for step in self.steps[first + 1:]:
+                if step.op == T.Op.WORD or step.op == T.Op.STROBE:
+                    elapsed += 1
+                elif step.op == T.Op.WAIT_MAC:
+                    elapsed += step.data
+                elif step.op == T.Op.WAIT_DAC:
+                    elapsed += step.data * T.PERIOD_NS[1] / 2.0
+            remaining = math.ceil(cycles + STATUS_DRAIN_MAC - elapsed)
+            if remaining > 0:
+                self.wait_mac(remaining)
+            self.hold = None
+        self.wait_for(status_left())
+
+    def parsed(self):
+        self.wait_for(parsed())
 
 
 # ---------------------------------------------------------------------------
@@ -251,6 +302,18 @@ def answered():
 def output_end(entry):
     coarse, _, _ = chain.advance_parts(entry["advance"])
     return entry["start"] + T.QTR * (coarse + entry["symbols"]) + T.OUTPUT_TAIL
+
+
+def parsed():
+    def window(outcome, timing):
+        return outcome.last_link_event + T.GUARD + MARGIN, math.inf
+    return window
+
+
+def status_left():
+    def window(outcome, timing):
+        return max(outcome.last_status_leave, outcome.last_link_event) + T.GUARD + MARGIN, math.inf
+    return window
 
 
 def settled():
@@ -717,8 +780,123 @@ def case_timeline():
     return case
 
 
+# ---------------------------------------------------------------------------
+# OVERFLOW read clear
+# ---------------------------------------------------------------------------
+
+def case_clear_link():
+    case = Case("clear_link", 112, accounted=True)
+
+    # a read-back that takes the count and is then dropped at the link
+    case.overfill()
+    case.read(T.REG_OVERFLOW)
+    case.parsed()
+    case.read(FILL_ADDRESS)
+    case.read(FILL_ADDRESS)
+    case.status_left()
+
+    # two reads back to back, the second after nothing more was dropped
+    case.read(T.REG_OVERFLOW)
+    case.read(T.REG_OVERFLOW)
+    case.quiet()
+    return case
+
+
+def case_clear_same_cycle():
+    case = Case("clear_same_cycle", 113, accounted=True)
+
+    # OVERFLOW reads back to back behind a full status FIFO, with strobes
+    # without a frame between them. The reads queue in the ingest FIFO, so
+    # their read-backs follow each other closely and the drop of a strobe's
+    # event can fall in a read-back's own cycle.
+    case.overfill(2 * FILL_HOLD_MAC)
+    for _ in range(STREAM_LEAD):
+        case.read_racing(T.REG_OVERFLOW)
+    for _ in range(STREAM_STROBES):
+        case.wait_mac(T.STROBE_SPACING_MAC // 2)
+        case.strobe()
+        for _ in range(STREAM_READS):
+            case.read_racing(T.REG_OVERFLOW)
+
+    # A read after the stream may still meet its last drops. The read after
+    # that returns the one drop between them, and the read after the hold
+    # the drop of that read-back.
+    case.parsed()
+    case.read_racing(T.REG_OVERFLOW)
+    case.parsed()
+    case.read(T.REG_OVERFLOW)
+    case.status_left()
+    case.read(T.REG_OVERFLOW)
+    case.quiet()
+    return case
+
+
+def cut_read(case):
+    """An OVERFLOW read behind enough ignored writes that it still waits in the ingest FIFO."""
+    for index in range(CUT_WRITES):
+        case.write(UNUSED_ADDRESS, index)
+    case.read(T.REG_OVERFLOW)
+
+
+def case_clear_reset_mac():
+    case = Case("clear_reset_mac", 114, accounted=True)
+    case.write(T.REG_CH0_FREQ, 0x00280000)
+    case.frame(700, QAM64, 2000)
+    case.strobe_alone()
+    case.wait_for(started(700))
+
+    # drops while frame 700 plays
+    case.overfill()
+    case.status_left()
+
+    # MAC reset with one read-back waiting in the status FIFO and one read
+    # still in the ingest FIFO, then a read as the first word after it
+    case.hold_status(FILL_HOLD_MAC)
+    case.read(T.REG_OVERFLOW)
+    case.parsed()
+    cut_read(case)
+    case.reset_mac(8)
+    case.read(T.REG_OVERFLOW)
+    case.status_left()
+
+    # MAC reset with drops counted and no read in flight: the count is kept
+    case.overfill()
+    case.status_left()
+    case.reset_mac(8)
+    case.read(T.REG_OVERFLOW)
+    case.quiet()
+    case.read(T.REG_OVERFLOW)
+    return case
+
+
+def case_clear_reset_dac():
+    case = Case("clear_reset_dac", 115, accounted=True)
+
+    # drops counted, then a converter reset with a read-back waiting in the
+    # status FIFO and an OVERFLOW read still in the ingest FIFO
+    case.overfill()
+    case.status_left()
+    case.hold_status(FILL_HOLD_MAC)
+    case.read(T.REG_CH0_GAIN)
+    case.parsed()
+    cut_read(case)
+    case.reset_dac(24)
+
+    # read as the first word after the reset, then drops that two reads
+    # back to back take and clear
+    case.read(T.REG_OVERFLOW)
+    case.status_left()
+    case.overfill()
+    case.status_left()
+    case.read(T.REG_OVERFLOW)
+    case.read(T.REG_OVERFLOW)
+    case.quiet()
+    return case
+
+
 CASES = [case_workload, case_modulation, case_cutover, case_wrap, case_arming, case_reset_mac,
-         case_reset_dac, case_maxframe, case_backpressure, case_advance, case_timeline]
+         case_reset_dac, case_maxframe, case_backpressure, case_advance, case_timeline,
+         case_clear_link, case_clear_same_cycle, case_clear_reset_mac, case_clear_reset_dac]
 
 
 # ---------------------------------------------------------------------------
@@ -730,16 +908,52 @@ def file_text(file_name, lines):
     return "\n".join([banner] + lines) + "\n"
 
 
+# Entry flags of an accounted NAME.sts.hex, by fate and by how the value of an
+# OVERFLOW read-back is known: exactly, from the drops since the read before
+# (counted), or not at all where a race moves drops between two reads (raced)
+ACCOUNT_FLAGS = {
+    ("passes", "exact"): 0x1, ("passes", "counted"): 0x5, ("passes", "raced"): 0x6,
+    ("maybe", "exact"): 0x3, ("maybe", "counted"): 0x7,
+    ("dropped", "exact"): 0x9, ("dropped", "counted"): 0xA, ("dropped", "raced"): 0xF,
+    ("cleared", "exact"): 0xB, ("cleared", "counted"): 0xC,
+    ("count", "exact"): 0xD, ("count", "counted"): 0xE,
+}
+ACCOUNTED_FORM = 0x4
+
+
+def account_lines(case, accounts):
+    lines, raced = [], False
+    for entry in accounts:
+        if entry.value_known:
+            known = "exact"
+        elif entry.racing:
+            known = "raced"
+        else:
+            known = "raced" if raced else "counted"
+        if entry.fate == T.COUNT:
+            raced = False
+        elif T.is_overflow_readback(entry.word):
+            raced = known == "raced"
+        fate = entry.fate if entry.certain else "maybe"
+        if (fate, known) not in ACCOUNT_FLAGS:
+            raise CaseError("%s: status word %08X is %s with a %s value" % (case.name, entry.word, fate, known))
+        lines.append("%09X" % ((ACCOUNT_FLAGS[fate, known] << 32) | entry.word))
+    return ["%09X" % ((ACCOUNTED_FORM << 32) | len(lines))] + lines
+
+
 def case_files(case, fd_taps):
     program = case.steps + [T.Step(T.Op.END)]
-    result = T.expected(program, CHECK_READINGS, case.seed + 7)
+    result = T.expected(program, CHECK_READINGS, case.seed + 7, case.accounted)
     files = {"%s.stim.hex" % case.name: [step.hex() for step in program]}
     for chain_index in (0, 1):
         words = T.chain_words(result.runs, chain_index, fd_taps)
         files["%s.tx%d.hex" % (case.name, chain_index)] = ["%08X" % len(words)] + ["%08X" % word for word in words]
 
-    # A held status link is checked by its word count alone.
-    if result.overflow_mode:
+    # A held status link is checked by its word count alone, or word by word
+    # with the fate of each.
+    if case.accounted:
+        status = account_lines(case, result.accounts)
+    elif result.overflow_mode:
         status = ["%09X" % ((0x8 << 32) | result.generated)]
     else:
         status = ["%09X" % len(result.status)] + ["%09X" % ((0x1 << 32) | word) for word in result.status]
@@ -748,10 +962,13 @@ def case_files(case, fd_taps):
 
 
 def summary(case, result, fd_taps):
-    late = T.simulate(case.steps + [T.Step(T.Op.END)], T.Timing("late"))
+    late = T.simulate(case.steps + [T.Step(T.Op.END)], T.Timing("late"), case.accounted)
     ends = [late.last_status_leave, late.last_event] + [output_end(entry) for entry in late.starts]
     samples = [len(T.chain_words(result.runs, index, fd_taps)) for index in (0, 1)]
     status = "overflow, %d generated" % result.generated if result.overflow_mode else "%d words" % len(result.status)
+    if case.accounted:
+        dropped = sum(1 for entry in result.accounts if entry.fate == T.DROPPED and entry.certain)
+        status = "accounted, %d words, %d dropped" % (len(result.status), dropped)
     return "%-13s %4d steps  %6.0f clk_dac cycles  tx0 %6d  tx1 %6d  status %s" % (
         case.name, len(case.steps) + 1, max(ends) + 2000, samples[0], samples[1], status)
 
