@@ -311,7 +311,10 @@ def check_scan(design, masters, settings, faults):
         return found
 
     flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
-    latches = {name for name, component in components.items() if component["master"] == lockup_cell}
+    # Repair may size a lockup latch or change its threshold, so any drive
+    # and flavour of the set cell counts.
+    lockup_family = re.sub(r"x[0-9p]+_ASAP7_75t_[A-Z]+$", "x", lockup_cell)
+    latches = {name for name, component in components.items() if component["master"].startswith(lockup_family)}
     wanted = int(settings["SCAN_CHAINS"])
     slack = int(settings["SCAN_LENGTH_SLACK"])
     mean = len(flops) / wanted
