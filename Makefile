@@ -709,6 +709,27 @@ reset-sim-bad: reset-sim-case
 	$(call phase_bad,shifted_divider,sim/shifted_divider.patch,first rises)
 	$(call phase_bad,cutover_gap,sim/cutover_gap.patch,places it)
 
+# Macro accesses: the top-level testbench runs one case under a monitor that
+# counts, for each macro, the clk_qtr cycles with ce_in high, and for each
+# chain and each group of holding registers the edges of its clock. The case
+# must pass and every count must be printed.
+ACCESS_SIM   = $(OWN_SIMS)/macro_access
+ACCESS_CASE  = workload
+ACCESS_LOG   = $(ACCESS_SIM)/$(ACCESS_CASE).log
+ACCESS_LINES = 25
+
+.PHONY: macro-access
+macro-access:
+	@mkdir -p $(ACCESS_SIM)
+	@printf '%s\n' $(RTL_SIM_FILES) tb/chitral_ulsw_tb.sv sim/macro_access_tb.sv > $(ACCESS_SIM)/files.f
+	@$(call run_simulation,$(ACCESS_SIM)/files.f,macro_access_tb,$(ACCESS_LOG),+case=$(ACCESS_CASE)) \
+	  || { grep -v '^warning' $(ACCESS_LOG) | tail -20; false; }
+	@grep -q '^BENCH PASS' $(ACCESS_LOG) || { grep -v '^warning' $(ACCESS_LOG) | tail -20; \
+	  echo "FAIL: case $(ACCESS_CASE) did not pass under the monitor"; false; }
+	@if [ $$(grep -c '^ACCESS' $(ACCESS_LOG)) -ne $(ACCESS_LINES) ]; then \
+	  echo "FAIL: $$(grep -c '^ACCESS' $(ACCESS_LOG)) ACCESS lines in $(ACCESS_LOG), not $(ACCESS_LINES)"; false; fi
+	@grep '^ACCESS' $(ACCESS_LOG)
+
 # ---------------------------------------------------------------------------
 # Status unit
 # ---------------------------------------------------------------------------
