@@ -76,9 +76,11 @@ REGISTER_GROUPS = [
     ("INGEST_FIFO", "Ingest FIFO storage", r"u_ingest\.u_link\.u_fifo\.storage", "clk_mac"),
 ]
 
-# Items of the plan: the macros and the register groups above this saving
+# Candidates of the plan: the macros and the register groups above this
+# saving. Only the macro gates are taken in release 1.4.
 PLAN_THRESHOLD_UW = 100.0
 GOAL_MW = 36.0
+TAKEN = {"One gate on each macro clock"}
 
 
 # ---------------------------------------------------------------------------
@@ -525,13 +527,14 @@ def main():
     # Plan
     lines = []
     for label, gates, cost, saving in plan:
-        lines.append([label, gates, uw(cost), mw(saving)])
-    saved = sum(item[3] for item in plan)
+        lines.append([label, gates, uw(cost), mw(saving), "yes" if label in TAKEN else "no"])
+    taken = [item for item in plan if item[0] in TAKEN]
+    saved = sum(item[3] for item in taken)
     lines.append(None)
-    lines.append(["Release 1.3 at sign-off", "", "", mw(figures["power_mw"])])
-    lines.append(["Estimate with the plan", sum(item[1] for item in plan), "", mw(figures["power_mw"] - saved)])
-    lines.append(["Goal", "", "", mw(GOAL_MW, 1)])
-    print_block("plan", source, table(["Item", "Gates", "Gates uW", "Saving mW"], lines))
+    lines.append(["Release 1.3 at sign-off", "", "", mw(figures["power_mw"]), ""])
+    lines.append(["Estimate with the gates taken", sum(item[1] for item in taken), "", mw(figures["power_mw"] - saved), ""])
+    lines.append(["Goal", "", "", mw(GOAL_MW, 1), ""])
+    print_block("plan", source, table(["Item", "Gates", "Gates uW", "Saving mW", "Taken"], lines))
 
 
 if __name__ == "__main__":
