@@ -240,6 +240,7 @@ module chitral_ulsw (
 
   replay u_replay (
     .clk           (clk_qtr_root),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_slot    (parser_slot),
     .write_address (write_address),
@@ -252,6 +253,7 @@ module chitral_ulsw (
 
   seqmap u_seqmap (
     .clk              (clk_qtr_root),
+    .scan_en          (scan_en),
     .reset_n          (reset_qtr_n),
     .write_enable     (slot_ready),
     .write_chain      (parser_chain),

@@ -4,6 +4,7 @@
 
 module ram_64x28 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -11,12 +12,23 @@ module ram_64x28 (
   output logic [27:0] read_data
 );
 
+  logic gated_clk;
+
+  // The macro's clock pin pays its clock energy on every edge, whatever
+  // ce_in is, so the clock only reaches it in a cycle that reads or writes.
+  clock_gate u_gate (
+    .clk_in      (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .clk_out     (gated_clk)
+  );
+
   fakeram7_64x28 u_macro (
     .rd_out  (read_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (enable)
   );
 

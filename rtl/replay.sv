@@ -4,6 +4,7 @@
 
 module replay (
   input  logic             clk,
+  input  logic             scan_en,
 
   input  logic             write_enable,
   input  logic [2:0]       write_slot,
@@ -49,12 +50,13 @@ module replay (
   end
 
   ram_256x64 u_bank [SLOTS-1:0] (
-    .clk        (clk),
-    .enable     (read_hit0 | read_hit1 | write_hit),
-    .write      (write_hit),
-    .address    (bank_address),
-    .write_data (write_data),
-    .read_data  (bank_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (read_hit0 | read_hit1 | write_hit),
+    .write       (write_hit),
+    .address     (bank_address),
+    .write_data  (write_data),
+    .read_data   (bank_data)
   );
 
   // ---------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 module seqmap (
   input  logic                   clk,
+  input  logic                   scan_en,
   input  logic                   reset_n,
 
   input  logic                   write_enable,
@@ -78,12 +79,13 @@ module seqmap (
   end
 
   ram_64x28 u_map [1:0] (
-    .clk        (clk),
-    .enable     (map_write | map_read),
-    .write      (map_write),
-    .address    (map_address),
-    .write_data (write_descriptor),
-    .read_data  (map_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (map_write | map_read),
+    .write       (map_write),
+    .address     (map_address),
+    .write_data  (write_descriptor),
+    .read_data   (map_data)
   );
 
   assign read_descriptor = map_data[access_chain_q];
