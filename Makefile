@@ -758,12 +758,62 @@ status-unit-bad: status-unit
 	$(foreach name,$(STATUS_PATCHES),$(call status_bad,$(name)))
 
 # ---------------------------------------------------------------------------
+# Memory clock gates
+# ---------------------------------------------------------------------------
+
+# The replay banks and the sequence maps with the kit's clock gate model.
+# Each macro's gated clock must pulse in exactly the clk_qtr cycles that read
+# or write it, and in every cycle with scan_en, and every rd_out must equal
+# that of a copy of the macro on the ungated clock. The log must hold
+# MEMGATE PASS and no MEMGATE FAIL, and the simulator must exit 0.
+GATE_SIM     = $(OWN_SIMS)/memory_gate
+GATE_RTL     = rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/ram_64x28.sv rtl/replay.sv rtl/seqmap.sv
+GATE_PATCHES = gate_held_open gate_misses_read map_gate_held_open map_gate_write_only
+
+# $(call gate_run,folder): the bench on folder/files.f
+define gate_run
+	@log=$(1)/memory_gate.log; \
+	$(call run_simulation,$(1)/files.f,memory_gate_tb,$$log); status=$$?; \
+	grep -E '^MEMGATE (SCENARIO|MACRO|CHECKED)' $$log; \
+	if grep -q 'MEMGATE FAIL' $$log; then grep -m 20 'MEMGATE FAIL' $$log; echo "FAIL: the memory gate bench failed"; false; \
+	elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status"; false; \
+	elif ! grep -q '^MEMGATE PASS' $$log; then tail -20 $$log; echo "FAIL: the memory gate bench gave no verdict"; false; \
+	else echo "PASS: the memory gate bench passed"; fi
+endef
+
+.PHONY: memory-gate memory-gate-bad
+memory-gate:
+	@mkdir -p $(GATE_SIM)
+	@{ ls $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v); \
+	  printf '%s\n' models/fakeram_256x64.sv models/fakeram7_64x28.sv $(GATE_RTL) sim/memory_gate_tb.sv; } > $(GATE_SIM)/files.f
+	$(call gate_run,$(GATE_SIM))
+
+# $(call gate_bad,name): the bench on a patched copy of the RTL must fail
+# with its verdict
+define gate_bad
+$(call patched_rtl,$(GATE_SIM)/$(1),sim/$(1).patch,$(GATE_SIM)/files.f)
+	@log=$(GATE_SIM)/$(1)/memory_gate.log; \
+	if $(call run_simulation,$(GATE_SIM)/$(1)/files.f,memory_gate_tb,$$log); then \
+	  echo "FAIL: the memory gate bench passed sim/$(1).patch"; false; \
+	elif ! grep -q 'MEMGATE FAIL' $$log; then \
+	  tail -20 $$log; echo "FAIL: the memory gate bench stopped on sim/$(1).patch without a verdict"; false; \
+	else grep -m 3 'MEMGATE FAIL' $$log; echo "The memory gate bench rejects sim/$(1).patch."; fi
+
+endef
+
+# The bench must fail on copies whose bank gate is held open, whose bank
+# gate leaves out the second reader's accesses while ce_in keeps them, whose
+# map gate is held open, and whose map gate passes writes only.
+memory-gate-bad: memory-gate
+	$(foreach name,$(GATE_PATCHES),$(call gate_bad,$(name)))
+
+# ---------------------------------------------------------------------------
 # All own simulations with their failing inputs
 # ---------------------------------------------------------------------------
 
 .PHONY: own-sims
 own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
-          status-unit status-unit-bad
+          status-unit status-unit-bad memory-gate memory-gate-bad
 
 # ---------------------------------------------------------------------------
 # Release 1.3 ECO

@@ -641,3 +641,171 @@ either end of the hold; it issues no OVERFLOW read while an earlier
 read-back of the same value is pending, since two such words look alike at
 the port; and it drives four words a cycle with the link free, which the
 block never produces but whose outcome the queue's rule defines.
+
+12 Memory clock gate unit bench
+===============================
+
+Each of the eight replay banks (256 x 64) and the two sequence maps
+(64 x 28) takes its clock through an integrated clock gate
+(ICGx2_ASAP7_75t_R, rtl/clock_gate.sv) in its RAM wrapper. The gate's
+enable is the macro's ce_in, so the macro's clock pin sees a clk_qtr edge
+only in a cycle that reads or writes it. Its test enable is scan_en, which
+passes every edge. The macro models act only on an edge with ce_in high,
+and the Liberty of the macros gives rd_out only after a clock edge, so the
+gated design must give the read data of the ungated one in every cycle.
+
+The unit bench sim/memory_gate_tb.sv (``make memory-gate``) drives replay
+and seqmap alone, in the four-state simulator with the kit's cell models
+and the project's RAM models, and checks all ten gated clocks at every
+clk_qtr edge. It passes when its log holds ``MEMGATE PASS`` and no
+``MEMGATE FAIL``, and the simulator exits 0. A run takes under a second.
+
+12.1 Expected access
+--------------------
+
+The bench derives each macro's access from the stimulus, by the rules
+below, and not from signals of the design.
+
+* Bank b is read when read port 0 is enabled with read_slot[0] = b or read
+  port 1 with read_slot[1] = b, and written when the writer is enabled with
+  write_slot = b. The address mux gives the readers priority, and the
+  stimulus never puts a reader and the writer, or both readers, on one
+  bank in a cycle, as the design does not.
+* Map c is written when write_enable is high with write_chain = c. It is
+  read when the read in force names chain c and the map is not written in
+  that cycle. The read in force is the one held from the cycle before, if
+  any, and otherwise the one requested in this cycle. A read that meets a
+  write on its map is held and issued in the next cycle, and a cycle with
+  reset_n low drops the held read. These are the rules of the sequence
+  map's read arbitration, in which the writer goes first.
+
+12.2 Checks
+-----------
+
+The checks made at every edge are listed below. The gate checks take 1 as
+the expectation in a cycle with an access or with scan_en high, and 0 in
+any other cycle.
+
+==================  ========================================================
+Check               Rule
+==================  ========================================================
+Gated edges         the rising edges on the macro's clk pin since the last
+                    check number exactly 1 or 0 as expected (a glitch or a
+                    missed edge fails)
+Gated level         the macro's clk pin in the high phase of clk_qtr is the
+                    expected 1 or 0, never unknown
+Chip enable         ce_in at the edge equals the expected access, so a gate
+                    enable that differs from ce_in fails one of the two
+Macro read data     every rd_out equals that of a copy of the macro model
+                    clocked by the ungated clk_qtr with the same ce_in,
+                    we_in, addr_in and wd_in
+Port read data      read_data[1:0], read_valid and read_descriptor equal a
+                    behavioural model of the ungated banks and maps
+==================  ========================================================
+
+At the end the run must have read and written every macro, read and
+written each one in adjacent cycles, passed an edge to each on scan_en
+alone, read every bank on both ports, held a map read behind a write,
+accessed a map in a reset cycle and in the first cycle after a reset, and
+made at least 1,000 port reads of written words.
+
+12.3 Scenarios
+--------------
+
+The scenarios run in the order below, on a fixed seed. The edge counts are
+summed over the ten gated clocks.
+
+===============================================  ======  ========  ======
+Scenario                                         Cycles  Accesses  Edges
+===============================================  ======  ========  ======
+reset, accesses in the first cycle after it           7         6       6
+every word of the hot range written                 192       288     288
+write and read of one bank in adjacent cycles        50        50      50
+read held behind a write of its map                  18        14      14
+back-to-back accesses of one bank and one map        36        60      60
+idle stretch                                         64         0       0
+random traffic                                    2,400     3,912   3,912
+sequence map reset in mid-traffic                   247       542     542
+reset with the maps idle, reads right after it        9         3       3
+scan_en, every edge passes                          204       443   2,000
+random traffic after scan_en                        808     1,241   1,241
+===============================================  ======  ========  ======
+
+Random traffic changes its rates every 100 cycles between heavy, medium,
+light and read-heavy, and idles for 40 cycles in every 400. Nine in ten
+accesses fall on the first 24 words of a bank or the first 12 entries of a
+map, so that reads find written data. The mid-traffic reset falls in the
+cycle after a read met a write on its map, so it drops a held read, and
+accesses go on through the reset.
+
+12.4 Figures
+------------
+
+The run checks 4,035 clk_qtr cycles, of which 1,143 access no macro and
+200 have scan_en high. 297 map reads were held behind a write, and 2,701
+port reads returned written words. The figures of each macro are given
+below.
+
+==========  =====  ======  ========  ===========  ==================
+Macro       Reads  Writes  Accesses  Gated edges  On scan_en alone
+==========  =====  ======  ========  ===========  ==================
+u_bank[0]     395     158       553          706                 153
+u_bank[1]     363     176       539          706                 167
+u_bank[2]     368     167       535          698                 163
+u_bank[3]     384     147       531          698                 167
+u_bank[4]     364     175       539          707                 168
+u_bank[5]     343     174       517          672                 155
+u_bank[6]     373     159       532          700                 168
+u_bank[7]     368     156       524          686                 162
+u_map[0]      528     631     1,159        1,291                 132
+u_map[1]      494     636     1,130        1,252                 122
+==========  =====  ======  ========  ===========  ==================
+
+12.5 Bad inputs
+---------------
+
+``make memory-gate-bad`` runs the bench on four patched copies of the RTL,
+and each must fail with ``MEMGATE FAIL``. Each is also a fault of the
+sign-off configuration. The same patches were applied to copies of the
+repository and the top-level bench was run on each (``signoff run
+signoff/chitral_ulsw.toml --only bench -j 4``). The results are given
+below. The unpatched RTL passes the top-level bench, 17 of 17 items.
+
+=======================  ==================================  ==============  =====================
+Patch                    Change                              Unit bench      Top-level bench
+=======================  ==================================  ==============  =====================
+gate_held_open           bank gate enable held at 1          53,414 gate     passes, 17 of 17
+                                                             errors, no
+                                                             data error
+gate_misses_read         bank gate enable without read       2,760 gate,     fails 4 runs
+                         port 1, ce_in unchanged             17,052 data     (workload, cutover,
+                                                             errors          wrap, arming)
+map_gate_held_open       map gate enable held at 1           11,054 gate     passes, 17 of 17
+                                                             errors, no
+                                                             data error
+map_gate_write_only      map gate enable on writes only,     1,920 gate,     fails all 12 runs
+                         ce_in unchanged                     10,435 data
+                                                             errors
+=======================  ==================================  ==============  =====================
+
+A gate held open changes no function, since each macro acts only on an
+edge with ce_in high. It costs clock power alone, and the top-level bench
+cannot tell it from the design. This bench catches it at the first idle
+cycle. A gate that misses an access leaves rd_out stale, which the
+top-level bench sees in the samples once that access carries data, and
+this bench sees in the first such cycle both at the gate and in the read
+data.
+
+12.6 Limits
+-----------
+
+* The cell models have no delays, so the bench checks the gate's logic. A
+  glitch from late enables or skew between the gated and ungated clocks is
+  left to static timing.
+* seqmap's clear and lookup ports are held at 0, since they do not reach
+  the macros.
+* The bench reaches the macros' pins by their instance names
+  (u_replay.u_bank[b].u_macro, u_seqmap.u_map[c].u_macro). A renamed
+  instance stops the compile.
+* A reader and the writer on one bank in one cycle, which the design never
+  issues, is not driven.

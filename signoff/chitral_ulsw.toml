@@ -194,6 +194,30 @@ command = "make status-unit"
 says    = "STATUS FAIL"
 
 [[fault]]
+name    = "gate_held_open"
+patch   = "sim/gate_held_open.patch"
+command = "make memory-gate"
+says    = "MEMGATE FAIL"
+
+[[fault]]
+name    = "gate_misses_read"
+patch   = "sim/gate_misses_read.patch"
+command = "make memory-gate"
+says    = "MEMGATE FAIL"
+
+[[fault]]
+name    = "map_gate_held_open"
+patch   = "sim/map_gate_held_open.patch"
+command = "make memory-gate"
+says    = "MEMGATE FAIL"
+
+[[fault]]
+name    = "map_gate_write_only"
+patch   = "sim/map_gate_write_only.patch"
+command = "make memory-gate"
+says    = "MEMGATE FAIL"
+
+[[fault]]
 name    = "turned_bank"
 build   = "python3 tests/cases/bad_floorplan.py build/chitral_ulsw/6_detail_place.def build/chitral_ulsw/6_detail_place.def"
 command = "make -o build/chitral_ulsw/6_detail_place.odb check-floorplan"
