@@ -83,7 +83,7 @@ $(eval $(call stage_hash,clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),
 $(eval $(call stage_hash,repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage_hash,global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
 $(eval $(call stage_hash,detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
-$(eval $(call stage_hash,eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl $(LAYOUT_HOOKS)))
+$(eval $(call stage_hash,eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_HOOKS)))
 $(eval $(call stage_hash,final,eco,,flow/final.tcl flow/write_gds.py))
 
 # ---------------------------------------------------------------------------

@@ -9,26 +9,7 @@ source flow/eco_hold.tcl
 
 set block [ord::get_db_block]
 
-# Hold repair options, as in the base's last stage
-proc hold_repair_options {} {
-  return {}
-}
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-  source $::env(LAYOUT_HOOKS)
-}
-set_routing_layers -clock $::env(CTS_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
-time_extracted $::env(STAGE_ODB).spef
-
-set misses [design_rule_misses]
-set before "[slack_table]\ndesign rule misses $misses"
-puts $before
-
-# Hold is held to the flow's margin as in the base's last stage.
-set hold_short 0
-foreach scene $scenes {
-  if {[worst_slack -min -scene $scene] < $::env(HOLD_MARGIN)} { set hold_short 1 }
-}
-set repair [expr {[timing_missed] || $misses > 0 || $hold_short}]
+source flow/routed_repair.tcl
 
 # ---------------------------------------------------------------------------
 # Repair of the new logic
@@ -63,22 +44,13 @@ if {$repair} {
 
   release_start_cells
   global_route -end_incremental
-  detailed_route -output_drc $::env(ECO_REPORTS)/$::env(STAGE_NAME)_drc.rpt -verbose 1 \
+  detailed_route -output_drc $::env(REPORTS)/$::env(STAGE_NAME)_drc.rpt -verbose 1 \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
 }
 
-set report [open $::env(ECO_REPORTS)/$::env(STAGE_NAME).rpt w]
-puts $report "Before\n$before"
-if {$repair} {
-  time_extracted $::env(STAGE_ODB).spef
-  puts $report "After\n[slack_table]\ndesign rule misses [design_rule_misses]"
-} else {
-  puts $report "No scene of the $corner corner misses or holds less than the margin; the database is kept as it is."
-}
-close $report
-
+write_repair_report $before $repair
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)
