@@ -41,11 +41,12 @@ export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\)[[:space:]]*=.*/\1/p' flow/setting
 # A stage reruns when the content of its inputs changes, not their dates.
 # Each hash file holds the hash of the stage before it and the sums of its
 # own inputs, and is rewritten only when that text changes.
+# $(call stage_hash,hashes folder,name,previous,values,files)
 define stage_hash
-$(HASHES)/$(1): $(addprefix $(HASHES)/,$(2)) FORCE
-	@mkdir -p $(HASHES)
-	@{ cat $(addprefix $(HASHES)/,$(2)) /dev/null; echo "$(3)"; sha256sum $(4); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(1) changed"; fi
+$(1)/$(2): $(addprefix $(1)/,$(3)) FORCE
+	@mkdir -p $(1)
+	@{ cat $(addprefix $(1)/,$(3)) /dev/null; echo "$(4)"; sha256sum $(5); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs of $(2) changed"; fi
 endef
 
 $(HASHES)/tools: FORCE
@@ -72,19 +73,19 @@ ROUTE_SETTINGS     = $(REPAIR_SETTINGS) ROUTING_ADJUSTMENT
 DETAIL_SETTINGS    = THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER FILL_CELLS
 values = $(foreach name,$(1),$(name)=$($(name)))
 
-$(eval $(call stage_hash,synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(SYNTH_SETTINGS)),$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SHARED_INPUTS)))
-$(eval $(call stage_hash,floorplan,synth,$(call values,$(FLOORPLAN_SETTINGS)),flow/floorplan.tcl))
-$(eval $(call stage_hash,grid,floorplan,$(call values,$(GRID_SETTINGS)),flow/power_grid.tcl))
-$(eval $(call stage_hash,scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
-$(eval $(call stage_hash,global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl $(SDC_FUNC)))
-$(eval $(call stage_hash,scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC)))
-$(eval $(call stage_hash,detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
-$(eval $(call stage_hash,clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
-$(eval $(call stage_hash,repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
-$(eval $(call stage_hash,global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
-$(eval $(call stage_hash,detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
-$(eval $(call stage_hash,eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_HOOKS)))
-$(eval $(call stage_hash,final,eco,,flow/final.tcl flow/write_gds.py))
+$(eval $(call stage_hash,$(HASHES),synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(SYNTH_SETTINGS)),$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SHARED_INPUTS)))
+$(eval $(call stage_hash,$(HASHES),floorplan,synth,$(call values,$(FLOORPLAN_SETTINGS)),flow/floorplan.tcl))
+$(eval $(call stage_hash,$(HASHES),grid,floorplan,$(call values,$(GRID_SETTINGS)),flow/power_grid.tcl))
+$(eval $(call stage_hash,$(HASHES),scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
+$(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl $(SDC_FUNC)))
+$(eval $(call stage_hash,$(HASHES),scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC)))
+$(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
+$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
+$(eval $(call stage_hash,$(HASHES),detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
+$(eval $(call stage_hash,$(HASHES),eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_HOOKS)))
+$(eval $(call stage_hash,$(HASHES),final,eco,,flow/final.tcl flow/write_gds.py))
 
 # ---------------------------------------------------------------------------
 # Stages
@@ -141,9 +142,13 @@ $(FINAL_DIR)/$(DESIGN_TOP).def: $(HASHES)/final | $(BUILD)/11_eco.odb
 	PREVIOUS=$(BUILD)/11_eco.odb CORNER=typical $(call run_layout,flow/final.tcl,$(LOGS)/12_final_typical.log)
 	PREVIOUS=$(BUILD)/11_eco.odb CORNER=fast $(call run_layout,flow/final.tcl,$(LOGS)/12_final_fast.log)
 
-$(FINAL_DIR)/$(DESIGN_TOP).gds: $(FINAL_DIR)/$(DESIGN_TOP).def
-	python3 flow/write_gds.py --def $< --technology $(KLAYOUT_TECHNOLOGY) --top $(DESIGN_TOP) --out $@ \
+# $(call gds_rule,final folder)
+define gds_rule
+$(1)/$(DESIGN_TOP).gds: $(1)/$(DESIGN_TOP).def
+	python3 flow/write_gds.py --def $$< --technology $(KLAYOUT_TECHNOLOGY) --top $(DESIGN_TOP) --out $$@ \
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) $(addprefix --empty ,$(MACRO_MASTERS))
+endef
+$(eval $(call gds_rule,$(FINAL_DIR)))
 
 .PHONY: synth floorplan grid scan_swap global_place scan_stitch detail_place clock_tree repair global_route detail_route eco final
 synth:        $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -766,7 +771,7 @@ own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-
           status-unit status-unit-bad
 
 # ---------------------------------------------------------------------------
-# Release 1.3 ECO
+# ECO on a routed layout
 # ---------------------------------------------------------------------------
 
-include eco/eco.mk
+include flow/eco.mk

@@ -9,8 +9,8 @@ source flow/eco_hold.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set checkpoint $::env(ECO_CHECKPOINT)
-set report [open $::env(ECO_REPORT) w]
+set checkpoint [file rootname $::env(STAGE_ODB)]
+set report [open $::env(REPORTS)/$::env(STAGE_NAME)_changes.rpt w]
 
 # Names as the netlist writes them, or with the brackets that odb escapes
 proc find_object {kind name} {
@@ -246,10 +246,10 @@ foreach name [dict keys $touched] {
 puts $report "nets routed again: $rerouted"
 
 release_start_cells
-global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
 write_db $checkpoint.3_global.odb
 
-detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1 \
+detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
 write_db $checkpoint.4_routed.odb
 
@@ -264,7 +264,7 @@ check_placement -verbose
 time_extracted $::env(STAGE_ODB).spef
 puts $report "[slack_table]\ndesign rule misses [design_rule_misses]"
 close $report
-write_stage_report $::env(ECO_REPORTS)/$::env(STAGE_NAME).rpt $::env(ECO_REPORTS)/$::env(STAGE_NAME)_worst.rpt
+write_stage_report $::env(REPORTS)/$::env(STAGE_NAME).rpt $::env(REPORTS)/$::env(STAGE_NAME)_worst.rpt
 
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

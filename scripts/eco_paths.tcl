@@ -7,7 +7,15 @@ read_db $::env(PREVIOUS)
 source flow/scenes.tcl
 read_spef $::env(PATHS_SPEF)
 
-# Paths into the changed registers, and through every cell of the ECO
+# Paths into the registers that the patch reconnects, and through every
+# cell of the ECO
+set sinks {}
+foreach line [split [read [open $::env(ECO_PATCH)]] "\n"] {
+  lassign [split [string trim $line]] kind name
+  if {$kind eq "sink"} { lappend sinks $name }
+}
+set registers [get_cells -quiet $sinks]
+
 set start [dict create]
 foreach name [split [string trim [read [open $::env(ECO_START_CELLS)]]] "\n"] {
   dict set start $name 1
@@ -18,7 +26,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend added [$inst getName]
   }
 }
-set registers [get_cells -quiet [list u_status.overflow*]]
 if {![llength $registers] || ![llength $added]} { error "no changed register or ECO cell found" }
 
 set report [open $::env(PATHS_REPORT) w]
