@@ -61,7 +61,8 @@ FLOORPLAN_SETTINGS = THREADS SITE TAP_MASTER OUTLINE_WIDTH OUTLINE_HEIGHT ASPECT
                      CORE_MARGIN BANK_CHANNEL WEST_STRIP MACRO_HALO TAP_DISTANCE PIN_LAYER_HORIZONTAL \
                      PIN_LAYER_VERTICAL PIN_LENGTH NOTCH_PIN_SETBACK LINK_PIN_PITCH SAMPLE_PIN_PITCH TEST_PIN_PITCH
 GRID_SETTINGS      = THREADS RAIL_PITCH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 STRAP_PITCH_TOP
-PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED PLACE_KEEP_RESIZE SETUP_BUFFERING PORT_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
+PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED PLACE_KEEP_RESIZE SETUP_BUFFERING PORT_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT \
+                     SPARE_SHARE SPARE_VT SPARE_MASTERS SPARE_TIE SPARE_UNITS SPARE_UNIT_CLUSTERS
 SCAN_SETTINGS      = THREADS SCAN_CHAINS
 STITCH_SETTINGS    = $(SCAN_SETTINGS) SCAN_LENGTH_SLACK SCAN_LOCKUP_CELL SCAN_CLOCK_PAIRS
 CTS_SETTINGS       = THREADS DONT_USE_CELLS SCAN_LOCKUP_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_GATE CTS_CHAIN_GATE CTS_ROOT_MUX CTS_ROOT_VT CTS_BUFFER_VT \
@@ -76,7 +77,7 @@ $(eval $(call stage_hash,synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(
 $(eval $(call stage_hash,floorplan,synth,$(call values,$(FLOORPLAN_SETTINGS)),flow/floorplan.tcl))
 $(eval $(call stage_hash,grid,floorplan,$(call values,$(GRID_SETTINGS)),flow/power_grid.tcl))
 $(eval $(call stage_hash,scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
-$(eval $(call stage_hash,global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl $(SDC_FUNC)))
+$(eval $(call stage_hash,global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl flow/spare_cells.tcl $(SDC_FUNC)))
 $(eval $(call stage_hash,scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC)))
 $(eval $(call stage_hash,detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage_hash,clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))

@@ -21,5 +21,7 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+source flow/spare_cells.tcl
+
 write_db $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

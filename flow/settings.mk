@@ -51,6 +51,14 @@ PORT_BUFFER            = BUFx4_ASAP7_75t_R
 SCAN_ENABLE_BUFFER     = BUFx4_ASAP7_75t_R
 SCAN_ENABLE_FANOUT     = 24
 
+# Spare cells
+SPARE_SHARE            = 0.01
+SPARE_VT               = R
+SPARE_MASTERS          = INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 AOI21x1 OAI21x1 AO22x1 DFFHQNx1
+SPARE_TIE              = TIELOx1
+SPARE_UNITS            = u_status u_config u_ingest.u_parser u_cutover
+SPARE_UNIT_CLUSTERS    = 2
+
 # Scan
 SCAN_CHAINS            = 16
 SCAN_LENGTH_SLACK      = 2
