@@ -456,6 +456,18 @@ layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
 	  || { tail -20 $(LOGS)/layout_picture.log; false; }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Name, master and place of every spare cell of the final layout, committed
+# as doc/spare_cells.csv once the layout is final.
+SPARE_DEF   = $(FINAL_DIR)/$(DESIGN_TOP).def
+SPARE_TABLE = doc/spare_cells.csv
+.PHONY: spare-table
+spare-table: $(SPARE_DEF)
+	python3 scripts/spare_table.py --def $(SPARE_DEF) --out $(SPARE_TABLE)
+
+# ---------------------------------------------------------------------------
 # Inspection
 # ---------------------------------------------------------------------------
 
