@@ -371,7 +371,130 @@ scan_lockup_14_0    clk_mac multiplexer            clk_qtr multiplexer          
 scan_lockup_15_0    clk_qtr multiplexer            chain 0 clk_half gate          (25.0, 95.9)
 ==================  =============================  =============================  ================
 
-8 Figures
+8 Spare cells
+=============
+
+The block carries tied spare cells for changes made in the metal layers
+alone. They are added at the end of global placement by flow/spare_cells.tcl,
+which flow/global_place.tcl sources before it writes its database. Each
+cluster is put down as one row of cells with status PLACED, and the detailed
+placement after scan stitching legalizes it with every other cell.
+
+8.1 Count and contents
+----------------------
+
+The count is 1% (SPARE_SHARE) of the logic cells in the database at that
+point, taps, fill and macros aside, rounded to whole clusters. A cluster
+holds the ten cells of SPARE_MASTERS and one tie cell, all RVT, since the
+spares stand idle for the life of the block and RVT leaks least. Its
+contents are listed below.
+
+===========  ======  ==========================================================
+Cell         Count   Use
+===========  ======  ==========================================================
+INVx2        2       inversion, and the complement select of the multiplexer
+BUFx2        1       buffering or a short delay
+NAND2x1      2       two-input logic
+NOR2x1       1       two-input logic
+AOI21x1      1       and-or terms, inverted
+OAI21x1      1       or-and terms, inverted
+AO22x1       1       two-input multiplexer with one of the inverters, since the
+                     kit has no multiplexer cell
+DFFHQNx1     1       plain flop, which the scan stitch does not take
+TIELOx1      1       holds every input of the cluster low
+===========  ======  ==========================================================
+
+A cluster is 4.266 um wide and covers 1.152 um2. Its 21 inputs share the
+tie cell, under the fanout limit of 24 in the constraints. Release 1.2's
+netlist gives the figures below.
+
+============================================  ================================
+Quantity                                      Value
+============================================  ================================
+Logic cells at the end of global placement    50,078
+Spares asked for                              501
+Clusters                                      50, of which 42 on the grid
+Spare cells                                   500, and 50 tie cells
+Area                                          57.6 um2
+Starting utilization, floorplan check         54.02%, against 53.79% without
+============================================  ================================
+
+8.2 Placement
+-------------
+
+Most clusters stand on a square grid over the core. A grid point is used
+where a row passes under it, and the cluster is centred on the point within
+that row. The rows stop at the macro halos and the notch, so every cluster
+lies in free core. With G clusters for the grid and A_rows the area of all
+rows, the pitch starts from
+
+.. math::
+
+   p = \sqrt{A_{rows} / G}
+
+and shrinks by 2% until the rows hold at least G points. Points beyond G are
+dropped nearest the unit clusters first. Release 1.2's rows cover
+18,233 um2, so 42 clusters give a pitch of 20.84 um, at which 45 points
+fall on rows and three are dropped.
+
+Two more clusters (SPARE_UNIT_CLUSTERS) go to each of the status,
+configuration, parser and cutover units (SPARE_UNITS). These units hold
+the control logic and the registers that software reads and writes, where
+late changes are most likely, and release 1.3's OVERFLOW change touched two
+of them. Only registers keep their unit's name through synthesis, so a unit
+is found by its registers. The status unit's link FIFO and synchronizer are
+sub-units and are left out, since the FIFO stands at the west edge, away
+from the status registers. A unit's registers are cut across their longer
+side into two equal groups, and a cluster goes to the free place nearest each
+group's centre. The unit clusters of release 1.2 are given below.
+
+==================  =========  ======================================
+Unit                Registers  Cluster centres (um)
+==================  =========  ======================================
+u_status            150        (23.5, 56.0), (30.4, 57.4)
+u_config            116        (50.3, 53.6), (49.4, 60.9)
+u_ingest.u_parser   106        (31.7, 68.7), (27.2, 81.4)
+u_cutover           266        (38.3, 69.8), (51.5, 62.0)
+==================  =========  ======================================
+
+The four units lie together between the bank rows, west of the sequence
+maps. Nine clusters stand in the 36 by 35 um area that holds them, against
+three from the grid alone.
+
+8.3 Connections and protection
+------------------------------
+
+Every input of a cluster is tied low by its own TIELOx1 (spare_<c>_tie, net
+spare_<c>_low), and every output is left without a net. The flop's D and
+clock pins are tied low too, so it belongs to no clock tree, and its
+DFFHQN master is not an SDFH one, so the scan stitch leaves it off the
+chains. The timer lists the 50 spare clock pins as unclocked registers,
+which the sign-off accepts for a constant clock pin.
+
+The tie cells and the logic spares are held by set_dont_touch, so that
+repair and sizing leave them alone. Repair reports the 50 tie nets as
+constant outputs with too many loads and leaves them whole. The flops are
+not held. ODB refuses to disconnect a pin of a held cell (ODB-0370), which
+the tree builder does to every flop that it clocks, so a spare flop that a
+change puts on a clock must be free of dont_touch. For the same reason a
+change clears the dont_touch of every logic spare that it rewires.
+
+Cells are named spare_<c>_<cell>_<n>, where c is the cluster and n counts
+the cells of one kind in it (spare_12_NAND2x1_1, for example). Clusters 0
+to 41 are the grid's, numbered by rows from the south-west, and 42 to 49
+the units', in the order of the table above.
+
+8.4 Table of spare cells
+------------------------
+
+The table doc/spare_cells.csv lists every spare and tie cell with its
+master and the lower left corner of its place in um. make spare-table
+writes it from the final DEF by scripts/spare_table.py, whose header line
+names the DEF and its hash. The script fails on a DEF without spare cells
+or with one unplaced. The table is written again whenever the final layout
+changes.
+
+9 Figures
 =========
 
 Each run's figures are recorded in the run table under runs/.
