@@ -62,7 +62,8 @@ FLOORPLAN_SETTINGS = THREADS SITE TAP_MASTER OUTLINE_WIDTH OUTLINE_HEIGHT ASPECT
                      CORE_MARGIN BANK_CHANNEL WEST_STRIP MACRO_HALO TAP_DISTANCE PIN_LAYER_HORIZONTAL \
                      PIN_LAYER_VERTICAL PIN_LENGTH NOTCH_PIN_SETBACK LINK_PIN_PITCH SAMPLE_PIN_PITCH TEST_PIN_PITCH
 GRID_SETTINGS      = THREADS RAIL_PITCH STRAP_PITCH_M5 STRAP_PITCH_M6 STRAP_PITCH_M7 STRAP_PITCH_TOP
-PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED PLACE_KEEP_RESIZE SETUP_BUFFERING PORT_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT
+PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED PLACE_KEEP_RESIZE SETUP_BUFFERING PORT_BUFFER SCAN_ENABLE_BUFFER SCAN_ENABLE_FANOUT \
+                     SPARE_SHARE SPARE_VT SPARE_MASTERS SPARE_TIE SPARE_UNITS SPARE_UNIT_CLUSTERS
 SCAN_SETTINGS      = THREADS SCAN_CHAINS
 STITCH_SETTINGS    = $(SCAN_SETTINGS) SCAN_LENGTH_SLACK SCAN_LOCKUP_CELL SCAN_CLOCK_PAIRS
 CTS_SETTINGS       = THREADS DONT_USE_CELLS SCAN_LOCKUP_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_GATE CTS_CHAIN_GATE CTS_ROOT_MUX CTS_ROOT_VT CTS_BUFFER_VT \
@@ -77,7 +78,7 @@ $(eval $(call stage_hash,$(HASHES),synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call
 $(eval $(call stage_hash,$(HASHES),floorplan,synth,$(call values,$(FLOORPLAN_SETTINGS)),flow/floorplan.tcl))
 $(eval $(call stage_hash,$(HASHES),grid,floorplan,$(call values,$(GRID_SETTINGS)),flow/power_grid.tcl))
 $(eval $(call stage_hash,$(HASHES),scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
-$(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl $(SDC_FUNC)))
+$(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl flow/spare_cells.tcl $(SDC_FUNC)))
 $(eval $(call stage_hash,$(HASHES),scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC)))
 $(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(HASHES),clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
@@ -458,6 +459,18 @@ layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
 	PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; false; }
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# Name, master and place of every spare cell of the final layout, committed
+# as doc/spare_cells.csv once the layout is final.
+SPARE_DEF   = $(FINAL_DIR)/$(DESIGN_TOP).def
+SPARE_TABLE = doc/spare_cells.csv
+.PHONY: spare-table
+spare-table: $(SPARE_DEF)
+	python3 scripts/spare_table.py --def $(SPARE_DEF) --out $(SPARE_TABLE)
 
 # ---------------------------------------------------------------------------
 # Inspection
