@@ -77,8 +77,9 @@ The modes are ``func`` and ``shift``. In func, test_mode and scan_en are 0 by
 case analysis. In shift, test_mode is 1 by case analysis and scan_en is a
 timed input on scan_clk. A clock multiplexer at the root of each functional
 clock then selects scan_clk, so the dividers are bypassed. No clock gate has
-its enable or test enable held at 1 by case analysis in either mode, because
-the timer would then pass no edge through it.
+its enable or test enable held at 1 by case analysis in either mode. The
+cell would pass every edge, but the timer passes none through a gate so
+held, and the registers behind it would go untimed.
 
 clk_half and clk_qtr are made by clock gates, not by divider flip-flops. A
 2-bit counter drives the enables of three equal root gates, which pass every
@@ -193,6 +194,69 @@ by a converter reset, so a stale entry is never launched. The frame timeline,
 slot ownership, routing and arming rules are given in the interface
 document, section 5, and were model-checked before the RTL was written (the
 timeline model document).
+
+4.1 Memory clock gates
+----------------------
+
+From release 1.4 each memory is clocked through its own integrated clock
+gate (the kit's ICG, through the clock gate wrapper) inside its RAM wrapper.
+The memories' Liberty charges 1.345 pJ on each clock edge whatever the chip
+enable is, so an ungated memory pays its clock on every clk_qtr cycle while
+the workload uses 1.2% of them (power plan, section 3). The gate's signals
+are given below.
+
+=============  ===========================  ======================================
+Gate pin       Signal                       Purpose
+=============  ===========================  ======================================
+CLK            clk_qtr from the tree        clock of the memory
+ENA            the memory's chip enable     read or write in this cycle
+SE             scan_en                      every edge passes during scan shift
+GCLK           the memory's clock pin       the only load
+=============  ===========================  ======================================
+
+A bank's chip enable is the OR of its two read hits and its write hit, and a
+map's is its write or its read, decoded from registers on clk_qtr. The same
+signal drives ENA and the memory's ce_in, so the memory sees an edge in
+exactly the cycles in which it is read or written, and ce_in is high at
+each of them. The read data do not change. The block's memory models give
+rd_out a new word only after a clock edge with ce_in high and we_in low, and
+hold it otherwise; the memories' Liberty times rd_out from every clock edge
+and states no function. A cycle without an access left rd_out as it was in
+the ungated design too, so no register sees a held word where it saw a
+fresh one before, and the gate removes every edge in a cycle without an
+access, so rd_out can change in fewer cycles than before, never in more.
+The memory gate unit bench checks this against an ungated copy of each
+memory in every cycle (testbench document, section 12).
+
+The gate latches ENA while CLK is low, so the chip enable must settle before
+the rising edge at the gate, which has a setup and a hold check like a
+register's. In func, scan_en is 0 by case analysis, and the gate follows the
+chip enable. In shift, scan_en is a timed input and test_mode selects
+scan_clk at the root multiplexers, so every scan_clk edge reaches the
+memories while scan_en is 1, as before the gates were added. The memories
+are on no scan chain, and no chain takes its data from a memory output
+during shift, so what the memories hold in test mode changes no scan
+pattern. A capture cycle (scan_en 0 in test mode) clocks a memory only if
+its chip enable is 1, as in the functional mode.
+
+The gate stands beside the memory's clock pin, just outside the halo, and is
+held there. The tree builder clocks the gate as one of its sinks, on a leaf
+of clk_qtr beside the memory, so the memory is clocked one gate delay after
+that leaf. Release 1.2 clocked each memory a buffer ahead of its registers
+from one level higher, for the 50 ps of hold that the memories' Liberty
+asks at their inputs. With the gates that lead is not taken: the leaves'
+input nets near the memories are trunk nets of clk_qtr, and ten gates on
+one of them broke the slew limit at the gates and slowed the branches below
+it by up to 50 ps. The memories' hold is repaired by the routed stages at
+SS and FF like any other, and the run record gives each memory's clock
+arrival beside its registers'.
+
+The tree stage replaces the RTL's ICGx2 with ICGx5 of the tree's threshold
+(CTS_MEMORY_GATE). Driving the 25 fF clock pin of a memory, ICGx2 gave
+196 ps of transition at SS in the first layout, against the 80 ps that the
+specification allows at a clock pin. The gated memory pins are counted in
+the clock report's insertion and skew of clk_qtr and of scan_clk at every
+corner.
 
 5 Resets
 ========

@@ -46,11 +46,49 @@ if {[llength $roots] != 13} {
   error "found [llength $roots] of the 13 root cells"
 }
 
-# The larger root cells can overlap their neighbours where they stand, so
-# they are legalized before they are held.
+# Memory clock gates beside the clock pins
+# Each memory's gate is put just outside the halo at the height of its
+# clock pin, so that the gated net is a short stub and the tree builds its
+# branch to the pin's own edge. The synthesized gate cannot drive the 25 fF
+# clock pin within the slew limit, so it takes a larger cell of the tree's
+# threshold.
+set memory_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is not clocked by a clock gate"
+  }
+  replace_cell [$gate getName] $::env(CTS_MEMORY_GATE)_ASAP7_75t_$::env(CTS_BUFFER_VT)
+  lassign [lrange [$pin getAvgXY] end-1 end] pin_x pin_y
+  set box [$inst getBBox]
+  set halo [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $halo - $width}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $gate setLocation $x [expr {$pin_y - $height / 2}]
+  $gate setPlacementStatus PLACED
+  lappend memory_gates [$gate getName]
+}
+if {[llength $memory_gates] != 10} {
+  error "found [llength $memory_gates] of the 10 memory clock gates"
+}
+
+# The larger root cells can overlap their neighbours where they stand, and
+# the memory gates stand on placed cells, so they are legalized before they
+# are held. The memory gates are kept from sizing only once their clock
+# inputs have been moved below.
 detailed_placement
 set_dont_touch $roots
-foreach name $roots {
+foreach name [concat $roots $memory_gates] {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
@@ -67,22 +105,8 @@ clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
   -apply_ndr none -no_gate_clones
 
 # ---------------------------------------------------------------------------
-# Memory leaf buffers
+# Memory clock gates
 # ---------------------------------------------------------------------------
-
-# The tree builder clocks the memories from the register tree, each from a
-# leaf buffer of its own; a shared leaf stops the stage.
-set memories {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  lappend memories $inst
-  set net [[$inst findITerm clk] getNet]
-  set loads [expr {[llength [$net getITerms]] - 1}]
-  if {$loads != 1} {
-    error "[$inst getName] shares its clock leaf [$net getName] with [expr {$loads - 1}] other pins"
-  }
-  puts "[$inst getName] is clocked by [$net getName] alone"
-}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -91,39 +115,47 @@ proc driver_of {net} {
   return ""
 }
 
-# The memories need 50 ps of hold at their inputs at every corner, against a
-# few picoseconds for a register, and the derates widen what their own leaf
-# adds behind the registers that write them. Each memory's leaf buffer is
-# therefore fed from one level higher, so that the memory is clocked about a
-# buffer ahead of its registers; clk_qtr's period leaves the setup for it.
+# The builder may buffer a gate's output net, which has the memory as its
+# only load. Those buffers are taken out, so that the gate drives the pin
+# it stands beside.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend memories $inst }
+}
 foreach inst $memories {
-  set leaf [driver_of [[$inst findITerm clk] getNet]]
-  set leaf_input [$leaf findITerm A]
-  set parent_net [$leaf_input getNet]
-  set parent [driver_of $parent_net]
-  if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
-    puts "[$inst getName]: leaf [$leaf getName] has no buffer above it, kept"
-    continue
+  set pin [$inst findITerm clk]
+  set driver [driver_of [$pin getNet]]
+  while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+    set input_net [[$driver findITerm A] getNet]
+    set output_net [[$driver findITerm Y] getNet]
+    if {[llength [$output_net getITerms]] != 2} {
+      error "[$inst getName]: buffer [$driver getName] under its clock gate drives other pins"
+    }
+    $pin disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output_net
+    $pin connect $input_net
+    puts "[$inst getName]: buffer under the clock gate taken out"
+    set driver [driver_of $input_net]
   }
-  $leaf_input disconnect
-  $leaf_input connect [[$parent findITerm A] getNet]
-  puts "[$inst getName]: leaf [$leaf getName] fed from the input of [$parent getName]"
-  if {[llength [$parent_net getITerms]] == 1} {
-    odb::dbInst_destroy $parent
-    odb::dbNet_destroy $parent_net
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]]} {
+    error "[$inst getName] is not clocked by a clock gate"
+  }
+  if {[llength [[$pin getNet] getITerms]] != 2} {
+    error "[$inst getName] shares its gated clock with other pins"
   }
 }
 
-# ---------------------------------------------------------------------------
-# clk_mac branch delay
-# ---------------------------------------------------------------------------
+# Each gate stays on the leaf that the builder gave it, so the memory is
+# clocked one gate delay after that leaf. Feeding the gates from the leaves'
+# input net, as release 1.2 fed the memories' own leaf buffers, put all ten
+# on one trunk net of clk_qtr, which broke the slew limit at the gates and
+# slowed the branches below it by up to 50 ps. The memories' hold is left to
+# the repair stages, which time it at SS and FF like any other. The arrivals
+# are logged for the run record.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# In the shift mode scan_clk enters all four trees at their root
-# multiplexers. The clk_mac tree is small and reaches its registers about
-# 90 ps sooner than the clk_dac trees, so buffers are added after its
-# multiplexer until the middles of the two arrival windows from scan_clk lie
-# within half a buffer of each other. scan_clk is timed here as in the shift
-# mode, and the functional constraints are restored after.
 proc sinks_below {net} {
   set sinks {}
   set nets [list $net]
@@ -147,6 +179,48 @@ proc sinks_below {net} {
   }
   return $sinks
 }
+
+# Clock pins of the registers that launch a memory's inputs or capture its
+# read data
+proc memory_registers {inst} {
+  set name [$inst getName]
+  set inputs [get_pins -quiet "$name/ce_in $name/we_in $name/addr_in* $name/wd_in*"]
+  set outputs [get_pins -quiet "$name/rd_out*"]
+  set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells] \
+    [get_fanout -from $outputs -endpoints_only -only_cells]]
+  set pins {}
+  foreach cell [lsort -unique [lmap cell $cells { get_full_name $cell }]] {
+    set clock [get_pins -quiet "$cell/CLK"]
+    if {[llength $clock]} { lappend pins [get_full_name $clock] }
+  }
+  return $pins
+}
+
+foreach inst $memories {
+  set gate [driver_of [[$inst findITerm clk] getNet]]
+  set registers [memory_registers $inst]
+  if {[llength $registers] == 0} {
+    error "[$inst getName]: no register launches its inputs or captures its read data"
+  }
+  set arrivals [lsort -real [lmap pin $registers { get_property [get_pins $pin] arrival_max_rise }]]
+  puts [format "%s: gate %s on %s, memory clocked at %.1f ps, its %d registers at %.1f to %.1f ps, median %.1f ps" \
+    [$inst getName] [$gate getName] [[[$gate findITerm CLK] getNet] getName] \
+    [get_property [get_pins "[$inst getName]/clk"] arrival_max_rise] [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] [lindex $arrivals [expr {[llength $arrivals] / 2}]]]
+}
+
+set_dont_touch $memory_gates
+
+# ---------------------------------------------------------------------------
+# clk_mac branch delay
+# ---------------------------------------------------------------------------
+
+# In the shift mode scan_clk enters all four trees at their root
+# multiplexers. The clk_mac tree is small and reaches its registers about
+# 90 ps sooner than the clk_dac trees, so buffers are added after its
+# multiplexer until the middles of the two arrival windows from scan_clk lie
+# within half a buffer of each other. scan_clk is timed here as in the shift
+# mode, and the functional constraints are restored after.
 
 proc arrival_window {mux_outputs} {
   set arrivals {}
@@ -345,8 +419,10 @@ proc latch_opening {latch half_period} {
   expr {[get_property [get_pins $latch/CLK] arrival_max_fall] - $half_period}
 }
 
+# Repair before the tree may have sized a latch or changed its threshold.
+set lockup_family [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $::env(SCAN_LOCKUP_CELL) x]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "$::env(SCAN_LOCKUP_CELL)"} continue
+  if {![string match $lockup_family* [[$inst getMaster] getName]]} continue
   set latch [$inst getName]
   set opening [latch_opening $latch $half_period]
   set leaf [driver_of [[$inst findITerm CLK] getNet]]

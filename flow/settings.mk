@@ -69,6 +69,7 @@ SCAN_CLOCK_PAIRS       = clk_dac:clk_half clk_dac:clk_qtr clk_half:clk_qtr clk_m
 CTS_WIRE_LAYER         = M5
 CTS_ROOT_GATE          = ICGx5p33DC
 CTS_CHAIN_GATE         = ICGx3
+CTS_MEMORY_GATE        = ICGx5
 CTS_ROOT_MUX           = AO22x2
 CTS_ROOT_VT            = L
 CTS_BUFFER_VT          = L
