@@ -84,7 +84,7 @@ SETUP_MARGIN           = 10
 SETUP_BUFFERING        = 0
 DESIGN_RULE_MARGIN     = 12
 HOLD_MARGIN            = 15
-LEAKAGE_SLACK          = 40
+LEAKAGE_SLACK          = 150
 
 # Global route
 ROUTING_ADJUSTMENT     = 0.25
