@@ -287,7 +287,7 @@ signoff-record: $(FINAL_DIR)/$(DESIGN_TOP).gds
 
 # Every own figure is taken from the final layout that the sign-off judges.
 own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	$(MAKE) clock-report clock-report-bad check-sdc-bad check-views-bad
+	$(MAKE) clock-report clock-report-bad gating-report gating-report-bad check-sdc-bad check-views-bad
 	$(MAKE) check-floorplan check-floorplan-bad PLACED_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def
 	$(MAKE) own-sims SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb
 
@@ -447,6 +447,34 @@ clock-report-bad: $(FINAL_DIR)/$(DESIGN_TOP).def
 	@if CORNER=slow CLOCK_MODE=shift $(call clock_check,$(REPORTS)/clock_report_bad.rpt,CLOCK_SKEW_LIMIT=5,$(LOGS)/clock_report_bad.log) \
 	  > /dev/null 2>&1; then echo "FAIL: the clock check passed a 5 ps skew limit"; false; \
 	else grep -c FAULT $(REPORTS)/clock_report_bad.rpt; echo "The clock check rejects a 5 ps skew limit."; fi
+
+# ---------------------------------------------------------------------------
+# Clock gate checks
+# ---------------------------------------------------------------------------
+
+# Setup and hold at the enable and test enable of every clock gate, in both
+# modes at every corner, a session each
+gating_check = GATING_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb GATING_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef GATING_REPORT=$(1) \
+  GATING_MARGIN=$(2) $(call run_layout,scripts/gating_report.tcl,$(3))
+
+.PHONY: gating-report gating-report-bad
+gating-report: $(FINAL_DIR)/$(DESIGN_TOP).def
+	@mkdir -p $(REPORTS) $(LOGS)
+	@rm -f $(REPORTS)/gating_report.rpt; status=0; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  CORNER=$$corner GATING_MODE=$$mode $(call gating_check,$(REPORTS)/gating_report_$${corner}_$$mode.rpt,0,$(LOGS)/gating_report_$${corner}_$$mode.log) \
+	    > /dev/null || status=1; \
+	  cat $(REPORTS)/gating_report_$${corner}_$$mode.rpt >> $(REPORTS)/gating_report.rpt || status=1; echo >> $(REPORTS)/gating_report.rpt; \
+	done; done; grep -E "gates, worst|FAULT" $(REPORTS)/gating_report.rpt; \
+	if [ $$status -ne 0 ]; then echo "FAIL: a clock gate check misses or a session failed"; exit 1; fi; \
+	echo "PASS: every clock gate check is met in both modes at every corner"
+
+# The check must fail where each check must keep a full clk_dac period.
+gating-report-bad: $(FINAL_DIR)/$(DESIGN_TOP).def
+	@mkdir -p $(REPORTS) $(LOGS)
+	@if CORNER=slow GATING_MODE=func $(call gating_check,$(REPORTS)/gating_report_bad.rpt,889,$(LOGS)/gating_report_bad.log) \
+	  > /dev/null 2>&1; then echo "FAIL: the clock gate check passed a margin of 889 ps"; false; \
+	else grep -c FAULT $(REPORTS)/gating_report_bad.rpt; echo "The clock gate check rejects a margin of 889 ps."; fi
 
 # ---------------------------------------------------------------------------
 # Layout picture
