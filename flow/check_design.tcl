@@ -27,10 +27,21 @@ tee -variable setup_log -quiet "check_setup -verbose -unconstrained_endpoints -n
 # The timer also lists ports and endpoints whose only bound is a
 # set_max_delay; a name counts as unconstrained only if no constrained path
 # reaches it in this mode.
+# A register clock pin held by a tie cell is a spare flop's, never clocked.
+proc tied {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} { return 0 }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match CORE_TIE* [[[$driver getInst] getMaster] getType]]} { return 1 }
+  }
+  return 0
+}
+
 set unconstrained [open $::env(CHECK_UNCONSTRAINED) w]
 foreach line [split $setup_log "\n"] {
   if {[regexp {Warning} $line]} { puts "check_setup: $line" }
   if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+  if {[tied $name]} continue
   if {[llength [set port [get_ports -quiet $name]]]} {
     set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     set paths [find_timing_paths $way $port -path_delay max]

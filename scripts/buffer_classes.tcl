@@ -75,6 +75,13 @@ foreach inst [$block getInsts] {
     lappend census(synthesis) [list $kind [cell_area $inst]]
     continue
   }
+
+  # Spare cells are placed, tied and unread, so no buffer of theirs is on
+  # a path; their flops' clock pins sit on tie nets, not on a clock.
+  if {[string match spare_* $name]} {
+    lappend census(spare) [list $kind [cell_area $inst]]
+    continue
+  }
   regsub -all {[0-9]+} $name N family
   regsub {^clkbuf_.*} $family clkbuf_N family
   lappend census($family) [list $kind [cell_area $inst]]
@@ -388,11 +395,12 @@ proc area_sum {entries index} {
 }
 
 set count_inserted [llength $inserted]
+set count_spare [expr {[info exists census(spare)] ? [llength $census(spare)] : 0}]
 puts $report "\nPlaced cells without taps, fill and macros: $placed, of which synthesis made\
-[llength $census(synthesis)] and the flow inserted $count_inserted.\n"
+[llength $census(synthesis)], the flow inserted $count_inserted and $count_spare are spare cells.\n"
 puts $report [format "%-24s %-26s %7s %10s" "inserted cells" kinds cells "area um2"]
 foreach family [lsort [array names census]] {
-  if {$family eq "synthesis"} continue
+  if {$family in {synthesis spare}} continue
   set kinds [dict create]
   foreach entry $census($family) { dict incr kinds [lindex $entry 0] }
   set text [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] ", "]
