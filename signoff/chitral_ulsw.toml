@@ -121,6 +121,32 @@ from   = ["u_ingest.u_link.u_fifo.storage", "u_status.u_link.u_fifo.storage"]
 reason = "FIFO words, read only behind a synchronized write pointer that shows them written"
 
 # ---------------------------------------------------------------------------
+# Goals of release 1.4
+# ---------------------------------------------------------------------------
+
+# The power that the memory clock gates recover, the setup margin that
+# release 1.2 gave up for leakage, and room for the spare cells
+[[goal]]
+figure = "power_mw"
+max    = 36.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "placed_cells"
+max    = 55000
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 8150
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
