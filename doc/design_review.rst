@@ -7,7 +7,7 @@ and a second set of cases was taken from a later reading of the plan. Each
 finding below is a failing case worked through the plan, with its severity,
 the change made or the reason for none, and the test or run that covers it.
 Bench runs are named by their case (for example ``+case=cutover``).
-Section 4 gives the result of each of these tests as last run.
+Section 7 gives the result of each of these tests as last run.
 
 1 First review
 ==============
@@ -509,7 +509,124 @@ not given.
      - Moved back to section 4.
      - Document only
 
-6 Results
+6 Review of the memory clock gates
+==================================
+
+Release 1.4 gates each memory's clock (block plan, section 4.1). The
+gating was reviewed by a reader who had no part in it and was given only
+the requirements, the power plan, the block plan's sections on clocks,
+modes and memories, the RTL of the RAM wrappers, banks and maps, and the
+tree stage's part that feeds the gates. The review worked an access in the
+first cycle after each reset, back-to-back accesses, a write and a read of
+one bank in adjacent cycles, entry to and exit from shift mode with capture
+cycles, and a MAC reset in mid-frame, with small simulations and a timing
+test netlist of its own. It found no fault of function in the gating. Four
+of its findings are cases outside the gating that the interface document,
+which the reviewer was not given, rules out; the others changed the plan's
+text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - The lead of one leaf buffer does not give the memories' 50 ps of
+       hold by itself: in a three-level test tree with no wires, a memory
+       gated from two nets up is clocked 7 ps (FF) to 32 ps (SS) after
+       its launching registers, and a write data pin driven straight from
+       a register misses hold by 6.7 ps at FF. The target also takes late
+       arrivals at SS and the median of launching and capturing
+       registers.
+     - medium
+     - The lead is no longer taken, for the slew and trunk delay that it
+       cost (block plan, section 4.1): each gate stays on its leaf, and
+       the hold at each memory pin is repaired by the routed stages at SS
+       and FF like any other and timed by the sign-off at every corner.
+       The memories' Liberty is typical only, so the 50 ps is that view's
+       figure.
+     - Sign-off slack (hold at FF and SS, both modes); hold repair counts
+       at the memory pins in the run record
+   * - GR-2
+     - The plan said that the memories' Liberty holds rd_out between
+       reads. Its clk to rd_out arc has no condition on ce_in or we_in,
+       so it states no such thing, and the kit's model drives rd_out on a
+       write too.
+     - medium
+     - Text corrected: the hold of rd_out between reads is the project's
+       memory model, which the block uses because the kit's model ORs
+       writes into the old word (block plan, section 4). The gate removes
+       every edge in a cycle without an access, so rd_out can change in
+       fewer cycles than before, never in more. No reader takes a word
+       from a bank that is written between its read and its use, since a
+       slot belongs to one owner at a time (Chitral-ULSW interface,
+       section 5).
+     - Memory gate unit bench (rd_out against an ungated copy every
+       cycle); top-level bench
+   * - GR-3
+     - Two readers on one bank in one cycle return reader 0's word to
+       reader 1, and a reader with the writer overwrite the reader's
+       address. Nothing in the reviewed text forbids them.
+     - medium
+     - None in the design: a slot belongs to one owner at a time, and the
+       writer and both readers take a bank only through its slot
+       (Chitral-ULSW interface, section 5), which the timeline models
+       check. The gating keeps the bank's chip enable as it was, so it
+       does not change this case.
+     - Timeline models; top-level bench
+   * - GR-4
+     - Map reads in adjacent cycles: a read that meets a write is held,
+       and a second read in the next cycle is lost.
+     - medium
+     - None: a map read is issued only on a frame strobe that schedules a
+       frame, and a strobe that follows a scheduled frame before it
+       starts is an overrun and reads nothing, so two map reads never
+       fall in adjacent cycles. The gating does not change this.
+     - ``+case=timeline``, ``+case=cutover`` (strobe overruns)
+   * - GR-5
+     - A map write during a converter reset would store a descriptor
+       whose valid bit is not set.
+     - medium
+     - None: the only writer is the parser, which the same converter
+       reset holds, so no write reaches a map in reset; the scheduler
+       that reads the maps is held too.
+     - ``+case=reset_dac``; four-state reset simulation
+   * - GR-6
+     - If a source of a gate enable were reset asynchronously, the enable
+       could fall at the gate's clock edge and clip a clock pulse.
+     - medium
+     - None: every enable source is a register on clk_qtr whose reset is
+       the synchronous converter reset; the MAC reset reaches no memory
+       enable. The gate's enable is timed by the gating check at every
+       corner in both modes.
+     - Clock gate checks (``make gating-report``); sign-off slack
+       (gating)
+   * - GR-7
+     - The plan said the synthesized gate cannot drive the memory clock
+       pin within the slew limit without naming the cell or the limit.
+     - low
+     - Text names them: ICGx2 into the 25 fF pin gave 196 ps at SS in the
+       first layout against the specification's 80 ps for clock pins, and
+       the tree stage takes ICGx5 of the tree's threshold
+       (CTS_MEMORY_GATE).
+     - Sign-off electrical; clock report
+   * - GR-8
+     - Section 2 says a gate with its enable held at 1 by case analysis
+       would pass no edge; the cell would pass every edge. Leaving test
+       mode without both resets can leave map valid bits and enables as
+       scan left them.
+     - low
+     - The sentence is about the timer, which passes no edge through a
+       gate whose enable is held at 1, and now says so. After test mode
+       both resets are required (integration notes), and the test mode
+       exit check plays a case after them.
+     - Test mode exit (``make test-exit``, ``make test-exit-bad``)
+
+7 Results
 =========
 
 The table below gives the state of the test or run named for each finding,
