@@ -4,7 +4,7 @@
 
 # The cones of the changed registers are taken from the current synthesis
 # and copied into the final database of an earlier layout.
-ECO_BUILD   = $(BUILD)_eco
+ECO_BUILD   ?= build/eco
 ECO_HASHES  = $(ECO_BUILD)/hashes
 ECO_LOGS    = $(ECO_BUILD)/logs
 ECO_REPORTS = $(ECO_BUILD)/reports
