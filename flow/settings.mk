@@ -58,6 +58,7 @@ SPARE_MASTERS          = INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 AOI21x1 OAI21x
 SPARE_TIE              = TIELOx1
 SPARE_UNITS            = u_status u_config u_ingest.u_parser u_cutover
 SPARE_UNIT_CLUSTERS    = 2
+SPARE_ROOT_CLEARANCE   = 20
 
 # Scan
 SCAN_CHAINS            = 16

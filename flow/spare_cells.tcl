@@ -73,6 +73,9 @@ proc blocked {place} {
   foreach box $::blockages {
     if {[overlaps $place [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} { return 1 }
   }
+  foreach box $::keepouts {
+    if {[overlaps $place $box]} { return 1 }
+  }
   foreach other $::taken {
     if {[overlaps $place $other]} { return 1 }
   }
@@ -92,6 +95,23 @@ proc nearest_place {x y} {
     }
   }
   return $best
+}
+
+# Clock roots
+# The root gates and multiplexers stand together where placement put them,
+# and the trees start there. A cluster among them took the room of the
+# first tree buffers and made the clk_dac tree two levels deeper and 30 ps
+# later, so the clusters keep SPARE_ROOT_CLEARANCE from every root cell.
+set clearance [expr {round($::env(SPARE_ROOT_CLEARANCE) * $dbu)}]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_clkgen\.u_(gate|mux)_[a-z0-9_]+\.u_(icg|mux)$} [$inst getName]]} continue
+  set box [$inst getBBox]
+  lappend keepouts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+    [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+if {[llength $keepouts] != 13} {
+  error "Spare cells: found [llength $keepouts] of the 13 clock root cells"
 }
 
 set taken {}
