@@ -405,18 +405,18 @@ TIELOx1      1       holds every input of the cluster low
 ===========  ======  ==========================================================
 
 A cluster is 4.266 um wide and covers 1.152 um2. Its 21 inputs share the
-tie cell, under the fanout limit of 24 in the constraints. Release 1.2's
-netlist gives the figures below.
+tie cell, under the fanout limit of 24 in the constraints. The release 1.4
+netlist gives the figures below (the global placement log of run
+r16_new_base).
 
 ============================================  ================================
 Quantity                                      Value
 ============================================  ================================
-Logic cells at the end of global placement    50,078
-Spares asked for                              501
+Logic cells at the end of global placement    49,800
+Spares asked for                              498
 Clusters                                      50, of which 42 on the grid
 Spare cells                                   500, and 50 tie cells
 Area                                          57.6 um2
-Starting utilization, floorplan check         54.02%, against 53.79% without
 ============================================  ================================
 
 8.2 Placement
@@ -433,9 +433,15 @@ rows, the pitch starts from
    p = \sqrt{A_{rows} / G}
 
 and shrinks by 2% until the rows hold at least G points. Points beyond G are
-dropped nearest the unit clusters first. Release 1.2's rows cover
-18,233 um2, so 42 clusters give a pitch of 20.84 um, at which 45 points
-fall on rows and three are dropped.
+dropped nearest the unit clusters first. For 42 clusters the pitch comes
+to 19.61 um, at which 45 points fall on rows and three are dropped.
+
+No cluster stands within SPARE_ROOT_CLEARANCE (20 um) of a clock root gate
+or multiplexer. The thirteen root cells stand together at the notch's inner
+corner, where the trees start. A cluster among them in the first layout
+with spares took the room of the first tree buffers, and the clk_dac tree
+came out two levels deeper, with its insertion at 339.4 ps at SS against
+the 350 ps limit; with the clearance it is 323.8 ps.
 
 Two more clusters (SPARE_UNIT_CLUSTERS) go to each of the status,
 configuration, parser and cutover units (SPARE_UNITS). These units hold
@@ -446,16 +452,16 @@ is found by its registers. The status unit's link FIFO and synchronizer are
 sub-units and are left out, since the FIFO stands at the west edge, away
 from the status registers. A unit's registers are cut across their longer
 side into two equal groups, and a cluster goes to the free place nearest each
-group's centre. The unit clusters of release 1.2 are given below.
+group's centre. The unit clusters of release 1.4 are given below.
 
-==================  =========  ======================================
-Unit                Registers  Cluster centres (um)
-==================  =========  ======================================
-u_status            150        (23.5, 56.0), (30.4, 57.4)
-u_config            116        (50.3, 53.6), (49.4, 60.9)
-u_ingest.u_parser   106        (31.7, 68.7), (27.2, 81.4)
-u_cutover           266        (38.3, 69.8), (51.5, 62.0)
-==================  =========  ======================================
+==================  ======================================
+Unit                Cluster places (um)
+==================  ======================================
+u_status            (24.4, 67.6), (31.2, 67.6)
+u_config            (45.5, 70.3), (45.6, 76.0)
+u_ingest.u_parser   (29.7, 78.4), (27.7, 90.9)
+u_cutover           (35.5, 81.7), (48.6, 74.1)
+==================  ======================================
 
 The four units lie together between the bank rows, west of the sequence
 maps. Nine clusters stand in the 36 by 35 um area that holds them, against
@@ -468,8 +474,9 @@ Every input of a cluster is tied low by its own TIELOx1 (spare_<c>_tie, net
 spare_<c>_low), and every output is left without a net. The flop's D and
 clock pins are tied low too, so it belongs to no clock tree, and its
 DFFHQN master is not an SDFH one, so the scan stitch leaves it off the
-chains. The timer lists the 50 spare clock pins as unclocked registers,
-which the sign-off accepts for a constant clock pin.
+chains. The timer lists the 50 spare clock pins as unclocked registers.
+The sign-off accepts a constant clock pin, and the flow's design check
+passes a register clock pin that a tie cell drives.
 
 The tie cells and the logic spares are held by set_dont_touch, so that
 repair and sizing leave them alone. Repair reports the 50 tie nets as

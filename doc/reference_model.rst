@@ -363,12 +363,12 @@ frame, and no frame is cut by a reset while it is being discarded. CUTOVER is
 read only after an accepted arming. When event 0xC and event 0x7 arise at one
 edge, the model sends 0xC first.
 
-10 Release 1.3 patch
-====================
+10 OVERFLOW read clear
+======================
 
-Release 1.3's patch (eco/bench.patch) changes the model and the generator
-in a copy of the sources, and the committed model stays release 1.2's. In
-the patched model OVERFLOW is read-to-clear and saturates at 0xFFFF, as the
+Release 1.3 changed the model and the generator in a patched copy of the
+sources; from release 1.4 on the committed model and generator carry the
+change. In the model OVERFLOW is read-to-clear and saturates at 0xFFFF, as the
 interface document, section 4.1, gives it. A reset clears the words that
 wait in the status FIFO and the reads that wait in the ingest FIFO, where
 release 1.2's model refused such a timing. A read step may carry a marker

@@ -535,14 +535,14 @@ that document can tell them from the design.
   is taken (4 to 24 clk_dac cycles in the timing model), so no case can
   place a strobe on that edge with a known outcome.
 
-11 Release 1.3 patch
-====================
+11 OVERFLOW read clear
+======================
 
 Release 1.3 makes OVERFLOW clear when it is read (interface document,
-section 4.1). The committed bench, model and cases stay release 1.2's. The
-patch eco/bench.patch changes the model, the case generator and the bench
-in a copy under the ECO's build folder, where make generates the cases
-again. Every check of the base bench stays.
+section 4.1). Release 1.3 made the change in the model, the case generator
+and the bench of a patched copy; from release 1.4 on the committed bench,
+model and generator carry it, and tests/cases/ holds the four new cases
+that the generator writes. Every check of the base bench stays.
 
 11.1 Changes
 ------------
@@ -620,7 +620,7 @@ on a lost read-back and a clear that wins over a drop of its cycle passed
 the top-level bench, while a clear on any read-back, an uncounted dropped
 read-back and a count cleared by a MAC reset were caught.
 
-The status unit bench (eco/sim/status_unit_tb.sv, ``make eco-status-unit``)
+The status unit bench (sim/status_unit_tb.sv, ``make status-unit``)
 covers them. It drives the status unit alone, keeps its own model of the
 merge queue and the count from the interface document, and compares the
 count on every clk_qtr cycle (22,147 cycles) and the invariant at 16 quiet
@@ -630,10 +630,10 @@ clearing cycle with the link held, back-to-back reads with the FIFO full, a
 read-back dropped at the FIFO, both resets with words in flight, a MAC reset
 that clears a read-back in the FIFO, and saturation, with a read lost at
 0xFFFF and the read that returns 0xFFFF and clears it. ``make
-eco-status-unit-bad`` shows it failing on four planted faults: a lost
+status-unit-bad`` shows it failing on four planted faults: a lost
 read-back that clears, a clear that wins over its cycle's drops, a count
-that wraps, and uncounted drops at the FIFO. The first two are also faults
-of the ECO's sign-off configuration.
+that wraps, and uncounted drops at the FIFO, each a patch in sim/ and each
+a fault of the sign-off configuration.
 
 The unit bench's own limits: it places the MAC reset hold 16 clk_qtr
 cycles after rst_mac_n falls and puts no word in the uncertain cycles at
