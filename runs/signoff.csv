@@ -2,19 +2,19 @@ name,figure,value
 chitral_ulsw,bench_latency_mismatch_cycles,0
 chitral_ulsw,bench_replay_latency_cycles,55
 chitral_ulsw,bench_samples_per_kcycle,1000
-chitral_ulsw,cell_area_um2,8050.7
+chitral_ulsw,cell_area_um2,8124.88
 chitral_ulsw,core_area_um2,29492.3
 chitral_ulsw,die_area_um2,30254.5
 chitral_ulsw,excepted_endpoints,2668
 chitral_ulsw,exceptions,22
-chitral_ulsw,hold_slack_ns,0.01438
+chitral_ulsw,hold_slack_ns,0.014593
 chitral_ulsw,max_delays_ns,12.888
 chitral_ulsw,period_ns,0.888888
-chitral_ulsw,power_mw,42.0705
-chitral_ulsw,setup_slack_ns,0.024883
-chitral_ulsw,synth_cells,50078
-chitral_ulsw,timed_endpoints,55802
-chitral_ulsw,wire_length_um,265108
+chitral_ulsw,power_mw,34.7873
+chitral_ulsw,setup_slack_ns,0.036204
+chitral_ulsw,synth_cells,49800
+chitral_ulsw,timed_endpoints,55832
+chitral_ulsw,wire_length_um,276020
 chitral_ulsw_eco,bench_latency_mismatch_cycles,0
 chitral_ulsw_eco,bench_replay_latency_cycles,55
 chitral_ulsw_eco,bench_samples_per_kcycle,1000
