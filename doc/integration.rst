@@ -487,19 +487,21 @@ the bench's sustained workload at TT.
 ==============================  =========================================
 Figure                          Value
 ==============================  =========================================
-Power, workload at TT           42.07 mW, memories included
-Leakage                         1.31 mW
+Power, workload at TT           34.79 mW, memories included
+Leakage                         1.32 mW
 Memories, as assumed            17.2 mW: 2.0 mW a bank (8), 0.6 mW a map (2)
-Memories in the power figure    26.0 mW (sign-off's macro power)
-Static IR drop in the block     1.21% (8.5 mV) of 0.7 V
+Memories in the power figure    18.58 mW (sign-off's macro power)
+Static IR drop in the block     0.65% (4.5 mV) of 0.7 V
 Limit of the stack              3% (21 mV)
-Share that the block takes      40% of the limit
-Left for the parent             1.79% (12.5 mV) to the block's M9 straps
+Share that the block takes      22% of the limit
+Left for the parent             2.35% (16.5 mV) to the block's M9 straps
 ==============================  =========================================
 
 The block's drop was analysed with ideal supplies at its M9 straps. The
 parent's drop up to those straps adds to it, so it must stay within the
-1.79% that is left if the 3% is to hold at every cell of the block.
+2.35% that is left if the 3% is to hold at every cell of the block. The
+figures are those of run r16_new_base (release 1.4); release 1.3 drew
+42.07 mW with 1.21% of drop.
 
 10 Estimates and checks
 =======================
@@ -558,3 +560,31 @@ netlist and SPEF replace release 1.2's. Clock insertion and skew at the
 pins are release 1.2's, and so are the port budgets and exceptions of
 sections 3 to 5. Power on the workload is 42.071 mW and the IR drop 1.21%.
 
+
+12 Release 1.4
+==============
+
+Release 1.4 is a new layout of the same block on release 1.2's outline,
+pins and pin order, from run r16_new_base. For the parent the changes are
+the following.
+
+* The LEF abstract of ``make views`` equals release 1.2's and release
+  1.3's byte for byte. The GDS, netlist, SPEF, timing views and hand-off
+  constraints replace release 1.3's and are checked as in section 10.
+* Power on the workload falls from 42.07 mW to 34.79 mW, and the static
+  drop in the block from 1.21% to 0.65% (section 9). The saving is in the
+  memories' clock pins, which are now clocked only in a cycle that reads or
+  writes them (block plan, section 4.1). The memories' power stays an
+  estimate, since they have no power view.
+* OVERFLOW clears when it is read, as in release 1.3 (section 11 and the
+  interface document, section 4.1); the behaviour is now in the RTL.
+* scan_en also opens the ten memory clock gates. During scan shift every
+  scan_clk edge reaches the memories, as before; the memories are on no
+  chain. After test mode both resets are needed, as before (section 7).
+* The layout holds 500 tied spare cells in 50 clusters and 50 tie cells
+  (doc/spare_cells.csv), for a later change in the metal layers only.
+  They have no function and no port.
+* The clock trees are built again. Insertion at SS is 323.8 ps for clk_dac
+  and up to 310.8 ps for the divided clocks, and the arrival windows and
+  port budgets of sections 3 and 4 are those of the new layout. The port
+  budgets keep their form.

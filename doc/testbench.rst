@@ -411,7 +411,13 @@ default, 1.0        29 of 30 (96.7%)        18 of 20 (90.0%)        5, 91, 98
 seed 2, 1.0         28 of 30 (93.3%)        18 of 20 (90.0%)        8, 22, 97, 101
 default, 1.1        30 of 30 (100%)         18 of 20 (90.0%)        91, 98
 seed 2, 1.1         28 of 30 (93.3%)        19 of 20 (95.0%)        5, 8, 97
+default, 1.4        30 of 30 (100%)         18 of 20 (90.0%)        91, 97
 ==================  ======================  ======================  ===================
+
+The row of release 1.4 is run r16_new_base's mutants check, on the RTL with
+the read clear and the memory clock gates. Its survivor 91 is the read
+pointer clear of default 91 below, and its survivor 97 is the drain counter
+mutant of default 98 below; the other numbers moved with the RTL.
 
 In the second draw of release 1.0 one further mutant was proved equivalent
 by the check and replaced. Mutant numbers are those of each draw's own list.

@@ -209,6 +209,46 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,056
      - 53,989
+   * - r16a_gated
+     - 5a922a3 with a trial tree stage
+     - GDS, sign-off slack, placement, power and clocks
+     - +42.8
+     - 0
+     - +14.5
+     - not recorded
+     - not run
+     - 8,085
+     - 54,094
+   * - r16d_spares
+     - d909a65 with the tree stage of edc7aef
+     - GDS, sign-off slack, placement, power, clocks, electrical, structure
+     - +35.1
+     - 0
+     - +14.4
+     - not recorded
+     - not run
+     - 8,135
+     - 54,593
+   * - r16_new_base
+     - 3af021c
+     - GDS, whole sign-off with ``--record``
+     - +36.2
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,125
+     - 54,433
+   * - r17_release
+     - 143a44c
+     - ``make signoff`` from an empty build folder with ``--release``
+     - +36.2
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,125
+     - 54,433
 
 2 Records
 =========
@@ -247,4 +287,10 @@ r14_eco.rst                   Release 1.3's ECO: the OVERFLOW read clear's
                               the patch's two forms, cone trials, frozen
                               figures and the paths through the new cones.
 r15_release.rst               Release run of version 1.3 from a fresh clone.
+r16_new_base.rst              Release 1.4's new base: trial builds of the
+                              memory clock gates and spare cells, power
+                              before and after, gate checks, clock trees,
+                              the flow against the sign-off on the worst
+                              paths, the parser's design rule buffers.
+r17_release.rst               Release run of version 1.4 from a fresh clone.
 ============================  ==============================================
