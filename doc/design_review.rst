@@ -636,7 +636,8 @@ the sign-off checks in run r12_derivative of the runs table (release
 report, which are described in doc/own_checks.rst and the README. The EC
 rows were run on release 1.3's patched copy and layout: the bench in the
 ECO configuration's sign-off (run r14_eco), the status unit bench by
-``make eco-status-unit``.
+``make eco-status-unit`` at commit a9543ef. The GR rows were run on release
+1.4's layout in run r17_release.
 
 .. list-table::
    :header-rows: 1
@@ -814,3 +815,27 @@ ECO configuration's sign-off (run r14_eco), the status unit bench by
    * - EC-10
      - none
      - document only
+   * - GR-1
+     - Sign-off slack, hold at SS, TT and FF in both modes
+     - passes, +14.6 ps at FF (r17_release)
+   * - GR-2
+     - Memory gate unit bench; top-level bench
+     - pass (r17_release)
+   * - GR-3
+     - Timeline models; top-level bench
+     - pass
+   * - GR-4
+     - ``+case=timeline``, ``+case=cutover``
+     - pass (r17_release)
+   * - GR-5
+     - ``+case=reset_dac``; four-state reset simulation
+     - pass (r17_release)
+   * - GR-6
+     - ``make gating-report``; sign-off slack
+     - pass, worst gate check +135.2 ps (hold, FF) (r17_release)
+   * - GR-7
+     - Sign-off electrical; clock report
+     - pass (r17_release)
+   * - GR-8
+     - ``make test-exit``, ``make test-exit-bad``
+     - pass; the converter reset alone is rejected (r17_release)
