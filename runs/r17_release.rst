@@ -40,4 +40,5 @@ unit bench.
 
 The drc check judges 66 of the die's windows in a draw. Four further draws
 were run on the same layout with ``signoff run signoff/chitral_ulsw.toml
---only drc --seed N``; @@DRC_SEEDS@@
+--only drc --seed N``, for N from 2 to 5. Each passed its 3 items with
+no marker in a judged rule.
