@@ -13,9 +13,11 @@ notch. These notes give what chip integration needs beyond the interface
 document (Chitral-ULSW interface and behaviour), which specifies the ports,
 packets, registers and behaviour.
 
-Figures that follow the layout are those of run r12_derivative, the final
-layout of release 1.2 at commit 39106ef, whose layout ``make views`` reads.
-A figure taken on an earlier layout names its run.
+Figures that follow the layout are those of release 1.4, run r16_new_base,
+whose layout ``make views`` reads. Run r17_release rebuilt that layout byte
+for byte with ``make signoff`` in a fresh clone of commit 143a44c, and the
+reports and logs of its build give the figures below unless a section names
+another run.
 
 1 Hand-off files
 ================
@@ -55,7 +57,8 @@ utilization of the area-recovered netlist (Chitral-ULSW floorplan, section
 which were release 1.0's. The die is a rectangle of 213.030 by 142.020 um
 less a notch of 74.574 by 56.700 um, whose inner corner lies at
 (138.456, 85.320) um. The notch holds no cell, wire or supply strap of the
-block. The two outlines are compared below, in um from the die's lower left
+block. Releases 1.3 and 1.4 keep this outline, its pins and their order.
+The two outlines are compared below, in um from the die's lower left
 corner.
 
 ==============================  ======================  ======================
@@ -113,21 +116,27 @@ clk_qtr with root clock gates matched to the clk_dac root, so one arrival
 window serves all three clocks. clk_mac enters on the west edge and is
 asynchronous to the rest.
 
+Each memory is clocked through its own clock gate, which sits on a clk_qtr
+leaf beside the memory, so the memory's clock pin sees the edge one gate
+delay after that leaf (block plan, section 4.1). Release 1.2 clocked the
+memories a buffer ahead of their registers instead. The gated pins still
+set the early end of clk_qtr's window, since bank 4's clock pin is the
+earliest clk_qtr pin at both corners.
+
 The table below gives the earliest and latest rising clock arrival at the
 registers, lockup latches and memories, from each clock pin, with the 5%
 derates of the functional hand-off constraints, as the flat sessions of
-``make check-views`` report them. The earliest is an early arrival and the
-latest a late one. Without the derates the SS window of clk_dac is 273.2 to
-291.5 ps (``make clock-report``). The memories are clocked about a buffer
-ahead of the registers, so they set the early end of clk_qtr's window.
+``make check-views`` report them in run r17_release. The earliest is an
+early arrival and the latest a late one. Without the derates the SS window
+of clk_dac is 270.5 to 323.8 ps (``make clock-report``, run r17_release).
 
 =========  ===================  ===================
 Clock      SS, ps               FF, ps
 =========  ===================  ===================
-clk_dac    240.7 to 306.1       136.8 to 177.2
-clk_half   238.9 to 297.5       137.4 to 170.3
-clk_qtr    226.4 to 301.5       128.2 to 174.8
-clk_mac    250.5 to 297.8       150.3 to 178.9
+clk_dac    243.7 to 339.9       142.2 to 196.0
+clk_half   263.8 to 326.4       151.3 to 186.5
+clk_qtr    261.4 to 325.4       148.4 to 188.5
+clk_mac    223.6 to 302.9       135.7 to 182.2
 =========  ===================  ===================
 
 3.2 PHY sample buses
@@ -144,18 +153,18 @@ of the clk_dac edge and may not change before 40 ps after it.
 The table below gives the window in which the tx pins change after a
 clk_dac edge at the pin, and the slack that the PHY's setup and hold leave.
 The window is the latest late and the earliest early arrival at the tx pins
-in the flat layout, with the derates, as the sign-off times them. The
-layout tool's timer, which section 6 uses, reads the worst tx setup slack
-2.7 ps below the sign-off's (60.2 against 62.9 ps at SS). Each output
-register and its port buffer sit next to the pins.
+in the flat layout, with the derates, as the sign-off times them in run
+r17_release. The layout tool's timer, which section 6 uses, reads the worst
+tx setup slack 2.0 ps below the sign-off's (44.7 against 46.7 ps at SS).
+Each output register and its port buffer sit next to the pins.
 
 =================  ======================  ======================
 Figure             SS                      FF
 =================  ======================  ======================
-Latest change      444.3 ps (tx1)          241.0 ps (tx1)
-Earliest change    353.6 ps (tx1)          197.5 ps (tx1)
-Setup slack        +62.9 ps (tx1)          +266.2 ps (tx1)
-Hold slack         +313.6 ps (tx1)         +157.5 ps (tx1)
+Latest change      460.5 ps (tx1)          254.3 ps (tx1)
+Earliest change    372.3 ps (tx0)          212.9 ps (tx0)
+Setup slack        +46.7 ps (tx1)          +252.9 ps (tx1)
+Hold slack         +332.3 ps (tx0)         +172.9 ps (tx0)
 =================  ======================  ======================
 
 The parent must route clk_dac from the PHY to the block's pin so that the
@@ -197,22 +206,23 @@ registers. The hand-off constraints name the register clock pin that lies
 nearest that mean at both corners as the reference pin of each budget. A
 parent that reads the netlist and parasitics can keep that form. A parent
 that reads the timing views cannot see the pin and must add its arrival to
-the budgets, relative to the clock at the block's pin, as given below.
+the budgets, relative to the clock at the block's pin, as given below for
+run r17_release.
 
 ==========  ============================================  =========  ===========  ===========
 Clock       Reference pin                                 Corner     Mean, ps     Pin, ps
 ==========  ============================================  =========  ===========  ===========
-clk_mac     u_ingest.u_link.u_fifo.storage[7][16]         SS         277.5        258.6/296.3
-            $_DFFE_PP_/CLK                                FF         166.3        155.3/177.3
-scan_clk    u_chain0.u_farrow.part[1].filter[1].stage[1]  SS         355.0        327.7/382.3
-            .used.sum[16]$_DFF_P_/CLK                     FF         193.0        179.0/207.0
+clk_mac     u_ingest.u_link.u_fifo.storage[8][11]         SS         281.7        262.5/301.0
+            $_DFFE_PP_/CLK                                FF         169.5        158.3/180.7
+scan_clk    u_chain0.frame_frequency[19]$_DFFE_PP_/CLK    SS         347.2        323.5/370.7
+                                                          FF         193.6        180.8/206.4
 ==========  ============================================  =========  ===========  ===========
 
 The pin's arrival is given as early/late. With the views, a link input then
 takes an input delay of 900 ps plus the late arrival as its maximum and
 100 ps plus the early arrival as its minimum, and a link output takes
 900 ps less the early arrival and 100 ps less the late arrival. At SS this
-is 1196.3 and 358.6 ps for the inputs and 641.4 and -196.3 ps for the
+is 1201.0 and 362.5 ps for the inputs and 637.5 and -201.0 ps for the
 outputs. The boundary check's parent constraints do exactly this
 (tests/cases/boundary_top.sdc).
 
@@ -338,38 +348,43 @@ constraints do inside, or it reads other timing than the block's.
   without the bound a clk_dac register's path to sts_data is timed as a
   single-cycle path into clk_mac and fails by 1.4 ns.
 
+The figures of these three points were measured on release 1.2's layout
+(run r12_derivative) and were not taken again on release 1.4's.
+
 The table below compares each interface's worst slack in such a parent
 (``make check-views``) with the flat layout's at the same corner, both with
-the hand-off constraints and the budgets of section 4. The view may read at
-most 1.5 ps more and at most 30 ps less slack than the flat layout. The link
-outputs read up to 27.0 ps less in the view at SS (sts_data[0] setup) and
-16.2 ps less at FF, because the flat timing takes back the reconvergence
+the hand-off constraints and the budgets of section 4, in run r17_release.
+The view may read at most 1.5 ps more and at most 30 ps less slack than the
+flat layout. The link outputs read about 26 ps less in the view at SS and
+16 ps less at FF, because the flat timing takes back the reconvergence
 pessimism of the clk_mac tree that the launching register shares with the
-reference pin, which the parent cannot see. That credit is at most the
-10% spread of the derates on the clk_mac insertion, which reaches 283.7 ps
-at SS, so the credit is at most 28.4 ps, inside the tolerance.
+reference pin, which the parent cannot see. That credit is at most the 10%
+spread of the derates on the clk_mac insertion, which reaches 288.5 ps at
+SS (``make clock-report``), so the credit is at most 28.9 ps, inside the
+tolerance.
 
 ==============  =====  =========  =========  =========  =========
 Interface       Check  SS flat    SS view    FF flat    FF view
 ==============  =====  =========  =========  =========  =========
-ingest inputs   setup  416.9      417.9      717.1      717.8
-ingest inputs   hold   104.4      104.3      92.2       91.8
-ing_ready       setup  632.1      605.3      844.6      828.6
-ing_ready       hold   302.8      277.4      193.3      178.4
-sts_ready       setup  673.3      674.4      862.3      863.0
-sts_ready       hold   148.6      148.5      114.3      114.0
-status outputs  setup  146.1      119.2      594.9      579.1
-status outputs  hold   299.9      274.6      189.8      174.8
-frm_strobe      setup  842.7      843.8      939.8      940.5
-frm_strobe      hold   126.6      126.5      103.1      102.8
-tx0 bus         setup  70.4       70.1       270.2      270.0
-tx0 bus         hold   315.9      316.2      157.8      158.1
-tx1 bus         setup  60.2       59.7       265.1      264.7
-tx1 bus         hold   314.7      315.0      157.8      158.0
+ingest inputs   setup  399.9      400.7      715.5      715.9
+ingest inputs   hold   99.6       99.6       90.1       90.0
+ing_ready       setup  630.5      604.4      836.8      820.9
+ing_ready       hold   294.1      268.4      190.7      175.5
+sts_ready       setup  744.3      745.1      894.6      895.0
+sts_ready       hold   155.5      155.5      116.8      116.7
+status outputs  setup  154.2      128.1      599.1      583.3
+status outputs  hold   317.0      291.5      199.5      184.2
+frm_strobe      setup  817.2      817.9      929.1      929.6
+frm_strobe      hold   146.0      146.1      110.5      110.4
+tx0 bus         setup  54.5       54.1       255.1      254.8
+tx0 bus         hold   333.6      334.0      173.3      173.5
+tx1 bus         setup  44.7       44.2       252.0      251.6
+tx1 bus         hold   339.3      339.7      174.5      174.7
 ==============  =====  =========  =========  =========  =========
 
-Slacks are in ps. Every port of these interfaces was also compared alone.
-The largest differences were -27.0 ps at SS and -16.2 ps at FF, within the
+Slacks are in ps. Every port of these interfaces was also compared alone,
+316 rows at each corner. The largest differences were -27.0 ps at SS
+(sts_data[31] setup) and -16.1 ps at FF (sts_data[15] setup), within the
 tolerance.
 
 7 Resets
@@ -423,7 +438,9 @@ Full scan runs with test_mode at 1, which makes the root clock multiplexer
 of every clock select scan_clk, bypasses the dividers and holds the reset
 synchronizers inactive. clk_dac is held at 0 during shift. scan_en is a
 timed input on scan_clk at 100 MHz, with the budgets of section 4.1, and
-drives the test enable of every clock gate. The reset synchronizers and the
+drives the test enable of every clock gate. The ten memory clock gates are
+among them, so every scan_clk edge reaches the memories during shift, as
+it did before the gates were added. The reset synchronizers and the
 clk_dac gate's enable register are not in the chains. ASAP7's scan flop has
 an inverting output, so a chain of odd length inverts the pattern that it
 shifts. Shift leaves every register at an arbitrary value, so after
@@ -437,40 +454,44 @@ both clocks running, as at power-up, before functional operation
 Chain n runs from scan_in[n] to scan_out[n]. The 16 chains hold 10,855
 flops, 677 to 679 each, so a load takes 679 shift cycles, which is 6.79 us
 at 100 MHz. The chains follow the clock trees, and a chain that passes from
-one tree to the next does so through a lockup latch. The latch is a DLLx1,
-open while its clock is low and clocked from the tree of the flop before
-it. The next flop samples on the rising edge, after the latch has closed,
-so the hold margin between two trees is half a scan period whatever their
-skew. Eight chains hold one latch each, and the others none. The latch
-passes its data unchanged, so the nine chains of odd length (0, 3, 4, 5, 6,
-8, 10, 11 and 13) invert the pattern that they shift.
+one tree to the next does so through a lockup latch. The latch is open
+while its clock is low and is clocked from the tree of the flop before it.
+The next flop samples on the rising edge, after the latch has closed, so
+the hold margin between two trees is half a scan period whatever their
+skew. Eight chains hold one latch each, and the others none. Seven latches
+are DLLx1, and the flow sized chain 4's to an LVT DLLx3. The latch passes
+its data unchanged, so the thirteen chains of odd length, all but chains 5,
+8 and 12, invert the pattern that they shift.
 
-The chains are listed below with the trees that each passes through, from
-scan_in to scan_out, and the flops on each tree where there are two. A
-tree is named by its clock and by the converter chain whose clock gate
-drives it. The generator trees hold the clock generator's flops behind the
-clk_dac and clk_half root multiplexers, and the clk_qtr root tree holds the
-clk_qtr flops outside the converter chains.
+The chains of run r16_new_base are listed below with the trees that each
+passes through, from scan_in to scan_out, and the flops on each tree where
+there are two. The lengths are those of the flow's scan chain report, and
+the trees those that the floorplan check prints in run r17_release. The
+scan stitching found 10,855 flops in 16 chains over 10 clock trees, with
+8 lockup latches. A tree is named by its clock and by the converter chain
+whose clock gate drives it. The generator trees hold the clock generator's
+flops behind the clk_dac and clk_half root multiplexers, and the clk_qtr
+root tree holds the clk_qtr flops outside the converter chains.
 
 =====  ======  =========================================================
 Chain  Flops   Trees from scan_in to scan_out
 =====  ======  =========================================================
-0      679     clk_dac chain 1
-1      678     clk_dac chain 1 (83), clk_half chain 1 (595)
-2      678     clk_dac chain 1
-3      679     clk_dac chain 1
-4      679     clk_half chain 1 (350), clk_qtr chain 1 (329)
-5      679     clk_dac chain 0
-6      679     clk_qtr chain 1
-7      678     clk_dac chain 0
-8      679     clk_dac chain 0 (211), clk_qtr chain 0 (468)
-9      678     clk_half chain 0 (676), clk_half generator (2)
-10     679     clk_qtr chain 0 (668), clk_dac generator (11)
-11     679     clk_qtr chain 1 (128), clk_dac chain 0 (551)
+0      679     clk_half chain 0 (595), clk_dac chain 0 (84)
+1      679     clk_dac chain 0
+2      679     clk_dac chain 0 (677), clk_half generator (2)
+3      679     clk_qtr chain 0 (329), clk_half chain 0 (350)
+4      679     clk_dac chain 1 (551), clk_qtr chain 0 (128)
+5      678     clk_dac generator (11), clk_qtr chain 1 (667)
+6      679     clk_dac chain 1
+7      679     clk_dac chain 0
+8      678     clk_half chain 1
+9      679     clk_dac chain 1
+10     679     clk_qtr chain 1 (469), clk_dac chain 1 (210)
+11     679     clk_qtr chain 0
 12     678     clk_qtr root
-13     677     clk_mac
-14     678     clk_mac (405), clk_qtr root (273)
-15     678     clk_qtr root (409), clk_half chain 0 (269)
+13     677     clk_qtr root (410), clk_half chain 1 (267)
+14     677     clk_mac (405), clk_qtr root (272)
+15     677     clk_mac
 =====  ======  =========================================================
 
 The gate-level scan simulation flushes every chain in 935 shift cycles,
@@ -515,8 +536,9 @@ section 6 passes through a memory.
 The hand-off files are checked as follows. ``make check-sdc`` times both
 modes at SS and FF with the original and with the hand-off constraints, in
 sessions that load both corners as the generator does, and every path
-group's and every port's worst slack was equal to 0.01 ps. It fails on a
-copy whose link budgets lost their reference pin (299.1 ps apart at SS).
+group's and every port's worst slack was equal to 0.01 ps (788 rows in the
+functional mode and 776 in shift, run r17_release). It fails on a copy
+whose link budgets lost their reference pin (301.0 ps apart at SS).
 ``make check-views`` checks that the views' constraints have no driving
 cell, that the abstract has the L outline, the pins on their faces and
 layers, obstructions on M1 to M7 over the L and none above, and VDD and VSS
@@ -525,10 +547,19 @@ fails on constraints with driving cells, on the abstract as the writer
 leaves it (the notch obstructed on every layer, and M8, M9 and Pad blocked),
 and on the FF view read at SS.
 
-The sign-off passed on this layout with a worst setup slack of +24.9 ps at
-SS in the functional mode and a worst hold slack of +14.4 ps at FF, an IR
-drop of 1.21% and 42.07 mW at TT. The worst hold path is a scan shift path
-between two flops, and the worst setup path runs inside chain 1's NCO.
+The sign-off passed on this layout in run r17_release, as in run
+r16_new_base, with the figures below.
+
+=================================  ==============================================
+Figure                             Value
+=================================  ==============================================
+Worst setup, SS, functional mode   +36.2 ps, chain 0's Farrow filter output to a
+                                   cosine sum of its mixer
+Worst hold, FF, both modes         +14.6 ps, chain 0's NCO offset code to the
+                                   scan input of a cosine partial sum
+Static IR drop                     0.65% of 0.7 V
+Power, workload at TT              34.79 mW
+=================================  ==============================================
 
 11 Release 1.3
 ==============
@@ -549,17 +580,18 @@ around its OVERFLOW reads and reads OVERFLOW again after a MAC reset. Every
 other register, event and status word is unchanged.
 
 For the parent, nothing changes at the boundary. The ECO keeps the outline,
-pins, pin order, clock trees and every start cell's place, and the LEF
-abstract of ``make eco-views`` equals release 1.2's byte for byte. The
-hand-off files are written by ``make eco-views`` into
-``build/chitral_ulsw_eco/views`` with the same names as in section 1, and
-checked as in section 10: the hand-off constraints give the originals'
-slacks, and the boundary comparison reads -27.0 ps at SS and -16.2 ps at FF
-against the tolerance of 30 ps, as for release 1.2. The timing views, GDS,
-netlist and SPEF replace release 1.2's. Clock insertion and skew at the
-pins are release 1.2's, and so are the port budgets and exceptions of
-sections 3 to 5. Power on the workload is 42.071 mW and the IR drop 1.21%.
-
+pins, pin order, clock trees and every start cell's place, and its LEF
+abstract equals release 1.2's byte for byte. At commit a9543ef, ``make
+eco-views`` wrote the hand-off files into ``build/chitral_ulsw_eco/views``
+with the same names as in section 1. In later commits the ECO tools
+(flow/eco.mk) take the start layout and the change list as arguments and
+build in ``build/eco``. The files were checked as in section 10: the
+hand-off constraints give the originals' slacks, and the boundary
+comparison reads -27.0 ps at SS and -16.2 ps at FF against the tolerance of
+30 ps, as for release 1.2. The timing views, GDS, netlist and SPEF replace
+release 1.2's. Clock insertion and skew at the pins are release 1.2's, and
+so are the port budgets and exceptions of sections 3 to 5. Power on the
+workload is 42.071 mW and the IR drop 1.21%.
 
 12 Release 1.4
 ==============
