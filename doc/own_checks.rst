@@ -6,14 +6,19 @@
 Chitral-ULSW own checks
 =======================
 
-Four simulations of the project's own cover what the sign-off command does
+Six simulations of the project's own cover what the sign-off command does
 not run: a scan shift through every chain of the stitched netlist, a bench
 case on the same netlist after a scan load and both resets, a four-state run
-of the RTL through reset, and reset runs over several seeds that hold the
-divider phase and the cutover landing. ``make own-sims`` runs all four, each
-with bad inputs on which it must fail, and exits nonzero on any failure. The
-benches and their scripts are in ``sim/``, and every run builds in
-``build/own_sims``.
+of the RTL through reset, reset runs over several seeds that hold the
+divider phase and the cutover landing, a bench of the status unit alone for
+the OVERFLOW count, and a bench of the replay banks and sequence maps for
+their clock gates. ``make own-sims`` runs all six, each with bad inputs on
+which it must fail, and exits nonzero on any failure. The benches and their
+scripts are in ``sim/``, and every run builds in ``build/own_sims``.
+
+``make own-checks`` first runs the layout checks on the final layout (the
+clock report, the clock gate checks, the hand-off checks and the floorplan
+check, whose results are given in section 3) and then the six simulations.
 
 1 Checks
 ========
@@ -31,6 +36,11 @@ Reset phase  reset-sim        RTL over seeds 1 to 10, in two runs of the cutover
 Test exit    test-exit        the scan shift's netlist after a scan load, with
                               the kit's cell models and the project's RAM
                               models, without timing
+Status unit  status-unit      RTL of the status unit and its link alone, without
+                              timing
+Memory gate  memory-gate      RTL of replay and seqmap alone, with the kit's cell
+                              models and the project's RAM models, without
+                              timing
 ===========  ===============  ==================================================
 
 1.1 Scan shift
@@ -242,67 +252,138 @@ names in the netlist. The player takes the operations WORD, WAIT_MAC,
 STROBE, RESET_DAC, RESET_MAC, WAIT_DAC and END, and fails on any other
 operation and on a case that counts dropped status words.
 
+1.5 Status unit bench
+---------------------
+
+The bench (sim/status_unit_tb.sv) drives the status unit alone and keeps its
+own model of the merge queue and of the OVERFLOW count, which clears when it
+is read. It compares the count on every clk_qtr cycle and the accounting
+invariant at 16 quiet points, over twelve scenarios. Among them are the
+points that the top-level bench cannot reach at the ports: a read-back lost
+in a full merge queue, drops in the clearing cycle and saturation at
+0xFFFF. The run passes with ``STATUS PASS`` and no ``STATUS FAIL``. The
+bench, its scenarios and its limits are described in the test plan
+(Chitral-ULSW testbench, section 11.3).
+
+1.6 Memory gate unit bench
+--------------------------
+
+The bench (sim/memory_gate_tb.sv) drives replay and seqmap alone and checks
+the ten gated memory clocks at every clk_qtr edge. Each gated clock must
+pulse in exactly the cycles that read or write its memory and in every
+cycle with scan_en high, and every rd_out must equal that of a copy of the
+memory model clocked by the ungated clk_qtr. The run passes with ``MEMGATE
+PASS`` and no ``MEMGATE FAIL``. Its rules of expected access, checks and
+scenarios are given in the test plan (Chitral-ULSW testbench, section 12).
+
 2 Failing inputs
 ================
 
-Each check was seen to fail on the bad inputs below, which its own target
-builds in ``build/own_sims`` and which must make the check fail.
+Each simulation was seen to fail on the bad inputs below, which its own
+target builds in ``build/own_sims`` and which must make the check fail. The
+outcomes are those of run r17_release.
 
-===========  =============  ========================================================
-Check        Target         Bad input and outcome
-===========  =============  ========================================================
-Scan shift   scan-sim-bad   netlist copy with the scan inputs of the first and the
-                            last scan flop swapped (``swap_scan.py``). Chains 10
-                            and 14 fail, 256 of 256 and 137 of 257 bits differing.
-Four-state   xcheck-bad     RTL copy whose tx_valid registers lose their reset
-                            (``no_reset_tx_valid.patch``). tx0_valid and
-                            tx1_valid are unknown on 142 clk_dac edges, from
-                            32 ns into the reset to E_r + 42.
-Four-state   xcheck-bad     RTL copy whose tx_data registers lose their reset
-                            while tx_valid keeps it (``no_output_reset.patch``).
-                            tx0_data and tx1_data are unknown on the same 142
-                            edges.
-Four-state   xcheck-bad     RTL copy whose chain clocks stop at the release
-                            without a flush (``no_chain_flush.patch``). 18 stage
-                            outputs of chain 1 are unknown at the end, every
-                            data word from the root-raised-cosine filter to the
-                            mixer.
-Four-state   xcheck-bad     RTL copy whose clk_half enables take the flush
-                            inverted (``inverted_half_flush.patch``), the second
-                            mutant draw's survivor 5. Chain 1's clk_half runs on
-                            47 edges after the flush.
-Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whose
-                            divider counter resets to 2 (``shifted_divider.patch``).
-                            Its divided clocks first rise at E_r + 6, and both
-                            landings fall on edge 2 of the clk_qtr cycle.
-Reset phase  reset-sim-bad  seed 11 of the case as generated on an RTL copy whose
-                            back-to-back frames start one clk_qtr cycle late
-                            (``cutover_gap.patch``). Chain 1's first sample comes
-                            8 edges after its place, 3,976 and 4,055 samples
-                            differ from the model, and each chain sends 8 samples
-                            too many.
-Test exit    test-exit-bad  the same run with rst_dac_n alone after test mode and
-                            rst_mac_n held high. The packet count of 204 that the
-                            shift left survives the converter reset, so the MAC
-                            side drops all 105 words of the case. tx0 sends none
-                            of its 3,970 samples, and the five strobes give the
-                            only status words, each event 0x8 (strobe without
-                            frame), where 14 words are expected.
-===========  =============  ========================================================
+===========  ===============  ========================================================
+Check        Target           Bad input and outcome
+===========  ===============  ========================================================
+Scan shift   scan-sim-bad     netlist copy with the scan inputs of the first and the
+                              last scan flop in netlist order swapped
+                              (``swap_scan.py``). Chains 4 and 14 fail, 159 of 256
+                              and 125 of 258 bits differing.
+Four-state   xcheck-bad       RTL copy whose tx_valid registers lose their reset
+                              (``no_reset_tx_valid.patch``). tx0_valid and
+                              tx1_valid are unknown on 142 clk_dac edges, from
+                              32 ns into the reset to E_r + 42.
+Four-state   xcheck-bad       RTL copy whose tx_data registers lose their reset
+                              while tx_valid keeps it (``no_output_reset.patch``).
+                              tx0_data and tx1_data are unknown on the same 142
+                              edges.
+Four-state   xcheck-bad       RTL copy whose chain clocks stop at the release
+                              without a flush (``no_chain_flush.patch``). 18 stage
+                              outputs of chain 1 are unknown at the end, every
+                              data word from the root-raised-cosine filter to the
+                              mixer.
+Four-state   xcheck-bad       RTL copy whose clk_half enables take the flush
+                              inverted (``inverted_half_flush.patch``), the second
+                              mutant draw's survivor 5. Chain 1's clk_half runs on
+                              47 edges after the flush.
+Reset phase  reset-sim-bad    seed 11 of the case as generated on an RTL copy whose
+                              divider counter resets to 2 (``shifted_divider.patch``).
+                              Its divided clocks first rise at E_r + 6, and both
+                              landings fall on edge 2 of the clk_qtr cycle.
+Reset phase  reset-sim-bad    seed 11 of the case as generated on an RTL copy whose
+                              back-to-back frames start one clk_qtr cycle late
+                              (``cutover_gap.patch``). Chain 1's first sample comes
+                              8 edges after its place, 3,976 and 4,055 samples
+                              differ from the model, and each chain sends 8 samples
+                              too many.
+Test exit    test-exit-bad    the same run with rst_dac_n alone after test mode and
+                              rst_mac_n held high. The packet count of 94 that the
+                              shift left survives the converter reset, so the MAC
+                              side takes the case's first 94 words as the rest of
+                              a packet. The run stops at its tenth error. The
+                              first is status word 0, 28000000 where 2C000200
+                              (frame 512 started) is expected.
+Status unit  status-unit-bad  copy whose count clears on a read-back that the full
+                              merge queue loses (``status_lost_read_clears.patch``).
+                              23 errors, the first in the lost read-back scenario,
+                              a count of 4 after the lost read and three drops
+                              where 8 is expected.
+Status unit  status-unit-bad  copy whose read clear wins over the drops of its own
+                              cycle (``status_clear_over_drop.patch``). 42 errors,
+                              the first in random traffic at cycle 627, OVERFLOW 0
+                              where 1 is expected.
+Status unit  status-unit-bad  copy whose count wraps past 0xFFFF instead of
+                              saturating (``status_count_wraps.patch``). 22 errors,
+                              all in the saturation scenario, the first a count of
+                              0 after 16,384 cycles of four drops where 65,535 is
+                              expected.
+Status unit  status-unit-bad  copy that leaves drops at the status FIFO out of the
+                              count (``status_fifo_drop_uncounted.patch``). 46
+                              errors, the first in random traffic at cycle 600,
+                              OVERFLOW 0 where 1 is expected.
+Memory gate  memory-gate-bad  copy whose bank gate enable is held at 1
+                              (``gate_held_open.patch``). 53,414 errors at the
+                              gates and none in read data, the first at cycle 2,
+                              an edge on u_bank[0]'s clock with no access.
+Memory gate  memory-gate-bad  copy whose bank gate leaves out read port 1 while
+                              ce_in keeps it (``gate_misses_read.patch``). 2,760
+                              errors at the gates and 17,052 in read data, the
+                              first at cycle 5, no edge on u_bank[7]'s clock for a
+                              read.
+Memory gate  memory-gate-bad  copy whose map gate enable is held at 1
+                              (``map_gate_held_open.patch``). 11,054 errors at the
+                              gates and none in read data, the first at cycle 2 on
+                              u_map[0].
+Memory gate  memory-gate-bad  copy whose map gate opens on writes only while ce_in
+                              keeps the reads (``map_gate_write_only.patch``).
+                              1,920 errors at the gates and 10,435 in read data,
+                              the first at cycle 5, no edge on u_map[1]'s clock
+                              for a read.
+===========  ===============  ========================================================
+
+The layout checks have bad inputs of their own, which section 3 gives with
+their results. The clock gate checks (``make gating-report-bad``) must fail
+when every check of a gate must keep a margin of 889 ps, a full clk_dac
+period. In run r17_release all 19 gates failed on hold at SS in the
+functional mode.
 
 3 Results
 =========
 
-The results below were taken by ``make own-checks`` at commit ab4a2ed on
-the final layout of run r10_area_recovery (release 1.1, layout of commit
-f2c34fc), and on the RTL of the same commit. ``make own-sims`` takes under
-two minutes on 4 threads.
+The results below were taken by ``make own-checks`` in run r17_release, on
+the final layout that it rebuilt byte for byte from run r16_new_base and on
+the RTL of commit 143a44c. ``make own-sims`` took about 80 s of that run,
+and the whole of ``make own-checks`` about four minutes.
 
 ===========  ======  =========================================================
 Check        Result  Figures
 ===========  ======  =========================================================
 Scan shift   pass    16 of 16 chains flushed in 935 shifts. Lengths 677 to
                      679, with eight lockup latches.
+Test exit    pass    743 shifts of seed 1 leave the MAC packet count at 94,
+                     which the resets clear. tx0 3,970 of 3,970 samples, tx1
+                     0 of 0, 14 of 14 status words, each equal to its file.
 Four-state   pass    no unknown output from 32 ns into the reset to 400
                      clk_dac cycles after the release, and every output 0
                      while the resets are held. The flush ends at E_r + 296,
@@ -316,6 +397,15 @@ Reset phase  pass    10 of 10 seeds agree in each run. clk_half and clk_qtr
                      samples equal the model at their places. Spaced, they
                      come at T_s + 144 and T_s + 140, and all 5,408 and 5,648
                      samples equal the model at their places.
+Status unit  pass    12 scenarios in 22,147 clk_qtr cycles, with 16
+                     accounting checks. 5 reads were taken with a queue drop
+                     and 37 with a FIFO drop, and the count stood saturated
+                     for 82 cycles.
+Memory gate  pass    11 scenarios in 4,035 clk_qtr cycles, of which 1,143
+                     access no memory and 200 have scan_en high. 297 map
+                     reads were held behind a write, and 2,701 reads
+                     returned written words. The figures of each memory are
+                     those of the test plan (testbench, section 12.4).
 ===========  ======  =========================================================
 
 The chain lengths come from the flow's report and the simulation confirms
@@ -325,87 +415,83 @@ found by this check alone.
 In the case as generated, the first strobe of the first cutover run was seen
 at E_r + 748 in seeds 1 and 4, E_r + 752 in seeds 2, 3, 5 and 7 to 10, and
 E_r + 756 in seed 6. Chain 1's first sample came 2,788 edges later in each,
-at E_r + 3,536, 3,540 or 3,544. Over seeds 1 to 30 the same strobe came at
-those three edges in 8, 19 and 3 seeds, and every seed agreed on the RESULT
-line.
+at E_r + 3,536, 3,540 or 3,544. At commit ab4a2ed (release 1.1) the same
+strobe came at those three edges in 8, 19 and 3 of seeds 1 to 30, and every
+seed agreed on the RESULT line.
 
-The test mode exit was added after that run and has not been run on the
-final layout. ``make test-exit-bad``, which runs ``make test-exit`` first,
-ran it at commit 8de1cbe on the scan stitching database of the same commit,
-with the results below. Each simulation took about 4 s on 4 threads, and the
-two targets with the netlist and the scan shift 10.5 s.
+The converter reset alone fails the test mode exit on the packet count.
+rst_dac_n reaches the clk_mac registers only through its own synchronizer,
+which holds ing_ready and sts_valid low, clears the strobe capture and,
+through the ingest FIFO's clear, sets the flag that discards the rest of a
+packet. The count itself is reset only from the rst_mac_n synchronizer,
+since it must survive a converter reset (interface document, section 8.1),
+so the MAC side takes the next words as the rest of a packet. The runs
+below were made at commit 8de1cbe on the scan stitching database of that
+commit, whose shift left a count of 204. With ``+packet_count=0`` the
+converter reset alone passed the case for seeds 1 to 5, so no other
+register that the shift left changed the outcome there. With
+``+packet_count=3`` the case's first three words, register writes of
+chain 0, were dropped and the run failed on tx0 sample 9. Seeds 2 to 5 of
+the stream left counts of 244, 158, 158 and 156, and gave the same outcomes
+as seed 1 with both resets and with rst_dac_n alone. With both resets the
+advance, arming, cutover, reset_mac, timeline and wrap cases also passed
+(``make test-exit TEST_EXIT_CASE=NAME``). The backpressure, maxframe,
+modulation and workload cases use operations that the player does not
+take.
 
-===============  ======  ======================================================
-Resets           Result  Figures
-===============  ======  ======================================================
-both             pass    743 shifts leave the packet count at 204, which the
-                         resets clear. tx0 3,970 of 3,970 samples, tx1 0 of 0,
-                         14 of 14 status words, each equal to its file.
-rst_dac_n alone  fail    packet count 204 at the release. tx0 0 of 3,970
-                         samples, 5 of 14 status words, the first 28000000
-                         where 2C000200 (frame 512 started) was expected.
-===============  ======  ======================================================
+The clock gate checks (``make gating-report``, scripts/gating_report.tcl)
+time the setup and hold slack at the enable and test enable of every
+integrated clock gate, with the derates of the mode's constraints, in both
+modes at SS, TT and FF, a session each. A check fails on a negative slack
+and on a gate with no timed enable in the functional mode. The 19 gates
+are the three root gates, the six chain gates and the ten memory gates.
 
-The converter reset alone fails on the packet count. rst_dac_n reaches the
-clk_mac registers only through its own synchronizer, which holds ing_ready
-and sts_valid low, clears the strobe capture and, through the ingest FIFO's
-clear, sets the flag that discards the rest of a packet. The count itself is
-reset only from the rst_mac_n synchronizer, since it must survive a converter
-reset (interface document, section 8.1), so the MAC side takes the next 204
-words as the rest of a packet. With ``+packet_count=0`` the converter reset
-alone passes the case for seeds 1 to 5, so no other register that the shift
-left changes the outcome here. With ``+packet_count=3`` the case's first
-three words, register writes of chain 0, are dropped and the run fails on
-tx0 sample 9. Seeds 2 to 5 of the stream left counts of 244, 158, 158 and
-156, and gave the same outcomes as seed 1 with both resets and with
-rst_dac_n alone.
-
-With both resets the advance, arming, cutover, reset_mac, timeline and wrap
-cases also pass (``make test-exit TEST_EXIT_CASE=NAME``). The backpressure,
-maxframe, modulation and workload cases use operations that the player does
-not take.
-
-The layout checks of ``make own-checks`` ran on the same final layout, with
-the results below. Each was seen to fail on its bad input in the same run.
+The layout checks of ``make own-checks`` gave the results below in the
+same run, and each was seen to fail on its bad input.
 
 ================  ======  ===================================================
 Check             Result  Figures and bad input
 ================  ======  ===================================================
-Clock report      pass    worst skew 39.4 ps (clk_qtr, SS) in the functional
-                          mode and 39.4 ps (scan_clk, SS) in the shift mode;
-                          insertion at most 291.5 ps (clk_dac, SS); crossing
-                          pairs at most 29.5 ps. Fails on a 5 ps skew limit.
+Clock report      pass    worst skew 53.3 ps (clk_dac, SS) in the functional
+                          mode and 51.1 ps (scan_clk, SS) in the shift mode;
+                          insertion at most 323.8 ps (clk_dac, SS); crossing
+                          pairs at most 24.2 ps. Fails on a 5 ps skew limit.
+Clock gates       pass    every check met at every corner in both modes.
+                          Worst setup +346.2 ps (clk_qtr root gate, SS,
+                          functional mode), worst hold +135.2 ps (chain 1's
+                          clk_dac gate, FF). The memory gates keep at least
+                          +1,804.4 ps of setup and +178.7 ps of hold in the
+                          functional mode. Fails at a margin of 889 ps.
 Floorplan check   pass    outline 213.030 x 142.020 um as frozen, starting
-                          utilization 53.79% of the L's core after scan
+                          utilization 53.95% of the L's core after scan
                           insertion, every macro inside the core, the 13
-                          root cells within 21.3 um of the notch's inner
-                          corner, 6.4% SLVT, 16 chains of 677 to 679 flops
+                          root cells within 24.8 um of the notch's inner
+                          corner, 3.8% SLVT, 16 chains of 677 to 679 flops
                           with 8 lockup latches. Fails on a turned bank, a
                           clk_mac multiplexer moved 60 um west, a moved pin,
                           broken chains and the scan-stitched design drawn
-                          on release 1.1's outline (52.19%).
-Hand-off SDC      pass    both modes' slacks equal the originals' to 0.000 ps.
-                          Fails without the reference pin.
-Hand-off views    pass    boundary slacks within -26.9 ps of the flat layout
-                          at SS and -16.1 ps at FF. Fails on the writer's
+                          on release 1.1's outline (52.34%).
+Hand-off SDC      pass    both modes' slacks equal the originals' to 0.000 ps
+                          (788 and 776 rows). Fails without the reference
+                          pin (301.0 ps apart at SS).
+Hand-off views    pass    boundary slacks within -27.0 ps of the flat layout
+                          at SS (sts_data[31] setup) and -16.1 ps at FF
+                          (sts_data[15] setup). Fails on the writer's
                           abstract, on driving cells in the context and on
                           the FF view read at SS.
 ================  ======  ===================================================
 
-These figures are those of run r12_derivative, the final layout of release
-1.2, on which ``make own-checks`` also ran the scan shift (16 chains in 935
-shifts), the test mode exit (the reset_dac case after 743 shifts and both
-resets), the four-state run and the reset runs, each rejecting its bad
-inputs.
-
 The sign-off command plants the bad inputs of the own checks as faults of
 its own (signoff/chitral_ulsw.toml): the shifted divider and the cutover gap
 for the reset runs, tx_valid without reset, the output data without reset,
-no chain flush and the inverted clk_half flush for the four-state run, and,
-at a release, the converter reset alone for the test mode exit, a turned
-bank for the floorplan check, a clock leaf net loaded a hundred times for
-the clock report, an abstract obstructed above M7 for the views check, and a
-scan netlist written with two scan inputs swapped for the scan shift.
+no chain flush and the inverted clk_half flush for the four-state run, the
+four patches of the status unit bench and the four of the memory gate
+bench, and, at a release, the converter reset alone for the test mode
+exit, a turned bank for the floorplan check, a clock leaf net loaded a
+hundred times for the clock report, an abstract obstructed above M7 for the
+views check, and a scan netlist written with two scan inputs swapped for
+the scan shift. The clock gate checks have no fault there, so their bad
+input is the margin of ``make gating-report-bad`` alone.
 
 4 What is not covered
 =====================
@@ -440,9 +526,10 @@ cycles (the flush had not ended).
 
 The test mode exit runs without timing: ``make own-sims`` alone takes the
 scan stitching netlist, ``make own-checks`` the final layout's netlist with
-its clock trees, and its make target plays one case after one scan load. The seven registers outside the chains, the six flip-flops of the
-reset synchronizers and the clk_dac gate's enable, are not loaded by the
-shift, and their inputs hold them at 1 in test mode. The RAMs hold what the
+its clock trees, and its make target plays one case after one scan load.
+The seven registers outside the chains, the six flip-flops of the reset
+synchronizers and the clk_dac gate's enable, are not loaded by the shift,
+and their inputs hold them at 1 in test mode. The RAMs hold what the
 shift wrote into them. Its bad input rests on the count that the shift
 leaves, and a shift that left the count at 0 would let the converter reset
 alone pass this case. The sign-off command plants the converter reset alone
@@ -454,11 +541,29 @@ release each reset once, at the start, and play only the cutover case. The
 specified latency of 55 cycles is held by the sign-off bench, not here,
 since the places of the samples are relative to each run.
 
-5 Release 1.3 ECO
-=================
+The status unit bench simulates the status unit's RTL alone and without
+timing. Its limits are given with the bench in the test plan
+(Chitral-ULSW testbench, section 11.3).
 
-``make eco-own-checks`` runs the checks below on the ECO's final layout
-(run r14_eco), reading it as it stands.
+The memory gate unit bench runs the kit's cell models, which have no
+delays, so it checks the gates' logic only. A glitch from a late enable, or
+skew between a gated clock and the ungated one, is left to the clock gate
+checks and the sign-off's timing. The bench runs on one fixed seed. Its
+stimulus never puts both readers, or a reader and the writer, on one bank
+in a cycle, since the design never issues that, so the bank's priority
+between them is not exercised.
+
+The clock gate checks time only the pins that case analysis leaves free.
+In the functional mode every test enable is held by scan_en at 0, and in
+shift the three root gates, whose clk_dac is held at 0, have no check.
+
+5 Release 1.3
+=============
+
+Release 1.3's own checks ran at commit a9543ef, where ``make
+eco-own-checks`` ran the checks below on the ECO's final layout (run
+r14_eco) as it stood. The target is not in later commits, and its figures
+are kept here as the record of that release.
 
 =====================  ===================  ======================================
 Check                  Target               Result
@@ -479,10 +584,9 @@ Status unit bench      eco-status-unit      passes on the patched copy; fails on
                        eco-status-unit-bad
 =====================  ===================  ======================================
 
-The status unit bench is described in the test plan (Chitral-ULSW
-testbench, section 11.3); two of its planted faults are faults of the ECO's
-sign-off configuration. ``make congestion`` with CONGESTION_ODB set to the
-ECO's placed checkpoint gives the global-route overflow of the nets that
-the ECO routes again (0). The own simulations of release 1.2 (four-state
-run, reset phase, test mode exit) were not run on the patched RTL.
-
+Two of the status unit bench's planted faults were faults of the ECO's
+sign-off configuration. The own simulations of release 1.2 (four-state
+run, reset phase, test mode exit) were not run on the patched RTL. From
+release 1.4 the committed RTL carries the read clear, and the status unit
+bench runs among the own simulations (``make status-unit``, section 1.5)
+with all four of its faults in the sign-off configuration.
