@@ -488,7 +488,7 @@ layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
 	PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; false; }
-	python3 scripts/marked_picture.py --def $< $(addprefix --lef ,$(ECO_LEFS)) --out doc/layout_marked.png \
+	python3 scripts/marked_picture.py --def $< $(addprefix --lef ,$(CELL_LEFS)) --out doc/layout_marked.png \
 	  --mark 'spare_*:ff3030' --mark 'u_replay.u_bank*.u_gate.u_icg:30ff30' --mark 'u_seqmap.u_map*.u_gate.u_icg:30ff30'
 
 # ---------------------------------------------------------------------------

@@ -41,6 +41,17 @@ def def_components(path):
     return units, die, cells
 
 
+def placed_boxes(cells, sizes, units):
+    """Name and outline of every placed cell but fill and taps."""
+    for name, master, x, y, orient in cells:
+        if master.startswith(("FILLER", "TAPCELL")):
+            continue
+        width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        yield name, db.Box(x, y, x + int(round(width * units)), y + int(round(height * units)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -63,13 +74,7 @@ def main():
     die_layer = layout.layer(3, 0)
     top.shapes(die_layer).insert(db.Box(die[0], die[1], die[2], die[3]))
     added = []
-    for name, master, x, y, orient in cells:
-        if master.startswith(("FILLER", "TAPCELL")):
-            continue
-        width, height = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        box = db.Box(x, y, x + int(round(width * units)), y + int(round(height * units)))
+    for name, box in placed_boxes(cells, sizes, units):
         if name in start:
             top.shapes(old_layer).insert(box)
         else:

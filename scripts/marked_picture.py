@@ -13,7 +13,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
-from eco_picture import def_components, lef_sizes  # noqa: E402
+from eco_picture import def_components, lef_sizes, placed_boxes  # noqa: E402
 
 
 def main():
@@ -39,13 +39,7 @@ def main():
     top.shapes(die_layer).insert(db.Box(die[0], die[1], die[2], die[3]))
     counts = [0] * len(marks)
     half = int(round(args.size * units / 2))
-    for name, master, x, y, orient in cells:
-        if master.startswith(("FILLER", "TAPCELL")):
-            continue
-        width, height = sizes[master]
-        if orient in ("E", "W", "FE", "FW"):
-            width, height = height, width
-        box = db.Box(x, y, x + int(round(width * units)), y + int(round(height * units)))
+    for name, box in placed_boxes(cells, sizes, units):
         top.shapes(cell_layer).insert(box)
         for index, (pattern, _) in enumerate(marks):
             if fnmatch.fnmatchcase(name, pattern):
