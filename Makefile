@@ -890,3 +890,6 @@ own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-
 # ---------------------------------------------------------------------------
 
 include flow/eco.mk
+
+# Release 1.5: the REVISION register in spare cells
+include eco/eco.mk
