@@ -14,6 +14,19 @@ ECO_LEFS    = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR
               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ECO_LIBERTY = $(filter-out $(MACRO_LIBS),$(LIBS_SLOW))
 
+# Kind of ECO: the cones of changed registers copied in (cones), or the
+# changed logic in spare cells by a change of wiring alone (spares). The
+# final stage takes the last database of the kind.
+ECO_KIND           ?= cones
+ECO_ROUTING_LAYERS ?= M2-M5
+ifeq ($(ECO_KIND),spares)
+ECO_LAST      = $(ECO_BUILD)/3_spare_splice.odb
+ECO_LAST_HASH = spare_splice
+else
+ECO_LAST      = $(ECO_BUILD)/2_repair.odb
+ECO_LAST_HASH = eco_repair
+endif
+
 # Start layout and change list
 # ECO_START is the prefix of the start layout's final files, whose .odb and
 # .v are read. ECO_CHANGES lists one changed register a line, a name without
@@ -38,7 +51,7 @@ $(eval $(call stage_hash,$(ECO_HASHES),eco_stage,eco_cones,$(call values,$(REPAI
   flow/eco_cones.tcl flow/eco_hold.tcl $(SHARED_INPUTS) flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(ECO_HASHES),eco_repair,eco_stage,$(call values,$(REPAIR_SETTINGS) FILL_CELLS),flow/eco_repair.tcl \
   flow/routed_repair.tcl flow/eco_hold.tcl $(LAYOUT_HOOKS)))
-$(eval $(call stage_hash,$(ECO_HASHES),eco_final,eco_repair,,flow/final.tcl flow/write_gds.py))
+$(eval $(call stage_hash,$(ECO_HASHES),eco_final,$(ECO_LAST_HASH),,flow/final.tcl flow/write_gds.py))
 
 # The inputs are checked ahead of the netlist, whose synthesis takes long.
 $(ECO_HASHES)/eco_cones: eco-inputs $(ECO_NETLIST)
@@ -76,13 +89,62 @@ $(ECO_BUILD)/2_repair.odb: $(ECO_HASHES)/eco_repair | $(ECO_BUILD)/1_eco.odb
 	    PREVIOUS=$$previous $(call run_layout,flow/eco_repair.tcl,$(ECO_LOGS)/$$name.log) || exit 1; \
 	  previous=$(ECO_BUILD)/$$name.odb; done; cp $$previous $@
 
+# ---------------------------------------------------------------------------
+# Metal-only change in spare cells
+# ---------------------------------------------------------------------------
+
+# With ECO_KIND = spares, ECO_CHANGES is the change list of
+# scripts/spare_eco.py, which maps the changed logic onto the start layout's
+# spare cells. The edit rewires them, the changed nets are routed on
+# ECO_ROUTING_LAYERS with every other wire held, and their wiring is spliced
+# into the edited database. No cell is added, moved or resized.
+$(eval $(call stage_hash,$(ECO_HASHES),spare_map,,$(ECO_LEFS) $(ECO_LIBERTY),scripts/spare_eco.py scripts/eco_cones.py \
+  $(ECO_CHANGES) $(ECO_NETLIST) $(ECO_START).v $(ECO_START).def))
+$(eval $(call stage_hash,$(ECO_HASHES),spare_edit,spare_map,THREADS=$(THREADS),$(HASHES)/tools $(ECO_START).odb \
+  flow/spare_edit.tcl $(SHARED_INPUTS)))
+$(eval $(call stage_hash,$(ECO_HASHES),spare_route,spare_edit,THREADS=$(THREADS) $(ECO_ROUTING_LAYERS),flow/spare_route.tcl))
+$(eval $(call stage_hash,$(ECO_HASHES),spare_splice,spare_route,,scripts/splice_routes.py flow/spare_splice.tcl))
+
+$(ECO_HASHES)/spare_map: eco-inputs $(ECO_NETLIST)
+$(ECO_HASHES)/spare_edit: $(HASHES)/tools
+
+SPARE_ENV = ECO_PATCH=$(ECO_BUILD)/spare_patch.txt ECO_NETS=$(ECO_BUILD)/changed_nets.txt REPORTS=$(ECO_REPORTS)
+
+$(ECO_BUILD)/spare_patch.txt: $(ECO_HASHES)/spare_map
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/spare_eco.py --layout $(ECO_START).v --def $(ECO_START).def --new $(ECO_NETLIST) \
+	  --changes $(ECO_CHANGES) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	  --patch $@ --mapping $(ECO_BUILD)/spare_roles.csv --report $(ECO_REPORTS)/spare_map.rpt
+
+$(ECO_BUILD)/1_spare_edit.odb: $(ECO_HASHES)/spare_edit | $(ECO_BUILD)/spare_patch.txt
+	@mkdir -p $(ECO_LOGS)
+	$(SPARE_ENV) PREVIOUS=$(ECO_START).odb CORNER=slow STAGE_ODB=$@ STAGE_DEF=$(ECO_BUILD)/1_spare_edit.def \
+	  $(call run_layout,flow/spare_edit.tcl,$(ECO_LOGS)/1_spare_edit.log)
+
+$(ECO_BUILD)/2_spare_route.def: $(ECO_HASHES)/spare_route | $(ECO_BUILD)/1_spare_edit.odb
+	$(SPARE_ENV) ECO_EDIT_DEF=$(ECO_BUILD)/1_spare_edit.def ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) \
+	  ECO_DRC_REPORT=$(ECO_REPORTS)/2_spare_route_drc.rpt STAGE_DEF=$@ \
+	  $(call run_layout,flow/spare_route.tcl,$(ECO_LOGS)/2_spare_route.log)
+
+$(ECO_BUILD)/3_spare_splice.odb: $(ECO_HASHES)/spare_splice | $(ECO_BUILD)/2_spare_route.def
+	python3 scripts/splice_routes.py --edited $(ECO_BUILD)/1_spare_edit.def --routed $(ECO_BUILD)/2_spare_route.def \
+	  --nets $(ECO_BUILD)/changed_nets.txt --out $(ECO_BUILD)/3_spare_spliced.def
+	$(SPARE_ENV) ECO_SPLICED_DEF=$(ECO_BUILD)/3_spare_spliced.def CORNER=slow \
+	  STAGE_ODB=$@ STAGE_DEF=$(ECO_BUILD)/3_spare_splice.def $(call run_layout,flow/spare_splice.tcl,$(ECO_LOGS)/3_spare_splice.log)
+
+.PHONY: spare-map spare-edit spare-route spare-splice
+spare-map:    $(ECO_BUILD)/spare_patch.txt
+spare-edit:   $(ECO_BUILD)/1_spare_edit.odb
+spare-route:  $(ECO_BUILD)/2_spare_route.def
+spare-splice: $(ECO_BUILD)/3_spare_splice.odb
+
 # The sub-make of eco-views takes the ECO's final folder for the base's, and
 # reads its files as they stand.
 ifneq ($(abspath $(ECO_FINAL)),$(abspath $(FINAL_DIR)))
-$(ECO_FINAL)/$(DESIGN_TOP).def: $(ECO_HASHES)/eco_final | $(ECO_BUILD)/2_repair.odb
+$(ECO_FINAL)/$(DESIGN_TOP).def: $(ECO_HASHES)/eco_final | $(ECO_LAST)
 	@mkdir -p $(ECO_FINAL) $(ECO_LOGS) $(ECO_REPORTS)
 	for corner in slow typical fast; do \
-	  FINAL_DIR=$(ECO_FINAL) REPORTS=$(ECO_REPORTS) PREVIOUS=$(ECO_BUILD)/2_repair.odb CORNER=$$corner \
+	  FINAL_DIR=$(ECO_FINAL) REPORTS=$(ECO_REPORTS) PREVIOUS=$(ECO_LAST) CORNER=$$corner \
 	    $(call run_layout,flow/final.tcl,$(ECO_LOGS)/3_final_$$corner.log) || exit 1; done
 
 $(eval $(call gds_rule,$(ECO_FINAL)))

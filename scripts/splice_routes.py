@@ -1,0 +1,120 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# splice_routes.py : routed nets of a scratch DEF put into the edited DEF
+# ---------------------------------------------------------------------------
+"""Writes the edited DEF with the listed nets' wiring as the scratch route
+left it.
+
+Each listed net of two pins or more must be routed in the scratch DEF, and
+every listed net must have exactly the same connections there as in the
+edited DEF, and every other net of the scratch
+DEF must be special there, so that no other wire can have moved.
+"""
+
+import argparse
+import re
+
+
+def net_blocks(path, section):
+    """Header lines and the text of each net of a DEF section, by name."""
+    header, blocks, order = [], {}, []
+    inside = False
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                if re.match(rf"^{section}\s+\d+\s*;", line):
+                    inside = True
+                    continue
+                if section == "NETS" and line.startswith(("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN ", "UNITS")):
+                    header.append(line)
+                continue
+            if line.startswith(f"END {section}"):
+                break
+            if current is None:
+                match = re.match(r"^\s*-\s+(\S+)", line)
+                if not match:
+                    raise SystemExit(f"{path}: unread line in {section}: {line.strip()}")
+                current = match.group(1)
+                blocks[current] = [line]
+                order.append(current)
+            else:
+                blocks[current].append(line)
+            if line.rstrip().endswith(";"):
+                current = None
+    if not inside:
+        raise SystemExit(f"{path}: no {section} section")
+    return header, blocks, order
+
+
+def connections(lines):
+    text = " ".join(lines)
+    head = text.split("+", 1)[0]
+    return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--edited", required=True, help="DEF of the edited database, changed nets unrouted")
+    parser.add_argument("--routed", required=True, help="DEF of the scratch route")
+    parser.add_argument("--nets", required=True, help="list of the changed nets")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    names = [line.strip() for line in open(args.nets) if line.strip()]
+    header, edited, _ = net_blocks(args.edited, "NETS")
+    _, routed, _ = net_blocks(args.routed, "NETS")
+    _, special, _ = net_blocks(args.routed, "SPECIALNETS")
+
+    def escaped(name):
+        return re.sub(r"([\[\]])", r"\\\1", name) if name not in edited else name
+
+    for name in names:
+        key = name if name in edited else escaped(name)
+        if key not in edited:
+            raise SystemExit(f"net {name} is not in the edited DEF")
+        if key not in routed:
+            raise SystemExit(f"net {name} is not among the routed nets of the scratch DEF")
+        if connections(edited[key]) != connections(routed[key]):
+            raise SystemExit(f"net {name} has other connections in the scratch DEF")
+        if len(connections(routed[key])) > 1 and not any("ROUTED" in line for line in routed[key]):
+            raise SystemExit(f"net {name} has no wiring in the scratch DEF")
+    wanted = {escaped(name) for name in names} | set(names)
+    strays = [name for name, block in routed.items()
+              if name not in wanted and any("ROUTED" in line for line in block)]
+    if strays:
+        raise SystemExit(f"{len(strays)} nets other than the changed ones are routed in the scratch DEF, "
+                         f"such as {strays[0]}")
+    missing = [name for name in edited if name not in routed and name not in special]
+    if missing:
+        raise SystemExit(f"{len(missing)} nets of the edited DEF are in neither section of the scratch DEF, "
+                         f"such as {missing[0]}")
+
+    # The edited DEF as it stands, with the routed blocks in place of the
+    # changed nets' unrouted ones
+    replaced = {name if name in edited else escaped(name) for name in names}
+    inside = False
+    current = None
+    with open(args.edited) as source, open(args.out, "w") as out:
+        for line in source:
+            if not inside:
+                out.write(line)
+                inside = bool(re.match(r"^NETS\s+\d+\s*;", line))
+                continue
+            if line.startswith("END NETS"):
+                inside = False
+                out.write(line)
+                continue
+            if current is None:
+                current = re.match(r"^\s*-\s+(\S+)", line).group(1)
+                if current in replaced:
+                    out.writelines(routed[current])
+            if current not in replaced:
+                out.write(line)
+            if line.rstrip().endswith(";"):
+                current = None
+    print(f"spliced {len(names)} routed nets; {len(special)} nets held as special wiring in the scratch route")
+
+
+if __name__ == "__main__":
+    main()
