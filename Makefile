@@ -268,16 +268,20 @@ ci: check-model ci-signoff ci-layout own-sims
 
 # The level from a clean build folder to GDS, the sign-off command on it with
 # the release bars, which hold its figures to runs/signoff.csv, and the
-# project's own checks. The sign-off runs alone, since it takes up to 36 GB.
+# project's own checks; then the same for release 1.5's metal-only ECO on
+# that layout. The sign-off runs alone, since it takes up to 36 GB.
 # A release run may not write the record: signoff-record writes it from a
 # run of its own, after a change that moves the figures.
 .PHONY: signoff signoff-run signoff-record own-checks
 SIGNOFF_FLAGS = --release
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(REVISION_BUILD)
 	$(MAKE) final
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
+	$(MAKE) revision-final
+	$(MAKE) revision-signoff-run
+	$(MAKE) revision-own-checks
 
 signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)

@@ -61,3 +61,88 @@ REVISION_SIGNOFF_CONFIG = signoff/$(DESIGN_TOP)_revision.toml
 .PHONY: revision-ci
 revision-ci: $(REVISION_SOURCE)/applied
 	signoff run $(REVISION_SIGNOFF_CONFIG) --only lock,design,bench -j 6 --out build/signoff_revision_ci
+
+# ---------------------------------------------------------------------------
+# Metal-only ECO on release 1.4's routed layout
+# ---------------------------------------------------------------------------
+
+# The flow's ECO tools, with release 1.4's final files as the start, the
+# change list of the register and the patched copy's netlist
+REVISION_FINAL = $(REVISION_BUILD)/final
+REVISION_ECO   = $(MAKE) ECO_KIND=spares ECO_BUILD=$(REVISION_BUILD) ECO_START=$(FINAL_DIR)/$(DESIGN_TOP) \
+                 ECO_CHANGES=eco/revision_changes.txt ECO_NETLIST=$(REVISION_SYNTH)/$(DESIGN_TOP).v
+
+.PHONY: revision-map revision-final
+revision-map: $(REVISION_SYNTH)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).gds
+	$(REVISION_ECO) spare-map
+
+revision-final: $(REVISION_SYNTH)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).gds
+	$(REVISION_ECO) eco-final
+
+# ---------------------------------------------------------------------------
+# Paths, picture, views and own checks of the revision
+# ---------------------------------------------------------------------------
+
+REVISION_KEEP      = -o $(REVISION_FINAL)/$(DESIGN_TOP).gds -o $(REVISION_FINAL)/$(DESIGN_TOP).def
+REVISION_VIEW_VARS = FINAL_DIR=$(REVISION_FINAL) VIEW_DIR=$(REVISION_BUILD)/views HANDOFF_DIR=$(REVISION_BUILD)/handoff \
+                     LOGS=$(REVISION_LOGS) REPORTS=$(REVISION_BUILD)/reports
+REVISION_ROLES     = $(REVISION_BUILD)/spare_roles.csv
+
+# Worst setup and hold paths through the used spares at the slow and fast
+# corners
+.PHONY: revision-paths
+revision-paths: $(REVISION_FINAL)/$(DESIGN_TOP).gds
+	@for corner in slow fast; do \
+	  CORNER=$$corner PREVIOUS=$(REVISION_FINAL)/$(DESIGN_TOP).odb PATHS_SPEF=$(REVISION_FINAL)/$(DESIGN_TOP).spef \
+	    SPARE_ROLES=$(REVISION_ROLES) PATHS_REPORT=$(REVISION_BUILD)/reports/spare_paths_$$corner.rpt \
+	    $(call run_layout,scripts/spare_paths.tcl,$(REVISION_LOGS)/spare_paths_$$corner.log) || exit 1; done
+	@grep -h -E "^Startpoint|^Endpoint|slack" $(REVISION_BUILD)/reports/spare_paths_slow.rpt | head -12
+
+# The used spares in red in the whole layout and in their region
+.PHONY: revision-picture
+revision-picture: $(REVISION_FINAL)/$(DESIGN_TOP).gds
+	python3 scripts/eco_picture.py --def $(REVISION_FINAL)/$(DESIGN_TOP).def --marked $(REVISION_ROLES) \
+	  $(addprefix --lef ,$(ECO_LEFS)) --whole doc/revision_layout.png --region doc/revision_region.png
+
+# The spare table of the revision's layout, each used spare with its role,
+# and what is left by master and by cluster
+.PHONY: revision-spare-table
+revision-spare-table: $(REVISION_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) spare-table SPARE_DEF=$(REVISION_FINAL)/$(DESIGN_TOP).def SPARE_TABLE=doc/revision_spare_cells.csv \
+	  SPARE_ROLES=$(REVISION_ROLES) SPARE_LEFT=doc/revision_spares_left.csv
+
+# Hand-off views of the revision and their checks. The revision keeps the
+# outline, pins and obstructions, so its abstract must be release 1.4's,
+# byte for byte.
+.PHONY: revision-views
+revision-views: $(REVISION_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) $(REVISION_KEEP) $(REVISION_VIEW_VARS) check-sdc check-views
+	$(MAKE) views
+	@if cmp $(VIEW_DIR)/$(DESIGN_TOP).lef $(REVISION_BUILD)/views/$(DESIGN_TOP).lef; then \
+	  echo "PASS: the revision's abstract equals release 1.4's"; \
+	else echo "FAIL: the revision's abstract differs from release 1.4's"; false; fi
+
+# Clock trees, memory gates, the scan shift through all 16 chains, the
+# floorplan check, the views and the mask plan on the revision's layout
+.PHONY: revision-own-checks
+revision-own-checks: $(REVISION_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) $(REVISION_KEEP) $(REVISION_VIEW_VARS) clock-report gating-report
+	$(MAKE) scan-sim SCAN_ODB=$(REVISION_FINAL)/$(DESIGN_TOP).odb OWN_SIMS=build/own_sims_revision
+	$(MAKE) -o $(BUILD)/6_detail_place.odb check-floorplan PLACED_DEF=$(REVISION_FINAL)/$(DESIGN_TOP).def
+	$(MAKE) revision-views
+	$(MAKE) gds-layers gds-layers-bad GDS_BASE=$(FINAL_DIR)/$(DESIGN_TOP).gds GDS_ECO=$(REVISION_FINAL)/$(DESIGN_TOP).gds \
+	  GDS_LAYERS_REPORT=$(REVISION_BUILD)/reports/gds_layers.rpt
+
+.PHONY: revision-signoff-run revision-signoff-record
+revision-signoff-run: $(REVISION_FINAL)/$(DESIGN_TOP).gds
+	signoff run $(REVISION_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_revision
+
+revision-signoff-record: $(REVISION_FINAL)/$(DESIGN_TOP).gds
+	signoff run $(REVISION_SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN_TOP)_revision
+
+# The GDS is the result of the flow's ECO tools, whose own rule stands in
+# their sub-make.
+ifneq ($(abspath $(ECO_FINAL)),$(abspath $(REVISION_FINAL)))
+$(REVISION_FINAL)/$(DESIGN_TOP).gds: $(REVISION_SYNTH)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).gds FORCE
+	$(REVISION_ECO) eco-final
+endif

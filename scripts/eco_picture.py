@@ -55,14 +55,20 @@ def placed_boxes(cells, sizes, units):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--start-cells", required=True)
+    marks = parser.add_mutually_exclusive_group(required=True)
+    marks.add_argument("--start-cells", help="cells of the start layout; the others are marked")
+    marks.add_argument("--marked", help="CSV whose first column names the cells to mark, such as used spares")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--whole", required=True)
     parser.add_argument("--region", required=True)
     parser.add_argument("--width", type=int, default=640)
     args = parser.parse_args()
 
-    start = {line.strip().replace("\\", "") for line in open(args.start_cells) if line.strip()}
+    if args.start_cells:
+        start = {line.strip().replace("\\", "") for line in open(args.start_cells) if line.strip()}
+    else:
+        marked = {line.split(",")[0].strip() for line in open(args.marked)
+                  if line.strip() and not line.startswith(("#", "spare,"))}
     sizes = lef_sizes(args.lef)
     units, die, cells = def_components(args.def_file)
 
@@ -75,7 +81,7 @@ def main():
     top.shapes(die_layer).insert(db.Box(die[0], die[1], die[2], die[3]))
     added = []
     for name, box in placed_boxes(cells, sizes, units):
-        if name in start:
+        if (name in start) if args.start_cells else (name not in marked):
             top.shapes(old_layer).insert(box)
         else:
             top.shapes(new_layer).insert(box)

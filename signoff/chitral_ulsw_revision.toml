@@ -124,6 +124,67 @@ from   = ["u_ingest.u_link.u_fifo.storage", "u_status.u_link.u_fifo.storage"]
 reason = "FIFO words, read only behind a synchronized write pointer that shows them written"
 
 # ---------------------------------------------------------------------------
+# Frozen layout
+# ---------------------------------------------------------------------------
+
+# A change in the metal and via layers alone: every cell keeps its place and
+# master, and the new logic is spare cells rewired. The changed nets are
+# routed on M2 to M5, so M1 and V5 up to the pad layer stay release 1.4's.
+[frozen]
+start  = "build/chitral_ulsw/final/chitral_ulsw.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "release 1.5 rewires release 1.4's spare cells for the REVISION register, with the base layers unchanged"
+
+# ---------------------------------------------------------------------------
+# Goals of release 1.5
+# ---------------------------------------------------------------------------
+
+# No cell added, removed, resized or moved, few nets routed again, and
+# release 1.4's margins, power, cell count and area
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 200
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "power_mw"
+max    = 36.0
+
+[[goal]]
+figure = "placed_cells"
+min    = 54433
+max    = 54433
+
+[[goal]]
+figure = "cell_area_um2"
+min    = 8124.875
+max    = 8124.885
+
+# ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
 
