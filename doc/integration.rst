@@ -57,7 +57,7 @@ utilization of the area-recovered netlist (Chitral-ULSW floorplan, section
 which were release 1.0's. The die is a rectangle of 213.030 by 142.020 um
 less a notch of 74.574 by 56.700 um, whose inner corner lies at
 (138.456, 85.320) um. The notch holds no cell, wire or supply strap of the
-block. Releases 1.3 and 1.4 keep this outline, its pins and their order.
+block. Releases 1.3 to 1.5 keep this outline, its pins and their order.
 The two outlines are compared below, in um from the die's lower left
 corner.
 
@@ -620,3 +620,28 @@ the following.
   and up to 310.8 ps for the divided clocks, and the arrival windows and
   port budgets of sections 3 and 4 are those of the new layout. The port
   budgets keep their form.
+
+13 Release 1.5
+==============
+
+Release 1.5 is release 1.4's routed layout with one change in the metal and
+via layers alone. It adds the read-only register REVISION (0x25), which
+reads 0x0105. The new logic is made of release 1.4's spare cells, rewired,
+and no cell is added, removed, resized or moved.
+
+For software, REVISION gives the release, the major release in bits 15:8
+and the minor release in bits 7:0 (Chitral-ULSW interface, section 4.2).
+Releases up to 1.4 return 0 at 0x25, as at any unknown address, so a read of
+0 means release 1.4 or earlier. A value of 0x0105 or above means that
+OVERFLOW clears on a read. A read of 0 says nothing about OVERFLOW, because
+releases 1.3 and 1.4 clear it on a read and releases up to 1.2 do not. A
+driver that must know tells the two apart by two reads of OVERFLOW with the
+status link drained, as the interface document describes. Every other
+register, the unknown addresses from 0x26 up, every event, the status link's
+order and the sample outputs are unchanged.
+
+For the parent, nothing changes at the boundary. The ports, pins, pin order,
+outline, cell places and clock trees are release 1.4's, and so are the LEF
+abstract and the port budgets and exceptions of sections 4 and 5. The GDS,
+netlist, SPEF and timing views replace release 1.4's and are checked as in
+section 10 (figures of run r18_revision).

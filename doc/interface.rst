@@ -164,8 +164,9 @@ Code  Event                 Detail     Argument
 Registers are written by register-write packets and read by register-read
 packets. A read returns 16 bits, so the 32-bit frequency registers have a
 low and a high read address. A write to a read-only or unknown address is
-ignored. A read of an unknown address returns 0. Values after a converter
-reset are given in the table.
+ignored. An address that the table does not list is unknown, 0x26 to 0xFF
+among them, and a read of it returns 0. Values after a converter reset are
+given in the table.
 
 =======  ===============  ======  =====  ========  ===============================
 Address  Register         Access  Bits   Reset     Meaning
@@ -184,12 +185,16 @@ Address  Register         Access  Bits   Reset     Meaning
 0x23     OVERFLOW         RC      16     0         status words dropped since the
                                                      last read that cleared it (4.1)
 0x24     SLOTS            R       8      0         bit per slot, 1 when not free
+0x25     REVISION         R       16     0x0105    release, major in 15:8 and
+                                                     minor in 7:0 (4.2)
 =======  ===============  ======  =====  ========  ===============================
 
 A read of address 0x00 or 0x10 returns bits 15:0 of the frequency word. A
 read of CUTOVER returns the last N written. STATE holds the serving chain in
 bit 4, 1 while a cutover is armed in bit 5, chain 0 clocks on in bit 0 and
-chain 1 clocks on in bit 1. RC marks a register that a read clears.
+chain 1 clocks on in bit 1. RC marks a register that a read clears. REVISION
+is read-only like the other R registers, so a write to it is ignored and a
+read of it clears nothing.
 
 The frequency, advance and gain of a chain are taken when one of its frames
 is scheduled, and held for the whole frame, so a write never lands in
@@ -247,6 +252,34 @@ to a read in flight depends on where the read is (section 8.2).
 The read clear is the block's behaviour from release 1.3 on. Releases up to
 1.2 clear the count only by a converter reset, and a read there returns the
 running count, saturating at 0xFFFF, and leaves it unchanged.
+
+4.2 REVISION
+------------
+
+REVISION gives the release of the block. Bits 15:8 hold the major release
+and bits 7:0 the minor release, each as a binary number, so release 1.5
+reads 0x0105. No reset changes the value, and a read of 0x25 is answered by
+a read-back word with the timing and order of any other register read.
+
+The value is metal-programmable. Each of the 16 bits is taken from a tie
+connection, and a later change in the metal layers alone can move any bit to
+the other value with no further cell. The Chitral-ULSW floorplan, section 8,
+describes how.
+
+Releases up to 1.4 have no register at 0x25, which is an unknown address
+there and reads 0. A read of 0 therefore means release 1.4 or earlier. It
+does not tell release 1.2 or earlier from releases 1.3 and 1.4, so OVERFLOW's
+behaviour must not be inferred from it. Releases 1.3 and 1.4 clear OVERFLOW
+on a read, and up to release 1.2 it runs on (section 4.1). Software uses
+REVISION as follows:
+
+- A value of 0x0105 or above means that OVERFLOW clears on a read.
+- A value of 0 means that OVERFLOW may run on. Two reads of OVERFLOW tell the
+  two behaviours apart when the first returns a value other than 0, the MAC
+  keeps the status link drained (sts_ready high) and no MAC reset comes
+  between them. No word is dropped between the reads then, so the second
+  read returns 0 where a read clears the count and the first value where
+  the count runs on. A first read of 0 tells nothing.
 
 5 Frame timeline
 ================
