@@ -382,3 +382,17 @@ with its outcome (arrives, may be dropped, dropped, or cleared by a reset)
 and the count that stands at each converter reset and at the end. The
 generator writes the base cases in the copy byte for byte as release 1.2's.
 The test plan, section 11, gives what the bench checks on them.
+
+11 REVISION register
+====================
+
+Release 1.5 changes the model and the generator in a patched copy
+(eco/bench.patch), as release 1.3 did. The model returns 0x0105 for a read
+of REVISION (0x25). A write there is ignored, as it already was at every
+address outside the writable set, and the read clears nothing. No other
+register or address changes, so the base cases generated in the copy are
+byte for byte the committed ones. The new case, revision, writes the
+accounted status file of section 10, since only that form lets a read be the
+first word after a MAC reset. The model's tests gain a check of REVISION
+with its wrong-value run, 27 tests in all. The test plan, section 13, gives
+what the bench checks on the case.
