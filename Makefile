@@ -890,6 +890,7 @@ own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-
 # ---------------------------------------------------------------------------
 
 include flow/eco.mk
+include flow/gds_layers.mk
 
 # Release 1.5: the REVISION register in spare cells
 include eco/eco.mk
