@@ -496,12 +496,31 @@ layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
 # ---------------------------------------------------------------------------
 
 # Name, master and place of every spare cell of the final layout, committed
-# as doc/spare_cells.csv once the layout is final.
+# as doc/spare_cells.csv once the layout is final. After a change in spare
+# cells, SPARE_ROLES names the CSV (header spare,role) that gives each used
+# spare its new role, and the table gains a role column. SPARE_LEFT names a
+# second CSV with the unused spares by master, for the grid clusters and
+# for each unit cluster.
 SPARE_DEF   = $(FINAL_DIR)/$(DESIGN_TOP).def
 SPARE_TABLE = doc/spare_cells.csv
-.PHONY: spare-table
-spare-table: $(SPARE_DEF)
-	python3 scripts/spare_table.py --def $(SPARE_DEF) --out $(SPARE_TABLE)
+SPARE_ROLES =
+SPARE_LEFT  =
+SPARE_TABLE_ARGUMENTS = $(if $(SPARE_ROLES),--roles $(SPARE_ROLES)) \
+                        $(if $(SPARE_LEFT),--left $(SPARE_LEFT) --units $(SPARE_UNITS) --unit-clusters $(SPARE_UNIT_CLUSTERS))
+.PHONY: spare-table spare-table-bad
+spare-table: $(SPARE_DEF) $(SPARE_ROLES)
+	python3 scripts/spare_table.py --def $(SPARE_DEF) --out $(SPARE_TABLE) $(SPARE_TABLE_ARGUMENTS)
+
+# A role for a cell that the DEF does not have must fail.
+spare-table-bad: $(SPARE_DEF)
+	@mkdir -p $(BUILD)/spare_table
+	@printf 'spare,role\nspare_9999_NAND2x1_0,planted role\n' > $(BUILD)/spare_table/roles_bad.csv
+	@if python3 scripts/spare_table.py --def $(SPARE_DEF) --out $(BUILD)/spare_table/table_bad.csv \
+	  --roles $(BUILD)/spare_table/roles_bad.csv > $(BUILD)/spare_table/bad.log; then \
+	  echo "FAIL: the spare table took a role for spare_9999_NAND2x1_0"; exit 1; \
+	elif ! grep -q '^FAULT: .*spare_9999_NAND2x1_0' $(BUILD)/spare_table/bad.log; then \
+	  cat $(BUILD)/spare_table/bad.log; echo "FAIL: the spare table stopped without naming spare_9999_NAND2x1_0"; exit 1; \
+	else cat $(BUILD)/spare_table/bad.log; echo "The spare table rejects a role for a cell that the DEF does not have."; fi
 
 # ---------------------------------------------------------------------------
 # Inspection

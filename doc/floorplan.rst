@@ -501,6 +501,16 @@ names the DEF and its hash. The script fails on a DEF without spare cells
 or with one unplaced. The table is written again whenever the final layout
 changes.
 
+After a change that uses spare cells, SPARE_ROLES names a CSV with the
+header spare,role that gives each used cell its new role. The table then
+has a fifth column, role, which reads spare for an unused cell and tie for
+a tie cell that the file does not name. The script fails on a role for a
+cell that the DEF does not have (make spare-table-bad). SPARE_LEFT names a
+second CSV that counts the unused spares by master, in one row for the
+grid clusters together, one row for each unit cluster and a total. The
+unit clusters are the last SPARE_UNIT_CLUSTERS times four, in the order of
+SPARE_UNITS. Tie cells are not counted.
+
 9 Figures
 =========
 
