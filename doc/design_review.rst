@@ -626,7 +626,138 @@ text.
        exit check plays a case after them.
      - Test mode exit (``make test-exit``, ``make test-exit-bad``)
 
-7 Results
+7 Review of the REVISION register
+==================================
+
+Release 1.5 adds the read-only REVISION register at 0x25 by a change in
+the metal layers alone (Chitral-ULSW interface, section 4.2; Chitral-ULSW
+floorplan, section 8.5). The change was reviewed before it was built by a
+reader who was given only the requirements, the interface document's
+sections on status link words and registers, the floorplan document's
+spare cell plan and the change request. The review worked a read of 0x25
+in the first cycle after each reset, reads back to back with OVERFLOW in
+both orders, a read whose word is lost in a full merge queue, a write to
+0x25, reads of 0x24 and 0x26 and a later value set in metal. It found no
+fault of function in the register's behaviour at the interface. Its
+faults of function are in the means of a metal-only change, which the
+spare plan as reviewed did not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - The change request does not say whether REVISION enters by a new
+       synthesis and layout or by a metal-only change built from the spare
+       cells. The figures that the floorplan document is to give differ
+       between the two.
+     - low
+     - The register is a metal-only ECO on release 1.4's routed database,
+       with the RTL change as a patch on a copy and a sign-off
+       configuration of its own (floorplan, section 8.5).
+     - Sign-off of the revision, with its frozen layout check
+   * - RV-2
+     - Every spare tie is a TIELOx1, so no spare input can read 1 without
+       a gate. 0x0105 needs bits 8, 2 and 0 high, and a later 0x0106
+       needs bit 1 high, which must then be wiring alone.
+     - high
+     - Each cluster that holds REVISION bits has a high net, driven by a
+       spare NOR2 whose inputs stay on the cluster's tie. Every bit's tie
+       input is on its cluster's low or high net, so a later value moves
+       wires only.
+     - Proof of the patched layout in the mapping; sign-off equiv, rtl
+       and bench on the final netlist
+   * - RV-3
+     - A constant REVISION in the RTL is folded by synthesis, so 13 of the
+       16 bits leave no cell to rewire.
+     - high
+     - The patched copy keeps the constant, which only the equivalence
+       checks read. The layout's 16 bit gates are spare cells, each with
+       one tie input, so they stand whatever the synthesis does. A new
+       base layout built from the patched RTL would fold the bits again,
+       which the floorplan document states.
+     - Sign-off frozen and equiv checks of the revision
+   * - RV-4
+     - Held spares refuse a new connection (ODB-0370), and REVISION has no
+       register, so a later change cannot find its cells by unit name.
+     - medium
+     - The edit step releases each spare that it uses. The mapping report
+       and the spare table name every used spare, its pins and its tie
+       nets, and the floorplan document gives the steps of a later value.
+     - Edit step of the ECO; revision spare table
+   * - RV-5
+     - Spares that the change uses still read as free in the spare table.
+     - medium
+     - The table of the revision's layout gives each used spare its role,
+       and a second table counts what is left by master and cluster.
+     - ``make revision-spare-table``; ``make spare-table-bad``
+   * - RV-6
+     - Every part of release 1.4 or earlier reads 0 at 0x25, the parts of
+       release 1.2 that leave OVERFLOW running among them, so a read of 0
+       does not tell whether OVERFLOW clears on a read.
+     - low
+     - The interface document states what 0 means and gives the two-read
+       test of OVERFLOW and its conditions (section 4.2).
+     - Document only; the revision case covers release 1.5
+   * - RV-7
+     - A read of 0x25 right after a MAC reset can be lost in a full merge
+       queue, and software that pairs answers by position then takes the
+       next read-back for it.
+     - low
+     - Software matches a read-back by its address in bits 23:16 and may
+       repeat a read of 0x25, which clears nothing (interface, section
+       4.2).
+     - Revision case, 20 reads behind a status hold with some dropped
+   * - RV-8
+     - The encoding of the minor number is not stated, and a metal-only
+       fix that kept the minor number would read as its base.
+     - low
+     - Both fields are binary, and every release, a metal-only one
+       included, takes a number of its own (interface, section 4.2).
+     - Document only
+   * - RV-9
+     - Bits 27:24 of a read-back word are not defined, so a full word of a
+       read of 0x25 cannot be stated.
+     - low
+     - Bits 27:24 of a read-back word are 0 (interface, section 3), as
+       every release has built them.
+     - Bench compares whole words, 0x10250105 for a read of 0x25
+   * - RV-10
+     - The reset column gives values after a converter reset, and the
+       REVISION row does not say that neither reset changes it.
+     - low
+     - The row and section 4.2 state that no reset changes the value.
+     - Revision case, reads after each reset
+   * - RV-11
+     - A read of 0x25 that wrongly cleared OVERFLOW would not show while
+       the count is 0.
+     - medium
+     - The revision case reads 0x25 next to OVERFLOW in both orders with
+       dropped words counted.
+     - Revision case; a copy of the patch whose read of 0x25 clears
+       OVERFLOW fails it
+   * - RV-12
+     - A decode of 0x25 that leaves one address bit out still passes reads
+       of 0x24 and 0x26.
+     - medium
+     - The revision case reads every address one bit away from 0x25.
+     - Revision case; copies decoded also at 0x26 and at 0xA5 fail it
+   * - RV-13
+     - No test shows that a later value can be set by the metal layers
+       alone.
+     - medium
+     - None in this release. The floorplan document gives the pin moves
+       of a later value, and the mapping builds every bit with both tie
+       nets in reach. A trial change to 0x0106 on a copy of the database
+       was not run.
+     - Not tested
+
+8 Results
 =========
 
 The table below gives the state of the test or run named for each finding,
@@ -637,7 +768,8 @@ report, which are described in doc/own_checks.rst and the README. The EC
 rows were run on release 1.3's patched copy and layout: the bench in the
 ECO configuration's sign-off (run r14_eco), the status unit bench by
 ``make eco-status-unit`` at commit a9543ef. The GR rows were run on release
-1.4's layout in run r17_release.
+1.4's layout in run r17_release. The RV rows were run on release 1.5's
+patched copy and layout in run r18_revision.
 
 .. list-table::
    :header-rows: 1
@@ -839,3 +971,43 @@ ECO configuration's sign-off (run r14_eco), the status unit bench by
    * - GR-8
      - ``make test-exit``, ``make test-exit-bad``
      - pass; the converter reset alone is rejected (r17_release)
+   * - RV-1
+     - Sign-off of the revision
+     - passes (r18_revision)
+   * - RV-2
+     - Proof of the patched layout in the mapping; sign-off equiv, rtl,
+       bench and gatesim
+     - pass (r18_revision)
+   * - RV-3
+     - Sign-off frozen and equiv checks
+     - pass (r18_revision)
+   * - RV-4
+     - Edit step; revision spare table
+     - pass (r18_revision)
+   * - RV-5
+     - ``make revision-spare-table``, ``make spare-table-bad``
+     - pass; the bad roles file is rejected
+   * - RV-6
+     - none
+     - document only
+   * - RV-7
+     - Revision case
+     - passes (r18_revision)
+   * - RV-8
+     - none
+     - document only
+   * - RV-9
+     - Revision case
+     - passes (r18_revision)
+   * - RV-10
+     - Revision case
+     - passes (r18_revision)
+   * - RV-11
+     - Revision case; patch copy that clears OVERFLOW on a read of 0x25
+     - passes; the copy fails it
+   * - RV-12
+     - Revision case; patch copies decoded at 0x26 and 0xA5
+     - passes; both copies fail it
+   * - RV-13
+     - none
+     - not tested

@@ -9,6 +9,10 @@ value    0x0105
 width    16
 prefix   revision_
 
+# Highest layer of the changed nets' wiring, so that the layers above stay
+# release 1.4's
+top_layer M5
+
 # What the read-back word shows, to find its bits in the layout
 shows    0x00 u_config.frequency 0
 shows    0x01 u_config.frequency 16

@@ -54,8 +54,7 @@ puts [format "ECO: %d nets held as special wiring (%d shapes), %d nets to route"
 
 set layers $::env(ECO_ROUTING_LAYERS)
 set_routing_layers -signal $layers
-set_net_routing -layers $layers [dict keys $changed]
 global_route -critical_nets_percentage 0 -verbose
-detailed_route -no_timing -bottom_routing_layer [lindex [split $layers -] 0] -top_routing_layer [lindex [split $layers -] 1] \
+detailed_route -bottom_routing_layer [lindex [split $layers -] 0] -top_routing_layer [lindex [split $layers -] 1] \
   -output_drc $::env(ECO_DRC_REPORT)
 write_def $::env(STAGE_DEF)

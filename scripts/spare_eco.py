@@ -17,6 +17,7 @@ newly synthesized netlist's before the patch is written.
 """
 
 import argparse
+import csv
 import hashlib
 import math
 import re
@@ -24,11 +25,12 @@ from collections import defaultdict
 
 import numpy as np
 
-from eco_cones import (SEQUENTIAL, WORDS, Logic, Netlist, proven_equal, read_functions,
+from eco_cones import (SEQUENTIAL, WORDS, Logic, Netlist, constant, proven_equal, read_functions,
                        read_lef_pins, register_key)
 
 PATTERNS = WORDS * 64
 PROOF_CONFLICTS = 2000000
+REPEATER_DISTANCE = 6.0
 
 
 # ---------------------------------------------------------------------------
@@ -50,13 +52,15 @@ def read_changes(path):
             changes["width"] = int(words[1])
         elif key == "prefix" and len(words) == 2:
             changes["prefix"] = words[1]
+        elif key == "top_layer" and len(words) == 2:
+            changes["top_layer"] = int(words[1].lstrip("M"))
         elif key == "shows" and len(words) == 4:
             changes["shows"].append((int(words[1], 0), words[2], int(words[3])))
         elif key == "unknown" and len(words) >= 2:
             changes["unknown"] += [int(word, 0) for word in words[1:]]
         else:
             raise SystemExit(f"{path}: unread line: {line.strip()}")
-    for key in ("address", "select", "value", "width", "prefix"):
+    for key in ("address", "select", "value", "width", "prefix", "top_layer"):
         if key not in changes:
             raise SystemExit(f"{path}: no '{key}' line")
     if not changes["shows"] or not changes["unknown"]:
@@ -78,21 +82,23 @@ def read_sizes(paths):
 
 
 def read_places(path, sizes):
-    """Centre of each placed component in microns, and the DEF's hash."""
-    places, units = {}, 1000.0
+    """Centre of each placed component in microns, the highest metal layer
+    of each net's wiring, and the DEF's hash."""
+    places, top, units = {}, {}, 1000.0
     digest = hashlib.sha256()
-    inside = False
+    section = None
+    net = None
     with open(path, "rb") as handle:
         for raw in handle:
             digest.update(raw)
             line = raw.decode()
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = float(line.split()[3])
-            elif line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                inside = False
-            elif inside:
+            elif re.match(r"^(COMPONENTS|NETS) ", line):
+                section = line.split()[0]
+            elif line.startswith("END "):
+                section = None
+            elif section == "COMPONENTS":
                 match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
                 if match:
                     name, master = match.group(1).replace("\\", ""), match.group(2)
@@ -101,7 +107,46 @@ def read_places(path, sizes):
                     if match.group(5) in ("E", "W", "FE", "FW"):
                         width, height = height, width
                     places[name] = (x + width / 2, y + height / 2)
-    return places, digest.hexdigest()[:16]
+            elif section == "NETS":
+                match = re.match(r"\s*-\s+(\S+)", line)
+                if match:
+                    net = match.group(1).replace("\\", "")
+                    top[net] = 0
+                for layer in re.findall(r"\bM(\d)\b", line.split("+", 1)[-1] if match else line):
+                    top[net] = max(top[net], int(layer))
+                for via in re.findall(r"\bVIA(\d)(\d)\b", line):
+                    top[net] = max(top[net], int(via[1]))
+    return places, top, digest.hexdigest()[:16]
+
+
+def evaluate(function, values):
+    return any(all(values[pin] == positive for pin, positive in term) for term in function)
+
+
+def or_inputs(function, complement):
+    """Input pins of a gate through which (select and tie) can be added to
+    its output: each with the sense of the change at the pin, True where
+    the pin takes (pin or s) and False where it takes (pin and not s), such
+    that the output becomes (out or s), or (out and not s) where the output
+    carries the complement."""
+    pins = sorted({pin for term in function for pin, _ in term})
+    found = []
+    for pin in pins:
+        for sense in (True, False):
+            ok = True
+            for code in range(1 << (len(pins) + 1)):
+                values = {name: bool((code >> index) & 1) for index, name in enumerate(pins)}
+                extra = bool((code >> len(pins)) & 1)
+                out = evaluate(function, values)
+                changed = dict(values)
+                changed[pin] = (values[pin] or extra) if sense else (values[pin] and not extra)
+                wanted = (out and not extra) if complement else (out or extra)
+                if evaluate(function, changed) != wanted:
+                    ok = False
+                    break
+            if ok:
+                found.append((pin, sense))
+    return found
 
 
 # ---------------------------------------------------------------------------
@@ -156,10 +201,11 @@ def output_pin(netlist, directions, instance):
 # Templates of one bit: new = old | (select & tie). "x" is the layout net,
 # positive when it carries the old bit and negative when its complement;
 # the gate's output takes the same sense. A tie of sense "low-is-set" is
-# connected low for a 1.
+# connected low for a 1. The templates that load the layout net least come
+# first.
 TEMPLATES = {
     "positive": [
-        ("AO22", [("AO22x1", {"A1": "select", "A2": "tie", "B1": "x", "B2": "x"}, "out")]),
+        ("AO22", [("AO22x1", {"A1": "select", "A2": "tie", "B1": "x", "B2": "high"}, "out")]),
         ("AOI21", [("AOI21x1", {"A1": "select", "A2": "tie", "B": "x"}, "inner"),
                    ("inverter", {"A": "inner"}, "out")]),
         ("OAI21", [("inverter", {"A": "x"}, "inner"),
@@ -167,10 +213,10 @@ TEMPLATES = {
     ],
     "negative": [
         ("AO22", [("AO22x1", {"A1": "x", "A2": "select_n", "B1": "x", "B2": "tie_n"}, "out")]),
-        ("AOI21", [("inverter", {"A": "x"}, "inner"),
-                   ("AOI21x1", {"A1": "select", "A2": "tie", "B": "inner"}, "out")]),
         ("OAI21", [("OAI21x1", {"A1": "select_n", "A2": "tie_n", "B": "x"}, "inner"),
                    ("inverter", {"A": "inner"}, "out")]),
+        ("AOI21", [("inverter", {"A": "x"}, "inner"),
+                   ("AOI21x1", {"A1": "select", "A2": "tie", "B": "inner"}, "out")]),
     ],
 }
 
@@ -195,7 +241,7 @@ def main():
     sizes = read_sizes(args.lef)
     layout = Netlist(args.layout, directions)
     new = Netlist(args.new, directions)
-    places, def_hash = read_places(args.def_file, sizes)
+    places, top_layer, def_hash = read_places(args.def_file, sizes)
     report = [f"# Generated by scripts/spare_eco.py from {args.layout} and {args.def_file} (sha256 {def_hash})"]
 
     registers = {register_key(name): name for name, (master, _) in layout.cells.items() if SEQUENTIAL.match(master)}
@@ -251,19 +297,38 @@ def main():
                 found.append((net, True))
             elif np.array_equal(1 - bits[mask], expected[mask]):
                 found.append((net, False))
+        # The first candidate of the chain is the output of the read-back's
+        # own gate. The change enters through one of that gate's inputs
+        # that is a term of the read-back, so the read-back net keeps its
+        # wiring, which runs on the upper layers. An input whose net stays
+        # below ECO_ROUTING_LAYERS's top is taken first.
         nets = {net for net, _ in found}
-        last = [(net, positive) for net, positive in found
-                if not any(layout.cells[instance][1].get(output_pin(layout, directions, instance)[0]) in nets
-                           for instance, _ in layout.loads[net] if instance in layout.cells)]
-        if len(last) != 1:
-            raise SystemExit(f"read-back bit {bit}: {len(last)} candidates nearest the word's select "
+        first_candidates = [(net, positive) for net, positive in found
+                            if not any(layout.driver.get(pin_net) and layout.driver[pin_net][0] != "<port>"
+                                       for pin_net in layout.cells.get(layout.driver[net][0], ("", {}))[1].values()
+                                       if pin_net in nets and pin_net != net)]
+        if len(first_candidates) != 1:
+            raise SystemExit(f"read-back bit {bit}: {len(first_candidates)} first candidates "
                              f"({', '.join(net for net, _ in found)})")
-        net, positive = last[0]
-        if len(layout.loads[net]) != 1:
-            raise SystemExit(f"read-back bit {bit}: net {net} has {len(layout.loads[net])} loads, one expected")
-        points.append((bit, net, positive, layout.loads[net][0]))
-        report.append(f"read-back bit {bit:2d}: net {net} ({'true' if positive else 'complement'}), "
-                      f"load {layout.loads[net][0][0]} {layout.loads[net][0][1]}, candidates {len(found)}")
+        net, positive = first_candidates[0]
+        gate, out_pin = layout.driver[net]
+        master, gate_pins = layout.cells[gate]
+        choices = []
+        for pin, sense in or_inputs(functions[master][out_pin], not positive):
+            term = gate_pins[pin]
+            source = layout.driver.get(term)
+            if source is None or source[0] == "<port>" or constant(term) is not None:
+                continue
+            choices.append(((top_layer.get(term, 0) > changes["top_layer"], len(layout.loads[term]), term),
+                            term, sense, (gate, pin)))
+        if not choices:
+            raise SystemExit(f"read-back bit {bit}: gate {gate} ({master}) has no input that is a term of its output")
+        _, term, sense, load = min(choices)
+        points.append((bit, term, sense, load))
+        report.append(f"read-back bit {bit:2d}: net {net} ({'true' if positive else 'complement'}) of {gate} "
+                      f"{master}; the change enters at pin {load[1]} from net {term} "
+                      f"({'or' if sense else 'and not'}, wiring up to M{top_layer.get(term, 0)}), "
+                      f"candidates {len(found)}")
 
     # Address-only nets: the same values under both draws of the other leaves
     address_nets = {}
@@ -294,7 +359,7 @@ def main():
                      if all(((value >> index) & 1) == ((select >> index) & 1) for value in ones)]
             if len(ones) != 1 << (count - len(fixed)):
                 continue
-            rank = (len(ones), 1 - sense, len(layout.loads[net]))
+            rank = (len(ones), 1 - sense, top_layer.get(net, 0) > changes["top_layer"], len(layout.loads[net]))
             if best is None or rank < best[0]:
                 best = (rank, net, sense, fixed)
     literals = {}
@@ -427,7 +492,8 @@ def main():
         nets = literals.get((index, 1))
         if not nets:
             raise SystemExit(f"no layout net carries address bit {index}")
-        return min(nets, key=lambda net: (distance(driver_place(net), here) + (20.0 if strength(net) < 1.5 else 0.0), net))
+        return min(nets, key=lambda net: (top_layer.get(net, 0) > changes["top_layer"],
+                                          distance(driver_place(net), here) + (20.0 if strength(net) < 1.5 else 0.0), net))
 
     chosen = {index: literal(index) for index in rest}
     place_gate(decode_cluster, "NAND2x1", {"A": chosen[ones[0]], "B": chosen[ones[1]]}, f"{prefix}ones_n",
@@ -467,16 +533,35 @@ def main():
 
         for cluster in sorted(free, key=cost):
             extra = [] if cluster in local else ["local", "high"]
-            choice = None
-            for name, template in TEMPLATES["positive" if positive else "negative"]:
+
+            def feasible(template):
                 kinds = [kind for kind, _, _ in template]
                 needs_select = any(value == "select" for _, pins, _ in template for value in pins.values())
                 more = ["local"] if needs_select and "select" not in local.get(cluster, {}) else []
-                if can_take(cluster, [("inverter" if kind == "inverter" else kind) for kind in kinds] + extra + more):
-                    choice = (name, template, more)
-                    break
-            if choice is None:
+                return more if can_take(cluster, kinds + extra + more) else None
+
+            options_here = [(name, template) for name, template in TEMPLATES["positive" if positive else "negative"]
+                            if feasible(template) is not None]
+            if not options_here:
                 continue
+
+            # A weak driver far from the cluster gets a spare buffer from the
+            # cluster nearest it, which then drives the long wire. A strong
+            # source takes the template that loads it most, so that the
+            # lighter ones stay for weak drivers.
+            source = net
+            far = distance(cluster_place[cluster], target)
+            if strength(net) < 1.0 and far > REPEATER_DISTANCE:
+                near = [c for c in free if c != cluster and can_take(c, ["BUFx2"])
+                        and distance(cluster_place[c], target) < far - REPEATER_DISTANCE / 2]
+                if near:
+                    helper = min(near, key=lambda c: distance(cluster_place[c], target))
+                    source = f"{prefix}bit_{bit}_term"
+                    place_gate(helper, "BUFx2", {"A": net}, source, f"REVISION bit {bit} repeater of net {net}", target)
+            if source != net or strength(net) >= 1.0:
+                options_here.reverse()
+            name, template = options_here[0]
+            choice = (name, template, feasible(template))
             if cluster not in local:
                 local[cluster] = {"select_n": f"{prefix}select_n_{cluster}", "high": f"{prefix}high_{cluster}"}
                 place_gate(cluster, "local", {"A": f"{prefix}select"}, local[cluster]["select_n"],
@@ -488,9 +573,10 @@ def main():
                 place_gate(cluster, "local", {"A": local[cluster]["select_n"]}, local[cluster]["select"],
                            f"select of cluster {cluster}", cluster_place[cluster])
             set_bit = (changes["value"] >> bit) & 1
-            nets = {"x": net, "select": local[cluster].get("select"), "select_n": local[cluster]["select_n"],
+            nets = {"x": source, "select": local[cluster].get("select"), "select_n": local[cluster]["select_n"],
                     "tie": local[cluster]["high"] if set_bit else cluster_low[cluster],
                     "tie_n": cluster_low[cluster] if set_bit else local[cluster]["high"],
+                    "high": local[cluster]["high"],
                     "inner": f"{prefix}bit_{bit}_inner", "out": f"{prefix}bit_{bit}"}
             for kind, pins, output in choice[1]:
                 role = f"REVISION bit {bit} {'output' if output == 'out' else 'first stage'} ({choice[0]} template)"
@@ -574,14 +660,12 @@ def main():
     # Outputs
     # ---------------------------------------------------------------------------
 
-    new_nets = sorted({output for spare, _, output, _, _ in used if spare})
+    new_nets = sorted({output for spare, _, output, _, _ in used})
     with open(args.patch, "w") as patch:
         patch.write("# Generated by scripts/spare_eco.py: spares rewired for the change; do not edit\n")
         for net in new_nets:
             patch.write(f"net {net}\n")
         for spare, pins, output, role, target in used:
-            if spare is None:
-                continue
             instance = spare[0]
             master = layout.cells[instance][0]
             out_pin = [pin for pin, direction in directions[master].items() if direction == "OUTPUT"]
@@ -591,15 +675,19 @@ def main():
             patch.write(f"pin {instance} {out_pin[0]} {output}\n")
         for load, load_pin, output in moves:
             patch.write(f"pin {load} {load_pin} {output}\n")
-    with open(args.mapping, "w") as mapping:
+    with open(args.mapping, "w", newline="") as mapping:
         mapping.write(f"# Generated by scripts/spare_eco.py from {args.def_file} (sha256 {def_hash}); do not edit\n")
-        mapping.write("spare,role,distance_um\n")
+        writer = csv.writer(mapping, lineterminator="\n")
+        writer.writerow(["spare", "role"])
         for spare, pins, output, role, target in used:
-            if spare is None:
-                continue
-            mapping.write(f"{spare[0]},{role},{distance(places[spare[0]], target):.1f}\n")
-    total = sum(distance(places[spare[0]], target) for spare, _, _, _, target in used if spare)
-    count_used = sum(1 for spare, _, _, _, _ in used if spare)
+            writer.writerow([spare[0], role])
+    report.append("")
+    report.append(f"{'spare':<24} {'distance um':>11}  role")
+    for spare, pins, output, role, target in used:
+        report.append(f"{spare[0]:<24} {distance(places[spare[0]], target):11.1f}  {role}")
+    report.append("")
+    total = sum(distance(places[spare[0]], target) for spare, _, _, _, target in used)
+    count_used = sum(1 for spare, _, _, _, _ in used)
     report.append(f"spares used {count_used}, new nets {len(new_nets)}, loads moved {len(moves)}, "
                   f"sum of distances {total:.1f} um")
     with open(args.report, "w") as handle:

@@ -129,11 +129,14 @@ reason = "FIFO words, read only behind a synchronized write pointer that shows t
 
 # A change in the metal and via layers alone: every cell keeps its place and
 # master, and the new logic is spare cells rewired. The changed nets are
-# routed on M2 to M5, so M1 and V5 up to the pad layer stay release 1.4's.
+# routed on M2 to M5, so V5 up to the pad layer stays release 1.4's. M1 is
+# not listed: each new V1 via on a cell pin carries its own M1 enclosure,
+# which lies inside the pin, so the M1 mask is unchanged (make gds-layers)
+# while its shapes are not.
 [frozen]
 start  = "build/chitral_ulsw/final/chitral_ulsw.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M1", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "release 1.5 rewires release 1.4's spare cells for the REVISION register, with the base layers unchanged"
 
 # ---------------------------------------------------------------------------
