@@ -260,7 +260,7 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
 
 .PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims
+ci: check-model ci-signoff ci-layout own-sims revision-ci
 
 # ---------------------------------------------------------------------------
 # Sign-off

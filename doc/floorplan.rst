@@ -511,6 +511,62 @@ grid clusters together, one row for each unit cluster and a total. The
 unit clusters are the last SPARE_UNIT_CLUSTERS times four, in the order of
 SPARE_UNITS. Tie cells are not counted.
 
+8.5 REVISION in spare cells
+---------------------------
+
+Release 1.5 builds the REVISION register (Chitral-ULSW interface, section
+4.2) from the spare cells of release 1.4's routed layout, by a change in the
+metal and via layers alone. scripts/spare_eco.py maps the change, given the
+change list eco/revision_changes.txt, and the flow's ECO tools rewire and
+route it (make revision-final). No cell is added, removed, moved or resized.
+
+Each bit of the read-back word is found in the layout by simulation: the
+net that shows CH0_FREQ and CH1_FREQ at their addresses and reads 0 at
+unknown ones. Its gate (an OR4, OR5, AND4 or AOI211 of the read-back
+multiplexer) keeps its output net, which runs on M6 and M7. The change
+enters through one of the gate's inputs that is a term of its output,
+chosen from the gate's Liberty function, so that the bit becomes
+old or (select and tie). Per bit this takes one of three templates, an AO22
+alone or an AOI21 or OAI21 with an inverter, in the cluster that adds the
+least wire, and a spare buffer where the term's driver is weak and far.
+A NAND2 or NOR2 with both inputs on one net serves as an inverter. One
+cluster decodes address 0x25 from the cube net of addresses 0x20 to 0x2F
+and four address bit nets, and its buffer drives the select to the bit
+clusters, each of which has its own complement and select.
+
+Every bit's tie input is on its cluster's low net (the TIELOx1) or on the
+cluster's high net, driven by a spare NOR2 (an INVx2 in the decode
+cluster) whose inputs stay on the low net. A later value moves tie pins between these two nets and changes
+nothing else, so it needs no further cell. The tie table of the layout
+(build/chitral_ulsw_revision/spare_ties.csv, written by the mapping) gives
+each bit's spare, pin, the level that sets the bit and both nets, and
+scripts/spare_retie.py writes the patch of a new value from it. make
+revision-trial moves the pins for 0x0106 on a copy and judges the result
+(section 8.6 gives the figures). The change uses the spares below (run
+r18_revision).
+
+===============================  =====  =======================================
+Use                              Cells  Masters
+===============================  =====  =======================================
+select decode and driver         5      NAND2x1 2, NOR2x1, AOI21x1, BUFx2
+select complement and select     11     INVx2
+high tie                         6      NOR2x1 5, INVx2 (in the decode
+                                        cluster, whose NOR2 decodes)
+bit gates                        26     AO22x1 6, AOI21x1 5, OAI21x1 5,
+                                        NAND2x1 10
+repeaters of weak terms          4      BUFx2
+total                            52     in clusters 43 to 46, 48 and 49
+===============================  =====  =======================================
+
+Clusters 42 and 47 and the 42 grid clusters are untouched, and the used
+clusters keep their flops. The table of spare cells of the revision's layout
+(doc/revision_spare_cells.csv, by make revision-spare-table) gives each used
+cell its role, and doc/revision_spares_left.csv counts what is left by
+master and by cluster. A new base layout built from the patched RTL would
+fold the constant in synthesis and leave no bit gates, so the register is
+metal-programmable on this layout and on the metal-only changes that follow
+it.
+
 9 Figures
 =========
 

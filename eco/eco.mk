@@ -146,3 +146,38 @@ ifneq ($(abspath $(ECO_FINAL)),$(abspath $(REVISION_FINAL)))
 $(REVISION_FINAL)/$(DESIGN_TOP).gds: $(REVISION_SYNTH)/$(DESIGN_TOP).v $(FINAL_DIR)/$(DESIGN_TOP).gds FORCE
 	$(REVISION_ECO) eco-final
 endif
+
+# ---------------------------------------------------------------------------
+# Trial of a later value set by metal alone
+# ---------------------------------------------------------------------------
+
+# A copy of the patched RTL with REVISION at REVISION_TRIAL_VALUE is
+# synthesized, the revision's final layout takes that value by moving tie
+# pins alone, and the sign-off's frozen and equivalence checks judge the
+# result against the revision's layout and the copy's netlist. Nothing of
+# it is released.
+REVISION_TRIAL_VALUE = 0x0106
+REVISION_TRIAL       = $(REVISION_BUILD)_trial
+REVISION_TRIAL_CODE  = 16'h$(patsubst 0x%,%,$(REVISION_TRIAL_VALUE))
+
+$(REVISION_TRIAL)/source/applied: $(REVISION_SOURCE)/applied
+	rm -rf $(REVISION_TRIAL)/source && mkdir -p $(REVISION_TRIAL)
+	cp -r $(REVISION_SOURCE) $(REVISION_TRIAL)/source
+	sed -i "s/REVISION = 16'h[0-9A-Fa-f]*;/REVISION = $(REVISION_TRIAL_CODE);/" $(REVISION_TRIAL)/source/rtl/chitral_pkg.sv
+	grep -q "REVISION = $(REVISION_TRIAL_CODE);" $(REVISION_TRIAL)/source/rtl/chitral_pkg.sv
+	sed -i 's|$(REVISION_SOURCE)/|$(REVISION_TRIAL)/source/|' $(REVISION_TRIAL)/source/files.f $(REVISION_TRIAL)/source/design.json
+	touch $@
+
+$(REVISION_TRIAL)/synth/$(DESIGN_TOP).v: $(REVISION_TRIAL)/source/applied
+	@mkdir -p $(REVISION_TRIAL)/synth $(REVISION_TRIAL)/logs
+	RTL_FILE_LIST=$(REVISION_TRIAL)/source/files.f SYNTH_DIR=$(REVISION_TRIAL)/synth \
+	  $(call run_synthesis,$(REVISION_TRIAL)/logs/synth.log)
+
+.PHONY: revision-trial
+revision-trial: $(REVISION_TRIAL)/synth/$(DESIGN_TOP).v $(REVISION_FINAL)/$(DESIGN_TOP).gds
+	$(MAKE) ECO_KIND=spares ECO_RETIE=$(REVISION_TRIAL_VALUE) ECO_TIES=$(REVISION_BUILD)/spare_ties.csv \
+	  ECO_BUILD=$(REVISION_TRIAL) ECO_START=$(REVISION_FINAL)/$(DESIGN_TOP) ECO_CHANGES=eco/revision_changes.txt \
+	  ECO_NETLIST=$(REVISION_TRIAL)/synth/$(DESIGN_TOP).v eco-final
+	$(MAKE) gds-layers GDS_BASE=$(REVISION_FINAL)/$(DESIGN_TOP).gds GDS_ECO=$(REVISION_TRIAL)/final/$(DESIGN_TOP).gds \
+	  GDS_LAYERS_REPORT=$(REVISION_TRIAL)/reports/gds_layers.rpt
+	signoff run signoff/$(DESIGN_TOP)_revision_trial.toml --only frozen,equiv --out build/signoff/$(DESIGN_TOP)_revision_trial

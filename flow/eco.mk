@@ -98,8 +98,14 @@ $(ECO_BUILD)/2_repair.odb: $(ECO_HASHES)/eco_repair | $(ECO_BUILD)/1_eco.odb
 # spare cells. The edit rewires them, the changed nets are routed on
 # ECO_ROUTING_LAYERS with every other wire held, and their wiring is spliced
 # into the edited database. No cell is added, moved or resized.
+# With ECO_RETIE, a new value, the patch only moves the tie pins of the
+# start layout's tie table ECO_TIES, which its own mapping wrote.
+ifeq ($(ECO_RETIE),)
 $(eval $(call stage_hash,$(ECO_HASHES),spare_map,,$(ECO_LEFS) $(ECO_LIBERTY),scripts/spare_eco.py scripts/eco_cones.py \
   $(ECO_CHANGES) $(ECO_NETLIST) $(ECO_START).v $(ECO_START).def))
+else
+$(eval $(call stage_hash,$(ECO_HASHES),spare_map,,ECO_RETIE=$(ECO_RETIE),scripts/spare_retie.py $(ECO_TIES) $(ECO_START).v))
+endif
 $(eval $(call stage_hash,$(ECO_HASHES),spare_edit,spare_map,THREADS=$(THREADS),$(HASHES)/tools $(ECO_START).odb \
   flow/spare_edit.tcl $(SHARED_INPUTS)))
 $(eval $(call stage_hash,$(ECO_HASHES),spare_route,spare_edit,THREADS=$(THREADS) $(ECO_ROUTING_LAYERS),flow/spare_route.tcl))
@@ -112,9 +118,14 @@ SPARE_ENV = ECO_PATCH=$(ECO_BUILD)/spare_patch.txt ECO_NETS=$(ECO_BUILD)/changed
 
 $(ECO_BUILD)/spare_patch.txt: $(ECO_HASHES)/spare_map
 	@mkdir -p $(ECO_REPORTS)
+ifneq ($(ECO_RETIE),)
+	python3 scripts/spare_retie.py --ties $(ECO_TIES) --layout $(ECO_START).v --value $(ECO_RETIE) --patch $@
+else
 	python3 scripts/spare_eco.py --layout $(ECO_START).v --def $(ECO_START).def --new $(ECO_NETLIST) \
 	  --changes $(ECO_CHANGES) $(addprefix --lef ,$(ECO_LEFS)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
-	  --patch $@ --mapping $(ECO_BUILD)/spare_roles.csv --report $(ECO_REPORTS)/spare_map.rpt
+	  --patch $@ --mapping $(ECO_BUILD)/spare_roles.csv --ties $(ECO_BUILD)/spare_ties.csv \
+	  --report $(ECO_REPORTS)/spare_map.rpt
+endif
 
 $(ECO_BUILD)/1_spare_edit.odb: $(ECO_HASHES)/spare_edit | $(ECO_BUILD)/spare_patch.txt
 	@mkdir -p $(ECO_LOGS)

@@ -21,5 +21,16 @@ foreach name $names {
 }
 puts "ECO: [llength $names] routed nets spliced"
 
+# The DEF holds no dont_touch, so the spares are held again as the base held
+# them, the flops aside, the used ones too: no later step may size them.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "ECO: $held spare cells held"
+
 write_db  $::env(STAGE_ODB)
 write_def $::env(STAGE_DEF)

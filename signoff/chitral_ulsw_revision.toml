@@ -194,3 +194,17 @@ max    = 8124.885
 [power]
 workload = "case=workload"
 
+
+# ---------------------------------------------------------------------------
+# Own checks and their bad inputs
+# ---------------------------------------------------------------------------
+
+# The layer comparison must fail on the revision's GDS with a box added on
+# M6, a layer that the mask plan holds.
+[[fault]]
+name    = "revision_gds_on_m6"
+build   = "python3 scripts/gds_plant.py --gds build/chitral_ulsw_revision/final/chitral_ulsw.gds --top chitral_ulsw --out build/chitral_ulsw_revision/final/chitral_ulsw.gds --box 60/0:0.2,0.2,0.3,0.3"
+command = "make gds-layers GDS_BASE=build/chitral_ulsw/final/chitral_ulsw.gds GDS_ECO=build/chitral_ulsw_revision/final/chitral_ulsw.gds"
+says    = "is outside the planned layers and differs"
+release = true
+needs   = ["build/chitral_ulsw/final/chitral_ulsw.gds", "build/chitral_ulsw_revision/final/chitral_ulsw.gds"]
