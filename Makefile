@@ -275,7 +275,7 @@ ci: check-model ci-signoff ci-layout own-sims revision-ci
 .PHONY: signoff signoff-run signoff-record own-checks
 SIGNOFF_FLAGS = --release
 signoff:
-	rm -rf $(BUILD) $(REVISION_BUILD)
+	rm -rf $(BUILD) $(REVISION_BUILD) $(REVISION_TRIAL)
 	$(MAKE) final
 	$(MAKE) signoff-run
 	$(MAKE) own-checks

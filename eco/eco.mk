@@ -123,7 +123,8 @@ revision-views: $(REVISION_FINAL)/$(DESIGN_TOP).gds
 	else echo "FAIL: the revision's abstract differs from release 1.4's"; false; fi
 
 # Clock trees, memory gates, the scan shift through all 16 chains, the
-# floorplan check, the views and the mask plan on the revision's layout
+# floorplan check, the views and the mask plan on the revision's layout,
+# the spare table's bad input and the trial of a later value
 .PHONY: revision-own-checks
 revision-own-checks: $(REVISION_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) $(REVISION_KEEP) $(REVISION_VIEW_VARS) clock-report gating-report
@@ -132,6 +133,8 @@ revision-own-checks: $(REVISION_FINAL)/$(DESIGN_TOP).gds
 	$(MAKE) revision-views
 	$(MAKE) gds-layers gds-layers-bad GDS_BASE=$(FINAL_DIR)/$(DESIGN_TOP).gds GDS_ECO=$(REVISION_FINAL)/$(DESIGN_TOP).gds \
 	  GDS_LAYERS_REPORT=$(REVISION_BUILD)/reports/gds_layers.rpt
+	$(MAKE) spare-table-bad
+	$(MAKE) revision-trial
 
 .PHONY: revision-signoff-run revision-signoff-record
 revision-signoff-run: $(REVISION_FINAL)/$(DESIGN_TOP).gds

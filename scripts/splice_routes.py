@@ -92,11 +92,34 @@ def main():
 
     # The edited DEF as it stands, with the routed blocks in place of the
     # changed nets' unrouted ones
+    # The database takes its port order from the DEF's PINS, which lists the
+    # supply ports first, while the edited database has them last, as the
+    # grid added them. The abstract lists ports in the database's order, so
+    # the supply ports move to the end of PINS.
     replaced = {name if name in edited else escaped(name) for name in names}
     inside = False
     current = None
+    pins, supplies, block = False, [], []
     with open(args.edited) as source, open(args.out, "w") as out:
         for line in source:
+            if re.match(r"^PINS\s+\d+\s*;", line):
+                pins = True
+                out.write(line)
+                continue
+            if pins:
+                if line.startswith("END PINS"):
+                    out.writelines(supplies)
+                    out.write(line)
+                    pins = False
+                    continue
+                block.append(line)
+                if line.rstrip().endswith(";"):
+                    if "+ SPECIAL" in block[0]:
+                        supplies += block
+                    else:
+                        out.writelines(block)
+                    block = []
+                continue
             if not inside:
                 out.write(line)
                 inside = bool(re.match(r"^NETS\s+\d+\s*;", line))
