@@ -31,3 +31,19 @@ chitral_ulsw_eco,setup_slack_ns,0.024883
 chitral_ulsw_eco,synth_cells,50087
 chitral_ulsw_eco,timed_endpoints,55802
 chitral_ulsw_eco,wire_length_um,265460
+chitral_ulsw_revision,bench_latency_mismatch_cycles,0
+chitral_ulsw_revision,bench_replay_latency_cycles,55
+chitral_ulsw_revision,bench_samples_per_kcycle,1000
+chitral_ulsw_revision,cell_area_um2,8124.88
+chitral_ulsw_revision,core_area_um2,29492.3
+chitral_ulsw_revision,die_area_um2,30254.5
+chitral_ulsw_revision,excepted_endpoints,2668
+chitral_ulsw_revision,exceptions,22
+chitral_ulsw_revision,hold_slack_ns,0.014593
+chitral_ulsw_revision,max_delays_ns,12.888
+chitral_ulsw_revision,period_ns,0.888888
+chitral_ulsw_revision,power_mw,34.7876
+chitral_ulsw_revision,setup_slack_ns,0.036204
+chitral_ulsw_revision,synth_cells,49942
+chitral_ulsw_revision,timed_endpoints,55832
+chitral_ulsw_revision,wire_length_um,276440
