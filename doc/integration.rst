@@ -14,7 +14,8 @@ document (Chitral-ULSW interface and behaviour), which specifies the ports,
 packets, registers and behaviour.
 
 Figures that follow the layout are those of release 1.4, run r16_new_base,
-whose layout ``make views`` reads. Run r17_release rebuilt that layout byte
+whose layout ``make views`` reads; section 13 gives what release 1.5's
+metal-only change alters. Run r17_release rebuilt that layout byte
 for byte with ``make signoff`` in a fresh clone of commit 143a44c, and the
 reports and logs of its build give the figures below unless a section names
 another run.
@@ -641,7 +642,15 @@ register, the unknown addresses from 0x26 up, every event, the status link's
 order and the sample outputs are unchanged.
 
 For the parent, nothing changes at the boundary. The ports, pins, pin order,
-outline, cell places and clock trees are release 1.4's, and so are the LEF
-abstract and the port budgets and exceptions of sections 4 and 5. The GDS,
-netlist, SPEF and timing views replace release 1.4's and are checked as in
-section 10 (figures of run r18_revision).
+outline, cell places and clock trees are release 1.4's, and the LEF
+abstract of ``make revision-views`` equals release 1.4's byte for byte. The
+port budgets and exceptions of sections 4 and 5 stand as they are. The GDS,
+netlist, SPEF and timing views of the revision, in
+``build/chitral_ulsw_revision/views``, replace release 1.4's, and ``make
+revision-views`` checks them as in section 10: the views time the interfaces within -27.0 ps of the flat
+layout at SS and -16.1 ps at FF, as release 1.4's do (run r18_revision).
+Only the metal and via layers V1 to M5 differ from release 1.4's GDS, and
+M1 differs in shapes inside cell pins but not in mask. Power on the
+workload is 34.79 mW, the static drop 0.65% and the worst clock insertion
+at SS 323.8 ps, as in release 1.4. clk_qtr's latest arrival at SS rose by
+0.8 ps to 310.7 ps with the coupling of the new wires.

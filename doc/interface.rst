@@ -132,7 +132,7 @@ queue clears the count. sts_data is 0 while sts_valid is low.
 ====  =========  ==============================================================
 Kind  Word       Contents
 ====  =========  ==============================================================
-0x1   read-back  address in 23:16, register value in 15:0
+0x1   read-back  0 in 27:24, address in 23:16, register value in 15:0
 0x2   event      event code in 27:24, detail in 23:16, argument in 15:0
 ====  =========  ==============================================================
 
@@ -258,13 +258,17 @@ running count, saturating at 0xFFFF, and leaves it unchanged.
 
 REVISION gives the release of the block. Bits 15:8 hold the major release
 and bits 7:0 the minor release, each as a binary number, so release 1.5
-reads 0x0105. No reset changes the value, and a read of 0x25 is answered by
-a read-back word with the timing and order of any other register read.
+reads 0x0105. Every release, a metal-only one included, takes a number of
+its own. No reset changes the value, and a read of 0x25 is answered by a
+read-back word with the timing and order of any other register read.
+Software matches a read-back to its read by the address in bits 23:16. A
+read of 0x25 whose word is lost in a full merge queue is counted in
+OVERFLOW like any other, and can be repeated, since it clears nothing.
 
 The value is metal-programmable. Each of the 16 bits is taken from a tie
 connection, and a later change in the metal layers alone can move any bit to
-the other value with no further cell. The Chitral-ULSW floorplan, section 8,
-describes how.
+the other value with no further cell. The Chitral-ULSW floorplan, section
+8.5, describes how.
 
 Releases up to 1.4 have no register at 0x25, which is an unknown address
 there and reads 0. A read of 0 therefore means release 1.4 or earlier. It

@@ -590,3 +590,51 @@ run, reset phase, test mode exit) were not run on the patched RTL. From
 release 1.4 the committed RTL carries the read clear, and the status unit
 bench runs among the own simulations (``make status-unit``, section 1.5)
 with all four of its faults in the sign-off configuration.
+
+6 Release 1.5
+=============
+
+Release 1.5's metal-only ECO has own checks of its layout that ``make
+revision-own-checks`` runs on the revision's final layout as it stands:
+the clock report and clock gate checks, the scan shift through all 16
+chains, the floorplan check, the hand-off views with the abstract compared
+to release 1.4's, and the layer comparison with its bad inputs. Two more
+targets support the change. ``make revision-spare-table`` writes the spare
+table with each used spare's role and what is left, and ``make
+spare-table-bad`` must see the table fail on a role for a cell that the DEF
+does not have. ``make revision-trial`` sets a later value by tie pins
+alone on a copy and judges it. The results below are those of run
+r18_revision.
+
+=====================  ======================  ====================================
+Check                  Target                  Result
+=====================  ======================  ====================================
+Layer comparison       gds-layers              only V1 to M5 differ, M1 mask
+                                               equal, base layers and cells equal
+                       gds-layers-bad          rejects both planted copies
+Spare table            revision-spare-table    52 spares with roles, 448 left
+                       spare-table-bad         rejects the planted role
+Clock trees            clock-report            insertion and skew within limits in
+                                               both modes at every corner; clk_dac
+                                               323.8 ps, clk_qtr 310.7 ps at SS
+Clock gate checks      gating-report           all met, worst +135.2 ps (hold, FF)
+Scan shift             scan-sim                16 chains of 677 to 679 flops,
+                                               flushed in 935 shifts
+Floorplan              check-floorplan         passes on the revision's DEF
+                                               (8 of 8, utilization 53.95%)
+Hand-off views         revision-views          constraints and views agree with
+                                               the flat layout (-27.0 ps SS,
+                                               -16.1 ps FF); abstract equal to
+                                               release 1.4's byte for byte
+Later value by metal   revision-trial          0x0106 by two tie pins: only M2,
+                                               V1, V2 and M3 differ, frozen
+                                               check 17 of 17, equivalence 6 of 6
+=====================  ======================  ====================================
+
+The layer comparison fails where a layer outside the planned set (V1 to
+M5), a cell instance or a cell's content differs, and it passes a layer
+whose shapes differ while its merged mask does not, which is the case of
+M1: each new V1 via on a cell pin carries an M1 enclosure inside the pin.
+Its bad input is also a fault of the revision's sign-off configuration
+(revision_gds_on_m6). The own simulations of release 1.4 were not run on
+the patched RTL, whose change lies in the read-back multiplexer alone.
