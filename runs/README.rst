@@ -19,7 +19,8 @@ figures on the routed layout, and overflow is that of global routing. From
 r12a on, overflow is the total of ``make congestion``, which routes the
 global route stage's first route again from that run's repaired database
 (rebuilt at its commit for r12a and r12c); for r14_eco, it routes the
-nets that the ECO routes again from its placed checkpoint. Area is
+nets that the ECO routes again from its placed checkpoint; for r18_revision
+and r18_trial it is that of the scratch route of the changed nets. Area is
 the standard-cell area without macros, taps and fill. Cells are placed cells
 without taps and fill from r04 on, and with taps before.
 
@@ -249,6 +250,38 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,125
      - 54,433
+   * - r18_revision
+     - 6e10d7a
+     - metal-only ECO to GDS, whole sign-off with ``--record``
+     - +36.2
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,125
+     - 54,433
+   * - r18_trial
+     - bfde583
+     - later value 0x0106 by tie pins on r18_revision, frozen and equiv
+       checks only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not run
+     - not run
+   * - r19_release
+     - edab3fd
+     - ``make signoff`` from an empty build folder with ``--release``, both
+       configurations
+     - +36.2
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 8,125
+     - 54,433
 
 2 Records
 =========
@@ -293,4 +326,10 @@ r16_new_base.rst              Release 1.4's new base: trial builds of the
                               the flow against the sign-off on the worst
                               paths, the parser's design rule buffers.
 r17_release.rst               Release run of version 1.4 from a fresh clone.
+r18_revision.rst              Release 1.5's metal-only ECO: the REVISION
+                              register mapped onto release 1.4's spares,
+                              three trial mappings, the layers changed,
+                              timing and paths, and a later value set by
+                              tie pins alone (r18_trial).
+r19_release.rst               Release run of version 1.5 from a fresh clone.
 ============================  ==============================================
