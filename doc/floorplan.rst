@@ -541,8 +541,10 @@ nothing else, so it needs no further cell. The tie table of the layout
 (build/chitral_ulsw_revision/spare_ties.csv, written by the mapping) gives
 each bit's spare, pin, the level that sets the bit and both nets, and
 scripts/spare_retie.py writes the patch of a new value from it. make
-revision-trial moves the pins for 0x0106 on a copy and judges the result
-(section 8.6 gives the figures). The change uses the spares below (run
+revision-trial moves the pins for 0x0106 on a copy and judges the result:
+two pins moved, two nets routed again on M2 and M3, and the sign-off's
+frozen and equivalence checks passed (run r18_trial, run record
+r18_revision, section 5). The change uses the spares below (run
 r18_revision).
 
 ===============================  =====  =======================================
