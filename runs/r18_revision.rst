@@ -184,6 +184,10 @@ not released.
 6 What was not checked
 ======================
 
+The drc check judges a draw of windows, and four further draws of the
+revision's layout passed (run r19_release); no draw was steered to the
+changed region.
+
 The own simulations of release 1.4 (four-state reset, reset phase, test
 mode exit, status unit and memory gate benches) were not run on the patched
 RTL, whose change lies in the read-back multiplexer. The trial's layout was

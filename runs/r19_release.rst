@@ -44,3 +44,9 @@ release 1.4's), the layer comparison (V1 to M5 only, M1 mask equal) and its
 two planted copies, the spare table's bad role, and the trial of 0x0106
 (frozen 17 of 17 and equivalence 6 of 6 on the trial's layout, which is not
 signed off otherwise).
+
+The drc check judges 66 of the die's 330 windows in a draw. Four further
+draws were run on the revision's layout with ``signoff run
+signoff/chitral_ulsw_revision.toml --only drc --seed N``, for N from 2 to
+5. Each passed its 3 items with no marker in a judged rule. Which of the
+drawn windows held the changed region was not determined.
