@@ -7,10 +7,11 @@
 The change list names the address register, the new address and value, and
 registers that the read-back word shows at known addresses. Each bit of the
 read-back word is found in the layout by random simulation: the net that
-shows those registers there and reads 0 at unknown addresses. Its one load
-is moved behind a spare gate that adds (select and tie) to the bit, where
-the tie is the cluster's low or high net, so that a later value is a change
-of wiring alone. The select is decoded from layout nets of the address. The
+shows those registers there and reads 0 at unknown addresses. The change
+enters through an input of that net's gate that is a term of its output:
+the input's pin moves behind a spare gate that adds (select and tie) to the
+term, where the tie is the cluster's low or high net, so that a later value
+is a change of wiring alone. The select is decoded from layout nets of the address. The
 gates are taken from the nearest clusters with free masters, and the new
 next state of every register behind the changed nets is proved equal to the
 newly synthesized netlist's before the patch is written.
@@ -557,9 +558,9 @@ def main():
                 near = [c for c in free if c != cluster and can_take(c, ["BUFx2"])
                         and distance(cluster_place[c], target) < far - REPEATER_DISTANCE / 2]
                 if near:
-                    helper = min(near, key=lambda c: distance(cluster_place[c], target))
+                    nearest = min(near, key=lambda c: distance(cluster_place[c], target))
                     source = f"{prefix}bit_{bit}_term"
-                    place_gate(helper, "BUFx2", {"A": net}, source, f"REVISION bit {bit} repeater of net {net}", target)
+                    place_gate(nearest, "BUFx2", {"A": net}, source, f"REVISION bit {bit} repeater of net {net}", target)
             if source != net or strength(net) >= 1.0:
                 options_here.reverse()
             name, template = options_here[0]
