@@ -349,7 +349,7 @@ def main():
                 address_nets[net] = table
 
     # Decode: the smallest cube of the address held by one net, and the
-    # literals of the other bits, each in both senses
+    # true-sense literals of the other bits
     select = changes["select"]
     best = None
     for net, table in address_nets.items():
@@ -367,9 +367,8 @@ def main():
     literals = {}
     for net, table in address_nets.items():
         for index in range(count):
-            for sense in (1, 0):
-                if all(table[value] == (((value >> index) & 1) == sense) for value in range(1 << count)):
-                    literals.setdefault((index, sense), []).append(net)
+            if all(table[value] == (value >> index) & 1 for value in range(1 << count)):
+                literals.setdefault(index, []).append(net)
     if best is None:
         raise SystemExit("no layout net decodes a cube of the address that holds the select")
     _, cube_net, cube_sense, fixed = best
@@ -425,10 +424,9 @@ def main():
     free = {cluster: list(cells) for cluster, cells in spares.items()}
 
     # Roles and the masters that can fill them. A NAND2 or NOR2 with both
-    # inputs on one net is an inverter, and with both inputs low a high tie;
-    # an AOI21 with B low is a NAND2.
+    # inputs on one net is an inverter, and with both inputs low a high tie.
     FILL = {"inverter": ["NAND2x1", "NOR2x1", "INVx2"], "high": ["NOR2x1", "NAND2x1", "INVx2"],
-            "nand": ["NAND2x1", "AOI21x1"], "local": ["INVx2"]}
+            "local": ["INVx2"]}
 
     def options(kind):
         return FILL.get(kind, [kind])
@@ -456,8 +454,6 @@ def main():
         """Pins of a spare for a role; inputs left out stay on the tie."""
         if kind == "inverter" and spare[1] in ("NAND2x1", "NOR2x1"):
             return {"A": pins["A"], "B": pins["A"]}
-        if kind == "nand" and spare[1] == "AOI21x1":
-            return {"A1": pins["A"], "A2": pins["B"]}
         return pins
 
     used = []        # (spare, pins, output net, role, target place)
@@ -491,7 +487,7 @@ def main():
     here = cluster_place[decode_cluster]
 
     def literal(index):
-        nets = literals.get((index, 1))
+        nets = literals.get(index)
         if not nets:
             raise SystemExit(f"no layout net carries address bit {index}")
         return min(nets, key=lambda net: (top_layer.get(net, 0) > changes["top_layer"],
@@ -652,11 +648,12 @@ def main():
                              "between the patched layout and the new netlist")
         proved += 1
     changed = 0
+    layout_logic = Logic(layout, functions, directions, leaf_values)
     for instance in sorted(ends):
         key = register_key(instance)
         layout_d = layout.cells[instance][1]["D"]
         new_d = new.cells[new_registers[key]][1]["D"]
-        if proven_equal(new_logic, new_d, Logic(layout, functions, directions, leaf_values), layout_d, False) is False:
+        if proven_equal(new_logic, new_d, layout_logic, layout_d, False) is False:
             changed += 1
     report.append(f"proof: {proved} registers behind the change proved equal to the new netlist, "
                   f"{changed} of them differ from the start layout")

@@ -16,18 +16,14 @@ import re
 
 
 def net_blocks(path, section):
-    """Header lines and the text of each net of a DEF section, by name."""
-    header, blocks, order = [], {}, []
+    """The text of each net of a DEF section, by name."""
+    blocks = {}
     inside = False
     current = None
     with open(path) as handle:
         for line in handle:
             if not inside:
-                if re.match(rf"^{section}\s+\d+\s*;", line):
-                    inside = True
-                    continue
-                if section == "NETS" and line.startswith(("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN ", "UNITS")):
-                    header.append(line)
+                inside = bool(re.match(rf"^{section}\s+\d+\s*;", line))
                 continue
             if line.startswith(f"END {section}"):
                 break
@@ -37,14 +33,13 @@ def net_blocks(path, section):
                     raise SystemExit(f"{path}: unread line in {section}: {line.strip()}")
                 current = match.group(1)
                 blocks[current] = [line]
-                order.append(current)
             else:
                 blocks[current].append(line)
             if line.rstrip().endswith(";"):
                 current = None
     if not inside:
         raise SystemExit(f"{path}: no {section} section")
-    return header, blocks, order
+    return blocks
 
 
 def connections(lines):
@@ -62,15 +57,14 @@ def main():
     args = parser.parse_args()
 
     names = [line.strip() for line in open(args.nets) if line.strip()]
-    header, edited, _ = net_blocks(args.edited, "NETS")
-    _, routed, _ = net_blocks(args.routed, "NETS")
-    _, special, _ = net_blocks(args.routed, "SPECIALNETS")
+    edited = net_blocks(args.edited, "NETS")
+    routed = net_blocks(args.routed, "NETS")
+    special = net_blocks(args.routed, "SPECIALNETS")
 
-    def escaped(name):
-        return re.sub(r"([\[\]])", r"\\\1", name) if name not in edited else name
+    # A DEF escapes the brackets of a name that is not a bus bit
+    keys = {name: name if name in edited else re.sub(r"([\[\]])", r"\\\1", name) for name in names}
 
-    for name in names:
-        key = name if name in edited else escaped(name)
+    for name, key in keys.items():
         if key not in edited:
             raise SystemExit(f"net {name} is not in the edited DEF")
         if key not in routed:
@@ -79,9 +73,9 @@ def main():
             raise SystemExit(f"net {name} has other connections in the scratch DEF")
         if len(connections(routed[key])) > 1 and not any("ROUTED" in line for line in routed[key]):
             raise SystemExit(f"net {name} has no wiring in the scratch DEF")
-    wanted = {escaped(name) for name in names} | set(names)
+    replaced = set(keys.values())
     strays = [name for name, block in routed.items()
-              if name not in wanted and any("ROUTED" in line for line in block)]
+              if name not in replaced and any("ROUTED" in line for line in block)]
     if strays:
         raise SystemExit(f"{len(strays)} nets other than the changed ones are routed in the scratch DEF, "
                          f"such as {strays[0]}")
@@ -91,12 +85,11 @@ def main():
                          f"such as {missing[0]}")
 
     # The edited DEF as it stands, with the routed blocks in place of the
-    # changed nets' unrouted ones
-    # The database takes its port order from the DEF's PINS, which lists the
-    # supply ports first, while the edited database has them last, as the
-    # grid added them. The abstract lists ports in the database's order, so
-    # the supply ports move to the end of PINS.
-    replaced = {name if name in edited else escaped(name) for name in names}
+    # changed nets' unrouted ones. The database takes its port order from
+    # the DEF's PINS, which lists the supply ports first, while the edited
+    # database has them last, as the grid added them. The abstract lists
+    # ports in the database's order, so the supply ports move to the end of
+    # PINS.
     inside = False
     current = None
     pins, supplies, block = False, [], []
