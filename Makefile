@@ -26,8 +26,11 @@ LIBS_SLOW    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(s
                $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
 LIBS_FAST    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(LIB_GROUPS)))))
 LIBS_TYPICAL = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_TT_,$(subst %,$(vt),$(LIB_GROUPS)))))
-SDC_FUNC     = constraints/func.sdc
-SDC_SHIFT    = constraints/shift.sdc
+# The layout is built to the 1.25 GHz grade's functional constraints, which
+# read the 1.125 GHz part's and set the grade's periods.
+SDC_FUNC       = constraints/func_1g25.sdc
+SDC_FUNC_FILES = $(SDC_FUNC) constraints/func.sdc
+SDC_SHIFT      = constraints/shift.sdc
 SYNTH_DIR    = $(BUILD)/synth
 SYNTH_LIBS   = $(LIBS_SLOW)
 
@@ -74,15 +77,15 @@ ROUTE_SETTINGS     = $(REPAIR_SETTINGS) ROUTING_ADJUSTMENT
 DETAIL_SETTINGS    = THREADS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER FILL_CELLS
 values = $(foreach name,$(1),$(name)=$($(name)))
 
-$(eval $(call stage_hash,$(HASHES),synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(SYNTH_SETTINGS)),$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(SHARED_INPUTS)))
+$(eval $(call stage_hash,$(HASHES),synth,tools,$(DESIGN_TOP) $(LIBS_SLOW) $(call values,$(SYNTH_SETTINGS)),$(RTL_FILE_LIST) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC_FILES) $(SHARED_INPUTS)))
 $(eval $(call stage_hash,$(HASHES),floorplan,synth,$(call values,$(FLOORPLAN_SETTINGS)),flow/floorplan.tcl))
 $(eval $(call stage_hash,$(HASHES),grid,floorplan,$(call values,$(GRID_SETTINGS)),flow/power_grid.tcl))
 $(eval $(call stage_hash,$(HASHES),scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
-$(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl flow/spare_cells.tcl $(SDC_FUNC)))
-$(eval $(call stage_hash,$(HASHES),scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC)))
-$(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl flow/spare_cells.tcl $(SDC_FUNC_FILES)))
+$(eval $(call stage_hash,$(HASHES),scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC_FILES)))
+$(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(HASHES),clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
-$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(HASHES),global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
 $(eval $(call stage_hash,$(HASHES),detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
 $(eval $(call stage_hash,$(HASHES),eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_HOOKS)))

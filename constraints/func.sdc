@@ -4,12 +4,27 @@
 # Times in ps and loads in fF, the units of the ASAP7 libraries.
 
 # ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+
+# The sample clock's period and the setup uncertainty of each functional
+# clock, 3% of its period, rounded up, in ps. Read alone, this file
+# constrains the 1.125 GHz part; the 1.25 GHz grade's constraints
+# (func_1g25.sdc) set the four values before they read it.
+if {![info exists sample_period]} {
+  set sample_period    888.888
+  set dac_uncertainty  26.667
+  set half_uncertainty 53.334
+  set qtr_uncertainty  106.667
+}
+
+# ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
 
 # clk_dac, the converter sample clock
-create_clock -name clk_dac -period 888.888 [get_ports clk_dac]
-set_clock_uncertainty -setup 26.667 [get_clocks clk_dac]
+create_clock -name clk_dac -period $sample_period [get_ports clk_dac]
+set_clock_uncertainty -setup $dac_uncertainty [get_clocks clk_dac]
 set_clock_uncertainty -hold  10     [get_clocks clk_dac]
 
 # clk_half and clk_qtr
@@ -20,9 +35,9 @@ create_generated_clock -name clk_half -source [get_ports clk_dac] -master_clock 
   -edges {1 2 5} [get_pins u_clkgen.u_gate_half.u_icg/GCLK]
 create_generated_clock -name clk_qtr -source [get_ports clk_dac] -master_clock clk_dac \
   -edges {1 2 9} [get_pins u_clkgen.u_gate_qtr.u_icg/GCLK]
-set_clock_uncertainty -setup 53.334  [get_clocks clk_half]
+set_clock_uncertainty -setup $half_uncertainty [get_clocks clk_half]
 set_clock_uncertainty -hold  10      [get_clocks clk_half]
-set_clock_uncertainty -setup 106.667 [get_clocks clk_qtr]
+set_clock_uncertainty -setup $qtr_uncertainty [get_clocks clk_qtr]
 set_clock_uncertainty -hold  10      [get_clocks clk_qtr]
 
 # clk_mac, the MAC fabric clock
@@ -52,9 +67,9 @@ set_load 4 [all_outputs]
 # ---------------------------------------------------------------------------
 
 # 160 ps is the middle of the upper half of the cells' characterized range
-# (5 to 320 ps) and 18% of the clk_dac period. Clock pins take half of that,
-# and a net drives at most 24 loads, whose pins and wire stay inside the
-# characterized 46 fF.
+# (5 to 320 ps): 18% of the 1.125 GHz part's clk_dac period and 20% of the
+# 1.25 GHz grade's. Clock pins take half of that, and a net drives at most
+# 24 loads, whose pins and wire stay inside the characterized 46 fF.
 set_max_transition 160 [current_design]
 set_max_transition -clock_path 80 [all_clocks]
 set_max_fanout 24 [current_design]
@@ -104,9 +119,9 @@ set_output_delay -clock clk_dac -min -30 $sample_outputs
 # outputs show the last flop of each chain, which nothing outside reads.
 # Both are bounded to one clk_dac period so that they stay timed; their hold
 # does not apply.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $sample_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
-set_max_delay 888 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $sample_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------------------
@@ -131,5 +146,5 @@ set_false_path -hold -from [get_clocks clk_dac] -to [get_clocks clk_mac]
 # The resets are asynchronous pins that reach only the reset synchronizers.
 # Assertion is bounded to one clk_dac period, so both synchronizer stages
 # clear in the same cycle; release is synchronized, so hold does not apply.
-set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_dac_n rst_mac_n}]
+set_max_delay $sample_period -ignore_clock_latency -from [get_ports {rst_dac_n rst_mac_n}]
 set_false_path -hold -from [get_ports {rst_dac_n rst_mac_n}]
