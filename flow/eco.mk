@@ -48,7 +48,7 @@ eco-inputs:
 
 $(eval $(call stage_hash,$(ECO_HASHES),eco_cones,,$(ECO_LEFS) $(ECO_LIBERTY),scripts/eco_cones.py $(ECO_CHANGES) $(ECO_NETLIST) $(ECO_START).v))
 $(eval $(call stage_hash,$(ECO_HASHES),eco_stage,eco_cones,$(call values,$(REPAIR_SETTINGS) FILL_CELLS),$(HASHES)/tools $(ECO_START).odb \
-  flow/eco_cones.tcl flow/eco_hold.tcl $(SHARED_INPUTS) flow/scenes.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
+  flow/eco_cones.tcl flow/eco_hold.tcl $(SHARED_INPUTS) flow/scenes.tcl flow/extract.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(ECO_HASHES),eco_repair,eco_stage,$(call values,$(REPAIR_SETTINGS) FILL_CELLS),flow/eco_repair.tcl \
   flow/routed_repair.tcl flow/eco_hold.tcl $(LAYOUT_HOOKS)))
 $(eval $(call stage_hash,$(ECO_HASHES),eco_final,$(ECO_LAST_HASH),,flow/final.tcl flow/write_gds.py))

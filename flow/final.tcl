@@ -14,7 +14,7 @@ if {$corner eq "slow"} {
   write_db  $final.odb
   write_def $final.def
   write_verilog $final.v
-  time_extracted $final.spef
+  time_extracted $final.spef $final.def
 } else {
   read_spef $final.spef
 }

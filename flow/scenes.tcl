@@ -24,10 +24,16 @@ read_sdc -mode shift $::env(SDC_SHIFT)
 # Stage reports
 # ---------------------------------------------------------------------------
 
-# Extraction feeds the timer only through a SPEF file.
-proc time_extracted {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
+# Extraction feeds the timer only through a SPEF file. The router's own
+# extractor gave 11.6% more net capacitance than the sign-off's on release
+# 1.4's layout with the same rules, so OpenROAD extracts the layout's DEF as
+# the sign-off does.
+proc time_extracted {spef {def ""}} {
+  if {$def eq ""} {
+    set def $spef.def
+    write_def $def
+  }
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -threads $::env(THREADS) -no_splash -exit flow/extract.tcl >& $spef.log
   read_spef $spef
 }
 
