@@ -70,7 +70,7 @@ PLACE_SETTINGS     = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER 
 SCAN_SETTINGS      = THREADS SCAN_CHAINS
 STITCH_SETTINGS    = $(SCAN_SETTINGS) SCAN_LENGTH_SLACK SCAN_LOCKUP_CELL SCAN_CLOCK_PAIRS
 CTS_SETTINGS       = THREADS DONT_USE_CELLS SCAN_LOCKUP_CELL MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER CTS_ROOT_GATE CTS_CHAIN_GATE CTS_MEMORY_GATE CTS_ROOT_MUX CTS_ROOT_VT CTS_BUFFER_VT \
-                     CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+                     CTS_BUFFER_SIZES CTS_MAX_SKEW CTS_MAX_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER TX_CLOCK_LEAD
 REPAIR_SETTINGS    = THREADS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_WIRE_LAYER SETUP_MARGIN SETUP_BUFFERING HOLD_MARGIN \
                      DESIGN_RULE_MARGIN
 ROUTE_SETTINGS     = $(REPAIR_SETTINGS) ROUTING_ADJUSTMENT
@@ -85,7 +85,7 @@ $(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_
 $(eval $(call stage_hash,$(HASHES),scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC_FILES)))
 $(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(HASHES),clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
-$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl flow/extract.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(HASHES),global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
 $(eval $(call stage_hash,$(HASHES),detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
 $(eval $(call stage_hash,$(HASHES),eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_HOOKS)))
@@ -256,11 +256,15 @@ check-model:
 	python3 -m unittest discover -s model
 	python3 model/coefficients.py --check
 	python3 tests/cases/generate.py --check
+	python3 scripts/grade_design.py --check
 
-# Design description, bench and mutants by the sign-off command
+# Design description, bench and mutants by the sign-off command, and the
+# 1.25 GHz grade's design description and bench
+GRADE_CONFIG = signoff/$(DESIGN_TOP)_1g25.toml
 .PHONY: ci-signoff
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff_ci_1g25
 
 .PHONY: ci
 ci: check-model ci-signoff ci-layout own-sims revision-ci
@@ -539,6 +543,25 @@ spare-table-bad: $(SPARE_DEF)
 inspect:
 	@mkdir -p $(LOGS)
 	@PREVIOUS=$(ODB) $(call run_layout,$(SCRIPT),$(LOGS)/inspect.log); cat $(LOGS)/inspect.log
+
+# Worst setup paths of CLASS_ODB by class (chain datapath, cutover select,
+# divided-clock crossings, tx outputs, memories, MAC side) at SS in the
+# functional mode, with the count under zero and under the goal. The final
+# layout takes its extracted parasitics, any other stage the placement
+# estimate. A class without paths fails the report.
+CLASS_ODB   = $(FINAL_DIR)/$(DESIGN_TOP).odb
+CLASS_SPEF  = $(if $(filter $(FINAL_DIR)/%,$(CLASS_ODB)),$(FINAL_DIR)/$(DESIGN_TOP).spef)
+CLASS_GOAL  = 20
+CLASS_NAME  = $(basename $(notdir $(CLASS_ODB)))
+.PHONY: path-classes
+path-classes:
+	@test -f $(CLASS_ODB) || { echo "FAIL: $(CLASS_ODB) is missing"; false; }
+	@mkdir -p $(REPORTS) $(LOGS)
+	@CLASS_ODB=$(CLASS_ODB) CLASS_SPEF=$(CLASS_SPEF) CLASS_GOAL=$(CLASS_GOAL) \
+	  CLASS_REPORT=$(REPORTS)/path_classes_$(CLASS_NAME).rpt \
+	  $(call run_layout,scripts/path_classes.tcl,$(LOGS)/path_classes_$(CLASS_NAME).log) \
+	  || { echo "FAIL: the path classes of $(CLASS_ODB) are incomplete"; false; }
+	@cat $(REPORTS)/path_classes_$(CLASS_NAME).rpt
 
 # Inserted buffers, rebuilt gates and hold buffers of BUFFER_ODB by the
 # class of the net behind them. The database is read as it stands, never

@@ -300,6 +300,79 @@ foreach name $links {
 estimate_parasitics -placement
 puts "delay chain: $removed of [llength $links] single-load tree buffers taken out"
 
+# ---------------------------------------------------------------------------
+# Output register leaves
+# ---------------------------------------------------------------------------
+
+# The tx buses are timed at the PHY's pins, so the clock's arrival at the
+# output registers counts in full against the tx budget. Each leaf buffer of
+# those registers is fed from one level higher while its latest register
+# still arrives no earlier than TX_CLOCK_LEAD ps before the mean arrival of
+# the clk_dac registers, inside the sign-off's window for registers on port
+# paths.
+proc clock_arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+set dac_pins {}
+foreach pin [all_registers -clock clk_dac -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![get_property $cell is_macro]} { lappend dac_pins [get_full_name $pin] }
+}
+
+proc dac_mean {} {
+  set total 0.0
+  foreach pin $::dac_pins { set total [expr {$total + [clock_arrival $pin]}] }
+  expr {$total / [llength $::dac_pins]}
+}
+
+set tx_leaves {}
+set tx_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_chain[01]\.u_output\.tx_(data|valid)} [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+  incr tx_count
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  if {[lsearch -exact $tx_leaves $leaf] < 0} { lappend tx_leaves $leaf }
+}
+if {$tx_count != 50} {
+  error "found $tx_count of the 50 output registers"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean [dac_mean]
+set lowest [expr {$mean - $::env(TX_CLOCK_LEAD)}]
+foreach leaf $tx_leaves {
+  set leaf_input [$leaf findITerm A]
+  set sinks [sinks_below [[$leaf findITerm Y] getNet]]
+  set before [tcl::mathfunc::max {*}[lmap sink $sinks { clock_arrival $sink }]]
+  set latest $before
+  while 1 {
+    set parent_net [$leaf_input getNet]
+    set parent [driver_of $parent_net]
+    if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} break
+    $leaf_input disconnect
+    $leaf_input connect [[$parent findITerm A] getNet]
+    estimate_parasitics -placement
+    set earlier [tcl::mathfunc::max {*}[lmap sink $sinks { clock_arrival $sink }]]
+    set earliest [tcl::mathfunc::min {*}[lmap sink $sinks { clock_arrival $sink }]]
+    if {$earliest < $lowest} {
+      $leaf_input disconnect
+      $leaf_input connect $parent_net
+      estimate_parasitics -placement
+      break
+    }
+    set latest $earlier
+    if {[llength [$parent_net getITerms]] == 1} {
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $parent_net
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "output leaf %s: %d sinks, latest from %.1f to %.1f ps, clk_dac mean %.1f ps, lowest %.1f ps" \
+    [$leaf getName] [llength $sinks] $before $latest $mean $lowest]
+}
+
 set_case_analysis 1 [get_ports test_mode]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]

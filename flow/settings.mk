@@ -79,6 +79,7 @@ CTS_MAX_SKEW           = 15
 CTS_MAX_SLEW           = 50
 CTS_CLUSTER_SIZE       = 24
 CTS_CLUSTER_DIAMETER   = 40
+TX_CLOCK_LEAD          = 25
 
 # Repair
 SETUP_MARGIN           = 10
