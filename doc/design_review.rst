@@ -63,7 +63,7 @@ The findings of the first review are listed below.
      - The writer and the scheduling read meet on one single-port map.
      - minor
      - Writer first, the read waits one cycle inside the 24-cycle launch
-       base. The outcome is in the interface document, section 9.
+       base. The outcome is in Chitral-ULSW interface, section 9.
      - ``+case=timeline``.
    * - DR-07
      - A late, stale or second arming hangs the link with every slot full.
@@ -222,13 +222,13 @@ the plan as first written and was fixed in the specification before the RTL.
 3 Review of the reset change
 ============================
 
-Release 1.1 removed the reset from the chains' data registers (block plan,
-section 5). The plan's new sections were reviewed against the requirements
-and the RTL by a reader who had no part in the change, working the cases of
-the plan's section 5.3 and the earliest cutover after a reset. The change
-held in every case: no register without reset put an unknown or wrong value
-on tx0, tx1 or sts_data. The findings below were faults of the plan's text,
-each fixed in the plan or the interface document.
+Release 1.1 removed the reset from the chains' data registers (Chitral-ULSW
+block plan, section 5). The plan's new sections were reviewed against the
+requirements and the RTL by a reader who had no part in the change, working
+the cases of Chitral-ULSW block plan, section 5.3, and the earliest cutover
+after a reset. The change held in every case: no register without reset put
+an unknown or wrong value on tx0, tx1 or sts_data. The findings below were
+faults of the plan's text, each fixed in the plan or the interface document.
 
 .. list-table::
    :header-rows: 1
@@ -255,9 +255,9 @@ each fixed in the plan or the interface document.
        flush removed, so the second draw's survivor 5 cannot be caught by
        the bench.
      - minor
-     - Kept with its reason in the plan, section 5.3: without it a chain's
-       clearing rests on one edge of the arming's timing. Survivor 5 is
-       listed in tb/pending.
+     - Kept with its reason in Chitral-ULSW block plan, section 5.3:
+       without it a chain's clearing rests on one edge of the arming's
+       timing. Survivor 5 is listed in tb/pending.
      - Four-state run: stage outputs after the flush and the chain clock
        edges, with bad inputs that remove or invert the flush.
    * - RR-3
@@ -266,7 +266,7 @@ each fixed in the plan or the interface document.
        since its enables are clocked by the stopped roots, not 16 and 8
        edges from E_r + 8.
      - minor
-     - The plan and the interface document, section 8.1, give the later
+     - The plan and Chitral-ULSW interface, section 8.1, give the later
        edges; the flush after the release covers them.
      - Four-state run.
    * - RR-4
@@ -274,7 +274,7 @@ each fixed in the plan or the interface document.
        words on the MAC side, which only rst_mac_n clears, so a converter
        reset alone after test mode drops up to 255 words.
      - minor
-     - The interface document, section 8, requires both resets before
+     - Chitral-ULSW interface, section 8, requires both resets before
        functional operation after test mode, as after power-up.
      - Test mode exit run (Chitral-ULSW own checks, section 1.4), with the
        converter reset alone as its bad input.
@@ -324,7 +324,7 @@ findings are listed below with what was done and what covers each.
        face, and the document did not say where straps end at the notch.
      - minor
      - No supply stripe of the final layout enters the notch (0 of 204
-       stripes). The floorplan document, section 4, says that the grid stays
+       stripes). Chitral-ULSW floorplan, section 4, says that the grid stays
        out of the notch.
      - Sign-off grid and DRC; abstract check of the obstructions.
    * - RF-4
@@ -333,9 +333,9 @@ findings are listed below with what was done and what covers each.
        three.
      - minor
      - The section now says that each release freezes the size that the rule
-       gave for it, and the integration notes, section 2, compare the old
-       and new die, notch and pins and state that release 1.2 replaces
-       release 1.1's abstract.
+       gave for it, and Chitral-ULSW integration notes, section 2, compare
+       the old and new die, notch and pins and state that release 1.2
+       replaces release 1.1's abstract.
      - Integration notes; abstract check.
    * - RF-5
      - The neighbouring heights' utilizations were given on the rule's
@@ -363,17 +363,17 @@ findings are listed below with what was done and what covers each.
      - The clock section gave no release 1.2 figures and referred to a plan
        section that the architecture plan does not have.
      - minor
-     - The reference is to the project's block plan, section 6.3. The
-       floorplan document, section 6, describes release 1.2's tree
+     - The reference is to Chitral-ULSW block plan, section 6.3.
+       Chitral-ULSW floorplan, section 6, describes release 1.2's tree
        adjustments, and run r12_derivative gives its figures.
      - Clock report on the final layout.
    * - RF-9
      - The plan does not say with which derate the insertion and skew
        limits are judged, and a 330 ps window derated by 5% nears 350 ps.
      - note
-     - The clock report judges the limits without derates, as the block
-       plan, section 6.3, defines them; the sign-off's timing applies the
-       derates to every path.
+     - The clock report judges the limits without derates, as Chitral-ULSW
+       block plan, section 6.3, defines them; the sign-off's timing applies
+       the derates to every path.
      - Clock report; sign-off timing.
    * - RF-10
      - Nothing in the floorplan holds the root gates and multiplexers at the
@@ -421,8 +421,8 @@ cycle, with back-to-back reads, both resets in mid-traffic with a read in
 flight, and an access in the first cycle after each reset. It found no fault
 of the behaviour that its inputs could show, and ten faults of the text,
 each fixed in the interface document unless the table says otherwise. The
-outcome of a MAC reset (EC-5) rests on section 8.2, which the reviewer was
-not given.
+outcome of a MAC reset (EC-5) rests on Chitral-ULSW interface, section 8.2,
+which the reviewer was not given.
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +470,8 @@ not given.
        in it; the drops that the word reported are lost to software.
      - medium
      - None in the design: counting the words that the MAC-side clear
-       removes would take a count back across the crossing. The interface
-       document, section 8.2, states the case, and the invariant leaves out
+       removes would take a count back across the crossing. Chitral-ULSW
+       interface, section 8.2, states the case, and the invariant leaves out
        a period with such a reset.
      - Bench case clear_reset_mac
    * - EC-6
@@ -512,18 +512,18 @@ not given.
 6 Review of the memory clock gates
 ==================================
 
-Release 1.4 gates each memory's clock (block plan, section 4.1). The
-gating was reviewed by a reader who had no part in it and was given only
-the requirements, the power plan, the block plan's sections on clocks,
-modes and memories, the RTL of the RAM wrappers, banks and maps, and the
-tree stage's part that feeds the gates. The review worked an access in the
-first cycle after each reset, back-to-back accesses, a write and a read of
-one bank in adjacent cycles, entry to and exit from shift mode with capture
-cycles, and a MAC reset in mid-frame, with small simulations and a timing
-test netlist of its own. It found no fault of function in the gating. Four
-of its findings are cases outside the gating that the interface document,
-which the reviewer was not given, rules out; the others changed the plan's
-text.
+Release 1.4 gates each memory's clock (Chitral-ULSW block plan, section
+4.1). The gating was reviewed by a reader who had no part in it and was
+given only the requirements, the power plan, the block plan's sections on
+clocks, modes and memories, the RTL of the RAM wrappers, banks and maps, and
+the tree stage's part that feeds the gates. The review worked an access in
+the first cycle after each reset, back-to-back accesses, a write and a read
+of one bank in adjacent cycles, entry to and exit from shift mode with
+capture cycles, and a MAC reset in mid-frame, with small simulations and a
+timing test netlist of its own. It found no fault of function in the gating.
+Four of its findings are cases outside the gating that the interface
+document, which the reviewer was not given, rules out; the others changed
+the plan's text.
 
 .. list-table::
    :header-rows: 1
@@ -544,9 +544,10 @@ text.
        registers.
      - medium
      - The lead is no longer taken, for the slew and trunk delay that it
-       cost (block plan, section 4.1): each gate stays on its leaf, and
-       the hold at each memory pin is repaired by the routed stages at SS
-       and FF like any other and timed by the sign-off at every corner.
+       cost (Chitral-ULSW block plan, section 4.1): each gate stays on its
+       leaf, and the hold at each memory pin is repaired by the routed
+       stages at SS and FF like any other and timed by the sign-off at
+       every corner.
        The memories' Liberty is typical only, so the 50 ps is that view's
        figure.
      - Sign-off slack (hold at FF and SS, both modes); hold repair counts
@@ -559,11 +560,11 @@ text.
      - medium
      - Text corrected: the hold of rd_out between reads is the project's
        memory model, which the block uses because the kit's model ORs
-       writes into the old word (block plan, section 4). The gate removes
-       every edge in a cycle without an access, so rd_out can change in
-       fewer cycles than before, never in more. No reader takes a word
-       from a bank that is written between its read and its use, since a
-       slot belongs to one owner at a time (Chitral-ULSW interface,
+       writes into the old word (Chitral-ULSW block plan, section 4). The
+       gate removes every edge in a cycle without an access, so rd_out can
+       change in fewer cycles than before, never in more. No reader takes a
+       word from a bank that is written between its read and its use,
+       since a slot belongs to one owner at a time (Chitral-ULSW interface,
        section 5).
      - Memory gate unit bench (rd_out against an ungated copy every
        cycle); top-level bench
@@ -659,7 +660,7 @@ spare plan as reviewed did not give.
      - low
      - The register is a metal-only ECO on release 1.4's routed database,
        with the RTL change as a patch on a copy and a sign-off
-       configuration of its own (floorplan, section 8.5).
+       configuration of its own (Chitral-ULSW floorplan, section 8.5).
      - Sign-off of the revision, with its frozen layout check
    * - RV-2
      - Every spare tie is a TIELOx1, so no spare input can read 1 without
@@ -701,8 +702,8 @@ spare plan as reviewed did not give.
        release 1.2 that leave OVERFLOW running among them, so a read of 0
        does not tell whether OVERFLOW clears on a read.
      - low
-     - The interface document states what 0 means and gives the two-read
-       test of OVERFLOW and its conditions (section 4.2).
+     - Chitral-ULSW interface, section 4.2, states what 0 means and gives
+       the two-read test of OVERFLOW and its conditions.
      - Document only; the revision case covers release 1.5
    * - RV-7
      - A read of 0x25 right after a MAC reset can be lost in a full merge
@@ -710,22 +711,23 @@ spare plan as reviewed did not give.
        next read-back for it.
      - low
      - Software matches a read-back by its address in bits 23:16 and may
-       repeat a read of 0x25, which clears nothing (interface, section
-       4.2).
+       repeat a read of 0x25, which clears nothing (Chitral-ULSW
+       interface, section 4.2).
      - Revision case, 20 reads behind a status hold with some dropped
    * - RV-8
      - The encoding of the minor number is not stated, and a metal-only
        fix that kept the minor number would read as its base.
      - low
      - Both fields are binary, and every release, a metal-only one
-       included, takes a number of its own (interface, section 4.2).
+       included, takes a number of its own (Chitral-ULSW interface,
+       section 4.2).
      - Document only
    * - RV-9
      - Bits 27:24 of a read-back word are not defined, so a full word of a
        read of 0x25 cannot be stated.
      - low
-     - Bits 27:24 of a read-back word are 0 (interface, section 3), as
-       every release has built them.
+     - Bits 27:24 of a read-back word are 0 (Chitral-ULSW interface,
+       section 3), as every release has built them.
      - Bench compares whole words, 0x10250105 for a read of 0x25
    * - RV-10
      - The reset column gives values after a converter reset, and the
@@ -762,11 +764,11 @@ spare plan as reviewed did not give.
 
 The table below gives the state of the test or run named for each finding,
 as last run. Bench runs were run in the sign-off command's bench check, and
-the sign-off checks in run r12_derivative of the runs table (release
-1.2), on the routed layout, as were the own simulations and the clock
-report, which are described in doc/own_checks.rst and the README. The EC
-rows were run on release 1.3's patched copy and layout: the bench in the
-ECO configuration's sign-off (run r14_eco), the status unit bench by
+the sign-off checks in run r12_derivative of the runs table (release 1.2),
+on the routed layout, as were the own simulations and the clock report,
+which are described in Chitral-ULSW own checks and the README. The EC rows
+were run on release 1.3's patched copy and layout: the bench in the ECO
+configuration's sign-off (run r14_eco), the status unit bench by
 ``make eco-status-unit`` at commit a9543ef. The GR rows were run on release
 1.4's layout in run r17_release. The RV rows were run on release 1.5's
 patched copy and layout in run r18_revision.

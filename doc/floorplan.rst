@@ -2,9 +2,9 @@
 .. floorplan.rst : outline, channels, pins and power grid of chitral_ulsw
 .. ---------------------------------------------------------------------------
 
-=========
-Floorplan
-=========
+======================
+Chitral-ULSW floorplan
+======================
 
 1 Outline
 =========

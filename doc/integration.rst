@@ -119,10 +119,10 @@ asynchronous to the rest.
 
 Each memory is clocked through its own clock gate, which sits on a clk_qtr
 leaf beside the memory, so the memory's clock pin sees the edge one gate
-delay after that leaf (block plan, section 4.1). Release 1.2 clocked the
-memories a buffer ahead of their registers instead. The gated pins still
-set the early end of clk_qtr's window, since bank 4's clock pin is the
-earliest clk_qtr pin at both corners.
+delay after that leaf (Chitral-ULSW block plan, section 4.1). Release 1.2
+clocked the memories a buffer ahead of their registers instead. The gated
+pins still set the early end of clk_qtr's window, since bank 4's clock pin
+is the earliest clk_qtr pin at both corners.
 
 The table below gives the earliest and latest rising clock arrival at the
 registers, lockup latches and memories, from each clock pin, with the 5%
@@ -396,7 +396,7 @@ may be asserted at any time. Each is synchronized on release in its own
 domain. The converter side needs clk_dac running while rst_dac_n is low, so
 that its synchronous resets act. The release of the converter side is given
 below in clk_dac edges after E_r, the first rising clk_dac edge after
-rst_dac_n rises (interface document, section 8.1).
+rst_dac_n rises (Chitral-ULSW interface, section 8.1).
 
 ======================  ======================================================
 Time                    Event
@@ -447,7 +447,7 @@ an inverting output, so a chain of odd length inverts the pattern that it
 shifts. Shift leaves every register at an arbitrary value, so after
 test_mode returns to 0 both rst_dac_n and rst_mac_n must be asserted with
 both clocks running, as at power-up, before functional operation
-(interface document, section 8).
+(Chitral-ULSW interface, section 8).
 
 8.2 Chains
 ----------
@@ -566,7 +566,7 @@ Power, workload at TT              34.79 mW
 ==============
 
 Release 1.3 is release 1.2's layout with one functional ECO: OVERFLOW
-(0x23) clears when it is read (interface document, section 4.1). The
+(0x23) clears when it is read (Chitral-ULSW interface, section 4.1). The
 figures of this section are those of run r14_eco.
 
 For software, a read of OVERFLOW returns the words dropped since the last
@@ -575,7 +575,7 @@ A driver adds the values that it reads to a total of its own, instead of
 keeping the last value. A saturated read (0xFFFF) means at least 65,535
 drops since the read before. A read-back word that is dropped at the status
 FIFO takes its value with it, and a MAC reset that clears such a word from
-the FIFO loses the drops it reported (interface document, section 8.2). A
+the FIFO loses the drops it reported (Chitral-ULSW interface, section 8.2). A
 driver that needs an exact total therefore keeps the status link drained
 around its OVERFLOW reads and reads OVERFLOW again after a MAC reset. Every
 other register, event and status word is unchanged.
@@ -607,10 +607,10 @@ the following.
 * Power on the workload falls from 42.07 mW to 34.79 mW, and the static
   drop in the block from 1.21% to 0.65% (section 9). The saving is in the
   memories' clock pins, which are now clocked only in a cycle that reads or
-  writes them (block plan, section 4.1). The memories' power stays an
-  estimate, since they have no power view.
-* OVERFLOW clears when it is read, as in release 1.3 (section 11 and the
-  interface document, section 4.1); the behaviour is now in the RTL.
+  writes them (Chitral-ULSW block plan, section 4.1). The memories' power
+  stays an estimate, since they have no power view.
+* OVERFLOW clears when it is read, as in release 1.3 (section 11 and
+  Chitral-ULSW interface, section 4.1); the behaviour is now in the RTL.
 * scan_en also opens the ten memory clock gates. During scan shift every
   scan_clk edge reaches the memories, as before; the memories are on no
   chain. After test mode both resets are needed, as before (section 7).

@@ -68,8 +68,8 @@ reset, are never initialized. From 32 ns into the reset (16 clk_mac cycles,
 the bound given to the synchronous resets to act) to the end, the outputs
 below are checked on every clk_dac edge. None may be unknown or
 high-impedance at any time, and while the resets are held each must have
-the value given in the table, as sections 7.6 and 8 of the interface
-document require.
+the value given in the table, as Chitral-ULSW interface, sections 7.6 and 8,
+requires.
 
 ====================  =========================
 Output                While the resets are held
@@ -127,7 +127,7 @@ Each seed draws the clk_mac phase, the release of rst_dac_n between 20 and
 60 clk_dac cycles and at least 50 ps from a clk_dac edge, and the release of
 rst_mac_n up to 40 ns before or after it. The bench counts clk_dac edges
 from E_r and observes the divided root clocks inside the clock generator.
-Both must first rise at E_r + 8 as section 8.1 of the interface document
+Both must first rise at E_r + 8 as Chitral-ULSW interface, section 8.1,
 states, clk_qtr every fourth edge after it and clk_half every second.
 
 The case's program starts at the first clk_mac drive point after E_r + 128,
@@ -169,12 +169,12 @@ reset-sim-spaced  copy of the case with every      path from a strobe to the fir
 
 In the case as generated, the first frame of each cutover run starts from
 its strobe, and every later frame, the new chain's first among them, follows
-the frame before it (section 5.4 of the interface document). The script
+the frame before it (Chitral-ULSW interface, section 5.4). The script
 checks that its samples for this case are those of the case files. In the
 spaced copy every frame starts from its own strobe after silence, so its
 first sample is fixed by T_s alone.
 
-The figures follow from sections 5.4, 6 and 7.7 of the interface document.
+The figures follow from Chitral-ULSW interface, sections 5.4, 6 and 7.7.
 A frame launched at T_s starts 4 (offset + 24 - C) edges later, and its first
 sample comes 55 + D_i edges after the start. In the first cutover run,
 frames 38 and 39 (320 and 340 symbols) play on chain 0 with an advance of
@@ -405,7 +405,7 @@ Memory gate  pass    11 scenarios in 4,035 clk_qtr cycles, of which 1,143
                      access no memory and 200 have scan_en high. 297 map
                      reads were held behind a write, and 2,701 reads
                      returned written words. The figures of each memory are
-                     those of the test plan (testbench, section 12.4).
+                     those of Chitral-ULSW testbench, section 12.4.
 ===========  ======  =========================================================
 
 The chain lengths come from the flow's report and the simulation confirms
@@ -424,7 +424,7 @@ rst_dac_n reaches the clk_mac registers only through its own synchronizer,
 which holds ing_ready and sts_valid low, clears the strobe capture and,
 through the ingest FIFO's clear, sets the flag that discards the rest of a
 packet. The count itself is reset only from the rst_mac_n synchronizer,
-since it must survive a converter reset (interface document, section 8.1),
+since it must survive a converter reset (Chitral-ULSW interface, section 8.1),
 so the MAC side takes the next words as the rest of a packet. The runs
 below were made at commit 8de1cbe on the scan stitching database of that
 commit, whose shift left a count of 204. With ``+packet_count=0`` the

@@ -163,10 +163,10 @@ buffers and 754 clock cells. Release 1.1 removed the data registers' resets
 and leaves buffering to the design rule repair after placement. Its routed
 count of the last row holds 1,783 design rule buffers, 843 hold buffers,
 571 clock cells, the 472 buffers of the scan enable tree and the 8 scan
-lockup latches (runs/r10_area_recovery.rst). It is the planned count from
+lockup latches (run record r10_area_recovery). It is the planned count from
 release 1.1 on. Release 1.2, on the derivative outline, holds 1,890 design
 rule buffers, 653 hold buffers and 579 clock buffers
-(runs/r12_derivative.rst).
+(run record r12_derivative).
 
 The chain's replay latency is 55 clk_dac cycles, measured by the bench's
 workload run from the bank read of a frame's word 0 to the edge at which the
@@ -191,9 +191,9 @@ A descriptor holds a 10-bit sequence number, a 3-bit slot, an 8-bit length
 and a 7-bit launch offset, which makes 28 bits. Beside each map, 64 valid
 flip-flops are set by a descriptor write and cleared at the frame's start and
 by a converter reset, so a stale entry is never launched. The frame timeline,
-slot ownership, routing and arming rules are given in the interface
-document, section 5, and were model-checked before the RTL was written (the
-timeline model document).
+slot ownership, routing and arming rules are given in Chitral-ULSW
+interface, section 5, and were model-checked before the RTL was written
+(Chitral-ULSW timeline models).
 
 4.1 Memory clock gates
 ----------------------
@@ -202,8 +202,8 @@ From release 1.4 each memory is clocked through its own integrated clock
 gate (the kit's ICG, through the clock gate wrapper) inside its RAM wrapper.
 The memories' Liberty charges 1.345 pJ on each clock edge whatever the chip
 enable is, so an ungated memory pays its clock on every clk_qtr cycle while
-the workload uses 1.2% of them (power plan, section 3). The gate's signals
-are given below.
+the workload uses 1.2% of them (Chitral-ULSW power plan, section 3). The
+gate's signals are given below.
 
 =============  ===========================  ======================================
 Gate pin       Signal                       Purpose
@@ -226,7 +226,7 @@ the ungated design too, so no register sees a held word where it saw a
 fresh one before, and the gate removes every edge in a cycle without an
 access, so rd_out can change in fewer cycles than before, never in more.
 The memory gate unit bench checks this against an ungated copy of each
-memory in every cycle (testbench document, section 12).
+memory in every cycle (Chitral-ULSW testbench, section 12).
 
 The gate latches ENA while CLK is low, so the chip enable must settle before
 the rising edge at the gate, which has a setup and a hold check like a
@@ -268,8 +268,8 @@ side clears both FIFOs and both ends of the strobe synchronizer on both sides
 by a reset handshake. The converter side is released in one step, on one
 clk_qtr-aligned clk_dac edge, after the divided clocks have run for eight
 clk_qtr cycles with reset asserted, and each domain then re-registers the
-release locally. The outcome of each reset seen at the ports is given in the
-interface document, section 8.
+release locally. The outcome of each reset seen at the ports is given in
+Chitral-ULSW interface, section 8.
 
 5.1 Registers with a reset
 --------------------------
@@ -287,7 +287,7 @@ strobe and descriptor flags, and the parser's fields under its state, as in
 release 1.0. The chains' data registers hold samples or products whose
 value reaches a port only through an output register that a valid flag
 gates, and have no reset from release 1.1. tx0_data and
-tx1_data are therefore 0 while their valid is low (interface document,
+tx1_data are therefore 0 while their valid is low (Chitral-ULSW interface,
 section 7.6), and sts_data is gated by sts_valid, since the status FIFO's
 storage has no reset.
 

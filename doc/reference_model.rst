@@ -13,12 +13,12 @@ document alone, and it reads no RTL.
 ==================
 
 The model has two levels. The chain model is bit-exact and works sample by
-sample, following section 7 of the interface document: mapper with gain,
+sample, following Chitral-ULSW interface, section 7: mapper with gain,
 root-raised-cosine filter, half-band filter, integer delay, Farrow filter,
 NCO, mixer, rounding, saturation and the valid flag. The timeline model works
-frame by frame, following sections 2 to 5 and 8: packet parsing, the register
-file, status words, routing, arming, the strobe and scheduling rules, slots,
-cutover, drain and both resets.
+frame by frame, following Chitral-ULSW interface, sections 2 to 5 and 8:
+packet parsing, the register file, status words, routing, arming, the strobe
+and scheduling rules, slots, cutover, drain and both resets.
 
 The model does not give cycle times. The bench compares valid samples and
 status words in order, so only their order and values are predicted. Latency
@@ -212,7 +212,7 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        change lands on a frame boundary inside one burst. Six read-backs
        then wait behind a status hold until a test-mode run of 32 scan_clk
        cycles, which ends the case.
-     - interface sections 1, 2.1, 4, 6 and 7
+     - Chitral-ULSW interface, sections 1, 2.1, 4, 6 and 7
      - 21,400
    * - cutover
      - Chains with different gain, frequency and advance (300 and 1,700).
@@ -220,7 +220,7 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        back with 40 and 41 on chain 1. STATE reads 0x0023 when armed and
        0x0012 after the drain. A second cutover at 44, with chain 0's
        advance at 2,600, plays 42 to 45 and returns to chain 0.
-     - DR-04, SR-1, SR-5, interface section 5.5
+     - DR-04, SR-1, SR-5, Chitral-ULSW interface, section 5.5
      - 15,700
    * - wrap
      - Frames 1019 to 1023 and 0 to 4 back to back, with 2 armed after 1019
@@ -236,7 +236,7 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        cutover at 204. A second cutover back to chain 0 at 207 follows, with
        a strobe that overruns frame 206 (offset 100, chain 1) while 207
        waits on chain 0.
-     - DR-07, interface section 5.4
+     - DR-07, Chitral-ULSW interface, section 5.4
      - 15,700
    * - reset_mac
      - Frame 300 plays and 301 is ready while rst_mac_n cuts frame 302 after
@@ -245,7 +245,7 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        more MAC resets each follow a bad frame header of two payload words
        (0x3), 40 writes to address 0x30 and a wait of 0 to 3 clk_mac cycles.
        No frame is cut, so none sends 0xB.
-     - DR-08, interface section 8.2
+     - DR-08, Chitral-ULSW interface, section 8.2
      - 12,200
    * - reset_dac
      - Frame 512 plays and 530 is left ready. rst_dac_n cuts frame 531
@@ -254,7 +254,7 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        reset value. Frames 517 and 518 restart the timeline, a third strobe
        finds no frame (0x8) because the stale 530 is gone, and 530 sent
        again is accepted with a gap event for 519 to 529.
-     - DR-05, DR-08, SR-2, SR-4, interface section 8.1
+     - DR-05, DR-08, SR-2, SR-4, Chitral-ULSW interface, section 8.1
      - 9,500
    * - maxframe
      - A 256-word 64-QAM frame of 2,550 symbols with every ignored header bit
@@ -266,7 +266,7 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        and then play back to back. Then 16 register reads behind a status
        hold, four times, with the status FIFO's read pointer first brought
        to 3, 23, 13 and 29 by single reads. The FIFO holds all 16.
-     - DR-13, interface sections 2, 3 and 5.6
+     - DR-13, Chitral-ULSW interface, sections 2, 3 and 5.6
      - 28,400
    * - backpressure
      - sts_ready is held low for 4,500 clk_mac cycles while seven frames
@@ -287,7 +287,7 @@ the late reading, with the bench's 2,000 idle cycles at the end.
        16 and 24. Five more pairs move the strobe by 2 to 6 clk_mac cycles
        after a frame's last word, so that descriptor writes meet scheduling
        reads of entries with index bit 3 set.
-     - SR-4, DR-06, interface section 5.2
+     - SR-4, DR-06, Chitral-ULSW interface, section 5.2
      - 27,000
    * - total
      -
@@ -368,8 +368,8 @@ edge, the model sends 0xC first.
 
 Release 1.3 changed the model and the generator in a patched copy of the
 sources; from release 1.4 on the committed model and generator carry the
-change. In the model OVERFLOW is read-to-clear and saturates at 0xFFFF, as the
-interface document, section 4.1, gives it. A reset clears the words that
+change. In the model OVERFLOW is read-to-clear and saturates at 0xFFFF, as
+Chitral-ULSW interface, section 4.1, gives it. A reset clears the words that
 wait in the status FIFO and the reads that wait in the ingest FIFO, where
 release 1.2's model refused such a timing. A read step may carry a marker
 that lets it meet a drop, and leaves its value open. The status FIFO is
@@ -381,7 +381,7 @@ clear_reset_dac) write an accounted status file. It lists every status word
 with its outcome (arrives, may be dropped, dropped, or cleared by a reset)
 and the count that stands at each converter reset and at the end. The
 generator writes the base cases in the copy byte for byte as release 1.2's.
-The test plan, section 11, gives what the bench checks on them.
+Chitral-ULSW testbench, section 11, gives what the bench checks on them.
 
 11 REVISION register
 ====================
@@ -394,5 +394,5 @@ register or address changes, so the base cases generated in the copy are
 byte for byte the committed ones. The new case, revision, writes the
 accounted status file of section 10, since only that form lets a read be the
 first word after a MAC reset. The model's tests gain a check of REVISION
-with its wrong-value run, 27 tests in all. The test plan, section 13, gives
-what the bench checks on the case.
+with its wrong-value run, 27 tests in all. Chitral-ULSW testbench, section
+13, gives what the bench checks on the case.

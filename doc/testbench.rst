@@ -6,8 +6,8 @@ The testbench ``chitral_ulsw_tb`` (tb/chitral_ulsw_tb.sv) plays one case of
 tests/cases through the block, instantiated once as ``dut``, and checks it
 against the reference model's expected results and against the rules of the
 interface document (Chitral-ULSW interface and behaviour) that need no
-model. It treats the block as a black box with the ports of section 1 of the
-interface document. It runs from the repository root in the open simulator
+model. It treats the block as a black box with the ports of Chitral-ULSW
+interface, section 1. It runs from the repository root in the open simulator
 (two-state, ``--binary --timing``) and in the four-state simulator, which is
 the one that sees unknown values. It uses no DPI, writes no file and sets no
 parameter of the design.
@@ -56,7 +56,7 @@ At time 0 both resets are low. After 20 clk_mac cycles rst_mac_n and
 rst_dac_n rise together, and the program starts at the first clk_mac edge at
 which ing_ready is high. E_r, the first clk_dac rising edge after rst_dac_n
 rises, fixes the clk_qtr phase for the bench. clk_qtr rises at E_r + 8 and
-every fourth clk_dac edge after it (section 8.1 of the interface document).
+every fourth clk_dac edge after it (Chitral-ULSW interface, section 8.1).
 
 3 Stimulus operations
 =====================
@@ -106,7 +106,7 @@ and advances again.
 ========
 
 The checks are listed below with the rule that each holds. Section numbers
-are those of the interface document.
+are those of Chitral-ULSW interface and behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -171,19 +171,19 @@ are those of the interface document.
      - always
      - a hang of the block or of the bench
 
-The overlap bound follows from section 7.6. The old chain's last valid
-sample comes 61 + FD_TAPS samples after the start of its last symbol, and
-the new chain's first sample comes one symbol (4 samples) after that start,
-so the two overlap by at most 57 + FD_TAPS plus the difference of the
-integer delays. With FD_TAPS at its largest accepted value of 8 and integer
-delays of 3 and 0, that is 68.
+The overlap bound follows from Chitral-ULSW interface, section 7.6. The old
+chain's last valid sample comes 61 + FD_TAPS samples after the start of its
+last symbol, and the new chain's first sample comes one symbol (4 samples)
+after that start, so the two overlap by at most 57 + FD_TAPS plus the
+difference of the integer delays. With FD_TAPS at its largest accepted value
+of 8 and integer delays of 3 and 0, that is 68.
 
 The converter side leaves reset at clk_dac edge E_r + 40. Its release reaches
-clk_mac through a synchronizer, whose two flip-flops take it at the first
-two clk_mac edges after that edge, so ing_ready can first be high at the
-third. The check counts from the edge that section 8.1 fixes, so a release
-that comes early fails it even where ing_ready stays inside its 64-cycle
-bound.
+clk_mac through a synchronizer, whose two flip-flops take it at the first two
+clk_mac edges after that edge, so ing_ready can first be high at the third.
+The check counts from the edge that Chitral-ULSW interface, section 8.1,
+fixes, so a release that comes early fails it even where ing_ready stays
+inside its 64-cycle bound.
 
 The watchdog bound is twice the sum of every wait, reset and test-mode run
 of the program, two clk_mac cycles for each word and strobe, the playing
@@ -193,9 +193,9 @@ base, and 512 samples), and the drain of END, plus 5 us.
 5 Frame timeline and cutover landing
 ====================================
 
-The bench rebuilds the frame timeline of section 5.4 from what it drove and
-what the block reported, and places every frame start on a clk_dac edge.
-Edges below are counted in clk_dac cycles.
+The bench rebuilds the frame timeline of Chitral-ULSW interface, section
+5.4, from what it drove and what the block reported, and places every frame
+start on a clk_dac edge. Edges below are counted in clk_dac cycles.
 
 A strobe captured at a clk_mac edge is seen at T_s, the third clk_qtr edge
 after that edge. Each strobe is paired with its outcome on the status link.
@@ -215,12 +215,12 @@ fails the run. Each converter reset starts
 a new timeline.
 
 The first sample of a frame reaches the tx pins at T_0 + L + D_i, where L is
-the replay latency of section 7.7 and D_i = (1024 C - A) >> 8 is the
-integer delay of section 6. L is taken from the first frame of the run. Every
-later first sample after a silence on either chain must then be the first
-sample of a rebuilt frame start at the same L. At a cutover the new chain's
-first frame follows the old chain's last frame, which started at T_p, so its
-first sample must come at
+the replay latency of Chitral-ULSW interface, section 7.7, and
+D_i = (1024 C - A) >> 8 is the integer delay of its section 6. L is taken
+from the first frame of the run. Every later first sample after a silence
+on either chain must then be the first sample of a rebuilt frame start at
+the same L. At a cutover the new chain's first frame follows the old chain's
+last frame, which started at T_p, so its first sample must come at
 
     T_p + 4 n_p + L + D_i,new
 
@@ -255,8 +255,9 @@ FIGURE latency_mismatch_cycles N    the magnitude of L0 - L1
 ======
 
 The runs of the bench are listed below with what each case drives and the
-rules and design review findings (DR, SR) that it covers. Every run also
-holds the checks of section 4.
+rules and design review findings (DR, SR) that it covers, with the section
+numbers of Chitral-ULSW interface and behaviour. Every run also holds the
+checks of section 4.
 
 .. list-table::
    :header-rows: 1
@@ -509,8 +510,8 @@ that document can tell them from the design.
   delay line, and bit 5 of the reset value of chain 0's clk_dac serializer
   output, inverted. The wrong values are held only in reset. After the
   release the chain runs on zeros, and they leave the pipeline within its
-  depth while tx0_valid is low, when tx0_data is 0 (section 7.6 of the
-  interface document). The first frame after a converter reset starts
+  depth while tx0_valid is low, when tx0_data is 0 (Chitral-ULSW
+  interface, section 7.6). The first frame after a converter reset starts
   hundreds of clk_qtr cycles later at the earliest, since its words, its
   strobe and the launch base of 24 cycles come first.
 * Seed 2, 8 (equivalent). Chain 1's mapper holds its first-symbol flag at 1
@@ -531,7 +532,7 @@ that document can tell them from the design.
   reset_mac run sts_valid rises with event 0xB 22 ns after rst_mac_n
   instead of 16 ns, three clk_mac cycles later. Their order and contents are unchanged, and a
   word would be lost only if a fifth arose in those cycles while four wait.
-  Section 8.2 of the interface document holds the words until the status
+  Chitral-ULSW interface, section 8.2, holds the words until the status
   FIFO takes words again and sets no bound on that.
 * Seed 2, 97 (timing only). For one slot, a frame whose descriptor is
   written at the strobe edge T_s does not count as ready. This moves by
@@ -544,7 +545,7 @@ that document can tell them from the design.
 11 OVERFLOW read clear
 ======================
 
-Release 1.3 makes OVERFLOW clear when it is read (interface document,
+Release 1.3 makes OVERFLOW clear when it is read (Chitral-ULSW interface,
 section 4.1). Release 1.3 made the change in the model, the case generator
 and the bench of a patched copy; from release 1.4 on the committed bench,
 model and generator carry it, and tests/cases/ holds the four new cases
@@ -569,7 +570,7 @@ that the generator writes. Every check of the base bench stays.
   An OVERFLOW read-back value is checked exactly where the timing fixes it,
   and otherwise against the words that the bench saw go missing since the
   read before. At each converter reset and at the end, the invariant of
-  section 4.1 is checked.
+  Chitral-ULSW interface, section 4.1, is checked.
 
 11.2 Cases
 ----------
@@ -823,7 +824,7 @@ Release 1.5 adds REVISION at address 0x25, a read-only register that reads
 0x0105, with the major release in bits 15:8 and the minor release in bits
 7:0. A write to it is ignored and a read of it clears nothing. Every other
 register and unknown address keeps its behaviour, so 0x26 and above still
-read 0 (interface document, section 4). As for release 1.3, the change
+read 0 (Chitral-ULSW interface, section 4). As for release 1.3, the change
 stands in a patched copy. eco/bench.patch changes the model and the case
 generator, and the bench itself is unchanged, since it already compares
 every read-back word with the model's. The base cases generated in the copy
@@ -872,8 +873,9 @@ count standing   20 reads of CH0_GAIN behind a hold, then    the first OVERFLOW 
                  REVISION, OVERFLOW, REVISION, OVERFLOW      that the bench counted, so the read of
                  and REVISION                                REVISION before it cleared nothing
 converter reset  rst_dac_n low for 24 clk_dac cycles with    the count at the reset (the invariant of
-                 a count standing                            section 4.1), then REVISION as the first
-                                                             word after it and OVERFLOW at 0
+                 a count standing                            Chitral-ULSW interface, section 4.1), then
+                                                             REVISION as the first word after it and
+                                                             OVERFLOW at 0
 ===============  ==========================================  ==========================================
 
 The case has 421 steps and lasts 23,184 clk_dac cycles at the late reading.

@@ -9,10 +9,10 @@ formal/. The message model checks the rules one message at a time. The
 pipeline model checks the controller cycle by cycle, with the same tables,
 where a decision reads the tables in one clk_qtr cycle and writes them in a
 later one. Both are run by the target model of formal/formal.mk. The rules
-as first planned are those of the interface and behaviour document,
-section 5, and of the plan, section 4. The models found eight faults in
-them and one condition that they rely on without stating it, and section 6
-gives the rules as settled.
+as first planned are those of Chitral-ULSW interface and behaviour,
+section 5, and of Chitral-ULSW block plan, section 4. The models found
+eight faults in them and one condition that they rely on without stating
+it, and section 6 gives the rules as settled.
 
 1 Models
 ========
@@ -125,7 +125,7 @@ does not change the order in which the tables are read and written.
 * Launch time. A scheduled frame may start at any cycle after its descriptor
   has been read and the previous frame's last word has been read, which
   covers every launch offset, base and coarse advance. The launch arithmetic
-  of the interface and behaviour document, section 5.4, is a testbench check.
+  of Chitral-ULSW interface and behaviour, section 5.4, is a testbench check.
 * Frame length and reader pacing. A frame has a header and one payload word,
   and the reader issues its last word at any cycle after the start. Longer
   frames only add payload cycles.
@@ -235,8 +235,8 @@ only because two descriptor writes are at least two cycles apart. In the
 pipeline model a frame has two words, and the assertion that the read waits
 at most one cycle holds. A frame of one word would let two descriptor
 writes follow each other, and the read would then wait two cycles. One-word
-frames are not modelled, so this case was not run. The interface and
-behaviour document, section 2, requires at least one payload word, and
+frames are not modelled, so this case was not run. Chitral-ULSW interface
+and behaviour, section 2, requires at least one payload word, and
 section 6.7 records that the bound depends on it.
 
 Variant 3 of the pipeline model is not a planned rule. It frees a slot at
@@ -247,7 +247,7 @@ within four cycles, which shows that the check fails on a bad rule.
 ===============
 
 The rules below are written for the specification, in the design's sizes.
-They replace the matching rules of the interface and behaviour document,
+They replace the matching rules of Chitral-ULSW interface and behaviour,
 section 5, and complete its section 8.
 
 6.1 Frame arrival

@@ -286,50 +286,51 @@ without taps and fill from r04 on, and with taps before.
 2 Records
 =========
 
-The runs that decided something have a record of their own.
+The runs that decided something have a run record of their own, named
+after the run.
 
 ============================  ==============================================
-Record                        Subject
+Run                           Subject
 ============================  ==============================================
-r02_release_bound.rst         The converter release flag's crossing from
+r02_release_bound             The converter release flag's crossing from
                               clk_dac into clk_mac gets its bound.
-r04_first_route.rst           The first routed layout and its whole sign-off
+r04_first_route               The first routed layout and its whole sign-off
                               run; port buffers and crossings fail.
-r06_port_buffers.rst          Every port buffered and the crossings listed;
+r06_port_buffers              Every port buffered and the crossings listed;
                               the whole sign-off run on the final layout.
-r08_closure.rst               Skew traced and closed in both modes at every
+r08_closure                   Skew traced and closed in both modes at every
                               corner, the flow's hold brought to the
                               sign-off's, design rule limits, balanced scan
                               chains, better bench tests; the worst paths.
-r09_release.rst               Release run of version 1.0 from a fresh clone,
+r09_release                   Release run of version 1.0 from a fresh clone,
                               and four further drc draws.
-r10_area_recovery.rst         Release 1.1's layout: data registers without
+r10_area_recovery             Release 1.1's layout: data registers without
                               reset, placement and setup repair without
                               buffers, a planned scan enable tree; cells,
                               area, power, buffers and paths before and
                               after.
-r11_release.rst               Release run of version 1.1 from a fresh clone.
-r12_derivative.rst            Release 1.2's derivative outline: the L sized
+r11_release                   Release run of version 1.1 from a fresh clone.
+r12_derivative                Release 1.2's derivative outline: the L sized
                               again for 54%, clock insertion and skew traced
                               and fixed, memories clocked ahead, the ECO's
                               hold margin and leakage swaps, the parser copy
                               trial; trial builds and worst paths.
-r13_release.rst               Release run of version 1.2 from a fresh clone.
-r14_eco.rst                   Release 1.3's ECO: the OVERFLOW read clear's
+r13_release                   Release run of version 1.2 from a fresh clone.
+r14_eco                       Release 1.3's ECO: the OVERFLOW read clear's
                               cones copied into release 1.2's routed layout;
                               the patch's two forms, cone trials, frozen
                               figures and the paths through the new cones.
-r15_release.rst               Release run of version 1.3 from a fresh clone.
-r16_new_base.rst              Release 1.4's new base: trial builds of the
+r15_release                   Release run of version 1.3 from a fresh clone.
+r16_new_base                  Release 1.4's new base: trial builds of the
                               memory clock gates and spare cells, power
                               before and after, gate checks, clock trees,
                               the flow against the sign-off on the worst
                               paths, the parser's design rule buffers.
-r17_release.rst               Release run of version 1.4 from a fresh clone.
-r18_revision.rst              Release 1.5's metal-only ECO: the REVISION
+r17_release                   Release run of version 1.4 from a fresh clone.
+r18_revision                  Release 1.5's metal-only ECO: the REVISION
                               register mapped onto release 1.4's spares,
                               three trial mappings, the layers changed,
                               timing and paths, and a later value set by
                               tie pins alone (r18_trial).
-r19_release.rst               Release run of version 1.5 from a fresh clone.
+r19_release                   Release run of version 1.5 from a fresh clone.
 ============================  ==============================================

@@ -67,8 +67,8 @@ included (setup +39.0 ps at SS, hold +13.9 ps at FF).
 
 The flow's own two-corner timing after the ECO read -9.5 ps of hold at FF,
 where the sign-off's one-corner run read +13.9 ps. The difference is the
-placer timer's mixing of the corners on divided clocks, which tools/README.rst
-notes.
+placer timer's mixing of the corners on divided clocks, which the README of
+tools/ notes.
 
 5 Decisions
 ===========

@@ -93,10 +93,10 @@ different places; the four multiplexers are now one held cell each, placed
 at the notch corner, with no copies. The clk_mac tree was shallow; one
 BUFx4 behind its multiplexer, with the multiplexer's own place at the notch,
 now centres its scan_clk arrival window on the clk_dac trees' window (the
-stage log and the final DEF show one clk_mac_delay cell). The clock report now measures both modes at
-SS, TT and FF with the definition of the block plan, section 6.3, and still
-fails on its bad input (a 5 ps limit, and a clock leaf loaded a hundred
-times, listed as a sign-off fault).
+stage log and the final DEF show one clk_mac_delay cell). The clock report
+now measures both modes at SS, TT and FF with the definition of Chitral-ULSW
+block plan, section 6.3, and still fails on its bad input (a 5 ps limit, and
+a clock leaf loaded a hundred times, listed as a sign-off fault).
 
 The clock report of r08_closure gives the figures below, in ps (late
 rising arrival at the clock pins, no derates).

@@ -21,7 +21,7 @@ with frozen, antenna, rebuilt and levels not applicable. The lock and goals
 checks passed, the record check held all 18 figures to runs/signoff.csv, and
 the faults check planted all seven faults of the own checks, the four
 release faults among them, and saw each caught. r09_signoff.txt holds its
-output. The figures equal those of r08_closure, given in r08_closure.rst.
+output. The figures equal those of r08_closure, given in its run record.
 
 Every own check passed on the rebuilt layout and rejected its bad input:
 the clock report in both modes at SS, TT and FF, the hand-off constraints

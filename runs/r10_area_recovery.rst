@@ -18,8 +18,9 @@ the changes below.
   mixer sums and mapper samples. Flags, control, configuration, the NCO
   frequency and phase and the output registers keep theirs. Both chains'
   clocks run 64 clk_qtr cycles after a converter reset, so that their
-  pipelines run on zeros, and sts_data is 0 while sts_valid is low. The
-  block plan, section 5, lists every register group and gives the reasons.
+  pipelines run on zeros, and sts_data is 0 while sts_valid is low.
+  Chitral-ULSW block plan, section 5, lists every register group and gives
+  the reasons.
 * Outline (76c2765). The die is frozen at release 1.0's 216.324 x 144.180
   um instead of being sized from each netlist, so the notch, the pins and
   the abstract stay where they are.
@@ -217,5 +218,5 @@ at sign-off, a Farrow product through 24 cells, in r10_paths.txt).
 * The hold margin at FF is 4.1 ps, against 11.3 ps in 1.0. The routed ECO
   repairs hold only where a scene misses.
 * The commit message of 6df3f5f repeats the figure that every one of 1.0's
-  10,855 registers had a synchronous reset. The inventory of the block plan,
-  section 5.1, shows that 2,408 had none already.
+  10,855 registers had a synchronous reset. The inventory of Chitral-ULSW
+  block plan, section 5.1, shows that 2,408 had none already.

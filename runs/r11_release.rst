@@ -24,7 +24,7 @@ the faults check planted all seven faults of the own checks, the four
 release faults among them, and saw each caught. tb/pending's one row, the
 second mutant draw's survivor 5, is a row of the project's own and did not
 hold the release. r11_signoff.txt holds the command's output. The figures
-equal those of r10_area_recovery, given in r10_area_recovery.rst.
+equal those of r10_area_recovery, given in its run record.
 
 Every own check passed on the rebuilt layout and rejected its bad inputs:
 the clock report in both modes at SS, TT and FF, the hand-off constraints

@@ -26,7 +26,7 @@ them, and saw each caught. tb/pending's rows at that commit, the second
 mutant draw's survivor 5 and the starting utilization that release 1.2
 closes, are rows of the project's own and did not hold the release.
 r13_signoff.txt holds the command's output. The figures equal those of
-r12_derivative, given in r12_derivative.rst.
+r12_derivative, given in its run record.
 
 Every own check passed on the rebuilt layout and rejected its bad inputs:
 the clock report in both modes at SS, TT and FF, the hand-off constraints
