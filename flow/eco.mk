@@ -29,10 +29,14 @@ endif
 
 # Start layout and change list
 # ECO_START is the prefix of the start layout's final files, whose .odb and
-# .v are read. ECO_CHANGES lists one changed register a line, a name without
-# an index standing for every bit. A line "compare UNIT" makes the unit's
-# other registers take their new cones too where their next state is not
-# proved equal. Every ECO target fails here without them.
+# .v are read. ECO_CHANGES is the change list, whose form depends on
+# ECO_KIND. For cones it lists one changed register a line, a name without
+# an index standing for every bit, and a line "compare UNIT" makes the
+# unit's other registers take their new cones too where their next state is
+# not proved equal. For spares it describes the new register in keyword
+# lines (address, select, value, width, prefix, top_layer, shows and
+# unknown), as eco/revision_changes.txt does. Every ECO target fails here
+# without them.
 .PHONY: eco-inputs
 eco-inputs:
 	@if [ -z "$(ECO_START)" ]; then \
