@@ -338,39 +338,68 @@ if {$tx_count != 50} {
   error "found $tx_count of the 50 output registers"
 }
 
+proc arrivals_of {sinks} {
+  lsort -real [lmap sink $sinks { clock_arrival $sink }]
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set mean [dac_mean]
 set lowest [expr {$mean - $::env(TX_CLOCK_LEAD)}]
+set tx_buffers {}
 foreach leaf $tx_leaves {
+  set leaf_name [$leaf getName]
   set leaf_input [$leaf findITerm A]
   set sinks [sinks_below [[$leaf findITerm Y] getNet]]
-  set before [tcl::mathfunc::max {*}[lmap sink $sinks { clock_arrival $sink }]]
-  set latest $before
-  while 1 {
-    set parent_net [$leaf_input getNet]
-    set parent [driver_of $parent_net]
-    if {$parent eq "" || ![regexp {^BUF} [[$parent getMaster] getName]]} break
+  set before [lindex [arrivals_of $sinks] end]
+  set parent_net [$leaf_input getNet]
+  set parent [driver_of $parent_net]
+  set fed "kept"
+  if {$parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
     $leaf_input disconnect
     $leaf_input connect [[$parent findITerm A] getNet]
     estimate_parasitics -placement
-    set earlier [tcl::mathfunc::max {*}[lmap sink $sinks { clock_arrival $sink }]]
-    set earliest [tcl::mathfunc::min {*}[lmap sink $sinks { clock_arrival $sink }]]
-    if {$earliest < $lowest} {
-      $leaf_input disconnect
-      $leaf_input connect $parent_net
-      estimate_parasitics -placement
-      break
+    if {[lindex [arrivals_of $sinks] 0] >= $lowest} {
+      set fed "one level higher"
+    } else {
+      # One level is more than the lead allows, so a single buffer of the
+      # largest size that keeps the earliest register inside it goes ahead of
+      # the leaf.
+      foreach size [lsort -integer -decreasing $::env(TX_DELAY_SIZES)] {
+        set buffer [insert_buffer -buffer_cell BUFx${size}_ASAP7_75t_$::env(CTS_BUFFER_VT) \
+          -load_pins [get_pins $leaf_name/A] -buffer_name tx_clock_delay -net_name tx_clock_delay]
+        estimate_parasitics -placement
+        if {[lindex [arrivals_of $sinks] 0] >= $lowest} {
+          lappend tx_buffers $buffer
+          set fed "one level higher through BUFx$size"
+          break
+        }
+        set inst [$block findInst [get_full_name $buffer]]
+        set output [[$inst findITerm Y] getNet]
+        $leaf_input disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        $leaf_input connect [[$parent findITerm A] getNet]
+        estimate_parasitics -placement
+      }
+      if {$fed eq "kept"} {
+        $leaf_input disconnect
+        $leaf_input connect $parent_net
+        estimate_parasitics -placement
+      }
     }
-    set latest $earlier
-    if {[llength [$parent_net getITerms]] == 1} {
+    if {$fed ne "kept" && [llength [$parent_net getITerms]] == 1} {
       odb::dbInst_destroy $parent
       odb::dbNet_destroy $parent_net
       estimate_parasitics -placement
     }
   }
-  puts [format "output leaf %s: %d sinks, latest from %.1f to %.1f ps, clk_dac mean %.1f ps, lowest %.1f ps" \
-    [$leaf getName] [llength $sinks] $before $latest $mean $lowest]
+  set after [arrivals_of $sinks]
+  puts [format "output leaf %s: %d sinks, %s, latest from %.1f to %.1f ps, earliest %.1f ps, clk_dac mean %.1f ps, lowest %.1f ps" \
+    $leaf_name [llength $sinks] $fed $before [lindex $after end] [lindex $after 0] $mean $lowest]
+}
+if {[llength $tx_buffers]} {
+  set_dont_touch $tx_buffers
 }
 
 set_case_analysis 1 [get_ports test_mode]

@@ -80,12 +80,15 @@ CTS_MAX_SLEW           = 50
 CTS_CLUSTER_SIZE       = 24
 CTS_CLUSTER_DIAMETER   = 40
 TX_CLOCK_LEAD          = 25
+TX_DELAY_SIZES         = 2 3 4 8 12
 
 # Repair
 SETUP_MARGIN           = 10
 SETUP_BUFFERING        = 0
 DESIGN_RULE_MARGIN     = 12
-HOLD_MARGIN            = 15
+HOLD_MARGIN            = 12
+HOLD_MARGIN_PLACED     = 0
+HOLD_MARGIN_GLOBAL     = 0
 LEAKAGE_SLACK          = 150
 
 # Global route

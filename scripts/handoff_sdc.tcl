@@ -42,9 +42,29 @@ proc plain_words {words} {
 set record [open $::env(HANDOFF_RECORD) w]
 puts $record [format "%-9s %-6s %9s %9s %9s  %s" clock scene mean early late pin]
 
-set source_file [open $source_sdc]
-set source_lines [split [read $source_file] "\n"]
-close $source_file
+# A grade's constraints read the shared file from the project's root; its
+# lines are taken in at that point, without its banner, so that the result
+# stands alone.
+proc constraint_lines {path} {
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set expanded {}
+  foreach line $lines {
+    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> included]} {
+      set body [constraint_lines $included]
+      if {[regexp {^# -+$} [lindex $body 0]] && [regexp {^# -+$} [lindex $body 2]]} {
+        set body [lrange $body 3 end]
+      }
+      lappend expanded "# From $included"
+      lappend expanded {*}$body
+    } else {
+      lappend expanded $line
+    }
+  }
+  return $expanded
+}
+set source_lines [constraint_lines $source_sdc]
 
 # ---------------------------------------------------------------------------
 # Stand-alone text
