@@ -654,3 +654,51 @@ M1 differs in shapes inside cell pins but not in mask. Power on the
 workload is 34.79 mW, the static drop 0.65% and the worst clock insertion
 at SS 323.8 ps, as in release 1.4. clk_qtr's latest arrival at SS rose by
 0.8 ps to 310.7 ps with the coupling of the new wires.
+
+14 Release 1.6
+==============
+
+Release 1.6 is a speed grade of the block. It is a new layout on release
+1.4's outline, pins and pin order, with the same function cycle for cycle,
+signed off with clk_dac at 1.25 GHz and again at 1.125 GHz (block plan,
+section 10). The parent chooses the grade by the clk_dac that it supplies.
+
+For the parent, the clock is the only change at the boundary. The ports,
+pins, pin order, outline and LEF abstract are release 1.4's, clk_mac and
+scan_clk keep their periods, and the link and scan budgets of section 4.1
+stand as they are. Three exceptions of section 5 are bounded to one clk_dac
+period and follow the clock. The functional bounds from scan_in, to
+scan_out and from the resets are 800 ps at 1.25 GHz.
+
+The PHY keeps its 355 ps of setup and 30 ps of hold at its pins, so a
+shorter period narrows the window in which tx0_data, tx0_valid, tx1_data
+and tx1_valid may change at the block's pins. The window is counted from the
+clk_dac edge at the block's pin. Its latest end is the period less the
+PHY's setup and the setup uncertainty, and its earliest end the PHY's hold
+plus the 10 ps of hold uncertainty. The windows of both grades are given
+below.
+
+==================  ==========  ===========
+Figure              1.25 GHz    1.125 GHz
+==================  ==========  ===========
+clk_dac period      800 ps      888.888 ps
+Setup uncertainty   24 ps       26.667 ps
+Earliest change     40 ps       40 ps
+Latest change       421.0 ps    507.2 ps
+Window              381.0 ps    467.2 ps
+==================  ==========  ===========
+
+The measured earliest and latest changes at SS and FF, and the slacks that
+the PHY's setup and hold leave, are given for each grade in the record of
+the release run, as section 3.2 gives them for release 1.4. Any skew
+between the PHY's clock pin and the block's comes off those slacks, and at
+1.25 GHz there is 86.2 ps less setup slack to take it from.
+
+For software, REVISION at 0x25 reads 0x0106 (Chitral-ULSW interface, section
+4.2), at both grades, so it does not tell the grades apart. Every register,
+event and status word is unchanged, and so is every count in cycles. The
+frequency word and the timing advance are fractions of a sample, so a
+driver that programs a Doppler offset in Hz or an advance in ns converts it
+at the sample rate that the block runs at. One LSB of the frequency word is
+0.2910 Hz at 1.25 GHz and 0.2619 Hz at 1.125 GHz, and one LSB of the advance
+is 3.125 ps and 3.472 ps.

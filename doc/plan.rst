@@ -1086,3 +1086,152 @@ Starting utilization                        54% of the L                     own
 SLVT share                                  at most 28% of cells             own script
 Scan                                        16 chains, each flushed          own script
 ==========================================  ===============================  ===================
+
+10 Speed grades
+===============
+
+From release 1.6 the block is offered in two speed grades, which are one
+layout signed off at two sample clocks. The 1.25 GHz grade runs clk_dac at
+800 ps, and the 1.125 GHz grade keeps the 888.888 ps of section 2. The
+layout is new and is built to the 1.25 GHz grade's constraints, on release
+1.4's outline, pins and pin order. Its function is release 1.4's cycle for
+cycle. Each grade has its own functional constraints, limits and sign-off
+configuration, as listed below.
+
+===================  ======================================  ==================================
+File                 1.25 GHz grade                          1.125 GHz grade
+===================  ======================================  ==================================
+Functional SDC       constraints/func_1g25.sdc               constraints/func.sdc
+Shift SDC            constraints/shift.sdc                   constraints/shift.sdc
+Limits               signoff/chitral_ulsw_1g25.limits.toml   signoff/chitral_ulsw.limits.toml
+Sign-off             signoff/chitral_ulsw_1g25.toml          signoff/chitral_ulsw.toml
+===================  ======================================  ==================================
+
+constraints/func_1g25.sdc sets the sample period and the three setup
+uncertainties and then reads constraints/func.sdc, so the two grades share
+every other functional constraint. Read alone, constraints/func.sdc gives
+the 1.125 GHz values.
+
+10.1 Clocks
+-----------
+
+Only clk_dac and the two clocks divided from it change with the grade. The
+clocks of both grades are given below. Setup uncertainty is 3% of each
+period at both grades, and hold uncertainty is 10 ps. The 1.25 GHz periods
+are exact, so no rounding is needed there.
+
+=========  ==========  ==========  ===========  ==========  =========
+Clock      Period ps   Setup unc.  Period ps    Setup unc.  Hold unc.
+           1.25 GHz    1.25 GHz    1.125 GHz    1.125 GHz   both
+=========  ==========  ==========  ===========  ==========  =========
+clk_dac    800         24          888.888      26.667      10
+clk_half   1600        48          1777.777     53.334      10
+clk_qtr    3200        96          3555.555     106.667     10
+clk_mac    2000        60          2000         60          10
+scan_clk   10000       300         10000        300         10
+=========  ==========  ==========  ===========  ==========  =========
+
+The modes, case analysis, clock gates and crossings of section 2 are the
+same at both grades.
+
+10.2 Budgets
+------------
+
+The PHY keeps its 355 ps of setup and 30 ps of hold at its own pins, so the
+whole cut in the period comes off the block's part of the tx paths. Counted
+from the clk_dac pin, the latest change at a tx pin is the period less the
+PHY's setup and the setup uncertainty, and the earliest is the PHY's hold
+plus the hold uncertainty. Both grades are given below.
+
+============================  ==========  ===========
+Figure                        1.25 GHz    1.125 GHz
+============================  ==========  ===========
+clk_dac period                800 ps      888.888 ps
+PHY setup at its pins         355 ps      355 ps
+Setup uncertainty             24 ps       26.667 ps
+Latest tx change              421.0 ps    507.2 ps
+PHY hold at its pins          30 ps       30 ps
+Hold uncertainty              10 ps       10 ps
+Earliest tx change            40 ps       40 ps
+============================  ==========  ===========
+
+The 421 ps must hold the clk_dac insertion to the output registers, their
+clock-to-output delay, the port buffer and the wire, with the 5% derates.
+With the +20 ps setup goal of section 10.4, the latest change at SS may be
+at most 401 ps. Release 1.4's layout changes tx1 460.5 ps after the clk_dac pin at
+SS (Chitral-ULSW integration notes, section 3.2), so the grade's layout
+must bring its output paths in by at least 59.5 ps. The rule of section 6.1
+stands, with the 50 output registers and their port buffers LVT or SLVT and
+placed at the pins.
+
+clk_mac keeps its 2000 ps, so the links keep the 1040 ps inside the block of
+section 6.2, and the crossings between clk_mac and the related clocks keep
+their 2000 ps bounds. Their slack does not grow at 1.125 GHz, and these
+paths must meet that grade's +30 ps goal in the one layout. The functional
+bounds on the scan ports and on the reset assertion are one sample period,
+800 ps at 1.25 GHz and 888.888 ps at 1.125 GHz.
+
+The sign-off holds every register on a port path within 5% of its clock's
+period or 30 ps of the clock's mean arrival, at every corner. At 5% the
+allowance is 40.0 ps of clk_dac at 1.25 GHz and 44.4 ps at 1.125 GHz, and
+100 ps of clk_mac at both.
+
+The design rules of section 6.5 are the same at both grades. The 160 ps
+transition limit at data pins is 20% of the 800 ps period and 18% of
+888.888 ps. The 80 ps limit at clock pins is 10% and 9%.
+
+10.3 Function and time
+----------------------
+
+The grades share the layout, and with it the outline, pins, pin order and
+LEF abstract of release 1.4 (Chitral-ULSW integration notes, section 2). The
+abstract must equal release 1.4's byte for byte. A stage retimed for the
+faster clock must leave every port's values in the same cycle, so every
+figure counted in cycles is unchanged. The bench's throughput of 1,000
+samples a kcycle, replay latency of 55 cycles and latency mismatch of 0
+hold at both grades.
+
+In time every latency scales by 800 / 888.888 = 0.9, and each chain's
+sample rate by 1.25 / 1.125 = 1.111. The frequency word and the timing
+advance are fractions of a sample, so one register value gives 1.111 times
+the frequency and 0.9 times the advance in time at 1.25 GHz. The main
+figures are given below at both grades.
+
+================================  ==========================  ============  ============
+Figure                            Counted as                  1.25 GHz      1.125 GHz
+================================  ==========================  ============  ============
+Sample rate, each chain           1 sample a clk_dac cycle    1.25 GS/s     1.125 GS/s
+Replay latency                    55 clk_dac cycles           44.000 ns     48.889 ns
+Replay latency limit              120 clk_dac cycles          96.000 ns     106.667 ns
+First word after rst_dac_n        64 clk_dac cycles           51.200 ns     56.889 ns
+Drain after a chain's last frame  64 clk_qtr cycles           204.800 ns    227.556 ns
+Timing advance step               1/256 sample                3.125 ps      3.472 ps
+Largest timing advance            16383/256 samples           51.197 ns     56.885 ns
+NCO frequency step                1 LSB of the word           0.2910 Hz     0.2619 Hz
+================================  ==========================  ============  ============
+
+10.4 Goals and targets
+----------------------
+
+The two sign-off configurations set the goals below on the one layout. The
+cell count and area are goals of the 1.25 GHz configuration. Hold checks do
+not depend on the period, so the hold goal is one requirement on the
+layout.
+
+=============================  ==================  ==================
+Goal                           1.25 GHz            1.125 GHz
+=============================  ==================  ==================
+Setup, SS, functional mode     at least +20 ps     at least +30 ps
+Hold, FF                       at least +10 ps     at least +10 ps
+Power, workload at TT          at most 40.0 mW     at most 38.0 mW
+Placed cells                   at most 57,500      same layout
+Standard-cell area             at most 8,550 um2   same layout
+=============================  ==================  ==================
+
+Every target of section 9 holds at each grade and at every corner. The clock
+targets are absolute and do not follow the period. Skew within each clock
+stays within 80 ps, insertion within 350 ps on clk_dac and 420 ps on the
+divided clocks, and skew at every crossing register pair within 80 ps. The
+starting utilization is 54% of the L, within 53.5% to 54.5%. SLVT cells are
+at most 28% of the cells, and scan uses 16 balanced chains. The measured
+figures are given in the record of the release run.
