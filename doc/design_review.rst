@@ -1011,3 +1011,267 @@ patched copy and layout in run r18_revision.
    * - RV-13
      - none
      - not tested
+
+9 Review of the 1.25 GHz speed grade
+====================================
+
+Release 1.6 offers the block at a 1.25 GHz sample clock (clk_dac at
+800 ps) beside the 1.125 GHz part, as one new layout on release 1.4's
+outline and pins, with release 1.4's function cycle for cycle and a
+sign-off at each clock (plan, section 10). The grade was reviewed before
+it was built, from the requirements, the limits of both grades and the
+plan's section 10 with the sections that it refers to, and from nothing
+else. The review worked the Farrow-to-mixer path and the NCO phase loop in
+one 800 ps cycle, the cutover select into every output bit, the tx pins
+against the PHY's 355 ps, the crossings between clk_dac and its divided
+clocks, a retimed stage under scan and under a converter or MAC reset in
+mid-traffic, the bounds of one sample period, the port registers and the
+hold of port paths at FF, the power goals, the utilization band on the
+fixed outline, REVISION, and what the 1.125 GHz sign-off of the layout
+adds. Every figure below is taken from these inputs or worked out from
+them. None was measured for the review.
+
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - Release 1.4 met the Farrow-to-mixer path with +36.2 ps at 888.888 ps
+       and 26.667 ps of uncertainty, so the path takes 826.0 ps. At 800 ps
+       and 24 ps it has -50.0 ps, and 70.0 ps must be found for the +20 ps
+       goal. Section 10 names neither this path nor a means. Every clk_dac
+       path of release 1.4 below +106.2 ps misses the goal the same way,
+       since the period and its uncertainty lose 86.2 ps.
+     - high
+     - The plan lists each path of release 1.4 below +106.2 ps on clk_dac
+       and at the crossings, +192.4 ps on clk_half and +364.9 ps on
+       clk_qtr, and gives its change. For the Farrow-to-mixer path the
+       register is moved by hand in the RTL (SG-5) with no stage added,
+       which needs 70.0 ps of slack in the stage that takes the logic, or
+       faster cells within SG-4's budget.
+     - Sign-off of the 1.25 GHz configuration, setup at SS
+   * - SG-2
+     - Release 1.4 changes tx1 460.5 ps after the clk_dac pin at SS, and
+       the grade allows 401 ps with its +20 ps goal. Section 10.2 keeps the
+       rule of section 6.1, which release 1.4 already followed, so the rule
+       gives none of the 59.5 ps. With the clk_dac insertion of 320 ps that
+       section 6.1 plans, derated by 5% to 336.0 ps, 65.0 ps remain for the
+       clock-to-output delay, the port buffer and the wire, and 128.0 ps at
+       the window's earliest 260 ps. An earlier clock at the output
+       registers is bounded by the port register rule, 40.0 ps from
+       clk_dac's mean arrival, and takes the same time from the mixer's
+       paths into those registers.
+     - high
+     - The plan budgets the tx path at 800 ps item by item against 401 ps
+       (clock arrival at the 50 output registers, clock-to-output, port
+       buffer, wire) and decides where the 59.5 ps come from. The clock
+       arrival it gives the output registers must meet the port register
+       rule and the 80 ps skew, and the paths from the mixer into those
+       registers are budgeted with that arrival.
+     - Sign-off of the 1.25 GHz configuration, tx setup at SS and hold at
+       FF, port register check; clock report of the output registers
+   * - SG-3
+     - The NCO phase loop (a 16-bit half with its carry and restart) must
+       close in 800 ps less 24 ps. The plan gives no slack for it in
+       release 1.4, so it is open whether the split of section 3 still
+       holds. It needs +106.2 ps at 888.888 ps to keep +20 ps at 800 ps. A
+       finer split with one more registered carry delays the upper bits,
+       which feed the sine and cosine table, by one more cycle, so every
+       sample meets another phase unless the restart moves with it.
+     - medium
+     - The plan gives the loop's slack at 800 ps from release 1.4's figure.
+       Below +106.2 ps it decides between faster cells on the loop within
+       SG-4's budget and a three-part split whose restart and table address
+       are moved so that every sample meets release 1.4's phase.
+     - Sign-off of the 1.25 GHz configuration, setup at SS; the bench's
+       frequency and cutover cases against the reference model
+   * - SG-4
+     - SG-1, SG-2 and SG-3 all draw on SLVT cells, which are capped at 28%
+       of the cells, 16,100 cells at the goal of 57,500. The plan gives
+       neither release 1.4's SLVT share nor what the grade may add, so a
+       layout can meet the three paths and miss the cap, and the choice
+       between them is left to the flow.
+     - medium
+     - The plan gives release 1.4's SLVT count and shares the margin to
+       28% between the Farrow, NCO and tx paths, and the synthesis and the
+       repair steps are held to it.
+     - Own SLVT share check on the grade's routed layout
+   * - SG-5
+     - Section 10.3 allows a stage retimed for the faster clock, but does
+       not say whether the registers are moved in the RTL or by the
+       synthesis. Moved by the synthesis, they no longer match the RTL for
+       the equivalence checker, the inventory of section 5.1 no longer
+       names them, and a register whose reset is a gate in front of D can
+       take a reset value computed from registers without one. Each chain's
+       clk_dac reset drives about 166 reset gates (section 5.1). A reset net
+       pipelined to meet 800 ps clears tx0 and tx1 one clk_dac cycle later
+       than release 1.4 in a converter reset in mid-traffic.
+     - medium
+     - Registers are moved by hand in the RTL. A moved register keeps or
+       lacks a reset as section 5.1 allows, one without reset only behind
+       a valid flag. Each domain's reset is replicated, never pipelined.
+       Section 5.1 gives the moved groups with their bits and flush counts,
+       and the chains are stitched again into 16 balanced chains.
+     - Equivalence of the grade's netlist with its RTL; reset_dac and
+       reset_mac cases in mid-traffic in the comparison of SG-6;
+       four-state reset simulation; scan shift simulation
+   * - SG-6
+     - The grade's goals pass a layout whose two chains both gained a
+       stage. A replay latency of 56 cycles is within 120, the mismatch
+       stays 0 and the throughput 1,000 samples a kcycle. No check named in
+       the plan compares the grade's ports with the previous release's, so
+       cycle for cycle and the 55 cycles of section 10.3 are not covered.
+     - medium
+     - The bench holds the replay latency at exactly 55 cycles. A
+       comparison run drives release 1.5's RTL and the grade's RTL with the
+       same stimulus at the same clocks and compares every port in every
+       cycle, REVISION aside, over every bench case, with the resets in
+       mid-traffic and the first access after each reset.
+     - A testbench comparison of the two RTLs; the bench's latency check
+   * - SG-7
+     - Section 10.3 keeps every figure counted in cycles and scales every
+       latency by 0.9 in time, which fails across clk_mac, whose period
+       stays 2000 ps. The parser takes at most one word a clk_qtr cycle,
+       0.5625 words a clk_mac cycle at 1.125 GHz and 0.625 at 1.25 GHz, so
+       ing_ready under load differs between the grades. Two clk_mac edges
+       are 4.5 clk_dac cycles at 888.888 ps and 5.0 at 800 ps, so the first
+       word after rst_dac_n, taken behind the release synchronizer on
+       clk_mac, cannot be 64 clk_dac cycles and 51.200 ns at both grades.
+     - medium
+     - Figures that cross clk_mac are given in clk_dac and clk_mac cycles
+       at each grade, with the synchronizers' spread of one cycle, and the
+       claim of cycle for cycle is limited to each port in its own clock.
+     - reset_dac case with an access in the first cycle after the reset,
+       and the backpressure case, each at both grades' clocks
+   * - SG-8
+     - The plan does not say at which clock periods each configuration's
+       bench, workload and reset phase simulation run. Activity from a run
+       at 888.888 ps gives each converter-side net a toggle rate 10% below
+       that at 800 ps, so a 1.25 GHz figure of 40.0 mW taken from it can
+       stand for up to 44.4 mW, and the static IR drop reads low the same
+       way. The goals are not derived. At equal activity a cycle the
+       1.125 GHz power is 0.9 of the 1.25 GHz power plus 0.1 of the
+       clk_mac side and leakage, so 38.0 mW can fail beside a pass at
+       40.0 mW only if those exceed 20 mW.
+     - medium
+     - Each configuration takes its power and IR activity from a workload
+       run at its own clk_dac period with clk_mac at 2000 ps, and the reset
+       phase simulation runs at both clock ratios. The plan derives the two
+       power goals or says which one binds.
+     - Workload run of each configuration; sign-off power and IR drop of
+       the 1.25 GHz configuration; reset phase simulation at 800 ps
+   * - SG-9
+     - On the fixed L the band of 53.5% to 54.5% of the 25,264 um2 core
+       limits the netlist to 13,516 to 13,769 um2 of cells, taps and
+       macros. From the 53.8% that section 7 gives for the outline, the
+       grade's netlist may grow by 176.8 um2 and shrink by 75.8 um2. The
+       faster synthesis and SG-1 to SG-3 add area, the plan gives no budget
+       for it, and the outline cannot move with the abstract held to
+       release 1.4's.
+     - medium
+     - The plan gives the grade's area budget against the band and states
+       that a netlist outside it is a listed miss of the starting
+       utilization target, since the outline is fixed and no logic is
+       added to reach a size.
+     - CI floorplan check of the grade's placed design
+   * - SG-10
+     - The enables of the three root gates come from the divider counter,
+       clocked on the clk_dac tree between 260 and 330 ps (section 6.3),
+       and are checked at the gates at the notch corner, whose clock
+       arrives ahead of the tree. From a register at 330 ps the path keeps
+       800 - 330 - 24 - 20 = 426 ps, plus the gates' own clock arrival, for
+       clock-to-output, decode, wire and the gate's setup, 86.2 ps less
+       than at 888.888 ps. The chains' clk_dac gates are fed the same way.
+       The plan gives these paths no budget.
+     - medium
+     - The plan budgets the clock gate enable paths of clk_dac at 800 ps
+       and places the divider counter and the enable registers of the
+       chains' clk_dac gates beside their gates, at the early end of the
+       window of section 6.3.
+     - Sign-off of the 1.25 GHz configuration, clock gating setup checks
+       at SS
+   * - SG-11
+     - Section 10 gives the grade release 1.4's function, which has no
+       REVISION register, and names no value. Release 1.5 added REVISION at
+       0x25 in metal (section 7), and release 1.6 should read 0x0106. In a
+       new synthesis the constant folds into the read-back logic and tie
+       cells, so the spare cells that let release 1.5 change the value in
+       metal are gone unless the plan keeps an equivalent. Both grades read
+       the same value, so software cannot learn the grade from the block,
+       and a frequency word worked out for the other grade is 11.1% off.
+     - medium
+     - The plan states the function as release 1.5's with REVISION reading
+       0x0106 at both grades, and gives each bit a tie cell of each sense
+       beside the read-back multiplexer, kept by the flow, so that a later
+       value moves wires only. The integration notes state that software
+       takes the grade from the PHY's PLL setting.
+     - The bench's revision case at 0x0106 on the grade's RTL and netlists
+   * - SG-12
+     - The functional bounds on the scan ports and on the reset assertion
+       follow the sample period, 800 ps at 1.25 GHz, with no reason given.
+       Neither path runs at the sample rate in the functional mode, and a
+       reset assertion is asynchronous to every clock, so a path of
+       release 1.4 between 800 and 888.888 ps fails the grade for no
+       requirement.
+     - low
+     - The plan gives the reason for each bound. Where nothing follows the
+       sample rate the bound is absolute and equal at both grades.
+     - Sign-off exceptions check; the written reason of each exception
+   * - SG-13
+     - Section 6.5 sets 80 ps at clock pins so that a clock edge takes
+       under 10% of the clk_dac period. At 800 ps it takes exactly 10%.
+     - low
+     - Section 6.5 gives the reason at 800 ps, or the limit is set below
+       80 ps at both grades.
+     - Document only
+   * - SG-14
+     - Section 10.1 gives clk_half and clk_qtr at 1777.777 and 3555.555 ps
+       beside clk_dac at 888.888 ps, but divided from it they are 1777.776
+       and 3555.552 ps. Constrained as clocks of their own with those
+       periods, their edges drift against clk_dac, and the crossings are
+       not timed on one clk_dac period.
+     - low
+     - The plan states that the divided clocks are generated from clk_dac
+       by exactly 2 and 4, as the limits' 0.888889, 1.777778 and
+       3.555556 ns are, and the table gives their periods so.
+     - Sign-off sdc and clocks checks of the 1.125 GHz configuration
+   * - SG-15
+     - constraints/func_1g25.sdc sets its figures and then reads
+       constraints/func.sdc by its path. Handed over as it is, it fails
+       outside the repository, and a tool that takes constraints/func.sdc
+       alone times a 1.25 GHz part at 888.888 ps. The plan does not say what
+       each grade hands over.
+     - low
+     - The build writes one functional SDC for each grade with its figures
+       in place, named by grade, and hands both over with the shift SDC.
+     - The hand-off build; sign-off sdc check of each written file
+   * - SG-16
+     - Section 10.3 holds the abstract byte for byte to release 1.4's, but
+       SG-2 may change the tx pins' port buffers. Where the abstract gives
+       a pin's antenna gate or diffusion area, a buffer of another size, or
+       none, changes it, and the grade fails its own rule with the outline,
+       pins and layers unchanged.
+     - low
+     - The plan says which parts of the abstract must be equal (outline,
+       pins, pin order, layers, obstructions) and what may change on the
+       tx pins.
+     - Abstract check of the grade's LEF against release 1.4's
+
+The review found no fault in the cutover select (676 ps of the 800 ps
+remain after 24 ps of uncertainty, the 80 ps crossing skew and the goal),
+the single-cycle crossings (at least 604 ps with the 96 ps of clk_qtr and
+the 80 ps skew, and a hold that does not follow the period), the hold of
+the port paths at FF, the scan shift mode with a retimed stage inside one
+chain's clk_dac tree (no new lockup latch), a MAC reset in mid-traffic,
+the MAC links' 1040 ps and the clk_mac crossings' 2000 ps bounds, the time
+figures of section 10.3 on the converter side, and the 1.125 GHz sign-off
+of the one layout, which repeats the 1.25 GHz checks with looser figures
+apart from the +30 ps goal of the clk_mac paths, which section 10.2
+already covers, and the 38.0 mW goal (SG-8).
