@@ -3,6 +3,7 @@
 # ---------------------------------------------------------------------------
 
 source flow/load.tcl
+source flow/netlist.tcl
 read_db $::env(PREVIOUS)
 read_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
@@ -71,6 +72,61 @@ while {[llength $loads] > $::env(SCAN_ENABLE_FANOUT)} {
   set loads [net_loads $scan_enable_net $dbu]
 }
 puts "scan enable tree: $tree_buffers buffers, [llength $loads] under the port buffer"
+
+# Bank write data trees
+# Each write data bit reaches all eight replay banks, whose pins lie on four
+# columns 86 um across, in two rows 98 um apart, and 40 um east of the
+# registers. The repair buffered each bit five times over from the
+# registers' side, so each tree is planned by place: a buffer at the centre
+# of each row's pins and a trunk buffer between them. The cell ahead of the
+# trunk is sized up to BANK_TREE_DRIVE, or the repair puts a buffer beside
+# it. Nets into fewer than four memories, as the sequence maps' data, are
+# left to the repair.
+set bank_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      dict lappend bank_nets [$iterm getNet] $iterm
+    }
+  }
+}
+
+set bank_buffers 0
+dict for {net pins} $bank_nets {
+  if {[llength $pins] < 4} continue
+  set driver [driver_of $net]
+  set rows [dict create]
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend rows [[[$iterm getInst] getBBox] yMin] [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+  set inputs {}
+  set row_xs {}
+  set row_ys {}
+  dict for {row group} $rows {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $group { lindex $pin 2 }]] / [llength $group]}]
+    set buffer [insert_buffer -buffer_cell $::env(BANK_TREE_BUFFER) -location [list $x $y] \
+      -load_pins [lmap pin $group { sta::db_to_sta_pin [lindex $pin 0] }] -buffer_name bank_row -net_name bank_row]
+    lappend inputs [get_pins -of_objects $buffer -filter "direction == input"]
+    lappend row_xs $x
+    lappend row_ys $y
+    incr bank_buffers
+  }
+  set x [expr {[tcl::mathop::+ {*}$row_xs] / [llength $row_xs]}]
+  set y [expr {[tcl::mathop::+ {*}$row_ys] / [llength $row_ys]}]
+  insert_buffer -buffer_cell $::env(BANK_TREE_BUFFER) -location [list $x $y] -load_pins $inputs \
+    -buffer_name bank_trunk -net_name bank_trunk
+  incr bank_buffers
+
+  if {$driver eq ""} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {[regexp {^(?:INV|BUF)x(p[0-9]+|[0-9]+)_} $master -> drive] && ([string match p* $drive] || $drive < $::env(BANK_TREE_DRIVE))} {
+    replace_cell [[$driver getInst] getName] [regsub {x[^_]+_} $master "x$::env(BANK_TREE_DRIVE)_"]
+  }
+}
+puts "bank write data trees: $bank_buffers buffers"
 
 # Repair
 estimate_parasitics -placement

@@ -177,7 +177,7 @@ def kind_of(name, cell):
         return "clock"
     if re.match(r"(SDF|DFF|DHL|DLL)", cell):
         return "sequential"
-    if re.match(r"(hold|load_slew|rebuffer|wire|fanout|split|input|output|remap|scan_enable_tree|scan_en_port)", name):
+    if re.match(r"(hold|load_slew|rebuffer|wire|fanout|split|input|output|remap|scan_enable_tree|scan_en_port|bank_row|bank_trunk)", name):
         return "inserted"
     return "logic"
 
