@@ -85,7 +85,7 @@ $(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_
 $(eval $(call stage_hash,$(HASHES),scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC_FILES)))
 $(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(HASHES),clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
-$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl flow/extract.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(SDC_FUNC_FILES) $(SDC_SHIFT)))
 $(eval $(call stage_hash,$(HASHES),global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
 $(eval $(call stage_hash,$(HASHES),detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
 $(eval $(call stage_hash,$(HASHES),eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_HOOKS)))
@@ -267,34 +267,33 @@ ci-signoff:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff_ci_1g25
 
 .PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims revision-ci
+ci: check-model ci-signoff ci-layout own-sims
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The level from a clean build folder to GDS, the sign-off command on it with
-# the release bars, which hold its figures to runs/signoff.csv, and the
-# project's own checks; then the same for release 1.5's metal-only ECO on
-# that layout. The sign-off runs alone, since it takes up to 36 GB.
-# A release run may not write the record: signoff-record writes it from a
-# run of its own, after a change that moves the figures.
+# The level from a clean build folder to GDS, the sign-off command on it at
+# both grades with the release bars, which hold its figures to
+# runs/signoff.csv, and the project's own checks. Each sign-off runs alone,
+# since it takes up to 36 GB. A release run may not write the record:
+# signoff-record writes it from runs of its own, after a change that moves
+# the figures.
 .PHONY: signoff signoff-run signoff-record own-checks
 SIGNOFF_FLAGS = --release
 signoff:
-	rm -rf $(BUILD) $(REVISION_BUILD) $(REVISION_TRIAL)
+	rm -rf $(BUILD)
 	$(MAKE) final
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
-	$(MAKE) revision-final
-	$(MAKE) revision-signoff-run
-	$(MAKE) revision-own-checks
 
 signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_1g25
 
 signoff-record: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN_TOP)
+	signoff run $(GRADE_CONFIG) --record --out build/signoff/$(DESIGN_TOP)_1g25
 
 # Every own figure is taken from the final layout that the sign-off judges.
 own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
@@ -942,5 +941,3 @@ own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-
 include flow/eco.mk
 include flow/gds_layers.mk
 
-# Release 1.5: the REVISION register in spare cells
-include eco/eco.mk

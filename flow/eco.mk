@@ -35,8 +35,8 @@ endif
 # unit's other registers take their new cones too where their next state is
 # not proved equal. For spares it describes the new register in keyword
 # lines (address, select, value, width, prefix, top_layer, shows and
-# unknown), as eco/revision_changes.txt does. Every ECO target fails here
-# without them.
+# unknown), as release 1.5's eco/revision_changes.txt (commit edab3fd)
+# does. Every ECO target fails here without them.
 .PHONY: eco-inputs
 eco-inputs:
 	@if [ -z "$(ECO_START)" ]; then \

@@ -2,15 +2,6 @@
 # routed_repair.tcl : slack test and report of the routed repairs
 # ---------------------------------------------------------------------------
 
-# Hold repair options
-# The make include may name a hook of the router's own options. OpenROAD's
-# hold repair mends the ends under the margin and no others.
-proc hold_repair_options {} {
-  return {}
-}
-if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
-  source $::env(LAYOUT_HOOKS)
-}
 set_routing_layers -clock $::env(CTS_WIRE_LAYER)-$::env(MAX_ROUTING_LAYER)
 time_extracted $::env(STAGE_ODB).spef
 

@@ -37,6 +37,16 @@ proc time_extracted {spef {def ""}} {
   read_spef $spef
 }
 
+# Hold repair options
+# The make include may name a hook of the router's own options. OpenROAD's
+# hold repair mends the ends under the margin and no others.
+proc hold_repair_options {} {
+  return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc slack_table {} {
   set lines {}
   foreach scene $::scenes {

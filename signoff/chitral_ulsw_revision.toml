@@ -1,210 +1,0 @@
-# ---------------------------------------------------------------------------
-# chitral_ulsw_revision.toml : sign-off of the REVISION register in spares
-# ---------------------------------------------------------------------------
-
-# Release 1.5: release 1.4's routed layout, with the REVISION register built
-# from its spare cells by a change in the metal layers alone. The design is
-# the patched copy that make writes under the revision's build folder.
-include = "signoff/chitral_ulsw.limits.toml"
-design  = "build/chitral_ulsw_revision/source/design.json"
-
-related_clocks = [["clk_dac", "clk_half", "clk_qtr"]]
-
-# ---------------------------------------------------------------------------
-# Layout files
-# ---------------------------------------------------------------------------
-
-[files]
-synth = "build/chitral_ulsw_revision/synth/chitral_ulsw.v"
-def   = "build/chitral_ulsw_revision/final/chitral_ulsw.def"
-gds   = "build/chitral_ulsw_revision/final/chitral_ulsw.gds"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Port drivers, loads and scan budgets
-# ---------------------------------------------------------------------------
-
-# The limits fix no driver or load. A BUFx4 and 4 fF stand for the MAC
-# fabric and the PHY's input pins.
-[[timing.port]]
-name    = "*"
-driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 4
-
-# The tester's scan pins, with 5% to 30% of the 10 ns scan period outside
-[[timing.port]]
-name      = "scan_*"
-modes     = ["shift"]
-input_ns  = [0.5, 3.0]
-output_ns = [0.5, 3.0]
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["models/fakeram_256x64.sv"]
-
-[[macro]]
-name  = "fakeram7_64x28"
-model = ["models/fakeram7_64x28.sv"]
-
-# ---------------------------------------------------------------------------
-# Scan, added after placement
-# ---------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped after the floorplan and stitched after global placement"
-
-# A chain that passes from one clock tree to another does so through a
-# latch, open while the launching tree's clock is low, so that the next
-# tree's flop takes the bit half a scan period after it was launched.
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains where a chain passes between clock trees; in the functional mode they feed only scan inputs, which scan_en = 0 deselects"
-
-# ---------------------------------------------------------------------------
-# Crossings
-# ---------------------------------------------------------------------------
-
-# Shift mode: the tester holds the functional inputs steady while scan_clk
-# shifts, and the scan flops behind them only pass shift data.
-[[crossing]]
-scheme = "static"
-modes  = ["shift"]
-from   = ["ing_data", "ing_valid", "sts_ready", "frm_strobe"]
-reason = "functional inputs are held steady by the tester during shift"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clkgen.release_all", "u_strobe.toggle",
-          "u_ingest.u_link.u_fifo.write_gray", "u_ingest.u_link.u_fifo.read_gray",
-          "u_ingest.u_link.u_fifo.write_request", "u_ingest.u_link.u_fifo.write_acknowledge",
-          "u_ingest.u_link.u_fifo.read_request", "u_ingest.u_link.u_fifo.read_acknowledge",
-          "u_status.u_link.u_fifo.write_gray", "u_status.u_link.u_fifo.read_gray",
-          "u_status.u_link.u_fifo.write_request", "u_status.u_link.u_fifo.write_acknowledge",
-          "u_status.u_link.u_fifo.read_request", "u_status.u_link.u_fifo.read_acknowledge",
-          "u_clkgen.u_reset_mac.stage_last"]
-gated_by = ["u_clkgen.release_all"]
-reason = "Gray pointers, request and acknowledge toggles, the strobe toggle, the converter release flag and the MAC reset, each into a two-stage synchronizer; the MAC reset synchronizer of the status unit is also cleared by the converter release"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_dac_n", "rst_mac_n"]
-to     = ["u_clkgen.u_reset_dac.stage_first", "u_clkgen.u_reset_dac.stage_last",
-          "u_clkgen.u_reset_converter_mac.stage_first", "u_clkgen.u_reset_converter_mac.stage_last",
-          "u_clkgen.u_reset_mac.stage_first", "u_clkgen.u_reset_mac.stage_last"]
-reason = "each reset pin asserts its synchronizers asynchronously and is released through them"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_dac_n"]
-to     = ["u_clkgen.enable_dac"]
-reason = "rst_dac_n sets the clk_dac root gate enable asynchronously, so the gate opens from any power-up state; the set releases into a register that holds 1 until the reset sequence clears it, which the clock generator's unit bench and the reset phase simulation show"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ingest.u_link.u_fifo.storage", "u_status.u_link.u_fifo.storage"]
-reason = "FIFO words, read only behind a synchronized write pointer that shows them written"
-
-# ---------------------------------------------------------------------------
-# Frozen layout
-# ---------------------------------------------------------------------------
-
-# A change in the metal and via layers alone: every cell keeps its place and
-# master, and the new logic is spare cells rewired. The changed nets are
-# routed on M2 to M5, so V5 up to the pad layer stays release 1.4's. M1 is
-# not listed: each new V1 via on a cell pin carries its own M1 enclosure,
-# which lies inside the pin, so the M1 mask is unchanged (make gds-layers)
-# while its shapes are not.
-[frozen]
-start  = "build/chitral_ulsw/final/chitral_ulsw.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.5 rewires release 1.4's spare cells for the REVISION register, with the base layers unchanged"
-
-# ---------------------------------------------------------------------------
-# Goals of release 1.5
-# ---------------------------------------------------------------------------
-
-# No cell added, removed, resized or moved, few nets routed again, and
-# release 1.4's margins, power, cell count and area
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 200
-
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min    = 0.030
-
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.010
-
-[[goal]]
-figure = "power_mw"
-max    = 36.0
-
-[[goal]]
-figure = "placed_cells"
-min    = 54433
-max    = 54433
-
-[[goal]]
-figure = "cell_area_um2"
-min    = 8124.875
-max    = 8124.885
-
-# ---------------------------------------------------------------------------
-# Power
-# ---------------------------------------------------------------------------
-
-[power]
-workload = "case=workload"
-
-
-# ---------------------------------------------------------------------------
-# Own checks and their bad inputs
-# ---------------------------------------------------------------------------
-
-# The layer comparison must fail on the revision's GDS with a box added on
-# M6, a layer that the mask plan holds.
-[[fault]]
-name    = "revision_gds_on_m6"
-build   = "python3 scripts/gds_plant.py --gds build/chitral_ulsw_revision/final/chitral_ulsw.gds --top chitral_ulsw --out build/chitral_ulsw_revision/final/chitral_ulsw.gds --box 60/0:0.2,0.2,0.3,0.3"
-command = "make gds-layers GDS_BASE=build/chitral_ulsw/final/chitral_ulsw.gds GDS_ECO=build/chitral_ulsw_revision/final/chitral_ulsw.gds"
-says    = "is outside the planned layers and differs"
-release = true
-needs   = ["build/chitral_ulsw/final/chitral_ulsw.gds", "build/chitral_ulsw_revision/final/chitral_ulsw.gds"]
