@@ -96,6 +96,10 @@ package chitral_pkg;
   localparam logic [7:0] ADDRESS_LAST_SEQ      = 8'h22;
   localparam logic [7:0] ADDRESS_OVERFLOW      = 8'h23;
   localparam logic [7:0] ADDRESS_SLOTS         = 8'h24;
+  localparam logic [7:0] ADDRESS_REVISION      = 8'h25;
+
+  // Release 1.6, major release in bits 15:8 and minor in 7:0
+  localparam logic [15:0] REVISION = 16'h0106;
 
   // Unity mapper gain, unsigned 2.10
   localparam logic [11:0] GAIN_RESET = 12'd1024;

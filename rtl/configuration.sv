@@ -56,6 +56,26 @@ module configuration (
   assign arm_sequence = write_data[9:0];
 
   // ---------------------------------------------------------------------------
+  // Revision ties
+  // ---------------------------------------------------------------------------
+
+  // Every bit comes from a tie cell of its own that synthesis and the layout
+  // keep, so that a later revision is set by rewiring bits in metal alone.
+  logic [15:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : g_revision
+    if (REVISION[bit_index]) begin : g_high
+      TIEHIx1_ASAP7_75t_R u_tie (
+        .H (revision[bit_index])
+      );
+    end else begin : g_low
+      TIELOx1_ASAP7_75t_R u_tie (
+        .L (revision[bit_index])
+      );
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Read-back
   // ---------------------------------------------------------------------------
 
@@ -74,6 +94,7 @@ module configuration (
       ADDRESS_LAST_SEQ:      read_value = {5'd0, last_defined, last_seq};
       ADDRESS_OVERFLOW:      read_value = overflow;
       ADDRESS_SLOTS:         read_value = {8'd0, slots_busy};
+      ADDRESS_REVISION:      read_value = revision;
       default:               read_value = 16'd0;
     endcase
   end
