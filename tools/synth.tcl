@@ -47,6 +47,19 @@ lappend clock_cells {*}[get_cells -quiet u_clkgen.u_mux_*.*]
 puts "Holding [llength $clock_cells] clock gate and multiplexer cells"
 set_dont_touch $clock_cells
 
+# Revision ties
+# Each bit of the REVISION register is read from a tie cell of its own, and
+# a later revision rewires bits in metal. The nets are held with the cells,
+# so that the constants are not folded into the read-back logic.
+set revision_ties [get_cells -quiet u_config.g_revision*]
+set revision_nets [get_nets -quiet u_config.revision*]
+if {[llength $revision_ties] != 16 || [llength $revision_nets] != 16} {
+  error "Found [llength $revision_ties] revision tie cells and [llength $revision_nets] nets, not 16 of each"
+}
+puts "Holding [llength $revision_ties] revision tie cells and their nets"
+set_dont_touch $revision_ties
+set_dont_touch $revision_nets
+
 set out_dir $env(SYNTH_DIR)
 file mkdir $out_dir
 synthesize -stages $out_dir/stages
