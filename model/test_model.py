@@ -277,6 +277,19 @@ def check_cutover_routing(armed_number, assumed_number):
         "cutover event does not follow the start of N"
 
 
+def check_revision(expected_value):
+    """REVISION reads its value before and after a write to it, and 0x26 above it reads 0."""
+    steps = [T.Step(T.Op.WORD, T.read_word(T.REG_REVISION)),
+             T.Step(T.Op.WORD, T.write_word(T.REG_REVISION, 0xFEFA)),
+             T.Step(T.Op.WORD, T.read_word(T.REG_REVISION)),
+             T.Step(T.Op.WORD, T.read_word(0x26)),
+             T.Step(T.Op.END)]
+    result = T.expected(steps, readings=8)
+    revision = T.readback_word(T.REG_REVISION, expected_value)
+    assert result.status == [revision, revision, T.readback_word(0x26, 0)], \
+        "status words %s" % " ".join("%08X" % word for word in result.status)
+
+
 # ---------------------------------------------------------------------------
 # Tests
 # ---------------------------------------------------------------------------
@@ -401,6 +414,14 @@ class TimelineProperties(unittest.TestCase):
         self.assertEqual(registers.read(T.REG_CH1_FREQ), 0xCDEF)
         self.assertEqual(registers.read(T.REG_CH1_FREQ_HIGH), 0x89AB)
         self.assertEqual(registers.read(0x30), 0)
+
+    def test_revision(self):
+        check_revision(0x0106)
+
+    def test_revision_fails_on_wrong_value(self):
+        # release 1.5's value
+        with self.assertRaises(AssertionError):
+            check_revision(0x0105)
 
     def test_timing_race_is_refused(self):
         # A register read sent with a strobe lands next to the strobe's event,

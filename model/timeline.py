@@ -153,8 +153,12 @@ REG_STATE         = 0x21
 REG_LAST_SEQ      = 0x22
 REG_OVERFLOW      = 0x23
 REG_SLOTS         = 0x24
+REG_REVISION      = 0x25
 
 OVERFLOW_MAX = 0xFFFF
+
+# Major release in bits 15:8, minor in 7:0
+REVISION = 0x0106
 
 WRITABLE = {REG_CH0_FREQ, REG_CH0_ADVANCE, REG_CH0_GAIN, REG_CH1_FREQ, REG_CH1_ADVANCE, REG_CH1_GAIN,
             REG_CUTOVER}
@@ -618,6 +622,8 @@ class Converter:
             return self.overflow
         if address == REG_SLOTS:
             return self.slots_word()
+        if address == REG_REVISION:
+            return REVISION
         return self.registers.read(address)
 
     # -----------------------------------------------------------------------

@@ -49,6 +49,11 @@ READ_ADDRESSES    = [T.REG_CH0_FREQ, T.REG_CH0_FREQ_HIGH, T.REG_CH0_ADVANCE, T.R
                      T.REG_CH1_FREQ, T.REG_CH1_FREQ_HIGH, T.REG_CH1_ADVANCE, T.REG_CH1_GAIN,
                      T.REG_STATE, T.REG_LAST_SEQ, T.REG_OVERFLOW, T.REG_SLOTS]
 
+# Addresses one bit away from REVISION, and 0x26 above it, which read 0 or
+# their own register, so that a decode that ignores an address bit is seen
+REVISION_NEIGHBOURS = [T.REG_SLOTS, 0x26, 0x27, T.REG_STATE, 0x2D, 0x35, 0x05, 0x65, 0xA5]
+REVISION_WRITES     = [0x00000000, 0xFFFFFFFF, 0x0000FEFA, 0x00000106]
+
 
 class CaseError(Exception):
     pass
@@ -894,9 +899,93 @@ def case_clear_reset_dac():
     return case
 
 
+# ---------------------------------------------------------------------------
+# REVISION register
+# ---------------------------------------------------------------------------
+
+def revision_reads(case, *addresses):
+    """REVISION read back to back before and after each of the addresses."""
+    case.read(T.REG_REVISION)
+    for address in addresses:
+        case.read(address)
+        case.read(T.REG_REVISION)
+
+
+def case_revision():
+    case = Case("revision", 116, accounted=True)
+
+    # first word after the power-up reset, then beside OVERFLOW, SLOTS and
+    # the unknown 0x26
+    revision_reads(case, T.REG_OVERFLOW, T.REG_SLOTS, 0x26)
+
+    # writes to REVISION, which neither change it nor arm a cutover
+    case.quiet()
+    for data in REVISION_WRITES:
+        case.write(T.REG_REVISION, data)
+        case.read(T.REG_REVISION)
+    case.read(T.REG_STATE)
+    case.read(T.REG_CH0_GAIN)
+
+    # every neighbouring address
+    case.quiet()
+    revision_reads(case, *REVISION_NEIGHBOURS)
+
+    # reads among frames that play back to back
+    case.write(T.REG_CH0_FREQ, 0x00700000)
+    plan = [(800 + index, [QAM16, QPSK, QAM64][index % 3], case.random_symbols(320, 400)) for index in range(5)]
+    for seq, modulation, symbols in plan[:3]:
+        case.frame(seq, modulation, symbols)
+    case.strobe_alone()
+    between = [(T.REG_LAST_SEQ,), (T.REG_OVERFLOW, T.REG_CH0_GAIN), (T.REG_STATE,), (0x26, T.REG_CH0_FREQ)]
+    for index in range(1, len(plan)):
+        case.strobe_after(plan[index - 1][0])
+        if index + 2 < len(plan):
+            case.frame(*plan[index + 2])
+        case.place(lambda trial, addresses=between[index - 1]: revision_reads(trial, *addresses))
+    case.quiet()
+
+    # MAC reset while a frame plays, and a read as the first word after it
+    long_seq = plan[-1][0] + 1
+    case.frame(long_seq, QAM64, 1500)
+    case.strobe_alone()
+    case.wait_for(started(long_seq))
+    case.status_left()
+    case.reset_mac(8)
+    revision_reads(case, T.REG_OVERFLOW)
+    case.quiet()
+
+    # REVISION read-backs through a full status FIFO. The bench matches a
+    # received word with the first entry that may pass and equals it, so a
+    # REVISION read right after them would be taken for one of the lost
+    # ones. OVERFLOW is read first for that reason.
+    case.hold_status(FILL_HOLD_MAC)
+    for _ in range(FILL_READS):
+        case.read(T.REG_REVISION)
+    case.parsed()
+    case.status_left()
+    case.read(T.REG_OVERFLOW)
+    revision_reads(case, T.REG_OVERFLOW)
+
+    # a count of drops that a read of REVISION leaves standing for the
+    # OVERFLOW read after it
+    case.overfill()
+    case.status_left()
+    revision_reads(case, T.REG_OVERFLOW, T.REG_OVERFLOW)
+
+    # converter reset with a count of drops standing, and a read as the
+    # first word after it
+    case.overfill()
+    case.status_left()
+    case.quiet()
+    case.reset_dac(24)
+    revision_reads(case, T.REG_OVERFLOW, T.REG_SLOTS)
+    case.quiet()
+    return case
+
+
 CASES = [case_workload, case_modulation, case_cutover, case_wrap, case_arming, case_reset_mac,
          case_reset_dac, case_maxframe, case_backpressure, case_advance, case_timeline,
-         case_clear_link, case_clear_same_cycle, case_clear_reset_mac, case_clear_reset_dac]
+         case_clear_link, case_clear_same_cycle, case_clear_reset_mac, case_clear_reset_dac, case_revision]
 
 
 # ---------------------------------------------------------------------------
