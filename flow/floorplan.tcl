@@ -10,6 +10,17 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set tech  [ord::get_db_tech]
 
+# Revision ties
+# Each REVISION bit is read from a tie cell of its own, which a later
+# metal-only change rewires, so no repair may merge, move or buffer them.
+set revision_ties [get_cells -quiet u_config.g_revision*]
+set revision_nets [get_nets -quiet u_config.revision*]
+if {[llength $revision_ties] != 16 || [llength $revision_nets] != 16} {
+  error "found [llength $revision_ties] revision tie cells and [llength $revision_nets] nets, not 16 of each"
+}
+set_dont_touch $revision_ties
+set_dont_touch $revision_nets
+
 # ---------------------------------------------------------------------------
 # Area of the netlist
 # ---------------------------------------------------------------------------

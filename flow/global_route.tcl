@@ -26,7 +26,7 @@ if {$corner eq "slow"} {
   repair_design_rules
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}[setup_repair_options]
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_GLOBAL) {*}[hold_repair_options]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/$::env(STAGE_NAME)_congestion_final.rpt

@@ -38,7 +38,7 @@ if {$corner eq "slow"} {
   repair_design_rules
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}[setup_repair_options]
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PLACED) {*}[hold_repair_options]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}[hold_repair_options]
 
 foreach inst $held {
   $inst setPlacementStatus PLACED

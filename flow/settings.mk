@@ -89,8 +89,6 @@ SETUP_MARGIN           = 10
 SETUP_BUFFERING        = 0
 DESIGN_RULE_MARGIN     = 12
 HOLD_MARGIN            = 12
-HOLD_MARGIN_PLACED     = 12
-HOLD_MARGIN_GLOBAL     = 12
 LEAKAGE_SLACK          = 150
 
 # Global route
