@@ -33,7 +33,7 @@ model/coefficients.py           fixed filter and NCO tables, and their package
 model/chain.py                  chain arithmetic, one chain over one run
 model/timeline.py               program, packets, registers, status, timeline
 model/test_model.py             property checks of the model
-tests/cases/generate.py         the eleven bench cases and their files
+tests/cases/generate.py         the bench cases and their files
 tests/cases/\*.hex              generated stimulus and expected results
 ==============================  ================================================
 
@@ -327,6 +327,8 @@ Direct evaluation              array code equals the formulas evaluated one    p
                                fraction, gain and frequency
 Cutover routing                frames before N on the old chain, from N on     armed at 39 for 40
                                the new, 0x5 first and 0x7 after the 0xC of N
+REVISION read-back             0x25 reads 0x0106 before and after a write of   0x0105 expected
+                               0xFEFA to it, and 0x26 reads 0
 Timing race                    a read sent with a strobe is refused as         not applicable
                                uncertain
 =============================  ==============================================  ==========================
@@ -339,9 +341,9 @@ The commands below are run from the repository root.
 ===============================================  ==============================================
 Command                                          Result
 ===============================================  ==============================================
-python3 -m unittest discover -s model            25 tests pass, and the ten wrong-parameter
+python3 -m unittest discover -s model            27 tests pass, and the eleven wrong-parameter
                                                  runs among them fail as they must
-python3 tests/cases/generate.py                  eleven cases, each the same in 200 readings
+python3 tests/cases/generate.py                  sixteen cases, each the same in 200 readings
 python3 tests/cases/generate.py --check          exit 0 with the committed files, and 1 for a
                                                  copy with one sample changed
 ===============================================  ==============================================
@@ -386,13 +388,19 @@ The test plan, section 11, gives what the bench checks on them.
 11 REVISION register
 ====================
 
-Release 1.5 changes the model and the generator in a patched copy
-(eco/bench.patch), as release 1.3 did. The model returns 0x0105 for a read
-of REVISION (0x25). A write there is ignored, as it already was at every
-address outside the writable set, and the read clears nothing. No other
-register or address changes, so the base cases generated in the copy are
-byte for byte the committed ones. The new case, revision, writes the
-accounted status file of section 10, since only that form lets a read be the
-first word after a MAC reset. The model's tests gain a check of REVISION
-with its wrong-value run, 27 tests in all. The test plan, section 13, gives
-what the bench checks on the case.
+The model returns REVISION, 0x0106 from release 1.6, for a read of address
+0x25 (interface document, section 4.2). A write there is ignored, as at
+every address outside the writable set, and the read clears nothing. No
+other register or address changes, so the generator writes the files of the
+other fifteen cases byte for byte as before. Release 1.5 carried the same
+change at 0x0105 in a patched copy of the model and the generator, and from
+release 1.6 the committed model and generator hold it.
+
+The case revision writes the accounted status file of section 10, since
+only that form lets a read be the first word after a MAC reset. It reads
+REVISION after the power-up reset, after writes to it, beside every address
+one bit away from 0x25, among frames that play back to back, as the first
+word after each reset and behind a full status FIFO. The model's tests gain
+a check of REVISION before and after a write to it and of address 0x26,
+with release 1.5's value as the wrong parameter. The test plan, section 13,
+gives what the bench checks on the case.

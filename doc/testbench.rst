@@ -819,28 +819,31 @@ data.
 13 REVISION register
 ====================
 
-Release 1.5 adds REVISION at address 0x25, a read-only register that reads
-0x0105, with the major release in bits 15:8 and the minor release in bits
-7:0. A write to it is ignored and a read of it clears nothing. Every other
-register and unknown address keeps its behaviour, so 0x26 and above still
-read 0 (interface document, section 4). As for release 1.3, the change
-stands in a patched copy. eco/bench.patch changes the model and the case
-generator, and the bench itself is unchanged, since it already compares
-every read-back word with the model's. The base cases generated in the copy
-are byte for byte those committed in tests/cases (60 files).
+REVISION at address 0x25 is a read-only register that reads 0x0106 in
+release 1.6, with the major release in bits 15:8 and the minor release in
+bits 7:0 (interface document, section 4.2). A write to it is ignored and a
+read of it clears nothing. Every other register and unknown address keeps
+its behaviour, so 0x26 and above still read 0. Release 1.5 added the
+register at 0x0105 and carried the bench side in a patched copy, as release
+1.3 did. From release 1.6 the committed model and case generator carry it,
+and tests/cases/ holds the case revision that the generator writes. The
+bench itself is unchanged, since it already compares every read-back word
+with the model's.
 
 13.1 Changes
 ------------
 
-* The model returns 0x0105 for a read of 0x25. A write there was already
+* The model returns 0x0106 for a read of 0x25. A write there was already
   ignored, as at every address outside the writable set.
 * The generator writes the case revision in the accounted form of section
   11.1, because only that form lets a read be the first word after a MAC
-  reset. The case runs after clear_reset_dac in the backpressure run, so the
-  sign-off keeps to twelve runs.
+  reset. The case runs after clear_reset_dac in the backpressure run, so
+  the sign-off keeps to twelve runs.
 * The model's tests gain a check of REVISION before and after a write to
-  it, and of 0x26. It is run once with 0x0105 and once with 0x0104, where it
-  must fail (27 tests).
+  it, and of 0x26. It is run once with 0x0106 and once with release 1.5's
+  0x0105, where it must fail (27 tests).
+* The generator writes the 60 files of the other fifteen cases byte for
+  byte as before.
 
 13.2 Case
 ---------
@@ -850,11 +853,11 @@ The parts of the case are given below in the order in which they run.
 ===============  ==========================================  ==========================================
 Part             Drives                                      Checks
 ===============  ==========================================  ==========================================
-power-up         REVISION as the first word after the        REVISION reads 0x0105 between reads of
+power-up         REVISION as the first word after the        REVISION reads 0x0106 between reads of
                  power-up reset, then back to back with      OVERFLOW, SLOTS and 0x26, which read 0
                  OVERFLOW, SLOTS and 0x26
-writes           writes of 0x0000_0000, 0xFFFF_FFFF,         every read returns 0x0105, STATE reads
-                 0x0000_FEFA and 0x0000_0105 to 0x25, each   0x0001 and CH0_GAIN 1024, and no event
+writes           writes of 0x0000_0000, 0xFFFF_FFFF,         every read returns 0x0106, STATE reads
+                 0x0000_FEFA and 0x0000_0106 to 0x25, each   0x0001 and CH0_GAIN 1024, and no event
                  followed by a read of it                    arises
 neighbours       0x24, 0x26, 0x27, 0x21, 0x2D, 0x35, 0x05,   each reads its own register or 0, so a
                  0x65 and 0xA5, each between two reads of    decode that ignores one address bit is
@@ -865,7 +868,7 @@ traffic          frames 800 to 804 back to back, with        read-backs in order
                  and CH0_FREQ
 MAC reset        rst_mac_n low for 8 clk_mac cycles while    REVISION, then OVERFLOW at 0, as the
                  frame 805 (1,500 symbols) plays             first words after the reset
-full FIFO        20 reads of REVISION behind a status hold   those that arrive read 0x0105, the drops
+full FIFO        20 reads of REVISION behind a status hold   those that arrive read 0x0106, the drops
                  of 400 clk_mac cycles, then OVERFLOW and    are counted, and OVERFLOW returns them
                  REVISION
 count standing   20 reads of CH0_GAIN behind a hold, then    the first OVERFLOW returns every drop
@@ -877,72 +880,67 @@ converter reset  rst_dac_n low for 24 clk_dac cycles with    the count at the re
 ===============  ==========================================  ==========================================
 
 The case has 421 steps and lasts 23,184 clk_dac cycles at the late reading.
-It sends 13,160 samples on tx0, and 129 status words, of which 58 are
+It sends 13,160 samples on tx0, and 131 status words, of which 58 are
 REVISION read-backs. Of these, 54 arrive in every timing, 2 may be dropped
 and 2 are dropped.
 
 The bench matches a received word with the first entry that may pass and
 equals it. A REVISION read right after the full FIFO part would be taken for
-one of its lost read-backs, so OVERFLOW is read first there. A first draft
-of the case read REVISION there, and it failed on the correct design for
-this reason.
+one of its lost read-backs, so OVERFLOW is read first there.
 
 13.3 Results
 ------------
 
-The checks were run with ``signoff run signoff/chitral_ulsw_revision.toml``
-on the patched copy, ``--only lock,design,bench`` and then ``--only
-mutants,coverage``, with 4 jobs. The results are given below.
+The checks were run with ``signoff run signoff/chitral_ulsw.toml --only
+lock,design,bench -j 6`` on release 1.6's RTL, in which each bit of REVISION
+comes from a tie cell. Lock passed 3 of 3 items, design 14 of 14, and bench
+17 of 17 in 12 runs. The revision case ended its backpressure run with
+``BENCH PASS``. In its first reset period 21 words were dropped, of which
+the OVERFLOW read-backs returned 12 and 9 stood in the count at the
+converter reset.
 
-====================  =============================================================
-Check                 Result
-====================  =============================================================
-lock, design, bench   pass, 12 runs, 17 of 17 bench items. The backpressure run
-                      with the revision case took 2.2 to 2.8 s in three runs
-coverage              97.58% of lines (887 of 909), 98.54% of branches (405 of 411)
-mutants               30 of 30 (100%) over all modules and 18 of 20 (90.0%) in
-                      control logic, with survivors 91 and 97
-====================  =============================================================
+Each faulty copy below is release 1.6's RTL with one fault, except the
+first, which is the RTL without REVISION as committed before release 1.6.
+The table gives the first error of each. Design passed in every copy.
 
-The survivors are those of release 1.4 (section 10), the status FIFO's
-read-pointer clear and the drain counter. Two mutants were set aside by the
-check's rule and drawn again, a memory clock gate's test pin stuck at 0 and
-a sequence map address bit inverted at every access. The default draw put
-no mutant in the changed lines, so the faulty copies below stand in for one.
-
-Each faulty copy is eco/rtl.patch with one fault, applied in its place in
-the copy. With each, the bench failed in the revision case alone, and every
-other run passed (16 of 17 items). The first error of each is given below.
-
-============  ====================================  =====================================================
-Copy          Fault                                 First error in the revision case
-============  ====================================  =====================================================
-value         REVISION holds 0x0104                 status word 0 is 10250104, expected 10250105
-                                                    (10 errors, the limit)
-alias 0x26    REVISION also at 0x26                 status word 5 is 10260105, expected 10260000
-                                                    (3 errors)
-alias 0xA5    REVISION also at 0xA5                 status word 30 is 10a50105, expected 10a50000
-                                                    (1 error)
-zero          a read of 0x25 returns 0, as in       status word 0 is 10250000, expected 10250105
-              release 1.4                           (10 errors, the limit)
-clears        a read of 0x25 clears OVERFLOW        OVERFLOW read-back 10230001, 4 words were dropped
-                                                    since the count was last cleared (3 errors, the
-                                                    last the invariant)
-writable      REVISION a register that a write      status word 7 is 10250000, expected 10250105
-              sets, reset to 0x0105                 (3 errors)
-============  ====================================  =====================================================
+==============  ===================================  =====================================================
+Copy            Fault                                Result
+==============  ===================================  =====================================================
+zero            a read of 0x25 returns 0             revision case, status word 0 is 10250000, expected
+                                                     10250106 (10 errors, the limit), 16 of 17 items
+tie 8           the tie of bit 8 low, so REVISION    revision case, status word 0 is 10250006, expected
+                reads 0x0006                         10250106 (10 errors), 16 of 17 items
+release 1.5     REVISION holds 0x0105                revision case, status word 0 is 10250105, expected
+                                                     10250106 (10 errors), 16 of 17 items
+address 0x26    REVISION answered at 0x26 instead    revision case, status word 0 is 10250000, expected
+                                                     10250106 (10 errors), 16 of 17 items
+address 0x24    REVISION answered at 0x24 instead,   revision case as for 0x26, and the workload,
+                ahead of SLOTS                       reset_mac, reset_dac and maxframe runs at their
+                                                     SLOTS reads (status word 19 of workload is
+                                                     10240106, expected 10240000), 12 of 17 items
+alias 0xA5      REVISION also at 0xA5                revision case, status word 30 is 10a50106,
+                                                     expected 10a50000 (1 error), 16 of 17 items
+clears          a read of 0x25 clears OVERFLOW       revision case, OVERFLOW read-back 10230001, 4 words
+                                                     were dropped since the count was last cleared (3
+                                                     errors), 16 of 17 items
+==============  ===================================  =====================================================
 
 13.4 Misses
 -----------
 
-* The bench sees only the value 0x0105. That each bit comes from a tie
+* The bench sees only the value 0x0106. That each bit comes from a tie
   connection that the metal layers alone can move is a property of the
   layout and is checked there.
+* The bench matches a received word with the first entry that may pass and
+  equals it, so among equal REVISION read-backs it cannot tell which one was
+  dropped, and a word that arrives in place of a dropped one is taken for
+  it. The case reads OVERFLOW between such read-backs where that would hide
+  a fault (section 13.2).
 * A REVISION read-back lost in a full merge queue is not reached at the
   ports, for the reason given in section 11.3.
 * In the accounted form a timeline pairing that fails gives a NOTE and not
   an error (section 5). The revision case's timeline was checked to its end.
-* Only the default mutant draw was run, and the case was not run in the
-  four-state simulator or on the netlists.
+* Coverage and mutants were not run for release 1.6, and the case was not
+  run in the four-state simulator or on the netlists.
 * No read of 0x25 is sent with header bits set outside the type and the
   address.
