@@ -388,18 +388,6 @@ Chitral-ULSW testbench, section 11, gives what the bench checks on them.
 11 REVISION register
 ====================
 
-<<<<<<< ours
-Release 1.5 changes the model and the generator in a patched copy
-(eco/bench.patch), as release 1.3 did. The model returns 0x0105 for a read
-of REVISION (0x25). A write there is ignored, as it already was at every
-address outside the writable set, and the read clears nothing. No other
-register or address changes, so the base cases generated in the copy are
-byte for byte the committed ones. The new case, revision, writes the
-accounted status file of section 10, since only that form lets a read be the
-first word after a MAC reset. The model's tests gain a check of REVISION
-with its wrong-value run, 27 tests in all. Chitral-ULSW testbench, section
-13, gives what the bench checks on the case.
-=======
 The model returns REVISION, 0x0106 from release 1.6, for a read of address
 0x25 (Chitral-ULSW interface, section 4.2). A write there is ignored, as at
 every address outside the writable set, and the read clears nothing. No
@@ -416,4 +404,3 @@ word after each reset and behind a full status FIFO. The model's tests gain
 a check of REVISION before and after a write to it and of address 0x26,
 with release 1.5's value as the wrong parameter. Chitral-ULSW testbench, section 13,
 gives what the bench checks on the case.
->>>>>>> theirs

@@ -820,17 +820,6 @@ data.
 13 REVISION register
 ====================
 
-<<<<<<< ours
-Release 1.5 adds REVISION at address 0x25, a read-only register that reads
-0x0105, with the major release in bits 15:8 and the minor release in bits
-7:0. A write to it is ignored and a read of it clears nothing. Every other
-register and unknown address keeps its behaviour, so 0x26 and above still
-read 0 (Chitral-ULSW interface, section 4). As for release 1.3, the change
-stands in a patched copy. eco/bench.patch changes the model and the case
-generator, and the bench itself is unchanged, since it already compares
-every read-back word with the model's. The base cases generated in the copy
-are byte for byte those committed in tests/cases (60 files).
-=======
 REVISION at address 0x25 is a read-only register that reads 0x0106 in
 release 1.6, with the major release in bits 15:8 and the minor release in
 bits 7:0 (Chitral-ULSW interface, section 4.2). A write to it is ignored and a
@@ -841,7 +830,6 @@ register at 0x0105 and carried the bench side in a patched copy, as release
 and tests/cases/ holds the case revision that the generator writes. The
 bench itself is unchanged, since it already compares every read-back word
 with the model's.
->>>>>>> theirs
 
 13.1 Changes
 ------------
