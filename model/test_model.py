@@ -290,6 +290,17 @@ def check_revision(expected_value):
         "status words %s" % " ".join("%08X" % word for word in result.status)
 
 
+def check_hold_after_hold(assumed_dropped):
+    """Words that a hold leaves waiting stay in the status FIFO through the next hold."""
+    reads = [T.Step(T.Op.WORD, T.read_word(T.REG_CH0_GAIN))] * 16
+    steps = [T.Step(T.Op.STATUS_HOLD, 200)] + reads + [T.Step(T.Op.WAIT_MAC, 192), T.Step(T.Op.STATUS_HOLD, 200)]
+    steps += reads + [T.Step(T.Op.WAIT_MAC, 500), T.Step(T.Op.WORD, T.read_word(T.REG_OVERFLOW)), T.Step(T.Op.END)]
+    outcome = T.simulate(steps, T.Timing("early"))
+    assert outcome.dropped == assumed_dropped, "%d words dropped" % outcome.dropped
+    final = outcome.status[-1]
+    assert final == T.readback_word(T.REG_OVERFLOW, assumed_dropped), "OVERFLOW read-back %08X" % final
+
+
 # ---------------------------------------------------------------------------
 # Tests
 # ---------------------------------------------------------------------------
@@ -422,6 +433,18 @@ class TimelineProperties(unittest.TestCase):
         # release 1.5's value
         with self.assertRaises(AssertionError):
             check_revision(0x0105)
+
+    def test_hold_after_hold(self):
+        # The second hold starts 8 clk_mac cycles after the first ends, so 9
+        # of the first hold's 16 words still wait, and 7 of the 16 that follow
+        # find the 18 words of the early reading taken.
+        check_hold_after_hold(7)
+
+    def test_hold_after_hold_fails_on_words_leaving_in_a_hold(self):
+        # what a model that lets the waiting words leave during the second
+        # hold gives
+        with self.assertRaises(AssertionError):
+            check_hold_after_hold(0)
 
     def test_timing_race_is_refused(self):
         # A register read sent with a strobe lands next to the strobe's event,

@@ -263,19 +263,25 @@ class TimingError(Exception):
 
 
 class Timing:
-    """One reading of the open timing: early, late, vertex or uniform."""
+    """One reading of the open timing: early, late, corner, vertex or uniform."""
 
     def __init__(self, mode, seed=0):
         self.mode = mode
         self.rng = np.random.default_rng(seed)
-        self.period = self.pick(*PERIOD_NS)
+
+        # The corner reading is the early one at the shortest clk_dac period,
+        # where the testbench sends fastest in clk_mac cycles and a status
+        # hold, which is counted in clk_mac cycles, lasts longest in clk_dac
+        # cycles. The other readings pick the period with the rest, so they
+        # seldom pair it with a fast link over a whole program.
+        self.period = PERIOD_NS[1] if mode == "corner" else self.pick(*PERIOD_NS)
         self.mac = 2.0 / self.period
         self.mac_phase = self.pick(0.0, 0.99 * self.mac)
         self.ingest_depth = int(round(self.pick(*INGEST_DEPTH)))
         self.status_depth = int(round(self.pick(*STATUS_DEPTH)))
 
     def pick(self, early, late):
-        if self.mode == "early":
+        if self.mode in ("early", "corner"):
             return early
         if self.mode == "late":
             return late
@@ -287,11 +293,13 @@ class Timing:
         return int(round(self.pick(early, late)))
 
 
-def timings(count, seed=1):
-    """Early, late, then vertex and uniform readings in turn."""
+def timings(count, seed=1, corner=False):
+    """Early, late, then vertex and uniform readings in turn, and the corner reading beyond count."""
     readings = [Timing("early"), Timing("late")]
     for index in range(count - 2):
         readings.append(Timing("vertex" if index % 2 == 0 else "uniform", seed * 1000 + index))
+    if corner:
+        readings.append(Timing("corner"))
     return readings
 
 
@@ -640,11 +648,14 @@ class Converter:
             self.change(REG_OVERFLOW, time, "status")
         else:
             leave = time + self.timing.pick(*STATUS_SYNC_MAC) * mac
-            for start, end in self.trace.holds:
-                if start <= leave < end:
-                    leave = end + mac
             if self.retained:
                 leave = max(leave, self.retained[-1].leave + mac)
+
+            # The words ahead can push a word into a later hold, which it
+            # then waits out with them.
+            for start, end in sorted(self.trace.holds):
+                if start <= leave < end:
+                    leave = end + mac
             record.leave = leave
             self.retained.append(record)
         self.records.append(record)
@@ -1208,9 +1219,9 @@ class Expected:
     accounts: list = None
 
 
-def expected(program, readings=32, seed=1, accounted=False):
+def expected(program, readings=32, seed=1, accounted=False, corner=False):
     """The outcome, required to be the same in every reading of the timing."""
-    outcomes = [simulate(program, timing, accounted) for timing in timings(readings, seed)]
+    outcomes = [simulate(program, timing, accounted) for timing in timings(readings, seed, corner)]
     reference = outcomes[0]
     if accounted:
         for index, outcome in enumerate(outcomes[1:], start=1):
