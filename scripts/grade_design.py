@@ -4,19 +4,53 @@
 # ---------------------------------------------------------------------------
 """Write design_1g25.json from design.json.
 
-The grade's description is design.json with the sample clock at 0.8 ns and
-the grade's functional constraints. JSON holds no comment, so this script is
-the file's generator of record; --check fails when the file is stale.
+The grade's description is design.json with the sample clock at 0.8 ns, the
+grade's functional constraints, and each bench case NAME other than workload
+replaced by NAME_1g25, which tests/cases/generate.py --grade 1g25 writes for
+the grade's clock. JSON holds no comment, so this script is the file's
+generator of record; --check fails when the file is stale.
 """
 
 import argparse
 import json
+import pathlib
 import sys
 
 SAMPLE_CLOCK = "clk_dac"
 SAMPLE_PERIOD_NS = 0.8
 GRADE_SDC = "constraints/func_1g25.sdc"
 BASE_SDC = "constraints/func.sdc"
+CASE_SUFFIX = "_1g25"
+CASE_FILES = ["stim", "tx0", "tx1", "sts"]
+CASE_FOLDER = pathlib.Path("tests/cases")
+
+# The bench gives the throughput and latency figures of the grade's goals for
+# the case named workload alone, so the grade keeps the locked workload, which
+# the generator's grade check holds to the grade's clock.
+LOCKED_CASES = {"workload"}
+
+
+def grade_case(name):
+    if name in LOCKED_CASES:
+        return name
+    graded = name + CASE_SUFFIX
+    missing = [kind for kind in CASE_FILES if not (CASE_FOLDER / f"{graded}.{kind}.hex").exists()]
+    if missing:
+        raise SystemExit(f"FAULT: case {graded} has no {', '.join(missing)} file in {CASE_FOLDER}")
+    return graded
+
+
+def grade_plusargs(entry):
+    words = []
+    for word in entry.split():
+        if word.startswith("+case="):
+            word = "+case=" + grade_case(word[len("+case="):])
+        elif word.startswith("+then="):
+            word = "+then=" + ",".join(grade_case(name) for name in word[len("+then="):].split(","))
+        words.append(word)
+    if not any(word.startswith("+case=") for word in words):
+        raise SystemExit(f"FAULT: bench run '{entry}' names no case")
+    return " ".join(words)
 
 
 def grade(design):
@@ -28,6 +62,7 @@ def grade(design):
     if design["flow"]["sdc"] != [BASE_SDC]:
         raise SystemExit(f"FAULT: the flow constraints are {design['flow']['sdc']}, not [{BASE_SDC!r}]")
     design["flow"]["sdc"] = [GRADE_SDC]
+    design["bench"]["plusargs"] = [grade_plusargs(entry) for entry in design["bench"]["plusargs"]]
     return design
 
 
@@ -49,7 +84,7 @@ def main():
         if not same:
             print(f"FAULT: {args.out} is not what {sys.argv[0]} writes from {args.base}")
             return 1
-        print(f"{args.out} matches {args.base} with the grade's clock and constraints")
+        print(f"{args.out} matches {args.base} with the grade's clock, constraints and cases")
         return 0
     with open(args.out, "w") as out:
         out.write(text)
