@@ -91,7 +91,8 @@ each program in many readings of that open timing and requires the same
 outcome in all of them. A reading takes every value below either at its
 early end, at its late end, at a random end, or uniformly between the ends.
 The early and late readings are always included. The generator uses 12
-readings to place operations and 200 to check each case.
+readings to place operations and 200 to check each case, and checks each
+case in the corner reading of section 12 as well.
 
 The open timing is given in the table below, in clk_dac cycles unless a unit
 is stated.
@@ -117,6 +118,10 @@ Event 0xB after rst_mac_n falls                at once     48 after it rises
 Drain beyond 64 clk_qtr after the last symbol  0           16
 Replay latency                                 20          120
 =============================================  ==========  ==========
+
+The clk_dac period row is the envelope of the locked cases. The cases of
+the 1.25 GHz grade are generated for periods from 0.8 to 0.888889 ns
+(section 12).
 
 The parser takes at most one word a clk_qtr cycle. A reading releases a
 slot between the read of the frame's last word at one word a cycle and 16
@@ -396,3 +401,53 @@ accounted status file of section 10, since only that form lets a read be the
 first word after a MAC reset. The model's tests gain a check of REVISION
 with its wrong-value run, 27 tests in all. Chitral-ULSW testbench, section
 13, gives what the bench checks on the case.
+
+12 Speed grade of 1.25 GHz
+==========================
+
+The 1.25 GHz grade runs clk_dac at 0.8 ns with clk_mac at 2.0 ns, outside
+the envelope of section 4. A status hold, the link's word timing and the
+status link are counted in clk_mac cycles, which are 2.5 clk_dac cycles
+long at 0.8 ns and 2.25 at 0.888889 ns, so a wait placed for the locked
+envelope can end inside a hold at the grade's clock.
+``generate.py --grade 1g25`` runs the same builders and seeds with the
+period envelope set to 0.8 to 0.888889 ns and writes each case as
+NAME_1g25, with the option named in the first line of each file. Every case
+could be placed in this envelope, so the grade's cases hold at both clocks.
+The grade keeps the locked workload case, since the testbench gives its
+figures for that case name alone, and the grade's check requires that
+program to give the locked files over the grade's envelope.
+
+The model gained two changes with the grade, listed below. Neither moves a
+byte of the locked cases.
+
+* A status word that the words ahead of it push into a later status hold
+  now waits out that hold. The model let it leave during the hold before,
+  and so accepted the locked maxframe case at 0.8 ns, on which the RTL drops
+  five words. The model's tests gain a check of two holds 8 clk_mac cycles
+  apart, with its wrong-count run (29 tests).
+* A corner reading takes every value at its early end except the clk_dac
+  period, which it takes at the late end. It stands for the testbench itself
+  at the shortest period, sending a word in every clk_mac cycle while a hold
+  lasts longest in clk_dac cycles. The random readings pick the period
+  together with the rest and seldom pair it with a fast link over a whole
+  program. Every case is checked in the corner reading, and the grade's
+  cases are also placed with it. The locked cases were placed without it
+  and hold in it unchanged.
+
+The grade's commands are given below.
+
+====================================================  ==============================================
+Command                                               Result
+====================================================  ==============================================
+python3 tests/cases/generate.py --grade 1g25          15 cases written as NAME_1g25 (60 files), and
+                                                      the locked workload checked
+python3 tests/cases/generate.py --grade 1g25 --check  exit 0 with the committed files, and 1 for a
+                                                      copy with one sample of a grade's case or one
+                                                      word of the locked workload changed
+python3 scripts/grade_design.py --check               exit 0 with design_1g25.json, and 1 for a copy
+                                                      that names the locked maxframe case
+====================================================  ==============================================
+
+Chitral-ULSW testbench, section 14, gives the runs of both grades and what
+the maxframe and backpressure cases of the grade change.

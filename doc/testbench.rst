@@ -948,3 +948,67 @@ writable      REVISION a register that a write      status word 7 is 10250000, e
   four-state simulator or on the netlists.
 * No read of 0x25 is sent with header bits set outside the type and the
   address.
+
+14 Speed grade of 1.25 GHz
+==========================
+
+The 1.25 GHz grade is the same design signed off with clk_dac at 0.8 ns
+(signoff/chitral_ulsw_1g25.toml on design_1g25.json, which
+scripts/grade_design.py writes from design.json). clk_mac stays at 2.0 ns.
+The grade runs this bench unchanged, and the bench takes the period from the
+description's first clock.
+
+The locked cases are generated for clk_dac periods from 0.888889 to 1.0 ns.
+A status hold and the link's timing are counted in clk_mac cycles, while a
+program waits in clk_dac cycles, so at 0.8 ns more of a program falls inside
+a hold. The grade's runs therefore play the same programs generated for
+periods from 0.8 to 0.888889 ns (Chitral-ULSW reference model, section 12),
+named NAME_1g25, with the seeds and the twelve runs of design.json. These
+cases hold at both grades. The workload run keeps the locked case, because
+the bench prints the figures of section 6 only for the case named workload,
+and the generator checks that its program gives the locked files at 0.8 ns.
+
+With the locked cases at 0.8 ns, the two runs below failed. The table gives
+the first error, its cause as a probe of the status unit showed it, and what
+the grade's case changes. Its expected files are those of the locked case.
+
+============  ===================================  =====================================  ==================================
+Case          First error at 0.8 ns                Cause                                  Grade's case
+============  ===================================  =====================================  ==================================
+maxframe      104 status words received, 109       The wait after the third status        Each of the four waits after a
+              expected                             hold's 16 reads is 486 clk_dac         hold's reads is 572 clk_dac
+                                                   cycles, 389 ns at 0.8 ns. The fourth   cycles. The fourth hold starts
+                                                   hold starts 422 ns after the third,    490 ns after the third, and the
+                                                   while 5 of the third's read-backs      109 words arrive with none
+                                                   still wait, so 5 of the 16 behind it   dropped
+                                                   are dropped
+backpressure  last status word 10220593 is not     The 4,500 clk_mac hold lasts 11,250    The wait before the final read
+              the OVERFLOW read-back               clk_dac cycles at 0.8 ns and 10,125    is 3,390 clk_dac cycles instead
+                                                   at 0.888889 ns. The final OVERFLOW     of 2,866, and its read-back
+                                                   read arrives 126 ns before the hold    leaves 144 ns after the hold.
+                                                   ends and is dropped in the full FIFO   17 words arrive and OVERFLOW
+                                                                                          returns 27, of 44 generated, as
+                                                                                          for the locked case at 0.888889 ns
+============  ===================================  =====================================  ==================================
+
+The other waits that differ move by 1 to 25 clk_dac cycles, and none
+changes an outcome. In the locked maxframe case at
+0.888889 ns the fourth hold starts 464 ns after the third, after the third
+hold's 16 words have left at one a clk_mac cycle from 402 to 432 ns.
+
+The runs of both grades are given below, each by ``signoff run CONFIG --only
+lock,design,bench -j 6``.
+
+=====================================  ============  ==============================
+Configuration                          clk_dac, ns   Result
+=====================================  ============  ==============================
+signoff/chitral_ulsw_1g25.toml         0.8           pass, 17 of 17 bench items
+signoff/chitral_ulsw.toml              0.888889      pass, 17 of 17 bench items
+Grade's cases, description at          0.888889      pass, 17 of 17 bench items
+0.888889 ns (design and bench)
+=====================================  ============  ==============================
+
+Both grades give a throughput of 1,000 samples per 1,000 clk_dac cycles, a
+replay latency of 55 cycles and a mismatch of 0. The grade's cases were run
+in the two-state simulator alone, and neither coverage nor the mutants were
+run on them.
