@@ -1020,9 +1020,9 @@ patched copy and layout in run r18_revision.
 Release 1.6 offers the block at a 1.25 GHz sample clock (clk_dac at
 800 ps) beside the 1.125 GHz part, as one new layout on release 1.4's
 outline and pins, with release 1.4's function cycle for cycle and a
-sign-off at each clock (plan, section 10). The grade was reviewed before
+sign-off at each clock (Chitral-ULSW block plan, section 10). The grade was reviewed before
 it was built, from the requirements, the limits of both grades and the
-plan's section 10 with the sections that it refers to, and from nothing
+block plan's section 10 with the sections that it refers to, and from nothing
 else. The review worked the Farrow-to-mixer path and the NCO phase loop in
 one 800 ps cycle, the cutover select into every output bit, the tx pins
 against the PHY's 355 ps, the crossings between clk_dac and its divided

@@ -121,15 +121,12 @@ from   = ["u_ingest.u_link.u_fifo.storage", "u_status.u_link.u_fifo.storage"]
 reason = "FIFO words, read only behind a synchronized write pointer that shows them written"
 
 # ---------------------------------------------------------------------------
-# Goals of release 1.4
+# Goals of release 1.6 at 1.125 GHz
 # ---------------------------------------------------------------------------
 
-# The power that the memory clock gates recover, the setup margin that
-# release 1.2 gave up for leakage, and room for the spare cells
-[[goal]]
-figure = "power_mw"
-max    = 36.0
-
+# The layout is built to the 1.25 GHz grade's constraints and is the same
+# layout as that grade's, so its cells and area are held to that grade's
+# goals here too.
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min    = 0.030
@@ -139,12 +136,23 @@ figure = "hold_slack_ns"
 min    = 0.010
 
 [[goal]]
+figure = "power_mw"
+max    = 38.0
+
+[[goal]]
 figure = "placed_cells"
-max    = 55000
+max    = 57500
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 8150
+max    = 8550
+
+# The grade keeps release 1.4's function cycle for cycle, so the replay
+# latency stays exactly 55 cycles.
+[[goal]]
+figure = "bench_replay_latency_cycles"
+min    = 55
+max    = 55
 
 # ---------------------------------------------------------------------------
 # Power

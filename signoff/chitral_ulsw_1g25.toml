@@ -144,6 +144,13 @@ max    = 57500
 figure = "cell_area_um2"
 max    = 8550
 
+# The grade keeps release 1.4's function cycle for cycle, so the replay
+# latency stays exactly 55 cycles.
+[[goal]]
+figure = "bench_replay_latency_cycles"
+min    = 55
+max    = 55
+
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
