@@ -771,7 +771,9 @@ were run on release 1.3's patched copy and layout: the bench in the ECO
 configuration's sign-off (run r14_eco), the status unit bench by
 ``make eco-status-unit`` at commit a9543ef. The GR rows were run on release
 1.4's layout in run r17_release. The RV rows were run on release 1.5's
-patched copy and layout in run r18_revision.
+patched copy and layout in run r18_revision. The SG rows were run on release
+1.6's RTL and layout in run r21_grade, the sign-off at each grade in its own
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -1013,6 +1015,56 @@ patched copy and layout in run r18_revision.
    * - RV-13
      - none
      - not tested
+   * - SG-1
+     - Sign-off setup at 1.25 GHz; ``make path-classes``
+     - met by the repair's sizing and threshold swaps, no RTL change:
+       Farrow to mixer +53.7 ps, Farrow inside +44.3 ps at SS
+   * - SG-2
+     - Sign-off setup and clocks check at 1.25 GHz
+     - tx pins +27.4 ps, the output registers' leaves fed one level
+       higher; the port register window passes at every corner
+   * - SG-3
+     - Sign-off setup at 1.25 GHz; ``make path-classes``
+     - NCO +48.4 ps at SS, no split
+   * - SG-4
+     - Floorplan check
+     - SLVT 5.1% of cells, against 28%
+   * - SG-5
+     - Sign-off equiv and rtl checks
+     - no stage retimed; equiv passes at both grades
+   * - SG-6
+     - Goal bench_replay_latency_cycles of exactly 55 in both configurations
+     - met, 55 at both grades
+   * - SG-7
+     - Bench at 0.8 ns on the locked and on the grade's cases
+     - the grade's cases pass; the locked maxframe and backpressure cases
+       fail at 0.8 ns (open, README section 4)
+   * - SG-8
+     - Sign-off power of each configuration from a workload at its own
+       period
+     - 36.81 mW at 1.25 GHz, 35.08 mW at 1.125 GHz
+   * - SG-9
+     - Floorplan check
+     - starting utilization 54.39%, within 53.5% to 54.5%
+   * - SG-10
+     - ``make gating-report`` at the grade's constraints
+     - every gate met; worst setup +277.6 ps at SS
+   * - SG-11
+     - Synthesized and final netlists; revision case
+     - 16 held ties, 3 of them TIEHI, each driving one read-back gate;
+       a later value in metal not tried
+   * - SG-12
+     - Sign-off sdc check at both grades
+     - passes; the constraints give each bound's reason
+   * - SG-13, SG-14
+     - none
+     - document only (Chitral-ULSW block plan, sections 6.5 and 10.1)
+   * - SG-15
+     - ``make check-sdc`` on both grades' hand-off constraints
+     - passes; each stands alone
+   * - SG-16
+     - LEF abstract of ``make views`` against release 1.4's
+     - byte for byte equal
 
 9 Review of the 1.25 GHz speed grade
 ====================================

@@ -233,10 +233,19 @@ timed on the placed estimate at SS:
   clk_mac trunk. Where a latch opens after the median scan_clk arrival, its
   leaf buffer is fed from one level higher if that brings it closer.
 
+From release 1.6 a sixth adjustment brings the tx registers up. The tx
+buses are timed at the PHY's pins, so the clock's arrival at the 50 output
+registers counts in full against the 421 ps that the 1.25 GHz grade
+leaves. Each leaf buffer of those registers is fed from one level higher,
+through the largest BUFx of TX_DELAY_SIZES that keeps its earliest register
+no more than TX_CLOCK_LEAD (25 ps) before the mean clk_dac arrival, inside
+the sign-off's window for registers on port paths. A leaf that no size
+keeps inside the lead stays where it was.
+
 The definition of the clock figures is given in the plan (Chitral-ULSW
 block plan, section 6.3), and the figures of the final trees are in the run
-records r08_closure (release 1.0), r10_area_recovery (release 1.1) and
-r12_derivative (release 1.2) under runs/.
+records r08_closure (release 1.0), r10_area_recovery (release 1.1),
+r12_derivative (release 1.2) and r21_grade (release 1.6) under runs/.
 
 7 Scan chains
 =============
@@ -405,19 +414,20 @@ TIELOx1      1       holds every input of the cluster low
 ===========  ======  ==========================================================
 
 A cluster is 4.266 um wide and covers 1.152 um2. Its 21 inputs share the
-tie cell, under the fanout limit of 24 in the constraints. The release 1.4
-netlist gives the figures below (the global placement log of run
-r16_new_base).
+tie cell, under the fanout limit of 24 in the constraints. The netlists of
+release 1.4 and of release 1.6 give the figures below (the global placement
+logs of runs r16_new_base and r21_grade). The grade's netlist has more
+logic cells, so the same rule gives it one more grid cluster.
 
-============================================  ================================
-Quantity                                      Value
-============================================  ================================
-Logic cells at the end of global placement    49,800
-Spares asked for                              498
-Clusters                                      50, of which 42 on the grid
-Spare cells                                   500, and 50 tie cells
-Area                                          57.6 um2
-============================================  ================================
+============================================  ==============  ==============
+Quantity                                      Release 1.4     Release 1.6
+============================================  ==============  ==============
+Logic cells at the end of global placement    49,800          51,223
+Spares asked for                              498             512
+Clusters                                      50, 42 on grid  51, 43 on grid
+Spare cells                                   500, 50 ties    510, 51 ties
+Area                                          57.6 um2        58.8 um2
+============================================  ==============  ==============
 
 8.2 Placement
 -------------
@@ -513,6 +523,11 @@ SPARE_UNITS. Tie cells are not counted.
 
 8.5 REVISION in spare cells
 ---------------------------
+
+From release 1.6 REVISION stands in the RTL, each bit a tie cell of its own
+that synthesis and the flow hold, and the spare cells of release 1.6's
+layout are all unused. The rest of this section describes release 1.5's
+ECO, whose files are at its commit edab3fd.
 
 Release 1.5 builds the REVISION register (Chitral-ULSW interface, section
 4.2) from the spare cells of release 1.4's routed layout, by a change in the

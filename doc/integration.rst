@@ -660,8 +660,8 @@ at SS 323.8 ps, as in release 1.4. clk_qtr's latest arrival at SS rose by
 
 Release 1.6 is a speed grade of the block. It is a new layout on release
 1.4's outline, pins and pin order, with the same function cycle for cycle,
-signed off with clk_dac at 1.25 GHz and again at 1.125 GHz (block plan,
-section 10). The parent chooses the grade by the clk_dac that it supplies.
+signed off with clk_dac at 1.25 GHz and again at 1.125 GHz (Chitral-ULSW
+block plan, section 10). The parent chooses the grade by the clk_dac that it supplies.
 
 For the parent, the clock is the only change at the boundary. The ports,
 pins, pin order, outline and LEF abstract are release 1.4's, clk_mac and
@@ -688,11 +688,22 @@ Latest change       421.0 ps    507.2 ps
 Window              381.0 ps    467.2 ps
 ==================  ==========  ===========
 
-The measured earliest and latest changes at SS and FF, and the slacks that
-the PHY's setup and hold leave, are given for each grade in the record of
-the release run, as section 3.2 gives them for release 1.4. Any skew
-between the PHY's clock pin and the block's comes off those slacks, and at
-1.25 GHz there is 86.2 ps less setup slack to take it from.
+On release 1.6's layout the latest change, at SS, comes 393.6 ps after the
+clk_dac pin on tx1_data[9], which leaves +27.4 ps of the PHY's setup at
+1.25 GHz and +113.7 ps at 1.125 GHz in the flow's timing on the sign-off's
+parasitics (run record r21_grade, section 4). The earliest change, at FF,
+leaves +144.9 ps of the PHY's hold at both grades, on tx1_data[23]. Any
+skew between the PHY's clock pin and the block's comes off those slacks, and
+at 1.25 GHz there is 86.2 ps less setup slack to take it from.
+
+The hand-off of release 1.6 holds the files of section 1 written from its
+layout, with the functional constraints of each grade standing alone:
+chitral_ulsw.func.sdc at 1.125 GHz and chitral_ulsw.func_1g25.sdc at
+1.25 GHz, each with the lines that the grade's file reads from the shared
+one taken in, beside chitral_ulsw.shift.sdc. ``make check-sdc`` holds each
+to the slacks of the file that it was written from. The timing views are
+written from the 1.125 GHz context, as before; their arcs do not depend on
+the period. The LEF abstract is release 1.4's byte for byte.
 
 For software, REVISION at 0x25 reads 0x0106 (Chitral-ULSW interface, section
 4.2), at both grades, so it does not tell the grades apart. Every register,

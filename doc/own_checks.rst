@@ -638,3 +638,53 @@ M1: each new V1 via on a cell pin carries an M1 enclosure inside the pin.
 Its bad input is also a fault of the revision's sign-off configuration
 (revision_gds_on_m6). The own simulations of release 1.4 were not run on
 the patched RTL, whose change lies in the read-back multiplexer alone.
+
+7 Release 1.6
+=============
+
+``make own-checks`` ran on release 1.6's final layout as it stands (run
+r21_grade), with the clock report and the clock gate checks at the
+1.25 GHz grade's constraints. The hand-off check holds the functional
+constraints of both grades, each written to stand alone, to the slacks of
+the files that they come from. Two checks are new. ``python3
+scripts/grade_design.py --check``, in ``make check-model``, holds
+design_1g25.json to what the script writes from design.json, and fails on
+a stale copy. ``generate.py --grade 1g25 --check`` holds the grade's cases
+to the generator (Chitral-ULSW testbench, section 14). ``make
+path-classes`` is a report, with no limit of its own, and fails only where
+a class has no path or the memories are not ten.
+
+=====================  ======================  ====================================
+Check                  Target                  Result
+=====================  ======================  ====================================
+Clock trees            clock-report            insertion and skew within limits in
+                                               both modes at every corner; clk_dac
+                                               318.1 ps, skew 39.3 ps at SS
+                       clock-report-bad        rejects a 5 ps skew limit
+Clock gate checks      gating-report           all met at 800 ps, worst +135.8 ps
+                                               (hold, FF), +277.6 ps (setup, SS)
+                       gating-report-bad       rejects a margin of 889 ps
+Hand-off constraints   check-sdc               func, func_1g25 and shift agree
+                       check-sdc-bad           rejects the lost reference pin
+Hand-off views         check-views             agree with the flat layout
+                                               (-24.8 ps SS, -15.0 ps FF);
+                                               abstract equal to release 1.4's
+                       check-views-bad         rejects all three bad inputs
+Floorplan              check-floorplan         8 of 8, utilization 54.39%, SLVT
+                                               5.1%
+                       check-floorplan-bad     rejects the bad floorplan
+Scan shift             scan-sim                16 chains of 677 to 679 flops,
+                                               flushed in 935 shifts
+                       scan-sim-bad            rejects the swapped netlist
+Test mode exit         test-exit               reset_dac passes after 743 shifts
+                       test-exit-bad           rejects the converter reset alone
+Four-state reset       xcheck, xcheck-bad      passes; rejects all four copies
+Reset phase            reset-sim               10 and 10 runs agree
+                       reset-sim-bad           rejects both copies
+Status unit bench      status-unit             passes; rejects all four copies
+Memory gate bench      memory-gate             passes; rejects all four copies
+Grade description      grade_design.py --check passes; fails on a stale copy
+=====================  ======================  ====================================
+
+The own simulations run at the 1.125 GHz clock ratio, as before; the
+sign-off's bench and gate-level runs are the only ones at 0.8 ns.

@@ -994,7 +994,8 @@ Transition, data pins       160 ps    a point of the cells' tables (5 to 320 ps)
                                       in the upper half of their range, and 18% of
                                       the 888.9 ps clk_dac period
 Transition, clock pins      80 ps     half the data limit, so that a clock edge
-                                      takes under 10% of the clk_dac period
+                                      takes at most 10% of the clk_dac period at
+                                      either grade (9% at 1.125 GHz)
 Fanout                      24        24 pins of about 0.6 fF and their wire stay
                                       inside the tables' 46 fF load range
 ==========================  ========  ==============================================
@@ -1110,7 +1111,9 @@ Sign-off             signoff/chitral_ulsw_1g25.toml          signoff/chitral_uls
 constraints/func_1g25.sdc sets the sample period and the three setup
 uncertainties and then reads constraints/func.sdc, so the two grades share
 every other functional constraint. Read alone, constraints/func.sdc gives
-the 1.125 GHz values.
+the 1.125 GHz values. The hand-off gives each grade's functional
+constraints as one file that stands alone, with the shared lines taken in
+(Chitral-ULSW integration notes, section 14).
 
 10.1 Clocks
 -----------
@@ -1131,8 +1134,10 @@ clk_mac    2000        60          2000         60          10
 scan_clk   10000       300         10000        300         10
 =========  ==========  ==========  ===========  ==========  =========
 
-The modes, case analysis, clock gates and crossings of section 2 are the
-same at both grades.
+clk_half and clk_qtr are generated clocks of exactly one half and one
+quarter of clk_dac, so their periods follow clk_dac's exactly (the table
+rounds them). The modes, case analysis, clock gates and crossings of
+section 2 are the same at both grades.
 
 10.2 Budgets
 ------------

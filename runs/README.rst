@@ -282,6 +282,47 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,125
      - 54,433
+   * - r20_trial
+     - b610abb
+     - GDS at the 1.25 GHz grade's constraints, flow's timing on the
+       sign-off's parasitics, no sign-off
+     - +20.2 (1.25 GHz)
+     - 0
+     - +15.0
+     - not run
+     - not run
+     - not recorded
+     - 55,510
+   * - r21a_tx
+     - fbd6821
+     - GDS, flow's timing on the sign-off's parasitics, no sign-off
+     - +30.9 (1.25 GHz)
+     - 0
+     - +12.1
+     - not run
+     - not run
+     - not recorded
+     - 55,700
+   * - r21b_hold
+     - 5666506
+     - GDS, flow's timing on the sign-off's parasitics, no sign-off
+     - +29.9 (1.25 GHz)
+     - 0
+     - +12.1
+     - not run
+     - not run
+     - not recorded
+     - 55,383
+   * - r21_grade
+     - 90c738c
+     - GDS, whole sign-off of both grades with ``--record``
+     - +26.9 (1.25 GHz), +113.1 (1.125 GHz)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,236
+     - 55,189
 
 2 Records
 =========
@@ -333,4 +374,12 @@ r18_revision                  Release 1.5's metal-only ECO: the REVISION
                               timing and paths, and a later value set by
                               tie pins alone (r18_trial).
 r19_release                   Release run of version 1.5 from a fresh clone.
+r20_trial                     The 1.25 GHz grade's trial: the flow's
+                              extraction brought to the sign-off's, the
+                              worst paths by class at placement, global
+                              route and routing, the bench at 0.8 ns.
+r21_grade                     Release 1.6's layout: the output register
+                              leaves, the hold buffers, the parser's write
+                              data trees, paths, clocks and power at both
+                              grades, with builds r21a_tx and r21b_hold.
 ============================  ==============================================

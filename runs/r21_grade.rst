@@ -141,12 +141,12 @@ grades, each from a workload run at its own clk_dac period.
 ==========================  ==========  ==========
 Power, TT, mW               1.25 GHz    1.125 GHz
 ==========================  ==========  ==========
-Macros                      18.589      FILL
-Sequential                  11.042      FILL
-Clock                       3.959       FILL
-Combinational               3.224       FILL
-Total                       36.814      FILL
-of which leakage            1.336       FILL
+Macros                      18.589      18.579
+Sequential                  11.042      10.002
+Clock                       3.959       3.595
+Combinational               3.224       2.905
+Total                       36.814      35.081
+of which leakage            1.336       1.336
 ==========================  ==========  ==========
 
 The layout has 55,189 placed cells without taps and fill, 561 of them

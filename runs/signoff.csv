@@ -2,19 +2,35 @@ name,figure,value
 chitral_ulsw,bench_latency_mismatch_cycles,0
 chitral_ulsw,bench_replay_latency_cycles,55
 chitral_ulsw,bench_samples_per_kcycle,1000
-chitral_ulsw,cell_area_um2,8124.88
+chitral_ulsw,cell_area_um2,8236.26
 chitral_ulsw,core_area_um2,29492.3
 chitral_ulsw,die_area_um2,30254.5
 chitral_ulsw,excepted_endpoints,2668
 chitral_ulsw,exceptions,22
-chitral_ulsw,hold_slack_ns,0.014593
-chitral_ulsw,max_delays_ns,12.888
+chitral_ulsw,hold_slack_ns,0.012121
+chitral_ulsw,max_delays_ns,12.8889
 chitral_ulsw,period_ns,0.888888
-chitral_ulsw,power_mw,34.7873
-chitral_ulsw,setup_slack_ns,0.036204
-chitral_ulsw,synth_cells,49800
+chitral_ulsw,power_mw,35.081
+chitral_ulsw,setup_slack_ns,0.113137
+chitral_ulsw,synth_cells,51223
 chitral_ulsw,timed_endpoints,55832
-chitral_ulsw,wire_length_um,276020
+chitral_ulsw,wire_length_um,274319
+chitral_ulsw_1g25,bench_latency_mismatch_cycles,0
+chitral_ulsw_1g25,bench_replay_latency_cycles,55
+chitral_ulsw_1g25,bench_samples_per_kcycle,1000
+chitral_ulsw_1g25,cell_area_um2,8236.26
+chitral_ulsw_1g25,core_area_um2,29492.3
+chitral_ulsw_1g25,die_area_um2,30254.5
+chitral_ulsw_1g25,excepted_endpoints,2668
+chitral_ulsw_1g25,exceptions,22
+chitral_ulsw_1g25,hold_slack_ns,0.012121
+chitral_ulsw_1g25,max_delays_ns,12.8
+chitral_ulsw_1g25,period_ns,0.8
+chitral_ulsw_1g25,power_mw,36.8138
+chitral_ulsw_1g25,setup_slack_ns,0.026915
+chitral_ulsw_1g25,synth_cells,51223
+chitral_ulsw_1g25,timed_endpoints,55832
+chitral_ulsw_1g25,wire_length_um,274319
 chitral_ulsw_eco,bench_latency_mismatch_cycles,0
 chitral_ulsw_eco,bench_replay_latency_cycles,55
 chitral_ulsw_eco,bench_samples_per_kcycle,1000
