@@ -11,7 +11,7 @@ release 1.4's outline, pins and pin order, from the RTL with REVISION at
 0x0106 from tie cells. It was built with ``make final`` at 8 threads from
 the flow of commit 90c738c and signed off at both grades with ``make
 signoff-record``, whose record is in runs/signoff.csv and runs/r21_signoff.txt
-(commit FILL_COMMIT). The builds before it are listed in section 5. Every
+(commit d1790b2). The builds before it are listed in section 5. Every
 figure of the flow below is on the sign-off's parasitics (run record
 r20_trial, section 1).
 
