@@ -65,6 +65,13 @@ GRADE_PERIOD_NS = {"1g25": (0.888889, 0.8)}
 # check requires that program to give the locked files over its envelope.
 LOCKED_IN_GRADE = {"workload"}
 
+# Clock-domain waits of the timeline case's further descriptor writes
+# against a scheduling read, by grade. The write and the read meet in one
+# clk_qtr cycle only at some phases of clk_mac against clk_qtr. At 0.8 ns
+# none of the five common attempts meets, with or without idle cycles
+# between words, so the grade adds these six, which meet in both runs.
+GRADE_MAP_WAITS = {"1g25": [2, 4, 3, 5, 1, 3]}
+
 
 class CaseError(Exception):
     pass
@@ -78,6 +85,7 @@ class Case:
     # Every case is checked in the corner reading, but the locked cases were
     # placed without it, and a grade's cases are placed with it.
     corner = False
+    grade = None
 
     def __init__(self, name, seed, accounted=False):
         self.name = name
@@ -780,7 +788,9 @@ def case_timeline():
 
     # descriptor writes against the scheduling read of an entry with index
     # bit 3 set, with the strobe moved around the written frame's last words
-    for attempt, (words_after, wait) in enumerate([(0, 2), (0, 3), (0, 4), (0, 5), (0, 6)]):
+    attempts = [(0, 2), (0, 3), (0, 4), (0, 5), (0, 6)]
+    attempts += [(0, wait) for wait in GRADE_MAP_WAITS.get(Case.grade, [])]
+    for attempt, (words_after, wait) in enumerate(attempts):
         base = 96 + 16 * attempt
         playing, scheduled, written = base, base + 9, base + 10
         case.frame(playing, QPSK, 200)
@@ -1104,6 +1114,7 @@ def main():
     if arguments.grade:
         T.PERIOD_NS = GRADE_PERIOD_NS[arguments.grade]
         Case.corner = True
+        Case.grade = arguments.grade
 
     differences = []
     for build in CASES:
