@@ -1008,5 +1008,16 @@ Grade's cases, description at          0.888889      pass, 17 of 17 bench items
 
 Both grades give a throughput of 1,000 samples per 1,000 clk_dac cycles, a
 replay latency of 55 cycles and a mismatch of 0. The grade's cases were run
-in the two-state simulator alone, and neither coverage nor the mutants were
-run on them.
+in the two-state simulator alone, and coverage was not run on them.
+
+In the grade's mutation check, mutant 18 (u_seqmap.access_index_q[3] stuck
+at 0) first survived, while the locked timeline case catches it at 0.888889
+ns. The held index is used only when a scheduling read meets a descriptor
+write in its map and is issued one clk_qtr cycle later. At 0.8 ns none of
+the timeline case's five attempts put the two in one clk_qtr cycle, with or
+without +seed=5, because whether they meet depends on the phase of clk_mac
+against clk_qtr. The grade's timeline case therefore adds six attempts,
+with waits of 2, 4, 3, 5, 1 and 3 clk_mac cycles before the strobe
+(frames 176 to 266). The held reads of entries 9 and 57 (frames 201 and 185)
+then read entries 1 and 49 in the mutant, and LAST_SEQ returns 0. The
+check now catches 30 of 30 mutants, mutant 18 by the timeline_1g25 runs.
