@@ -323,6 +323,17 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,236
      - 55,189
+   * - r22_release
+     - 3f76c0e
+     - ``make signoff`` from an empty build folder with ``--release``, both
+       grades
+     - +26.9 (1.25 GHz), +113.1 (1.125 GHz)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,236
+     - 55,189
 
 2 Records
 =========
@@ -382,4 +393,5 @@ r21_grade                     Release 1.6's layout: the output register
                               leaves, the hold buffers, the parser's write
                               data trees, paths, clocks and power at both
                               grades, with builds r21a_tx and r21b_hold.
+r22_release                   Release run of version 1.6 from a fresh clone.
 ============================  ==============================================
