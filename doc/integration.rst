@@ -625,6 +625,9 @@ the following.
 13 Release 1.5
 ==============
 
+This section describes release 1.5's hand-off, whose make targets stand at
+its commit edab3fd.
+
 Release 1.5 is release 1.4's routed layout with one change in the metal and
 via layers alone. It adds the read-only register REVISION (0x25), which
 reads 0x0105. The new logic is made of release 1.4's spare cells, rewired,

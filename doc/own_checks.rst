@@ -594,8 +594,9 @@ with all four of its faults in the sign-off configuration.
 6 Release 1.5
 =============
 
-Release 1.5's metal-only ECO has own checks of its layout that ``make
-revision-own-checks`` runs on the revision's final layout as it stands:
+Release 1.5's metal-only ECO, whose make targets stand at its commit
+edab3fd and not on release 1.6's main, has own checks of its layout that
+``make revision-own-checks`` runs on the revision's final layout as it stands:
 the clock report and clock gate checks, the scan shift through all 16
 chains, the floorplan check, the hand-off views with the abstract compared
 to release 1.4's, and the layer comparison with its bad inputs. Two more
