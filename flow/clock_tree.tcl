@@ -306,7 +306,7 @@ puts "delay chain: $removed of [llength $links] single-load tree buffers taken o
 
 # The tx buses are timed at the PHY's pins, so the clock's arrival at the
 # output registers counts in full against the tx budget. Each leaf buffer of
-# those registers is fed from one level higher while its latest register
+# those registers is fed from one level higher while its earliest register
 # still arrives no earlier than TX_CLOCK_LEAD ps before the mean arrival of
 # the clk_dac registers, inside the sign-off's window for registers on port
 # paths.
@@ -336,6 +336,21 @@ foreach inst [$block getInsts] {
 }
 if {$tx_count != 50} {
   error "found $tx_count of the 50 output registers"
+}
+
+# A delay buffer is taken out again by joining its loads to its input net.
+proc bypass_buffer {buffer} {
+  set inst   [[ord::get_db_block] findInst $buffer]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 proc arrivals_of {sinks} {
@@ -374,12 +389,7 @@ foreach leaf $tx_leaves {
           set fed "one level higher through BUFx$size"
           break
         }
-        set inst [$block findInst [get_full_name $buffer]]
-        set output [[$inst findITerm Y] getNet]
-        $leaf_input disconnect
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        $leaf_input connect [[$parent findITerm A] getNet]
+        bypass_buffer [get_full_name $buffer]
         estimate_parasitics -placement
       }
       if {$fed eq "kept"} {
@@ -458,22 +468,9 @@ set latest_middle -1e9
 foreach output $mux_outputs {
   set latest_middle [expr {max($latest_middle, [lindex [arrival_window [list $output]] 3])}]
 }
+
 # A buffer that leaves the window further from the latest one than before is
 # taken out again.
-proc bypass_buffer {buffer} {
-  set inst   [[ord::get_db_block] findInst $buffer]
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 set scan_buffers {}
 foreach output $mux_outputs {
   set pin [scan_input $output]

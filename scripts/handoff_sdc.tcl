@@ -42,6 +42,14 @@ proc plain_words {words} {
 set record [open $::env(HANDOFF_RECORD) w]
 puts $record [format "%-9s %-6s %9s %9s %9s  %s" clock scene mean early late pin]
 
+# The lines of a constraints file without its ruled banner
+proc without_banner {lines} {
+  if {[regexp {^# -+$} [lindex $lines 0]] && [regexp {^# -+$} [lindex $lines 2]]} {
+    return [lrange $lines 3 end]
+  }
+  return $lines
+}
+
 # A grade's constraints read the shared file from the project's root; its
 # lines are taken in at that point, without its banner, so that the result
 # stands alone.
@@ -52,12 +60,8 @@ proc constraint_lines {path} {
   set expanded {}
   foreach line $lines {
     if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> included]} {
-      set body [constraint_lines $included]
-      if {[regexp {^# -+$} [lindex $body 0]] && [regexp {^# -+$} [lindex $body 2]]} {
-        set body [lrange $body 3 end]
-      }
       lappend expanded "# From $included"
-      lappend expanded {*}$body
+      lappend expanded {*}[without_banner [constraint_lines $included]]
     } else {
       lappend expanded $line
     }
@@ -72,10 +76,7 @@ set source_lines [constraint_lines $source_sdc]
 
 # The source's own banner gives way to the generated one; every other line
 # is kept, with each call of the arrival procedure replaced by the words it returned.
-set body $source_lines
-if {[regexp {^# -+$} [lindex $body 0]] && [regexp {^# -+$} [lindex $body 2]]} {
-  set body [lrange $body 3 end]
-}
+set body [without_banner $source_lines]
 set name [file tail $::env(HANDOFF_OUT)]
 set out_lines [list \
   "# ---------------------------------------------------------------------------" \
