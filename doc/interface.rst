@@ -628,3 +628,51 @@ OVERFLOW read with the queue full   read-back lost and counted, no clear
 register write during a frame       takes effect at the next scheduling
 reads and events                    sent in the order they arise in clk_qtr
 ==================================  ============================================
+
+10 Four-bank derivative
+=======================
+
+The four-bank derivative (Chitral-ULSW block plan, section 11) stores the
+eight slots two to a bank, in 128-bit rows of two words, and serves the
+readers from rows fetched ahead of time. Its ports, packets, registers,
+events and timeline are those of sections 1 to 9 at the 1.125 GHz sample
+clock, cycle for cycle, and REVISION reads 0x0107. The only changes are
+inside the replay unit: a slot's words reach the bank as whole rows through
+a queue of two posted rows, and a read of word w is answered from the
+replay unit's registers, not by a bank read in the cycle of the read.
+
+In section 5.4, T_0 is the edge at which the chain issues its read of word
+0. The bank reads row 0 of that frame earlier, in the cycle after its
+descriptor leaves the map. In section 5.6, two requests can now meet on one
+bank, since its two slots have different owners. The order on one bank is
+the first-row fetch, reader 0, reader 1 and then the writer, except that a
+fetch of a row that the write queue still holds waits for that write. The
+outcome of each case is given below. No case changes a port's cycle timing
+or ing_ready.
+
+==========================================  ==============================================
+Case                                        Outcome
+==========================================  ==============================================
+both readers fetch from the two slots of    reader 0's fetch first, reader 1's in the
+one bank in one cycle                       next free cycle, both before their words are
+                                            read
+writer and a reader on one bank             the reader's fetch first, the queued row one
+                                            cycle later; the parser never waits
+both chains launching in one cycle on one   cannot occur, since one frame starts in a
+bank                                        cycle (section 5.4); the next frame's first-row
+                                            fetch goes ahead of the other reader's fetch
+frame with an odd word count                the last row holds the last word in its low
+                                            half and 0 in its high half, which is never
+                                            read
+slot rewritten while the other slot of its  rows are disjoint, so the reads return the
+bank is read                                frame as written; the fetches go first
+fetch of a row still in the write queue     the write goes first, the fetch follows
+slot freed at its last read and taken by    the reader already holds its last words, and
+the writer in the next cycle                the writer's rows go to the freed slot's rows
+reset of the qtr domain (rst_dac_n) with    the queue, the held word and the fetches are
+a row half assembled or a write held        dropped as every slot is freed; no held write
+                                            lands after the reset
+MAC reset with a row half assembled or a    the cut-off frame is aborted and its held word
+write held                                  dropped; rows of frames that ended before the
+                                            reset are written, none twice
+==========================================  ==============================================

@@ -1240,3 +1240,183 @@ divided clocks, and skew at every crossing register pair within 80 ps. The
 starting utilization is 54% of the L, within 53.5% to 54.5%. SLVT cells are
 at most 28% of the cells, and scan uses 16 balanced chains. The measured
 figures are given in the record of the release run.
+
+11 Four-bank derivative
+=======================
+
+The four-bank derivative holds the replay buffer in four fakeram_256x128
+banks instead of eight fakeram_256x64 banks, so it has six macros with the
+two sequence maps. At the ports it is release 1.6 at 1.125 GHz, cycle for
+cycle. Only the replay unit, its bank wrapper and three inputs that the
+replay unit takes from signals already at the top level change. REVISION
+reads 0x0107 on the derivative and 0x0106 on release 1.6's layout. Every
+other unit keeps its full size (FD_TAPS 4, eight slots of up to 256 words,
+two chains, both maps).
+
+==================  ======================================  =======================================
+File                Release 1.6                             Four-bank derivative
+==================  ======================================  =======================================
+Design              design.json                             design_4bank.json
+Replay unit         rtl/replay.sv                           rtl/replay_4bank.sv
+Bank wrapper        rtl/ram_256x64.sv                       rtl/ram_256x128.sv
+Release constants   rtl/release_pkg.sv                      rtl/release_4bank_pkg.sv
+Functional SDC      constraints/func_1g25.sdc (layout)      constraints/func_4bank.sdc
+Shift SDC           constraints/shift.sdc                   constraints/shift_4bank.sdc
+Limits              signoff/chitral_ulsw.limits.toml        signoff/chitral_ulsw_4bank.limits.toml
+Sign-off            signoff/chitral_ulsw.toml               signoff/chitral_ulsw_4bank.toml
+Flow settings       flow/settings.mk                        flow/settings_4bank.mk
+Build folder        build/chitral_ulsw/                     build/chitral_ulsw_4bank/
+==================  ======================================  =======================================
+
+Both replay units have the same module name and ports, so the top level and
+every other file are shared. Release 1.6's replay unit leaves the three new
+inputs unused.
+
+11.1 Banks and rows
+-------------------
+
+The macro is 16.72 x 84.0 um with all 267 signal pins on its west face on
+M4. It has no write mask, so a row is always written whole. Its Liberty is
+typical only, with 218 ps from clock to output, 50 ps of setup and a
+157 ps minimum period, so memory timing at SS and FF rests on the typical
+figures and is an estimate.
+
+Slot s lives in bank s / 2. A frame's 64-bit words are stored two to a
+128-bit row, word w of slot s in row 128 (s mod 2) + w / 2, in the low half
+for an even w and the high half for an odd w. A slot thus owns 128 rows, and
+the two slots of a bank never share a row.
+
+=========  ===============  =================  ==================
+Instance   Slots            Rows of slot 2b    Rows of slot 2b+1
+=========  ===============  =================  ==================
+u_bank[b]  2b and 2b + 1    0 to 127           128 to 255
+=========  ===============  =================  ==================
+
+11.2 Read-ahead and posted writes
+---------------------------------
+
+A reader still sees its word one cycle after it issues the read, as in
+release 1.6, but the word now comes from registers in the replay unit that
+were filled from the bank ahead of time. The registers are listed below.
+
+======================  ======  ====================================================
+Register                Bits    Contents
+======================  ======  ====================================================
+First row               128     row 0 of the frame whose descriptor was read last,
+                                with its slot
+Row of reader r         128     the next row of the frame that reader r plays,
+                                with its slot and row number
+Odd word of reader r    64      high half of the row that reader r read last
+Read select of r        2       which register gives reader r's word next cycle
+Assembly word           64      the even word of the row being written
+Write queue             276     two posted rows, each with its slot and row
+======================  ======  ====================================================
+
+The replay unit takes three more inputs, all present at the top level in
+release 1.6: the qtr-domain reset, the map's read valid with the slot of the
+descriptor read (the frame that starts next), and the frame end (slot_ready
+or slot_abort).
+
+A frame's rows reach the readers as follows.
+
+1. When the map returns the scheduled frame's descriptor (cycle m), the
+   first-row fetch of its slot is requested for cycle m + 1.
+2. At the reader's read of word 0, the word comes from the first row's low
+   half, the high half goes to the reader's odd word, and the fetch of row
+   1 of the slot into the reader's row is requested.
+3. At a read of an odd word, the word comes from the odd word.
+4. At a read of an even word 2k with k of at least 1, the word comes from
+   the low half of the reader's row, the high half goes to the odd word, and
+   the fetch of row k + 1 is requested. A fetch past the frame's end reads a
+   row that is never used.
+
+A frame's rows are written as follows. An even word is held in the assembly
+word. At the odd word the row {odd, even} is posted to the write queue. At a
+frame's last word with an even address (the frame end is high with the
+write) the row {0, even} is posted, so the last row of a frame with an odd
+word count is half full. A write never waits at the parser, so ing_ready
+keeps release 1.6's timing.
+
+11.3 Arbitration
+----------------
+
+Each bank takes one access a cycle. The order on one bank is the first-row
+fetch, then reader 0's fetch, then reader 1's fetch, then the write queue's
+oldest row, so a reader is always served ahead of the writer. One exception
+keeps the data right: a fetch of a slot and row that the write queue still
+holds waits, and the write goes first. Banks work independently, so four
+accesses can happen in one cycle.
+
+The order holds if every fetch is served before the reader needs it. The
+windows below are counted in clk_qtr cycles from the cycle that requests
+the fetch, and were derived from the frame reader and the cutover
+controller of release 1.6.
+
+==================  ==========  =========================================
+Fetch               Window      Derivation
+==================  ==========  =========================================
+First row           2 cycles    the start can follow the descriptor two
+                                edges later, and the word is read one edge
+                                after the start
+Row 1 of a frame    4 cycles    word 2 is read at the fifth edge after
+                                word 0 at the earliest
+Row k + 1, k >= 1   10 cycles   words 2k and 2k + 2 are a whole word of
+                                at least 10 symbols apart
+Write queue row     2 cycles    a row is posted at most every second cycle
+                                and the queue holds two
+==================  ==========  =========================================
+
+On one bank at most one first-row fetch and one fetch of each reader can
+fall in any four cycles, so the first-row fetch is served in the first cycle
+of its window unless a queued write of the same row goes first, and the
+readers' fetches in the first three cycles of theirs. The timeline pipeline
+model checks these windows with the arbitration in place (Chitral-ULSW
+timeline models), and the replay unit bench asserts that every read finds
+its row and that the write queue never overflows.
+
+11.4 Requests that meet
+-----------------------
+
+The outcome of each case in which requests can meet on one bank is given in
+Chitral-ULSW interface and behaviour, section 10. None of them changes a
+port's cycle timing.
+
+A reset of the qtr domain (rst_dac_n) clears the write queue, the assembly
+word, the fetch requests and the registers' valid bits in the same cycle as
+it frees every slot, so no held write lands after the reset. A MAC reset
+reaches the replay unit only through the parser. A frame that it cuts off
+is aborted, its half-assembled row is dropped, and its posted rows may still
+be written into the freed slot. The rows of a frame that ended before the
+reset stay in the queue and are written, since that frame is ready and will
+be read.
+
+11.5 Clock gates and test
+-------------------------
+
+Each bank keeps its own clock gate inside its wrapper, as in section 4.1.
+The gate opens in a cycle with an access granted on the bank, and the same
+signal drives the macro's ce_in. In shift, scan_en opens every gate. The new
+registers of the replay unit are scan flops on the clk_qtr chains like any
+other, and the macros are on no chain.
+
+11.6 Floorplan
+--------------
+
+The outline is sized by the rule of section 7 from the derivative's
+synthesized netlist at 54% starting utilization of the L, with the notch at
+35% of the width and 40% of the height and release 1.4's pin order and
+faces. The 84 um banks are too tall for two rows in the west part, so they
+stand in one row of two back-to-back pairs near the west edge, each pair
+with its pin faces toward a channel. The channels hold the fill and
+assembly registers, the readers' word selection stands east of the banks
+between the two chains, and each memory clock gate stands beside its
+macro's clock pin. The derivation and the held positions are in
+Chitral-ULSW floorplan, section 10.
+
+11.7 Goals
+----------
+
+The release goals are expected to be at least +30 ps of setup at SS, at
+least +10 ps of hold at FF, at most 35.5 mW on the workload, at most 57,500
+placed cells and every target of section 9. The outline goal is set at RTL
+freeze from the frozen netlist.
