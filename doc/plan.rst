@@ -1302,14 +1302,12 @@ were filled from the bank ahead of time. The registers are listed below.
 ======================  ======  ====================================================
 Register                Bits    Contents
 ======================  ======  ====================================================
-First row               128     row 0 of the frame whose descriptor was read last,
-                                with its slot
-Row of reader r         128     the next row of the frame that reader r plays,
-                                with its slot and row number
+First row               128     row 0 of the frame whose descriptor was read last
+Row of reader r         128     the next row of the frame that reader r plays
 Odd word of reader r    64      high half of the row that reader r read last
-Read select of r        2       which register gives reader r's word next cycle
+Read select of r        2       which register gives reader r's word
 Assembly word           64      the even word of the row being written
-Write queue             276     two posted rows, each with its slot and row
+Write queue             278     two posted rows, each with its slot, row and valid bit
 ======================  ======  ====================================================
 
 The replay unit takes three more inputs, all present at the top level in
@@ -1320,15 +1318,22 @@ or slot_abort).
 A frame's rows reach the readers as follows.
 
 1. When the map returns the scheduled frame's descriptor (cycle m), the
-   first-row fetch of its slot is requested for cycle m + 1.
+   first-row fetch of its slot is requested from cycle m + 1.
 2. At the reader's read of word 0, the word comes from the first row's low
-   half, the high half goes to the reader's odd word, and the fetch of row
-   1 of the slot into the reader's row is requested.
-3. At a read of an odd word, the word comes from the odd word.
-4. At a read of an even word 2k with k of at least 1, the word comes from
-   the low half of the reader's row, the high half goes to the odd word, and
-   the fetch of row k + 1 is requested. A fetch past the frame's end reads a
-   row that is never used.
+   half, and the fetch of row 1 of the slot into the reader's row is
+   requested. At the read of word 1 the word comes from the first row's
+   high half.
+3. At a read of an even word 2k with k of at least 1, the word comes from
+   the low half of the reader's row, the high half goes to the reader's odd
+   word, and the fetch of row k + 1 is requested. A fetch past the frame's
+   end reads a row that is never used.
+4. At a read of an odd word 2k + 1 with k of at least 1, the word comes from
+   the odd word.
+
+A fetched row comes back on one 128-bit fill path from the four banks, so
+one fetch is granted a cycle over the whole unit, and the fill register
+takes the row at the end of the cycle after the grant. A row must be in its
+register by the cycle of the read that uses it.
 
 A frame's rows are written as follows. An even word is held in the assembly
 word. At the odd word the row {odd, even} is posted to the write queue. At a
@@ -1340,12 +1345,13 @@ keeps release 1.6's timing.
 11.3 Arbitration
 ----------------
 
-Each bank takes one access a cycle. The order on one bank is the first-row
-fetch, then reader 0's fetch, then reader 1's fetch, then the write queue's
-oldest row, so a reader is always served ahead of the writer. One exception
-keeps the data right: a fetch of a slot and row that the write queue still
-holds waits, and the write goes first. Banks work independently, so four
-accesses can happen in one cycle.
+Each bank takes one access a cycle, and the fill path one fetch a cycle.
+The fetches are granted in the order first-row fetch, reader 0's fetch,
+reader 1's fetch. The write queue's oldest row is written in a cycle in
+which no fetch is granted on its bank, so a reader is always served ahead
+of the writer. One exception keeps the data right: a fetch of a slot and
+row that the write queue still holds waits, and the write goes first. A
+write on one bank and a fetch on another can share a cycle.
 
 The order holds if every fetch is served before the reader needs it. The
 windows below are counted in clk_qtr cycles from the cycle that requests
@@ -1356,9 +1362,9 @@ controller of release 1.6.
 Fetch               Window      Derivation
 ==================  ==========  =========================================
 First row           2 cycles    the start can follow the descriptor two
-                                edges later, and the word is read one edge
+                                edges later, and word 0 is read one edge
                                 after the start
-Row 1 of a frame    4 cycles    word 2 is read at the fifth edge after
+Row 1 of a frame    3 cycles    word 2 is read at the fifth edge after
                                 word 0 at the earliest
 Row k + 1, k >= 1   10 cycles   words 2k and 2k + 2 are a whole word of
                                 at least 10 symbols apart
@@ -1366,13 +1372,16 @@ Write queue row     2 cycles    a row is posted at most every second cycle
                                 and the queue holds two
 ==================  ==========  =========================================
 
-On one bank at most one first-row fetch and one fetch of each reader can
-fall in any four cycles, so the first-row fetch is served in the first cycle
-of its window unless a queued write of the same row goes first, and the
-readers' fetches in the first three cycles of theirs. The timeline pipeline
-model checks these windows with the arbitration in place (Chitral-ULSW
-timeline models), and the replay unit bench asserts that every read finds
-its row and that the write queue never overflows.
+At most one first-row fetch and one fetch of each reader can fall in any
+three cycles, so the first-row fetch is granted in the first cycle of its
+window unless a queued write of the same row goes first, and each reader's
+fetch within the first three cycles of its window. The first row is
+replaced no earlier than the fourth edge after the frame's start, since a
+strobe seen at the start or the edge after it is dropped, and so it still
+holds word 1 when that word is read. The timeline pipeline model checks
+these windows with the arbitration in place (Chitral-ULSW timeline
+models). The replay unit bench checks every word read against a flat
+memory and asserts that the write queue never overflows.
 
 11.4 Requests that meet
 -----------------------
