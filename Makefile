@@ -928,12 +928,61 @@ memory-gate-bad: memory-gate
 	$(foreach name,$(GATE_PATCHES),$(call gate_bad,$(name)))
 
 # ---------------------------------------------------------------------------
+# Four-bank replay unit
+# ---------------------------------------------------------------------------
+
+# The four-bank replay unit alone, with the kit's clock gate model, against a
+# flat memory: every word read, every row written at the macro pins, and the
+# macros' contents after each case. Each seed runs the directed cases and
+# random traffic of its own. Every log must hold REPLAY PASS and no REPLAY
+# FAIL, and the simulator must exit 0.
+REPLAY_SIM     = $(OWN_SIMS)/replay_unit
+REPLAY_RTL     = rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x128.sv rtl/replay_4bank.sv
+REPLAY_SEEDS   = 1 2 3 4
+REPLAY_PATCHES =
+
+# $(call replay_run,folder,seeds): the bench on folder/files.f, one run a seed
+define replay_run
+	@for seed in $(2); do log=$(1)/seed$$seed.log; \
+	  $(call run_simulation,$(1)/files.f,replay_unit_tb,$$log,+seed=$$seed); status=$$?; \
+	  grep -E '^REPLAY (CASE|MEETS|CHECKED)' $$log; \
+	  if grep -q 'REPLAY FAIL' $$log; then grep -m 20 'REPLAY FAIL' $$log; \
+	    echo "FAIL: the replay unit bench failed on seed $$seed"; exit 1; \
+	  elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status on seed $$seed"; exit 1; \
+	  elif ! grep -q '^REPLAY PASS' $$log; then tail -20 $$log; echo "FAIL: seed $$seed gave no verdict"; exit 1; fi; \
+	done; echo "PASS: the replay unit bench passed seeds $(2)"
+endef
+
+.PHONY: replay-unit replay-unit-bad
+replay-unit:
+	@mkdir -p $(REPLAY_SIM)
+	@{ ls $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v); \
+	  printf '%s\n' models/fakeram_256x128.sv $(REPLAY_RTL) sim/replay_unit_tb.sv; } > $(REPLAY_SIM)/files.f
+	$(call replay_run,$(REPLAY_SIM),$(REPLAY_SEEDS))
+
+# $(call replay_bad,name): seed 1 on a patched copy of the RTL must fail with
+# its verdict
+define replay_bad
+$(call patched_rtl,$(REPLAY_SIM)/$(1),sim/$(1).patch,$(REPLAY_SIM)/files.f)
+	@log=$(REPLAY_SIM)/$(1)/seed1.log; \
+	if $(call run_simulation,$(REPLAY_SIM)/$(1)/files.f,replay_unit_tb,$$log,+seed=1); then \
+	  echo "FAIL: the replay unit bench passed sim/$(1).patch"; false; \
+	elif ! grep -q 'REPLAY FAIL' $$log; then \
+	  tail -20 $$log; echo "FAIL: the replay unit bench stopped on sim/$(1).patch without a verdict"; false; \
+	else grep -m 3 'REPLAY FAIL' $$log; echo "The replay unit bench rejects sim/$(1).patch."; fi
+
+endef
+
+replay-unit-bad: replay-unit
+	$(foreach name,$(REPLAY_PATCHES),$(call replay_bad,$(name)))
+
+# ---------------------------------------------------------------------------
 # All own simulations with their failing inputs
 # ---------------------------------------------------------------------------
 
 .PHONY: own-sims
 own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
-          status-unit status-unit-bad memory-gate memory-gate-bad
+          status-unit status-unit-bad memory-gate memory-gate-bad replay-unit replay-unit-bad
 
 # ---------------------------------------------------------------------------
 # ECO on a routed layout
