@@ -1033,7 +1033,10 @@ module replay_unit_tb;
   endtask
 
   // The writer posts a row of slot 3 every second cycle, and every fetch of
-  // slot 2 falls in a cycle in which one of those rows waits.
+  // slot 2 falls in a cycle in which one of those rows waits. Then frames of
+  // seven words in slot 3 post their last two rows in consecutive cycles t - 1
+  // and t, and the first row of slot 2 is requested at t - 1, t or t + 1 with
+  // word 0 read at its earliest.
   task automatic case_writer_and_reader();
     int base;
     int done;
@@ -1049,6 +1052,21 @@ module replay_unit_tb;
     fetch       = write_start + 11;
     void'(play(2, 0, fetch, fetch + 3, 30, fetch + 9));
     void'(play(3, 1, done + READY_TO_FETCH, done + 5, 100));
+    while (!plans_done())
+      next_cycle();
+    idle(WORD_SPACING);
+
+    for (int variant = 0; variant < 6; variant++) begin
+      base = start_at();
+      done = write_frame(2, 4 + variant, base);
+      done = write_frame(3, 7, done + FRAME_GAP + variant % 2);
+      fetch = done - 2 + variant % 3;
+      void'(play(2, variant % 2, fetch, fetch + FETCH_TO_START, 4 + variant));
+      void'(play(3, 1 - variant % 2, fetch + 8, fetch + 11, 7));
+      while (!plans_done())
+        next_cycle();
+      idle(WORD_SPACING);
+    end
     end_case();
     expect_meet("a fetch on a bank with a row waiting", meet_writer_reader - start_count);
   endtask
