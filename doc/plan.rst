@@ -1331,9 +1331,18 @@ A frame's rows reach the readers as follows.
    the odd word.
 
 A fetched row comes back on one 128-bit fill path from the four banks, so
-one fetch is granted a cycle over the whole unit, and the fill register
-takes the row at the end of the cycle after the grant. A row must be in its
-register by the cycle of the read that uses it.
+one fetch is granted a cycle over the whole unit, and the first-row or
+reader register takes the row at the end of the cycle after the grant. The
+first row must be in its register by the cycle after the read of word 0,
+in which that word is presented. A reader's row must be in its register by
+the cycle of the even read that uses it, since its high half is copied to
+the odd word at the end of that cycle.
+
+The controller schedules one frame at a time, and a strobe that comes while
+a frame is scheduled and not yet started, or at its start edge or the edge
+after it, is dropped (Chitral-ULSW interface and behaviour, section 5.4).
+Both maps share one read, so the replay unit sees at most one descriptor
+read per scheduled frame, and one first-row register serves both chains.
 
 A frame's rows are written as follows. An even word is held in the assembly
 word. At the odd word the row {odd, even} is posted to the write queue. At a
@@ -1341,6 +1350,16 @@ frame's last word with an even address (the frame end is high with the
 write) the row {0, even} is posted, so the last row of a frame with an odd
 word count is half full. A write never waits at the parser, so ing_ready
 keeps release 1.6's timing.
+
+The parser writes at most one word a cycle and needs three cycles between
+a frame's last word and the next frame's word 0 (its idle, header and
+allocation states), and a frame holds at least two words (the header and
+one payload word). Rows are therefore posted at most every second cycle
+within a frame, in two consecutive cycles only at the end of a frame with
+an odd word count, and then not for at least four cycles. A frame's last
+row is posted in the cycle of its last write, which is also the cycle in
+which the slot becomes ready, so the earliest descriptor read of that frame
+comes two cycles later (the strobe register and the map's read register).
 
 11.3 Arbitration
 ----------------
@@ -1361,15 +1380,17 @@ controller of release 1.6.
 ==================  ==========  =========================================
 Fetch               Window      Derivation
 ==================  ==========  =========================================
-First row           2 cycles    the start can follow the descriptor two
-                                edges later, and word 0 is read one edge
-                                after the start
+First row           2 cycles    the start can follow the descriptor read
+                                two edges later, word 0 is read one edge
+                                after the start and presented one edge
+                                after its read
 Row 1 of a frame    3 cycles    word 2 is read at the fifth edge after
                                 word 0 at the earliest
 Row k + 1, k >= 1   10 cycles   words 2k and 2k + 2 are a whole word of
                                 at least 10 symbols apart
-Write queue row     2 cycles    a row is posted at most every second cycle
-                                and the queue holds two
+Write queue row     3 cycles    two rows may be posted in consecutive
+                                cycles at a frame's end, and the next row
+                                comes four cycles later at the earliest
 ==================  ==========  =========================================
 
 At most one first-row fetch and one fetch of each reader can fall in any
@@ -1390,9 +1411,11 @@ The outcome of each case in which requests can meet on one bank is given in
 Chitral-ULSW interface and behaviour, section 10. None of them changes a
 port's cycle timing.
 
-A reset of the qtr domain (rst_dac_n) clears the write queue, the assembly
-word, the fetch requests and the registers' valid bits in the same cycle as
-it frees every slot, so no held write lands after the reset. A MAC reset
+A converter reset (rst_dac_n, through the qtr-domain reset) clears the
+write queue, the fetch requests and the grants in the same cycle as it
+frees every slot and resets the parser, so no held write lands after the
+reset. The parser then drops the rest of the frame in flight, as in
+release 1.6 (Chitral-ULSW interface and behaviour, section 8). A MAC reset
 reaches the replay unit only through the parser. A frame that it cuts off
 is aborted, its half-assembled row is dropped, and its posted rows may still
 be written into the freed slot. The rows of a frame that ended before the
