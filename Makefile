@@ -837,7 +837,7 @@ macro-access:
 # merge queue, drops in the clearing cycle and both resets. The log must
 # hold STATUS PASS and no STATUS FAIL, and the simulator must exit 0.
 STATUS_SIM     = $(OWN_SIMS)/status_unit
-STATUS_RTL     = rtl/chitral_pkg.sv rtl/sync_bit.sv rtl/fifo_async.sv rtl/status_link.sv rtl/status.sv
+STATUS_RTL     = rtl/release_pkg.sv rtl/chitral_pkg.sv rtl/sync_bit.sv rtl/fifo_async.sv rtl/status_link.sv rtl/status.sv
 STATUS_PATCHES = status_lost_read_clears status_clear_over_drop status_count_wraps status_fifo_drop_uncounted
 
 # $(call status_run,folder): the bench on folder/files.f
@@ -887,7 +887,7 @@ status-unit-bad: status-unit
 # that of a copy of the macro on the ungated clock. The log must hold
 # MEMGATE PASS and no MEMGATE FAIL, and the simulator must exit 0.
 GATE_SIM     = $(OWN_SIMS)/memory_gate
-GATE_RTL     = rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/ram_64x28.sv rtl/replay.sv rtl/seqmap.sv
+GATE_RTL     = rtl/release_pkg.sv rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/ram_64x28.sv rtl/replay.sv rtl/seqmap.sv
 GATE_PATCHES = gate_held_open gate_misses_read map_gate_held_open map_gate_write_only
 
 # $(call gate_run,folder): the bench on folder/files.f

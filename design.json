@@ -1,6 +1,7 @@
 {
   "top": "chitral_ulsw",
   "files": [
+    "rtl/release_pkg.sv",
     "rtl/chitral_pkg.sv",
     "rtl/chain_coef_pkg.sv",
     "rtl/chain_arith_pkg.sv",

@@ -98,8 +98,8 @@ package chitral_pkg;
   localparam logic [7:0] ADDRESS_SLOTS         = 8'h24;
   localparam logic [7:0] ADDRESS_REVISION      = 8'h25;
 
-  // Release 1.6, major release in bits 15:8 and minor in 7:0
-  localparam logic [15:0] REVISION = 16'h0106;
+  // Release and derivative each give their own in release_pkg
+  localparam logic [15:0] REVISION = release_pkg::REVISION;
 
   // Unity mapper gain, unsigned 2.10
   localparam logic [11:0] GAIN_RESET = 12'd1024;

@@ -241,6 +241,11 @@ module chitral_ulsw (
   replay u_replay (
     .clk           (clk_qtr_root),
     .scan_en       (scan_en),
+    .reset_n       (reset_qtr_n),
+    .slot_ready    (slot_ready),
+    .slot_abort    (slot_abort),
+    .fetch_enable  (map_read_valid),
+    .fetch_slot    (map_descriptor.slot),
     .write_enable  (write_enable),
     .write_slot    (parser_slot),
     .write_address (write_address),

@@ -1,3 +1,4 @@
+rtl/release_pkg.sv
 rtl/chitral_pkg.sv
 rtl/chain_coef_pkg.sv
 rtl/chain_arith_pkg.sv

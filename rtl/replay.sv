@@ -5,6 +5,12 @@
 module replay (
   input  logic             clk,
   input  logic             scan_en,
+  input  logic             reset_n,
+
+  input  logic             slot_ready,
+  input  logic             slot_abort,
+  input  logic             fetch_enable,
+  input  logic [2:0]       fetch_slot,
 
   input  logic             write_enable,
   input  logic [2:0]       write_slot,

@@ -56,6 +56,11 @@ module memory_gate_tb;
   replay u_replay (
     .clk           (clk_qtr),
     .scan_en       (scan_en),
+    .reset_n       (reset_n),
+    .slot_ready    (1'b0),
+    .slot_abort    (1'b0),
+    .fetch_enable  (1'b0),
+    .fetch_slot    (3'd0),
     .write_enable  (write_enable),
     .write_slot    (write_slot),
     .write_address (write_address),
