@@ -257,6 +257,7 @@ check-model:
 	python3 model/coefficients.py --check
 	python3 tests/cases/generate.py --check
 	python3 tests/cases/generate.py --grade 1g25 --check
+	python3 tests/cases/generate.py --derivative 4bank --check
 	python3 scripts/grade_design.py --check
 
 # Design description, bench and mutants by the sign-off command, and the

@@ -6,7 +6,9 @@
 
 Run from the repository root: python3 tests/cases/generate.py
 With --grade 1g25 the same cases are generated for the clk_dac periods of
-the 1.25 GHz speed grade and written as NAME_1g25.*.
+the 1.25 GHz speed grade and written as NAME_1g25.*. With --derivative 4bank
+the revision case is generated for the four-bank derivative's REVISION and
+written as revision_4bank.*.
 """
 
 import argparse
@@ -71,6 +73,11 @@ LOCKED_IN_GRADE = {"workload"}
 # none of the five common attempts meets, with or without idle cycles
 # between words, so the grade adds these six, which meet in both runs.
 GRADE_MAP_WAITS = {"1g25": [2, 4, 3, 5, 1, 3]}
+
+# REVISION of each derivative. A derivative keeps the part's function at the
+# ports, so only the cases that read REVISION differ from the part's.
+DERIVATIVE_REVISION = {"4bank": 0x0107}
+DERIVATIVE_CASES    = {"revision"}
 
 
 class CaseError(Exception):
@@ -1107,19 +1114,27 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare with the files in --out, write nothing")
     parser.add_argument("--grade", choices=sorted(GRADE_PERIOD_NS),
                         help="write NAME_GRADE.* for the speed grade's clk_dac periods")
+    parser.add_argument("--derivative", choices=sorted(DERIVATIVE_REVISION),
+                        help="write NAME_DERIVATIVE.* of the cases that read the derivative's REVISION")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
+    if arguments.grade and arguments.derivative:
+        parser.error("--grade and --derivative exclude each other")
 
     command = "tests/cases/generate.py"
     if arguments.grade:
         T.PERIOD_NS = GRADE_PERIOD_NS[arguments.grade]
         Case.corner = True
         Case.grade = arguments.grade
+    if arguments.derivative:
+        T.REVISION = DERIVATIVE_REVISION[arguments.derivative]
 
     differences = []
     for build in CASES:
         name = build.__name__[len("case_"):]
         if arguments.cases and name not in arguments.cases:
+            continue
+        if arguments.derivative and name not in DERIVATIVE_CASES:
             continue
         case = build()
 
@@ -1132,6 +1147,10 @@ def main():
         elif arguments.grade:
             label = "%s_%s" % (name, arguments.grade)
             files, result = case_files(case, arguments.fd_taps, label, "%s --grade %s" % (command, arguments.grade))
+        elif arguments.derivative:
+            label = "%s_%s" % (name, arguments.derivative)
+            files, result = case_files(case, arguments.fd_taps, label,
+                                       "%s --derivative %s" % (command, arguments.derivative))
         else:
             label = name
             files, result = case_files(case, arguments.fd_taps, name, command)
