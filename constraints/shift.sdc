@@ -51,9 +51,18 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The memories have a typical view only, so they take twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
+# The memories have a typical view only, so they take twice the derate. A
+# derivative with other memories sets memory_masters before it reads this
+# file.
+if {![info exists memory_masters]} {
+  set memory_masters {fakeram_256x64 fakeram7_64x28}
+}
+set memory_cells {}
+foreach master $memory_masters {
+  lappend memory_cells */$master
+}
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells $memory_cells]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells $memory_cells]
 
 # ---------------------------------------------------------------------------
 # Scan ports (scan_clk)

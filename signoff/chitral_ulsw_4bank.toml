@@ -1,0 +1,155 @@
+# ---------------------------------------------------------------------------
+# chitral_ulsw_4bank.toml : sign-off of the four-bank derivative
+# ---------------------------------------------------------------------------
+
+include = "signoff/chitral_ulsw_4bank.limits.toml"
+design  = "design_4bank.json"
+
+related_clocks = [["clk_dac", "clk_half", "clk_qtr"]]
+
+# ---------------------------------------------------------------------------
+# Layout files
+# ---------------------------------------------------------------------------
+
+[files]
+synth = "build/chitral_ulsw_4bank/synth/chitral_ulsw.v"
+def   = "build/chitral_ulsw_4bank/final/chitral_ulsw.def"
+gds   = "build/chitral_ulsw_4bank/final/chitral_ulsw.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func_4bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift_4bank.sdc"]
+
+# ---------------------------------------------------------------------------
+# Port drivers, loads and scan budgets
+# ---------------------------------------------------------------------------
+
+# The limits fix no driver or load. A BUFx4 and 4 fF stand for the MAC
+# fabric and the PHY's input pins.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# The tester's scan pins, with 5% to 30% of the 10 ns scan period outside
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.5, 3.0]
+output_ns = [0.5, 3.0]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan, added after placement
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# A chain that passes from one clock tree to another does so through a
+# latch, open while the launching tree's clock is low, so that the next
+# tree's flop takes the bit half a scan period after it was launched.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains where a chain passes between clock trees; in the functional mode they feed only scan inputs, which scan_en = 0 deselects"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+# Shift mode: the tester holds the functional inputs steady while scan_clk
+# shifts, and the scan flops behind them only pass shift data.
+[[crossing]]
+scheme = "static"
+modes  = ["shift"]
+from   = ["ing_data", "ing_valid", "sts_ready", "frm_strobe"]
+reason = "functional inputs are held steady by the tester during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkgen.release_all", "u_strobe.toggle",
+          "u_ingest.u_link.u_fifo.write_gray", "u_ingest.u_link.u_fifo.read_gray",
+          "u_ingest.u_link.u_fifo.write_request", "u_ingest.u_link.u_fifo.write_acknowledge",
+          "u_ingest.u_link.u_fifo.read_request", "u_ingest.u_link.u_fifo.read_acknowledge",
+          "u_status.u_link.u_fifo.write_gray", "u_status.u_link.u_fifo.read_gray",
+          "u_status.u_link.u_fifo.write_request", "u_status.u_link.u_fifo.write_acknowledge",
+          "u_status.u_link.u_fifo.read_request", "u_status.u_link.u_fifo.read_acknowledge",
+          "u_clkgen.u_reset_mac.stage_last"]
+gated_by = ["u_clkgen.release_all"]
+reason = "Gray pointers, request and acknowledge toggles, the strobe toggle, the converter release flag and the MAC reset, each into a two-stage synchronizer; the MAC reset synchronizer of the status unit is also cleared by the converter release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_dac_n", "rst_mac_n"]
+to     = ["u_clkgen.u_reset_dac.stage_first", "u_clkgen.u_reset_dac.stage_last",
+          "u_clkgen.u_reset_converter_mac.stage_first", "u_clkgen.u_reset_converter_mac.stage_last",
+          "u_clkgen.u_reset_mac.stage_first", "u_clkgen.u_reset_mac.stage_last"]
+reason = "each reset pin asserts its synchronizers asynchronously and is released through them"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_dac_n"]
+to     = ["u_clkgen.enable_dac"]
+reason = "rst_dac_n sets the clk_dac root gate enable asynchronously, so the gate opens from any power-up state; the set releases into a register that holds 1 until the reset sequence clears it, which the clock generator's unit bench and the reset phase simulation show"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ingest.u_link.u_fifo.storage", "u_status.u_link.u_fifo.storage"]
+reason = "FIFO words, read only behind a synchronized write pointer that shows them written"
+
+# ---------------------------------------------------------------------------
+# Goals of the four-bank derivative
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "power_mw"
+max    = 35.5
+
+[[goal]]
+figure = "placed_cells"
+max    = 57500
+
+# The derivative keeps release 1.6's function cycle for cycle, so the
+# replay latency stays exactly 55 cycles.
+[[goal]]
+figure = "bench_replay_latency_cycles"
+min    = 55
+max    = 55
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+
+[power]
+workload = "case=workload"
