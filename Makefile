@@ -929,6 +929,59 @@ memory-gate-bad: memory-gate
 	$(foreach name,$(GATE_PATCHES),$(call gate_bad,$(name)))
 
 # ---------------------------------------------------------------------------
+# Four-bank replay reads
+# ---------------------------------------------------------------------------
+
+# Every run of the bench on the four-bank derivative's RTL, under a monitor
+# that answers each read from flat banks written as release 1.6 writes them.
+# A word that differs or changes at the edge that takes it, a row read before
+# its fill, or a post into a full write queue fails the run. Each log must
+# hold REPLAY PASS and BENCH PASS, and the simulator must exit 0.
+REPLAY_SIM     = $(OWN_SIMS)/replay_check
+REPLAY_DESIGN  = design_4bank.json
+REPLAY_RTL     = $(shell sed -e 's|//.*||' rtl/files_4bank.f | grep -v '^[[:space:]]*$$')
+REPLAY_PATCHES = odd_word_low_half
+
+# $(call replay_runs,file list,folder): every run of the bench, a log each
+define replay_runs
+status=0; index=0; \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(REPLAY_DESIGN) \
+	  > $(2)/plusargs.txt || exit 1; \
+	while read -r arguments; do index=$$((index + 1)); log=$(2)/run$$index.log; \
+	  $(call run_simulation,$(1),replay_check_tb,$$log,$$arguments) || status=1; \
+	  if ! grep -q '^REPLAY PASS' $$log || ! grep -q '^BENCH PASS' $$log; then status=1; fi; \
+	  echo "$$arguments: $$(grep -E '^(BENCH|REPLAY) (PASS|FAIL)' $$log | head -3 | tr '\n' ' ')"; \
+	done < $(2)/plusargs.txt; exit $$status
+endef
+
+.PHONY: replay-check replay-check-bad
+replay-check:
+	@mkdir -p $(REPLAY_SIM)
+	@{ ls $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v); \
+	  printf '%s\n' models/fakeram_256x128.sv models/fakeram7_64x28.sv $(REPLAY_RTL) tb/chitral_ulsw_tb.sv sim/replay_check_tb.sv; } \
+	  > $(REPLAY_SIM)/files.f
+	@$(call replay_runs,$(REPLAY_SIM)/files.f,$(REPLAY_SIM)) \
+	  && echo "PASS: every read of the four-bank replay unit gives release 1.6's word" \
+	  || { echo "FAIL: the replay check failed"; false; }
+	@grep -h -E '^REPLAY (source|queue)' $(REPLAY_SIM)/run1.log
+
+# $(call replay_bad,name): a patched copy of the RTL must fail the check
+define replay_bad
+$(call patched_rtl,$(REPLAY_SIM)/$(1),sim/$(1).patch,$(REPLAY_SIM)/files.f)
+	@if ($(call replay_runs,$(REPLAY_SIM)/$(1)/files.f,$(REPLAY_SIM)/$(1))) > $(REPLAY_SIM)/$(1)/runs.txt; then \
+	  echo "FAIL: the replay check passed sim/$(1).patch"; false; \
+	elif ! grep -q '^REPLAY FAIL' $(REPLAY_SIM)/$(1)/run*.log; then \
+	  cat $(REPLAY_SIM)/$(1)/runs.txt; echo "FAIL: the replay check stopped on sim/$(1).patch without a verdict"; false; \
+	else grep -h -m 1 '^REPLAY FAIL' $(REPLAY_SIM)/$(1)/run1.log; echo "The replay check rejects sim/$(1).patch."; fi
+
+endef
+
+# The check must fail on a copy whose odd word takes the low half of the
+# reader's row.
+replay-check-bad: replay-check
+	$(foreach name,$(REPLAY_PATCHES),$(call replay_bad,$(name)))
+
+# ---------------------------------------------------------------------------
 # All own simulations with their failing inputs
 # ---------------------------------------------------------------------------
 
