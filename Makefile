@@ -257,6 +257,7 @@ check-model:
 	python3 model/coefficients.py --check
 	python3 tests/cases/generate.py --check
 	python3 tests/cases/generate.py --grade 1g25 --check
+	python3 tests/cases/generate.py --derivative 4bank --check
 	python3 scripts/grade_design.py --check
 
 # Design description, bench and mutants by the sign-off command, and the
@@ -837,7 +838,7 @@ macro-access:
 # merge queue, drops in the clearing cycle and both resets. The log must
 # hold STATUS PASS and no STATUS FAIL, and the simulator must exit 0.
 STATUS_SIM     = $(OWN_SIMS)/status_unit
-STATUS_RTL     = rtl/chitral_pkg.sv rtl/sync_bit.sv rtl/fifo_async.sv rtl/status_link.sv rtl/status.sv
+STATUS_RTL     = rtl/release_pkg.sv rtl/chitral_pkg.sv rtl/sync_bit.sv rtl/fifo_async.sv rtl/status_link.sv rtl/status.sv
 STATUS_PATCHES = status_lost_read_clears status_clear_over_drop status_count_wraps status_fifo_drop_uncounted
 
 # $(call status_run,folder): the bench on folder/files.f
@@ -887,7 +888,7 @@ status-unit-bad: status-unit
 # that of a copy of the macro on the ungated clock. The log must hold
 # MEMGATE PASS and no MEMGATE FAIL, and the simulator must exit 0.
 GATE_SIM     = $(OWN_SIMS)/memory_gate
-GATE_RTL     = rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/ram_64x28.sv rtl/replay.sv rtl/seqmap.sv
+GATE_RTL     = rtl/release_pkg.sv rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/ram_64x28.sv rtl/replay.sv rtl/seqmap.sv
 GATE_PATCHES = gate_held_open gate_misses_read map_gate_held_open map_gate_write_only
 
 # $(call gate_run,folder): the bench on folder/files.f
@@ -926,6 +927,59 @@ endef
 # map gate is held open, and whose map gate passes writes only.
 memory-gate-bad: memory-gate
 	$(foreach name,$(GATE_PATCHES),$(call gate_bad,$(name)))
+
+# ---------------------------------------------------------------------------
+# Four-bank replay reads
+# ---------------------------------------------------------------------------
+
+# Every run of the bench on the four-bank derivative's RTL, under a monitor
+# that answers each read from flat banks written as release 1.6 writes them.
+# A word that differs or changes at the edge that takes it, a row read before
+# its fill, or a post into a full write queue fails the run. Each log must
+# hold REPLAY PASS and BENCH PASS, and the simulator must exit 0.
+REPLAY_SIM     = $(OWN_SIMS)/replay_check
+REPLAY_DESIGN  = design_4bank.json
+REPLAY_RTL     = $(shell sed -e 's|//.*||' rtl/files_4bank.f | grep -v '^[[:space:]]*$$')
+REPLAY_PATCHES = odd_word_low_half
+
+# $(call replay_runs,file list,folder): every run of the bench, a log each
+define replay_runs
+status=0; index=0; \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(REPLAY_DESIGN) \
+	  > $(2)/plusargs.txt || exit 1; \
+	while read -r arguments; do index=$$((index + 1)); log=$(2)/run$$index.log; \
+	  $(call run_simulation,$(1),replay_check_tb,$$log,$$arguments) || status=1; \
+	  if ! grep -q '^REPLAY PASS' $$log || ! grep -q '^BENCH PASS' $$log; then status=1; fi; \
+	  echo "$$arguments: $$(grep -E '^(BENCH|REPLAY) (PASS|FAIL)' $$log | head -3 | tr '\n' ' ')"; \
+	done < $(2)/plusargs.txt; exit $$status
+endef
+
+.PHONY: replay-check replay-check-bad
+replay-check:
+	@mkdir -p $(REPLAY_SIM)
+	@{ ls $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v); \
+	  printf '%s\n' models/fakeram_256x128.sv models/fakeram7_64x28.sv $(REPLAY_RTL) tb/chitral_ulsw_tb.sv sim/replay_check_tb.sv; } \
+	  > $(REPLAY_SIM)/files.f
+	@$(call replay_runs,$(REPLAY_SIM)/files.f,$(REPLAY_SIM)) \
+	  && echo "PASS: every read of the four-bank replay unit gives release 1.6's word" \
+	  || { echo "FAIL: the replay check failed"; false; }
+	@grep -h -E '^REPLAY (source|queue)' $(REPLAY_SIM)/run1.log
+
+# $(call replay_bad,name): a patched copy of the RTL must fail the check
+define replay_bad
+$(call patched_rtl,$(REPLAY_SIM)/$(1),sim/$(1).patch,$(REPLAY_SIM)/files.f)
+	@if ($(call replay_runs,$(REPLAY_SIM)/$(1)/files.f,$(REPLAY_SIM)/$(1))) > $(REPLAY_SIM)/$(1)/runs.txt; then \
+	  echo "FAIL: the replay check passed sim/$(1).patch"; false; \
+	elif ! grep -q '^REPLAY FAIL' $(REPLAY_SIM)/$(1)/run*.log; then \
+	  cat $(REPLAY_SIM)/$(1)/runs.txt; echo "FAIL: the replay check stopped on sim/$(1).patch without a verdict"; false; \
+	else grep -h -m 1 '^REPLAY FAIL' $(REPLAY_SIM)/$(1)/run1.log; echo "The replay check rejects sim/$(1).patch."; fi
+
+endef
+
+# The check must fail on a copy whose odd word takes the low half of the
+# reader's row.
+replay-check-bad: replay-check
+	$(foreach name,$(REPLAY_PATCHES),$(call replay_bad,$(name)))
 
 # ---------------------------------------------------------------------------
 # All own simulations with their failing inputs
