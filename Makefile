@@ -991,9 +991,9 @@ replay-check-bad: replay-check
 # random traffic of its own. Every log must hold REPLAY PASS and no REPLAY
 # FAIL, and the simulator must exit 0.
 REPLAY_UNIT_SIM     = $(OWN_SIMS)/replay_unit
-REPLAY_UNIT_RTL     = rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x128.sv rtl/replay_4bank.sv
+REPLAY_UNIT_RTL     = rtl/release_4bank_pkg.sv rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x128.sv rtl/replay_4bank.sv
 REPLAY_UNIT_SEEDS   = 1 2 3 4
-REPLAY_UNIT_PATCHES =
+REPLAY_UNIT_PATCHES = replay_last_odd_dropped replay_writer_first replay_reset_late replay_odd_slot_offset
 
 # $(call replay_unit_run,folder,seeds): one run a seed on folder/files.f
 define replay_unit_run

@@ -284,6 +284,21 @@ module replay_unit_tb;
 
   read_check_t  read_checks [$];
 
+  // Fetches asked for at the ports and not yet seen at a macro. Source 0 is
+  // the first row, from the cycle after the descriptor read, and sources 1
+  // and 2 are the readers, from the cycle after each read of word 0 or of a
+  // later even word. A reader's new fetch replaces the one it still waits
+  // for. Past the slot's 128 rows any row of the bank may be read.
+  typedef struct {
+    int source;
+    int bank;
+    int row;
+    bit any_row;
+    int asked;
+  } fetch_t;
+
+  fetch_t       waiting_fetches [$];
+
   function automatic logic [63:0] word_value(int frame, int word);
     return {16'(frame), 8'(word), random_word(), 8'(random_word())};
   endfunction
@@ -361,6 +376,8 @@ module replay_unit_tb;
   int frames_played;
   int words_checked;
   int rows_written;
+  int fetches_granted;
+  int case_fetches_granted;
   int case_start_cycle;
   int case_frames_written;
   int case_frames_played;
@@ -402,6 +419,14 @@ module replay_unit_tb;
   // ---------------------------------------------------------------------------
   // Driver
   // ---------------------------------------------------------------------------
+
+  function automatic void ask_fetch(int source, int slot, int slot_row);
+    for (int index = waiting_fetches.size() - 1; index >= 0; index--)
+      if (waiting_fetches[index].source == source)
+        waiting_fetches.delete(index);
+    waiting_fetches.push_back('{source: source, bank: bank_of(slot), row: SLOT_ROWS * (slot % 2) + slot_row % SLOT_ROWS,
+                                any_row: slot_row >= SLOT_ROWS, asked: cycle});
+  endfunction
 
   function automatic void post_row(int slot, logic [127:0] data, int word, bit optional);
     pending.push_back('{bank: bank_of(slot), row: row_of(slot, word), data: data, optional: optional,
@@ -579,6 +604,7 @@ module replay_unit_tb;
       rule(fetched_slot < 0, $sformatf("descriptor of slot %0d read while slot %0d waits for its start", slot, fetched_slot));
       rule(state[slot] == READY && cycle >= ready_from[slot], $sformatf("descriptor of slot %0d read, which is not ready", slot));
       rule(cycle >= last_start + START_TO_FETCH, $sformatf("descriptor read %0d cycles after a start", cycle - last_start));
+      ask_fetch(0, slot, 0);
       state[slot]    = FETCHED;
       fetched_slot   = slot;
       fetched_at     = cycle;
@@ -612,6 +638,8 @@ module replay_unit_tb;
       end
       rule(word < slot_length[slot], $sformatf("reader %0d reads word %0d of a %0d-word frame", reader, word,
                                                slot_length[slot]));
+      if (word % 2 == 0)
+        ask_fetch(1 + reader, slot, word / 2 + 1);
       reader_word[reader] = word;
       reader_last[reader] = cycle;
       read_checks.push_back('{due: cycle + 1, reader: reader, slot: slot, word: word, frame: slot_frame[slot],
@@ -652,6 +680,7 @@ module replay_unit_tb;
   } macro_write_t;
 
   macro_write_t edge_writes [$];
+  macro_write_t edge_reads [$];
   bit           monitoring = 1'b0;
   bit           previous_reset_n = 1'b0;
   int           held_reported = -1;
@@ -663,6 +692,8 @@ module replay_unit_tb;
                                 data: dut.u_bank[bank].u_macro.wd_in});
         if (monitoring && $isunknown({dut.u_bank[bank].u_macro.addr_in, dut.u_bank[bank].u_macro.wd_in}))
           fail($sformatf("u_bank[%0d] written with an unknown address or data", bank));
+      end else if (dut.u_bank[bank].u_macro.ce_in === 1'b1 && dut.u_bank[bank].u_macro.we_in === 1'b0) begin
+        edge_reads.push_back('{bank: bank, row: int'(dut.u_bank[bank].u_macro.addr_in), data: 'x});
       end else if (monitoring && $isunknown({dut.u_bank[bank].u_macro.ce_in, dut.u_bank[bank].u_macro.we_in})) begin
         fail($sformatf("u_bank[%0d] clocked with ce_in %b, we_in %b", bank, dut.u_bank[bank].u_macro.ce_in,
                        dut.u_bank[bank].u_macro.we_in));
@@ -724,9 +755,69 @@ module replay_unit_tb;
     case_rows_written++;
   endfunction
 
+  function automatic string source_name(int source);
+    return source == 0 ? "the first row" : $sformatf("reader %0d's row", source - 1);
+  endfunction
+
+  function automatic bit fetch_waits_for_write(fetch_t fetch);
+    if (fetch.any_row)
+      return 1'b0;
+    foreach (pending[index])
+      if (pending[index].bank == fetch.bank && pending[index].row == fetch.row && pending[index].posted < cycle)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // One fetch a cycle on the fill path, the first row ahead of reader 0 and
+  // reader 0 ahead of reader 1, never a row that the write queue still
+  // holds, and never an idle fill path while a fetch could go.
+  function automatic void check_fetches();
+    int first_ready = -1;
+    int found = -1;
+    macro_write_t read;
+
+    foreach (waiting_fetches[index])
+      if (waiting_fetches[index].asked < cycle && !fetch_waits_for_write(waiting_fetches[index]) &&
+          (first_ready < 0 || waiting_fetches[index].source < waiting_fetches[first_ready].source))
+        first_ready = index;
+
+    if (edge_reads.size() > 1)
+      fail($sformatf("%0d banks read in one cycle over one fill path", edge_reads.size()));
+    if (edge_reads.size() == 0) begin
+      if (first_ready >= 0 && monitoring)
+        fail($sformatf("no fetch granted while %s, asked for in cycle %0d, waits", source_name(waiting_fetches[first_ready].source),
+                       waiting_fetches[first_ready].asked));
+      return;
+    end
+
+    read = edge_reads[0];
+    foreach (waiting_fetches[index])
+      if (waiting_fetches[index].bank == read.bank && (waiting_fetches[index].any_row || waiting_fetches[index].row == read.row) &&
+          waiting_fetches[index].asked <= cycle && (found < 0 || waiting_fetches[index].source < waiting_fetches[found].source))
+        found = index;
+    if (found < 0) begin
+      if (monitoring)
+        fail($sformatf("%s read with no fetch asked for", row_name(read.bank, read.row)));
+      return;
+    end
+    if (first_ready >= 0 && waiting_fetches[first_ready].source < waiting_fetches[found].source)
+      fail($sformatf("fetch of %s granted ahead of %s, asked for in cycle %0d", source_name(waiting_fetches[found].source),
+                     source_name(waiting_fetches[first_ready].source), waiting_fetches[first_ready].asked));
+    if (fetch_waits_for_write(waiting_fetches[found]))
+      fail($sformatf("%s fetched while its posted row waits to be written", row_name(read.bank, read.row)));
+    waiting_fetches.delete(found);
+    fetches_granted++;
+    case_fetches_granted++;
+  endfunction
+
   function automatic void settle_edge();
     int required = 0;
     int dropped  = 0;
+
+    check_fetches();
+    edge_reads.delete();
+    if (!reset_n)
+      waiting_fetches.delete();
 
     foreach (edge_writes[index])
       take_write(edge_writes[index]);
@@ -969,6 +1060,7 @@ module replay_unit_tb;
     case_frames_played  = 0;
     case_words_checked  = 0;
     case_rows_written   = 0;
+    case_fetches_granted = 0;
   endtask
 
   // Runs out the plans, drains the queue and checks the memory.
@@ -985,9 +1077,9 @@ module replay_unit_tb;
       if (state[slot] != FREE)
         fail($sformatf("slot %0d left in state %s at the end of the case", slot, state[slot].name()));
     check_memory();
-    $display("REPLAY CASE %s: %0d cycles, %0d frames written, %0d played, %0d words read and checked, %0d rows written",
+    $display("REPLAY CASE %s: %0d cycles, %0d frames written, %0d played, %0d words read and checked, %0d rows written, %0d fetched",
              case_name, cycle - case_start_cycle, case_frames_written, case_frames_played, case_words_checked,
-             case_rows_written);
+             case_rows_written, case_fetches_granted);
   endtask
 
   function automatic void expect_meet(string what, int count);
@@ -1219,6 +1311,8 @@ module replay_unit_tb;
   // The writer fills slot 3 back to back while reader 0 fetches from slot 2,
   // and the reset falls with a row just posted or with an even word held,
   // a write in its first cycle, and a fetch of bank 1 in or just before it.
+  // In the last eight variants a 61-word frame in slot 3 posts its last two
+  // rows in the two cycles before the reset.
   task automatic case_reset();
     int base;
     int done;
@@ -1226,24 +1320,36 @@ module replay_unit_tb;
     int fetch;
     int reset;
     int length;
+    int words;
+    int shift;
     int half_before = meet_reset_half;
     int held_before = meet_reset_held;
 
     begin_case("reset with a row half assembled and writes held");
-    for (int variant = 0; variant < 16; variant++) begin
+    for (int variant = 0; variant < 24; variant++) begin
+      if (variant < 16) begin
+        words  = 200;
+        shift  = variant % 2;
+        reset  = 60 + (variant / 2) % 4;
+        length = variant < 8 ? 1 : 3;
+      end else begin
+        words  = 61;
+        shift  = variant % 4 - 1;
+        reset  = 61;
+        length = variant < 20 ? 1 : 3;
+      end
+
+      // Reader 0 requests bank 1 at write_start + 20 k + shift, and the
+      // writer posts a row of slot 3 at each odd offset from write_start
+      // and holds an even word at each even one.
       base        = start_at();
       done        = write_frame(2, 40, base);
       write_start = done + FRAME_GAP;
-      void'(write_frame(3, 200, write_start));
+      void'(write_frame(3, words, write_start));
       fetch = write_start + 10;
-      void'(play(2, 0, fetch, fetch + 3, 40, fetch + 10 + variant % 2));
+      void'(play(2, 0, fetch, fetch + 3, 40, fetch + 10 + shift));
+      reset += write_start;
 
-      // Reader 0 requests bank 1 at write_start + 20 k + variant % 2, and
-      // the writer posts a row of slot 3 at each odd offset from
-      // write_start and holds an even word at each even one. The reset
-      // falls at offsets 60 to 63.
-      reset  = write_start + 60 + (variant / 2) % 4;
-      length = variant < 8 ? 1 : 3;
       while (cycle < reset - 3)
         next_cycle();
       reset_at(reset, length);
@@ -1392,8 +1498,8 @@ module replay_unit_tb;
              meet_freed_rewritten, meet_reset_half);
     $display("REPLAY MEETS rows dropped by a reset %0d, cut-off slot's next frame read whole %0d",
              meet_reset_held, meet_abort_then_frame);
-    $display("REPLAY CHECKED %0d cycles, seed %0d, %0d frames written, %0d played, %0d words read, %0d rows written",
-             cycle, seed, frames_written, frames_played, words_checked, rows_written);
+    $display("REPLAY CHECKED %0d cycles, seed %0d, %0d frames written, %0d played, %0d words read, %0d rows written, %0d fetched",
+             cycle, seed, frames_written, frames_played, words_checked, rows_written, fetches_granted);
     if (errors == 0) begin
       $display("REPLAY PASS");
     end else begin
