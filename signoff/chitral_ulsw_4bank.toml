@@ -153,3 +153,31 @@ max    = 55
 
 [power]
 workload = "case=workload"
+
+# ---------------------------------------------------------------------------
+# Own checks and their bad inputs
+# ---------------------------------------------------------------------------
+
+[[fault]]
+name    = "replay_last_odd_dropped"
+patch   = "sim/replay_last_odd_dropped.patch"
+command = "make replay-unit"
+says    = "REPLAY FAIL"
+
+[[fault]]
+name    = "replay_writer_first"
+patch   = "sim/replay_writer_first.patch"
+command = "make replay-unit"
+says    = "REPLAY FAIL"
+
+[[fault]]
+name    = "replay_reset_late"
+patch   = "sim/replay_reset_late.patch"
+command = "make replay-unit"
+says    = "REPLAY FAIL"
+
+[[fault]]
+name    = "replay_odd_slot_offset"
+patch   = "sim/replay_odd_slot_offset.patch"
+command = "make replay-unit"
+says    = "REPLAY FAIL"
