@@ -6,19 +6,20 @@
 Chitral-ULSW own checks
 =======================
 
-Six simulations of the project's own cover what the sign-off command does
+Seven simulations of the project's own cover what the sign-off command does
 not run: a scan shift through every chain of the stitched netlist, a bench
 case on the same netlist after a scan load and both resets, a four-state run
 of the RTL through reset, reset runs over several seeds that hold the
 divider phase and the cutover landing, a bench of the status unit alone for
-the OVERFLOW count, and a bench of the replay banks and sequence maps for
-their clock gates. ``make own-sims`` runs all six, each with bad inputs on
-which it must fail, and exits nonzero on any failure. The benches and their
+the OVERFLOW count, a bench of the replay banks and sequence maps for
+their clock gates, and a bench of the four-bank derivative's replay unit
+alone. ``make own-sims`` runs all seven, each with bad inputs on which it
+must fail, and exits nonzero on any failure. The benches and their
 scripts are in ``sim/``, and every run builds in ``build/own_sims``.
 
 ``make own-checks`` first runs the layout checks on the final layout (the
 clock report, the clock gate checks, the hand-off checks and the floorplan
-check, whose results are given in section 3) and then the six simulations.
+check, whose results are given in section 3) and then the seven simulations.
 
 1 Checks
 ========
@@ -41,6 +42,9 @@ Status unit  status-unit      RTL of the status unit and its link alone, without
 Memory gate  memory-gate      RTL of replay and seqmap alone, with the kit's cell
                               models and the project's RAM models, without
                               timing
+Replay unit  replay-unit      RTL of the four-bank replay unit alone over seeds
+                              1 to 4, with the kit's clock gate model and the
+                              project's 256x128 bank model, without timing
 ===========  ===============  ==================================================
 
 1.1 Scan shift
@@ -276,6 +280,18 @@ memory model clocked by the ungated clk_qtr. The run passes with ``MEMGATE
 PASS`` and no ``MEMGATE FAIL``. Its rules of expected access, checks and
 scenarios are given in the test plan (Chitral-ULSW testbench, section 12).
 
+1.7 Replay unit bench
+---------------------
+
+The bench (sim/replay_unit_tb.sv) drives the four-bank replay unit alone,
+playing the parser, the cutover controller and both frame readers within
+their spacing rules. It checks every word read against a flat memory, every
+row written and every fetch at the macro pins against the rows posted and
+the fetches asked for, and the macros' contents after each case. Each seed
+runs nine directed cases and random traffic of its own. The run passes with
+``REPLAY PASS`` and no ``REPLAY FAIL``. Its drive, checks, cases and limits
+are given in the test plan (Chitral-ULSW testbench, section 15).
+
 2 Failing inputs
 ================
 
@@ -360,7 +376,27 @@ Memory gate  memory-gate-bad  copy whose map gate opens on writes only while ce_
                               1,920 errors at the gates and 10,435 in read data,
                               the first at cycle 5, no edge on u_map[1]'s clock
                               for a read.
+Replay unit  replay-unit-bad  copy whose last row of a frame that ends on an odd
+                              word holds 0 in its high half
+                              (``replay_last_odd_dropped.patch``). 638 errors, the
+                              first a write of row 11 of u_bank[0] that no posted
+                              row holds.
+Replay unit  replay-unit-bad  copy whose fetches wait while the write queue's head
+                              is on their bank (``replay_writer_first.patch``). 99
+                              errors, the first a cycle without a fetch while the
+                              first row waits, and word 0 of a frame later read
+                              from the frame before it.
+Replay unit  replay-unit-bad  copy whose write queue takes the reset a cycle late
+                              (``replay_reset_late.patch``). 16 errors, all in the
+                              reset case, rows written after the reset.
+Replay unit  replay-unit-bad  copy whose second slot of each bank starts at row 64
+                              (``replay_odd_slot_offset.patch``). The first error
+                              is a write of row 64 of u_bank[0] with slot 1's row
+                              0.
 ===========  ===============  ========================================================
+
+The replay unit's outcomes are those of its own runs on the four-bank RTL,
+and not of run r17_release.
 
 The layout checks have bad inputs of their own, which section 3 gives with
 their results. The clock gate checks (``make gating-report-bad``) must fail
@@ -491,7 +527,9 @@ exit, a turned bank for the floorplan check, a clock leaf net loaded a
 hundred times for the clock report, an abstract obstructed above M7 for the
 views check, and a scan netlist written with two scan inputs swapped for
 the scan shift. The clock gate checks have no fault there, so their bad
-input is the margin of ``make gating-report-bad`` alone.
+input is the margin of ``make gating-report-bad`` alone. The four patches of
+the replay unit bench are faults of the four-bank derivative's sign-off
+configuration (signoff/chitral_ulsw_4bank.toml).
 
 4 What is not covered
 =====================

@@ -1021,3 +1021,276 @@ with waits of 2, 4, 3, 5, 1 and 3 clk_mac cycles before the strobe
 (frames 176 to 266). The held reads of entries 9 and 57 (frames 201 and 185)
 then read entries 1 and 49 in the mutant, and LAST_SEQ returns 0. The
 check now catches 30 of 30 mutants, mutant 18 by the timeline_1g25 runs.
+
+15 Four-bank replay unit bench
+==============================
+
+The replay unit of the four-bank derivative (rtl/replay_4bank.sv) stores
+two words to a 128-bit row in four fakeram_256x128 banks, posts rows
+through a write queue of two, and answers each read from rows fetched
+ahead of time over one fill path (Chitral-ULSW block plan, section 11). Its
+unit bench sim/replay_unit_tb.sv (``make replay-unit``) drives the unit
+alone in the four-state simulator, with the kit's clock gate model and the
+project's model of the 256 x 128 macro. It plays the parser, the cutover
+controller and both frame readers, keeps a flat memory of 8 slots of 256
+words as its reference, and watches the macro pins. A run passes when its
+log holds ``REPLAY PASS`` and no ``REPLAY FAIL``, and the simulator exits 0.
+
+Each run plays the directed cases of section 15.3 and then random traffic
+on the seed of ``+seed`` (1 when absent) for the number of cycles of
+``+cycles`` (20,000 when absent). The directed cases are the same in every
+run.
+``make replay-unit`` runs seeds 1 to 4 in about 3 s, and ``make
+replay-unit-bad`` runs the planted faults of section 15.6. Both are part of
+``make own-sims``.
+
+15.1 Drive
+----------
+
+Every action is planned for a clk_qtr cycle of 3.556 ns and driven 0.2 ns
+after its rising edge, and every input whose enable is low carries a random
+value. The bench keeps to the rules below, which are those of the units
+around the replay unit (Chitral-ULSW block plan, sections 11.2 and 11.3,
+and Chitral-ULSW interface and behaviour, sections 5.4 and 5.6), counted in
+clk_qtr cycles. It checks its own drive against them and fails with ``bench
+broke a protocol rule`` where a case breaks one.
+
+==================  ==========================================================
+Action              Rule
+==================  ==========================================================
+Frame write         one frame at a time into a free slot, its words in order
+                    from word 0, at most one a cycle
+Frame end           slot_ready or slot_abort with the last write, or
+                    slot_abort alone after it
+Next frame          word 0 at least 3 cycles after the frame end before it
+Freed slot          written again from the cycle after its last read
+Descriptor read     fetch_enable for a ready slot, at least 2 cycles after its
+                    slot_ready and 4 after the previous word 0, with one frame
+                    scheduled at a time
+Word 0              by a reader with no frame, at least 3 cycles after the
+                    descriptor read and 10 after the reader's last read
+Word 1              exactly 2 cycles after word 0
+Word 2              at least 5 cycles after word 0
+Later words         at least 10 cycles apart
+Last read           frees the slot, and the words after it stay unread
+Reset               reset_n low for 1 to 4 cycles. What was planned for its
+                    first cycle is still driven, and every slot is free after
+                    it
+==================  ==========================================================
+
+Word 1 follows word 0 by two cycles, as the frame reader issues it. Each
+data word carries its frame number and word number in its upper 24 bits, so
+a message names the frame and word that were read in its place.
+
+15.2 Checks
+-----------
+
+The checks are listed below. A macro access is taken at each rising edge of
+the macro's gated clock with ce_in high, as a write where we_in is high and
+as a fetch otherwise.
+
+==============  ==============================================================
+Check           Rule
+==============  ==============================================================
+Read data       read_data of each reader, 0.8 ns into the cycle after the
+                read, equals the flat memory's word
+Posted rows     every write at a macro pin is the oldest posted row still
+                waiting, in row 128 (s mod 2) + w / 2 of bank s / 2, with
+                {odd, even} at an odd word and {0, even} at an even word with
+                the frame end. A row of a frame cut off by slot_abort may be
+                left out
+Queue bound     after every edge at most two posted rows wait, rows of cut-off
+                frames aside
+Hold bound      no row waits 32 cycles, and none is left at the end of a case
+Reset           rows that still wait after the first edge of a reset, and
+                words written in a reset cycle, are never written
+Fetches         at most one bank read a cycle, each for a fetch that was asked
+                for, the first row ahead of reader 0 and reader 0 ahead of
+                reader 1, never a row that waits in the write queue, and no
+                cycle without a fetch while one can go
+Memory          after each case every macro row holds the last row written to
+                it at the pins, unknown where none was, and the last ready
+                frame of each slot stands in its rows as the flat memory holds
+                it, with 0 above the last word of an odd word count
+Unknowns        ce_in and we_in are known at every gated edge, and so are the
+                address and data of every write
+Meets           each directed case reaches the meet that it is written for
+==============  ==============================================================
+
+The first row is asked for from the cycle after the descriptor read, and a
+reader's next row from the cycle after its read of word 0 or of a later even
+word. A reader's new fetch replaces the one that it still waits for. A fetch
+past the slot's 128 rows may read any row of the bank, since its row is
+never used. The fetch rules are those of the arbitration of Chitral-ULSW
+block plan, section 11.3. They are checked at the pins because every fetch
+window has a cycle to spare, so an arbitration that takes the sources in
+another order still gives the right words (section 15.7).
+
+15.3 Directed cases
+-------------------
+
+The directed cases run in the order below. Each must reach the meet in its
+last column, which the bench counts from its own drive and from the rows
+that wait at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Case
+     - Drives
+     - Meet
+   * - Both readers on one bank
+     - Frames in slots 0 and 1 played with every even word of both readers
+       in one cycle and reader 1's word 2 at its earliest, then reader 1's
+       word 0 in the cycle of reader 0's word 4 in slots 6 and 7
+     - both readers fetch from the two slots of one bank in one cycle
+   * - Writer and a reader on one bank
+     - A 100-word frame in slot 3 posts a row every second cycle while slot 2
+       is read, each fetch of slot 2 meeting a waiting row. Then six 7-word
+       frames in slot 3 post their last two rows in consecutive cycles, one
+       cycle before, with or after the request of slot 2's first row, whose
+       word 0 is read at its earliest
+     - a fetch on a bank with a row waiting
+   * - Three fetches in one cycle
+     - The first row of slot 2 and the row 2 fetches of slot 4 (reader 0, 3
+       words) and slot 5 (reader 1) asked for in one cycle, slots 4 and 5 on
+       one bank, while slot 3 is written beside slot 2
+     - the first row and both readers' fetches in one cycle
+   * - Odd word counts and 256 words
+     - Frames of 1, 3, 255 and 256 words in slots 1, 2, 4 and 7, the 255 words
+       with random gaps, a 2-word frame, and a 5-word frame read to word 3
+     - frames of 1, 3, 255 and 256 words each read whole
+   * - Slot rewritten beside a read
+     - Reader 0 plays 40 words of slot 6 while slot 7 is written, read,
+       freed and written again twice
+     - a write of one slot and a read of the other slot of its bank in one
+       cycle
+   * - Fetch of a queued row
+     - Six 2-word and 3-word frames in slot 2 with the descriptor read 2 or 3
+       cycles after slot_ready, and reader 1's read of word 2 of slot 3 one
+       or two cycles after slot_ready
+     - reported only (section 15.7)
+   * - Slot freed and written next cycle
+     - Frames in slot 5 whose last read is word 0, 1, 2, 3 or 6, each followed
+       by a frame written into the slot from the next cycle
+     - word 0 written in the cycle after the slot's last read
+   * - Reset
+     - 24 resets of 1 or 3 cycles at each offset from a posted row, a held
+       even word and a fetch of the writer's bank, 8 of them just after a
+       61-word frame's last two rows, each followed by two new frames
+     - a reset with a row half assembled, and one that drops a row held in
+       the queue
+   * - Frame cut off
+     - slot_abort after an even word, with an odd word's write, with the last
+       word of a whole frame and with an even word's write, each slot then
+       written and read again, and a ready frame ahead of the first cut
+     - a cut-off slot's next frame read whole
+   * - Random traffic
+     - Section 15.4
+     -
+
+15.4 Random traffic
+-------------------
+
+The random traffic runs for 20,000 cycles and then plays every ready frame.
+The writer fills a free slot, the lowest or any, with frames of 2 to 9
+words (40%), 10 to 41 (30%), 42 to 129 (20%) and of 2, 3, 254, 255 or 256
+words (10%), written back to back or with up to 3 idle cycles between
+words. Up to 7% of frames are cut off by slot_abort at a random word. The
+controller reads the descriptor of the oldest ready frame when the spacing
+allows, and the reader that is free first, or either reader, plays it. The
+rates of the writer and of the controller, and the share of frames at the
+closest spacing, are drawn again every 2,000 cycles, and one reset of 1 to
+4 cycles falls between cycles 10,000 and 15,000.
+
+15.5 Results
+------------
+
+``make replay-unit`` passed on the four-bank RTL as merged. Its four runs
+are given below.
+
+======  =======  =======  ======  ==========  ============  =======
+Seed    Cycles   Frames   Played  Words read  Rows written  Fetches
+======  =======  =======  ======  ==========  ============  =======
+1       33,549   253      188     4,027       3,683         2,281
+2       35,381   230      167     4,895       4,066         2,688
+3       33,307   238      174     4,554       3,789         2,527
+4       35,244   238      175     4,712       3,906         2,607
+======  =======  =======  ======  ==========  ============  =======
+
+The meets that each run reached are given below. The directed cases give
+the same counts in every run, and the random traffic adds the rest.
+
+========================================================  ====  ====  ====  ====
+Meet                                                      1     2     3     4
+========================================================  ====  ====  ====  ====
+both readers fetch from one bank in one cycle             13    13    18    14
+first row and both readers' fetches in one cycle          1     1     2     2
+fetch on a bank with a row waiting                        70    83    83    84
+fetch of a row that waits in the write queue              0     0     0     0
+write of a slot beside a read of its bank's other slot    243   275   280   270
+slot written in the cycle after its last read             33    21    30    32
+reset with a row half assembled                           8     8     8     8
+rows held at a reset and dropped                          6     6     6     6
+cut-off slot's next frame read whole                      9     6     5     7
+========================================================  ====  ====  ====  ====
+
+Seeds 5 to 24 were run once each and passed as well.
+
+15.6 Planted faults
+-------------------
+
+``make replay-unit-bad`` runs seed 1 on four patched copies of
+rtl/replay_4bank.sv, and each must fail with ``REPLAY FAIL``. Each is also a
+fault of signoff/chitral_ulsw_4bank.toml, whose faults check passed 4 of 4.
+The first error of each is given below.
+
+========================  ======================================  ==================================
+Patch                     Change                                  First error
+========================  ======================================  ==================================
+replay_last_odd_dropped   a frame that ends on an odd word posts  both readers case, row 11 of
+                          0 in the high half of its last row      u_bank[0] written with 0 in its
+                                                                  high half; 638 errors
+replay_writer_first       a fetch waits while the write queue's   writer case, no fetch granted
+                          head is on its bank                     while the first row waits, then
+                                                                  word 0 of slot 2 read from the
+                                                                  frame before it; 99 errors
+replay_reset_late         the write queue takes the reset one     reset case, a word written in the
+                          cycle late, through a register          reset's first cycle lands as a
+                                                                  row after it, and a held row is
+                                                                  written in the cycle after the
+                                                                  reset; 16 errors
+replay_odd_slot_offset    the second slot of each bank starts at  both readers case, row 64 of
+                          row 64 for writes and fetches           u_bank[0] written with slot 1's
+                                                                  row 0
+========================  ======================================  ==================================
+
+A writer served first costs a fetch one cycle, which the fetch windows
+absorb unless the writer takes the bank in two cycles running. The writer
+case makes that happen with the two last rows of a 7-word frame, and the
+first row then comes a cycle late at the ports.
+
+15.7 Misses and limits
+----------------------
+
+* The read-after-write wait is never reached. A frame's last row is posted
+  in the cycle of its slot_ready, its first row is asked for three cycles
+  later at the earliest, and the unit writes the row in the first cycle
+  without a fetch of its bank. Only one fetch of that bank fits in the two
+  cycles between, so a copy of the unit without the wait passes every seed.
+  The fetch check would fail such a fetch if it came.
+* The order of the fetch sources shows only at the macro pins. A copy that
+  serves reader 1 first passes every data check and fails the fetch check.
+* At most one row waits across a reset's first edge, since two would need
+  fetches of one bank in consecutive cycles.
+* Word 1 is always read exactly two cycles after word 0, as the frame reader
+  reads it, and a later read of word 1 is not tried.
+* The 1-word frame of the odd word count case is shorter than any frame
+  that the parser writes, a header and one payload word, and the random
+  traffic draws none.
+* scan_en is held at 0, so the gates' test enable is not exercised here.
+* The macro model has no timing, so the timing of the fill path and of the
+  bank writes is left to static timing.
+* The bench reaches the macros by their instance names (dut.u_bank[b].u_macro)
+  and the model's array (memory). A renamed instance stops the compile.
