@@ -5,10 +5,12 @@
 """Write design_1g25.json from design.json.
 
 The grade's description is design.json with the sample clock at 0.8 ns, the
-grade's functional constraints, and each bench case NAME other than workload
-replaced by NAME_1g25, which tests/cases/generate.py --grade 1g25 writes for
-the grade's clock. JSON holds no comment, so this script is the file's
-generator of record; --check fails when the file is stale.
+grade's functional constraints, and each bench case NAME other than the
+grade's locked cases replaced by NAME_1g25, which tests/cases/generate.py
+--grade 1g25 writes for the grade's clock. The clock and the locked cases
+are taken from tests/cases/grades.py, which the generator also reads. JSON
+holds no comment, so this script is the file's generator of record; --check
+fails when the file is stale.
 """
 
 import argparse
@@ -16,18 +18,19 @@ import json
 import pathlib
 import sys
 
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "tests" / "cases"))
+
+from grades import LOCKED_CASES, PERIOD_NS
+
+GRADE = "1g25"
 SAMPLE_CLOCK = "clk_dac"
-SAMPLE_PERIOD_NS = 0.8
+SAMPLE_PERIOD_NS = PERIOD_NS[GRADE][1]
 GRADE_SDC = "constraints/func_1g25.sdc"
 BASE_SDC = "constraints/func.sdc"
-CASE_SUFFIX = "_1g25"
+CASE_SUFFIX = "_" + GRADE
 CASE_FILES = ["stim", "tx0", "tx1", "sts"]
 CASE_FOLDER = pathlib.Path("tests/cases")
-
-# The bench gives the throughput and latency figures of the grade's goals for
-# the case named workload alone, so the grade keeps the locked workload, which
-# the generator's grade check holds to the grade's clock.
-LOCKED_CASES = {"workload"}
 
 
 def grade_case(name):

@@ -20,6 +20,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import chain
+import grades
 import timeline as T
 
 PLACEMENT_READINGS = 12
@@ -55,15 +56,6 @@ READ_ADDRESSES    = [T.REG_CH0_FREQ, T.REG_CH0_FREQ_HIGH, T.REG_CH0_ADVANCE, T.R
 # their own register, so that a decode that ignores an address bit is seen
 REVISION_NEIGHBOURS = [T.REG_SLOTS, 0x26, 0x27, T.REG_STATE, 0x2D, 0x35, 0x05, 0x65, 0xA5]
 REVISION_WRITES     = [0x00000000, 0xFFFFFFFF, 0x0000FEFA, 0x00000106]
-
-# clk_dac period envelope of each speed grade, early and late, in ns. The
-# 1.25 GHz grade's reaches up to 0.888889 ns, so its cases hold at both clocks.
-GRADE_PERIOD_NS = {"1g25": (0.888889, 0.8)}
-
-# The bench takes its throughput and latency figures from the case named
-# workload alone, so a grade runs the locked workload program. The grade's
-# check requires that program to give the locked files over its envelope.
-LOCKED_IN_GRADE = {"workload"}
 
 # Clock-domain waits of the timeline case's further descriptor writes
 # against a scheduling read, by grade. The write and the read meet in one
@@ -1105,14 +1097,14 @@ def main():
     parser.add_argument("--fd-taps", type=int, default=chain.FD_TAPS_DEFAULT)
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path(__file__).resolve().parent)
     parser.add_argument("--check", action="store_true", help="compare with the files in --out, write nothing")
-    parser.add_argument("--grade", choices=sorted(GRADE_PERIOD_NS),
+    parser.add_argument("--grade", choices=sorted(grades.PERIOD_NS),
                         help="write NAME_GRADE.* for the speed grade's clk_dac periods")
     parser.add_argument("cases", nargs="*")
     arguments = parser.parse_args()
 
     command = "tests/cases/generate.py"
     if arguments.grade:
-        T.PERIOD_NS = GRADE_PERIOD_NS[arguments.grade]
+        T.PERIOD_NS = grades.PERIOD_NS[arguments.grade]
         Case.corner = True
         Case.grade = arguments.grade
 
@@ -1124,7 +1116,7 @@ def main():
         case = build()
 
         # locked program of the grade, checked over its envelope and never written
-        locked = arguments.grade is not None and name in LOCKED_IN_GRADE
+        locked = arguments.grade is not None and name in grades.LOCKED_CASES
         if locked:
             case.steps = read_program(arguments.out / ("%s.stim.hex" % name))
             files, result = case_files(case, arguments.fd_taps, name, command)
