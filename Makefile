@@ -268,7 +268,7 @@ ci-signoff:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff_ci_1g25
 
 .PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims
+ci: check-model ci-signoff ci-layout own-sims own-sims-1g25
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -301,6 +301,7 @@ own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	$(MAKE) clock-report clock-report-bad gating-report gating-report-bad check-sdc-bad check-views-bad
 	$(MAKE) check-floorplan check-floorplan-bad PLACED_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def
 	$(MAKE) own-sims SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb
+	$(MAKE) own-sims-1g25 SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -632,7 +633,24 @@ congestion-bad: congestion
 # Own simulations
 # ---------------------------------------------------------------------------
 
-OWN_SIMS     = build/own_sims
+# Clock ratio of the own simulations. OWN_SIM_GRADE=1g25 runs the benches
+# at the clk_dac period of design_1g25.json, plays the grade's cases
+# (NAME_1g25) and writes to a folder of its own; left empty, they run at
+# 1.125 GHz as before. The scan shift has no functional clock, so only its
+# folder follows the grade.
+OWN_SIM_GRADE =
+GRADE_SUFFIX  = $(if $(OWN_SIM_GRADE),_$(OWN_SIM_GRADE))
+ifneq ($(OWN_SIM_GRADE),)
+GRADE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(*[clock["period_ns"] for clock in \
+  json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_dac"])' design_$(OWN_SIM_GRADE).json 2> /dev/null)
+ifeq ($(words $(GRADE_PERIOD_NS)),0)
+$(error OWN_SIM_GRADE=$(OWN_SIM_GRADE): design_$(OWN_SIM_GRADE).json gives no clk_dac period)
+endif
+endif
+GRADE_OPTIONS = $(if $(OWN_SIM_GRADE),+period_ns=$(GRADE_PERIOD_NS))
+GRADE_MODEL   = $(if $(OWN_SIM_GRADE),--grade $(OWN_SIM_GRADE))
+
+OWN_SIMS     = build/own_sims$(GRADE_SUFFIX)
 SCAN_SIM     = $(OWN_SIMS)/scan
 SCAN_ODB     = $(BUILD)/5_scan_stitch.odb
 SCAN_REPORT  = $(REPORTS)/scan_chains.rpt
@@ -677,7 +695,7 @@ TEST_EXIT_FILES = $(TEST_EXIT_SIM)/files.f
 
 # $(call test_exit_run,resets,log)
 test_exit_run = $(call run_simulation,$(TEST_EXIT_FILES),test_exit_tb,$(2),$(GATE_SIMULATION_OPTIONS) \
-  +lengths=$(SCAN_SIM)/lengths.hex +case=$(TEST_EXIT_CASE) +resets=$(1))
+  +lengths=$(SCAN_SIM)/lengths.hex +case=$(TEST_EXIT_CASE)$(GRADE_SUFFIX) +resets=$(1) $(GRADE_OPTIONS))
 
 .PHONY: test-exit test-exit-bad
 test-exit: scan-sim
@@ -711,7 +729,7 @@ $(XCHECK_FILES): FORCE
 
 .PHONY: xcheck xcheck-bad
 xcheck: $(XCHECK_FILES)
-	@$(call run_simulation,$(XCHECK_FILES),reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
+	@$(call run_simulation,$(XCHECK_FILES),reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log,$(GRADE_OPTIONS)) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
 	@grep XCHECK $(XCHECK_SIM)/xcheck.log
 
 # $(call patched_rtl,folder,patch,file list): a copy of rtl/ in the folder
@@ -726,7 +744,7 @@ endef
 # patched copy of the RTL must fail with its verdict and show the pattern
 define xcheck_bad
 $(call patched_rtl,$(XCHECK_SIM)/$(1),$(2),$(XCHECK_FILES))
-	@if $(call run_simulation,$(XCHECK_SIM)/$(1)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/$(1)/xcheck.log); then \
+	@if $(call run_simulation,$(XCHECK_SIM)/$(1)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/$(1)/xcheck.log,$(GRADE_OPTIONS)); then \
 	  echo "FAIL: the four-state run passed $(2)"; false; \
 	elif ! grep -q 'XCHECK FAIL' $(XCHECK_SIM)/$(1)/xcheck.log || ! grep -q -E '$(3)' $(XCHECK_SIM)/$(1)/xcheck.log; then \
 	  echo "FAIL: the four-state run on $(2) failed without showing '$(3)'"; tail -12 $(XCHECK_SIM)/$(1)/xcheck.log; false; \
@@ -750,11 +768,11 @@ xcheck-bad: $(XCHECK_FILES)
 # run of frames. Every seed must pass and give the same RESULT line.
 PHASE_SIM   = $(OWN_SIMS)/phase
 PHASE_SEEDS = 1 2 3 4 5 6 7 8 9 10
-PHASE_CASE  = tests/cases/cutover
+PHASE_CASE  = tests/cases/cutover$(GRADE_SUFFIX)
 PHASE_FILES = $(PHASE_SIM)/files.f
 
 # $(call phase_run,file list,stimulus,expected prefix,seed,log)
-phase_run = $(call run_simulation,$(1),reset_phase_tb,$(5),+seed=$(4) +stim=$(2) +expect=$(3))
+phase_run = $(call run_simulation,$(1),reset_phase_tb,$(5),+seed=$(4) +stim=$(2) +expect=$(3) $(GRADE_OPTIONS))
 
 # $(call phase_seeds,name,stimulus)
 define phase_seeds
@@ -780,12 +798,12 @@ $(PHASE_FILES): FORCE
 reset-sim: reset-sim-case reset-sim-spaced
 
 reset-sim-case: $(PHASE_FILES)
-	python3 sim/expected_samples.py --stim $(PHASE_CASE).stim.hex --out $(PHASE_SIM)/cutover --same-as $(PHASE_CASE)
+	python3 sim/expected_samples.py --stim $(PHASE_CASE).stim.hex --out $(PHASE_SIM)/cutover --same-as $(PHASE_CASE) $(GRADE_MODEL)
 	$(call phase_seeds,cutover,$(PHASE_CASE).stim.hex)
 
 reset-sim-spaced: $(PHASE_FILES)
 	python3 sim/space_strobes.py $(PHASE_CASE).stim.hex $(PHASE_SIM)/cutover_spaced.stim.hex 12288
-	python3 sim/expected_samples.py --stim $(PHASE_SIM)/cutover_spaced.stim.hex --out $(PHASE_SIM)/cutover_spaced
+	python3 sim/expected_samples.py --stim $(PHASE_SIM)/cutover_spaced.stim.hex --out $(PHASE_SIM)/cutover_spaced $(GRADE_MODEL)
 	$(call phase_seeds,cutover_spaced,$(PHASE_SIM)/cutover_spaced.stim.hex)
 
 # $(call phase_bad,name,patch,pattern of the faults shown): seed 11 of the
@@ -931,9 +949,15 @@ memory-gate-bad: memory-gate
 # All own simulations with their failing inputs
 # ---------------------------------------------------------------------------
 
-.PHONY: own-sims
+.PHONY: own-sims own-sims-1g25
 own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
           status-unit status-unit-bad memory-gate memory-gate-bad
+
+# The reset runs, the four-state run and the test mode exit with their
+# failing inputs at the 1.25 GHz grade's clk_dac period, and the scan shift
+# whose netlist the test mode exit takes
+own-sims-1g25:
+	$(MAKE) scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad OWN_SIM_GRADE=1g25
 
 # ---------------------------------------------------------------------------
 # ECO on a routed layout

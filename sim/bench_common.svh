@@ -2,10 +2,25 @@
 // bench_common.svh : ports, instance and clocks of the sim benches
 // ---------------------------------------------------------------------------
 
-  localparam real DAC_PERIOD  = 0.888889;
   localparam real MAC_PERIOD  = 2.0;
   localparam real SAMPLE_LEAD = 0.05;
   localparam real DRIVE_DELAY = 0.1;
+
+  // clk_dac period in ns, from +period_ns= where a grade gives it. It is set
+  // in its declaration, so that every initial block reads the grade's value.
+  function automatic real period_option();
+    real period;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.888889;
+    else if (!(period > 0.1))
+      $fatal(1, "+period_ns= gives no usable clk_dac period");
+    return period;
+  endfunction
+
+  real dac_period = period_option();
+
+  initial
+    $display("PERIODS clk_dac %0.6f ns, clk_mac %0.3f ns", dac_period, MAC_PERIOD);
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -77,10 +92,10 @@
   initial begin : dac_clock
     clk_dac = 1'b0;
     forever begin
-      #((dac_edges + 0.5) * DAC_PERIOD - $realtime);
+      #((dac_edges + 0.5) * dac_period - $realtime);
       dac_edges = dac_edges + 1;
       clk_dac   = 1'b1;
-      #(dac_edges * DAC_PERIOD - $realtime);
+      #(dac_edges * dac_period - $realtime);
       clk_dac   = 1'b0;
     end
   end

@@ -17,8 +17,10 @@ import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests" / "cases"))
 
 import chain
+import grades
 import timeline as T
 
 READINGS = 12
@@ -69,9 +71,15 @@ def main():
     parser.add_argument("--out", required=True, help="prefix of the files written")
     parser.add_argument("--same-as", help="prefix of expected files whose words must be the same")
     parser.add_argument("--fd-taps", type=int, default=chain.design_fd_taps())
+    parser.add_argument("--grade", choices=sorted(grades.PERIOD_NS),
+                        help="read the timing over the speed grade's clk_dac periods")
     arguments = parser.parse_args()
 
-    result = T.expected(read_program(arguments.stim), READINGS)
+    # A grade's runs are at the envelope's short end, which the corner reading
+    # takes exactly.
+    if arguments.grade:
+        T.PERIOD_NS = grades.PERIOD_NS[arguments.grade]
+    result = T.expected(read_program(arguments.stim), READINGS, corner=arguments.grade is not None)
     entries = chain_entries(result.runs, arguments.fd_taps)
 
     for chain_index in (0, 1):

@@ -30,6 +30,7 @@ module reset_phase_tb;
   int          seed;
   int          errors;
 
+  int          release_span;
   realtime     dac_release;
   realtime     mac_release;
   realtime     mac_phase_drawn;
@@ -238,7 +239,7 @@ module reset_phase_tb;
                expect_count[chain], differ_count[chain], misplaced_count[chain]);
     $display("RESULT clk_half E_r + %0d, clk_qtr E_r + %0d%s", first_half, first_qtr, text);
     $display("SEED %0d clk_mac phase %0.3f ns, rst_dac_n released at %0.3f ns, rst_mac_n at %0.3f ns, E_r at %0.3f ns",
-             seed, mac_phase_drawn, dac_release, mac_release, (release_edge - 0.5) * DAC_PERIOD);
+             seed, mac_phase_drawn, dac_release, mac_release, (release_edge - 0.5) * dac_period);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -297,8 +298,9 @@ module reset_phase_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    release_span    = int'((dac_period - 0.1) * 1000.0);
     mac_phase_drawn = ($urandom() % 2000) * 0.001;
-    dac_release     = (20 + $urandom() % 40) * DAC_PERIOD + 0.05 + ($urandom() % 789) * 0.001;
+    dac_release     = (20 + $urandom() % 40) * dac_period + 0.05 + ($urandom() % release_span) * 0.001;
     mac_release     = dac_release + (int'($urandom() % 80001) - 40000) * 0.001;
     if (mac_release < 1.0)
       mac_release = 1.0;

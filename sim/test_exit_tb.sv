@@ -97,7 +97,7 @@ module test_exit_tb;
     real phase;
     real dac_gap;
     real mac_gap;
-    half    = DAC_PERIOD / 2.0;
+    half    = dac_period / 2.0;
     phase   = moment / half - $floor(moment / half);
     dac_gap = (phase < 0.5 ? phase : 1.0 - phase) * half;
     if (mac_phase < 0.0)
@@ -206,7 +206,7 @@ module test_exit_tb;
     @(negedge clk_dac);
     #(quiet_delay());
     test_mode = 1'b0;
-    mac_phase = CLOCK_GRID * $ceil($realtime / CLOCK_GRID) + DAC_PERIOD / 2.0 + MAC_OFFSET - MAC_PERIOD / 2.0;
+    mac_phase = CLOCK_GRID * $ceil($realtime / CLOCK_GRID) + dac_period / 2.0 + MAC_OFFSET - MAC_PERIOD / 2.0;
     if (count_override >= 0)
       load_packet_count();
     else
