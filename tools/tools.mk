@@ -75,6 +75,10 @@ run_simulation = $(SIMULATION_TOOL) sim --threads $(SIMULATION_THREADS) -f $(1) 
 # Gate-level runs take the cells' functions without their timing.
 GATE_SIMULATION_OPTIONS = -nospecify
 
+# $(call random_start,seed): every sequential cell of a gate-level run starts
+# at a value drawn from the seed, in place of unknown
+random_start = -initreg random:$(1)
+
 # $(call write_scan_netlist,database,netlist,log)
 write_scan_netlist = SCAN_ODB=$(1) SCAN_NETLIST=$(2) $(LAYOUT_TOOL) -threads $(SIMULATION_THREADS) -no_splash \
   -exit sim/scan_netlist.tcl > $(3) 2>&1 || { tail -20 $(3); false; }
