@@ -826,6 +826,47 @@ reset-sim-bad: reset-sim-case
 	$(call phase_bad,shifted_divider,sim/shifted_divider.patch,first rises)
 	$(call phase_bad,cutover_gap,sim/cutover_gap.patch,places it)
 
+# The reset runs of the case as generated on the scan shift's netlist, the
+# final layout's under own-checks. The netlist's handshake and sequence
+# registers have no reset and stay unknown from an unknown start, so each
+# seed starts every flop at random values of its own. Every seed must pass
+# and give the RESULT line of the RTL runs.
+PHASE_GATES       = $(PHASE_SIM)/gates
+PHASE_GATE_FILES  = $(PHASE_GATES)/files.f
+
+# $(call phase_gate_run,file list,seed,log)
+phase_gate_run = $(call run_simulation,$(1),reset_phase_tb,$(3),$(GATE_SIMULATION_OPTIONS) $(call random_start,$(2)) \
+  +seed=$(2) +stim=$(PHASE_CASE).stim.hex +expect=$(PHASE_SIM)/cutover $(GRADE_OPTIONS))
+
+.PHONY: reset-sim-gates reset-sim-gates-bad
+reset-sim-gates: scan-sim reset-sim-case
+	@mkdir -p $(PHASE_GATES) && rm -f $(PHASE_GATES)/results.txt
+	@{ cat $(OWN_SIMS)/cells/files.f; echo models/fakeram_256x64.sv; echo models/fakeram7_64x28.sv; \
+	  echo $(SCAN_SIM)/netlist.v; echo sim/reset_phase_tb.sv; echo +incdir+sim; echo +define+GATE_PROBES; } > $(PHASE_GATE_FILES)
+	@for seed in $(PHASE_SEEDS); do \
+	  log=$(PHASE_GATES)/seed$$seed.log; \
+	  $(call phase_gate_run,$(PHASE_GATE_FILES),$$seed,$$log) || { grep -E -v '^warning' $$log | tail -12; exit 1; }; \
+	  grep -q '^PHASE PASS' $$log || { echo "FAIL: seed $$seed on the netlist gave no verdict"; exit 1; }; \
+	  grep -E '^(SEED|CUTOVER|SAMPLES)' $$log; grep '^RESULT' $$log >> $(PHASE_GATES)/results.txt; done
+	@if [ $$(wc -l < $(PHASE_GATES)/results.txt) -ne $(words $(PHASE_SEEDS)) ]; then \
+	  echo "FAIL: $$(wc -l < $(PHASE_GATES)/results.txt) RESULT lines from $(words $(PHASE_SEEDS)) runs on the netlist"; false; \
+	elif [ "$$(sort -u $(PHASE_GATES)/results.txt)" != "$$(sort -u $(PHASE_SIM)/cutover_results.txt)" ]; then \
+	  echo "FAIL: the runs on the netlist differ from the RTL runs"; sort $(PHASE_GATES)/results.txt | uniq -c; false; \
+	else echo "PASS: $(words $(PHASE_SEEDS)) runs on the netlist agree with the RTL runs: $$(sort -u $(PHASE_GATES)/results.txt)"; fi
+
+# Seed 11 must fail on a netlist copy whose clk_half and clk_qtr root
+# multiplexers take each other's gated clock.
+reset-sim-gates-bad: reset-sim-gates
+	python3 sim/swap_roots.py $(SCAN_SIM)/netlist.v $(PHASE_GATES)/netlist_swapped.v
+	@sed 's|$(SCAN_SIM)/netlist.v|$(PHASE_GATES)/netlist_swapped.v|' $(PHASE_GATE_FILES) > $(PHASE_GATES)/files_swapped.f
+	@log=$(PHASE_GATES)/swapped_seed11.log; \
+	if $(call phase_gate_run,$(PHASE_GATES)/files_swapped.f,11,$$log); then \
+	  echo "FAIL: the reset run passed the netlist with swapped root clocks"; false; \
+	elif ! grep -q 'PHASE FAIL' $$log; then \
+	  echo "FAIL: the run on the swapped netlist ended without a verdict"; tail -12 $$log; false; \
+	else grep -m 2 -E 'rises' $$log; grep -E '^(SAMPLES|RESULT)' $$log; \
+	  echo "The reset run on the netlist rejects the swapped root clocks."; fi
+
 # Macro accesses: the top-level testbench runs one case under a monitor that
 # counts, for each macro, the clk_qtr cycles with ce_in high, and for each
 # chain and each group of holding registers the edges of its clock. The case
@@ -951,13 +992,14 @@ memory-gate-bad: memory-gate
 
 .PHONY: own-sims own-sims-1g25
 own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
-          status-unit status-unit-bad memory-gate memory-gate-bad
+          reset-sim-gates reset-sim-gates-bad status-unit status-unit-bad memory-gate memory-gate-bad
 
 # The reset runs, the four-state run and the test mode exit with their
 # failing inputs at the 1.25 GHz grade's clk_dac period, and the scan shift
-# whose netlist the test mode exit takes
+# whose netlist the test mode exit and the netlist's reset runs take
 own-sims-1g25:
-	$(MAKE) scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad OWN_SIM_GRADE=1g25
+	$(MAKE) scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
+	  reset-sim-gates reset-sim-gates-bad OWN_SIM_GRADE=1g25
 
 # ---------------------------------------------------------------------------
 # ECO on a routed layout

@@ -15,6 +15,7 @@ module reset_phase_tb;
   localparam int PROGRAM_EDGE = 128;
   localparam int IDLE_END     = 2000;
   localparam int IDLE_BOUND   = 50000;
+  localparam real TIMEOUT_NS  = 1.0e6;
 
   localparam logic [7:0] OP_END      = 8'h00;
   localparam logic [7:0] OP_WORD     = 8'h01;
@@ -75,8 +76,22 @@ module reset_phase_tb;
   // ---------------------------------------------------------------------------
   // E_r and the divided clocks
   // ---------------------------------------------------------------------------
+  // The netlist keeps no hierarchy, so there the root clocks are taken at
+  // their multiplexers and strobe_seen is rebuilt from the flops behind it,
+  // each of which holds the inverse of its RTL register at QN.
 
-  always @(posedge dut.u_clkgen.clk_half_root) begin
+`ifdef GATE_PROBES
+  `define HALF_ROOT   dut.\u_clkgen.u_mux_half.u_mux .Y
+  `define QTR_ROOT    dut.\u_clkgen.u_mux_qtr.u_mux .Y
+  `define STROBE_SEEN (!dut.\u_clkgen.release_all$_DFFE_PP_ .QN && \
+                       dut.\u_strobe.u_toggle_sync.stage_last$_DFF_P_ .QN != dut.\u_strobe.toggle_taken$_DFF_P_ .QN)
+`else
+  `define HALF_ROOT   dut.u_clkgen.clk_half_root
+  `define QTR_ROOT    dut.u_clkgen.clk_qtr_root
+  `define STROBE_SEEN dut.strobe_seen
+`endif
+
+  always @(posedge `HALF_ROOT) begin
     if (released) begin
       if (half_rises == 0) begin
         first_half = edge_index();
@@ -88,7 +103,7 @@ module reset_phase_tb;
     end
   end
 
-  always @(posedge dut.u_clkgen.clk_qtr_root) begin
+  always @(posedge `QTR_ROOT) begin
     if (released) begin
       if (qtr_rises == 0) begin
         first_qtr = edge_index();
@@ -97,7 +112,7 @@ module reset_phase_tb;
       end else if ((edge_index() - first_qtr) % 4 != 0)
         fail($sformatf("clk_qtr rises at E_r + %0d", edge_index()));
       qtr_rises++;
-      if (dut.strobe_seen === 1'b1 && strobe_count < RECORD_DEPTH) begin
+      if (`STROBE_SEEN === 1'b1 && strobe_count < RECORD_DEPTH) begin
         strobe_edge[strobe_count] = edge_index();
         strobe_count++;
         $display("T_s %0d at E_r + %0d", strobe_count, edge_index());
@@ -241,6 +256,13 @@ module reset_phase_tb;
     $display("SEED %0d clk_mac phase %0.3f ns, rst_dac_n released at %0.3f ns, rst_mac_n at %0.3f ns, E_r at %0.3f ns",
              seed, mac_phase_drawn, dac_release, mac_release, (release_edge - 0.5) * dac_period);
   endtask
+
+  // A link that never becomes ready would hold the player for good.
+  initial begin : watchdog
+    #(TIMEOUT_NS);
+    $error("PHASE FAIL: no verdict after %0.0f ns", TIMEOUT_NS);
+    $finish;
+  end
 
   // ---------------------------------------------------------------------------
   // Resets released at random times, then the program
