@@ -6,19 +6,27 @@
 Chitral-ULSW own checks
 =======================
 
-Six simulations of the project's own cover what the sign-off command does
-not run: a scan shift through every chain of the stitched netlist, a bench
-case on the same netlist after a scan load and both resets, a four-state run
-of the RTL through reset, reset runs over several seeds that hold the
-divider phase and the cutover landing, a bench of the status unit alone for
-the OVERFLOW count, and a bench of the replay banks and sequence maps for
-their clock gates. ``make own-sims`` runs all six, each with bad inputs on
-which it must fail, and exits nonzero on any failure. The benches and their
-scripts are in ``sim/``, and every run builds in ``build/own_sims``.
+Seven simulations of the project's own cover what the sign-off command
+does not run: a scan shift through every chain of the stitched netlist, a
+bench case on the same netlist after a scan load and both resets, a
+four-state run of the RTL through reset, reset runs over several seeds that
+hold the divider phase and the cutover landing, the same reset runs on the
+netlist, a bench of the status unit alone for the OVERFLOW count, and a
+bench of the replay banks and sequence maps for their clock gates. ``make
+own-sims`` runs all seven, each with bad inputs on which it must fail, and
+exits nonzero on any failure. The benches and their scripts are in
+``sim/``, and every run builds in ``build/own_sims``.
+
+The benches run clk_dac at 888.889 ps, the 1.125 GHz grade's period, unless
+a grade is named (section 1.8). ``make own-sims-1g25`` runs the test mode
+exit, the four-state run and the reset runs on the RTL and on the netlist,
+with their bad inputs and the scan shift whose netlist they take, at the
+1.25 GHz grade's 800 ps.
 
 ``make own-checks`` first runs the layout checks on the final layout (the
 clock report, the clock gate checks, the hand-off checks and the floorplan
-check, whose results are given in section 3) and then the six simulations.
+check, whose results are given in section 3) and then the simulations at
+both grades.
 
 1 Checks
 ========
@@ -33,6 +41,10 @@ Scan shift   scan-sim         netlist written from the final layout's database,
 Four-state   xcheck           RTL, every register starting unknown
 Reset phase  reset-sim        RTL over seeds 1 to 10, in two runs of the cutover
                               case
+Reset phase  reset-sim-gates  the scan shift's netlist over seeds 1 to 10, each
+on netlist                    from its own random power-up state, in the cutover
+                              case as generated, with the kit's cell models and
+                              the project's RAM models, without timing
 Test exit    test-exit        the scan shift's netlist after a scan load, with
                               the kit's cell models and the project's RAM
                               models, without timing
@@ -124,11 +136,12 @@ run, so the run was kept at 400 cycles.
 -----------------------------------
 
 Each seed draws the clk_mac phase, the release of rst_dac_n between 20 and
-60 clk_dac cycles and at least 50 ps from a clk_dac edge, and the release of
-rst_mac_n up to 40 ns before or after it. The bench counts clk_dac edges
-from E_r and observes the divided root clocks inside the clock generator.
-Both must first rise at E_r + 8 as Chitral-ULSW interface, section 8.1,
-states, clk_qtr every fourth edge after it and clk_half every second.
+60 clk_dac cycles and at least 50 ps from a falling clk_dac edge, and the
+release of rst_mac_n up to 40 ns before or after it. The bench counts
+clk_dac edges from E_r and observes the divided root clocks inside the
+clock generator. Both must first rise at E_r + 8 as Chitral-ULSW interface,
+section 8.1, states, clk_qtr every fourth edge after it and clk_half every
+second.
 
 The case's program starts at the first clk_mac drive point after E_r + 128,
 by which edge ing_ready is high in every seed, so its time base is E_r
@@ -276,6 +289,45 @@ memory model clocked by the ungated clk_qtr. The run passes with ``MEMGATE
 PASS`` and no ``MEMGATE FAIL``. Its rules of expected access, checks and
 scenarios are given in the test plan (Chitral-ULSW testbench, section 12).
 
+1.7 Reset phase on the netlist
+------------------------------
+
+``make reset-sim-gates`` plays the cutover case as generated on the netlist
+that the scan shift writes, the final layout's under ``make own-checks``,
+with the reset bench of section 1.3 over seeds 1 to 10. The netlist keeps
+no hierarchy, so the bench takes the divided root clocks at the outputs of
+their root multiplexers and builds strobe_seen from the release flag and
+the two strobe toggle flops, each of which holds the inverse of its RTL
+register at QN.
+
+The netlist cannot start from unknown. The handshake registers of the
+ingest FIFO (requests, acknowledges and Gray pointers) have no reset, and
+the RTL resolves them only because an unknown condition takes the else
+branch of an if statement. In the kit's cell models they stay unknown, so
+ing_ready is unknown at E_r + 128 and the player would wait until the
+bench's time-out of 1 ms. Each seed therefore starts every flop and latch
+at random values drawn from the seed itself, which makes each run a start
+from a different power-up state. The RAMs start unknown. Every seed must
+pass and give the RESULT line of the RTL runs of the same case.
+
+1.8 Clock ratio
+---------------
+
+``OWN_SIM_GRADE=1g25`` on any own simulation runs it at the 1.25 GHz
+grade. The make target then passes the clk_dac period of design_1g25.json
+to the bench (``+period_ns=0.8``), plays the grade's case files
+(``NAME_1g25``, Chitral-ULSW testbench, section 14), has the reference
+model read the timing over the grade's envelope of 0.8 to 0.888889 ns and
+builds in ``build/own_sims_1g25``. clk_mac stays at 2 ns. A name without a
+design description fails before any run, and a bench fails at once on a
+period that it cannot use. Every bench prints its periods on a PERIODS
+line.
+
+The scan shift runs only scan_clk, so its result is the same at both
+grades. It runs under the grade because the test mode exit and the reset
+runs on the netlist take its netlist. The status unit and memory gate
+benches keep their own clk_qtr of 3.556 ns and are not run at the grade.
+
 2 Failing inputs
 ================
 
@@ -317,6 +369,11 @@ Reset phase  reset-sim-bad    seed 11 of the case as generated on an RTL copy wh
                               8 edges after its place, 3,976 and 4,055 samples
                               differ from the model, and each chain sends 8 samples
                               too many.
+Reset phase  reset-sim-gates  seed 11 on a netlist copy whose clk_half and clk_qtr
+on netlist   -bad             root multiplexers take each other's gated clock
+                              (``swap_roots.py``). clk_qtr rises on every second
+                              edge after E_r + 8, no sample is sent, and the run
+                              ends with 3,185 faults (section 8).
 Test exit    test-exit-bad    the same run with rst_dac_n alone after test mode and
                               rst_mac_n held high. The packet count of 94 that the
                               shift left survives the converter reset, so the MAC
@@ -541,6 +598,35 @@ release each reset once, at the start, and play only the cutover case. The
 specified latency of 55 cycles is held by the sign-off bench, not here,
 since the places of the samples are relative to each run.
 
+The release of rst_dac_n is kept 50 ps from the falling clk_dac edges only,
+and the rising edge that becomes E_r may follow it closely. The closest
+releases were 21 ps before E_r in seed 3 at 1.125 GHz and 20 ps in seed 5
+at 1.25 GHz. Without timing this only decides which edge is E_r, and no
+release shares a time step with an edge.
+
+The reset runs on the netlist cover ten random power-up states at each
+grade and the case as generated only, without the spaced copy. They show
+that the netlist leaves those states as the RTL leaves unknown, not that it
+does so from every state.
+
+The four-state run was tried on the netlist at 1.25 GHz with the port
+checks, the chain clock counts and the flush, and failed on three counts.
+scan_out was unknown throughout, because the scan flops at the chain ends
+have no reset and the RTL has no chains. Chain 1's three clocks were
+unknown after the flush. Its enable follows the cutover's serving, armed
+and drain registers, which are reset but are then loaded under swap and
+arm_request, whose inputs include registers without reset that the run
+never writes (among them slot_seq and last_seq). The RTL takes the else
+branch on an unknown swap and so keeps chain 1 off. With the random
+releases of the reset runs, ing_ready was also unknown at E_r + 128, from
+the ingest FIFO's handshake registers of section 1.7. These are the cell
+models' pessimism where the RTL resolves an unknown condition by its else
+branch, and not a fault that the run has shown. No own check rules out a
+power-up state from which chain 1's clocks keep running, but the reset runs
+on the netlist from twenty random power-up states sent every sample on its
+chain at its place. The four-state run on the netlist is not a make
+target, and the run of section 1.2 stays on the RTL.
+
 The status unit bench simulates the status unit's RTL alone and without
 timing. Its limits are given with the bench in the test plan
 (Chitral-ULSW testbench, section 11.3).
@@ -684,8 +770,142 @@ Reset phase            reset-sim               10 and 10 runs agree
                        reset-sim-bad           rejects both copies
 Status unit bench      status-unit             passes; rejects all four copies
 Memory gate bench      memory-gate             passes; rejects all four copies
-Grade description      grade_design.py --check passes; fails on a stale copy
+Grade description      check-model             grade_design.py --check passes,
+                                               fails on a stale copy
 =====================  ======================  ====================================
 
-The own simulations run at the 1.125 GHz clock ratio, as before; the
-sign-off's bench and gate-level runs are the only ones at 0.8 ns.
+In that run the own simulations ran at the 1.125 GHz clock ratio only, and
+the sign-off's bench and gate-level runs were the only ones at 0.8 ns.
+Section 8 gives the own simulations of release 1.6 at both ratios.
+
+8 Release 1.6 at both clock ratios
+==================================
+
+The own simulations whose result depends on the clock ratio were run on
+release 1.6 at both grades with ``make own-sims`` and ``make
+own-sims-1g25``, both with ``SCAN_ODB`` set to the final layout's database,
+as ``make own-checks`` sets it, at commit d59ed40. The final database and
+scan chain report were those of release 1.6's layout, whose final DEF and
+netlist are byte for byte those of run r22_release, and they were read and
+never rebuilt. The RTL is release 1.6's, unchanged since. At one simulation thread
+``make own-sims`` took 114 s and ``make own-sims-1g25`` 144 s.
+
+The clocks and cases of each grade are given below.
+
+=========  ===========  ===========  ===========  ==========  =============
+Grade      clk_dac      clk_half     clk_qtr      clk_mac     Cases
+=========  ===========  ===========  ===========  ==========  =============
+1.125 GHz  888.889 ps   1777.778 ps  3555.556 ps  2000 ps     NAME
+1.25 GHz   800 ps       1600 ps      3200 ps      2000 ps     NAME_1g25
+=========  ===========  ===========  ===========  ==========  =============
+
+The grade's cutover case differs from the 1.125 GHz one in 8 of its 224
+steps and its reset_dac case in 5 of 120, all clk_dac waits, and both give
+the same samples and status words as the 1.125 GHz cases.
+
+8.1 Results
+-----------
+
+Every check passed at both grades, and no miss is left. The results are
+given below.
+
+============  ==================================  ==================================
+Check         1.125 GHz                           1.25 GHz
+============  ==================================  ==================================
+Scan shift    16 of 16 chains flushed in 935      the same run, since only scan_clk
+              shifts, lengths 677 to 679          runs
+Test mode     reset_dac passes. 743 shifts of     reset_dac_1g25 passes with the
+exit          seed 1 leave the packet count at    same figures, released at
+              150, which the resets clear. tx0    7,480.900 ns
+              3,970 of 3,970, tx1 0 of 0, 14 of
+              14 status words, released at
+              7,480.994 ns
+Four-state    passes. The flush ends at E_r +     passes with the same edge counts
+reset         296, every probed stage output is
+              known from E_r + 105. Chain clock
+              edges in the flush 297 (clk_dac),
+              145 (clk_half) and 73 (clk_qtr)
+              on each chain, after it 94, 47 and
+              23 on chain 0 and none on chain 1
+Reset phase,  10 of 10 seeds agree. The divided   10 of 10 seeds agree on the same
+as generated  clocks first rise at E_r + 8. tx1   RESULT line. T_s of the first run
+              lands at T_s + 2,788 and tx0 at     at E_r + 752 in seeds 2, 5, 6, 7
+              T_s + 2,784, both on edge 0 of      and 9, and E_r + 756 in seeds 1,
+              the clk_qtr cycle, and all 5,284    3, 4, 8 and 10
+              and 5,524 samples equal the model
+              at their places. T_s of the first
+              run at E_r + 748 in seeds 1 and 4,
+              E_r + 752 in seeds 2, 3, 5 and 7
+              to 10, E_r + 756 in seed 6
+Reset phase,  10 of 10 seeds agree, T_s + 144     10 of 10 seeds agree on the same
+spaced        (tx1) and T_s + 140 (tx0), all      RESULT line and sample counts
+              5,408 and 5,648 samples at their
+              places
+Reset phase   10 of 10 seeds give the RTL runs'   10 of 10 seeds give the RTL runs'
+on netlist    RESULT line, every seed's first     RESULT line, every seed's first
+              strobe at the edge of its RTL run,  strobe at the edge of its RTL run,
+              all samples at their places         all samples at their places
+============  ==================================  ==================================
+
+In clk_dac edges from E_r the divider, the flush and the cutover landings
+are the same at both grades, as section 10.3 of the Chitral-ULSW block plan
+requires of the grade. Only the capture of the first strobe moves, by one
+or two clk_qtr cycles in six seeds, with the clk_mac phase against the
+shorter clk_qtr, and the landings are counted from it.
+
+8.2 Failing inputs
+------------------
+
+Each bad input was rejected at both grades. Their outcomes are given
+below.
+
+=====================  =============================  =============================
+Target and input       1.125 GHz                      1.25 GHz
+=====================  =============================  =============================
+scan-sim-bad           chains 9 and 14 broken, 256    the same run
+                       of 256 and 131 of 257 bits
+test-exit-bad          the count of 150 survives the  the same outcome
+                       converter reset. 7 errors,
+                       the first status word 0,
+                       28000000 where 2C000200 is
+                       expected. tx0 0 of 3,970,
+                       status 5 of 14
+xcheck-bad,            tx0_valid and tx1_valid        153 edges
+no_reset_tx_valid      unknown on 142 edges
+xcheck-bad,            tx0_data and tx1_data unknown  153 edges
+no_output_reset        on 142 edges
+xcheck-bad,            18 stage outputs of chain 1    18 stage outputs
+no_chain_flush         unknown at the end
+xcheck-bad,            chain 1's clk_half runs 47     47 edges, 8 stage outputs
+inverted_half_flush    edges after the flush, 8
+                       stage outputs unknown
+reset-sim-bad,         divided clocks first rise at   the same
+shifted_divider        E_r + 6, both landings on
+                       edge 2 of the clk_qtr cycle
+reset-sim-bad,         tx1 lands at T_s + 2,796, 8    the same, tx0 at T_s + 867
+cutover_gap            edges late, 3,976 and 4,055
+                       samples differ, 8 extra on
+                       each chain, tx0 at T_s + 871
+reset-sim-gates-bad    clk_qtr on every second edge,  the same, 3,198 faults
+                       no sample, 3,185 faults
+=====================  =============================  =============================
+
+The four-state copies fail on 11 more edges at 1.25 GHz because the 88 ns
+from the start of the checks to the release hold 110 clk_dac cycles at
+800 ps and 99 at 888.889 ps. The scan and test mode exit figures differ
+from those of section 2 because they come from release 1.6's netlist.
+
+The set of locked cases that the grade keeps (workload) and the grade's
+clk_dac envelope are defined once, in tests/cases/grades.py, which the case
+generator, grade_design.py and the reset runs' reference script read.
+Regenerated after the change, the 124 case files of both grades and design_1g25.json
+are byte for byte as before, ``make check-model`` passes, and
+``grade_design.py --check`` fails on a stale description.
+
+8.3 Not covered
+---------------
+
+The status unit bench, whose clk_qtr against clk_mac also follows the
+grade, still runs at 3.556 ns only. The four-state run stays on the RTL
+(section 4), and the reset runs on the netlist cover the case as generated
+from ten random power-up states at each grade.
