@@ -898,9 +898,9 @@ from those of section 2 because they come from release 1.6's netlist.
 The set of locked cases that the grade keeps (workload) and the grade's
 clk_dac envelope are defined once, in tests/cases/grades.py, which the case
 generator, grade_design.py and the reset runs' reference script read.
-Regenerated after the change, the 124 case files of both grades and design_1g25.json
-are byte for byte as before, ``make check-model`` passes, and
-``grade_design.py --check`` fails on a stale description.
+Regenerated after the change, the 124 case files of both grades and
+design_1g25.json are byte for byte as before, ``make check-model`` passes,
+and ``grade_design.py --check`` fails on a stale description.
 
 8.3 Not covered
 ---------------
