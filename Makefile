@@ -269,7 +269,7 @@ ci-signoff:
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff_ci_1g25
 
 .PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims
+ci: check-model ci-signoff ci-layout own-sims own-sims-1g25
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -302,6 +302,7 @@ own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	$(MAKE) clock-report clock-report-bad gating-report gating-report-bad check-sdc-bad check-views-bad
 	$(MAKE) check-floorplan check-floorplan-bad PLACED_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def
 	$(MAKE) own-sims SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb
+	$(MAKE) own-sims-1g25 SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -633,7 +634,24 @@ congestion-bad: congestion
 # Own simulations
 # ---------------------------------------------------------------------------
 
-OWN_SIMS     = build/own_sims
+# Clock ratio of the own simulations. OWN_SIM_GRADE=1g25 runs the benches
+# at the clk_dac period of design_1g25.json, plays the grade's cases
+# (NAME_1g25) and writes to a folder of its own; left empty, they run at
+# 1.125 GHz as before. The scan shift has no functional clock, so only its
+# folder follows the grade.
+OWN_SIM_GRADE =
+GRADE_SUFFIX  = $(if $(OWN_SIM_GRADE),_$(OWN_SIM_GRADE))
+ifneq ($(OWN_SIM_GRADE),)
+GRADE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(*[clock["period_ns"] for clock in \
+  json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_dac"])' design_$(OWN_SIM_GRADE).json 2> /dev/null)
+ifeq ($(words $(GRADE_PERIOD_NS)),0)
+$(error OWN_SIM_GRADE=$(OWN_SIM_GRADE): design_$(OWN_SIM_GRADE).json gives no clk_dac period)
+endif
+endif
+GRADE_OPTIONS = $(if $(OWN_SIM_GRADE),+period_ns=$(GRADE_PERIOD_NS))
+GRADE_MODEL   = $(if $(OWN_SIM_GRADE),--grade $(OWN_SIM_GRADE))
+
+OWN_SIMS     = build/own_sims$(GRADE_SUFFIX)
 SCAN_SIM     = $(OWN_SIMS)/scan
 SCAN_ODB     = $(BUILD)/5_scan_stitch.odb
 SCAN_REPORT  = $(REPORTS)/scan_chains.rpt
@@ -678,7 +696,7 @@ TEST_EXIT_FILES = $(TEST_EXIT_SIM)/files.f
 
 # $(call test_exit_run,resets,log)
 test_exit_run = $(call run_simulation,$(TEST_EXIT_FILES),test_exit_tb,$(2),$(GATE_SIMULATION_OPTIONS) \
-  +lengths=$(SCAN_SIM)/lengths.hex +case=$(TEST_EXIT_CASE) +resets=$(1))
+  +lengths=$(SCAN_SIM)/lengths.hex +case=$(TEST_EXIT_CASE)$(GRADE_SUFFIX) +resets=$(1) $(GRADE_OPTIONS))
 
 .PHONY: test-exit test-exit-bad
 test-exit: scan-sim
@@ -712,7 +730,7 @@ $(XCHECK_FILES): FORCE
 
 .PHONY: xcheck xcheck-bad
 xcheck: $(XCHECK_FILES)
-	@$(call run_simulation,$(XCHECK_FILES),reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
+	@$(call run_simulation,$(XCHECK_FILES),reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log,$(GRADE_OPTIONS)) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
 	@grep XCHECK $(XCHECK_SIM)/xcheck.log
 
 # $(call patched_rtl,folder,patch,file list): a copy of rtl/ in the folder
@@ -727,7 +745,7 @@ endef
 # patched copy of the RTL must fail with its verdict and show the pattern
 define xcheck_bad
 $(call patched_rtl,$(XCHECK_SIM)/$(1),$(2),$(XCHECK_FILES))
-	@if $(call run_simulation,$(XCHECK_SIM)/$(1)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/$(1)/xcheck.log); then \
+	@if $(call run_simulation,$(XCHECK_SIM)/$(1)/files.f,reset_xcheck_tb,$(XCHECK_SIM)/$(1)/xcheck.log,$(GRADE_OPTIONS)); then \
 	  echo "FAIL: the four-state run passed $(2)"; false; \
 	elif ! grep -q 'XCHECK FAIL' $(XCHECK_SIM)/$(1)/xcheck.log || ! grep -q -E '$(3)' $(XCHECK_SIM)/$(1)/xcheck.log; then \
 	  echo "FAIL: the four-state run on $(2) failed without showing '$(3)'"; tail -12 $(XCHECK_SIM)/$(1)/xcheck.log; false; \
@@ -751,11 +769,11 @@ xcheck-bad: $(XCHECK_FILES)
 # run of frames. Every seed must pass and give the same RESULT line.
 PHASE_SIM   = $(OWN_SIMS)/phase
 PHASE_SEEDS = 1 2 3 4 5 6 7 8 9 10
-PHASE_CASE  = tests/cases/cutover
+PHASE_CASE  = tests/cases/cutover$(GRADE_SUFFIX)
 PHASE_FILES = $(PHASE_SIM)/files.f
 
 # $(call phase_run,file list,stimulus,expected prefix,seed,log)
-phase_run = $(call run_simulation,$(1),reset_phase_tb,$(5),+seed=$(4) +stim=$(2) +expect=$(3))
+phase_run = $(call run_simulation,$(1),reset_phase_tb,$(5),+seed=$(4) +stim=$(2) +expect=$(3) $(GRADE_OPTIONS))
 
 # $(call phase_seeds,name,stimulus)
 define phase_seeds
@@ -781,12 +799,12 @@ $(PHASE_FILES): FORCE
 reset-sim: reset-sim-case reset-sim-spaced
 
 reset-sim-case: $(PHASE_FILES)
-	python3 sim/expected_samples.py --stim $(PHASE_CASE).stim.hex --out $(PHASE_SIM)/cutover --same-as $(PHASE_CASE)
+	python3 sim/expected_samples.py --stim $(PHASE_CASE).stim.hex --out $(PHASE_SIM)/cutover --same-as $(PHASE_CASE) $(GRADE_MODEL)
 	$(call phase_seeds,cutover,$(PHASE_CASE).stim.hex)
 
 reset-sim-spaced: $(PHASE_FILES)
 	python3 sim/space_strobes.py $(PHASE_CASE).stim.hex $(PHASE_SIM)/cutover_spaced.stim.hex 12288
-	python3 sim/expected_samples.py --stim $(PHASE_SIM)/cutover_spaced.stim.hex --out $(PHASE_SIM)/cutover_spaced
+	python3 sim/expected_samples.py --stim $(PHASE_SIM)/cutover_spaced.stim.hex --out $(PHASE_SIM)/cutover_spaced $(GRADE_MODEL)
 	$(call phase_seeds,cutover_spaced,$(PHASE_SIM)/cutover_spaced.stim.hex)
 
 # $(call phase_bad,name,patch,pattern of the faults shown): seed 11 of the
@@ -808,6 +826,47 @@ endef
 reset-sim-bad: reset-sim-case
 	$(call phase_bad,shifted_divider,sim/shifted_divider.patch,first rises)
 	$(call phase_bad,cutover_gap,sim/cutover_gap.patch,places it)
+
+# The reset runs of the case as generated on the scan shift's netlist, the
+# final layout's under own-checks. The netlist's handshake and sequence
+# registers have no reset and stay unknown from an unknown start, so each
+# seed starts every flop at random values of its own. Every seed must pass
+# and give the RESULT line of the RTL runs.
+PHASE_GATES       = $(PHASE_SIM)/gates
+PHASE_GATE_FILES  = $(PHASE_GATES)/files.f
+
+# $(call phase_gate_run,file list,seed,log)
+phase_gate_run = $(call run_simulation,$(1),reset_phase_tb,$(3),$(GATE_SIMULATION_OPTIONS) $(call random_start,$(2)) \
+  +seed=$(2) +stim=$(PHASE_CASE).stim.hex +expect=$(PHASE_SIM)/cutover $(GRADE_OPTIONS))
+
+.PHONY: reset-sim-gates reset-sim-gates-bad
+reset-sim-gates: scan-sim reset-sim-case
+	@mkdir -p $(PHASE_GATES) && rm -f $(PHASE_GATES)/results.txt
+	@{ cat $(OWN_SIMS)/cells/files.f; echo models/fakeram_256x64.sv; echo models/fakeram7_64x28.sv; \
+	  echo $(SCAN_SIM)/netlist.v; echo sim/reset_phase_tb.sv; echo +incdir+sim; echo +define+GATE_PROBES; } > $(PHASE_GATE_FILES)
+	@for seed in $(PHASE_SEEDS); do \
+	  log=$(PHASE_GATES)/seed$$seed.log; \
+	  $(call phase_gate_run,$(PHASE_GATE_FILES),$$seed,$$log) || { grep -E -v '^warning' $$log | tail -12; exit 1; }; \
+	  grep -q '^PHASE PASS' $$log || { echo "FAIL: seed $$seed on the netlist gave no verdict"; exit 1; }; \
+	  grep -E '^(SEED|CUTOVER|SAMPLES)' $$log; grep '^RESULT' $$log >> $(PHASE_GATES)/results.txt; done
+	@if [ $$(wc -l < $(PHASE_GATES)/results.txt) -ne $(words $(PHASE_SEEDS)) ]; then \
+	  echo "FAIL: $$(wc -l < $(PHASE_GATES)/results.txt) RESULT lines from $(words $(PHASE_SEEDS)) runs on the netlist"; false; \
+	elif [ "$$(sort -u $(PHASE_GATES)/results.txt)" != "$$(sort -u $(PHASE_SIM)/cutover_results.txt)" ]; then \
+	  echo "FAIL: the runs on the netlist differ from the RTL runs"; sort $(PHASE_GATES)/results.txt | uniq -c; false; \
+	else echo "PASS: $(words $(PHASE_SEEDS)) runs on the netlist agree with the RTL runs: $$(sort -u $(PHASE_GATES)/results.txt)"; fi
+
+# Seed 11 must fail on a netlist copy whose clk_half and clk_qtr root
+# multiplexers take each other's gated clock.
+reset-sim-gates-bad: reset-sim-gates
+	python3 sim/swap_roots.py $(SCAN_SIM)/netlist.v $(PHASE_GATES)/netlist_swapped.v
+	@sed 's|$(SCAN_SIM)/netlist.v|$(PHASE_GATES)/netlist_swapped.v|' $(PHASE_GATE_FILES) > $(PHASE_GATES)/files_swapped.f
+	@log=$(PHASE_GATES)/swapped_seed11.log; \
+	if $(call phase_gate_run,$(PHASE_GATES)/files_swapped.f,11,$$log); then \
+	  echo "FAIL: the reset run passed the netlist with swapped root clocks"; false; \
+	elif ! grep -q 'PHASE FAIL' $$log; then \
+	  echo "FAIL: the run on the swapped netlist ended without a verdict"; tail -12 $$log; false; \
+	else grep -m 2 -E 'rises' $$log; grep -E '^(SAMPLES|RESULT)' $$log; \
+	  echo "The reset run on the netlist rejects the swapped root clocks."; fi
 
 # Macro accesses: the top-level testbench runs one case under a monitor that
 # counts, for each macro, the clk_qtr cycles with ce_in high, and for each
@@ -1034,9 +1093,17 @@ replay-unit-bad: replay-unit
 # All own simulations with their failing inputs
 # ---------------------------------------------------------------------------
 
-.PHONY: own-sims
+.PHONY: own-sims own-sims-1g25
 own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
-          status-unit status-unit-bad memory-gate memory-gate-bad replay-unit replay-unit-bad
+          reset-sim-gates reset-sim-gates-bad status-unit status-unit-bad memory-gate memory-gate-bad \
+          replay-unit replay-unit-bad
+
+# The reset runs, the four-state run and the test mode exit with their
+# failing inputs at the 1.25 GHz grade's clk_dac period, and the scan shift
+# whose netlist the test mode exit and the netlist's reset runs take
+own-sims-1g25:
+	$(MAKE) scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
+	  reset-sim-gates reset-sim-gates-bad OWN_SIM_GRADE=1g25
 
 # ---------------------------------------------------------------------------
 # ECO on a routed layout
