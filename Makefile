@@ -2,16 +2,45 @@
 # Makefile : synthesis and physical flow of chitral_ulsw
 # ---------------------------------------------------------------------------
 
-include flow/settings.mk
+# ---------------------------------------------------------------------------
+# Layouts
+# ---------------------------------------------------------------------------
+
+# Each layout has its own settings, sources, constraints, sign-off
+# configuration and build folder, and runs the same stage scripts. The
+# default is release 1.6's; make LAYOUT=chitral_ulsw_4bank builds the
+# four-bank derivative.
+LAYOUT ?= chitral_ulsw
+
+ifeq ($(LAYOUT),chitral_ulsw)
+SETTINGS       = flow/settings.mk
+RTL_FILE_LIST  = rtl/files.f
+# The layout is built to the 1.25 GHz grade's functional constraints, which
+# read the 1.125 GHz part's and set the grade's periods.
+SDC_FUNC       = constraints/func_1g25.sdc
+SDC_FUNC_FILES = $(SDC_FUNC) constraints/func.sdc
+SDC_SHIFT      = constraints/shift.sdc
+EARLY_OUT      = build/signoff_early_flow
+else ifeq ($(LAYOUT),chitral_ulsw_4bank)
+SETTINGS       = flow/settings_4bank.mk
+RTL_FILE_LIST  = rtl/files_4bank.f
+SDC_FUNC       = constraints/func_4bank.sdc
+SDC_FUNC_FILES = $(SDC_FUNC) constraints/func.sdc
+SDC_SHIFT      = constraints/shift_4bank.sdc
+EARLY_OUT      = build/signoff_early_4bank
+else
+$(error unknown layout $(LAYOUT): chitral_ulsw or chitral_ulsw_4bank)
+endif
+
+include $(SETTINGS)
 include tools/tools.mk
 
 DESIGN_TOP     = chitral_ulsw
-RTL_FILE_LIST  = rtl/files.f
-BUILD          = build/$(DESIGN_TOP)
+BUILD          = build/$(LAYOUT)
 HASHES         = $(BUILD)/hashes
 LOGS           = $(BUILD)/logs
 REPORTS        = $(BUILD)/reports
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG = signoff/$(LAYOUT).toml
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -26,16 +55,11 @@ LIBS_SLOW    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(s
                $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
 LIBS_FAST    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(LIB_GROUPS)))))
 LIBS_TYPICAL = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_TT_,$(subst %,$(vt),$(LIB_GROUPS)))))
-# The layout is built to the 1.25 GHz grade's functional constraints, which
-# read the 1.125 GHz part's and set the grade's periods.
-SDC_FUNC       = constraints/func_1g25.sdc
-SDC_FUNC_FILES = $(SDC_FUNC) constraints/func.sdc
-SDC_SHIFT      = constraints/shift.sdc
 SYNTH_DIR    = $(BUILD)/synth
 SYNTH_LIBS   = $(LIBS_SLOW)
 
 export DESIGN_TOP RTL_FILE_LIST SYNTH_DIR LIBS_SLOW LIBS_FAST LIBS_TYPICAL SDC_FUNC SDC_SHIFT REPORTS
-export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\)[[:space:]]*=.*/\1/p' flow/settings.mk)
+export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\)[[:space:]]*=.*/\1/p' $(SETTINGS))
 
 # ---------------------------------------------------------------------------
 # Content hashes
@@ -205,20 +229,20 @@ check-design-bad: $(BUILD)/5_scan_stitch.odb
 PLACED_DEF = $(BUILD)/6_detail_place.def
 STITCHED_DEF = $(BUILD)/5_scan_stitch.def
 check-floorplan: $(BUILD)/6_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(STITCHED_DEF) --settings flow/settings.mk \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(STITCHED_DEF) --settings $(SETTINGS) \
 	  --platform $(PLATFORM_DIR)
 
 # The check must fail on the recorded bad floorplan.
 check-floorplan-bad: $(BUILD)/6_detail_place.odb
 	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def $(STITCHED_DEF) $(BUILD)/bad_start.def
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/bad_floorplan.def --start-def $(BUILD)/bad_start.def \
-	  --settings flow/settings.mk --platform $(PLATFORM_DIR) > $(REPORTS)/check_floorplan_bad.txt; then \
+	  --settings $(SETTINGS) --platform $(PLATFORM_DIR) > $(REPORTS)/check_floorplan_bad.txt; then \
 	  echo "FAIL: the floorplan check passed the bad floorplan"; false; \
 	else grep FAULT $(REPORTS)/check_floorplan_bad.txt; echo "The floorplan check rejects the bad floorplan."; fi
 
 .PHONY: signoff-early
 signoff-early: $(BUILD)/6_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out build/signoff_early_flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out $(EARLY_OUT)
 
 # The flow's part of continuous integration
 .PHONY: ci-layout
@@ -398,7 +422,7 @@ compare_boundary = python3 scripts/compare_slack.py --tolerance $(BOUNDARY_ABOVE
 
 check_context = test -s $(1) && ! grep -nE "^[^\#]*set_driving_cell" $(1)
 check_abstract = python3 scripts/check_abstract.py --lef $(1) --def $(FINAL_DIR)/$(DESIGN_TOP).def \
-  --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --liberty $(VIEW_DIR)/$(DESIGN_TOP).ss.lib --settings flow/settings.mk
+  --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --liberty $(VIEW_DIR)/$(DESIGN_TOP).ss.lib --settings $(SETTINGS)
 
 .PHONY: check-views check-views-bad
 check-views: views
