@@ -78,8 +78,12 @@ foreach inst [$block getInsts] {
   $gate setPlacementStatus PLACED
   lappend memory_gates [$gate getName]
 }
-if {[llength $memory_gates] != 10} {
-  error "found [llength $memory_gates] of the 10 memory clock gates"
+set memory_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(MACRO_MASTERS) [[$inst getMaster] getName]] >= 0} { incr memory_count }
+}
+if {[llength $memory_gates] != $memory_count} {
+  error "found [llength $memory_gates] of the $memory_count memory clock gates"
 }
 
 # The larger root cells can overlap their neighbours where they stand, and

@@ -74,14 +74,14 @@ while {[llength $loads] > $::env(SCAN_ENABLE_FANOUT)} {
 puts "scan enable tree: $tree_buffers buffers, [llength $loads] under the port buffer"
 
 # Bank write data trees
-# Each write data bit reaches all eight replay banks, whose pins lie on four
-# columns 86 um across, in two rows 98 um apart, and 40 um east of the
-# registers. The repair buffered each bit five times over from the
-# registers' side, so each tree is planned by place: a buffer at the centre
-# of each row's pins and a trunk buffer between them. The cell ahead of the
-# trunk is sized up to BANK_TREE_DRIVE, or the repair puts a buffer beside
-# it. Nets into fewer than four memories, as the sequence maps' data, are
-# left to the repair.
+# Each write data bit reaches every replay bank, whose pins lie on four
+# columns 86 um across, in one row or in two rows 98 um apart, and 40 um
+# east of the registers. The repair buffered each bit five times over from
+# the registers' side, so each tree is planned by place: a buffer at the
+# centre of each row's pins and, with two rows, a trunk buffer between them.
+# The cell ahead of the tree is sized up to BANK_TREE_DRIVE, or the repair
+# puts a buffer beside it. Nets into fewer than four memories, as the
+# sequence maps' data, are left to the repair.
 set bank_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -114,11 +114,13 @@ dict for {net pins} $bank_nets {
     lappend row_ys $y
     incr bank_buffers
   }
-  set x [expr {[tcl::mathop::+ {*}$row_xs] / [llength $row_xs]}]
-  set y [expr {[tcl::mathop::+ {*}$row_ys] / [llength $row_ys]}]
-  insert_buffer -buffer_cell $::env(BANK_TREE_BUFFER) -location [list $x $y] -load_pins $inputs \
-    -buffer_name bank_trunk -net_name bank_trunk
-  incr bank_buffers
+  if {[llength $inputs] > 1} {
+    set x [expr {[tcl::mathop::+ {*}$row_xs] / [llength $row_xs]}]
+    set y [expr {[tcl::mathop::+ {*}$row_ys] / [llength $row_ys]}]
+    insert_buffer -buffer_cell $::env(BANK_TREE_BUFFER) -location [list $x $y] -load_pins $inputs \
+      -buffer_name bank_trunk -net_name bank_trunk
+    incr bank_buffers
+  }
 
   if {$driver eq ""} continue
   set master [[[$driver getInst] getMaster] getName]

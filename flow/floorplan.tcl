@@ -61,6 +61,7 @@ set site_width [expr {[$site getWidth] / double($dbu)}]
 # settings hold the size that the rule gave for the release, frozen so that
 # the PHY's notch, the pins and the abstract stay where chip integration
 # placed them; a later netlist only moves the rule's answer in the log.
+# Without OUTLINE_WIDTH and OUTLINE_HEIGHT the rule's answer is taken.
 set aspect    $::env(ASPECT_RATIO)
 set notch_x   $::env(NOTCH_WIDTH_SHARE)
 set notch_y   $::env(NOTCH_HEIGHT_SHARE)
@@ -98,6 +99,9 @@ puts [format "Outline: sizing rule gives %.3f x %.3f um (%.1f um2), starting uti
 
 set die_h   $::env(OUTLINE_HEIGHT)
 set die_w   $::env(OUTLINE_WIDTH)
+if {$die_h eq "" && $die_w eq ""} {
+  lassign $rule_outline die_w die_h
+}
 set outline [outline_of $die_h $aspect $site_width $grid_y $notch_x $notch_y $margin]
 if {abs([lindex $outline 0] - $die_w) > 1e-6 || abs(fmod($die_h / $grid_y + 0.5, 1.0) - 0.5) > 1e-6} {
   error "Outline $die_w x $die_h is off the ratio $aspect or the row grid"
@@ -124,7 +128,8 @@ puts [format "Outline: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, co
 # Replay banks
 # ---------------------------------------------------------------------------
 
-# Two rows of four against the north and south core edges. Each row is two
+# Rows of four, the first against the south core edge and a second, where
+# there are eight banks, against the north edge. Each row is two
 # back-to-back pairs, R0 (pins west) beside MY (pins east), so every pin
 # edge faces the west strip, the channel between the pairs, or the band
 # east of the banks.
@@ -138,7 +143,7 @@ proc instances_of {block master_name} {
 
 proc snap {value step} { expr {round($value / $step) * $step} }
 
-set banks     [instances_of $block fakeram_256x64]
+set banks     [instances_of $block [lindex $::env(MACRO_MASTERS) 0]]
 set bank      [[lindex $banks 0] getMaster]
 set bank_w    [expr {[$bank getWidth] / double($dbu)}]
 set bank_h    [expr {[$bank getHeight] / double($dbu)}]
@@ -147,7 +152,10 @@ set strip     $::env(WEST_STRIP)
 
 set pair_x [list [snap [expr {$margin + $strip}] $site_width] \
                  [snap [expr {$margin + $strip + 2 * $bank_w + $channel}] $site_width]]
-set row_y  [list [expr {$die_h - $margin - $bank_h}] $margin]
+set row_y  [lrange [list [expr {$die_h - $margin - $bank_h}] $margin] [expr {2 - [llength $banks] / 4}] end]
+if {[llength $banks] % 4 || [llength $row_y] != [llength $banks] / 4} {
+  error "[llength $banks] banks fill no one or two rows of four"
+}
 # The placement snaps each bank up onto the M4 tracks, so the north row is
 # asked for one track lower wherever that would lift it out of the core.
 set m4_pitch [expr {[lindex [[$block findTrackGrid [$tech findLayer M4]] getGridY] 1] / double($dbu) - \
@@ -174,14 +182,16 @@ set banks_east [expr {[lindex $pair_x 1] + 2 * $bank_w}]
 # Sequence maps
 # ---------------------------------------------------------------------------
 
-# In the band between the bank rows, in line with the channel between the
-# pairs: map 0 above the middle for chain 0, map 1 below it for chain 1.
-set maps   [instances_of $block fakeram7_64x28]
+# In the band between the bank rows, or above the one row, in line with the
+# channel between the pairs: map 0 above the band's middle for chain 0, map
+# 1 below it for chain 1.
+set maps   [instances_of $block [lindex $::env(MACRO_MASTERS) 1]]
 set map    [[lindex $maps 0] getMaster]
 set map_w  [expr {[$map getWidth] / double($dbu)}]
 set map_h  [expr {[$map getHeight] / double($dbu)}]
 set map_x  [snap [expr {[lindex $pair_x 0] + 2 * $bank_w + ($channel - $map_w) / 2}] $site_width]
-set middle [expr {$die_h / 2}]
+set band_top [expr {[llength $row_y] == 2 ? [lindex $row_y 0] : $die_h - $margin}]
+set middle [expr {($margin + $bank_h + $band_top) / 2}]
 place_macro -macro_name [[lindex $maps 0] getName] \
   -location [list $map_x [snap [expr {$middle + 4}] $row_height]] -orientation R0
 place_macro -macro_name [[lindex $maps 1] getName] \
