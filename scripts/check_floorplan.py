@@ -14,6 +14,7 @@ BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 WEST_PORTS = re.compile(r"^(ing_|sts_|frm_strobe$|clk_mac$)")
 SOUTH_PORTS = re.compile(r"^(rst_dac_n|rst_mac_n|scan_clk|test_mode|scan_en|scan_in|scan_out)")
 CHANNEL_MIN = 18.0
+TRACKS_PER_UM = 25.0
 ROOT_REACH = 30.0
 ROOT_CELLS = re.compile(r"^u_clkgen\.u_(gate_(dac|half|qtr|chain[01]_(dac|half|qtr))\.u_icg|mux_(dac|half|qtr|mac)\.u_mux)$")
 UTILIZATION_BAND = 0.005
@@ -45,13 +46,14 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set()}
+                masters[name] = {"size": (0.0, 0.0), "class": "", "outputs": set(), "pins": set()}
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "CLASS" and not masters[name]["class"]:
                 masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
             elif name and words[0] == "PIN":
                 pin = words[1]
+                masters[name]["pins"].add(pin)
             elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                 masters[name]["outputs"].add(pin)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -199,35 +201,49 @@ def check_keepouts(design, masters, settings, faults):
 
 
 def check_macros(design, masters, settings, faults):
+    """Banks in rows of four, two back-to-back pairs each, and the maps in line with the channel."""
     units = design["units"]
-    channel = CHANNEL_MIN
+    bank_master, map_master = settings["MACRO_MASTERS"].split()[:2]
     banks = sorted((component["y"], component["x"], name, component["orient"])
-                   for name, component in design["components"].items() if component["master"] == "fakeram_256x64")
-    maps = [(name, component["orient"]) for name, component in design["components"].items()
-            if component["master"] == "fakeram7_64x28"]
-    if len(banks) != 8 or len(maps) != 2:
-        faults.append(f"{len(banks)} banks and {len(maps)} maps, not 8 and 2")
+                   for name, component in design["components"].items() if component["master"] == bank_master)
+    maps = [(name, component) for name, component in design["components"].items() if component["master"] == map_master]
+    if not banks or len(banks) % 4 or len(banks) > 8 or len(maps) != 2:
+        faults.append(f"{len(banks)} banks and {len(maps)} maps, not one or two rows of four banks and 2 maps")
         return
-    for row in (banks[:4], banks[4:]):
+    width, height = (round(size * units) for size in masters[bank_master]["size"])
+    face_pins = len(masters[bank_master]["pins"] - {"VDD", "VSS"})
+    # Every pin of both faces of the channel may leave it on the vertical
+    # layers, and a strip has one face.
+    channel = max(CHANNEL_MIN, 2 * face_pins / TRACKS_PER_UM)
+    strip = max(CHANNEL_MIN, face_pins / TRACKS_PER_UM)
+    rows = [banks[start:start + 4] for start in range(0, len(banks), 4)]
+    for row in rows:
         if len({y for y, _, _, _ in row}) != 1:
             faults.append("a bank row is not level")
         orients = [ORIENTATIONS.get(orient, orient) for _, _, _, orient in row]
         if orients != ["R0", "MY", "R0", "MY"]:
             faults.append(f"bank row at y = {row[0][0] / units:.3f} um has {orients}, not R0 MY R0 MY")
-        width = round(masters["fakeram_256x64"]["size"][0] * units)
         xs = [x for _, x, _, _ in row]
         if xs[1] - xs[0] != width or xs[3] - xs[2] != width:
             faults.append(f"bank row at y = {row[0][0] / units:.3f} um is not two abutted pairs")
         if xs[2] - xs[1] - width < channel * units:
-            faults.append(f"the channel between the pairs is {(xs[2] - xs[1] - width) / units:.2f} um, under {channel} um")
-        if xs[0] < channel * units:
-            faults.append(f"the west strip is {xs[0] / units:.2f} um, under {channel} um")
+            faults.append(f"the channel between the pairs is {(xs[2] - xs[1] - width) / units:.2f} um, under {channel:.2f} um")
+        if xs[0] < strip * units:
+            faults.append(f"the west strip is {xs[0] / units:.2f} um, under {strip:.2f} um")
     box, _ = outline(design)
-    if banks[0][0] > box[1] + 2 * units or banks[4][0] + round(42.0 * units) < box[3] - 2 * units:
-        faults.append("the bank rows do not stand against the south and north edges")
-    for name, orient in maps:
-        if ORIENTATIONS.get(orient, orient) not in ("R0", "MY", "MX", "R180"):
-            faults.append(f"map {name} has orientation {orient}")
+    if rows[0][0][0] > box[1] + 2 * units:
+        faults.append("the first bank row does not stand against the south edge")
+    if len(rows) == 2 and rows[1][0][0] + height < box[3] - 2 * units:
+        faults.append("the second bank row does not stand against the north edge")
+    channel_box = (rows[0][1][1] + width, rows[0][2][1])
+    band = (rows[0][0][0] + height, rows[1][0][0] if len(rows) == 2 else box[3])
+    for name, component in maps:
+        if ORIENTATIONS.get(component["orient"], component["orient"]) not in ("R0", "MY", "MX", "R180"):
+            faults.append(f"map {name} has orientation {component['orient']}")
+        shape = footprint(component, masters, units)
+        if shape[0] < channel_box[0] or shape[2] > channel_box[1] or shape[1] < band[0] or shape[3] > band[1]:
+            faults.append(f"map {name} at ({shape[0] / units:.3f}, {shape[1] / units:.3f}) is not in line with the channel"
+                          f" between the bank rows or above the row")
     margin = round(float(settings["CORE_MARGIN"]) * units)
     for name, component in design["components"].items():
         if masters[component["master"]]["class"].startswith("BLOCK"):
@@ -235,8 +251,9 @@ def check_macros(design, masters, settings, faults):
             if shape[0] < box[0] + margin or shape[1] < box[1] + margin or shape[2] > box[2] - margin \
                     or shape[3] > box[3] - margin:
                 faults.append(f"macro {name} at {tuple(v / units for v in shape)} leaves the core")
-    print(f"macros: banks {' '.join(ORIENTATIONS.get(b[3], b[3]) for b in banks)}, maps "
-          f"{' '.join(ORIENTATIONS.get(orient, orient) for _, orient in maps)}")
+    print(f"macros: {len(rows)} bank rows {' | '.join(' '.join(ORIENTATIONS.get(b[3], b[3]) for b in row) for row in rows)},"
+          f" channel at least {channel:.2f} um and west strip {strip:.2f} um for {face_pins} pins a face, maps "
+          f"{' '.join(ORIENTATIONS.get(component['orient'], component['orient']) for _, component in maps)}")
 
 
 def check_pins(design, masters, settings, faults):
@@ -260,7 +277,7 @@ def check_pins(design, masters, settings, faults):
             wanted, good = "notch inner corner", abs(x - notch[0]) + abs(y - notch[1]) <= 5 * units
         elif SOUTH_PORTS.match(name):
             banks_east = max((footprint(c, masters, units)[2] for c in design["components"].values()
-                              if c["master"] == "fakeram_256x64"), default=0)
+                              if c["master"] == settings["MACRO_MASTERS"].split()[0]), default=0)
             wanted, good = "south, east of the banks", y <= box[1] + units and x >= banks_east
         else:
             wanted, good = "a known side", False

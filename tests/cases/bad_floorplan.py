@@ -16,9 +16,9 @@ from pathlib import Path
 
 text = Path(sys.argv[1]).read_text()
 
-banks = re.findall(r"^\s*- (\S+) fakeram_256x64 .*? FN ;", text, re.M)
-turned = banks[0]
-text = re.sub(rf"^(\s*- {re.escape(turned)} fakeram_256x64 .*?) FN ;", r"\1 N ;", text, count=1, flags=re.M)
+banks = re.findall(r"^\s*- (\S+) (fakeram_256x\d+) .*? FN ;", text, re.M)
+turned, bank_master = banks[0]
+text = re.sub(rf"^(\s*- {re.escape(turned)} {bank_master} .*?) FN ;", r"\1 N ;", text, count=1, flags=re.M)
 
 mux = re.search(r"^(\s*- u_clkgen\.u_mux_mac\.u_mux \S+ \+ \w+ \( )(\d+) (\d+)( \))", text, re.M)
 text = text[:mux.start(2)] + str(int(mux[2]) - 60000) + text[mux.end(2):]
