@@ -13,21 +13,23 @@
 LAYOUT ?= chitral_ulsw
 
 ifeq ($(LAYOUT),chitral_ulsw)
-SETTINGS       = flow/settings.mk
-RTL_FILE_LIST  = rtl/files.f
+SETTINGS        = flow/settings.mk
+RTL_FILE_LIST   = rtl/files.f
 # The layout is built to the 1.25 GHz grade's functional constraints, which
 # read the 1.125 GHz part's and set the grade's periods.
-SDC_FUNC       = constraints/func_1g25.sdc
-SDC_FUNC_FILES = $(SDC_FUNC) constraints/func.sdc
-SDC_SHIFT      = constraints/shift.sdc
-EARLY_OUT      = build/signoff_early_flow
+SDC_FUNC        = constraints/func_1g25.sdc
+SDC_FUNC_FILES  = $(SDC_FUNC) constraints/func.sdc
+SDC_SHIFT       = constraints/shift.sdc
+SDC_SHIFT_FILES = $(SDC_SHIFT)
+EARLY_OUT       = build/signoff_early_flow
 else ifeq ($(LAYOUT),chitral_ulsw_4bank)
-SETTINGS       = flow/settings_4bank.mk
-RTL_FILE_LIST  = rtl/files_4bank.f
-SDC_FUNC       = constraints/func_4bank.sdc
-SDC_FUNC_FILES = $(SDC_FUNC) constraints/func.sdc
-SDC_SHIFT      = constraints/shift_4bank.sdc
-EARLY_OUT      = build/signoff_early_4bank
+SETTINGS        = flow/settings_4bank.mk
+RTL_FILE_LIST   = rtl/files_4bank.f
+SDC_FUNC        = constraints/func_4bank.sdc
+SDC_FUNC_FILES  = $(SDC_FUNC) constraints/func.sdc
+SDC_SHIFT       = constraints/shift_4bank.sdc
+SDC_SHIFT_FILES = $(SDC_SHIFT) constraints/shift.sdc
+EARLY_OUT       = build/signoff_early_4bank
 else
 $(error unknown layout $(LAYOUT): chitral_ulsw or chitral_ulsw_4bank)
 endif
@@ -107,9 +109,9 @@ $(eval $(call stage_hash,$(HASHES),grid,floorplan,$(call values,$(GRID_SETTINGS)
 $(eval $(call stage_hash,$(HASHES),scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
 $(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl flow/spare_cells.tcl $(SDC_FUNC_FILES)))
 $(eval $(call stage_hash,$(HASHES),scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC_FILES)))
-$(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT_FILES)))
 $(eval $(call stage_hash,$(HASHES),clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
-$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(SDC_FUNC_FILES) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(SDC_FUNC_FILES) $(SDC_SHIFT_FILES)))
 $(eval $(call stage_hash,$(HASHES),global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
 $(eval $(call stage_hash,$(HASHES),detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
 $(eval $(call stage_hash,$(HASHES),eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_HOOKS)))
