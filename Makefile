@@ -22,6 +22,7 @@ SDC_FUNC_FILES  = $(SDC_FUNC) constraints/func.sdc
 SDC_SHIFT       = constraints/shift.sdc
 SDC_SHIFT_FILES = $(SDC_SHIFT)
 EARLY_OUT       = build/signoff_early_flow
+BAD_OUTLINE     = 1.1
 else ifeq ($(LAYOUT),chitral_ulsw_4bank)
 SETTINGS        = flow/settings_4bank.mk
 RTL_FILE_LIST   = rtl/files_4bank.f
@@ -30,6 +31,7 @@ SDC_FUNC_FILES  = $(SDC_FUNC) constraints/func.sdc
 SDC_SHIFT       = constraints/shift_4bank.sdc
 SDC_SHIFT_FILES = $(SDC_SHIFT) constraints/shift.sdc
 EARLY_OUT       = build/signoff_early_4bank
+BAD_OUTLINE     = 1.6
 else
 $(error unknown layout $(LAYOUT): chitral_ulsw or chitral_ulsw_4bank)
 endif
@@ -234,9 +236,11 @@ check-floorplan: $(BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(STITCHED_DEF) --settings $(SETTINGS) \
 	  --platform $(PLATFORM_DIR)
 
-# The check must fail on the recorded bad floorplan.
+# The check must fail on the recorded bad floorplan, whose scan-stitched
+# design is drawn on another release's outline.
 check-floorplan-bad: $(BUILD)/6_detail_place.odb
-	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def $(STITCHED_DEF) $(BUILD)/bad_start.def
+	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def $(STITCHED_DEF) $(BUILD)/bad_start.def \
+	  $(BAD_OUTLINE)
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/bad_floorplan.def --start-def $(BUILD)/bad_start.def \
 	  --settings $(SETTINGS) --platform $(PLATFORM_DIR) > $(REPORTS)/check_floorplan_bad.txt; then \
 	  echo "FAIL: the floorplan check passed the bad floorplan"; false; \
