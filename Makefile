@@ -293,10 +293,22 @@ check-model:
 # Design description, bench and mutants by the sign-off command, and the
 # 1.25 GHz grade's design description and bench
 GRADE_CONFIG = signoff/$(DESIGN_TOP)_1g25.toml
+CI_JOBS      = 6
 .PHONY: ci-signoff
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
-	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff_ci_1g25
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff_ci
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_1g25
+
+# The four-bank derivative: the sign-off command's lock, design and bench
+# checks of its configuration, its replay benches, and its flow through
+# detailed placement with the checks that release 1.6's layout takes.
+DERIVATIVE      = chitral_ulsw_4bank
+DERIVATIVE_SIMS = replay-check $(if $(wildcard sim/replay_unit_tb.sv),replay-unit)
+.PHONY: ci-4bank
+ci-4bank:
+	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_4bank
+	$(MAKE) $(DERIVATIVE_SIMS)
+	$(MAKE) LAYOUT=$(DERIVATIVE) ci-layout
 
 .PHONY: ci
 ci: check-model ci-signoff ci-layout own-sims
