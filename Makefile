@@ -546,6 +546,20 @@ layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
 	python3 scripts/marked_picture.py --def $< $(addprefix --lef ,$(CELL_LEFS)) --out doc/layout_marked.png \
 	  --mark 'spare_*:ff3030' --mark 'u_replay.u_bank*.u_gate.u_icg:30ff30' --mark 'u_seqmap.u_map*.u_gate.u_icg:30ff30'
 
+# The placed design of a layout, drawn the same two ways into its reports:
+# the viewer's picture and the cells with the replay unit in red, the bank
+# write data trees in blue and the memory clock gates in green.
+PLACEMENT_PICTURE = $(REPORTS)/placement
+.PHONY: placement-picture
+placement-picture: $(BUILD)/6_detail_place.odb
+	@mkdir -p $(REPORTS) $(LOGS)
+	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_FILE=$(PLACEMENT_PICTURE).png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/placement_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/placement_picture.log; false; }
+	python3 scripts/marked_picture.py --def $(BUILD)/6_detail_place.def $(addprefix --lef ,$(CELL_LEFS)) --size 1.5 \
+	  --out $(PLACEMENT_PICTURE)_marked.png --mark 'u_replay.u_bank*.u_gate.u_icg:30ff30' \
+	  --mark 'u_seqmap.u_map*.u_gate.u_icg:30ff30' --mark 'bank_row*:3060ff' --mark 'u_replay.*:ff3030'
+
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------

@@ -588,3 +588,125 @@ it.
 =========
 
 Each run's figures are recorded in the run table under runs/.
+
+10 Four-bank derivative
+=======================
+
+The four-bank derivative holds the replay buffer in four fakeram_256x128
+banks (16.72 by 84.0 um) with the two sequence maps (Chitral-ULSW block
+plan, section 11). Its settings are in flow/settings_4bank.mk and it is
+built with ``make LAYOUT=chitral_ulsw_4bank`` in build/chitral_ulsw_4bank/,
+by the same stage scripts as release 1.6. The banks have the macro area of
+release 1.6's eight, 5,793.5 um2 with the maps.
+
+10.1 Outline
+------------
+
+The outline is sized by the rule of section 1 from the derivative's
+synthesized netlist, with the notch at 35% of the width and 40% of the
+height and release 1.4's pin order and faces. The rule's figures are given
+below, and the settings hold its answer.
+
+=================================  ======================
+Quantity                           Value
+=================================  ======================
+Standard cells after synthesis     7,281.5 um2
+Growth of the scan flops           855.7 um2
+Taps and end caps                  163.4 um2 estimated, 105.2 um2 placed
+Macros                             5,793.5 um2
+Core of the L                      26,033.5 um2
+Starting utilization (rule)        54.14%
+Starting utilization (check)       54.15%
+Die                                216.270 by 144.180 um
+Die area of the rectangle          31,181.8 um2
+Notch                              75.708 by 57.780 um
+Notch inner corner                 (140.562, 86.400) um
+=================================  ======================
+
+The neighbouring heights of the row-pair grid give 54.49% at 143.64 um and
+53.70% at 144.72 um. The die is one site narrower than release 1.0's and
+3.1% larger in area than release 1.6's, whose core the derivative's
+netlist would fill to 55.80%. The floorplan check rejects the derivative
+drawn on that outline.
+
+10.2 Bank row
+-------------
+
+Two rows of 84 um banks and a band between them would be taller than the
+die, so the four banks stand in one row against the south core edge. The
+row is two back-to-back pairs, R0 beside MY, as in release 1.6, so every
+pin face looks onto the west strip, the channel between the pairs or the
+band east of the banks. The band above the row, 58.0 um high from the
+banks' top edge to the core's, holds the parser, the configuration, the
+cutover controller and the maps. Each bank's clock pin lies at the top of
+its pin face, next to that band.
+
+Each pin face carries 267 signal pins on M4 at a pitch of 0.288 um, one
+in six M4 tracks, so the horizontal tracks across a channel hold every pin.
+The channel between the pairs has two faces and 534 pins. It opens only to
+the north, since the row stands on the core's edge, and at worst every one
+of its nets leaves through that end on the vertical layers. M3 is left to
+the cells in the channel. The vertical tracks that remain are given below,
+with the supply straps taken out and the flow's routing adjustment of 0.25
+applied.
+
+=======  =========  ==============  ===========  ============  ==================
+Layer    Pitch      Tracks per um   Straps       After straps  After adjustment
+=======  =========  ==============  ===========  ============  ==================
+M5       0.048 um   20.8            5.8%         19.6          14.7
+M7       0.064 um   15.6            13.0%        13.6          10.2
+Total                                                          24.9
+=======  =========  ==============  ===========  ============  ==================
+
+The straps' share is each pair's width and spacing over its pitch. At 25
+tracks per um the channel needs 534 / 25 = 21.36 um, above the 18 um that
+rows of 14 um beside two 2 um halos need, and is set to 21.6 um
+(BANK_CHANNEL), which the site grid makes 21.586 um between the banks.
+The west strip has one face, whose 267 pins need 10.7 um, so the taps'
+18 um bind there and the strip keeps release 1.6's 19.0 um for the link
+FIFOs and the parser. Release 1.6's faces have 139 pins, whose channel
+needs 11.1 um, so the taps bound both of its widths. The floorplan check
+holds every channel and strip to the larger of 18 um and its pins over
+25 tracks per um. Above the banks, whose obstructions stop at M4, the
+write data and the fill path can cross on M5 to M7.
+
+East of the banks the core is 32.0 um wide up to the notch and 106.6 um up
+to the core's east edge, south of the notch. The test and reset pins stand
+on the south edge east of the banks, as in release 1.6.
+
+10.3 Sequence maps
+------------------
+
+The maps stand in the band above the row, in line with the channel, 4 um
+above and below the band's middle, map 0 above for chain 0 and map 1 below
+for chain 1. Both are placed R0, with their pins toward the west strip,
+where the parser writes them.
+
+10.4 Memory clock gates
+-----------------------
+
+The clock tree stage puts each memory's clock gate, sized to ICGx5 in LVT,
+just outside the halo at the height of the memory's clock pin, on the side
+of its pin face. The gates of the two banks that face the channel stand
+side by side in the channel's north end. The positions of the derivative's
+macros and gates (lower left corners, in um) are given below.
+
+==========================  ============  =========================================
+Macros and gates            Placement     Lower left corners
+==========================  ============  =========================================
+Banks 0 to 3                R0 MY R0 MY   (20.088, 1.104), (36.808, 1.104),
+                                          (75.114, 1.104), (91.834, 1.104)
+Map 0, map 1                R0            (57.024, 118.032), (57.024, 104.256)
+Bank gates 0 to 3           MX            (16.578, 84.510), (55.674, 84.510),
+                                          (71.766, 84.510), (110.700, 84.510)
+Map gates 0, 1              R0, MX        (53.676, 123.660), (53.676, 109.890)
+==========================  ============  =========================================
+
+10.5 Write data trees
+---------------------
+
+Each of the 128 write data bits is one net into all four banks, whose pins
+stand on three columns: the west strip, both faces of the channel and the
+east band. Detailed placement puts one BUFx6f at the centre of the four
+pins, in the channel, and no trunk, since the banks form one row. The
+derivative's placement has 128 such buffers, against 192 in release 1.6.

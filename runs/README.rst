@@ -334,6 +334,17 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,236
      - 55,189
+   * - r23_4bank_trial
+     - f894fb7
+     - detailed placement of the four-bank derivative at 1.125 GHz, at 4
+       threads
+     - +13.2
+     - 0
+     - not run
+     - 0, on the placed database
+     - not routed
+     - 8,387
+     - 55,201
 
 2 Records
 =========
@@ -394,4 +405,8 @@ r21_grade                     Release 1.6's layout: the output register
                               data trees, paths, clocks and power at both
                               grades, with builds r21a_tx and r21b_hold.
 r22_release                   Release run of version 1.6 from a fresh clone.
+r23_4bank_trial               The four-bank derivative's trial at placement:
+                              outline, paths by class, congestion, the
+                              memory clock gates, and release 1.6 rebuilt
+                              byte for byte by the shared scripts.
 ============================  ==============================================
