@@ -2,16 +2,49 @@
 # Makefile : synthesis and physical flow of chitral_ulsw
 # ---------------------------------------------------------------------------
 
-include flow/settings.mk
+# ---------------------------------------------------------------------------
+# Layouts
+# ---------------------------------------------------------------------------
+
+# Each layout has its own settings, sources, constraints, sign-off
+# configuration and build folder, and runs the same stage scripts. The
+# default is release 1.6's; make LAYOUT=chitral_ulsw_4bank builds the
+# four-bank derivative.
+LAYOUT ?= chitral_ulsw
+
+ifeq ($(LAYOUT),chitral_ulsw)
+SETTINGS        = flow/settings.mk
+RTL_FILE_LIST   = rtl/files.f
+# The layout is built to the 1.25 GHz grade's functional constraints, which
+# read the 1.125 GHz part's and set the grade's periods.
+SDC_FUNC        = constraints/func_1g25.sdc
+SDC_FUNC_FILES  = $(SDC_FUNC) constraints/func.sdc
+SDC_SHIFT       = constraints/shift.sdc
+SDC_SHIFT_FILES = $(SDC_SHIFT)
+EARLY_OUT       = build/signoff_early_flow
+BAD_OUTLINE     = 1.1
+else ifeq ($(LAYOUT),chitral_ulsw_4bank)
+SETTINGS        = flow/settings_4bank.mk
+RTL_FILE_LIST   = rtl/files_4bank.f
+SDC_FUNC        = constraints/func_4bank.sdc
+SDC_FUNC_FILES  = $(SDC_FUNC) constraints/func.sdc
+SDC_SHIFT       = constraints/shift_4bank.sdc
+SDC_SHIFT_FILES = $(SDC_SHIFT) constraints/shift.sdc
+EARLY_OUT       = build/signoff_early_4bank
+BAD_OUTLINE     = 1.6
+else
+$(error unknown layout $(LAYOUT): chitral_ulsw or chitral_ulsw_4bank)
+endif
+
+include $(SETTINGS)
 include tools/tools.mk
 
 DESIGN_TOP     = chitral_ulsw
-RTL_FILE_LIST  = rtl/files.f
-BUILD          = build/$(DESIGN_TOP)
+BUILD          = build/$(LAYOUT)
 HASHES         = $(BUILD)/hashes
 LOGS           = $(BUILD)/logs
 REPORTS        = $(BUILD)/reports
-SIGNOFF_CONFIG = signoff/$(DESIGN_TOP).toml
+SIGNOFF_CONFIG = signoff/$(LAYOUT).toml
 
 # ---------------------------------------------------------------------------
 # Inputs
@@ -26,16 +59,11 @@ LIBS_SLOW    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(s
                $(foreach macro,$(MACRO_MASTERS),$(LIB_DIR)/$(macro).lib)
 LIBS_FAST    = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(LIB_GROUPS)))))
 LIBS_TYPICAL = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_TT_,$(subst %,$(vt),$(LIB_GROUPS)))))
-# The layout is built to the 1.25 GHz grade's functional constraints, which
-# read the 1.125 GHz part's and set the grade's periods.
-SDC_FUNC       = constraints/func_1g25.sdc
-SDC_FUNC_FILES = $(SDC_FUNC) constraints/func.sdc
-SDC_SHIFT      = constraints/shift.sdc
 SYNTH_DIR    = $(BUILD)/synth
 SYNTH_LIBS   = $(LIBS_SLOW)
 
 export DESIGN_TOP RTL_FILE_LIST SYNTH_DIR LIBS_SLOW LIBS_FAST LIBS_TYPICAL SDC_FUNC SDC_SHIFT REPORTS
-export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\)[[:space:]]*=.*/\1/p' flow/settings.mk)
+export $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\)[[:space:]]*=.*/\1/p' $(SETTINGS))
 
 # ---------------------------------------------------------------------------
 # Content hashes
@@ -83,9 +111,9 @@ $(eval $(call stage_hash,$(HASHES),grid,floorplan,$(call values,$(GRID_SETTINGS)
 $(eval $(call stage_hash,$(HASHES),scan_swap,grid,$(call values,$(SCAN_SETTINGS)),flow/scan_swap.tcl))
 $(eval $(call stage_hash,$(HASHES),global_place,scan_swap,$(call values,$(PLACE_SETTINGS)),flow/global_place.tcl flow/pin_cells.tcl flow/spare_cells.tcl $(SDC_FUNC_FILES)))
 $(eval $(call stage_hash,$(HASHES),scan_stitch,global_place,$(call values,$(STITCH_SETTINGS)),flow/scan_stitch.tcl $(SDC_FUNC_FILES)))
-$(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),detail_place,scan_stitch,$(call values,$(PLACE_SETTINGS)),flow/detail_place.tcl flow/pin_cells.tcl $(SDC_FUNC_FILES) $(SDC_SHIFT_FILES)))
 $(eval $(call stage_hash,$(HASHES),clock_tree,detail_place,$(call values,$(CTS_SETTINGS)),flow/clock_tree.tcl))
-$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(SDC_FUNC_FILES) $(SDC_SHIFT)))
+$(eval $(call stage_hash,$(HASHES),repair,clock_tree,$(LIBS_FAST) $(call values,$(REPAIR_SETTINGS)),flow/repair.tcl flow/scenes.tcl flow/extract.tcl $(LAYOUT_HOOKS) $(SDC_FUNC_FILES) $(SDC_SHIFT_FILES)))
 $(eval $(call stage_hash,$(HASHES),global_route,repair,$(call values,$(ROUTE_SETTINGS)),flow/global_route.tcl))
 $(eval $(call stage_hash,$(HASHES),detail_route,global_route,$(call values,$(DETAIL_SETTINGS)),flow/detail_route.tcl))
 $(eval $(call stage_hash,$(HASHES),eco,detail_route,$(call values,$(REPAIR_SETTINGS) FILL_CELLS LEAKAGE_SLACK),flow/eco.tcl flow/routed_repair.tcl $(LAYOUT_HOOKS)))
@@ -205,20 +233,22 @@ check-design-bad: $(BUILD)/5_scan_stitch.odb
 PLACED_DEF = $(BUILD)/6_detail_place.def
 STITCHED_DEF = $(BUILD)/5_scan_stitch.def
 check-floorplan: $(BUILD)/6_detail_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(STITCHED_DEF) --settings flow/settings.mk \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(STITCHED_DEF) --settings $(SETTINGS) \
 	  --platform $(PLATFORM_DIR)
 
-# The check must fail on the recorded bad floorplan.
+# The check must fail on the recorded bad floorplan, whose scan-stitched
+# design is drawn on another release's outline.
 check-floorplan-bad: $(BUILD)/6_detail_place.odb
-	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def $(STITCHED_DEF) $(BUILD)/bad_start.def
+	python3 tests/cases/bad_floorplan.py $(PLACED_DEF) $(BUILD)/bad_floorplan.def $(STITCHED_DEF) $(BUILD)/bad_start.def \
+	  $(BAD_OUTLINE)
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/bad_floorplan.def --start-def $(BUILD)/bad_start.def \
-	  --settings flow/settings.mk --platform $(PLATFORM_DIR) > $(REPORTS)/check_floorplan_bad.txt; then \
+	  --settings $(SETTINGS) --platform $(PLATFORM_DIR) > $(REPORTS)/check_floorplan_bad.txt; then \
 	  echo "FAIL: the floorplan check passed the bad floorplan"; false; \
 	else grep FAULT $(REPORTS)/check_floorplan_bad.txt; echo "The floorplan check rejects the bad floorplan."; fi
 
 .PHONY: signoff-early
 signoff-early: $(BUILD)/6_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out build/signoff_early_flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out $(EARLY_OUT)
 
 # The flow's part of continuous integration
 .PHONY: ci-layout
@@ -263,10 +293,22 @@ check-model:
 # Design description, bench and mutants by the sign-off command, and the
 # 1.25 GHz grade's design description and bench
 GRADE_CONFIG = signoff/$(DESIGN_TOP)_1g25.toml
+CI_JOBS      = 6
 .PHONY: ci-signoff
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out build/signoff_ci
-	signoff run $(GRADE_CONFIG) --only lock,design,bench -j 6 --out build/signoff_ci_1g25
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff_ci
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_1g25
+
+# The four-bank derivative: the sign-off command's lock, design and bench
+# checks of its configuration, its replay benches, and its flow through
+# detailed placement with the checks that release 1.6's layout takes.
+DERIVATIVE      = chitral_ulsw_4bank
+DERIVATIVE_SIMS = replay-check $(if $(wildcard sim/replay_unit_tb.sv),replay-unit)
+.PHONY: ci-4bank
+ci-4bank:
+	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_4bank
+	$(MAKE) $(DERIVATIVE_SIMS)
+	$(MAKE) LAYOUT=$(DERIVATIVE) ci-layout
 
 .PHONY: ci
 ci: check-model ci-signoff ci-layout own-sims own-sims-1g25
@@ -400,7 +442,7 @@ compare_boundary = python3 scripts/compare_slack.py --tolerance $(BOUNDARY_ABOVE
 
 check_context = test -s $(1) && ! grep -nE "^[^\#]*set_driving_cell" $(1)
 check_abstract = python3 scripts/check_abstract.py --lef $(1) --def $(FINAL_DIR)/$(DESIGN_TOP).def \
-  --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --liberty $(VIEW_DIR)/$(DESIGN_TOP).ss.lib --settings flow/settings.mk
+  --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --liberty $(VIEW_DIR)/$(DESIGN_TOP).ss.lib --settings $(SETTINGS)
 
 .PHONY: check-views check-views-bad
 check-views: views
@@ -504,6 +546,20 @@ layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
 	  || { tail -20 $(LOGS)/layout_picture.log; false; }
 	python3 scripts/marked_picture.py --def $< $(addprefix --lef ,$(CELL_LEFS)) --out doc/layout_marked.png \
 	  --mark 'spare_*:ff3030' --mark 'u_replay.u_bank*.u_gate.u_icg:30ff30' --mark 'u_seqmap.u_map*.u_gate.u_icg:30ff30'
+
+# The placed design of a layout, drawn the same two ways into its reports:
+# the viewer's picture and the cells with the replay unit in red, the bank
+# write data trees in blue and the memory clock gates in green.
+PLACEMENT_PICTURE = $(REPORTS)/placement
+.PHONY: placement-picture
+placement-picture: $(BUILD)/6_detail_place.odb
+	@mkdir -p $(REPORTS) $(LOGS)
+	PICTURE_DEF=$(BUILD)/6_detail_place.def PICTURE_FILE=$(PLACEMENT_PICTURE).png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/placement_picture.log 2>&1 \
+	  || { tail -20 $(LOGS)/placement_picture.log; false; }
+	python3 scripts/marked_picture.py --def $(BUILD)/6_detail_place.def $(addprefix --lef ,$(CELL_LEFS)) --size 1.5 \
+	  --out $(PLACEMENT_PICTURE)_marked.png --mark 'u_replay.u_bank*.u_gate.u_icg:30ff30' \
+	  --mark 'u_seqmap.u_map*.u_gate.u_icg:30ff30' --mark 'bank_row*:3060ff' --mark 'u_replay.*:ff3030'
 
 # ---------------------------------------------------------------------------
 # Spare cells
