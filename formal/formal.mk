@@ -5,19 +5,23 @@
 FORMAL_GOAL    := $(.DEFAULT_GOAL)
 FORMAL_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 FORMAL_BUILD   ?= build/formal
-FORMAL_MODELS  := timeline_messages timeline_pipeline
+FORMAL_MODELS  := timeline_messages timeline_pipeline replay_banks
 FORMAL_THREADS ?= 4
 FORMAL_TIMEOUT ?= 300
 
 # A nonzero variant puts back a rule as first planned, or a deliberate fault,
 # and that model must then fail with a counterexample. For example
 # make model PIPELINE_VARIANT=3 fails, because the slot is released at the
-# reader's first word. FORMAL_THREADS=1 gives the shortest trace every time.
+# reader's first word. REPLAY_VARIANT 3, 4 and 7 are the exceptions: they
+# pass, which shows that the rule they change is never needed or has a cycle
+# to spare. FORMAL_THREADS=1 gives the shortest trace every time.
 MESSAGES_VARIANT ?= 0
 PIPELINE_VARIANT ?= 0
+REPLAY_VARIANT   ?= 0
 
 model-timeline_messages: FORMAL_VARIANT = $(MESSAGES_VARIANT)
 model-timeline_pipeline: FORMAL_VARIANT = $(PIPELINE_VARIANT)
+model-replay_banks:      FORMAL_VARIANT = $(REPLAY_VARIANT)
 
 .PHONY: model model-checker $(addprefix model-,$(FORMAL_MODELS))
 
