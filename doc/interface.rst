@@ -655,7 +655,8 @@ Case                                        Outcome
 ==========================================  ==============================================
 both readers fetch from the two slots of    reader 0's fetch first, reader 1's in the
 one bank in one cycle                       next free cycle, both before their words are
-                                            read
+                                            read; the timeline never has both fetches
+                                            waiting at once
 writer and a reader on one bank             the reader's fetch first, the queued row one
                                             cycle later; the parser never waits
 both chains launching in one cycle on one   cannot occur, since one frame starts in a
@@ -666,7 +667,10 @@ frame with an odd word count                the last row holds the last word in 
                                             read
 slot rewritten while the other slot of its  rows are disjoint, so the reads return the
 bank is read                                frame as written; the fetches go first
-fetch of a row still in the write queue     the write goes first, the fetch follows
+fetch of a row still in the write queue     the write goes first, the fetch follows;
+                                            the timeline never brings it about, since a
+                                            descriptor is read two cycles after its
+                                            frame's last row is posted
 slot freed at its last read and taken by    the reader already holds its last words, and
 the writer in the next cycle                the writer's rows go to the freed slot's rows
 reset of the qtr domain (rst_dac_n) with    the queue, the held word and the fetches are

@@ -1397,9 +1397,16 @@ At most one first-row fetch and one fetch of each reader can fall in any
 three cycles, so the first-row fetch is granted in the first cycle of its
 window unless a queued write of the same row goes first, and each reader's
 fetch within the first three cycles of its window. The first row is
-replaced no earlier than the fourth edge after the frame's start, since a
-strobe seen at the start or the edge after it is dropped, and so it still
-holds word 1 when that word is read. The timeline pipeline model checks
+replaced no earlier than the end of the fifth cycle after the frame's start,
+since a strobe seen at the start or the edge after it is dropped, and word 1
+is presented in the fourth, so one cycle is spare. The cutover controller
+itself starts a frame at least five cycles after its descriptor read (the
+launch target is the offset plus 21 less a coarse advance of at most 16),
+so the two-cycle first-row window is a bound that the controller keeps with
+three cycles to spare. The bank model found that the two readers never have
+a fetch waiting at once and that a fetch never meets its row in the write
+queue, so the read-after-write wait is a guard that the timeline does not
+reach. The timeline pipeline model checks
 these windows with the arbitration in place (Chitral-ULSW timeline
 models). The replay unit bench checks every word read against a flat
 memory and asserts that the write queue never overflows.
