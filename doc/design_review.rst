@@ -1329,3 +1329,117 @@ figures of section 10.3 on the converter side, and the 1.125 GHz sign-off
 of the one layout, which repeats the 1.25 GHz checks with looser figures
 apart from the +30 ps goal of the clk_mac paths, which section 10.2
 already covers, and the 38.0 mW goal (SG-8).
+
+10 Review of the four-bank derivative
+=====================================
+
+The four-bank derivative holds the replay buffer in four 256x128 banks, two
+slots to a bank, and answers the readers from rows fetched ahead (Chitral-ULSW
+block plan, section 11). It was reviewed before its RTL was trusted, from the
+requirements, the derivative's limits and the block plan's section 11, and
+from nothing else. The review worked the collisions of section 11.4 cycle by
+cycle, the read latency under each, the banks' 84 um height against the L,
+the pin and wire counts at the banks' west faces, memory timing at SS with
+the typical-only Liberty, and scan with the new banks' clock gates. Every
+figure in the failing cases was worked out from those inputs. None was
+measured for the review.
+
+The findings and their state are listed below. A finding whose case rests on
+a fact that section 11 did not give was answered by stating that fact in the
+plan, and the case was then run in the replay bank model (Chitral-ULSW
+timeline models, section 7) and the replay unit bench (Chitral-ULSW
+testbench, section 15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix and state
+     - Covered by
+   * - MD-1
+     - Each chain has its own sequence map, but section 11 has one first-row
+       register and one descriptor read input. If both maps return a
+       descriptor at cycle m (slots 2 and 3, one bank), both rows 0 are
+       fetched at m + 1 and m + 2, and the first row is replaced before
+       reader 0 reads word 1.
+     - serious
+     - No change to the design. The controller schedules one frame at a time
+       and both maps share one read, so one descriptor read comes per
+       scheduled frame. Section 11.2 now says so. Closed.
+     - Replay bank model, every interleaving with any ready frame and chain
+       chosen; locked bench on the derivative's RTL (17 of 17 runs)
+   * - MD-2
+     - The first-row fetch seemed to have no slack for the read-after-write
+       wait. A two-word frame posts row 0 at its frame end e; with a reader
+       fetch on the bank at e + 1 and the descriptor back at e + 1, the row
+       lands after word 0 is read.
+     - serious
+     - No change to the design. The descriptor comes back two cycles after
+       the frame end at the earliest, and the first row is needed in the
+       cycle after the read of word 0, so the window holds the wait. Section
+       11.2 states both. The model shows that the wait is never reached.
+       Closed.
+     - Replay bank model (frames of 2 to 5 words, descriptor two cycles
+       after the frame end); replay unit bench, writer and early-schedule
+       cases
+   * - MD-3
+     - A qtr-domain reset in mid-frame clears the queued row 0 and frees the
+       slot; if the parser went on, the frame's end would mark ready a slot
+       whose row 0 was never written.
+     - moderate
+     - No change to the design. The converter reset also resets the parser,
+       which drops the rest of the frame in flight as in release 1.6.
+       Section 11.4 says so. Closed.
+     - Replay unit bench, 24 reset timings; locked reset_dac case on the
+       derivative's RTL
+   * - MD-4
+     - Back-to-back one-word frames would post a row every cycle and fill
+       the two-row queue.
+     - moderate
+     - No change to the design. A frame holds at least two words, and the
+       parser needs three cycles between frames. Rows are posted in two
+       consecutive cycles only at the end of a frame with an odd word count,
+       and the queue's window is restated in section 11.3. Closed.
+     - Replay bank model (two posts in consecutive cycles; a one-row queue
+       fails); replay unit bench overflow check
+   * - MD-5
+     - Release 1.6's top level and replay unit gain the new inputs, so its
+       rebuilt netlist could differ from the release.
+     - moderate
+     - Kept. The inputs are plain nets and unused in release 1.6, and the
+       synthesized netlist stays byte for byte. The release is rebuilt on
+       main and compared with run r22_release.
+     - Rebuild of release 1.6 on main (run record r24_4bank_pass)
+   * - MD-6
+     - The window and register tables disagreed with the text (the first
+       row's window counted to the read, not to the word's presentation,
+       and no cycle was given in which each register must hold its row).
+     - minor
+     - Section 11.2 gives the cycle by which each row must be in place, and
+       section 11.3 restates the windows. Closed.
+     - Replay bank model; replay unit bench fetch check at the macro pins
+   * - MD-7
+     - The limits name the map fakeram7_64x28 and the bank fakeram_256x128;
+       a wrong master name would drop the banks from the IR analysis.
+     - moderate
+     - No change. Both are the kit's master names. Closed.
+     - Sign-off grid check of the derivative (run record r24_4bank_pass)
+   * - MD-8
+     - "Back-to-back pairs with pin faces toward a channel" can be read two
+       ways, and no channel widths or track counts were given.
+     - minor
+     - The floorplan document gives the orientations, the channel widths from
+       the pin counts and the vertical tracks (Chitral-ULSW floorplan,
+       section 10). Closed.
+     - Floorplan check; congestion report at placement (run record
+       r23_4bank_trial)
+
+The review could not decide, from its inputs, the hold of the bank inputs at
+FF (the Liberty gives no hold figure), and whether a capture cycle in test
+mode clocks a bank. Both are answered outside the review: the sign-off's
+timing check measures hold at FF on the routed layout, and a bank's gate
+opens in a capture cycle only for an access granted on it, as in section
+4.1 of the block plan.
