@@ -311,7 +311,7 @@ ci-4bank:
 	$(MAKE) LAYOUT=$(DERIVATIVE) ci-layout
 
 .PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims
+ci: check-model ci-signoff ci-layout own-sims ci-4bank
 
 # ---------------------------------------------------------------------------
 # Sign-off
