@@ -304,10 +304,11 @@ ci-signoff:
 # detailed placement with the checks that release 1.6's layout takes.
 DERIVATIVE      = chitral_ulsw_4bank
 DERIVATIVE_SIMS = replay-check $(if $(wildcard sim/replay_unit_tb.sv),replay-unit)
-.PHONY: ci-4bank
-ci-4bank:
+.PHONY: ci-4bank ci-4bank-signoff
+ci-4bank-signoff:
 	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_4bank
-	$(MAKE) $(DERIVATIVE_SIMS)
+
+ci-4bank: ci-4bank-signoff $(DERIVATIVE_SIMS)
 	$(MAKE) LAYOUT=$(DERIVATIVE) ci-layout
 
 .PHONY: ci
