@@ -409,4 +409,7 @@ r23_4bank_trial               The four-bank derivative's trial at placement:
                               outline, paths by class, congestion, the
                               memory clock gates, and release 1.6 rebuilt
                               byte for byte by the shared scripts.
+r24_4bank_pass                The four-bank derivative's first full pass,
+                              RTL freeze and outline, and release 1.6
+                              rebuilt byte for byte at the same commit.
 ============================  ==============================================
