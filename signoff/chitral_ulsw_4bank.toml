@@ -136,6 +136,12 @@ min    = 0.010
 figure = "power_mw"
 max    = 35.5
 
+# Outline goal set at RTL freeze (run r24_4bank_pass): the rectangle of the
+# L that the floorplan rule gives for the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 31182
+
 [[goal]]
 figure = "placed_cells"
 max    = 57500
