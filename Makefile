@@ -303,7 +303,7 @@ ci-signoff:
 # checks of its configuration, its replay benches, and its flow through
 # detailed placement with the checks that release 1.6's layout takes.
 DERIVATIVE      = chitral_ulsw_4bank
-DERIVATIVE_SIMS = replay-check $(if $(wildcard sim/replay_unit_tb.sv),replay-unit)
+DERIVATIVE_SIMS = replay-check replay-unit
 .PHONY: ci-4bank ci-4bank-signoff
 ci-4bank-signoff:
 	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_4bank
