@@ -777,7 +777,7 @@ design_1g25.json to what the script writes from design.json, and fails on
 a stale copy. ``generate.py --grade 1g25 --check`` holds the grade's cases
 to the generator (Chitral-ULSW testbench, section 14). ``make
 path-classes`` is a report, with no limit of its own, and fails only where
-a class has no path or the memories are not ten.
+a class has no path or a memory master of the layout has no instance.
 
 =====================  ======================  ====================================
 Check                  Target                  Result
