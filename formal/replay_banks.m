@@ -206,6 +206,20 @@ begin
   return 1;
 end;
 
+-- a reader still to read word 0 or 1 of the first row's slot
+function readers_need_first() : boolean;
+begin
+  for x : chain_t do
+    if reader[x].active & reader[x].slot = first.slot & reader[x].next <= 1 then
+      return true;
+    end;
+    if choice[x].kind = SELECT_FIRST & choice[x].slot = first.slot then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 procedure clear_register(var register : register_t);
 begin
   undefine register;
@@ -677,16 +691,7 @@ begin
   if fill.valid then
     if fill.target = TO_FIRST then
       if first.valid then
-        needs_first := false;
-        for x : chain_t do
-          if reader[x].active & reader[x].slot = first.slot & reader[x].next <= 1 then
-            needs_first := true;
-          end;
-          if choice[x].kind = SELECT_FIRST & choice[x].slot = first.slot then
-            needs_first := true;
-          end;
-        end;
-        assert !needs_first "first row replaced before word 1 is read";
+        assert !readers_need_first() "first row replaced before word 1 is read";
       end;
       first.valid := true;
       first.slot := fill.slot;
@@ -835,15 +840,7 @@ begin
   -- first row no longer needed once word 1 has been taken
   if first.valid then
     needs_first := schedule.phase != SCHEDULE_IDLE & schedule.slot = first.slot;
-    for x : chain_t do
-      if reader[x].active & reader[x].slot = first.slot & reader[x].next <= 1 then
-        needs_first := true;
-      end;
-      if choice[x].kind = SELECT_FIRST & choice[x].slot = first.slot then
-        needs_first := true;
-      end;
-    end;
-    if !needs_first then
+    if !needs_first & !readers_need_first() then
       clear_register(first);
     end;
   end;
