@@ -1,7 +1,7 @@
 # Chitral-ULSW limits of the four-bank derivative: the specification's
 # limits with the replay buffer in four 256x128 banks. A 256x128 bank counts
 # 4.0 mW for IR analysis, the figure of two 256x64 banks, since it reads and
-# writes twice their word. The outline joins at the derivative's RTL freeze.
+# writes twice their word.
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -85,3 +85,10 @@ max = 120
 [[goal]]
 figure = "bench_latency_mismatch_cycles"
 max = 0
+
+# Outline of the derivative, set at its RTL freeze: the rectangle around the
+# L that 54% starting utilization of the L's core gives for the frozen
+# netlist (216.270 x 144.180 um on the row-pair grid).
+[[goal]]
+figure = "die_area_um2"
+max = 31230
