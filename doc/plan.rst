@@ -1406,7 +1406,14 @@ so the two-cycle first-row window is a bound that the controller keeps with
 three cycles to spare. The bank model found that the two readers never have
 a fetch waiting at once and that a fetch never meets its row in the write
 queue, so the read-after-write wait is a guard that the timeline does not
-reach. The timeline pipeline model checks
+reach. The wait stays in the design. It guards against a change of the
+timeline that lets a slot be fetched while its last rows are still queued,
+such as a shorter path from a frame's last word to its scheduling read, a
+cut-through replay of a frame still arriving, or a deeper write queue that
+drains later. Without the wait, such a change would return an old row with
+no other symptom. Because the present timeline never reaches it, no
+top-level case can show a fault in its compare, and the replay unit bench
+tests it at the unit's ports. The timeline pipeline model checks
 these windows with the arbitration in place (Chitral-ULSW timeline
 models). The replay unit bench checks every word read against a flat
 memory and asserts that the write queue never overflows.
