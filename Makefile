@@ -406,7 +406,8 @@ check-sdc: views
 	else echo "PASS: the hand-off constraints give the originals' slacks"; fi
 
 # The comparison must fail on a hand-off file whose link budgets lost their
-# reference pin, as the arrival procedure answers before the clock tree.
+# reference pin, as the arrival procedure answers before the clock tree, and
+# on one without the memories' derate.
 check-sdc-bad: check-sdc
 	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEW_DIR)/$(DESIGN_TOP).func.sdc > $(HANDOFF_DIR)/func.unreferenced.sdc
 	@$(call slack_table,$(HANDOFF_DIR)/func.unreferenced.sdc,$(HANDOFF_DIR)/func.unreferenced.slack,$(LOGS)/slack_func.unreferenced.log)
@@ -414,6 +415,12 @@ check-sdc-bad: check-sdc
 	  $(HANDOFF_DIR)/func.original.slack $(HANDOFF_DIR)/func.unreferenced.slack > $(REPORTS)/check_sdc_bad.txt; then \
 	  echo "FAIL: the comparison passed constraints without the reference pin"; false; \
 	else head -4 $(REPORTS)/check_sdc_bad.txt; echo "The comparison rejects the constraints without the reference pin."; fi
+	grep -v '^set_timing_derate .*get_lib_cells' $(VIEW_DIR)/$(DESIGN_TOP).func.sdc > $(HANDOFF_DIR)/func.underated.sdc
+	@$(call slack_table,$(HANDOFF_DIR)/func.underated.sdc,$(HANDOFF_DIR)/func.underated.slack,$(LOGS)/slack_func.underated.log)
+	@if python3 scripts/compare_slack.py --tolerance $(SDC_TOLERANCE) --label "func without memory derate" \
+	  $(HANDOFF_DIR)/func.original.slack $(HANDOFF_DIR)/func.underated.slack > $(REPORTS)/check_sdc_underated.txt; then \
+	  echo "FAIL: the comparison passed constraints without the memory derate"; false; \
+	else head -4 $(REPORTS)/check_sdc_underated.txt; echo "The comparison rejects the constraints without the memory derate."; fi
 
 # ---------------------------------------------------------------------------
 # Hand-off views check

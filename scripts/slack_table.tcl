@@ -39,12 +39,11 @@ foreach scene {slow fast} {
 # Ports
 # ---------------------------------------------------------------------------
 
-# Worst slack of the paths that start or end at a port, in ps; a port that
-# no constrained path reaches is listed as none.
-proc port_slack {port side scene} {
-  set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+# Worst slack of the paths that start or end at a port or cell, in ps; one
+# that no constrained path reaches is listed as none.
+proc worst_slack {way objects side scene} {
   set worst ""
-  foreach path [find_timing_paths $way $port -scenes $scene -path_delay $side] {
+  foreach path [find_timing_paths $way $objects -scenes $scene -path_delay $side] {
     set slack [expr {[$path slack] * 1e12}]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
@@ -53,9 +52,36 @@ proc port_slack {port side scene} {
 
 foreach name [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
   set port [get_ports $name]
+  set way [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
   foreach scene {slow fast} {
     foreach {side check} {max setup min hold} {
-      puts $table [format "port  %-20s %-10s %10s" $name $check/$scene [port_slack $port $side $scene]]
+      puts $table [format "port  %-20s %-10s %10s" $name $check/$scene [worst_slack $way $port $side $scene]]
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------------
+
+# No path group's worst path need pass through a memory, so the paths into
+# and out of each memory are listed too, and a lost memory derate shows.
+set memories {}
+foreach master $::env(MACRO_MASTERS) {
+  set found [get_cells -quiet -filter "ref_name == $master" *]
+  if {![llength $found]} {
+    puts "FAULT: no $master memory in the layout"
+    exit 1
+  }
+  lappend memories {*}[lmap cell $found { get_full_name $cell }]
+}
+foreach name [lsort -dictionary $memories] {
+  foreach {kind way} {memory_in -to memory_out -from} {
+    foreach scene {slow fast} {
+      foreach {side check} {max setup min hold} {
+        puts $table [format "%-10s %-30s %-10s %10s" $kind $name $check/$scene \
+          [worst_slack $way [get_cells $name] $side $scene]]
+      }
     }
   }
 }
