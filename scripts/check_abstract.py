@@ -143,8 +143,11 @@ def check_outline(macro, box, notch, layers, settings, faults):
     width, height = macro["size"]
     if abs(width - (box[2] - box[0])) > GRID or abs(height - (box[3] - box[1])) > GRID:
         faults.append(f"size {width} x {height} um is not the die's {box[2] - box[0]} x {box[3] - box[1]} um")
-    print(f"outline: {width} x {height} um, notch {notch[2] - notch[0]:.3f} x {notch[3] - notch[1]:.3f} um"
-          f" from ({notch[0]}, {notch[1]})")
+    frozen = (float(settings["OUTLINE_WIDTH"]), float(settings["OUTLINE_HEIGHT"]))
+    if abs(width - frozen[0]) > GRID or abs(height - frozen[1]) > GRID:
+        faults.append(f"size {width} x {height} um is not the settings' outline {frozen[0]} x {frozen[1]} um")
+    print(f"outline: {width} x {height} um (settings {frozen[0]} x {frozen[1]} um), notch"
+          f" {notch[2] - notch[0]:.3f} x {notch[3] - notch[1]:.3f} um from ({notch[0]}, {notch[1]})")
 
 
 def check_obstructions(macro, box, notch, layers, settings, faults):
