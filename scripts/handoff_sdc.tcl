@@ -71,6 +71,52 @@ proc constraint_lines {path} {
 set source_lines [constraint_lines $source_sdc]
 
 # ---------------------------------------------------------------------------
+# Memory masters
+# ---------------------------------------------------------------------------
+
+# The shared files derate the masters that memory_masters names, which a
+# derivative sets before it reads them. The hand-off text names the
+# layout's masters outright, so that its derate does not follow a variable
+# that the reader may have set, and the comment above the derate loses its
+# sentences on the variable.
+if {![info exists ::memory_masters]} {
+  error "$source_sdc sets no memory_masters"
+}
+set memory_list "{[join [lmap master $::memory_masters { string cat */ $master }] { }]}"
+
+set start [lsearch -regexp $source_lines {^\s*if \{!\[info exists memory_masters\]\}}]
+set end   [lindex [lsearch -all -regexp $source_lines {\$memory_cells\M}] end]
+if {$start < 0 || $end eq "" || $end < $start} {
+  error "no memory derate on memory_masters in $source_sdc"
+}
+set first $start
+while {$first > 0 && [regexp {^#} [lindex $source_lines $first-1]]} {
+  incr first -1
+}
+set text [join [lmap line [lrange $source_lines $first $start-1] { regsub {^#\s*} $line {} }] " "]
+set kept [lsearch -all -inline -not [split [string map {". " ".\n"} $text] "\n"] *memory_masters*]
+
+set resolved {}
+set line "#"
+foreach word [regexp -all -inline {\S+} [join $kept " "]] {
+  if {[string length "$line $word"] > 76} {
+    lappend resolved $line
+    set line "#"
+  }
+  append line " $word"
+}
+if {$line ne "#"} {
+  lappend resolved $line
+}
+foreach line [lrange $source_lines $start $end] {
+  if {[regexp {\$memory_cells\M} $line]} {
+    lappend resolved [string map [list {$memory_cells} $memory_list] $line]
+  }
+}
+set source_lines [lreplace $source_lines $first $end {*}$resolved]
+set source_lines [lsearch -all -inline -not -regexp $source_lines {^\s*set\s+memory_masters\s}]
+
+# ---------------------------------------------------------------------------
 # Stand-alone text
 # ---------------------------------------------------------------------------
 
@@ -131,6 +177,9 @@ close $record
 set text [join $out_lines "\n"]
 if {[regexp {at_mean_arrival|mean_clock_arrival|clock_arrival|/opt/signoff} $text found]} {
   error "the hand-off text still uses the arrival procedure ($found)"
+}
+if {[regexp {memory_masters|memory_cells} $text found]} {
+  error "the hand-off text still uses $found"
 }
 dict for {variable plain} $replaced {
   if {[regexp "\\\$$variable\\M" $text]} {
