@@ -445,7 +445,7 @@ check-sdc-bad: check-sdc
 # 30 ps less. The flat layout takes back the reconvergence pessimism of the
 # clk_mac tree that a launching register shares with the reference pin,
 # which the parent cannot see. That credit is at most the derates' spread of
-# 10% on the clk_mac insertion at SS: 28.9 ps on release 1.6's layout and
+# 10% on the clk_mac insertion at SS: 26.5 ps on release 1.6's layout and
 # 30.3 ps on the four-bank derivative's. The tolerance stays at 30 ps, so the
 # derivative's check may fail by up to 0.3 ps on views that are right.
 BOUNDARY_ABOVE = 1.5
@@ -464,7 +464,8 @@ compare_boundary = python3 scripts/compare_slack.py --tolerance $(BOUNDARY_ABOVE
 
 check_context = test -s $(1) && ! grep -nE "^[^\#]*set_driving_cell" $(1)
 check_abstract = python3 scripts/check_abstract.py --lef $(1) --def $(FINAL_DIR)/$(DESIGN_TOP).def \
-  --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --liberty $(VIEW_DIR)/$(DESIGN_TOP).ss.lib --settings $(SETTINGS)
+  --technology $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --liberty $(VIEW_DIR)/$(DESIGN_TOP).ss.lib \
+  --settings $(or $(2),$(SETTINGS))
 
 .PHONY: check-views check-views-bad
 check-views: views
@@ -481,7 +482,8 @@ check-views: views
 
 # Each part must fail on its bad input: constraints with the driving cells
 # as the views' context, the abstract as the writer leaves it, which blocks
-# the notch and the supply layers, and the FF view read as the SS one.
+# the notch and the supply layers, the abstract against settings with
+# release 1.0's width, and the FF view read as the SS one.
 check-views-bad: check-views
 	@if $(call check_context,$(VIEW_DIR)/$(DESIGN_TOP).func.sdc) > /dev/null; then \
 	  echo "FAIL: the context check passed constraints with driving cells"; false; \
@@ -490,6 +492,12 @@ check-views-bad: check-views
 	  echo "FAIL: the abstract check passed the writer's abstract"; false; \
 	else grep FAULT $(REPORTS)/check_abstract_bad.txt; \
 	  echo "The abstract check rejects the writer's abstract."; fi
+	@sed -E 's/^(OUTLINE_WIDTH +=).*/\1 216.324/' $(SETTINGS) > $(HANDOFF_DIR)/settings_wide.mk
+	@if $(call check_abstract,$(VIEW_DIR)/$(DESIGN_TOP).lef,$(HANDOFF_DIR)/settings_wide.mk) \
+	  > $(REPORTS)/check_abstract_wide.txt; then \
+	  echo "FAIL: the abstract check passed settings with a width of 216.324 um"; false; \
+	else grep FAULT $(REPORTS)/check_abstract_wide.txt; \
+	  echo "The abstract check rejects settings with a width of 216.324 um."; fi
 	$(call boundary_view,ss,$(LIBS_SLOW),$(VIEW_DIR)/$(DESIGN_TOP).ff.lib,$(HANDOFF_DIR)/boundary_swapped_ss.slack)
 	@if $(call compare_boundary,boundary ss with the FF view,ss,$(HANDOFF_DIR)/boundary_swapped_ss.slack) \
 	  > $(REPORTS)/check_views_bad.txt; then \
