@@ -25,7 +25,9 @@ another run.
 
 ``make views`` writes the files below into ``build/chitral_ulsw/views`` from
 the final layout. ``make check-sdc`` and ``make check-views`` check them
-(section 10), and each has a ``-bad`` target that must fail.
+(section 10), and each has a ``-bad`` target that must fail. With
+``LAYOUT=chitral_ulsw_4bank`` the same targets write and check the four-bank
+derivative's files in ``build/chitral_ulsw_4bank/views`` (section 15).
 
 ==========================  ====================================================
 File                        Content
@@ -539,14 +541,21 @@ modes at SS and FF with the original and with the hand-off constraints, in
 sessions that load both corners as the generator does, and every path
 group's and every port's worst slack was equal to 0.01 ps (788 rows in the
 functional mode and 776 in shift, run r17_release). It fails on a copy
-whose link budgets lost their reference pin (301.0 ps apart at SS).
+whose link budgets lost their reference pin (301.0 ps apart at SS). The
+check now also lists the worst setup and hold slack into and out of each
+memory at both corners, since no path group's worst path need pass through
+a memory, and it fails on a copy without the memory derate, which the
+group and port rows alone passed. That copy gives the memories' output
+paths 10.9 ps more slack on release 1.6's layout and on the derivative's
+(sections 14.1 and 15.6).
 ``make check-views`` checks that the views' constraints have no driving
-cell, that the abstract has the L outline, the pins on their faces and
-layers, obstructions on M1 to M7 over the L and none above, and VDD and VSS
-on M8 and M9 within the L, and compares the interfaces as in section 6. It
-fails on constraints with driving cells, on the abstract as the writer
-leaves it (the notch obstructed on every layer, and M8, M9 and Pad blocked),
-and on the FF view read at SS.
+cell, that the abstract has the L outline of the die and of the layout's
+settings, the pins on their faces and layers, obstructions on M1 to M7 over
+the L and none above, and VDD and VSS on M8 and M9 within the L, and
+compares the interfaces as in section 6. It fails on constraints with
+driving cells, on the abstract as the writer leaves it (the notch
+obstructed on every layer, and M8, M9 and Pad blocked), on settings with
+release 1.0's width of 216.324 um, and on the FF view read at SS.
 
 The sign-off passed on this layout in run r17_release, as in run
 r16_new_base, with the figures below.
@@ -716,3 +725,263 @@ driver that programs a Doppler offset in Hz or an advance in ns converts it
 at the sample rate that the block runs at. One LSB of the frequency word is
 0.2910 Hz at 1.25 GHz and 0.2619 Hz at 1.125 GHz, and one LSB of the advance
 is 3.125 ps and 3.472 ps.
+
+14.1 Hand-off rebuilt on main
+-----------------------------
+
+The shared constraint files (constraints/func.sdc and constraints/shift.sdc)
+now derate the memories that a variable, memory_masters, names. Read alone,
+they take release 1.6's masters, and the four-bank derivative sets the
+variable before it reads them. The hand-off writer names the layout's masters in the derate
+lines instead, and leaves out the variable, its default, the loop that
+builds the cell list and the comment's sentence on it, so that the derate
+of a hand-off file cannot follow a variable that the reader has set.
+
+Release 1.6's views were written again with ``make views`` on main, with the
+writer of commit 81e50e2, from release 1.6's layout as run r24_4bank_pass
+rebuilt it, which is byte for byte run r22_release's. Each file was compared
+with the same file of run r22_release's views, with the results below.
+
+==============================  ================================================
+Files                           Result
+==============================  ================================================
+chitral_ulsw.func.sdc,          equal byte for byte
+chitral_ulsw.func_1g25.sdc,
+chitral_ulsw.shift.sdc
+chitral_ulsw.lef,               equal byte for byte
+chitral_ulsw.ss.lib,
+chitral_ulsw.ff.lib,
+chitral_ulsw.v
+chitral_ulsw.spef               equal but for the date of extraction (``*DATE``)
+chitral_ulsw.gds                equal but for the dates of the library and its
+                                280 structures, 281 of 9,085,759 records
+==============================  ================================================
+
+The writer before commit 81e50e2 wrote each of the three constraint files
+with one difference from run r22_release's, in the memory derate. Where run
+r22_release's files derate ``{*/fakeram_256x64 */fakeram7_64x28}`` by name,
+those files carried the default of memory_masters, the loop and two
+set_timing_derate lines on the list that the loop builds, with two more
+comment lines. The writer now gives run r22_release's text, so no
+difference is left to explain. On the rebuilt views ``make check-sdc``
+passes with 868 rows in each functional mode and 856 in shift, all equal to
+0.000 ps, and ``make check-views`` with the boundary within -24.8 ps at SS
+and -15.0 ps at FF (sts_data[1] setup), the figures of run r21_grade's
+layout (Chitral-ULSW own checks, section 7).
+
+15 Four-bank derivative
+=======================
+
+The four-bank derivative holds the replay buffer in four fakeram_256x128
+banks in place of release 1.6's eight fakeram_256x64 banks (Chitral-ULSW
+block plan, section 11). Its ports, packets, registers, events and timeline
+are release 1.6's at 1.125 GHz, cycle for cycle (Chitral-ULSW interface and
+behaviour, section 10). It has one grade, with clk_dac at 1.125 GHz.
+
+``make LAYOUT=chitral_ulsw_4bank views`` writes the files of section 1 from
+the derivative's final layout into ``build/chitral_ulsw_4bank/views``, with
+the same names. The functional constraints come from
+constraints/func_4bank.sdc, and there is no chitral_ulsw.func_1g25.sdc. The
+figures of this section are those of run r24_4bank_pass's final layout, on
+which the views were written and checked with ``make
+LAYOUT=chitral_ulsw_4bank check-sdc check-views`` and their ``-bad``
+targets. The sign-off figures are run r24_4bank_pass's.
+
+15.1 Outline and pins
+---------------------
+
+The derivative's L is sized by the floorplan rule from its own netlist
+(Chitral-ULSW floorplan, section 10). Its die is one site narrower than
+release 1.0's, and its notch has release 1.0's size. The outlines and pin spans
+of release 1.6 and of the derivative are compared below, in um from the
+die's lower left corner.
+
+==============================  ======================  ======================
+Quantity                        Releases 1.2 to 1.6     Four-bank derivative
+==============================  ======================  ======================
+Die (bounding rectangle)        213.030 x 142.020       216.270 x 144.180
+Die area of the rectangle       30,254.5 um2            31,181.8 um2
+Area of the L                   26,026.2 um2            26,807.4 um2
+Notch                           74.574 x 56.700         75.708 x 57.780
+Notch inner corner              (138.456, 85.320)       (140.562, 86.400)
+West edge pins, y               17.676 to 124.332       18.780 to 125.436
+Notch west face pins, x         138.210                 140.316
+Notch west face pins, y         101.004 to 126.348      102.636 to 127.980
+Notch south face pins, y        85.074                  86.154
+Notch south face pins, x        139.452 to 165.852      141.564 to 167.964
+clk_dac, x                      139.452                 141.564
+South edge pins, x              123.228 to 195.804      126.108 to 198.684
+==============================  ======================  ======================
+
+The pins, their order along each face, their layers and their pitches are
+those of section 2, 102 on the west edge, 25 on the notch west face, 26 on
+the notch south face and 37 on the south edge, as the final DEFs of both
+layouts show. Each face has moved as a whole: the west edge pins by
+1.104 um in y, the notch west face by 2.106 um in x and 1.632 um in y, the
+notch south face by 1.080 um in y and 2.112 um in x, and the south edge
+pins by 2.880 um in x. The abstract has the form of section 2, with
+obstructions on M1 to M7 over the L alone and VDD and VSS on M8 and M9.
+
+15.2 Clocks and the sample buses
+--------------------------------
+
+The clock pins stand where section 15.1 puts them, and the clock trees are
+built as in release 1.6. The table below gives the earliest and latest
+rising arrival at the registers, lockup latches and memories from each
+clock pin, with the 5% derates of the functional hand-off constraints, as
+the flat sessions of ``make check-views`` report them.
+
+=========  ===================  ===================
+Clock      SS, ps               FF, ps
+=========  ===================  ===================
+clk_dac    266.5 to 345.8       150.9 to 199.3
+clk_half   264.2 to 331.8       150.5 to 188.8
+clk_qtr    260.7 to 338.5       147.4 to 197.0
+clk_mac    267.3 to 318.2       162.2 to 191.8
+=========  ===================  ===================
+
+The PHY's setup and hold at its pins are those of section 3.2, so at
+1.125 GHz the tx pins may change from 40 ps to 507.2 ps after the clk_dac
+edge at the block's pin, a window of 467.2 ps. The table below gives where
+the derivative's tx pins change in that window and the slack left at each
+end, in the layout tool's timer on the flow's parasitics with the hand-off
+constraints (the flat sessions of ``make check-views``).
+
+=================  ======================  ======================
+Figure             SS                      FF
+=================  ======================  ======================
+Latest change      452.4 ps (tx0)          251.5 ps (tx0)
+Earliest change    367.1 ps (tx1)          206.3 ps (tx1)
+Setup slack        +54.8 ps (tx0_data[2])  +255.7 ps (tx0)
+Hold slack         +327.1 ps (tx1)         +166.3 ps (tx1_data[7])
+=================  ======================  ======================
+
+The same sessions on release 1.6's layout give +113.7 ps of setup and
++144.9 ps of hold slack at 1.125 GHz, as section 14 gives them, since that
+layout was built to the 1.25 GHz grade. The derivative was built to
+1.125 GHz and leaves +54.8 ps, so a parent that skews the PHY's clock pin
+against the block's has less setup slack to take it from.
+
+15.3 Port budgets and reference pins
+------------------------------------
+
+The budgets of section 4.1 and the exceptions of section 5 stand, at
+1.125 GHz. The hand-off constraints name other reference pins than release
+1.6's, and a parent that reads the timing views adds their arrivals, given
+below, to the budgets as section 4.2 describes.
+
+==========  ============================================  ======  ========  ===========
+Clock       Reference pin                                 Corner  Mean, ps  Pin, ps
+==========  ============================================  ======  ========  ===========
+clk_mac     u_ingest.u_link.u_fifo.storage[3][3]          SS      296.1     276.0/316.3
+            $_DFFE_PP_/CLK                                FF      178.9     167.3/190.6
+scan_clk    u_chain0.u_mixer.u_q_sine.product[1]          SS      382.6     354.9/411.5
+            $_DFF_P_/CLK                                  FF      209.3     194.2/223.3
+==========  ============================================  ======  ========  ===========
+
+At SS a link input then takes 1216.3 ps as its maximum and 376.0 ps as its
+minimum input delay, and a link output 624.0 ps and -216.3 ps as its output
+delays.
+
+15.4 Timing views
+-----------------
+
+The views are written and read as in section 6. The table below compares
+each interface's worst slack in a parent that reads the abstract and the
+view with the flat layout's, with the hand-off constraints and the budgets
+of section 15.3, in ps.
+
+==============  =====  =========  =========  =========  =========
+Interface       Check  SS flat    SS view    FF flat    FF view
+==============  =====  =========  =========  =========  =========
+ingest inputs   setup  458.3      459.2      744.7      745.3
+ingest inputs   hold   95.3       95.3       88.6       88.4
+ing_ready       setup  633.9      605.9      844.2      827.2
+ing_ready       hold   283.2      255.8      187.7      171.5
+sts_ready       setup  748.9      749.8      897.1      897.7
+sts_ready       hold   150.9      150.9      114.1      113.9
+status outputs  setup  175.8      147.8      610.3      593.5
+status outputs  hold   294.1      266.9      187.4      171.2
+frm_strobe      setup  839.7      840.7      938.5      939.1
+frm_strobe      hold   134.5      134.5      106.3      106.0
+tx0 bus         setup  54.8       54.3       255.7      255.4
+tx0 bus         hold   330.3      330.6      169.0      169.2
+tx1 bus         setup  62.1       61.6       260.6      260.2
+tx1 bus         hold   327.1      327.4      166.3      166.5
+==============  =====  =========  =========  =========  =========
+
+Every port of these interfaces was also compared alone, 316 rows at each
+corner. The largest differences were -28.9 ps at SS and -17.2 ps at FF,
+both on sts_data[24] setup, within the tolerance of 30 ps.
+The reconvergence credit that the flat timing takes back is at most 10% of
+the clk_mac insertion, which reaches 318.2 ps at SS with the late derate
+(303.0 ps without it), so the credit can reach 30.3 ps, 0.3 ps over the
+tolerance. A later layout of the derivative can therefore fail ``make
+check-views`` by up to 0.3 ps with views that are right.
+
+15.5 Test
+---------
+
+Shift mode is that of section 8.1. The scan stitching found 11,738 flops in
+16 chains over 10 clock trees, with 8 lockup latches. The chains hold 733 or
+734 flops, so a load takes 734 shift cycles, which is 7.34 us at 100 MHz.
+Chains 4, 5, 8, 12, 13 and 15 hold 733 flops and invert the pattern that
+they shift. The memories are on no chain.
+
+15.6 Power, IR drop and estimates
+---------------------------------
+
+The table below gives the sign-off's figures for the bench's sustained
+workload at TT beside release 1.6's at 1.125 GHz (run r22_release).
+
+==============================  ==================  ====================
+Figure                          Release 1.6         Four-bank derivative
+==============================  ==================  ====================
+Power, workload at TT           35.08 mW            34.58 mW
+Static IR drop in the block     0.65%               0.69% (4.86 mV)
+Share of the 3% limit           22%                 23%
+Left for the parent             2.35% (16.5 mV)     2.31% (16.1 mV)
+==============================  ==================  ====================
+
+Of the derivative's power, 0.80 mW is leakage and 18.02 mW is the
+memories' power as the sign-off takes it.
+
+The memories have a typical timing view only and no power view, as in
+section 10. The fakeram_256x128 view gives 218 ps from clock to output and
+50 ps of setup, and every slack of a path into or out of a bank or a map is
+an estimate at SS and FF. The least of them in the slack tables of ``make
+check-sdc`` are +12.2 ps of hold at FF into map 1 and +29.8 ps into bank 2,
+and +176.8 ps of hold at FF out of bank 1. The power and the IR drop rest on the memories'
+power and are estimates too. No interface path of section 15.4 passes
+through a memory.
+
+15.7 In place of release 1.6
+----------------------------
+
+For software the derivative is release 1.6 at 1.125 GHz. REVISION at 0x25
+reads 0x0107 (rtl/release_4bank_pkg.sv), which tells the derivative from
+release 1.6 (0x0106). One LSB of the frequency word is 0.2619 Hz and one
+LSB of the advance 3.472 ps, the 1.125 GHz figures of section 14.
+
+A chip that takes the derivative in place of release 1.6 must change the
+following.
+
+* The floorplan. The block's rectangle grows to 216.270 x 144.180 um, and
+  the PHY's notch to 75.708 x 57.780 um with its inner corner at
+  (140.562, 86.400) um. The parent's routes to every pin and the PHY's pins
+  on the notch faces follow the moves of section 15.1.
+* The hand-off files. All of section 1 is replaced by the derivative's. The
+  module name, the ports and the views' library names are release 1.6's,
+  so the parent's netlist keeps its instance, and the two releases' views
+  cannot be loaded side by side.
+* The clock. clk_dac runs at 1.125 GHz at most. The 1.25 GHz grade and its
+  constraints are not offered, and the tx window of section 15.2 applies.
+* The budgets at the views. A parent that reads the timing views takes the
+  reference pin arrivals of section 15.3.
+* The constraints in flat timing. The hand-off files derate
+  fakeram_256x128 in place of fakeram_256x64, which a parent that merges
+  them must keep.
+* Test. The chains are 733 and 734 flops long, and patterns are generated
+  again for the new netlist.
+* The supply. The block takes 0.69% of the drop, and 2.31% is left for the
+  parent up to the block's M9 straps.
