@@ -369,7 +369,8 @@ VIEW_CONTEXT    = $(HANDOFF_DIR)/views_context.sdc
 # HANDOFF_THREADS. Every stage hash holds THREADS, so a THREADS on the
 # command line would rebuild the layout from synthesis.
 HANDOFF_THREADS = $(THREADS)
-run_handoff     = $(foreach THREADS,$(HANDOFF_THREADS),$(call run_layout,$(1),$(2)))
+run_handoff     = $(if $(HANDOFF_THREADS),,$(error HANDOFF_THREADS is empty)) \
+  $(foreach THREADS,$(firstword $(HANDOFF_THREADS)),$(call run_layout,$(1),$(2)))
 
 # $(call handoff_sdc,mode,source constraints)
 handoff_sdc = HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_OUT=$(VIEW_DIR)/$(DESIGN_TOP).$(1).sdc \
