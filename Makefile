@@ -1115,7 +1115,7 @@ REPLAY_UNIT_PATCHES = replay_last_odd_dropped replay_writer_first replay_reset_l
 define replay_unit_run
 	@for seed in $(2); do log=$(1)/seed$$seed.log; \
 	  $(call run_simulation,$(1)/files.f,replay_unit_tb,$$log,+seed=$$seed); status=$$?; \
-	  grep -E '^REPLAY (CASE|MEETS|CHECKED)' $$log; \
+	  grep -E '^REPLAY (CASE|MEETS|RESETS|CHECKED)' $$log; \
 	  if grep -q 'REPLAY FAIL' $$log; then grep -m 20 'REPLAY FAIL' $$log; \
 	    echo "FAIL: the replay unit bench failed on seed $$seed"; exit 1; \
 	  elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status on seed $$seed"; exit 1; \

@@ -372,6 +372,14 @@ module replay_unit_tb;
   int meet_abort_then_frame;
   int played_whole [int];
 
+  // Reset timings of the directed cases, and those that meet a posted row
+  // or a fetch still waiting at the reset's first edge
+  bit counting_resets = 1'b0;
+  int reset_timings;
+  int reset_timings_held;
+  int reset_timings_row;
+  int reset_timings_fetch;
+
   int frames_written;
   int frames_played;
   int words_checked;
@@ -813,11 +821,14 @@ module replay_unit_tb;
   function automatic void settle_edge();
     int required = 0;
     int dropped  = 0;
+    int fetches  = 0;
 
     check_fetches();
     edge_reads.delete();
-    if (!reset_n)
+    if (!reset_n) begin
+      fetches = waiting_fetches.size();
       waiting_fetches.delete();
+    end
 
     foreach (edge_writes[index])
       take_write(edge_writes[index]);
@@ -832,6 +843,12 @@ module replay_unit_tb;
       end
       pending.delete();
       meet_reset_held += dropped;
+      if (counting_resets) begin
+        reset_timings++;
+        reset_timings_held  += dropped > 0 || fetches > 0;
+        reset_timings_row   += dropped > 0;
+        reset_timings_fetch += fetches > 0;
+      end
     end
     previous_reset_n = reset_n;
 
@@ -1326,6 +1343,7 @@ module replay_unit_tb;
     int held_before = meet_reset_held;
 
     begin_case("reset with a row half assembled and writes held");
+    counting_resets = 1'b1;
     for (int variant = 0; variant < 24; variant++) begin
       if (variant < 16) begin
         words  = 200;
@@ -1365,8 +1383,74 @@ module replay_unit_tb;
       idle(WORD_SPACING);
     end
     end_case();
+    counting_resets = 1'b0;
     expect_meet("a reset with a row half assembled", meet_reset_half - half_before);
     expect_meet("a reset with rows held in the write queue", meet_reset_held - held_before);
+  endtask
+
+  // Every timing here holds a row or a fetch at the reset's first edge, in
+  // cycle c. The writer posts a row of slot 3 in c - 1, either an odd word
+  // of a long frame, whose next word falls in c, or the last word of a
+  // 60-word or 61-word frame. A fetch of bank 1 granted in c keeps that row
+  // in the queue: reader 0's word 6 or word 0 of slot 2, reader 1's word 6,
+  // or slot 2's first row. In the fifth source the first row of slot 4 goes
+  // ahead of reader 0's fetch, which still waits at the edge.
+  task automatic case_reset_held();
+    int base;
+    int done;
+    int write_start;
+    int reset;
+    int source;
+    int length;
+    int words;
+    int held_before  = meet_reset_held;
+    int fetch_before = reset_timings_fetch;
+    int timed_before = reset_timings_held;
+
+    begin_case("reset with a posted row or a fetch held");
+    counting_resets = 1'b1;
+    for (int variant = 0; variant < 40; variant++) begin
+      source = variant % 5;
+      length = 1 + (variant / 5) % 4;
+      words  = variant < 20 ? 200 : 60 + length % 2;
+
+      base = start_at();
+      if (source == 4)
+        base = write_frame(4, 6, base) + FRAME_GAP;
+      done        = write_frame(2, 40, base);
+      write_start = done + FRAME_GAP;
+      void'(write_frame(3, words, write_start));
+      reset = write_start + (variant < 20 ? 62 : words);
+
+      case (source)
+        0, 4:    void'(play(2, 0, reset - 29, reset - 26, 40, reset - 21));
+        1:       void'(play(2, 0, reset - 4, reset - 1, 40));
+        2:       void'(play(2, 1, reset - 29, reset - 26, 40, reset - 21));
+        default: void'(play(2, 0, reset - 1, reset + 2, 40));
+      endcase
+      if (source == 4)
+        void'(play(4, 1, reset - 1, reset + 2, 6));
+
+      while (cycle < reset - 3)
+        next_cycle();
+      reset_at(reset, length);
+      while (cycle < reset + length)
+        next_cycle();
+
+      done = write_frame(3, 7, start_at());
+      done = write_frame(2, 4, done + FRAME_GAP);
+      void'(play(3, 0, done + READY_TO_FETCH, done + 5, 7));
+      void'(play(2, 1, done + 9, done + 12, 4));
+      while (!plans_done())
+        next_cycle();
+      idle(WORD_SPACING);
+    end
+    end_case();
+    counting_resets = 1'b0;
+    expect_meet("a reset with rows held in the write queue", meet_reset_held - held_before);
+    expect_meet("a reset with a fetch still waiting", reset_timings_fetch - fetch_before);
+    if (reset_timings_held - timed_before != 40)
+      fail($sformatf("only %0d of the 40 timings held a row or a fetch at the reset", reset_timings_held - timed_before));
   endtask
 
   // Frames cut off by slot_abort, each followed by a new frame in its slot:
@@ -1487,6 +1571,7 @@ module replay_unit_tb;
     case_read_after_write();
     case_freed_rewritten();
     case_reset();
+    case_reset_held();
     case_abort();
     random_traffic(random_cycles, seed);
 
@@ -1498,6 +1583,8 @@ module replay_unit_tb;
              meet_freed_rewritten, meet_reset_half);
     $display("REPLAY MEETS rows dropped by a reset %0d, cut-off slot's next frame read whole %0d",
              meet_reset_held, meet_abort_then_frame);
+    $display("REPLAY RESETS %0d of %0d reset timings hold a row across the reset, %0d a posted row, %0d a waiting fetch",
+             reset_timings_held, reset_timings, reset_timings_row, reset_timings_fetch);
     $display("REPLAY CHECKED %0d cycles, seed %0d, %0d frames written, %0d played, %0d words read, %0d rows written, %0d fetched",
              cycle, seed, frames_written, frames_played, words_checked, rows_written, fetches_granted);
     if (errors == 0) begin
