@@ -8,7 +8,8 @@ Run from the repository root: python3 tests/cases/generate.py
 With --grade 1g25 the same cases are generated for the clk_dac periods of
 the 1.25 GHz speed grade and written as NAME_1g25.*. With --derivative 4bank
 the revision case is generated for the four-bank derivative's REVISION and
-written as revision_4bank.*.
+written as revision_4bank.*, together with the derivative's own cases
+(long_frames_4bank.*).
 """
 
 import argparse
@@ -67,9 +68,12 @@ REVISION_WRITES     = [0x00000000, 0xFFFFFFFF, 0x0000FEFA, 0x00000106]
 GRADE_MAP_WAITS = {"1g25": [2, 4, 3, 5, 1, 3]}
 
 # REVISION of each derivative. A derivative keeps the part's function at the
-# ports, so only the cases that read REVISION differ from the part's.
+# ports, so only the cases that read REVISION differ from the part's. The
+# derivative's own cases reach rows that only its bank layout has, and are
+# not generated for the part or a grade.
 DERIVATIVE_REVISION = {"4bank": 0x0107}
-DERIVATIVE_CASES    = {"revision"}
+DERIVATIVE_CASES    = {"revision", "long_frames"}
+DERIVATIVE_ONLY     = {"long_frames"}
 
 
 class CaseError(Exception):
@@ -1007,9 +1011,53 @@ def case_revision():
     return case
 
 
+# ---------------------------------------------------------------------------
+# Long frames in the four-bank derivative's bank 1
+# ---------------------------------------------------------------------------
+
+# Slots 2 and 3 share bank 1, and only a frame of more than 128 words
+# reaches row bit 6 there. Two short frames take slots 0 and 1 first, since
+# a frame takes the lowest free slot, and SLOTS reads 0x0F to show it.
+LEAD_FRAME_SYMBOLS = 320
+LONG_FRAME_SYMBOLS = [1500, 2550, 1800]
+
+
+def case_long_frames():
+    case = Case("long_frames", 117)
+    case.write(T.REG_CH0_FREQ, 0x00340000)
+    case.write(T.REG_CH0_GAIN, 1300)
+
+    # slots 0 to 3 filled before any strobe, the long frames in slots 2 and 3
+    case.frame(900, QPSK, LEAD_FRAME_SYMBOLS)
+    case.frame(901, QAM16, LEAD_FRAME_SYMBOLS)
+    case.frame(902, QAM64, LONG_FRAME_SYMBOLS[0])
+    case.frame(903, QAM64, LONG_FRAME_SYMBOLS[1])
+    case.wait_for(all_ready())
+    case.place(lambda trial: trial.read(T.REG_SLOTS))
+    case.strobe_alone()
+    for seq in (900, 901, 902):
+        case.strobe_after(seq)
+
+    # Slots 0 to 2 are free once 903 plays from slot 3, so 906 takes slot 2
+    # behind 904 and 905 and is written beside the reads of slot 3. SLOTS is
+    # not read here, since the model frees slot 3 anywhere from its last
+    # word's read to the frame's end.
+    case.wait_for(started(903))
+    case.frame(904, QPSK, LEAD_FRAME_SYMBOLS)
+    case.frame(905, QAM16, LEAD_FRAME_SYMBOLS)
+    case.frame(906, QAM64, LONG_FRAME_SYMBOLS[2])
+    for seq in (903, 904, 905):
+        case.strobe_after(seq)
+    case.quiet()
+    case.read(T.REG_LAST_SEQ)
+    case.read(T.REG_SLOTS)
+    return case
+
+
 CASES = [case_workload, case_modulation, case_cutover, case_wrap, case_arming, case_reset_mac,
          case_reset_dac, case_maxframe, case_backpressure, case_advance, case_timeline,
-         case_clear_link, case_clear_same_cycle, case_clear_reset_mac, case_clear_reset_dac, case_revision]
+         case_clear_link, case_clear_same_cycle, case_clear_reset_mac, case_clear_reset_dac, case_revision,
+         case_long_frames]
 
 
 # ---------------------------------------------------------------------------
@@ -1127,6 +1175,8 @@ def main():
         if arguments.cases and name not in arguments.cases:
             continue
         if arguments.derivative and name not in DERIVATIVE_CASES:
+            continue
+        if not arguments.derivative and name in DERIVATIVE_ONLY:
             continue
         case = build()
 
