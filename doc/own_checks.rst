@@ -340,9 +340,11 @@ playing the parser, the cutover controller and both frame readers within
 their spacing rules. It checks every word read against a flat memory, every
 row written and every fetch at the macro pins against the rows posted and
 the fetches asked for, and the macros' contents after each case. Each seed
-runs nine directed cases and random traffic of its own. The run passes with
-``REPLAY PASS`` and no ``REPLAY FAIL``. Its drive, checks, cases and limits
-are given in the test plan (Chitral-ULSW testbench, section 15).
+runs ten directed cases and random traffic of its own. In 46 of the 64
+resets of its two reset cases a posted row or a fetch still waits at the
+reset's first edge. The run passes with ``REPLAY PASS`` and no ``REPLAY
+FAIL``. Its drive, checks, cases and limits are given in the test plan
+(Chitral-ULSW testbench, section 15).
 
 2 Failing inputs
 ================
@@ -435,25 +437,27 @@ Memory gate  memory-gate-bad  copy whose map gate opens on writes only while ce_
                               for a read.
 Replay unit  replay-unit-bad  copy whose last row of a frame that ends on an odd
                               word holds 0 in its high half
-                              (``replay_last_odd_dropped.patch``). 638 errors, the
+                              (``replay_last_odd_dropped.patch``). 940 errors, the
                               first a write of row 11 of u_bank[0] that no posted
                               row holds.
 Replay unit  replay-unit-bad  copy whose fetches wait while the write queue's head
-                              is on their bank (``replay_writer_first.patch``). 99
+                              is on their bank (``replay_writer_first.patch``). 176
                               errors, the first a cycle without a fetch while the
                               first row waits, and word 0 of a frame later read
                               from the frame before it.
 Replay unit  replay-unit-bad  copy whose write queue takes the reset a cycle late
-                              (``replay_reset_late.patch``). 16 errors, all in the
-                              reset case, rows written after the reset.
+                              (``replay_reset_late.patch``). 49 errors, 46 rows
+                              written after their reset in the two reset cases,
+                              and one macro row left wrong, reported after the
+                              first reset case and after each of the next two.
 Replay unit  replay-unit-bad  copy whose second slot of each bank starts at row 64
                               (``replay_odd_slot_offset.patch``). The first error
                               is a write of row 64 of u_bank[0] with slot 1's row
                               0.
 ===========  ===============  ========================================================
 
-The replay unit's outcomes are those of its own runs on the four-bank RTL,
-and not of run r17_release.
+The replay unit's outcomes are those of its own runs on the four-bank RTL
+with the bench of commit 42e672d, and not of run r17_release.
 
 The layout checks have bad inputs of their own, which section 3 gives with
 their results. The clock gate checks (``make gating-report-bad``) must fail

@@ -1040,7 +1040,7 @@ Each run plays the directed cases of section 15.3 and then random traffic
 on the seed of ``+seed`` (1 when absent) for the number of cycles of
 ``+cycles`` (20,000 when absent). The directed cases are the same in every
 run.
-``make replay-unit`` runs seeds 1 to 4 in about 3 s, and ``make
+``make replay-unit`` runs seeds 1 to 4 in about 4 s, and ``make
 replay-unit-bad`` runs the planted faults of section 15.6. Both are part of
 ``make own-sims``.
 
@@ -1181,6 +1181,16 @@ that wait at the pins.
        61-word frame's last two rows, each followed by two new frames
      - a reset with a row half assembled, and one that drops a row held in
        the queue
+   * - Reset with a row or a fetch held
+     - 40 resets of 1 to 4 cycles, each in the cycle after slot 3's writer
+       posts a row, from the middle of a 200-word frame (its next word
+       written in the reset's first cycle) or at the end of a 60-word or
+       61-word frame. A fetch of bank 1 is granted in the reset's first
+       cycle, for reader 0's word 6 or word 0 of slot 2, reader 1's word 6
+       or slot 2's first row, so the row still waits at the reset's edge.
+       In 8 of them slot 4's first row goes ahead of reader 0's fetch,
+       which then still waits
+     - every reset with a posted row (32) or a fetch (8) still waiting
    * - Frame cut off
      - slot_abort after an even word, with an odd word's write, with the last
        word of a whole frame and with an even word's write, each slot then
@@ -1189,6 +1199,14 @@ that wait at the pins.
    * - Random traffic
      - Section 15.4
      -
+
+The bench counts the resets of both reset cases that meet a posted row or
+a fetch still waiting at the reset's first edge, and prints the count in its
+``REPLAY RESETS`` line. In the first reset case 6 of the 24 timings hold
+one, and the others cover the half-assembled row and the writes in the
+reset's cycles. The second case fails unless all 40 of its timings hold
+one, so 46 of the 64 reset timings do, against 6 of 24 before the second
+case was added.
 
 15.4 Random traffic
 -------------------
@@ -1207,16 +1225,16 @@ closest spacing, are drawn again every 2,000 cycles, and one reset of 1 to
 15.5 Results
 ------------
 
-``make replay-unit`` passed on the four-bank RTL as merged. Its four runs
-are given below.
+``make replay-unit`` passed on the four-bank RTL with the bench of commit
+42e672d, in 3.7 s. Its four runs are given below.
 
 ======  =======  =======  ======  ==========  ============  =======
 Seed    Cycles   Frames   Played  Words read  Rows written  Fetches
 ======  =======  =======  ======  ==========  ============  =======
-1       33,549   253      188     4,027       3,683         2,281
-2       35,381   230      167     4,895       4,066         2,688
-3       33,307   238      174     4,554       3,789         2,527
-4       35,244   238      175     4,712       3,906         2,607
+1       40,922   421      268     4,595       5,945         2,721
+2       42,754   398      247     5,463       6,328         3,128
+3       40,680   406      254     5,122       6,051         2,967
+4       42,617   406      255     5,280       6,168         3,047
 ======  =======  =======  ======  ==========  ============  =======
 
 The meets that each run reached are given below. The directed cases give
@@ -1227,12 +1245,13 @@ Meet                                                      1     2     3     4
 ========================================================  ====  ====  ====  ====
 both readers fetch from one bank in one cycle             13    13    18    14
 first row and both readers' fetches in one cycle          1     1     2     2
-fetch on a bank with a row waiting                        70    83    83    84
+fetch on a bank with a row waiting                        122   135   135   136
 fetch of a row that waits in the write queue              0     0     0     0
-write of a slot beside a read of its bank's other slot    243   275   280   270
+write of a slot beside a read of its bank's other slot    371   403   408   398
 slot written in the cycle after its last read             33    21    30    32
 reset with a row half assembled                           8     8     8     8
-rows held at a reset and dropped                          6     6     6     6
+rows held at a reset and dropped                          38    38    38    38
+reset timings of 64 with a row or a fetch held            46    46    46    46
 cut-off slot's next frame read whole                      9     6     5     7
 ========================================================  ====  ====  ====  ====
 
@@ -1244,23 +1263,26 @@ Seeds 5 to 24 were run once each and passed as well.
 ``make replay-unit-bad`` runs seed 1 on four patched copies of
 rtl/replay_4bank.sv, and each must fail with ``REPLAY FAIL``. Each is also a
 fault of signoff/chitral_ulsw_4bank.toml, whose faults check passed 4 of 4.
-The first error of each is given below.
+The first error of each is given below, from the bench of commit
+42e672d.
 
 ========================  ======================================  ==================================
 Patch                     Change                                  First error
 ========================  ======================================  ==================================
 replay_last_odd_dropped   a frame that ends on an odd word posts  both readers case, row 11 of
                           0 in the high half of its last row      u_bank[0] written with 0 in its
-                                                                  high half; 638 errors
+                                                                  high half; 940 errors
 replay_writer_first       a fetch waits while the write queue's   writer case, no fetch granted
                           head is on its bank                     while the first row waits, then
                                                                   word 0 of slot 2 read from the
-                                                                  frame before it; 99 errors
-replay_reset_late         the write queue takes the reset one     reset case, a word written in the
-                          cycle late, through a register          reset's first cycle lands as a
+                                                                  frame before it; 176 errors
+replay_reset_late         the write queue takes the reset one     first reset case, a word written in
+                          cycle late, through a register          the reset's first cycle lands as a
                                                                   row after it, and a held row is
                                                                   written in the cycle after the
-                                                                  reset; 16 errors
+                                                                  reset; 49 errors, 32 of them the
+                                                                  held rows of the second reset
+                                                                  case
 replay_odd_slot_offset    the second slot of each bank starts at  both readers case, row 64 of
                           row 64 for writes and fetches           u_bank[0] written with slot 1's
                                                                   row 0
@@ -1294,3 +1316,90 @@ first row then comes a cycle late at the ports.
   bank writes is left to static timing.
 * The bench reaches the macros by their instance names (dut.u_bank[b].u_macro)
   and the model's array (memory). A renamed instance stops the compile.
+
+16 Four-bank derivative's runs
+==============================
+
+The four-bank derivative's design description (design_4bank.json) plays
+the twelve runs of section 7 on the derivative's RTL. Two cases differ from
+release 1.6's, and both are generated for the derivative alone
+(``generate.py --derivative 4bank``). The revision case is generated for
+REVISION 0x0107 as revision_4bank, and the maxframe run goes on to the
+derivative's own case long_frames_4bank (``+case=maxframe
++then=long_frames_4bank``).
+
+16.1 Long frames in bank 1
+--------------------------
+
+Slots 2 and 3 share u_bank[1], in rows 0 to 127 and 128 to 255, and bit 6
+of the bank's row address is set only by word 128 and up of a frame in
+either slot. A frame takes the lowest free slot, so the long frames of the
+other cases land in slots 0 and 1, and none of them reaches that bit in
+bank 1. The case long_frames_4bank fills slots 0 and 1 first, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Part
+     - Drives
+     - Checks
+   * - Slots 0 to 3 taken
+     - Frames 900 (QPSK, 320 symbols) and 901 (QAM16, 320 symbols) take
+       slots 0 and 1, then 902 (QAM64, 1,500 symbols, 151 words) and 903
+       (QAM64, 2,550 symbols, 256 words) take slots 2 and 3, all before the
+       first strobe. The four play back to back
+     - SLOTS reads 0x0F once all four are ready. 902 reaches rows 64 to 75
+       and 903 rows 192 to 255 of u_bank[1]
+   * - Slot 2 written beside slot 3's reads
+     - Once 903 plays, 904 and 905 take slots 0 and 1 again and 906 (QAM64,
+       1,800 symbols, 181 words) is written to slot 2. 903 to 906 play back
+       to back
+     - 906 reaches rows 64 to 90. LAST_SEQ and SLOTS are read at the end
+
+16.2 Mutants
+------------
+
+The sign-off's mutants check of the derivative was run with the default
+draw (``signoff run signoff/chitral_ulsw_4bank.toml --only
+lock,design,bench,mutants -j 6``) before and after the case was added. Its
+figures are given below.
+
+=========================  ===================  ===================  ===============
+Bench                      All modules          Control logic        Survivors
+=========================  ===================  ===================  ===============
+without long_frames_4bank  28 of 30 (93.3%)     18 of 20 (90.0%)     4, 27, 91, 97
+with long_frames_4bank     29 of 30 (96.7%)     18 of 20 (90.0%)     4, 91, 97
+=========================  ===================  ===================  ===============
+
+The first row is also that of run r24_4bank_pass. In both runs one more
+mutant was set aside by the sign-off's rule for RAM pins and redrawn.
+Mutant 27 is bit 6 of u_bank[1]'s address stuck at 1 at the macro's
+addr_in. Row r of slots 2 and 3 then shares a macro row with row r + 64,
+and frame 902's words 128 and up overwrite its words 0 to 23. The run
+``+case=maxframe +then=long_frames_4bank`` catches it in the new case,
+with 10 errors, the first at the start of frame 902.
+
+The check names each survivor in a note of its report and in its
+mutants.csv, by number, draw, source line and change. The configuration
+has no key for a survivor's reason, and a pending row is only for a check
+that fails, so the reasons are given here, as those of release 1.6 are in
+section 10.2.
+
+* 4 (timing only). The row compare of the read-after-write wait inverted,
+  so that a fetch waits for a queued row of its own slot with a different
+  row number, and no longer for its own row. The wait acts only while the
+  write queue holds a row of the slot being fetched. The replay bank model
+  finds that no fetch ever meets its own row in the queue (Chitral-ULSW
+  timeline models, section 7.5, variant 3). A frame's rows are all written
+  before its first-row fetch (section 15.7), and a slot is never written
+  while it is read, so no case through the ports reaches the compare. The
+  wait stays in the RTL as a guard against a timeline change that would
+  fetch a row while its write is still queued.
+* 91 (timing only) and 97 (equivalent). Release 1.4's control survivors,
+  the status FIFO's read-pointer clear held for the whole reset request and
+  bit 6 of the drain counter's decrement inverted. They change the same
+  text as the survivors of section 10.2 (default 91 and default 98 of
+  release 1.0), and the same reasons hold, since the derivative keeps those
+  units unchanged.
