@@ -31,6 +31,22 @@ chitral_ulsw_1g25,setup_slack_ns,0.026915
 chitral_ulsw_1g25,synth_cells,51223
 chitral_ulsw_1g25,timed_endpoints,55832
 chitral_ulsw_1g25,wire_length_um,274319
+chitral_ulsw_4bank,bench_latency_mismatch_cycles,0
+chitral_ulsw_4bank,bench_replay_latency_cycles,55
+chitral_ulsw_4bank,bench_samples_per_kcycle,1000
+chitral_ulsw_4bank,cell_area_um2,8551.18
+chitral_ulsw_4bank,core_area_um2,30407.9
+chitral_ulsw_4bank,die_area_um2,31181.8
+chitral_ulsw_4bank,excepted_endpoints,2668
+chitral_ulsw_4bank,exceptions,22
+chitral_ulsw_4bank,hold_slack_ns,0.011366
+chitral_ulsw_4bank,max_delays_ns,12.8889
+chitral_ulsw_4bank,period_ns,0.888888
+chitral_ulsw_4bank,power_mw,34.5823
+chitral_ulsw_4bank,setup_slack_ns,0.0421
+chitral_ulsw_4bank,synth_cells,52434
+chitral_ulsw_4bank,timed_endpoints,60155
+chitral_ulsw_4bank,wire_length_um,265415
 chitral_ulsw_eco,bench_latency_mismatch_cycles,0
 chitral_ulsw_eco,bench_replay_latency_cycles,55
 chitral_ulsw_eco,bench_samples_per_kcycle,1000
