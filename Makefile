@@ -23,6 +23,16 @@ SDC_SHIFT       = constraints/shift.sdc
 SDC_SHIFT_FILES = $(SDC_SHIFT)
 EARLY_OUT       = build/signoff_early_flow
 BAD_OUTLINE     = 1.1
+OWN_SIMS_BASE   = build/own_sims
+BANK_MACRO      = fakeram_256x64
+RELEASE_PACKAGE = rtl/release_pkg.sv
+BANK_WRAPPER    = rtl/ram_256x64.sv
+REPLAY_UNIT     = rtl/replay.sv
+BANK_PATCHES    = gate_held_open gate_misses_read
+GATE_DEFINES    =
+UNIT_SIMS       = status-unit status-unit-bad memory-gate memory-gate-bad replay-unit replay-unit-bad
+HANDOFF_CHECKS  = check-sdc-bad check-views-bad
+GRADE_SIMS      = own-sims-1g25
 else ifeq ($(LAYOUT),chitral_ulsw_4bank)
 SETTINGS        = flow/settings_4bank.mk
 RTL_FILE_LIST   = rtl/files_4bank.f
@@ -32,6 +42,16 @@ SDC_SHIFT       = constraints/shift_4bank.sdc
 SDC_SHIFT_FILES = $(SDC_SHIFT) constraints/shift.sdc
 EARLY_OUT       = build/signoff_early_4bank
 BAD_OUTLINE     = 1.6
+OWN_SIMS_BASE   = build/own_sims_4bank
+BANK_MACRO      = fakeram_256x128
+RELEASE_PACKAGE = rtl/release_4bank_pkg.sv
+BANK_WRAPPER    = rtl/ram_256x128.sv
+REPLAY_UNIT     = rtl/replay_4bank.sv
+BANK_PATCHES    = gate_held_open_4bank gate_misses_read_4bank
+GATE_DEFINES    = +define+FOUR_BANKS
+UNIT_SIMS       = memory-gate memory-gate-bad replay-check replay-check-bad replay-unit replay-unit-bad
+HANDOFF_CHECKS  =
+GRADE_SIMS      =
 else
 $(error unknown layout $(LAYOUT): chitral_ulsw or chitral_ulsw_4bank)
 endif
@@ -341,11 +361,12 @@ signoff-record: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(GRADE_CONFIG) --record --out build/signoff/$(DESIGN_TOP)_1g25
 
 # Every own figure is taken from the final layout that the sign-off judges.
+# The four-bank derivative has no hand-off views and one grade.
 own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	$(MAKE) clock-report clock-report-bad gating-report gating-report-bad check-sdc-bad check-views-bad
+	$(MAKE) clock-report clock-report-bad gating-report gating-report-bad $(HANDOFF_CHECKS)
 	$(MAKE) check-floorplan check-floorplan-bad PLACED_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def
 	$(MAKE) own-sims SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb
-	$(MAKE) own-sims-1g25 SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb
+	$(if $(GRADE_SIMS),$(MAKE) $(GRADE_SIMS) SCAN_ODB=$(FINAL_DIR)/$(DESIGN_TOP).odb)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -699,6 +720,9 @@ congestion-bad: congestion
 OWN_SIM_GRADE =
 GRADE_SUFFIX  = $(if $(OWN_SIM_GRADE),_$(OWN_SIM_GRADE))
 ifneq ($(OWN_SIM_GRADE),)
+ifneq ($(LAYOUT),chitral_ulsw)
+$(error OWN_SIM_GRADE=$(OWN_SIM_GRADE): $(LAYOUT) has the 1.125 GHz grade alone)
+endif
 GRADE_PERIOD_NS := $(shell python3 -c 'import json, sys; print(*[clock["period_ns"] for clock in \
   json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_dac"])' design_$(OWN_SIM_GRADE).json 2> /dev/null)
 ifeq ($(words $(GRADE_PERIOD_NS)),0)
@@ -708,12 +732,12 @@ endif
 GRADE_OPTIONS = $(if $(OWN_SIM_GRADE),+period_ns=$(GRADE_PERIOD_NS))
 GRADE_MODEL   = $(if $(OWN_SIM_GRADE),--grade $(OWN_SIM_GRADE))
 
-OWN_SIMS     = build/own_sims$(GRADE_SUFFIX)
+OWN_SIMS     = $(OWN_SIMS_BASE)$(GRADE_SUFFIX)
 SCAN_SIM     = $(OWN_SIMS)/scan
 SCAN_ODB     = $(BUILD)/5_scan_stitch.odb
 SCAN_REPORT  = $(REPORTS)/scan_chains.rpt
 CELL_MODELS  = $(PLATFORM_DIR)/verilog/stdcell
-RAM_MODELS   = $(PLATFORM_DIR)/verilog/fakeram_256x64.v $(PLATFORM_DIR)/verilog/fakeram7_64x28.sv
+RAM_MODELS   = $(PLATFORM_DIR)/verilog/$(BANK_MACRO).v $(PLATFORM_DIR)/verilog/fakeram7_64x28.sv
 
 # The kit models only the RVT cells, so the LVT and SLVT names are made from
 # run-time copies.
@@ -758,7 +782,7 @@ test_exit_run = $(call run_simulation,$(TEST_EXIT_FILES),test_exit_tb,$(2),$(GAT
 .PHONY: test-exit test-exit-bad
 test-exit: scan-sim
 	@mkdir -p $(TEST_EXIT_SIM)
-	@{ cat $(OWN_SIMS)/cells/files.f; echo models/fakeram_256x64.sv; echo models/fakeram7_64x28.sv; \
+	@{ cat $(OWN_SIMS)/cells/files.f; echo models/$(BANK_MACRO).sv; echo models/fakeram7_64x28.sv; \
 	  echo $(SCAN_SIM)/netlist.v; echo sim/test_exit_tb.sv; echo +incdir+sim; } > $(TEST_EXIT_FILES)
 	@$(call test_exit_run,both,$(TEST_EXIT_SIM)/both.log) || { grep -v '^warning' $(TEST_EXIT_SIM)/both.log | tail -20; false; }
 	@grep -E '^(SHIFT|RESETS|WORDS)|TESTEXIT' $(TEST_EXIT_SIM)/both.log
@@ -777,7 +801,7 @@ test-exit-bad: test-exit
 
 # RTL runs take the kit's models of the wrapped cells and the project's RAM
 # models.
-RTL_SIM_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) models/fakeram_256x64.sv models/fakeram7_64x28.sv $(RTL_FILES)
+RTL_SIM_FILES = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v) models/$(BANK_MACRO).sv models/fakeram7_64x28.sv $(RTL_FILES)
 XCHECK_SIM    = $(OWN_SIMS)/xcheck
 XCHECK_FILES  = $(XCHECK_SIM)/files.f
 
@@ -899,7 +923,7 @@ phase_gate_run = $(call run_simulation,$(1),reset_phase_tb,$(3),$(GATE_SIMULATIO
 .PHONY: reset-sim-gates reset-sim-gates-bad
 reset-sim-gates: scan-sim reset-sim-case
 	@mkdir -p $(PHASE_GATES) && rm -f $(PHASE_GATES)/results.txt
-	@{ cat $(OWN_SIMS)/cells/files.f; echo models/fakeram_256x64.sv; echo models/fakeram7_64x28.sv; \
+	@{ cat $(OWN_SIMS)/cells/files.f; echo models/$(BANK_MACRO).sv; echo models/fakeram7_64x28.sv; \
 	  echo $(SCAN_SIM)/netlist.v; echo sim/reset_phase_tb.sv; echo +incdir+sim; echo +define+GATE_PROBES; } > $(PHASE_GATE_FILES)
 	@for seed in $(PHASE_SEEDS); do \
 	  log=$(PHASE_GATES)/seed$$seed.log; \
@@ -1004,8 +1028,9 @@ status-unit-bad: status-unit
 # that of a copy of the macro on the ungated clock. The log must hold
 # MEMGATE PASS and no MEMGATE FAIL, and the simulator must exit 0.
 GATE_SIM     = $(OWN_SIMS)/memory_gate
-GATE_RTL     = rtl/release_pkg.sv rtl/chitral_pkg.sv rtl/clock_gate.sv rtl/ram_256x64.sv rtl/ram_64x28.sv rtl/replay.sv rtl/seqmap.sv
-GATE_PATCHES = gate_held_open gate_misses_read map_gate_held_open map_gate_write_only
+GATE_RTL     = $(RELEASE_PACKAGE) rtl/chitral_pkg.sv rtl/clock_gate.sv $(BANK_WRAPPER) rtl/ram_64x28.sv $(REPLAY_UNIT) rtl/seqmap.sv
+GATE_SOURCES = $(strip models/$(BANK_MACRO).sv models/fakeram7_64x28.sv $(GATE_RTL) $(GATE_DEFINES) sim/memory_gate_tb.sv)
+GATE_PATCHES = $(BANK_PATCHES) map_gate_held_open map_gate_write_only
 
 # $(call gate_run,folder): the bench on folder/files.f
 define gate_run
@@ -1022,7 +1047,7 @@ endef
 memory-gate:
 	@mkdir -p $(GATE_SIM)
 	@{ ls $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v); \
-	  printf '%s\n' models/fakeram_256x64.sv models/fakeram7_64x28.sv $(GATE_RTL) sim/memory_gate_tb.sv; } > $(GATE_SIM)/files.f
+	  printf '%s\n' $(GATE_SOURCES); } > $(GATE_SIM)/files.f
 	$(call gate_run,$(GATE_SIM))
 
 # $(call gate_bad,name): the bench on a patched copy of the RTL must fail
@@ -1152,8 +1177,7 @@ replay-unit-bad: replay-unit
 
 .PHONY: own-sims own-sims-1g25
 own-sims: scan-sim scan-sim-bad test-exit test-exit-bad xcheck xcheck-bad reset-sim reset-sim-bad \
-          reset-sim-gates reset-sim-gates-bad status-unit status-unit-bad memory-gate memory-gate-bad \
-          replay-unit replay-unit-bad
+          reset-sim-gates reset-sim-gates-bad $(UNIT_SIMS)
 
 # The reset runs, the four-state run and the test mode exit with their
 # failing inputs at the 1.25 GHz grade's clk_dac period, and the scan shift
