@@ -164,6 +164,108 @@ workload = "case=workload"
 # Own checks and their bad inputs
 # ---------------------------------------------------------------------------
 
+# The layout checks run on the built layout as it stands (make -o), so that
+# no stage is rebuilt in the fault's copy.
+[[fault]]
+name    = "divider_phase"
+patch   = "sim/shifted_divider.patch"
+command = "make LAYOUT=chitral_ulsw_4bank reset-sim-case"
+says    = "PHASE FAIL"
+
+[[fault]]
+name    = "cutover_gap"
+patch   = "sim/cutover_gap.patch"
+command = "make LAYOUT=chitral_ulsw_4bank reset-sim-case"
+says    = "PHASE FAIL"
+
+[[fault]]
+name    = "tx_valid_without_reset"
+patch   = "sim/no_reset_tx_valid.patch"
+command = "make LAYOUT=chitral_ulsw_4bank xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "output_data_without_reset"
+patch   = "sim/no_output_reset.patch"
+command = "make LAYOUT=chitral_ulsw_4bank xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "no_chain_flush"
+patch   = "sim/no_chain_flush.patch"
+command = "make LAYOUT=chitral_ulsw_4bank xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "inverted_half_flush"
+patch   = "sim/inverted_half_flush.patch"
+command = "make LAYOUT=chitral_ulsw_4bank xcheck"
+says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "gate_held_open_4bank"
+patch   = "sim/gate_held_open_4bank.patch"
+command = "make LAYOUT=chitral_ulsw_4bank memory-gate"
+says    = "MEMGATE FAIL"
+
+[[fault]]
+name    = "gate_misses_read_4bank"
+patch   = "sim/gate_misses_read_4bank.patch"
+command = "make LAYOUT=chitral_ulsw_4bank memory-gate"
+says    = "MEMGATE FAIL"
+
+[[fault]]
+name    = "map_gate_held_open"
+patch   = "sim/map_gate_held_open.patch"
+command = "make LAYOUT=chitral_ulsw_4bank memory-gate"
+says    = "MEMGATE FAIL"
+
+[[fault]]
+name    = "map_gate_write_only"
+patch   = "sim/map_gate_write_only.patch"
+command = "make LAYOUT=chitral_ulsw_4bank memory-gate"
+says    = "MEMGATE FAIL"
+
+[[fault]]
+name    = "odd_word_low_half"
+patch   = "sim/odd_word_low_half.patch"
+command = "make LAYOUT=chitral_ulsw_4bank replay-check"
+says    = "REPLAY FAIL"
+
+[[fault]]
+name    = "turned_bank"
+build   = "python3 tests/cases/bad_floorplan.py build/chitral_ulsw_4bank/6_detail_place.def build/chitral_ulsw_4bank/6_detail_place.def"
+command = "make LAYOUT=chitral_ulsw_4bank -o build/chitral_ulsw_4bank/6_detail_place.odb check-floorplan"
+says    = "FAULT"
+release = true
+needs   = ["build/chitral_ulsw_4bank/6_detail_place.def", "build/chitral_ulsw_4bank/6_detail_place.odb",
+           "build/chitral_ulsw_4bank/5_scan_stitch.def"]
+
+[[fault]]
+name    = "heavy_clock_leaf"
+build   = "python3 tests/faults/heavy_clock_leaf.py build/chitral_ulsw_4bank/final/chitral_ulsw.spef"
+command = "make LAYOUT=chitral_ulsw_4bank -o build/chitral_ulsw_4bank/final/chitral_ulsw.def clock-report"
+says    = "FAIL: a clock figure misses its limit"
+release = true
+needs   = ["build/chitral_ulsw_4bank/final/chitral_ulsw.odb", "build/chitral_ulsw_4bank/final/chitral_ulsw.def",
+           "build/chitral_ulsw_4bank/final/chitral_ulsw.spef"]
+
+[[fault]]
+name    = "converter_reset_after_test_mode"
+patch   = "tests/faults/converter_reset_only.patch"
+command = "make LAYOUT=chitral_ulsw_4bank test-exit"
+says    = "TESTEXIT FAIL"
+release = true
+needs   = ["build/chitral_ulsw_4bank/5_scan_stitch.odb", "build/chitral_ulsw_4bank/reports/scan_chains.rpt"]
+
+[[fault]]
+name    = "swapped_scan_inputs"
+patch   = "tests/faults/swapped_scan_inputs.patch"
+command = "make LAYOUT=chitral_ulsw_4bank scan-sim"
+says    = "SCAN FAIL"
+release = true
+needs   = ["build/chitral_ulsw_4bank/5_scan_stitch.odb", "build/chitral_ulsw_4bank/reports/scan_chains.rpt"]
+
 [[fault]]
 name    = "replay_last_odd_dropped"
 patch   = "sim/replay_last_odd_dropped.patch"
