@@ -1101,7 +1101,7 @@ replay-check:
 	@{ ls $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v); \
 	  printf '%s\n' models/fakeram_256x128.sv models/fakeram7_64x28.sv $(REPLAY_RTL) tb/chitral_ulsw_tb.sv sim/replay_check_tb.sv; } \
 	  > $(REPLAY_SIM)/files.f
-	@$(call replay_runs,$(REPLAY_SIM)/files.f,$(REPLAY_SIM)) \
+	@($(call replay_runs,$(REPLAY_SIM)/files.f,$(REPLAY_SIM))) \
 	  && echo "PASS: every read of the four-bank replay unit gives release 1.6's word" \
 	  || { echo "FAIL: the replay check failed"; false; }
 	@grep -h -E '^REPLAY (source|queue)' $(REPLAY_SIM)/run1.log
