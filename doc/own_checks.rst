@@ -27,7 +27,9 @@ with their bad inputs and the scan shift whose netlist they take, at the
 ``make own-checks`` first runs the layout checks on the final layout (the
 clock report, the clock gate checks, the hand-off checks and the floorplan
 check, whose results are given in section 3) and then the simulations at
-both grades.
+both grades. ``make LAYOUT=chitral_ulsw_4bank own-checks`` runs the same
+checks on the four-bank derivative's final layout, without the hand-off
+checks and at one grade (section 9).
 
 1 Checks
 ========
@@ -292,6 +294,8 @@ cycle with scan_en high, and every rd_out must equal that of a copy of the
 memory model clocked by the ungated clk_qtr. The run passes with ``MEMGATE
 PASS`` and no ``MEMGATE FAIL``. Its rules of expected access, checks and
 scenarios are given in the test plan (Chitral-ULSW testbench, section 12).
+With ``FOUR_BANKS`` defined, the bench takes the four-bank replay unit
+instead, with the rules of section 9.2.
 
 1.7 Reset phase on the netlist
 ------------------------------
@@ -586,7 +590,8 @@ views check, and a scan netlist written with two scan inputs swapped for
 the scan shift. The clock gate checks have no fault there, so their bad
 input is the margin of ``make gating-report-bad`` alone. The four patches of
 the replay unit bench are faults of the four-bank derivative's sign-off
-configuration (signoff/chitral_ulsw_4bank.toml).
+configuration (signoff/chitral_ulsw_4bank.toml), which also plants the
+derivative's own checks' bad inputs (section 9.4).
 
 4 What is not covered
 =====================
@@ -947,3 +952,225 @@ The status unit bench, whose clk_qtr against clk_mac also follows the
 grade, still runs at 3.556 ns only. The four-state run stays on the RTL
 (section 4), and the reset runs on the netlist cover the case as generated
 from ten random power-up states at each grade.
+
+9 Four-bank derivative
+======================
+
+``make LAYOUT=chitral_ulsw_4bank own-checks`` runs the own checks on the
+four-bank derivative's final layout: the clock report and the clock gate
+checks, the floorplan check on the final DEF, and the own simulations with
+the netlist written from the final database, each with its bad inputs. The
+simulations build in ``build/own_sims_4bank``, so the results of both
+layouts stand side by side. The derivative has no hand-off views and one
+grade, so the hand-off checks and the 1.25 GHz runs stay release 1.6's, and
+``OWN_SIM_GRADE`` stops a make run of the derivative before any simulation.
+The status unit and its RTL are the same in both layouts, and its bench runs
+under release 1.6 only.
+
+The figures below were taken on the final layout of run r24_4bank_pass, the
+derivative's first pass from synthesis to GDS, which was read as it stood
+and never rebuilt, with the code of commit 231f040. They are to be taken
+again on the derivative's final layout, on which the same make command runs
+unchanged.
+
+9.1 Files by layout
+-------------------
+
+The Makefile's layout block gives each own check the files of its layout,
+and release 1.6's command lines are unchanged. The differences are listed
+below.
+
+=======================  ============================  ==============================
+Item                     Release 1.6                   Four-bank derivative
+=======================  ============================  ==============================
+Bank macro model         fakeram_256x64                fakeram_256x128
+Release constants        rtl/release_pkg.sv            rtl/release_4bank_pkg.sv
+Memory gate bench RTL    rtl/ram_256x64.sv,            rtl/ram_256x128.sv,
+                         rtl/replay.sv                 rtl/replay_4bank.sv, with
+                                                       FOUR_BANKS defined
+Bank gate bad inputs     gate_held_open,               gate_held_open_4bank,
+                         gate_misses_read              gate_misses_read_4bank
+Unit benches in          status unit, memory gate,     memory gate, replay check,
+own-sims                 replay unit                   replay unit
+Hand-off checks          check-sdc-bad,                none
+                         check-views-bad
+Simulation folder        build/own_sims,               build/own_sims_4bank
+                         build/own_sims_1g25
+=======================  ============================  ==============================
+
+The scan shift takes the kit's model of the layout's bank macro, and the
+other gate-level and RTL runs take the project's model. The clock report and
+the clock gate checks find the macros and the clock gates in the database,
+so they need no list. They time the derivative's 15 gates (three root gates,
+six chain gates, the four bank gates u_replay.u_bank[0] to [3] and the two
+map gates) where release 1.6 has 19.
+
+9.2 Memory gate bench on four banks
+-----------------------------------
+
+The four-bank replay unit chooses its bank accesses itself, so the bench
+cannot read them off the ports as it does for release 1.6. Under
+``FOUR_BANKS`` it keeps a model of the unit's fetch requests, fetch order and
+write queue (Chitral-ULSW block plan, sections 11.2 and 11.3) and expects
+each bank's access from it. One fetch is granted a cycle, for the first row,
+reader 0 and reader 1 in that order, and a fetch of a row that the write
+queue holds waits for its write. The queue's head is written in a cycle
+without a fetch on its bank. Each gated bank clock must pulse in exactly the
+cycles of a granted fetch or a head write on its bank, and in every cycle
+with scan_en, and each ce_in must follow the same rule. The model also holds
+the first row, the readers' rows, their odd words and read selects, from
+which the bench expects every word that the ports return. After every fetch
+it compares the row that the unit takes from the fill path with its own copy
+of the bank.
+
+The scenarios and random traffic are release 1.6's, with each access put in
+the four-bank unit's terms. Address a of bank b names row a mod 128 of slot
+2b + a / 128. A reader asks for a row with the even word before it, and row
+0 comes by the first-row fetch while the reader takes word 1. One read in
+five takes an odd word, which asks for no row. A write posts its row with
+the odd word while the queue has room and an even word is held, and
+otherwise writes the even word, of which one in eight ends a frame and posts
+its row alone. The run must also have fetched on every bank for the first
+row and for both readers, and must have seen a fetch wait for its row's
+write. With ``FOUR_BANKS`` undefined, the log of release 1.6's run is
+unchanged byte for byte.
+
+9.3 Results
+-----------
+
+Every check passed and each was seen to fail on its bad inputs. The results
+are given below. clk_dac runs at 888.889 ps.
+
+=====================  ======================  ====================================
+Check                  Target                  Result
+=====================  ======================  ====================================
+Clock trees            clock-report            insertion and skew within limits in
+                                               both modes at every corner. clk_dac
+                                               329.3 ps and skew 32.3 ps at SS,
+                                               241.5 ps and 26.6 ps at TT, 189.8 ps
+                                               and 22.2 ps at FF. scan_clk skew at
+                                               most 43.0 ps (SS), crossing pairs at
+                                               most 32.4 ps (clk_qtr to clk_dac,
+                                               SS)
+                       clock-report-bad        rejects a 5 ps skew limit
+Clock gate checks      gating-report           15 gates, all met. Worst setup
+                                               +363.8 ps (clk_qtr root gate, SS),
+                                               worst hold +134.7 ps (chain 1's
+                                               clk_half gate, FF). Memory gates at
+                                               least +1,835.5 ps of setup and
+                                               +188.0 ps of hold in the functional
+                                               mode
+                       gating-report-bad       rejects a margin of 889 ps, all 15
+                                               gates on hold at SS
+Floorplan              check-floorplan         8 of 8 on the final DEF, starting
+                                               utilization 54.15%, outline
+                                               216.270 x 144.180 um as frozen, the
+                                               13 root cells within 22.8 um of the
+                                               notch's inner corner, 4.7% SLVT
+                       check-floorplan-bad     rejects the bad floorplan, drawn on
+                                               release 1.6's outline (55.80%)
+Scan shift             scan-sim                16 chains of 733 to 734 flops,
+                                               flushed in 990 shifts
+                       scan-sim-bad            chains 10 and 14 broken, 119 of 256
+                                               and 256 of 256 bits
+Test mode exit         test-exit               reset_dac passes after 798 shifts,
+                                               which leave the packet count at 110.
+                                               tx0 3,970 of 3,970, tx1 0 of 0, 14
+                                               of 14 status words
+                       test-exit-bad           the count of 110 survives the
+                                               converter reset, 7 errors, the
+                                               first status word 0, 28000000
+                                               where 2C000200 is expected
+Four-state reset       xcheck                  passes, with release 1.6's figures
+                                               (section 8.1)
+                       xcheck-bad              rejects all four copies, with
+                                               release 1.6's outcomes
+Reset phase            reset-sim               10 and 10 seeds agree on release
+                                               1.6's RESULT lines and first
+                                               strobes
+                       reset-sim-bad           rejects both copies, with release
+                                               1.6's outcomes
+Reset phase on         reset-sim-gates         10 of 10 seeds give the RTL runs'
+netlist                                        RESULT line
+                       reset-sim-gates-bad     clk_qtr on every second edge, no
+                                               sample, 3,185 faults
+Memory gate bench      memory-gate             passes. 11 scenarios in 3,919
+                                               clk_qtr cycles, 1,295 idle, 200
+                                               with scan_en, 267 held map reads,
+                                               2,473 reads of written words, 1,834
+                                               fetched rows checked
+                       memory-gate-bad         rejects all four copies
+Replay check           replay-check            12 of 12 runs pass
+                       replay-check-bad        rejects odd_word_low_half
+Replay unit bench      replay-unit             seeds 1 to 4 pass
+                       replay-unit-bad         rejects all four copies
+=====================  ======================  ====================================
+
+The derivative's RTL differs from release 1.6's only in the replay unit, its
+bank wrapper and the release constants, so the four-state run, the reset
+runs and their bad inputs give release 1.6's figures exactly. The first
+strobe of the first cutover run came at E_r + 748 in seeds 1 and 4,
+E_r + 752 in seeds 2, 3, 5 and 7 to 10, and E_r + 756 in seed 6, as in
+release 1.6. The scan shift, the test mode exit and the netlist's reset runs
+take the derivative's netlist, whose chains hold 733 to 734 flops where
+release 1.6's hold 677 to 679.
+
+The bad inputs of the memory gate bench gave the outcomes below.
+
+======================  ==========================================================
+Copy                    Outcome
+======================  ==========================================================
+gate_held_open_4bank    bank gate enable held at 1. 24,058 errors at the gates and
+                        none in read data, the first at cycle 2, an edge on
+                        u_bank[0]'s clock with no access.
+gate_misses_read_4bank  bank gate leaves out reader 1's fetches while ce_in keeps
+                        them. 1,354 errors at the gates and 8,382 in read data,
+                        the first at cycle 6, no edge on u_bank[3]'s clock for a
+                        fetch.
+map_gate_held_open      10,858 errors at the gates and none in read data, the
+                        first at cycle 2 on u_map[0].
+map_gate_write_only     1,790 errors at the gates and 10,515 in read data, the
+                        first at cycle 5, no edge on u_map[1]'s clock for a read.
+======================  ==========================================================
+
+9.4 Faults
+----------
+
+The derivative's sign-off configuration plants the bad inputs of its own
+checks as faults, with make commands that name the derivative's layout: the
+shifted divider and the cutover gap for the reset runs, the four copies of
+the four-state run, the four copies of the memory gate bench, the odd word
+copy of the replay check and the four copies of the replay unit bench. At a
+release it also plants the turned bank for the floorplan check, the heavy
+clock leaf for the clock report, the converter reset alone for the test
+mode exit and the swapped scan inputs for the scan shift, each on the
+derivative's layout.
+
+``signoff run signoff/chitral_ulsw_4bank.toml --only faults`` passed 15 of
+15 faults in 145 s at four jobs, and noted that the four release faults are
+planted only at a release, which the sign-off command does not combine with
+a partial run. The four were planted by hand in copies of the project with
+the files that they need: each command passed on the clean copy and printed
+its word on the planted one.
+
+9.5 Run time
+------------
+
+``make LAYOUT=chitral_ulsw_4bank own-checks`` took 4 min 32 s from an empty
+``build/own_sims_4bank``, on four cores of a machine that other jobs shared.
+Run apart, the clock report and the clock gate checks with their bad inputs
+took 51 s, the floorplan check with its bad input 75 s and the own
+simulations 143 s.
+
+9.6 Not covered
+---------------
+
+The four release faults have not yet been planted by the sign-off command
+itself, which plants them only in a release run. The memory gate bench saw a
+fetch wait for its row's write in one cycle only, so the read-after-write
+wait of the bank gates rests on that cycle and on the replay unit bench's
+case for it. The bench's model of the four-bank unit was written to the
+block plan's rules, and a fault that the unit and the model shared would not
+be found by it. The macro access monitor (``make macro-access``) counts
+release 1.6's eight banks and has no four-bank form. The figures are those
+of the first pass's layout.
