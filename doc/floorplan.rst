@@ -587,7 +587,18 @@ it.
 9 Figures
 =========
 
-Each run's figures are recorded in the run table under runs/.
+Each run's figures are recorded in the run table under runs/. The pictures
+below show release 1.6's routed layout (run r21_grade, rebuilt byte for
+byte by run r22_release) and its placed cells with the spare cells in red
+and the memory clock gates in green, both drawn by ``make layout-picture``.
+
+.. image:: layout.png
+   :width: 320
+   :alt: routed layout of release 1.6
+
+.. image:: layout_marked.png
+   :width: 320
+   :alt: placed cells of release 1.6 with the spare cells in red and the memory clock gates in green
 
 10 Four-bank derivative
 =======================
