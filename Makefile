@@ -280,8 +280,16 @@ FORCE:
 
 include formal/formal.mk
 
-# Reference model properties, and generated files that match their generators
-.PHONY: check-model
+# The derivative's settings repeat release 1.6's line for line but for the
+# banner and these values.
+DERIVATIVE_SETTINGS = flow/settings_4bank.mk
+DERIVATIVE_OWN      = MACRO_MASTERS OUTLINE_WIDTH OUTLINE_HEIGHT BANK_CHANNEL
+check_settings = python3 scripts/check_settings.py --base flow/settings.mk --derivative $(1) \
+  $(addprefix --allow ,$(DERIVATIVE_OWN))
+
+# Reference model properties, generated files that match their generators,
+# and the derivative's settings
+.PHONY: check-model check-settings-bad
 check-model:
 	python3 -m unittest discover -s model
 	python3 model/coefficients.py --check
@@ -289,6 +297,21 @@ check-model:
 	python3 tests/cases/generate.py --grade 1g25 --check
 	python3 tests/cases/generate.py --derivative 4bank --check
 	python3 scripts/grade_design.py --check
+	$(call check_settings,$(DERIVATIVE_SETTINGS))
+
+# The check must fail on a copy of the derivative's settings with a
+# placement density of its own.
+SETTINGS_BAD = build/check_settings/settings_4bank.mk
+check-settings-bad:
+	@mkdir -p $(dir $(SETTINGS_BAD))
+	sed 's/^\(PLACE_DENSITY *= *\)0\.64$$/\10.66/' $(DERIVATIVE_SETTINGS) > $(SETTINGS_BAD)
+	@grep -q '^PLACE_DENSITY *= *0\.66$$' $(SETTINGS_BAD) || { echo "FAIL: no placement density to change in $(DERIVATIVE_SETTINGS)"; false; }
+	@if $(call check_settings,$(SETTINGS_BAD)) > $(dir $(SETTINGS_BAD))bad.txt; then \
+	  echo "FAIL: the settings check passed a placement density of 0.66"; false; \
+	elif ! grep -q '^FAULT: .*PLACE_DENSITY' $(dir $(SETTINGS_BAD))bad.txt; then \
+	  cat $(dir $(SETTINGS_BAD))bad.txt; echo "FAIL: the settings check failed without naming PLACE_DENSITY"; false; \
+	else grep -E '^(FAULT|FAIL)' $(dir $(SETTINGS_BAD))bad.txt; \
+	  echo "The settings check rejects the derivative's settings with a placement density of 0.66."; fi
 
 # Design description, bench and mutants by the sign-off command, and the
 # 1.25 GHz grade's design description and bench
