@@ -248,7 +248,7 @@ check-floorplan-bad: $(BUILD)/6_detail_place.odb
 
 .PHONY: signoff-early
 signoff-early: $(BUILD)/6_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out $(EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def -j $(THREADS) --out $(EARLY_OUT)
 
 # The flow's part of continuous integration
 .PHONY: ci-layout
@@ -275,7 +275,7 @@ clean:
 FORCE:
 
 # ---------------------------------------------------------------------------
-# Models, bench and continuous integration
+# Models and generated files
 # ---------------------------------------------------------------------------
 
 include formal/formal.mk
@@ -313,29 +313,38 @@ check-settings-bad:
 	else grep -E '^(FAULT|FAIL)' $(dir $(SETTINGS_BAD))bad.txt; \
 	  echo "The settings check rejects the derivative's settings with a placement density of 0.66."; fi
 
-# Design description, bench and mutants by the sign-off command, and the
-# 1.25 GHz grade's design description and bench
-GRADE_CONFIG = signoff/$(DESIGN_TOP)_1g25.toml
-CI_JOBS      = 6
-.PHONY: ci-signoff
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff_ci
-	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_1g25
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
 
-# The four-bank derivative: the sign-off command's lock, design and bench
-# checks of its configuration, its replay benches, and its flow through
-# detailed placement with the checks that release 1.6's layout takes.
-DERIVATIVE      = chitral_ulsw_4bank
-DERIVATIVE_SIMS = replay-check replay-unit
-.PHONY: ci-4bank ci-4bank-signoff
-ci-4bank-signoff:
-	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_4bank
+# Both layouts through detailed placement with their checks, the sign-off
+# command's checks that need no layout, the model and generated files, the
+# replay check and the unit benches. Two jobs run at a time at CI_THREADS
+# each, the longest first, and the output of each job is held until it ends
+# so that the two do not interleave. The simulations of a netlist run under
+# own-checks in make signoff.
+LAYOUTS      = chitral_ulsw chitral_ulsw_4bank
+CI_THREADS   = 4
+CI_SIGNOFF   = lock,design,bench,coverage,mutants
+CI_GRADE     = lock,design,bench
+CI_JOBS      = $(addprefix ci-layout-,$(LAYOUTS)) $(addprefix ci-signoff-,$(LAYOUTS)) ci-signoff-chitral_ulsw_1g25 \
+               check-model check-settings-bad replay-check replay-check-bad status-unit status-unit-bad \
+               memory-gate memory-gate-bad replay-unit replay-unit-bad
 
-ci-4bank: ci-4bank-signoff $(DERIVATIVE_SIMS)
-	$(MAKE) LAYOUT=$(DERIVATIVE) ci-layout
+.PHONY: ci ci-jobs $(addprefix ci-layout-,$(LAYOUTS)) $(addprefix ci-signoff-,$(LAYOUTS) chitral_ulsw_1g25)
+ci:
+	$(MAKE) -j 2 --output-sync=recurse THREADS=$(CI_THREADS) ci-jobs
 
-.PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims own-sims-1g25
+ci-jobs: $(CI_JOBS)
+
+$(addprefix ci-layout-,$(LAYOUTS)): ci-layout-%:
+	$(MAKE) LAYOUT=$* ci-layout
+
+$(addprefix ci-signoff-,$(LAYOUTS)): ci-signoff-%:
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF) -j $(THREADS) --out build/signoff_ci/$*
+
+ci-signoff-chitral_ulsw_1g25:
+	signoff run signoff/chitral_ulsw_1g25.toml --only $(CI_GRADE) -j $(THREADS) --out build/signoff_ci/chitral_ulsw_1g25
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -357,11 +366,11 @@ signoff:
 
 signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_1g25
+	signoff run signoff/$(DESIGN_TOP)_1g25.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_1g25
 
 signoff-record: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN_TOP)
-	signoff run $(GRADE_CONFIG) --record --out build/signoff/$(DESIGN_TOP)_1g25
+	signoff run signoff/$(DESIGN_TOP)_1g25.toml --record --out build/signoff/$(DESIGN_TOP)_1g25
 
 # Every own figure is taken from the final layout that the sign-off judges.
 own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
