@@ -350,27 +350,38 @@ ci-signoff-chitral_ulsw_1g25:
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The level from a clean build folder to GDS, the sign-off command on it at
-# both grades with the release bars, which hold its figures to
-# runs/signoff.csv, and the project's own checks. Each sign-off runs alone,
-# since it takes up to 36 GB. A release run may not write the record:
-# signoff-record writes it from runs of its own, after a change that moves
-# the figures.
-.PHONY: signoff signoff-run signoff-record own-checks
+# Both layouts from an empty build folder to GDS, then the sign-off command
+# with the release bars, which hold the figures to runs/signoff.csv, on
+# release 1.6 at both grades and on the derivative, and the own checks of
+# each layout. The two flows run side by side, since neither peaks above
+# 2.8 GB. Each sign-off runs alone, since it takes up to 36 GB. A release
+# run may not write the record: signoff-record writes it from runs of its
+# own, after a change that moves the figures.
+SIGNOFF_NAMES = chitral_ulsw chitral_ulsw_1g25 chitral_ulsw_4bank
 SIGNOFF_FLAGS = --release
+
+# $(call signoff_config,name,flags)
+define signoff_config
+	signoff run signoff/$(1).toml $(2) --out build/signoff/$(1)
+
+endef
+
+.PHONY: signoff signoff-run signoff-record own-checks $(addprefix final-,$(LAYOUTS))
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) final
+	rm -rf $(addprefix build/,$(LAYOUTS))
+	$(MAKE) -j 2 --output-sync=recurse $(addprefix final-,$(LAYOUTS))
 	$(MAKE) signoff-run
 	$(MAKE) own-checks
+	$(MAKE) LAYOUT=chitral_ulsw_4bank own-checks
 
-signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
-	signoff run signoff/$(DESIGN_TOP)_1g25.toml $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_1g25
+$(addprefix final-,$(LAYOUTS)): final-%:
+	$(MAKE) LAYOUT=$* final
 
-signoff-record: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN_TOP)
-	signoff run signoff/$(DESIGN_TOP)_1g25.toml --record --out build/signoff/$(DESIGN_TOP)_1g25
+signoff-run: $(addprefix final-,$(LAYOUTS))
+	$(foreach name,$(SIGNOFF_NAMES),$(call signoff_config,$(name),$(SIGNOFF_FLAGS)))
+
+signoff-record: $(addprefix final-,$(LAYOUTS))
+	$(foreach name,$(SIGNOFF_NAMES),$(call signoff_config,$(name),--record))
 
 # Every own figure is taken from the final layout that the sign-off judges.
 own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
