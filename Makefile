@@ -321,8 +321,9 @@ check-settings-bad:
 # command's checks that need no layout, the model and generated files, the
 # replay check and the unit benches. Two jobs run at a time at CI_THREADS
 # each, the longest first, and the output of each job is held until it ends
-# so that the two do not interleave. The simulations of a netlist run under
-# own-checks in make signoff.
+# so that the two do not interleave. The scan shift, test mode exit,
+# four-state and reset simulations are left to the own checks of make
+# signoff.
 LAYOUTS      = chitral_ulsw chitral_ulsw_4bank
 CI_THREADS   = 4
 CI_SIGNOFF   = lock,design,bench,coverage,mutants
