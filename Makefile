@@ -372,7 +372,7 @@ signoff:
 	rm -rf $(addprefix build/,$(LAYOUTS))
 	$(MAKE) -j 2 --output-sync=recurse $(addprefix final-,$(LAYOUTS))
 	$(MAKE) signoff-run
-	$(MAKE) own-checks
+	$(MAKE) LAYOUT=chitral_ulsw own-checks
 	$(MAKE) LAYOUT=chitral_ulsw_4bank own-checks
 
 $(addprefix final-,$(LAYOUTS)): final-%:
