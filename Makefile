@@ -272,7 +272,7 @@ check-floorplan-bad: $(BUILD)/6_detail_place.odb
 
 .PHONY: signoff-early
 signoff-early: $(BUILD)/6_detail_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out $(EARLY_OUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def -j $(THREADS) --out $(EARLY_OUT)
 
 # The flow's part of continuous integration
 .PHONY: ci-layout
@@ -299,13 +299,21 @@ clean:
 FORCE:
 
 # ---------------------------------------------------------------------------
-# Models, bench and continuous integration
+# Models and generated files
 # ---------------------------------------------------------------------------
 
 include formal/formal.mk
 
-# Reference model properties, and generated files that match their generators
-.PHONY: check-model
+# The derivative's settings repeat release 1.6's line for line but for the
+# banner and these values.
+DERIVATIVE_SETTINGS = flow/settings_4bank.mk
+DERIVATIVE_OWN      = MACRO_MASTERS OUTLINE_WIDTH OUTLINE_HEIGHT BANK_CHANNEL
+check_settings = python3 scripts/check_settings.py --base flow/settings.mk --derivative $(1) \
+  $(addprefix --allow ,$(DERIVATIVE_OWN))
+
+# Reference model properties, generated files that match their generators,
+# and the derivative's settings
+.PHONY: check-model check-settings-bad
 check-model:
 	python3 -m unittest discover -s model
 	python3 model/coefficients.py --check
@@ -313,56 +321,92 @@ check-model:
 	python3 tests/cases/generate.py --grade 1g25 --check
 	python3 tests/cases/generate.py --derivative 4bank --check
 	python3 scripts/grade_design.py --check
+	$(call check_settings,$(DERIVATIVE_SETTINGS))
 
-# Design description, bench and mutants by the sign-off command, and the
-# 1.25 GHz grade's design description and bench
-GRADE_CONFIG = signoff/$(DESIGN_TOP)_1g25.toml
-CI_JOBS      = 6
-.PHONY: ci-signoff
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_JOBS) --out build/signoff_ci
-	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_1g25
+# The check must fail on a copy of the derivative's settings with a
+# placement density of its own.
+SETTINGS_BAD = build/check_settings/settings_4bank.mk
+check-settings-bad:
+	@mkdir -p $(dir $(SETTINGS_BAD))
+	sed 's/^\(PLACE_DENSITY *= *\)0\.64$$/\10.66/' $(DERIVATIVE_SETTINGS) > $(SETTINGS_BAD)
+	@grep -q '^PLACE_DENSITY *= *0\.66$$' $(SETTINGS_BAD) || { echo "FAIL: no placement density to change in $(DERIVATIVE_SETTINGS)"; false; }
+	@if $(call check_settings,$(SETTINGS_BAD)) > $(dir $(SETTINGS_BAD))bad.txt; then \
+	  echo "FAIL: the settings check passed a placement density of 0.66"; false; \
+	elif ! grep -q '^FAULT: .*PLACE_DENSITY' $(dir $(SETTINGS_BAD))bad.txt; then \
+	  cat $(dir $(SETTINGS_BAD))bad.txt; echo "FAIL: the settings check failed without naming PLACE_DENSITY"; false; \
+	else grep -E '^(FAULT|FAIL)' $(dir $(SETTINGS_BAD))bad.txt; \
+	  echo "The settings check rejects the derivative's settings with a placement density of 0.66."; fi
 
-# The four-bank derivative: the sign-off command's lock, design and bench
-# checks of its configuration, its replay benches, and its flow through
-# detailed placement with the checks that release 1.6's layout takes.
-DERIVATIVE      = chitral_ulsw_4bank
-DERIVATIVE_SIMS = replay-check replay-unit
-.PHONY: ci-4bank ci-4bank-signoff
-ci-4bank-signoff:
-	signoff run signoff/$(DERIVATIVE).toml --only lock,design,bench -j $(CI_JOBS) --out build/signoff_ci_4bank
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
 
-ci-4bank: ci-4bank-signoff $(DERIVATIVE_SIMS)
-	$(MAKE) LAYOUT=$(DERIVATIVE) ci-layout
+# Both layouts through detailed placement with their checks, the sign-off
+# command's checks that need no layout, the model and generated files, the
+# replay check and the unit benches. Two jobs run at a time at CI_THREADS
+# each, the longest first, and the output of each job is held until it ends
+# so that the two do not interleave. The scan shift, test mode exit,
+# four-state and reset simulations are left to the own checks of make
+# signoff.
+LAYOUTS      = chitral_ulsw chitral_ulsw_4bank
+CI_THREADS   = 4
+CI_SIGNOFF   = lock,design,bench,coverage,mutants
+CI_GRADE     = lock,design,bench
+CI_JOBS      = $(addprefix ci-layout-,$(LAYOUTS)) $(addprefix ci-signoff-,$(LAYOUTS)) ci-signoff-chitral_ulsw_1g25 \
+               check-model check-settings-bad replay-check replay-check-bad status-unit status-unit-bad \
+               memory-gate memory-gate-bad replay-unit replay-unit-bad
 
-.PHONY: ci
-ci: check-model ci-signoff ci-layout own-sims own-sims-1g25
+.PHONY: ci ci-jobs $(addprefix ci-layout-,$(LAYOUTS)) $(addprefix ci-signoff-,$(LAYOUTS) chitral_ulsw_1g25)
+ci:
+	$(MAKE) -j 2 --output-sync=recurse THREADS=$(CI_THREADS) ci-jobs
+
+ci-jobs: $(CI_JOBS)
+
+$(addprefix ci-layout-,$(LAYOUTS)): ci-layout-%:
+	$(MAKE) LAYOUT=$* ci-layout
+
+$(addprefix ci-signoff-,$(LAYOUTS)): ci-signoff-%:
+	signoff run signoff/$*.toml --only $(CI_SIGNOFF) -j $(THREADS) --out build/signoff_ci/$*
+
+ci-signoff-chitral_ulsw_1g25:
+	signoff run signoff/chitral_ulsw_1g25.toml --only $(CI_GRADE) -j $(THREADS) --out build/signoff_ci/chitral_ulsw_1g25
 
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The level from a clean build folder to GDS, the sign-off command on it at
-# both grades with the release bars, which hold its figures to
-# runs/signoff.csv, and the project's own checks. Each sign-off runs alone,
-# since it takes up to 36 GB. A release run may not write the record:
-# signoff-record writes it from runs of its own, after a change that moves
-# the figures.
-.PHONY: signoff signoff-run signoff-record own-checks
+# Both layouts from an empty build folder to GDS, then the sign-off command
+# with the release bars, which hold the figures to runs/signoff.csv, on
+# release 1.6 at both grades and on the derivative, and the own checks of
+# each layout. The two flows run side by side, since neither peaks above
+# 2.8 GB. Each sign-off runs alone, since it takes up to 36 GB. A release
+# run may not write the record: signoff-record writes it from runs of its
+# own, after a change that moves the figures.
+SIGNOFF_NAMES = chitral_ulsw chitral_ulsw_1g25 chitral_ulsw_4bank
 SIGNOFF_FLAGS = --release
+
+# $(call signoff_config,name,flags)
+define signoff_config
+	signoff run signoff/$(1).toml $(2) --out build/signoff/$(1)
+
+endef
+
+.PHONY: signoff signoff-run signoff-record own-checks $(addprefix final-,$(LAYOUTS))
 signoff:
-	rm -rf $(BUILD)
-	$(MAKE) final
+	rm -rf $(addprefix build/,$(LAYOUTS))
+	$(MAKE) -j 2 --output-sync=recurse $(addprefix final-,$(LAYOUTS))
 	$(MAKE) signoff-run
-	$(MAKE) own-checks
+	$(MAKE) LAYOUT=chitral_ulsw own-checks
+	$(MAKE) LAYOUT=chitral_ulsw_4bank own-checks
 
-signoff-run: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)
-	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_TOP)_1g25
+$(addprefix final-,$(LAYOUTS)): final-%:
+	$(MAKE) LAYOUT=$* final
 
-signoff-record: $(FINAL_DIR)/$(DESIGN_TOP).gds
-	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/$(DESIGN_TOP)
-	signoff run $(GRADE_CONFIG) --record --out build/signoff/$(DESIGN_TOP)_1g25
+signoff-run: $(addprefix final-,$(LAYOUTS))
+	$(foreach name,$(SIGNOFF_NAMES),$(call signoff_config,$(name),$(SIGNOFF_FLAGS)))
+
+signoff-record: $(addprefix final-,$(LAYOUTS))
+	$(foreach name,$(SIGNOFF_NAMES),$(call signoff_config,$(name),--record))
 
 # Every own figure is taken from the final layout that the sign-off judges.
 # The four-bank derivative has no hand-off views and one grade.
