@@ -409,7 +409,7 @@ signoff-record: $(addprefix final-,$(LAYOUTS))
 	$(foreach name,$(SIGNOFF_NAMES),$(call signoff_config,$(name),--record))
 
 # Every own figure is taken from the final layout that the sign-off judges.
-# The four-bank derivative has no hand-off views and one grade.
+# The four-bank derivative has one grade, so its own checks run at 1.125 GHz alone.
 own-checks: $(FINAL_DIR)/$(DESIGN_TOP).gds
 	$(MAKE) clock-report clock-report-bad gating-report gating-report-bad $(HANDOFF_CHECKS)
 	$(MAKE) check-floorplan check-floorplan-bad PLACED_DEF=$(FINAL_DIR)/$(DESIGN_TOP).def
