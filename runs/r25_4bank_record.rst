@@ -38,19 +38,19 @@ goals check passed 11 of 11 items, the two outline goals among them.
 The figures, beside the derivative's goals, are given below. The die area
 is that of the rectangle around the L.
 
-==============================  ===============  ==========================
-Figure                          r25_4bank_record Goal
-==============================  ===============  ==========================
-Setup, SS, func                 +42.1 ps         at least +30 ps
-Hold, FF                        +11.4 ps         at least +10 ps
-Power, workload at TT           34.58 mW         at most 35.5 mW
-Placed cells                    56,559           at most 57,500
-Die area                        31,182 um2       at most 31,182 um2 (own),
-                                                 31,230 um2 (locked)
-Replay latency / mismatch       55 / 0           55 exactly / 0
-Standard-cell area              8,551.2 um2      none set
-Synthesized cells               52,434           none set
-==============================  ===============  ==========================
+==============================  ================  ==========================
+Figure                          r25_4bank_record  Goal
+==============================  ================  ==========================
+Setup, SS, func                 +42.1 ps          at least +30 ps
+Hold, FF                        +11.4 ps          at least +10 ps
+Power, workload at TT           34.58 mW          at most 35.5 mW
+Placed cells                    56,559            at most 57,500
+Die area                        31,182 um2        at most 31,182 um2 (own),
+                                                  31,230 um2 (locked)
+Replay latency / mismatch       55 / 0            55 exactly / 0
+Standard-cell area              8,551.2 um2       none set
+Synthesized cells               52,434            none set
+==============================  ================  ==========================
 
 2 The clk_dac tree
 ==================
@@ -79,14 +79,14 @@ insertion and skew there (Chitral-ULSW own checks, section 2). On this
 database it gives the figures below, all within the expected release
 figures of at most 335 ps of insertion and 60 ps of skew at SS.
 
-======  ==============  ============  ========  ====================
-Corner  clk_dac         clk_dac skew  scan_clk  Worst crossing pair
-        earliest-latest               skew
-======  ==============  ============  ========  ====================
-SS      297.0-329.3 ps  32.3 ps       43.0 ps   32.4 ps
-TT      214.9-241.5 ps  26.6 ps       29.4 ps   22.7 ps
-FF      167.6-189.8 ps  22.2 ps       26.0 ps   18.0 ps
-======  ==============  ============  ========  ====================
+======  ===============  ============  ========  ====================
+Corner  clk_dac          clk_dac skew  scan_clk  Worst crossing pair
+        earliest-latest                skew
+======  ===============  ============  ========  ====================
+SS      297.0-329.3 ps   32.3 ps       43.0 ps   32.4 ps
+TT      214.9-241.5 ps   26.6 ps       29.4 ps   22.7 ps
+FF      167.6-189.8 ps   22.2 ps       26.0 ps   18.0 ps
+======  ===============  ============  ========  ====================
 
 The latest pin is the clk_dac root gate's enable register, as in release
 1.6 (278.8 to 318.1 ps, 39.3 ps at SS, run r21_grade). The derivative's
