@@ -345,6 +345,27 @@ without taps and fill from r04 on, and with taps before.
      - not routed
      - 8,387
      - 55,201
+   * - r24_4bank_pass
+     - 41e6147
+     - GDS of the four-bank derivative, whole sign-off without the record
+     - +42.1
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 8,551
+     - 56,559
+   * - r25_4bank_record
+     - 5dfc251
+     - whole sign-off of the derivative with ``--record`` on
+       r24_4bank_pass's layout
+     - +42.1
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 8,551
+     - 56,559
 
 2 Records
 =========
@@ -412,4 +433,7 @@ r23_4bank_trial               The four-bank derivative's trial at placement:
 r24_4bank_pass                The four-bank derivative's first full pass,
                               RTL freeze and outline, and release 1.6
                               rebuilt byte for byte at the same commit.
+r25_4bank_record              The derivative's record written on
+                              r24_4bank_pass's layout; the clk_dac tree,
+                              hold at FF and the memory estimates read.
 ============================  ==============================================
