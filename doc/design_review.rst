@@ -1393,7 +1393,8 @@ testbench, section 15).
      - No change to the design. The converter reset also resets the parser,
        which drops the rest of the frame in flight as in release 1.6.
        Section 11.4 says so. Closed.
-     - Replay unit bench, 24 reset timings; locked reset_dac case on the
+     - Replay unit bench, 64 reset timings, 46 of them with a posted row
+       or a waiting fetch at the reset; locked reset_dac case on the
        derivative's RTL
    * - MD-4
      - Back-to-back one-word frames would post a row every cycle and fill
@@ -1411,8 +1412,11 @@ testbench, section 15).
      - moderate
      - Kept. The inputs are plain nets and unused in release 1.6, and the
        synthesized netlist stays byte for byte. The release is rebuilt on
-       main and compared with run r22_release.
-     - Rebuild of release 1.6 on main (run record r24_4bank_pass)
+       main and compared with run r22_release. Its hand-off views are
+       r22_release's byte for byte but for the dates in the GDS and SPEF.
+       Closed.
+     - Rebuild of release 1.6 on main (run record r24_4bank_pass); hand-off
+       views rebuilt on main (Chitral-ULSW integration notes, section 14.1)
    * - MD-6
      - The window and register tables disagreed with the text (the first
        row's window counted to the read, not to the word's presentation,
