@@ -965,17 +965,18 @@ four-bank derivative's final layout: the clock report and the clock gate
 checks, the floorplan check on the final DEF, and the own simulations with
 the netlist written from the final database, each with its bad inputs. The
 simulations build in ``build/own_sims_4bank``, so the results of both
-layouts stand side by side. The derivative has no hand-off views and one
-grade, so the hand-off checks and the 1.25 GHz runs stay release 1.6's, and
-``OWN_SIM_GRADE`` stops a make run of the derivative before any simulation.
+layouts stand side by side. The derivative has one grade, so the 1.25 GHz
+runs stay release 1.6's, and ``OWN_SIM_GRADE`` stops a make run of the
+derivative before any simulation. Its hand-off checks run as release 1.6's
+do (Chitral-ULSW integration notes, section 15).
 The status unit and its RTL are the same in both layouts, and its bench runs
 under release 1.6 only.
 
-The figures below were taken on the final layout of run r24_4bank_pass, the
-derivative's first pass from synthesis to GDS, which was read as it stood
-and never rebuilt, with the code of commit 231f040. They are to be taken
-again on the derivative's final layout, on which the same make command runs
-unchanged.
+The figures below were taken on the final layout of run r24_4bank_pass,
+read as it stood and never rebuilt, with the code of commit 231f040. That
+layout is release 1.7's final layout, since its sign-off met every goal
+(run record r25_4bank_record), and the release run takes the same checks on
+it again.
 
 9.1 Files by layout
 -------------------
@@ -996,8 +997,8 @@ Bank gate bad inputs     gate_held_open,               gate_held_open_4bank,
                          gate_misses_read              gate_misses_read_4bank
 Unit benches in          status unit, memory gate,     memory gate, replay check,
 own-sims                 replay unit                   replay unit
-Hand-off checks          check-sdc-bad,                none
-                         check-views-bad
+Hand-off checks          check-sdc-bad,                check-sdc-bad,
+                         check-views-bad               check-views-bad
 Simulation folder        build/own_sims,               build/own_sims_4bank
                          build/own_sims_1g25
 =======================  ============================  ==============================
@@ -1176,5 +1177,4 @@ wait of the bank gates rests on that cycle and on the replay unit bench's
 case for it. The bench's model of the four-bank unit was written to the
 block plan's rules, and a fault that the unit and the model shared would not
 be found by it. The macro access monitor (``make macro-access``) counts
-release 1.6's eight banks and has no four-bank form. The figures are those
-of the first pass's layout.
+release 1.6's eight banks and has no four-bank form.
