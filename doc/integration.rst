@@ -782,8 +782,8 @@ behaviour, section 10). It has one grade, with clk_dac at 1.125 GHz.
 the derivative's final layout into ``build/chitral_ulsw_4bank/views``, with
 the same names. The functional constraints come from
 constraints/func_4bank.sdc, and there is no chitral_ulsw.func_1g25.sdc. The
-figures of this section are those of run r24_4bank_pass's final layout, on
-which the views were written and checked with ``make
+figures of this section are those of run r24_4bank_pass's final layout,
+which is release 1.7's layout, on which the views were written and checked with ``make
 LAYOUT=chitral_ulsw_4bank check-sdc check-views`` and their ``-bad``
 targets. The sign-off figures are run r24_4bank_pass's.
 
