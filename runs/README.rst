@@ -366,6 +366,17 @@ without taps and fill from r04 on, and with taps before.
      - 0
      - 8,551
      - 56,559
+   * - r26_release
+     - 6a452d8
+     - ``make signoff`` from an empty build folder with ``--release``:
+       both layouts, three configurations; release 1.6 / derivative
+     - +26.9 (1.25 GHz), +113.1 (1.125 GHz) / +42.1
+     - 0 / 0
+     - +12.1 / +11.4
+     - 0 / 0
+     - 0 / 0
+     - 8,236 / 8,551
+     - 55,189 / 56,559
 
 2 Records
 =========
@@ -436,4 +447,6 @@ r24_4bank_pass                The four-bank derivative's first full pass,
 r25_4bank_record              The derivative's record written on
                               r24_4bank_pass's layout; the clk_dac tree,
                               hold at FF and the memory estimates read.
+r26_release                   Release run of version 1.7 from a fresh clone:
+                              both layouts and all three configurations.
 ============================  ==============================================

@@ -143,6 +143,10 @@ passes 8 of 8: starting utilization 54.15% of the L's core (54% +/- 0.5),
 4.7% SLVT cells (at most 28%), 16 chains of 733 to 734 flops with 8
 lockup latches, and signals on M2 to M7.
 
+``make LAYOUT=chitral_ulsw_4bank buffer-report`` counts 297 hold buffers
+(17.4 um2) among 3,496 inserted buffers and inverters, every one traced to
+a classified root net, against release 1.6's 421 hold buffers.
+
 The global route of the repaired database, routed again by ``make
 LAYOUT=chitral_ulsw_4bank congestion``, ends with a total overflow of 0
 on M2 to M7 (14.4% of the tracks used), which the runs table gives for
