@@ -1325,6 +1325,25 @@ module replay_unit_tb;
     expect_meet("word 0 written in the cycle after the slot's last read", meet_freed_rewritten - start_count);
   endtask
 
+  // The reset at the given cycle, then slots 3 and 2 written and read again
+  task automatic reset_and_refill(int reset, int length);
+    int done;
+
+    while (cycle < reset - 3)
+      next_cycle();
+    reset_at(reset, length);
+    while (cycle < reset + length)
+      next_cycle();
+
+    done = write_frame(3, 7, start_at());
+    done = write_frame(2, 4, done + FRAME_GAP);
+    void'(play(3, 0, done + READY_TO_FETCH, done + 5, 7));
+    void'(play(2, 1, done + 9, done + 12, 4));
+    while (!plans_done())
+      next_cycle();
+    idle(WORD_SPACING);
+  endtask
+
   // The writer fills slot 3 back to back while reader 0 fetches from slot 2,
   // and the reset falls with a row just posted or with an even word held,
   // a write in its first cycle, and a fetch of bank 1 in or just before it.
@@ -1368,19 +1387,7 @@ module replay_unit_tb;
       void'(play(2, 0, fetch, fetch + 3, 40, fetch + 10 + shift));
       reset += write_start;
 
-      while (cycle < reset - 3)
-        next_cycle();
-      reset_at(reset, length);
-      while (cycle < reset + length)
-        next_cycle();
-
-      done = write_frame(3, 7, start_at());
-      done = write_frame(2, 4, done + FRAME_GAP);
-      void'(play(3, 0, done + READY_TO_FETCH, done + 5, 7));
-      void'(play(2, 1, done + 9, done + 12, 4));
-      while (!plans_done())
-        next_cycle();
-      idle(WORD_SPACING);
+      reset_and_refill(reset, length);
     end
     end_case();
     counting_resets = 1'b0;
@@ -1431,19 +1438,7 @@ module replay_unit_tb;
       if (source == 4)
         void'(play(4, 1, reset - 1, reset + 2, 6));
 
-      while (cycle < reset - 3)
-        next_cycle();
-      reset_at(reset, length);
-      while (cycle < reset + length)
-        next_cycle();
-
-      done = write_frame(3, 7, start_at());
-      done = write_frame(2, 4, done + FRAME_GAP);
-      void'(play(3, 0, done + READY_TO_FETCH, done + 5, 7));
-      void'(play(2, 1, done + 9, done + 12, 4));
-      while (!plans_done())
-        next_cycle();
-      idle(WORD_SPACING);
+      reset_and_refill(reset, length);
     end
     end_case();
     counting_resets = 1'b0;
