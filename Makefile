@@ -34,7 +34,6 @@ REPLAY_UNIT     = rtl/replay.sv
 BANK_PATCHES    = gate_held_open gate_misses_read
 GATE_DEFINES    =
 UNIT_SIMS       = status-unit status-unit-bad memory-gate memory-gate-bad replay-unit replay-unit-bad
-HANDOFF_CHECKS  = check-sdc-bad check-views-bad
 GRADE_SIMS      = own-sims-1g25
 else ifeq ($(LAYOUT),chitral_ulsw_4bank)
 SETTINGS        = flow/settings_4bank.mk
@@ -54,11 +53,12 @@ REPLAY_UNIT     = rtl/replay_4bank.sv
 BANK_PATCHES    = gate_held_open_4bank gate_misses_read_4bank
 GATE_DEFINES    = +define+FOUR_BANKS
 UNIT_SIMS       = memory-gate memory-gate-bad replay-check replay-check-bad replay-unit replay-unit-bad
-HANDOFF_CHECKS  = check-sdc-bad check-views-bad
 GRADE_SIMS      =
 else
 $(error unknown layout $(LAYOUT): chitral_ulsw or chitral_ulsw_4bank)
 endif
+
+HANDOFF_CHECKS  = check-sdc-bad check-views-bad
 
 include $(SETTINGS)
 include tools/tools.mk
