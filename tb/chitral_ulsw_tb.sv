@@ -34,6 +34,11 @@ module chitral_ulsw_tb;
   localparam int  RELEASE_START    = 40;
   localparam int  STROBE_QTR_EDGES = 3;
 
+  // The MAC side takes a fall of rst_dac_n on clk_mac edges, so that the MAC
+  // and the packet count see each transfer alike. ing_ready may therefore
+  // stay high for the first DAC_FALL_EDGES clk_mac edges after the fall.
+  localparam int  DAC_FALL_EDGES   = 3;
+
   // The old chain's tail may outlast the new chain's first sample by
   // 57 + FD_TAPS plus the difference of the integer delays, so the bench
   // allows the widest accepted case (FD_TAPS = 8, delays 3 and 0).
@@ -146,6 +151,7 @@ module chitral_ulsw_tb;
   int          x_check_edge;
   int          reset_watch_edge;
   int          dac_reset_edge;
+  int          dac_fall_edge;
   bit          ready_pending;
   realtime     ready_deadline;
   realtime     ready_low_until;
@@ -509,6 +515,7 @@ module chitral_ulsw_tb;
     rst_dac_n      = 1'b0;
     epoch          = epoch + 1;
     dac_reset_edge = dac_edges;
+    dac_fall_edge  = mac_edges;
     released       = 1'b0;
     frame_open     = 1'b0;
     ready_pending  = 1'b0;
@@ -678,6 +685,7 @@ module chitral_ulsw_tb;
       x_check_edge     = -1;
       reset_watch_edge = 4;
       dac_reset_edge   = 0;
+      dac_fall_edge    = -DAC_FALL_EDGES - 1;
       ready_pending    = 1'b0;
       ready_deadline   = 0.0;
       ready_low_until  = 0.0;
@@ -833,7 +841,8 @@ module chitral_ulsw_tb;
 
     // Reset behaviour of the link ports
     in_reset = rst_mac_n !== 1'b1 || rst_dac_n !== 1'b1;
-    if (in_reset && mac_edges >= reset_watch_edge && ing_ready !== 1'b0)
+    if (in_reset && mac_edges >= reset_watch_edge && ing_ready !== 1'b0 &&
+        !(rst_mac_n === 1'b1 && mac_edges <= dac_fall_edge + DAC_FALL_EDGES))
       report_error($sformatf("ing_ready is %b while a reset is asserted", ing_ready));
     if (rst_mac_n !== 1'b1 && mac_edges >= reset_watch_edge && sts_valid !== 1'b0)
       report_error($sformatf("sts_valid is %b during a MAC reset", sts_valid));
