@@ -45,6 +45,7 @@ module clkgen (
   logic [1:0] chain_enable_half;
   logic [1:0] chain_enable_qtr;
 
+  logic       converter_caught_mac;
   logic       converter_up_mac;
   logic       release_mac;
 
@@ -121,11 +122,23 @@ module clkgen (
     .reset_sync_n  (reset_mac_n)
   );
 
+  // rst_dac_n clears this synchronizer at once, so a fall of any length is
+  // caught. Its output changes inside a clk_mac cycle and is therefore only
+  // taken through the two flops below: the MAC side sees a converter reset on
+  // clk_mac edges, so ing_ready, sts_valid and sts_data change only after an
+  // edge, and the MAC and the packet count see each transfer alike.
   reset_sync u_reset_converter_mac (
     .clk           (clk_mac_root),
     .reset_async_n (rst_dac_n),
     .test_mode     (test_mode),
-    .reset_sync_n  (converter_up_mac)
+    .reset_sync_n  (converter_caught_mac)
+  );
+
+  sync_bit u_converter_mac_sync (
+    .clk      (clk_mac_root),
+    .reset_n  (1'b1),
+    .data_in  (converter_caught_mac),
+    .data_out (converter_up_mac)
   );
 
   // ---------------------------------------------------------------------------
@@ -171,8 +184,8 @@ module clkgen (
   assign reset_half_n = release_all;
   assign reset_qtr_n  = release_all;
 
-  // Converter reset seen in clk_mac, asserted at once by rst_dac_n and
-  // released once the release flag has crossed
+  // Converter reset seen in clk_mac: asserted at the second or third clk_mac
+  // edge after rst_dac_n falls and released once the release flag has crossed
   sync_bit u_release_sync (
     .clk      (clk_mac_root),
     .reset_n  (converter_up_mac),

@@ -63,6 +63,7 @@ module fifo_async #(
   logic                    write_live;
   logic                    write_full;
   logic                    write_transfer;
+  logic                    write_store;
   logic                    read_request_seen;
   logic                    read_acknowledge_seen;
   pointer_t                read_gray_seen;
@@ -238,8 +239,14 @@ module fifo_async #(
     end
   end
 
+  // The word is stored whether or not the write side's own reset, which can
+  // fall inside a cycle, lets the pointer move, so a stored word is never
+  // part old and part new. The slot at the write pointer is not yet readable,
+  // and only the single Gray bit of the pointer's step depends on that reset.
+  assign write_store = wr_valid && write_linked && !read_clear && !write_full;
+
   always_ff @(posedge wr_clk) begin
-    if (write_transfer)
+    if (write_store)
       storage[write_address] <= wr_data;
   end
 

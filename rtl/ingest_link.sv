@@ -39,7 +39,7 @@ module ingest_link
   assign ing_ready  = reset_mac_n && !converter_reset_mac && link_ready;
   assign accept     = ing_valid && ing_ready;
   assign at_header  = remaining == 8'd0;
-  assign link_write = ing_valid && reset_mac_n && !converter_reset_mac && (at_header || !discard);
+  assign link_write = ing_valid && !converter_reset_mac && (at_header || !discard);
 
   // Packet tracker
   // The count of a packet's remaining words survives a converter reset, so

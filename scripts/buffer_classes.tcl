@@ -214,7 +214,7 @@ foreach inst [$block getInsts] {
 # reset sequence and the chains' local reset registers, and pass every gate
 # whose inputs are all resets, test_mode or constants, such as the
 # synchronizers' test_mode bypass.
-set reset_sources [list {^u_clkgen\.(u_reset_[a-z_]+\.stage_last|u_release_sync\.stage_last|release_all)[$]} \
+set reset_sources [list {^u_clkgen\.(u_reset_[a-z_]+\.stage_last|u_(release|converter_mac)_sync\.stage_last|release_all)[$]} \
                        {^u_chain[0-9]+\.local_reset_[a-z]+_n[$]}]
 set reset_nets {}
 set pending {}
