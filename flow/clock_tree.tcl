@@ -523,9 +523,13 @@ proc latch_opening {latch half_period} {
 }
 
 # Repair before the tree may have sized a latch or changed its threshold.
+# The latches are listed first, since the loop can remove a buffer.
 set lockup_family [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} $::env(SCAN_LOCKUP_CELL) x]
+set latches {}
 foreach inst [$block getInsts] {
-  if {![string match $lockup_family* [[$inst getMaster] getName]]} continue
+  if {[string match $lockup_family* [[$inst getMaster] getName]]} { lappend latches $inst }
+}
+foreach inst $latches {
   set latch [$inst getName]
   set opening [latch_opening $latch $half_period]
   set leaf [driver_of [[$inst findITerm CLK] getNet]]
