@@ -152,8 +152,12 @@ set_false_path -hold -from [get_clocks clk_qtr] -to [get_clocks clk_mac]
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk_dac] -to [get_clocks clk_mac]
 set_false_path -hold -from [get_clocks clk_dac] -to [get_clocks clk_mac]
 
-# The resets are asynchronous pins that reach only the reset synchronizers.
-# Assertion is bounded to one clk_dac period, so both synchronizer stages
-# clear in the same cycle; release is synchronized, so hold does not apply.
+# Each reset pin reaches only the asynchronous clears of its synchronizers,
+# and rst_dac_n also the set of the clk_dac root gate's enable. A cleared
+# synchronizer acts inside a cycle only on the side that its own reset holds;
+# the converter reset reaches clk_mac through two more flops, on clk_mac
+# edges. Assertion is bounded to one clk_dac period, so both stages of each
+# synchronizer clear in the same cycle; release is synchronized, so hold does
+# not apply.
 set_max_delay $sample_period -ignore_clock_latency -from [get_ports {rst_dac_n rst_mac_n}]
 set_false_path -hold -from [get_ports {rst_dac_n rst_mac_n}]

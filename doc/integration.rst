@@ -303,9 +303,13 @@ remove them.
    * - func
      - ``set_max_delay 888 -ignore_clock_latency`` from rst_dac_n and
        rst_mac_n, with ``set_false_path -hold``
-     - The resets reach only the reset synchronizers. Assertion is bounded
-       to one clk_dac period so both stages clear in one cycle, and release
-       is synchronized.
+     - Each reset reaches only the asynchronous clears of its
+       synchronizers, and rst_dac_n also the set of the clk_dac root gate's
+       enable. A cleared synchronizer acts inside a cycle only on the side
+       that its own reset holds. The converter reset reaches clk_mac through
+       two more flip-flops, on clk_mac edges. Assertion is bounded to one
+       clk_dac period so both stages of each synchronizer clear in one
+       cycle, and release is synchronized.
    * - shift
      - ``set_case_analysis 1`` on test_mode
      - The root multiplexers select scan_clk, which bypasses the dividers,
@@ -395,21 +399,36 @@ tolerance.
 
 rst_dac_n and rst_mac_n are asynchronous, active low and independent, and
 may be asserted at any time. Each is synchronized on release in its own
-domain. The converter side needs clk_dac running while rst_dac_n is low, so
-that its synchronous resets act. The release of the converter side is given
-below in clk_dac edges after E_r, the first rising clk_dac edge after
-rst_dac_n rises (Chitral-ULSW interface, section 8.1).
+domain. The MAC side also takes rst_dac_n through a synchronizer on clk_mac,
+so that ing_ready, sts_valid and sts_data change only after clk_mac edges
+and the MAC and the block see each transfer alike. The converter side needs
+clk_dac running while rst_dac_n is low, so that its synchronous resets act.
+The table below gives the edges at which a converter reset acts at the
+ports. E_r is the first rising clk_dac edge after rst_dac_n rises
+(Chitral-ULSW interface, section 8.1).
 
 ======================  ======================================================
 Time                    Event
 ======================  ======================================================
+third clk_dac edge      tx0_valid, tx1_valid, tx0_data and tx1_data are 0
+after rst_dac_n falls   until the reset ends
+third clk_mac edge      ing_ready and sts_valid are low until the release
+after rst_dac_n         (the fourth edge where the fall lands close to an
+falls                   edge); a word taken before it is cleared with the
+                        ingest FIFO and counts toward the packet that the
+                        reset cuts
 E_r + 8                 clk_half and clk_qtr rise together for the first
                         time, in the same phase against clk_dac in every run
 E_r + 40                every converter register with a reset leaves it
+third clk_mac edge      the first edge that can take a strobe; a strobe is
+after E_r + 40          always taken from the fourth
 64 clk_dac cycles       the converter side accepts its first packet word
 after rst_dac_n rises,
 at most
 ======================  ======================================================
+
+After a MAC reset, a strobe can be taken from the third clk_mac edge after
+rst_mac_n rises, and is always taken from the fourth.
 
 A reset of one side alone has the effects below. No port accepts a transfer
 while the logic behind it is in reset.
@@ -419,10 +438,11 @@ Reset       Effect
 ==========  ================================================================
 rst_dac_n   Resets the converter side: every slot is freed, every map valid
             bit cleared, chain 0 serves and no cutover is armed. tx0_valid,
-            tx1_valid and ing_ready are low. Both FIFOs and both ends of the
-            strobe synchronizer are cleared. A packet that the reset cut is
-            taken from the link and discarded afterwards, and words pass
-            again from the next packet header.
+            tx1_valid and ing_ready are low from the edges that the table
+            above gives. Both FIFOs and both ends of the strobe synchronizer
+            are cleared. A packet that the reset cut is taken from the link
+            and discarded afterwards, and words pass again from the next
+            packet header.
 rst_mac_n   Resets the MAC side: ing_ready, sts_valid and the captured
             strobe are low, and both FIFOs and the strobe synchronizer are
             cleared. A frame that the reset cut is aborted (event 0xB). The

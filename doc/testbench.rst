@@ -135,7 +135,9 @@ are those of Chitral-ULSW interface and behaviour.
      - from 100 clk_dac cycles after the first release
      - DR-10, seen in the four-state simulator only
    * - ing_ready is low while rst_dac_n or rst_mac_n is low
-     - every clk_mac edge, from the fourth edge of the first reset
+     - every clk_mac edge, from the fourth edge of the first reset, except
+       the first three edges after a fall of rst_dac_n while rst_mac_n is
+       high (DAC_FALL_EDGES)
      - sections 8, 8.1 and 8.2
    * - sts_valid is low while rst_mac_n is low
      - every clk_mac edge, from the fourth edge of the first reset
@@ -177,6 +179,11 @@ last symbol, and the new chain's first sample comes one symbol (4 samples)
 after that start, so the two overlap by at most 57 + FD_TAPS plus the
 difference of the integer delays. With FD_TAPS at its largest accepted value
 of 8 and integer delays of 3 and 0, that is 68.
+
+The MAC side takes a fall of rst_dac_n on clk_mac edges, through a
+synchronizer of two flip-flops, so ing_ready is low from the third clk_mac
+edge after the fall, or from the fourth where the fall lands close to an
+edge. The check therefore skips the first three edges after the fall.
 
 The converter side leaves reset at clk_dac edge E_r + 40. Its release reaches
 clk_mac through a synchronizer, whose two flip-flops take it at the first two
