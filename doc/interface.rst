@@ -116,7 +116,7 @@ QPSK           0: -1, 1: +1
 The mapper output of an axis is sat12((level * A * gain + 512) >>> 10),
 where gain is the chain's 12-bit unsigned gain register (1024 is unity) and
 satN clips to the signed N-bit range. The amplitudes give an RMS level of
-about 1024 per axis at unity gain.
+about 724 per axis at unity gain, 1024 for the complex symbol.
 
 3 Status link words
 ===================
@@ -124,8 +124,9 @@ about 1024 per axis at unity gain.
 Every status word has its kind in bits 31:28. A read-back answers each
 register read in the order of the requests. An event reports something that
 the block did on its own or refused. The block never waits on the status
-link. A word that finds the status FIFO full is dropped and counted in the
-overflow register, and so is a word that finds the merge queue full
+link. The status FIFO holds 16 words. A word that finds it full is dropped
+and counted in the overflow register, and so is a word that finds the merge
+queue full
 (section 4.1). A read of OVERFLOW whose read-back word enters the merge
 queue clears the count. sts_data is 0 while sts_valid is low.
 
@@ -138,8 +139,10 @@ Kind  Word       Contents
 
 Words that arise in one clk_qtr cycle are sent in the order parser word
 (read-back or packet event), strobe result, frame started (0xC) and cutover
-done (0x7). The event codes are given in the next table. The argument is a sequence
-number in bits 9:0 unless the table says otherwise.
+done (0x7). The 0x9 of a strobe whose T_s is the T_0 of the frame that it
+overruns follows that frame's 0xC and 0x7, one cycle later. The event codes
+are given in the next table. The argument is a sequence number in bits 9:0
+unless the table says otherwise.
 
 ====  ====================  =========  ============================================
 Code  Event                 Detail     Argument
@@ -154,9 +157,12 @@ Code  Event                 Detail     Argument
 0x8   strobe without frame  0          0
 0x9   strobe overrun        0          seq of the frame already scheduled
 0xA   sequence gap          count      first skipped seq, count saturates at 255
-0xB   frame aborted         0          seq of a frame cut by a MAC reset
+0xB   frame aborted         0          seq field of a frame packet cut by a MAC
+                                       reset (section 8.2)
 0xC   frame started         chain      seq
 ====  ====================  =========  ============================================
+
+The chain in the detail of 0x2 is the chain that the frame was routed to.
 
 4 Registers
 ===========
@@ -185,20 +191,24 @@ Address  Register         Access  Bits   Reset     Meaning
 0x23     OVERFLOW         RC      16     0         status words dropped since the
                                                      last read that cleared it (4.1)
 0x24     SLOTS            R       8      0         bit per slot, 1 when not free
-0x25     REVISION         R       16     0x0105    release, major in 15:8 and
-                                                     minor in 7:0 (4.2)
+0x25     REVISION         R       16     0x0106    release, major in 15:8 and
+                                                     minor in 7:0 (4.2); 0x0107
+                                                     in the four-bank derivative
 =======  ===============  ======  =====  ========  ===============================
 
 A read of address 0x00 or 0x10 returns bits 15:0 of the frequency word. A
-read of CUTOVER returns the last N written. STATE holds the serving chain in
-bit 4, 1 while a cutover is armed in bit 5, chain 0 clocks on in bit 0 and
-chain 1 clocks on in bit 1. RC marks a register that a read clears. REVISION
+read of CUTOVER returns the last N accepted, 0 after a converter reset.
+STATE holds the serving chain in bit 4, 1 while a cutover is armed in bit 5,
+chain 0 clocks on in bit 0 and chain 1 clocks on in bit 1. RC marks a register that a read clears. REVISION
 is read-only like the other R registers, so a write to it is ignored and a
 read of it clears nothing.
 
 The frequency, advance and gain of a chain are taken when one of its frames
-is scheduled, and held for the whole frame, so a write never lands in
-mid-frame.
+is scheduled, at the end of the clk_qtr cycle that T_s begins (section 5.4),
+and held for the whole frame, so a write never lands in mid-frame. A write
+whose header the parser takes in that cycle or later applies from the next
+scheduling, and one taken before it applies to the frame that T_s
+schedules.
 
 4.1 OVERFLOW read clear
 -----------------------
@@ -308,7 +318,8 @@ At a frame header with sequence number s, the following steps are taken in
 order.
 
 1. If L is undefined, L is set to s - 1, so the timeline starts from the
-   first frame received.
+   first frame received. A bad header is no frame here and leaves L and R
+   as they are.
 2. The frame is late if s is not after L. It is discarded with event 0x1.
 3. The frame is routed. It goes to the serving chain S while no cutover is
    armed. While a cutover to N is armed, it goes to S if s is before N and N
@@ -318,9 +329,9 @@ order.
    holds s. It is discarded with event 0x2. The map's valid bits take no
    part in this check.
 5. If the routed chain's map holds a valid entry at s mod 64, that entry
-   belongs to another number, and ing_ready stays low until its frame has
+   belongs to another number, and the parser waits until its frame has
    started.
-6. ing_ready stays low until a slot is free. The frame then takes the lowest
+6. The parser waits until a slot is free. The frame then takes the lowest
    free slot, and its words are written to that bank from word 0. A slot
    that a reader frees can be taken from the next cycle on.
 7. At the frame's last word the late check is made again against L. If s is
@@ -331,6 +342,9 @@ order.
    is set, and the slot is ready.
 
 A discarded frame uses no slot, and its words are still taken from the link.
+
+While the parser waits, the link takes words until the ingest FIFO, which
+holds 16 words, is full, and then holds ing_ready low.
 
 5.3 Arming
 ----------
@@ -356,12 +370,15 @@ smallest (s - L - 1) mod 1024, over both chains, from the sequence numbers
 held in the slot table. The valid bits give a number only modulo 64, so they
 are not used to choose. A frame whose descriptor is written at edge T_s
 counts as ready. A frame whose last word is taken at T_s is checked against
-the L that this strobe sets, as in step 7 of section 5.2. If no frame is ready, the
-strobe is dropped with event 0x8. If a frame is already scheduled and has not
-started, or starts at T_s, the strobe is dropped with event 0x9. Otherwise the frame is
-scheduled. L becomes s, event 0xA reports any numbers skipped, and the
-frame's descriptor is read from its map. The chain's frequency, advance and
-gain are taken at this edge.
+the L that this strobe sets, as in step 7 of section 5.2. A frame header
+taken at T_s is checked for lateness (step 2) and routed (step 3) against
+that L as well. If no frame is ready, the strobe is dropped with event 0x8.
+If a frame is already scheduled and has not started, or starts at T_s, the
+strobe is dropped with event 0x9, which in the second case follows that
+frame's 0xC (section 3). Otherwise the frame is scheduled. L becomes s,
+event 0xA reports any numbers skipped, and the frame's descriptor is read
+from its map. The chain's frequency, advance and gain are taken at the end
+of this cycle (section 4).
 
 The frame starts at clk_qtr edge T_0, at which its chain issues the bank
 read of its word 0. T_0 is the later of T_s + offset + 24 - C and
@@ -381,8 +398,9 @@ frame is sent first, then event 0x7. A frame header taken in that cycle is
 routed by the state before the swap, which sends it to the new chain.
 
 A chain's clocks are on while it serves, while a cutover toward it is armed,
-and for 64 clk_qtr cycles after the last symbol of its last frame, so that
-the filter tail of that frame leaves the pipeline in full. The end of a drain
+and for 64 clk_qtr cycles after the cutover that ends its service. The
+cutover comes after the last symbol of the chain's last frame, so the filter
+tail of that frame leaves the pipeline in full. The end of a drain
 therefore stops the old chain's clocks only when no cutover toward it has
 been armed since. Both chains send samples at the same time during a
 cutover, each toward its own satellite.
@@ -535,8 +553,9 @@ first sample A / 256 samples earlier.
 ========
 
 rst_dac_n resets the converter side alone and rst_mac_n the MAC side alone.
-Both are asynchronous in assertion and synchronized on release. No port
-accepts a transfer while the logic behind it is in reset. Scan shift leaves
+Both are asynchronous in assertion and synchronized on release, and the MAC
+side takes rst_dac_n on clk_mac edges (section 8.1). No port accepts a
+transfer while the logic behind it is in reset. Scan shift leaves
 every register at an arbitrary value, so functional operation after test
 mode starts with both resets, as after power-up. A converter reset alone is
 not enough, because the MAC side keeps its count of a packet's remaining
@@ -554,11 +573,18 @@ data registers have no reset. Both chains' clock gates are open during the
 reset, from the first divided edge for a chain whose clocks were stopped,
 and for 64 clk_qtr cycles after the release, so that every chain pipeline
 runs on zeros before its first frame. STATE shows the chains'
-clocks as the controller sets them, without this hold. tx0_valid and
-tx1_valid are 0 during the reset, and tx0_data and tx1_data with them. rst_dac_n is also
-synchronized into clk_mac. ing_ready is low while the converter side is in
-reset, and the status and ingest FIFOs and both ends of the strobe
-synchronizer are cleared on both sides.
+clocks as the controller sets them, without this hold. tx0_valid,
+tx1_valid, tx0_data and tx1_data are 0 from the third clk_dac rising edge
+after rst_dac_n falls until the reset ends. The status and ingest FIFOs and
+both ends of the strobe synchronizer are cleared on both sides.
+
+The MAC side takes rst_dac_n through a synchronizer on clk_mac, so
+ing_ready, sts_valid and sts_data change only after clk_mac edges, and the
+MAC and the block see each transfer alike. ing_ready and sts_valid are low
+from the third clk_mac rising edge after rst_dac_n falls, or from the fourth
+where the fall lands close to an edge, until the converter side is
+released. A word taken before then is cleared with the ingest FIFO and
+counts toward the packet that the reset cuts.
 
 The divider phase is fixed by the release. Let E_r be the first clk_dac
 rising edge after rst_dac_n rises. clk_half and clk_qtr are stopped while
@@ -581,7 +607,10 @@ While rst_mac_n is low, ing_ready, sts_valid and the captured strobe are 0.
 The ingest and status FIFOs and the strobe synchronizer are cleared on both
 sides. A frame that the reset cut is aborted on the converter side, its slot
 is freed and no descriptor is written. Event 0xB is sent for it if its
-header had reached the parser. Status words that arise during a MAC reset
+header had reached the parser. That includes a frame packet that is being
+discarded as late, as a duplicate or as a bad header with payload, whose
+0xB carries the header's seq field and follows its 0x1, 0x2 or 0x3. Status
+words that arise during a MAC reset
 wait in a queue of four words until the status FIFO takes words again, and a
 word that finds the queue full is dropped and counted in OVERFLOW. The converter
 side otherwise keeps its state, including L and R, so ready frames stay
@@ -601,10 +630,20 @@ register read in flight at a MAC reset ends in one of three ways:
 After a MAC reset, software can therefore not take the sum of its OVERFLOW
 read-backs as the total of drops since the converter reset; the count read
 after the reset holds the drops since the last read-back word that arose
-before it. The MAC restarts with a packet
-header and continues its numbering, and a frame whose number is not after L
-is late. A strobe that reaches the controller in a cycle of either reset is
-lost.
+before it. The MAC restarts with a packet header and continues its
+numbering, and a frame whose number is not after L is late.
+
+A strobe in either reset is lost. The table below gives the clk_mac rising
+edges from which a strobe is taken after each reset. The crossing into
+clk_mac can take one edge more, so the first edge can still lose it.
+
+===========  ======================================  ==========================
+Reset        Strobe taken from                       Always taken from
+===========  ======================================  ==========================
+rst_mac_n    the third edge after rst_mac_n rises    the fourth edge
+rst_dac_n    the third edge after clk_dac edge       the fourth edge
+             E_r + 40 (section 8.1)
+===========  ======================================  ==========================
 
 9 Requests that meet
 ====================

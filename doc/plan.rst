@@ -263,7 +263,8 @@ corner.
 
 rst_dac_n resets the converter side alone and rst_mac_n the MAC side alone.
 Each is synchronized on release in its own domain, and rst_dac_n is also
-synchronized into clk_mac, where it holds ing_ready low. A reset of either
+taken into clk_mac through a synchronizer, so that it acts there on clk_mac
+edges and holds ing_ready low. A reset of either
 side clears both FIFOs and both ends of the strobe synchronizer on both sides
 by a reset handshake. The converter side is released in one step, on one
 clk_qtr-aligned clk_dac edge, after the divided clocks have run for eight
@@ -880,9 +881,9 @@ The cases below were worked through the RTL. In none of them does a
 register without reset reach a port, or a control decision unguarded.
 
 * A converter reset in the middle of a frame. The output registers and the
-  valid flags are reset, so tx0 and tx1 are 0 at once, and the frame's
-  samples in the pipelines are replaced by zeros in the reset and the
-  flush. Chain 0 serves and runs on after the flush. By the early figures
+  valid flags are reset, so tx0 and tx1 are 0 from the third clk_dac edge
+  after rst_dac_n falls, and the frame's samples in the pipelines are
+  replaced by zeros in the reset and the flush. Chain 0 serves and runs on after the flush. By the early figures
   of the timing model, the first symbol after the reset reaches its mapper
   at the earliest about 24 clk_qtr cycles after the mapper's output turned
   to 0 (five or six edges in the reset, then the parser's restart, a write

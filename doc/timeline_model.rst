@@ -232,8 +232,9 @@ TM-6. The header of frame 100 is taken and rst_mac_n cuts it (L = 99). Frame
 101 is stored. Frame 100 is sent again, and its payload word is taken at the
 strobe's edge T_s. As planned, the strobe sees only 101 ready and schedules
 it, while the end check of 100 reads L = 99 and writes 100 ready behind L.
-As settled, the strobe counts 100 as ready and schedules it, and 101 follows
-at the next strobe.
+As settled, the end check of 100 reads the L that the strobe sets, so the
+strobe schedules 101 and reports 100 as skipped, and 100 is dropped at its
+last word with event 0x1.
 
 TM-7. Frame 100 is stored, N = 101 is armed and frame 101 is stored on chain
 1. Two strobes schedule and start 100 and then 101, so the cutover completes
@@ -288,16 +289,18 @@ order.
    holds s. It is discarded with event 0x2. The map's valid bits take no
    part in this check.
 5. If the routed chain's map holds a valid entry at s mod 64, the entry
-   belongs to another number. ing_ready then stays low until that entry's
+   belongs to another number. The parser then waits until that entry's
    frame has started.
-6. ing_ready stays low until a slot is free, and the frame then takes the
-   lowest free slot. A slot that a reader frees in the same cycle counts as
-   free.
+6. The parser waits until a slot is free, and the frame then takes the
+   lowest free slot. A slot that a reader frees can be taken from the next
+   cycle on.
 7. At the frame's last word the late check is made again against L. If s is
    no longer after L, because a strobe has scheduled a later number while
    the frame waited or was written, the slot is freed, no descriptor is
    written and event 0x1 is sent. Otherwise the descriptor is written, the
    entry's valid bit is set and the slot becomes ready.
+
+While the parser waits, the link takes words until the ingest FIFO is full.
 
 6.2 Arming
 ----------
@@ -314,10 +317,11 @@ refused.
 At T_s the controller selects the ready frame with the smallest
 (s - L - 1) mod 1024, over both chains, from the sequence numbers held in
 the slot table. The valid bits give a number only modulo 64, so they are not
-used to choose. A frame whose last word is taken at T_s counts as ready, and
-its descriptor read then waits one cycle behind the descriptor write. A
-strobe that arrives at the edge at which the scheduled frame starts is
-dropped with event 0x9.
+used to choose. A frame whose descriptor is written at T_s counts as ready.
+A frame whose last word is taken at T_s does not, and its end check (rule
+6.1, step 7) is made against the L that this strobe sets. A strobe that
+arrives at the edge at which the scheduled frame starts is dropped with
+event 0x9, which follows that frame's 0xC and 0x7, one cycle later.
 
 6.4 Cutover completion
 ----------------------
@@ -331,15 +335,17 @@ to the new chain.
 ----------------
 
 A chain's clocks are on while it serves, while a cutover toward it is armed,
-and while it drains. The end of a drain therefore stops the old chain's
-clocks only when no cutover toward it has been armed since.
+and for 64 clk_qtr cycles after the cutover that ends its service. The end
+of that drain therefore stops the old chain's clocks only when no cutover
+toward it has been armed since.
 
 6.6 Resets
 ----------
 
 rst_dac_n clears the ingest FIFO on both sides, and the MAC side discards
-the rest of a packet that the reset cut, as rst_mac_n does. A strobe that
-reaches the controller in a cycle of either reset is lost. rst_mac_n keeps L
+the rest of a packet that the reset cut, as rst_mac_n does. A strobe in
+either reset is lost (Chitral-ULSW interface and behaviour, section 8.2,
+gives the first clk_mac edge that takes one after each reset). rst_mac_n keeps L
 and R, so after a MAC reset alone the MAC continues its numbering, and a
 frame that it sends with a number that is not after L is late.
 
@@ -348,11 +354,9 @@ frame that it sends with a number that is not after L is late.
 
 A frame has at least one payload word, so two descriptor writes are at least
 two cycles apart and a scheduling read waits at most one cycle behind a
-descriptor write. The 24-cycle launch base absorbs that wait. The writer and
-a reader meet on one bank only in the cycle in which the reader issues the
-last read of a frame and the writer takes the same slot. The read goes
-first, and the writer's first write follows one cycle later with ing_ready
-low for that cycle.
+descriptor write. The 24-cycle launch base absorbs that wait. A slot is
+freed at the edge of its last read and can be given to the writer from the
+next cycle on, so the writer and a reader never meet on one bank.
 
 7 Replay bank model
 ===================
