@@ -1246,6 +1246,66 @@ replay-unit-bad: replay-unit
 	$(foreach name,$(REPLAY_UNIT_PATCHES),$(call replay_unit_bad,$(name)))
 
 # ---------------------------------------------------------------------------
+# Link at a converter reset
+# ---------------------------------------------------------------------------
+
+# The top level on the RTL under a MAC that takes the link outputs 800 ps
+# before each clk_mac edge. rst_dac_n falls late in a cycle with a frame word
+# waiting, and the frame after the release must be stored and played with
+# its register-shaped payload left alone. Both targets run at 1.125 GHz and
+# at every further grade of the layout, or at the grade of OWN_SIM_GRADE
+# alone. The log must hold LINKRESET PASS and no LINKRESET FAIL, and the
+# simulator must exit 0.
+LINK_SIM    = $(OWN_SIMS)/link_reset
+LINK_FILES  = $(LINK_SIM)/files.f
+LINK_PATCH  = async_converter_reset
+LINK_GRADES = $(if $(OWN_SIM_GRADE),,$(patsubst own-sims-%,%,$(GRADE_SIMS)))
+
+# $(call link_run,folder): the bench on folder/files.f
+define link_run
+	@log=$(1)/link_reset.log; \
+	$(call run_simulation,$(1)/files.f,link_reset_tb,$$log,$(GRADE_OPTIONS)); status=$$?; \
+	grep -E '^(PERIODS|LINKRESET (CUT|CHECKED))' $$log; \
+	if grep -q 'LINKRESET FAIL' $$log; then grep -m 20 'LINKRESET FAIL' $$log; echo "FAIL: the link reset bench failed"; false; \
+	elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status"; false; \
+	elif ! grep -q '^LINKRESET PASS' $$log; then tail -20 $$log; echo "FAIL: the link reset bench gave no verdict"; false; \
+	else echo "PASS: the link reset bench passed"; fi
+endef
+
+# $(call link_grade,target,grade)
+define link_grade
+	$(MAKE) $(1) OWN_SIM_GRADE=$(2)
+
+endef
+
+# The list is written whole and then moved, since the runs of both targets
+# at a further grade may write it at once.
+$(LINK_FILES): FORCE
+	@mkdir -p $(@D)
+	@{ ls $(RTL_SIM_FILES) sim/link_reset_tb.sv; echo +incdir+sim; } > $@.$$$$ && mv -f $@.$$$$ $@
+
+.PHONY: link-reset link-reset-bad
+link-reset: $(LINK_FILES)
+	$(call link_run,$(LINK_SIM))
+	$(foreach grade,$(LINK_GRADES),$(call link_grade,link-reset,$(grade)))
+
+# The bench must fail in every cut on a copy whose converter reset reaches
+# ing_ready inside a clk_mac cycle, as before the flip-flops after its
+# synchronizer.
+link-reset-bad: $(LINK_FILES)
+	$(call patched_rtl,$(LINK_SIM)/$(LINK_PATCH),sim/$(LINK_PATCH).patch,$(LINK_FILES))
+	@log=$(LINK_SIM)/$(LINK_PATCH)/link_reset.log; \
+	if $(call run_simulation,$(LINK_SIM)/$(LINK_PATCH)/files.f,link_reset_tb,$$log,$(GRADE_OPTIONS)); then \
+	  echo "FAIL: the link reset bench passed sim/$(LINK_PATCH).patch"; false; \
+	elif ! grep -q 'LINKRESET FAIL' $$log; then \
+	  tail -20 $$log; echo "FAIL: the link reset bench stopped on sim/$(LINK_PATCH).patch without a verdict"; false; \
+	elif grep -q '^LINKRESET CUT.* 0 faults$$' $$log; then \
+	  grep '^LINKRESET CUT' $$log; echo "FAIL: a cut passed sim/$(LINK_PATCH).patch"; false; \
+	else grep -E '^PERIODS' $$log; grep -m 11 'LINKRESET FAIL' $$log; grep '^LINKRESET CUT' $$log; \
+	  echo "The link reset bench rejects sim/$(LINK_PATCH).patch in every cut."; fi
+	$(foreach grade,$(LINK_GRADES),$(call link_grade,link-reset-bad,$(grade)))
+
+# ---------------------------------------------------------------------------
 # All own simulations with their failing inputs
 # ---------------------------------------------------------------------------
 
