@@ -33,7 +33,8 @@ BANK_WRAPPER    = rtl/ram_256x64.sv
 REPLAY_UNIT     = rtl/replay.sv
 BANK_PATCHES    = gate_held_open gate_misses_read
 GATE_DEFINES    =
-UNIT_SIMS       = status-unit status-unit-bad memory-gate memory-gate-bad replay-unit replay-unit-bad
+UNIT_SIMS       = status-unit status-unit-bad memory-gate memory-gate-bad replay-unit replay-unit-bad \
+                  link-reset link-reset-bad
 GRADE_SIMS      = own-sims-1g25
 else ifeq ($(LAYOUT),chitral_ulsw_4bank)
 SETTINGS        = flow/settings_4bank.mk
@@ -52,7 +53,8 @@ BANK_WRAPPER    = rtl/ram_256x128.sv
 REPLAY_UNIT     = rtl/replay_4bank.sv
 BANK_PATCHES    = gate_held_open_4bank gate_misses_read_4bank
 GATE_DEFINES    = +define+FOUR_BANKS
-UNIT_SIMS       = memory-gate memory-gate-bad replay-check replay-check-bad replay-unit replay-unit-bad
+UNIT_SIMS       = memory-gate memory-gate-bad replay-check replay-check-bad replay-unit replay-unit-bad \
+                  link-reset link-reset-bad
 GRADE_SIMS      =
 else
 $(error unknown layout $(LAYOUT): chitral_ulsw or chitral_ulsw_4bank)
@@ -354,7 +356,7 @@ CI_SIGNOFF   = lock,design,bench,coverage,mutants
 CI_GRADE     = lock,design,bench
 CI_JOBS      = $(addprefix ci-layout-,$(LAYOUTS)) $(addprefix ci-signoff-,$(LAYOUTS)) ci-signoff-chitral_ulsw_1g25 \
                check-model check-settings-bad replay-check replay-check-bad status-unit status-unit-bad \
-               memory-gate memory-gate-bad replay-unit replay-unit-bad
+               link-reset link-reset-bad memory-gate memory-gate-bad replay-unit replay-unit-bad
 
 .PHONY: ci ci-jobs $(addprefix ci-layout-,$(LAYOUTS)) $(addprefix ci-signoff-,$(LAYOUTS) chitral_ulsw_1g25)
 ci:
