@@ -24,6 +24,7 @@ module link_reset_tb;
   localparam int  FALL_LEAD_PS [CUTS] = '{20, 200, 400, 620, 780};
   localparam real LOW_NS       [CUTS] = '{3.0, 9.7, 16.3, 23.9, 30.0};
   localparam int  CUT_WORD     [CUTS] = '{3, 5, 8, 12, 17};
+  localparam bit  HOLD_STATUS  [CUTS] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
 
   // Link traffic
   localparam int  GAP_CYCLES     = 2;
@@ -144,26 +145,33 @@ module link_reset_tb;
   // ---------------------------------------------------------------------------
 
   logic        captured_ready;
+  logic        captured_valid;
   logic [31:0] received [$];
   int          status_total = 0;
   int          mismatches   = 0;
 
   always @(posedge mac_capture) begin
     captured_ready = ing_ready;
+    captured_valid = sts_valid;
     if (sts_valid === 1'b1 && sts_ready === 1'b1)
       received.push_back(sts_data);
-    else if (rst_mac_n === 1'b1 && sts_valid !== 1'b0)
+    else if (rst_mac_n === 1'b1 && sts_valid !== 1'b0 && sts_valid !== 1'b1)
       fail($sformatf("sts_valid is %b", sts_valid));
     if (sts_valid === 1'b0 && sts_data !== 32'h0)
       fail($sformatf("sts_data is %08h while sts_valid is low", sts_data));
   end
 
-  // ing_ready is read at the edge before the block's registers take it.
+  // The link outputs are read at the edge, before the block's registers
+  // update.
   always @(posedge clk_mac) begin
     if (rst_mac_n === 1'b1 && ing_valid === 1'b1 && ing_ready !== captured_ready) begin
       mismatches++;
       fail($sformatf("word %016h: ing_ready was %b at the MAC's capture and is %b at the edge", ing_data,
                      captured_ready, ing_ready));
+    end
+    if (rst_mac_n === 1'b1 && sts_ready === 1'b1 && sts_valid !== captured_valid) begin
+      mismatches++;
+      fail($sformatf("sts_valid was %b at the MAC's capture and is %b at the edge", captured_valid, sts_valid));
     end
   end
 
@@ -174,6 +182,7 @@ module link_reset_tb;
   // from its rise, while cut_open is set.
 
   logic    cut_open      = 1'b0;
+  logic    status_at_fall;
   realtime fall_time;
   realtime rise_time;
   int      edges_after_fall;
@@ -270,6 +279,7 @@ module link_reset_tb;
         low_edge         = -1;
         ready_again      = -1.0;
         cut_open         = 1'b1;
+        status_at_fall   = sts_valid;
         rst_dac_n        = 1'b0;
         #(low_ns);
         rise_time        = $realtime;
@@ -352,6 +362,7 @@ module link_reset_tb;
     logic [63:0] first  [];
     logic [63:0] long   [];
     logic [63:0] second [];
+    logic [31:0] none   [];
     logic [7:0]  remaining;
     int          strobe_edge;
     int          play_cycles;
@@ -367,8 +378,15 @@ module link_reset_tb;
     for (int word = 1; word <= FIRST_PAYLOAD; word++)
       first[word] = filler_word(word);
     send_frame(first, "the first frame", -1);
+    if (HOLD_STATUS[index])
+      sts_ready = 1'b0;
     offer_word(read_packet(LAST_SEQ), "the read of LAST_SEQ");
-    expect_status('{read_back(LAST_SEQ, L_DEFINED | 16'(FIRST_SEQ - 10'd1))}, "after the first frame");
+    if (HOLD_STATUS[index]) begin
+      for (int cycle = 0; cycle < STATUS_BOUND && sts_valid !== 1'b1; cycle++)
+        @(posedge mac_drive);
+    end else begin
+      expect_status('{read_back(LAST_SEQ, L_DEFINED | 16'(FIRST_SEQ - 10'd1))}, "after the first frame");
+    end
 
     // Long frame cut by the converter reset
     long = new [1 + LONG_PAYLOAD];
@@ -388,6 +406,14 @@ module link_reset_tb;
     else if (ready_again - rise_time > RELEASE_CYCLES * dac_period)
       fail($sformatf("ing_ready high again %0.1f clk_dac cycles after rst_dac_n rose", (ready_again - rise_time) / dac_period));
     cut_open = 1'b0;
+
+    // A read-back still waiting at the fall is discarded with the status FIFO.
+    if (HOLD_STATUS[index]) begin
+      if (status_at_fall !== 1'b1)
+        fail("no status word waits at the fall");
+      sts_ready = 1'b1;
+      expect_status(none, "after the long frame");
+    end
 
     // Second frame, whose payload is shaped as register packets
     second = new [1 + SECOND_PAYLOAD];
@@ -423,8 +449,9 @@ module link_reset_tb;
     expect_status('{frame_started(SECOND_SEQ), read_back(LAST_SEQ, L_DEFINED | 16'(SECOND_SEQ))},
                   "after the strobe");
 
-    $display("LINKRESET CUT %3d ps before %0t, payload word %2d, low %4.1f ns: ing_ready low from edge %0d after the fall, high %4.1f clk_dac cycles after the rise, tx0 %0d samples from cycle %0d after the strobe, %0d faults",
-             FALL_LEAD_PS[index], fall_time + FALL_LEAD_PS[index] * 0.001, CUT_WORD[index], LOW_NS[index], low_edge,
+    $display("LINKRESET CUT %3d ps before %0t, payload word %2d, low %4.1f ns, %s: ing_ready low from edge %0d after the fall, high %4.1f clk_dac cycles after the rise, tx0 %0d samples from cycle %0d after the strobe, %0d faults",
+             FALL_LEAD_PS[index], fall_time + FALL_LEAD_PS[index] * 0.001, CUT_WORD[index], LOW_NS[index],
+             HOLD_STATUS[index] ? "status word waiting" : "status link idle", low_edge,
              ready_again < 0.0 ? -1.0 : (ready_again - rise_time) / dac_period, tx_samples[0],
              tx_first_edge < 0 ? -1 : tx_first_edge - strobe_edge, errors - first_error);
     cut = -1;
