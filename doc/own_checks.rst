@@ -6,15 +6,16 @@
 Chitral-ULSW own checks
 =======================
 
-Eight simulations of the project's own cover what the sign-off command
+Nine simulations of the project's own cover what the sign-off command
 does not run: a scan shift through every chain of the stitched netlist, a
 bench case on the same netlist after a scan load and both resets, a
 four-state run of the RTL through reset, reset runs over several seeds that
 hold the divider phase and the cutover landing, the same reset runs on the
 netlist, a bench of the status unit alone for the OVERFLOW count, a bench
-of the replay banks and sequence maps for their clock gates, and a bench of
-the four-bank derivative's replay unit alone. ``make own-sims`` runs all
-eight, each with bad inputs on which it must fail, and
+of the replay banks and sequence maps for their clock gates, a bench of
+the four-bank derivative's replay unit alone, and a bench of the links at a
+converter reset that falls late in a clk_mac cycle. ``make own-sims`` runs
+all nine, each with bad inputs on which it must fail, and
 exits nonzero on any failure. The benches and their scripts are in
 ``sim/``, and every run builds in ``build/own_sims``.
 
@@ -59,6 +60,8 @@ Memory gate  memory-gate      RTL of replay and seqmap alone, with the kit's cel
 Replay unit  replay-unit      RTL of the four-bank replay unit alone over seeds
                               1 to 4, with the kit's clock gate model and the
                               project's 256x128 bank model, without timing
+Link reset   link-reset       RTL of the top level in five converter resets, at
+                              both grades, without timing
 ===========  ===============  ==================================================
 
 1.1 Scan shift
@@ -335,6 +338,8 @@ The scan shift runs only scan_clk, so its result is the same at both
 grades. It runs under the grade because the test mode exit and the reset
 runs on the netlist take its netlist. The status unit and memory gate
 benches keep their own clk_qtr of 3.556 ns and are not run at the grade.
+The link reset bench runs at both grades under ``make link-reset`` itself
+(section 1.10).
 
 1.9 Replay unit bench
 ---------------------
@@ -349,6 +354,145 @@ resets of its two reset cases a posted row or a fetch still waits at the
 reset's first edge. The run passes with ``REPLAY PASS`` and no ``REPLAY
 FAIL``. Its drive, checks, cases and limits are given in the test plan
 (Chitral-ULSW testbench, section 15).
+
+1.10 Link at a converter reset
+------------------------------
+
+The bench (sim/link_reset_tb.sv) drives the top level on the RTL under a MAC
+whose capture flop takes ing_ready, sts_valid and sts_data 800 ps before
+each rising clk_mac edge. The MAC's board path may take that much of the
+900 ps output budget of the link ports (Chitral-ULSW integration notes,
+section 4.1). A word counts as taken by the MAC when ing_ready was high at
+its capture with the word valid. clk_mac runs at 2 ns with its edges on odd
+picoseconds, and every link input changes 100 ps after an edge.
+
+The run holds five cuts, each started from both resets. In a cut the MAC
+sends a first frame (sequence number 0x100), which defines L, and reads
+LAST_SEQ. It then sends a frame of 60 payload words (0x101) with two idle
+cycles after every word, so that the ingest FIFO never fills. While payload
+word k is valid, rst_dac_n falls X ps before the clk_mac edge that would
+take it, stays low for the time given below and rises. After the release the
+MAC sends the rest of that frame, then a frame of four payload words (0x102)
+shaped as a write of 0x5A5A1234 to CH0_FREQ, a read of 0x00, a write of 4095
+to CH0_GAIN and a read of 0x03, and then reads 0x00, 0x03 and 0x22. A
+strobe schedules frame 0x102, and LAST_SEQ is read once more. In two cuts
+the MAC holds sts_ready low from the first read of LAST_SEQ until after the
+release, so that its read-back waits at the fall with sts_valid high.
+
+The cuts are listed below.
+
+=====  ======  ==========  =========================
+X, ps  Word k  Low, ns     Status link at the fall
+=====  ======  ==========  =========================
+20     3       3.0         idle
+200    5       9.7         read-back waiting
+400    8       16.3        idle
+620    12      23.9        read-back waiting
+780    17      30.0        idle
+=====  ======  ==========  =========================
+
+The checks of each cut are given below. The status words must be exactly
+the ones listed, in order, once the link has been quiet for 300 clk_mac
+cycles. The packet tracker's count is the bench's only probe inside the
+block.
+
+==================================  ===============================================
+Check                               Must be
+==================================  ===============================================
+ing_ready, sts_valid, sts_data      unchanged from 800 ps before every clk_mac edge
+                                    to the edge, while rst_mac_n is high
+ing_ready with ing_valid high,      equal at the MAC's capture and at the edge
+sts_valid with sts_ready high
+ing_ready outside a converter       high at the capture of every word
+reset
+ing_ready after the fall            low by the fourth clk_mac edge, as the sign-off
+                                    bench allows, and high again within 64 clk_dac
+                                    cycles of the rise
+packet tracker (u_ingest.u_link)    count 0 after the 60-word frame's last word
+status after the first frame        102204FF, L defined as 0xFF, in the cuts
+                                    without a waiting read-back
+status after the 60-word frame      none, in the cuts with a waiting read-back,
+                                    which the converter reset discards
+status after the reads              10000000 and 10030400 (CH0_FREQ and CH0_GAIN
+                                    at their reset values), 10220501 (L defined
+                                    as 0x101 by frame 0x102)
+status after the strobe and the     2C000102 (frame 0x102 started on chain 0),
+last read                           10220502
+tx0 and tx1                         574 valid samples (4 x 128 + 62) on tx0 in one
+                                    run and none on tx1, data 0 while valid is low
+sts_data                            0 while sts_valid is low
+==================================  ===============================================
+
+The run passes with ``LINKRESET PASS`` and no ``LINKRESET FAIL``, and its
+CUT lines give each cut's figures. ``make link-reset`` runs it at
+888.889 ps and, under release 1.6, at the 1.25 GHz grade's 800 ps in
+``build/own_sims_1g25``. ``OWN_SIM_GRADE=1g25`` runs the second alone. The
+four-bank derivative's file list differs in the replay unit, which stores
+and plays the frames, so the bench also runs under
+``LAYOUT=chitral_ulsw_4bank``, at its one grade.
+
+``make link-reset-bad`` runs the bench on a copy whose clk_mac converter
+reset is taken straight from its catching synchronizer, without the two
+flip-flops after it (``async_converter_reset.patch``), as in the RTL before
+they were added. Every cut must fail.
+
+The results below were taken by the link-reset and link-reset-bad targets
+at commit 25b1336, with both layouts. Every cut passed on the RTL, with the
+figures below. No output changed in a capture window and no transfer was
+seen apart.
+
+=========================  ==============================================
+Run                        Figures
+=========================  ==============================================
+Release 1.6, 1.125 GHz     ing_ready low from the third clk_mac edge after
+                           every fall and high again 45.1 to 46.1 clk_dac
+                           cycles after the rise. 28 status words as
+                           expected. tx0 574 samples in each cut, the first
+                           162 to 164 clk_dac cycles after the strobe
+Release 1.6, 1.25 GHz      the same, high again 45.6 to 47.6 cycles after
+                           the rise
+Four-bank derivative       the figures of release 1.6 at 1.125 GHz
+=========================  ==============================================
+
+On the patched copy every cut failed, with 11 faults, or 13 with a read-back
+waiting, and 59 in all, at both grades and in both layouts. The fall drops
+ing_ready at once, X ps before the edge, so the MAC takes word k and the
+block does not. The packet tracker then ends the 60-word frame one word late
+and takes the header of frame 0x102 as its last word, and the four payload
+words act as packets. The first lines of the 1.125 GHz run are given below.
+
+::
+
+   LINKRESET FAIL: 745.317 ns fall 20 ps: ing_ready changed 20 ps before the clk_mac edge at 745.337 ns
+   LINKRESET FAIL: 745.337 ns fall 20 ps: word a000000000000003: ing_ready was 1 at the MAC's capture and is 0 at the edge
+   LINKRESET FAIL: 1129.437 ns fall 20 ps: the packet tracker's count is 1 after the long frame's last word, 0 expected
+   LINKRESET FAIL: 1801.437 ns fall 20 ps: after the second frame: status word 0 is 10001234, expected 10000000
+
+The outcomes of each cut on the copy are given below.
+
+==========================  =================================================
+Check                       Outcome
+==========================  =================================================
+capture window              ing_ready changes X ps before the edge, and with
+                            a read-back waiting sts_valid and sts_data too
+packet tracker              count 1 after the 60-word frame's last word
+status after the reads      10001234 and 10030FFF from the payload's reads,
+                            then 10001234, 10030FFF and 10220000 (L
+                            undefined)
+strobe                      28000000 (strobe without frame) and 10220000, no
+                            sample on tx0
+==========================  =================================================
+
+``make link-reset`` took 1.3 s and ``make link-reset-bad`` 1.7 s for
+release 1.6 at both grades, and 0.4 s and 0.7 s for the four-bank
+derivative. The CI jobs run both targets under release 1.6, and the
+derivative runs them among its own simulations.
+
+The bench runs without timing, so only its own MAC model applies the 800 ps
+capture. A fall exactly at a clk_mac edge, where ing_ready may stay high for
+one more edge, is not cut, since a run without timing orders the fall and
+the edge within their time step as the simulator chooses. clk_mac keeps one
+phase against clk_dac in every cut.
 
 2 Failing inputs
 ================
@@ -996,7 +1140,7 @@ Memory gate bench RTL    rtl/ram_256x64.sv,            rtl/ram_256x128.sv,
 Bank gate bad inputs     gate_held_open,               gate_held_open_4bank,
                          gate_misses_read              gate_misses_read_4bank
 Unit benches in          status unit, memory gate,     memory gate, replay check,
-own-sims                 replay unit                   replay unit
+own-sims                 replay unit, link reset       replay unit, link reset
 Hand-off checks          check-sdc-bad,                check-sdc-bad,
                          check-views-bad               check-views-bad
 Simulation folder        build/own_sims,               build/own_sims_4bank
