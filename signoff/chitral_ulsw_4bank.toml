@@ -167,6 +167,12 @@ workload = "case=workload"
 # The layout checks run on the built layout as it stands (make -o), so that
 # no stage is rebuilt in the fault's copy.
 [[fault]]
+name    = "converter_reset_inside_cycle"
+patch   = "sim/async_converter_reset.patch"
+command = "make LAYOUT=chitral_ulsw_4bank link-reset"
+says    = "LINKRESET FAIL"
+
+[[fault]]
 name    = "divider_phase"
 patch   = "sim/shifted_divider.patch"
 command = "make LAYOUT=chitral_ulsw_4bank reset-sim-case"
