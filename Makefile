@@ -36,6 +36,8 @@ GATE_DEFINES    =
 UNIT_SIMS       = status-unit status-unit-bad memory-gate memory-gate-bad replay-unit replay-unit-bad \
                   link-reset link-reset-bad
 GRADE_SIMS      = own-sims-1g25
+LAYOUT_PICTURE  = doc/layout.png
+MARKED_PICTURE  = doc/layout_marked.png
 else ifeq ($(LAYOUT),chitral_ulsw_4bank)
 SETTINGS        = flow/settings_4bank.mk
 RTL_FILE_LIST   = rtl/files_4bank.f
@@ -56,6 +58,8 @@ GATE_DEFINES    = +define+FOUR_BANKS
 UNIT_SIMS       = memory-gate memory-gate-bad replay-check replay-check-bad replay-unit replay-unit-bad \
                   link-reset link-reset-bad
 GRADE_SIMS      =
+LAYOUT_PICTURE  = doc/layout_4bank.png
+MARKED_PICTURE  =
 else
 $(error unknown layout $(LAYOUT): chitral_ulsw or chitral_ulsw_4bank)
 endif
@@ -639,11 +643,11 @@ gating-report-bad: $(FINAL_DIR)/$(DESIGN_TOP).def
 # memory clock gates in green over the placed cells.
 .PHONY: layout-picture
 layout-picture: $(FINAL_DIR)/$(DESIGN_TOP).def
-	PICTURE_DEF=$< PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_FILE=$(LAYOUT_PICTURE) PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
 	  || { tail -20 $(LOGS)/layout_picture.log; false; }
-	python3 scripts/marked_picture.py --def $< $(addprefix --lef ,$(CELL_LEFS)) --out doc/layout_marked.png \
-	  --mark 'spare_*:ff3030' --mark 'u_replay.u_bank*.u_gate.u_icg:30ff30' --mark 'u_seqmap.u_map*.u_gate.u_icg:30ff30'
+	$(if $(MARKED_PICTURE),python3 scripts/marked_picture.py --def $< $(addprefix --lef ,$(CELL_LEFS)) --out $(MARKED_PICTURE) \
+	  --mark 'spare_*:ff3030' --mark 'u_replay.u_bank*.u_gate.u_icg:30ff30' --mark 'u_seqmap.u_map*.u_gate.u_icg:30ff30')
 
 # The placed design of a layout, drawn the same two ways into its reports:
 # the viewer's picture and the cells with the replay unit in red, the bank
