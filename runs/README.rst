@@ -377,6 +377,18 @@ without taps and fill from r04 on, and with taps before.
      - 0 / 0
      - 8,236 / 8,551
      - 55,189 / 56,559
+   * - r27_converter_reset
+     - 2696c07
+     - both layouts again after the converter reset repair, whole
+       sign-off of the three configurations with ``--record``; release
+       1.6 / derivative
+     - +33.2 (1.25 GHz), +119.4 (1.125 GHz) / +41.7
+     - 0 / 0
+     - +12.0 / +12.0
+     - 0 / 0
+     - 0 / 0
+     - 8,387 / 8,566
+     - 55,684 / 56,652
 
 2 Records
 =========
@@ -449,4 +461,8 @@ r25_4bank_record              The derivative's record written on
                               hold at FF and the memory estimates read.
 r26_release                   Release run of version 1.7 from a fresh clone:
                               both layouts and all three configurations.
+r27_converter_reset           Both layouts built again after the converter
+                              reset repair, signed off with the record,
+                              with the own checks and the link reset
+                              bench.
 ============================  ==============================================
