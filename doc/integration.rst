@@ -690,6 +690,10 @@ at SS 323.8 ps, as in release 1.4. clk_qtr's latest arrival at SS rose by
 14 Release 1.6
 ==============
 
+Section 16 gives the layout figures of release 1.6's present layout, and
+those of this section are of the earlier layout of runs r21_grade and
+r22_release.
+
 Release 1.6 is a speed grade of the block. It is a new layout on release
 1.4's outline, pins and pin order, with the same function cycle for cycle,
 signed off with clk_dac at 1.25 GHz and again at 1.125 GHz (Chitral-ULSW
@@ -791,6 +795,9 @@ layout (Chitral-ULSW own checks, section 7).
 
 15 Four-bank derivative
 =======================
+
+Section 16 gives the layout figures of the derivative's present layout, and
+those of this section are of the earlier layout of run r24_4bank_pass.
 
 The four-bank derivative holds the replay buffer in four fakeram_256x128
 banks in place of release 1.6's eight fakeram_256x64 banks (Chitral-ULSW
@@ -1005,3 +1012,244 @@ following.
   again for the new netlist.
 * The supply. The block takes 0.69% of the drop, and 2.31% is left for the
   parent up to the block's M9 straps.
+
+16 Converter reset repair: both layouts again
+=============================================
+
+Release 1.6 and the four-bank derivative (release 1.7) were laid out again
+from the RTL after one change to the converter reset, in run
+r27_converter_reset from the stage inputs of commit ad32496. Release 1.6 was
+signed off at 1.25 and 1.125 GHz and the derivative at 1.125 GHz, all three
+without the release bars, and the own checks passed on both layouts.
+REVISION still reads 0x0106 and 0x0107. The figures of this section are
+those of run r27_converter_reset and take the place of the layout figures of
+sections 14 and 15.2 to 15.6.
+
+16.1 Boundary
+-------------
+
+The MAC side now takes rst_dac_n through a two-flop synchronizer on clk_mac
+(u_clkgen.u_converter_mac_sync), so a converter reset changes ing_ready,
+sts_valid and sts_data only after clk_mac edges, at the edges that section 7
+gives. A fall of rst_dac_n inside a clk_mac cycle could formerly drop
+ing_ready inside that cycle, outside its output budget. The ingest FIFO now
+also stores a word whatever the MAC reset does to its write pointer, so a
+word that becomes readable is never part old and part new.
+
+Nothing else changes at the boundary. The ports, pins, pin order, outlines
+and form of the abstract are those of sections 2 and 15.1, and the budgets
+of section 4.1 and the exceptions of section 5 stand. The constraint sources
+differ from those of the earlier layouts only in the comment that gives the
+reason for the reset bound, which now reads as in section 5, and the
+hand-off files differ besides in their reference pins (section 16.4).
+``make check-sdc`` found the hand-off files' slacks equal to the originals'
+to 0.000 ps, in 868 rows for each functional mode and 856 in shift on
+release 1.6 and in 836 and 824 rows on the derivative.
+
+The earlier abstracts were not at hand, so the new ones could not be
+compared with them byte for byte. Instead the pin section of each layout's
+chitral_ulsw.lef was compared with sections 2 and 15.1. The SIZE and, on
+every face, the layer, the number of pins, their order as section 2 lists
+them, the span of their centres, the pitch and the set-back of 0.096 um from
+the notch faces all agree. In both abstracts the abstract check of ``make
+check-views`` found obstructions over the L alone on the 17 layers up to M7,
+and VDD and VSS on M8 and M9.
+
+16.2 Sample buses
+-----------------
+
+The table below gives where the tx pins change after the clk_dac edge at the
+block's pin, and the slack that the PHY's setup and hold leave, against the
+windows of section 14. The figures come from OpenROAD sessions of one corner
+each on the final DEF, the parasitics and the grade's hand-off constraints,
+which give the sign-off's tx slacks to 0.01 ps. The flat sessions of ``make
+check-views`` read up to 0.5 ps more setup slack. Hold does not depend on
+the grade.
+
+===============================  =========================  =========================
+Figure                           Release 1.6                Derivative
+===============================  =========================  =========================
+Latest change, SS                386.1 ps (tx1_data[19])    430.5 ps (tx1_data[6])
+Latest change, FF                223.5 ps (tx1_data[19])    240.6 ps (tx0_data[21])
+Earliest change, SS              324.5 ps (tx0_data[3])     357.6 ps (tx0_data[0])
+Earliest change, FF              186.8 ps (tx0_data[3])     202.9 ps (tx1_data[10])
+Setup slack, SS, 1.25 GHz        +34.9 ps                   not offered
+Setup slack, SS, 1.125 GHz       +121.1 ps                  +76.7 ps
+Setup slack, FF, 1.125 GHz       +283.8 ps                  +266.7 ps
+Hold slack, SS                   +284.5 ps                  +317.6 ps
+Hold slack, FF                   +146.8 ps                  +162.9 ps
+===============================  =========================  =========================
+
+Release 1.6 now leaves +34.9 ps of the PHY's setup at 1.25 GHz, where the
+earlier layout left +27.4 ps, and the derivative +76.7 ps at 1.125 GHz in
+place of +54.8 ps. Any skew between the PHY's clock pin and the block's
+comes off these slacks.
+
+16.3 Clock arrival
+------------------
+
+The table below gives the earliest and latest rising clock arrival at the
+registers, lockup latches and memories, with the 5% derates of the
+functional hand-off constraints, as the flat sessions of ``make
+check-views`` report them, in ps.
+
+=========  ================  ================  ================  ================
+Clock      Release 1.6, SS   Release 1.6, FF   Derivative, SS    Derivative, FF
+=========  ================  ================  ================  ================
+clk_dac    240.3 to 332.0    140.1 to 192.8    256.1 to 340.8    148.4 to 196.2
+clk_half   241.2 to 315.5    140.5 to 181.7    258.6 to 324.7    149.5 to 185.1
+clk_qtr    250.4 to 317.5    144.0 to 182.7    259.2 to 328.3    146.7 to 189.3
+clk_mac    242.4 to 280.7    146.4 to 169.8    265.5 to 316.0    163.1 to 193.8
+=========  ================  ================  ================  ================
+
+16.4 Reference pins
+-------------------
+
+The hand-off constraints of both layouts name new reference pins. A parent
+that reads the timing views adds their arrivals, given below, to the budgets
+as section 4.2 describes.
+
+===========  ========  =========================================================  ======  ========  ===========
+Layout       Clock     Reference pin                                              Corner  Mean, ps  Pin, ps
+===========  ========  =========================================================  ======  ========  ===========
+Release 1.6  clk_mac   u_ingest.u_link.u_fifo.storage[7][55]                      SS      261.3     243.3/279.3
+                       $_DFFE_PP_/CLK                                             FF      157.9     147.3/168.4
+Release 1.6  scan_clk  u_chain1.u_farrow.part[0].filter[2].stage[2].used.sum[18]  SS      333.6     309.5/357.7
+                       $_DFF_P_/CLK                                               FF      186.0     173.2/198.7
+Derivative   clk_mac   u_ingest.u_link.u_fifo.storage[0][49]                      SS      294.2     274.2/314.1
+                       $_DFFE_PP_/CLK                                             FF      179.9     168.2/191.7
+Derivative   scan_clk  u_chain0.u_rrc.u_odd_q.stage[5].sum[19]                    SS      375.1     349.0/402.4
+                       $_DFF_P_/CLK                                               FF      205.8     191.3/219.2
+===========  ========  =========================================================  ======  ========  ===========
+
+At SS a link input of release 1.6 then takes 1179.3 ps as its maximum and
+343.3 ps as its minimum input delay, and a link output 656.7 ps and
+-179.3 ps as its output delays. The derivative's are 1214.1 and 374.2 ps
+for the inputs and 625.8 and -214.1 ps for the outputs.
+
+16.5 Timing views
+-----------------
+
+The views are written and read as in section 6. The tables below compare
+each interface's worst slack in a parent that reads the abstract and the
+view with the flat layout's, with the hand-off constraints and the budgets
+of section 16.4, in ps. Release 1.6's are given first.
+
+==============  =====  =========  =========  =========  =========
+Interface       Check  SS flat    SS view    FF flat    FF view
+==============  =====  =========  =========  =========  =========
+ingest inputs   setup  478.3      478.9      757.3      757.7
+ingest inputs   hold   106.9      106.9      92.4       92.2
+ing_ready       setup  599.4      570.0      831.9      815.2
+ing_ready       hold   297.9      274.8      187.2      173.4
+sts_ready       setup  733.5      734.4      891.1      891.7
+sts_ready       hold   137.9      137.9      107.1      106.8
+status outputs  setup  237.0      213.0      634.2      619.6
+status outputs  hold   265.5      242.6      172.1      158.2
+frm_strobe      setup  832.9      833.9      937.8      938.4
+frm_strobe      hold   145.2      145.1      109.4      109.2
+tx0 bus         setup  123.1      122.7      285.5      285.2
+tx0 bus         hold   284.8      285.2      146.9      147.1
+tx1 bus         setup  121.4      121.0      283.9      283.7
+tx1 bus         hold   286.1      286.6      148.6      148.9
+==============  =====  =========  =========  =========  =========
+
+The derivative's comparison follows.
+
+==============  =====  =========  =========  =========  =========
+Interface       Check  SS flat    SS view    FF flat    FF view
+==============  =====  =========  =========  =========  =========
+ingest inputs   setup  410.9      411.7      720.9      721.4
+ingest inputs   hold   101.0      101.0      89.6       89.4
+ing_ready       setup  610.1      582.0      833.9      816.8
+ing_ready       hold   305.1      278.1      193.5      177.2
+sts_ready       setup  766.3      767.2      904.1      904.7
+sts_ready       hold   137.3      137.3      107.6      107.4
+status outputs  setup  116.2      88.6       584.9      568.0
+status outputs  hold   294.4      267.6      188.1      171.7
+frm_strobe      setup  846.0      846.9      938.7      939.3
+frm_strobe      hold   117.6      117.7      100.0      99.8
+tx0 bus         setup  78.6       78.1       266.8      266.5
+tx0 bus         hold   317.7      318.0      163.4      163.6
+tx1 bus         setup  77.2       76.8       269.1      268.8
+tx1 bus         hold   321.5      321.8      162.9      163.1
+==============  =====  =========  =========  =========  =========
+
+Every port was also compared alone, 316 rows at each corner. On release
+1.6 the largest differences were -29.3 ps at SS and -16.7 ps at FF, both on
+ing_ready setup, and the next port at SS read -24.4 ps (sts_data[7] setup).
+On the derivative they were -28.3 ps at SS (sts_data[21] setup) and
+-17.2 ps at FF (sts_data[23] setup), and 68 of its 302 ports read between
+-25 and -28.3 ps at SS. All lie within the tolerance of 30 ps, but
+release 1.6's ing_ready is 0.7 ps inside it. It is also 2.6 ps more than
+the reconvergence credit that section 6 allows on this layout, 10% of its
+clk_mac insertion of 267.3 ps at SS without the derates (``make
+clock-report``), so part of that difference has another cause, which has
+not been traced. On the derivative the credit can reach 30.1 ps (301.0 ps
+of insertion).
+
+16.6 Test
+---------
+
+Shift mode is that of section 8.1. The scan stitching found 10,857 flops in
+16 chains over 10 clock trees on release 1.6 and 11,740 on the derivative,
+with 8 lockup latches on each. A load takes 679 shift cycles (6.79 us at
+100 MHz) on release 1.6 and 734 (7.34 us) on the derivative. The chains'
+lengths are given below, from the scan chain reports.
+
+=====  ===========  ==========
+Chain  Release 1.6  Derivative
+=====  ===========  ==========
+0      679          734
+1      678          734
+2      678          734
+3      679          734
+4      679          734
+5      678          734
+6      679          734
+7      678          733
+8      679          734
+9      679          734
+10     679          734
+11     678          734
+12     679          733
+13     678          733
+14     679          734
+15     678          733
+=====  ===========  ==========
+
+A chain of odd length inverts the pattern that it shifts. On release 1.6
+these are the nine chains of 679 flops (0, 3, 4, 6, 8, 9, 10, 12 and 14),
+and on the derivative the four chains of 733 (7, 12, 13 and 15). The
+latches lie on chains 1, 3, 5, 8, 9, 11, 12 and 13 of release 1.6 and on
+chains 2 to 6, 10, 12 and 14 of the derivative. The gate-level scan
+simulation flushed every chain in 935 shift cycles on release 1.6 and in
+990 on the derivative.
+
+16.7 Power, IR drop and estimates
+---------------------------------
+
+The table below gives the sign-off's figures for the bench's sustained
+workload at TT, each grade from a workload run at its own clk_dac period.
+
+==============================  ================  ================  ================
+Figure                          1.6 at 1.25 GHz   1.6 at 1.125 GHz  Derivative
+==============================  ================  ================  ================
+Power, workload at TT           36.86 mW          35.12 mW          34.63 mW
+Leakage                         1.33 mW           1.33 mW           0.81 mW
+Memories in the power figure    18.59 mW          18.58 mW          18.02 mW
+Static IR drop in the block     0.71% (4.97 mV)   0.64% (4.50 mV)   0.64% (4.46 mV)
+Share of the 3% limit           24%               21%               21%
+Left for the parent             2.29% (16.0 mV)   2.36% (16.5 mV)   2.36% (16.5 mV)
+==============================  ================  ================  ================
+
+A parent that runs release 1.6 at 1.25 GHz must keep its own drop up to the
+block's M9 straps within 2.29%. The derivative's figures also replace those
+of the supply item of section 15.7.
+
+The power and IR drop rest on the memories' assumed power, as in section 10,
+and the memory paths remain estimates. The least memory slacks in the slack
+tables of ``make check-sdc`` are all hold slacks at FF. On release 1.6 they
+are +13.5 ps into bank 4, +14.8 ps into map 0 and +182.9 ps out of map 0,
+and on the derivative +26.5 ps into bank 3, +26.6 ps into map 0 and
++175.9 ps out of map 1.
