@@ -13,12 +13,12 @@ notch. These notes give what chip integration needs beyond the interface
 document (Chitral-ULSW interface and behaviour), which specifies the ports,
 packets, registers and behaviour.
 
-Figures that follow the layout are those of release 1.4, run r16_new_base,
-whose layout ``make views`` reads; section 13 gives what release 1.5's
-metal-only change alters. Run r17_release rebuilt that layout byte
-for byte with ``make signoff`` in a fresh clone of commit 143a44c, and the
-reports and logs of its build give the figures below unless a section names
-another run.
+Sections 1 to 13 give the figures of release 1.4's layout, run
+r16_new_base, which run r17_release rebuilt byte for byte, unless a section
+names another run; section 13 gives what release 1.5's metal-only change
+alters. Sections 14 and 15 give the first issue of release 1.6 and of the
+four-bank derivative, and section 16 the layout figures of the second
+issue of both, whose layouts ``make views`` now reads.
 
 1 Hand-off files
 ================
