@@ -389,6 +389,18 @@ without taps and fill from r04 on, and with taps before.
      - 0 / 0
      - 8,387 / 8,566
      - 55,684 / 56,652
+   * - r28_release
+     - 760f2d1
+     - ``make signoff`` from an empty build folder with ``--release``:
+       the second issue, both layouts byte for byte as r27, three
+       configurations; release 1.6 / derivative
+     - +33.2 (1.25 GHz), +119.4 (1.125 GHz) / +41.7
+     - 0 / 0
+     - +12.0 / +12.0
+     - 0 / 0
+     - 0 / 0
+     - 8,387 / 8,566
+     - 55,684 / 56,652
 
 2 Records
 =========
@@ -465,4 +477,6 @@ r27_converter_reset           Both layouts built again after the converter
                               reset repair, signed off with the record,
                               with the own checks and the link reset
                               bench.
+r28_release                   Release run of the second issue of 1.6 and
+                              1.7 from a fresh clone.
 ============================  ==============================================
