@@ -894,6 +894,19 @@ xcheck: $(XCHECK_FILES)
 	@$(call run_simulation,$(XCHECK_FILES),reset_xcheck_tb,$(XCHECK_SIM)/xcheck.log,$(GRADE_OPTIONS)) || { tail -12 $(XCHECK_SIM)/xcheck.log; false; }
 	@grep XCHECK $(XCHECK_SIM)/xcheck.log
 
+# $(call unit_run,folder,top,log,tag,summary pattern,bench,options): a
+# unit bench on folder/files.f, whose log must hold TAG PASS and no TAG FAIL
+# and whose simulator must exit 0
+define unit_run
+	@log=$(1)/$(3); \
+	$(call run_simulation,$(1)/files.f,$(2),$$log,$(7)); status=$$?; \
+	grep -E '^$(5)' $$log; \
+	if grep -q '$(4) FAIL' $$log; then grep -m 20 '$(4) FAIL' $$log; echo "FAIL: the $(6) failed"; false; \
+	elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status"; false; \
+	elif ! grep -q '^$(4) PASS' $$log; then tail -20 $$log; echo "FAIL: the $(6) gave no verdict"; false; \
+	else echo "PASS: the $(6) passed"; fi
+endef
+
 # $(call patched_rtl,folder,patch,file list): a copy of rtl/ in the folder
 # with the patch applied, and the file list pointed at it as folder/files.f
 define patched_rtl
@@ -1061,22 +1074,11 @@ STATUS_SIM     = $(OWN_SIMS)/status_unit
 STATUS_RTL     = rtl/release_pkg.sv rtl/chitral_pkg.sv rtl/sync_bit.sv rtl/fifo_async.sv rtl/status_link.sv rtl/status.sv
 STATUS_PATCHES = status_lost_read_clears status_clear_over_drop status_count_wraps status_fifo_drop_uncounted
 
-# $(call status_run,folder): the bench on folder/files.f
-define status_run
-	@log=$(1)/status.log; \
-	$(call run_simulation,$(1)/files.f,status_unit_tb,$$log); status=$$?; \
-	grep -E '^STATUS (SCENARIO|CHECKED)' $$log; \
-	if grep -q 'STATUS FAIL' $$log; then grep -m 20 'STATUS FAIL' $$log; echo "FAIL: the status unit bench failed"; false; \
-	elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status"; false; \
-	elif ! grep -q '^STATUS PASS' $$log; then tail -20 $$log; echo "FAIL: the status unit bench gave no verdict"; false; \
-	else echo "PASS: the status unit bench passed"; fi
-endef
-
 .PHONY: status-unit status-unit-bad
 status-unit:
 	@mkdir -p $(STATUS_SIM)
 	@printf '%s\n' $(STATUS_RTL) sim/status_unit_tb.sv > $(STATUS_SIM)/files.f
-	$(call status_run,$(STATUS_SIM))
+	$(call unit_run,$(STATUS_SIM),status_unit_tb,status.log,STATUS,STATUS (SCENARIO|CHECKED),status unit bench)
 
 # $(call status_bad,name): the bench on a patched copy of the RTL must fail
 # with its verdict
@@ -1112,23 +1114,12 @@ GATE_RTL     = $(RELEASE_PACKAGE) rtl/chitral_pkg.sv rtl/clock_gate.sv $(BANK_WR
 GATE_SOURCES = $(strip models/$(BANK_MACRO).sv models/fakeram7_64x28.sv $(GATE_RTL) $(GATE_DEFINES) sim/memory_gate_tb.sv)
 GATE_PATCHES = $(BANK_PATCHES) map_gate_held_open map_gate_write_only
 
-# $(call gate_run,folder): the bench on folder/files.f
-define gate_run
-	@log=$(1)/memory_gate.log; \
-	$(call run_simulation,$(1)/files.f,memory_gate_tb,$$log); status=$$?; \
-	grep -E '^MEMGATE (SCENARIO|MACRO|CHECKED)' $$log; \
-	if grep -q 'MEMGATE FAIL' $$log; then grep -m 20 'MEMGATE FAIL' $$log; echo "FAIL: the memory gate bench failed"; false; \
-	elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status"; false; \
-	elif ! grep -q '^MEMGATE PASS' $$log; then tail -20 $$log; echo "FAIL: the memory gate bench gave no verdict"; false; \
-	else echo "PASS: the memory gate bench passed"; fi
-endef
-
 .PHONY: memory-gate memory-gate-bad
 memory-gate:
 	@mkdir -p $(GATE_SIM)
 	@{ ls $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v); \
 	  printf '%s\n' $(GATE_SOURCES); } > $(GATE_SIM)/files.f
-	$(call gate_run,$(GATE_SIM))
+	$(call unit_run,$(GATE_SIM),memory_gate_tb,memory_gate.log,MEMGATE,MEMGATE (SCENARIO|MACRO|CHECKED),memory gate bench)
 
 # $(call gate_bad,name): the bench on a patched copy of the RTL must fail
 # with its verdict
@@ -1267,17 +1258,6 @@ LINK_FILES  = $(LINK_SIM)/files.f
 LINK_PATCH  = async_converter_reset
 LINK_GRADES = $(if $(OWN_SIM_GRADE),,$(patsubst own-sims-%,%,$(GRADE_SIMS)))
 
-# $(call link_run,folder): the bench on folder/files.f
-define link_run
-	@log=$(1)/link_reset.log; \
-	$(call run_simulation,$(1)/files.f,link_reset_tb,$$log,$(GRADE_OPTIONS)); status=$$?; \
-	grep -E '^(PERIODS|LINKRESET (CUT|CHECKED))' $$log; \
-	if grep -q 'LINKRESET FAIL' $$log; then grep -m 20 'LINKRESET FAIL' $$log; echo "FAIL: the link reset bench failed"; false; \
-	elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status"; false; \
-	elif ! grep -q '^LINKRESET PASS' $$log; then tail -20 $$log; echo "FAIL: the link reset bench gave no verdict"; false; \
-	else echo "PASS: the link reset bench passed"; fi
-endef
-
 # $(call link_grade,target,grade)
 define link_grade
 	$(MAKE) $(1) OWN_SIM_GRADE=$(2)
@@ -1292,7 +1272,7 @@ $(LINK_FILES): FORCE
 
 .PHONY: link-reset link-reset-bad
 link-reset: $(LINK_FILES)
-	$(call link_run,$(LINK_SIM))
+	$(call unit_run,$(LINK_SIM),link_reset_tb,link_reset.log,LINKRESET,(PERIODS|LINKRESET (CUT|CHECKED)),link reset bench,$(GRADE_OPTIONS))
 	$(foreach grade,$(LINK_GRADES),$(call link_grade,link-reset,$(grade)))
 
 # The bench must fail in every cut on a copy whose converter reset reaches
