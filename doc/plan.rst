@@ -99,9 +99,9 @@ synchronizers.
 Each chain has a clock gate on each of its three clocks, at the root of the
 chain's branch, with its enable registered in the gated clock's own domain.
 The cutover controller turns a chain on while it serves, while it is armed as
-the new chain, and for 64 clk_qtr cycles after its last symbol. Both chains
-are on while the converter side is in reset and for 64 clk_qtr cycles after
-its release (section 5.2).
+the new chain, and for 64 clk_qtr cycles after the cutover that ends its
+service. Both chains are on while the converter side is in reset and for 64
+clk_qtr cycles after its release (section 5.2).
 
 3 Pipeline and rates
 ====================

@@ -220,7 +220,7 @@ to chain 1.
 
 TM-4. Frame 100 is stored (entry 36). Frame 164 (entry 36) arrives. As
 planned it is dropped with event 0x2 although no slot holds 164. As settled,
-ing_ready stays low until frame 100 has started, and 164 is then stored.
+the parser waits until frame 100 has started, and 164 is then stored.
 
 TM-5. The header of frame 100 is taken and rst_dac_n is asserted before its
 payload is taken. As planned, the rest of frame 100 stays in the ingest FIFO
