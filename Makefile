@@ -907,6 +907,20 @@ define unit_run
 	else echo "PASS: the $(6) passed"; fi
 endef
 
+# $(call unit_bad,folder,top,log,tag,bench,options,name): the bench on a
+# copy of the RTL patched with sim/name.patch, in folder/name, must fail with
+# its verdict
+define unit_bad
+$(call patched_rtl,$(1)/$(7),sim/$(7).patch,$(1)/files.f)
+	@log=$(1)/$(7)/$(3); \
+	if $(call run_simulation,$(1)/$(7)/files.f,$(2),$$log,$(6)); then \
+	  echo "FAIL: the $(5) passed sim/$(7).patch"; false; \
+	elif ! grep -q '$(4) FAIL' $$log; then \
+	  tail -20 $$log; echo "FAIL: the $(5) stopped on sim/$(7).patch without a verdict"; false; \
+	else grep -m 3 '$(4) FAIL' $$log; echo "The $(5) rejects sim/$(7).patch."; fi
+
+endef
+
 # $(call patched_rtl,folder,patch,file list): a copy of rtl/ in the folder
 # with the patch applied, and the file list pointed at it as folder/files.f
 define patched_rtl
@@ -1080,25 +1094,12 @@ status-unit:
 	@printf '%s\n' $(STATUS_RTL) sim/status_unit_tb.sv > $(STATUS_SIM)/files.f
 	$(call unit_run,$(STATUS_SIM),status_unit_tb,status.log,STATUS,STATUS (SCENARIO|CHECKED),status unit bench)
 
-# $(call status_bad,name): the bench on a patched copy of the RTL must fail
-# with its verdict
-define status_bad
-$(call patched_rtl,$(STATUS_SIM)/$(1),sim/$(1).patch,$(STATUS_SIM)/files.f)
-	@log=$(STATUS_SIM)/$(1)/status.log; \
-	if $(call run_simulation,$(STATUS_SIM)/$(1)/files.f,status_unit_tb,$$log); then \
-	  echo "FAIL: the status unit bench passed sim/$(1).patch"; false; \
-	elif ! grep -q 'STATUS FAIL' $$log; then \
-	  tail -20 $$log; echo "FAIL: the status unit bench stopped on sim/$(1).patch without a verdict"; false; \
-	else grep -m 3 'STATUS FAIL' $$log; echo "The status unit bench rejects sim/$(1).patch."; fi
-
-endef
-
 # The bench must fail on copies of the status unit that clear the count on
 # a read-back lost in the full queue, that let the clear win over the drops
 # of its cycle, that let the count wrap, and that leave drops at the status
 # FIFO uncounted.
 status-unit-bad: status-unit
-	$(foreach name,$(STATUS_PATCHES),$(call status_bad,$(name)))
+	$(foreach name,$(STATUS_PATCHES),$(call unit_bad,$(STATUS_SIM),status_unit_tb,status.log,STATUS,status unit bench,,$(name)))
 
 # ---------------------------------------------------------------------------
 # Memory clock gates
@@ -1121,24 +1122,11 @@ memory-gate:
 	  printf '%s\n' $(GATE_SOURCES); } > $(GATE_SIM)/files.f
 	$(call unit_run,$(GATE_SIM),memory_gate_tb,memory_gate.log,MEMGATE,MEMGATE (SCENARIO|MACRO|CHECKED),memory gate bench)
 
-# $(call gate_bad,name): the bench on a patched copy of the RTL must fail
-# with its verdict
-define gate_bad
-$(call patched_rtl,$(GATE_SIM)/$(1),sim/$(1).patch,$(GATE_SIM)/files.f)
-	@log=$(GATE_SIM)/$(1)/memory_gate.log; \
-	if $(call run_simulation,$(GATE_SIM)/$(1)/files.f,memory_gate_tb,$$log); then \
-	  echo "FAIL: the memory gate bench passed sim/$(1).patch"; false; \
-	elif ! grep -q 'MEMGATE FAIL' $$log; then \
-	  tail -20 $$log; echo "FAIL: the memory gate bench stopped on sim/$(1).patch without a verdict"; false; \
-	else grep -m 3 'MEMGATE FAIL' $$log; echo "The memory gate bench rejects sim/$(1).patch."; fi
-
-endef
-
 # The bench must fail on copies whose bank gate is held open, whose bank
 # gate leaves out the second reader's accesses while ce_in keeps them, whose
 # map gate is held open, and whose map gate passes writes only.
 memory-gate-bad: memory-gate
-	$(foreach name,$(GATE_PATCHES),$(call gate_bad,$(name)))
+	$(foreach name,$(GATE_PATCHES),$(call unit_bad,$(GATE_SIM),memory_gate_tb,memory_gate.log,MEMGATE,memory gate bench,,$(name)))
 
 # ---------------------------------------------------------------------------
 # Four-bank replay reads
@@ -1226,21 +1214,8 @@ replay-unit:
 	  printf '%s\n' models/fakeram_256x128.sv $(REPLAY_UNIT_RTL) sim/replay_unit_tb.sv; } > $(REPLAY_UNIT_SIM)/files.f
 	$(call replay_unit_run,$(REPLAY_UNIT_SIM),$(REPLAY_UNIT_SEEDS))
 
-# $(call replay_unit_bad,name): seed 1 on a patched copy of the RTL must fail
-# with its verdict
-define replay_unit_bad
-$(call patched_rtl,$(REPLAY_UNIT_SIM)/$(1),sim/$(1).patch,$(REPLAY_UNIT_SIM)/files.f)
-	@log=$(REPLAY_UNIT_SIM)/$(1)/seed1.log; \
-	if $(call run_simulation,$(REPLAY_UNIT_SIM)/$(1)/files.f,replay_unit_tb,$$log,+seed=1); then \
-	  echo "FAIL: the replay unit bench passed sim/$(1).patch"; false; \
-	elif ! grep -q 'REPLAY FAIL' $$log; then \
-	  tail -20 $$log; echo "FAIL: the replay unit bench stopped on sim/$(1).patch without a verdict"; false; \
-	else grep -m 3 'REPLAY FAIL' $$log; echo "The replay unit bench rejects sim/$(1).patch."; fi
-
-endef
-
 replay-unit-bad: replay-unit
-	$(foreach name,$(REPLAY_UNIT_PATCHES),$(call replay_unit_bad,$(name)))
+	$(foreach name,$(REPLAY_UNIT_PATCHES),$(call unit_bad,$(REPLAY_UNIT_SIM),replay_unit_tb,seed1.log,REPLAY,replay unit bench,+seed=1,$(name)))
 
 # ---------------------------------------------------------------------------
 # Link at a converter reset
@@ -1279,16 +1254,12 @@ link-reset: $(LINK_FILES)
 # ing_ready inside a clk_mac cycle, as before the flip-flops after its
 # synchronizer.
 link-reset-bad: $(LINK_FILES)
-	$(call patched_rtl,$(LINK_SIM)/$(LINK_PATCH),sim/$(LINK_PATCH).patch,$(LINK_FILES))
+	$(call unit_bad,$(LINK_SIM),link_reset_tb,link_reset.log,LINKRESET,link reset bench,$(GRADE_OPTIONS),$(LINK_PATCH))
 	@log=$(LINK_SIM)/$(LINK_PATCH)/link_reset.log; \
-	if $(call run_simulation,$(LINK_SIM)/$(LINK_PATCH)/files.f,link_reset_tb,$$log,$(GRADE_OPTIONS)); then \
-	  echo "FAIL: the link reset bench passed sim/$(LINK_PATCH).patch"; false; \
-	elif ! grep -q 'LINKRESET FAIL' $$log; then \
-	  tail -20 $$log; echo "FAIL: the link reset bench stopped on sim/$(LINK_PATCH).patch without a verdict"; false; \
-	elif grep -q '^LINKRESET CUT.* 0 faults$$' $$log; then \
+	if grep -q '^LINKRESET CUT.* 0 faults$$' $$log; then \
 	  grep '^LINKRESET CUT' $$log; echo "FAIL: a cut passed sim/$(LINK_PATCH).patch"; false; \
-	else grep -E '^PERIODS' $$log; grep -m 11 'LINKRESET FAIL' $$log; grep '^LINKRESET CUT' $$log; \
-	  echo "The link reset bench rejects sim/$(LINK_PATCH).patch in every cut."; fi
+	else grep -E '^PERIODS' $$log; grep '^LINKRESET CUT' $$log; \
+	  echo "Every cut fails on sim/$(LINK_PATCH).patch."; fi
 	$(foreach grade,$(LINK_GRADES),$(call link_grade,link-reset-bad,$(grade)))
 
 # ---------------------------------------------------------------------------
