@@ -180,7 +180,8 @@ the plan as first written and was fixed in the specification before the RTL.
        symbols leave its filters, about 33 samples of response.
      - serious
      - Each chain has its own valid flag. The old chain keeps its clocks and
-       output on for 64 clk_qtr cycles after its last symbol.
+       output on for 64 clk_qtr cycles after the cutover that ends its
+       service.
      - ``+case=cutover`` compares the old chain's full tail.
    * - SR-2
      - After a converter reset alone, the parser takes the middle of a cut

@@ -115,7 +115,7 @@ ing_ready after rst_mac_n rises                2 clk_mac   6 clk_mac
 Status word to the link                        2 clk_mac   4 clk_mac
 Status FIFO depth, words                       18          16
 Event 0xB after rst_mac_n falls                at once     48 after it rises
-Drain beyond 64 clk_qtr after the last symbol  0           16
+Drain beyond 64 clk_qtr after the cutover      0           16
 Replay latency                                 20          120
 =============================================  ==========  ==========
 
