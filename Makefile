@@ -896,7 +896,8 @@ xcheck: $(XCHECK_FILES)
 
 # $(call unit_run,folder,top,log,tag,summary pattern,bench,options): a
 # unit bench on folder/files.f, whose log must hold TAG PASS and no TAG FAIL
-# and whose simulator must exit 0
+# and whose simulator must exit 0; it ends with an empty line, so that a
+# foreach gives one recipe line a run
 define unit_run
 	@log=$(1)/$(3); \
 	$(call run_simulation,$(1)/files.f,$(2),$$log,$(7)); status=$$?; \
@@ -905,6 +906,7 @@ define unit_run
 	elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status"; false; \
 	elif ! grep -q '^$(4) PASS' $$log; then tail -20 $$log; echo "FAIL: the $(6) gave no verdict"; false; \
 	else echo "PASS: the $(6) passed"; fi
+
 endef
 
 # $(call unit_bad,folder,top,log,tag,bench,options,name): the bench on a
@@ -1195,24 +1197,12 @@ REPLAY_UNIT_RTL     = rtl/release_4bank_pkg.sv rtl/chitral_pkg.sv rtl/clock_gate
 REPLAY_UNIT_SEEDS   = 1 2 3 4
 REPLAY_UNIT_PATCHES = replay_last_odd_dropped replay_writer_first replay_reset_late replay_odd_slot_offset
 
-# $(call replay_unit_run,folder,seeds): one run a seed on folder/files.f
-define replay_unit_run
-	@for seed in $(2); do log=$(1)/seed$$seed.log; \
-	  $(call run_simulation,$(1)/files.f,replay_unit_tb,$$log,+seed=$$seed); status=$$?; \
-	  grep -E '^REPLAY (CASE|MEETS|RESETS|CHECKED)' $$log; \
-	  if grep -q 'REPLAY FAIL' $$log; then grep -m 20 'REPLAY FAIL' $$log; \
-	    echo "FAIL: the replay unit bench failed on seed $$seed"; exit 1; \
-	  elif [ $$status -ne 0 ]; then tail -20 $$log; echo "FAIL: the simulator exited with $$status on seed $$seed"; exit 1; \
-	  elif ! grep -q '^REPLAY PASS' $$log; then tail -20 $$log; echo "FAIL: seed $$seed gave no verdict"; exit 1; fi; \
-	done; echo "PASS: the replay unit bench passed seeds $(2)"
-endef
-
 .PHONY: replay-unit replay-unit-bad
 replay-unit:
 	@mkdir -p $(REPLAY_UNIT_SIM)
 	@{ ls $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v); \
 	  printf '%s\n' models/fakeram_256x128.sv $(REPLAY_UNIT_RTL) sim/replay_unit_tb.sv; } > $(REPLAY_UNIT_SIM)/files.f
-	$(call replay_unit_run,$(REPLAY_UNIT_SIM),$(REPLAY_UNIT_SEEDS))
+	$(foreach seed,$(REPLAY_UNIT_SEEDS),$(call unit_run,$(REPLAY_UNIT_SIM),replay_unit_tb,seed$(seed).log,REPLAY,REPLAY (CASE|MEETS|RESETS|CHECKED),replay unit bench on seed $(seed),+seed=$(seed)))
 
 replay-unit-bad: replay-unit
 	$(foreach name,$(REPLAY_UNIT_PATCHES),$(call unit_bad,$(REPLAY_UNIT_SIM),replay_unit_tb,seed1.log,REPLAY,replay unit bench,+seed=1,$(name)))
